@@ -1,0 +1,30 @@
+# Wallaroo-ITU tile partition: limits from the specification
+
+kind = "block"
+kit = "asap7"
+
+# planned 26,000 cells; ceiling at twice that
+cells = 52000
+
+# share of the 2% static drop that falls inside a tile
+[limits]
+ir_drop_pct = 0.5
+
+# tiles route on M1 to M5 only
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+# core clock, functional
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# core clock, scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]

@@ -1,0 +1,97 @@
+// Event counters of the core, and the core side of their copy to the fabric
+//
+// Six 32-bit counters count one-cycle events while CONTROL.COUNT_EN is set, and are cleared by the
+// core reset. When the synchronized request from the fabric is high and the acknowledge is low, all
+// six are captured into held registers and the acknowledge is raised. It falls again after the
+// request falls, and the held registers do not change while it is high, so the fabric can copy them
+// without synchronizers.
+
+module counters (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             fabric_reset_n,
+
+  input  logic             control_bypass_enable,
+  input  logic             control_count_enable,
+  output logic             bypass_enable,
+
+  input  logic             ray_accepted,
+  input  logic             result_delivered,
+  input  logic             key_accepted,
+  input  logic             bypass_hit,
+  input  logic             singular_delivered,
+  input  logic             ray_stalled,
+
+  input  logic             counter_request,
+  output logic             counter_acknowledge,
+  output logic [5:0][31:0] held_counts
+);
+
+  localparam int COUNTERS = 6;
+
+  // crossings from the fabric
+  logic fabric_reset_core_n;
+  logic count_enable;
+  logic request;
+
+  sync_2ff u_fabric_reset_sync (
+    .clk     (clk),
+    .data_in (fabric_reset_n),
+    .data_out(fabric_reset_core_n)
+  );
+
+  sync_2ff #(.WIDTH(2)) u_control_sync (
+    .clk     (clk),
+    .data_in ({control_count_enable, control_bypass_enable}),
+    .data_out({count_enable, bypass_enable})
+  );
+
+  sync_2ff u_request_sync (
+    .clk     (clk),
+    .data_in (counter_request),
+    .data_out(request)
+  );
+
+  // resets
+  logic core_reset;
+  logic handshake_reset;
+
+  assign core_reset = !reset_n;
+  assign handshake_reset = core_reset | !fabric_reset_core_n;
+
+  // counters, in register order
+  logic [COUNTERS-1:0]      events;
+  logic [5:0][31:0]         counts;
+
+  assign events = {ray_stalled, singular_delivered, bypass_hit, key_accepted, result_delivered, ray_accepted};
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (core_reset) begin
+        counts[index] <= '0;
+      end else if (count_enable && events[index]) begin
+        counts[index] <= counts[index] + 32'd1;
+      end
+    end
+  end
+
+  // handshake
+  logic capture;
+
+  assign capture = request & !counter_acknowledge & !handshake_reset;
+
+  always_ff @(posedge clk) begin
+    if (handshake_reset) begin
+      counter_acknowledge <= 1'b0;
+    end else begin
+      counter_acknowledge <= request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      held_counts <= counts;
+    end
+  end
+
+endmodule

@@ -1,0 +1,140 @@
+==========================
+Wallaroo-ITU design review
+==========================
+
+Wallaroo-ITU orders key writes among rays in its feeder, runs two ray contexts per tile on
+a fixed schedule and keeps its registers on a separate clock. Each row below is a
+case in which the plan of this design was shown to fail, with its severity, the fix now in
+the design and the testbench run, assertion or flow run that covers it. Runs are those
+of the top testbench, and assertion names are those in the RTL. The table names the
+covering runs and does not report their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Row
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A descriptor write for slot 5 is accepted with ray R0, and ray R1 for slot 5 one
+       cycle later. Reads had priority, so the write landed after R1's read and R1 used
+       the old descriptor. A burst of rays could hold a write off for its whole length,
+       and the keyframe macros failed the same way.
+     - high
+     - Key writes travel down the feeder as write items in acceptance order, a ray of the
+       same cycle first, and land at the stage where rays read that macro.
+     - ordering run (every write boundary, the write swept over 0 to 11 cycles after a
+       ray, with and without result back-pressure), mixed run (a keyframe write inside
+       bursts), assertions ``desc_read_write_exclusive``,
+       ``even_read_write_exclusive``, ``odd_read_write_exclusive``
+   * - R2
+     - Ray R0 for instance 5 misses and reads keyframes 6 and 7 in cycle c. A write to
+       keyframe 6 row 0 lands in c + 1 and clears the slots, then R0's data fills a slot
+       in c + 2 with the old row, which rays long after hit. The descriptor had the same
+       race.
+     - high
+     - A landing write clears the slots that hold what it wrote and cancels the
+       pending fill of any older ray whose fill would hold the written address, so
+       the clear always comes last.
+     - ordering run (a ray to slot S, descriptor and keyframe writes of S one operation
+       later, then a stream to S), bypass run, assertions ``slot_descriptor_current``,
+       ``slot_pair_current``
+   * - R3
+     - At the start of a stream ray 8 reaches w0 32 cycles after ray 0. Starting it at
+       once puts at least 88 operations into the 80 pipe slots of the next 40 cycles.
+       Waiting for the tile to go idle (66 cycles) gives one ray every 8.25 cycles.
+     - high
+     - A busy tile starts its other context exactly 40 cycles after the running ray's
+       start, the only overlap the schedule is built for. A later ray waits until the
+       tile is idle.
+     - tiles run (groups of eight rays spread over 30 to 60 cycles), assertions
+       ``one_issue_per_pipe``, ``one_write_per_pipe``, ``starts_one_interval_apart``,
+       ``ray_into_free_context``
+   * - R4
+     - The plan checked 12L + 6 = 78 <= 80 at L = 6, but a freed context is refilled
+       only after the done pulse climbs the spine (3 cycles), dispatch loads (1) and the
+       next beat 0 comes down (3). At L = 6 an end tile turns a context over every 85
+       cycles, 5.31 cycles per ray.
+     - medium
+     - The budget is 12L + 13 <= 80, so L = 5. A deeper ``fma32`` needs the credit
+       returned early from a fixed schedule step, and its own review.
+     - workload run (``ray_interval_cycles``). A check of each tile position's
+       turnaround against 80 cycles is not in the testbench yet.
+   * - R5
+     - CONTROL is written, then ``hresetn`` is held for its minimum length with no AHB
+       transfer. The register's clock gate stays closed and the old value survives. From
+       an unknown start, bypass-slot valid bits behind closed gates stay unknown through
+       the core reset and make ``key_ready`` unknown.
+     - medium
+     - The enable of each clock gate is ORed with its domain's reset.
+     - ahb run (CONTROL set to 0, fabric reset, a read in the first cycle after
+       ``hresetn`` must give 0x3), every run (``ray_in_ready``, ``key_ready`` and
+       ``result_valid`` known after reset in four-state simulation). The project's
+       four-state reset simulation from X is planned.
+   * - R6
+     - Key count 2, translation x of A 100.0 and of B 0.001, time 1.0. The clamp gives
+       w = 1, and fma(1, B - A, A) returns 0.0009994507, so all times at or past the
+       last key missed B.
+     - medium
+     - Interpolate as T = f(-w, A, A), then f(w, B, T). It is still 24 operations with a
+       chain of 2, and exact at w = 0 and w = 1.
+     - edges run (these keys at times 0, 0.5, 1.0 and 7.0, B exactly at 1.0 and 7.0),
+       the model's self-check (``check_last_keyframe``)
+   * - R7
+     - Had the first count set ``FMA_PIPES`` to 1, the workload run would print a ray
+       interval of 10.0 and fail the locked 5.0, although one pipe is accepted.
+     - low
+     - The 5.0 stands for the planned two pipes and becomes 10.0 only if the first count
+       chooses one pipe.
+     - first tile synthesis at ``FMA_PIPES`` = 2 (16,663 cells, below the planned
+       26,000). Its run record is planned.
+   * - R8
+     - 4,700 flip-flops at 0.36 um2 and 21,000 cells at 0.12 um2 are 4,212 um2, not the
+       4,700 um2 that sized the tile, so the first outline would end near 52% instead of
+       58%.
+     - low
+     - The planned 26,000 placed cells include tree and repair, which gives about
+       4,250 um2, a 7,300 um2 core (64 x 113 um) and a die of about 750 x 125 um.
+     - first tile synthesis (2,552.7 um2 before the scan swap), utilization check on
+       the placed tile (planned)
+   * - R9
+     - An AHB write in the first cycle after ``hresetn`` rises was acknowledged while
+       the fabric logic was still in reset, and lost.
+     - medium
+     - The address-phase registers have no reset and capture in each cycle with
+       ``ahb_hready`` high. The data phase is held with ``ahb_hreadyout`` low until the
+       fabric logic leaves reset.
+     - ahb and reset runs (a write to CONTROL in the first cycle after ``hresetn``, read
+       back), regs unit testbench
+   * - R10
+     - Each key write drained the feeder, because ``ray_in_ready`` stayed low from the
+       write's acceptance until it landed, so rays lost about one slot in five while
+       instances load.
+     - medium
+     - Key writes travel as write items in the feeder, in order with rays, and cost one
+       feeder slot each.
+     - mixed run (a key write after about every second ray, ray interval limit 5.1)
+   * - R11
+     - The C library's fused multiply-add rounds on the subnormal grid, so
+       (1 - 2^-24) x 2^-126 + 0 comes back as 2^-126, while an FMA that flushes gives
+       +0. A model that flushed only results below 2^-126 disagreed with the RTL at the
+       smallest normal.
+     - medium
+     - A result is flushed when its exact value before rounding is below 2^-126. The
+       model decides the case of a rounded 2^-126 exactly from the rounding error of
+       the sum, and directed vectors cover it.
+     - fma32 unit testbench on the generated fma32 vectors (products and sums that
+       round to 2^-126, all signs), edges run (a determinant that rounds to 2^-126)
+   * - R12
+     - The port budgets gave a share of the period outside the block but no clock
+       reference. The tree puts the port registers well after the clock pin, so the
+       block and a neighbour would each count that delay differently.
+     - medium
+     - Budgets count from the mean clock arrival at the port registers. The arrival
+       window per corner is measured after the clock tree and published in the
+       integration notes.
+     - sign-off port budget and skew checks on the routed top (planned, no routed top
+       yet)

@@ -1,0 +1,501 @@
+==========================
+Wallaroo-ITU specification
+==========================
+
+Wallaroo-ITU is the instance transform unit of a ray-tracing core. It sits between
+traversal and intersection, and for each ray that reaches a motion-blurred instance it
+picks the two keyframes around the ray's time, interpolates their 3x4 matrices, inverts
+the result and returns the ray's origin and direction in the instance's object space.
+It runs at 1.0 GHz in ASAP7 and is built from eight copies of one hardened partition,
+``tile``, around a top level ``wallaroo`` that holds the ports, the feeder, seven SRAMs
+and the result collection.
+
+Everything seen at the ports and registers is given in *Wallaroo-ITU interface*. This
+document explains how the unit works and where its numbers come from.
+
+Clocks and resets
+=================
+
+The core runs on ``clk`` at 1.0 GHz. The AHB-Lite registers run on ``hclk`` at 500 MHz,
+which is asynchronous to ``clk``. ``hclk`` clocks only the register block and its side
+of the crossings.
+
+``rst_n`` and ``hresetn`` are active low and asynchronous at the pins. Each passes a
+two-stage synchronizer in its own domain, and from there on all flip-flops use a
+synchronous reset, because the ASAP7 scan flip-flops have no asynchronous reset. Only
+control state is reset (valid bits, counters, state machines, pointers). Datapath
+registers and the SRAMs are not. The clock gates open while their domain is in reset, so
+gated control state is cleared like the rest.
+
+The core reset is pipelined along the spine. It reaches the near tiles one cycle and the
+far tiles two cycles after the synchronizer, and comes back to the center one cycle
+later. Ingress, which owns ``ray_in_ready`` and ``key_ready``, leaves reset only then, so
+no port accepts a transfer while any stage behind it is still in reset. The result port
+is held low by the same reset.
+
+Minimum reset lengths
+---------------------
+
+With both clocks running, ``rst_n`` must be low for at least 32 ``clk`` cycles and
+``hresetn`` for at least 8 ``hclk`` cycles. We sized both from the longest chain that
+each reset has to clear, counting a synchronizer as up to three edges of its clock
+(sampling plus two stages).
+
+========================================================================  ==========
+Core reset, longest chain                                                 clk cycles
+========================================================================  ==========
+``rst_n`` through the core synchronizer                                   3
+Core reset through the ``hclk`` synchronizer (3 ``hclk``)                 6
+Fabric side drops the counter request and clears its copies (1 ``hclk``)  2
+Request seen low through the ``clk`` synchronizer                         3
+Total                                                                     14
+========================================================================  ==========
+
+The reset pipeline to the far tiles is shorter (3 + 2 + 1 = 6 cycles). We ask for 32
+cycles, a little over twice the 14 that the handshake needs, so that both sides of the
+counter handshake are idle before the core leaves reset.
+
+==========================================================================  ===========
+Fabric reset, longest chain                                                 hclk cycles
+==========================================================================  ===========
+``hresetn`` through the fabric synchronizer                                 3
+Fabric reset into ``clk``, and the core clears its acknowledge (4 ``clk``)  2
+Acknowledge seen low through the ``hclk`` synchronizer                      3
+Total                                                                       8
+==========================================================================  ===========
+
+Resets of one domain
+--------------------
+
+A core reset alone loses the rays, key writes and results still inside the unit, clears
+the counters and the bypass slots, and keeps the SRAM contents and the AHB registers.
+While it lasts, the fabric answers accesses to the counter registers with ERROR.
+
+A fabric reset alone returns CONTROL to its default and restarts the counter handshake.
+The core keeps running, and the fabric's copies of the counters are kept.
+
+Each reset, synchronized into the other domain, clears that domain's side of the
+handshakes between them.
+
+Data path
+=========
+
+A ray passes these units in order:
+
+=============  ===============================================================================
+Unit           Job
+=============  ===============================================================================
+``ingress``    Two-entry holding buffers for the ray and key ports, merged into one stream
+``feeder``     Descriptor read, time map, clamp and split, keyframe reads, bypass slots,
+               key writes (through ``key_writer``)
+``dispatch``   Sends ray n to tile n mod 8 as four 256-bit beats, two credits per tile
+``spine``      Registered feed, done, pull and return buses along the north edge, per side
+tiles          Interpolation, inversion and transform, 76 FMA operations per ray
+``collect``    Pulls results in dispatch order into a four-entry FIFO, drives the result port
+=============  ===============================================================================
+
+Ingress
+-------
+
+Each port lands in a two-entry buffer whose ready is registered, so a port can take one
+transfer every cycle while the feeder keeps up. The two buffers are merged into one
+stream in acceptance order, and when a ray and a key write are accepted in the same cycle
+the ray goes first. At most one item enters the feeder per cycle.
+
+Feeder
+------
+
+The feeder is a twelve-stage pipeline that stalls as a whole while dispatch holds off a
+ray record. A ray reads its descriptor in stage 1, computes the time map on a separate
+``fma32`` in stages 4 to 7, splits the result in stages 8 and 9, reads both keyframes in
+stage 10 and is offered to dispatch in stage 12.
+
+The time map is ``u = fma(time, scale, offset)``, with the same arithmetic as the tiles.
+The key count is clamped to ``count' = clamp(count, 1, 512)``. The split into index i and
+weight w follows these rules, in this order:
+
+========================================  ==============  ==========
+Case                                      i               w
+========================================  ==============  ==========
+u is NaN, or count' = 1                   0               +0
+u <= 0 (including -0 and -inf)            0               +0
+u >= count' - 1 (including +inf)          count' - 2      1.0
+otherwise                                 floor(u)        u - i
+========================================  ==============  ==========
+
+The weight u - i is exact, and it is +0 when u is an integer. The keyframes are
+``kA = (base + i) mod 512`` and ``kB = (kA + 1) mod 512``. A is keyframe kA and B is
+keyframe kB, except that B = A when count' = 1.
+
+For example, a descriptor with scale 1.0, offset 0, count 4 and base 510 maps time 2.75
+to u = 2.75, i = 2, w = 0.75, so A is keyframe 0 and B keyframe 1 after the wrap. Time
+5.0 is past the last key and gives i = 2, w = 1.0, so the ray gets keyframe 1 exactly.
+
+Bypass slots
+------------
+
+Two slots let rays that repeat an instance skip the SRAM reads. A slot holds an instance
+slot number, its descriptor, and the keyframe index kA with the A and B rows (768 bits)
+last read for it. A descriptor hit skips the descriptor read, and a keyframe hit (same
+instance slot and same kA) skips the keyframe reads. A hit never skips a pipeline stage,
+so the latency does not depend on hits.
+
+A ray that misses claims a slot when it reads and fills it when its read data returns.
+The slot claimed least recently is replaced, but not while its fill is pending. A
+ray that finds no free slot simply reads. With CONTROL.BYPASS_EN = 0 all lookups
+miss.
+
+Key writes
+----------
+
+A key write travels down the feeder as a write item, in order with the rays around it.
+A descriptor write lands in stage 1, where rays read the descriptor macro, and a keyframe
+write lands in stage 10, where rays read the keyframe macros. The stage that reads a
+macro and the stage that writes it are the same, so the single port of each macro is
+not asked to read and write in one cycle.
+
+When a write lands it clears the bypass slots that hold what it wrote, and it cancels
+the pending slot fill of any older ray still in flight whose fill would hold the
+written address. The clear therefore always comes last, and no slot ever holds data older
+than a landed write. A ray sees exactly the key writes accepted before it. Each write
+costs one feeder slot, and since dispatch takes a ray at most every four cycles, the
+feeder has room for writes between rays without slowing the stream.
+
+Dispatch and spine
+------------------
+
+Dispatch copies a ray record into a holding register and sends it as four beats on
+consecutive cycles to tile n mod 8, in the order w0, e0, w1, e1, w2, e2, w3, e3. Each
+tile has two credits, one per context. Sending a ray takes a credit, and the tile's done
+pulse gives it back when it reaches the center.
+
+The 32-word ray record is the tile's input:
+
+=========  ====================================================================
+Words      Contents
+=========  ====================================================================
+0          w
+1          tag in bits 23:0, upper bits zero
+2 to 25    pairs (A_k, B_k) for k = 0..11, A_k in word 2 + 2k, B_k in 3 + 2k
+26 to 28   origin x, y, z
+29 to 31   direction x, y, z
+=========  ====================================================================
+
+Beat b carries words 8b to 8b + 7, word j of a beat in bits 32j + 31 to 32j. Matrix
+element k = 4r + c holds row r and column c, with column 3 the translation.
+
+The spine registers each bus once at the center and once between tiles 1 and 2 of each
+side, because the far tiles are about 375 um from the center. The return buses of the
+tiles are ORed, so a tile drives zeros whenever it has no beat to send.
+
+Tiles
+-----
+
+A tile has two scratch contexts of 32 words each. The beat lanes write the ray's words
+straight into fixed entries, so no write crossbar is needed, and results overwrite words
+whose input is dead. Two ``fma32`` pipes issue the 76 operations of a ray from a fixed
+schedule in a ROM, which ``scripts/gen_schedule.py`` generates. A seed table gives the
+first reciprocal estimate.
+
+An idle tile starts a ray in the cycle in which it captures the ray's beat 0. A busy tile
+starts its other context exactly 40 cycles after the running ray's start, if that ray's
+beat 0 has arrived by then, because that is the only overlap the schedule is built for.
+A ray whose beat 0 arrives later waits until the tile is idle.
+
+When a result moves into the tile's single output register, the tile frees the context
+and sends a one-cycle done pulse. Dispatch counts it as a returned credit and collect as
+a result ready to pull.
+
+Collect
+-------
+
+Collect pulls results in the dispatch order and only from tiles whose done count is not
+zero, so results leave in the order the rays arrived. It knows the fixed return latency
+of each tile position (3 cycles from pull to first beat for a near tile, 5 for a far one)
+and reserves the return-bus cycles before it pulls, so return beats never collide. A
+result is joined from its two beats into a four-entry FIFO, whose head register drives
+the result port.
+
+Back-pressure runs from the result port through the FIFO, the tiles' output registers,
+the tile contexts, the dispatch credits and the feeder to ``ray_in_ready`` and
+``key_ready``. Nothing is dropped.
+
+Arithmetic
+==========
+
+Each operation is a binary32 fused multiply-add ``f(a, b, c) = a * b + c`` with one
+rounding to nearest even. ``fma32`` has exactly four register stages from its operand
+registers to its registered result, and flags negate the product and the addend. These
+rules apply, and the C reference model in ``model/`` copies them bit for bit:
+
+* An input with exponent field 0 is a zero of the same sign (subnormals are flushed on
+  input).
+* A result whose exact value before rounding is below 2^-126 in magnitude is +0. This is
+  decided on the exact value, so a product such as (1 - 2^-24) * 2^-126, which rounds to
+  2^-126, still gives +0.
+* A zero result is always +0.
+* Any NaN result (NaN in, inf * 0, inf - inf) is the canonical 0x7FC00000.
+* Overflow rounds to +-inf.
+
+The tile's operations
+---------------------
+
+The table fixes the operands of each operation, so the result is bit-exact whatever step the
+schedule issues it in. L[r][c] is matrix element 4r + c for c < 3, t[r] is element
+4r + 3, o is the origin and d the direction.
+
+=====  ==============================================================  =====
+Group  Operations                                                      Count
+=====  ==============================================================  =====
+1      Interpolation, k = 0..11: T_k = f(-w, A_k, A_k),                24
+       then M_k = f(w, B_k, T_k)
+2      Cofactors: P = f(z, v, +0), then C = f(x, y, -P), for each      18
+       entry of the cofactor table below
+3      Determinant: D1 = f(L00, C00, +0), D2 = f(L01, C01, D1),        3
+       det = f(L02, C02, D2)
+4      Reciprocal: E1 = f(-det, r0, 1.0), r1 = f(r0, E1, r0),          4
+       E2 = f(-det, r1, 1.0), r2 = f(r1, E2, r1)
+5      Origin minus translation: q_i = f(o_i, 1.0, -t_i), i = 0..2     3
+6      Adjugate times v, for v = q and then v = d, i = 0..2:           18
+       S1 = f(C0i, v0, +0), S2 = f(C1i, v1, S1), y_i = f(C2i, v2, S2)
+7      Scaling: origin_i = f(yq_i, r2, +0),                            6
+       direction_i = f(yd_i, r2, +0)
+Total                                                                  76
+=====  ==============================================================  =====
+
+Each cofactor is x * y - z * v:
+
+=========================  =========================  =========================
+C00 = L11 L22 - L12 L21    C01 = L12 L20 - L10 L22    C02 = L10 L21 - L11 L20
+C10 = L02 L21 - L01 L22    C11 = L00 L22 - L02 L20    C12 = L01 L20 - L00 L21
+C20 = L01 L12 - L02 L11    C21 = L02 L10 - L00 L12    C22 = L00 L11 - L01 L10
+=========================  =========================  =========================
+
+Interpolating as A - w A + w B, rather than A + w (B - A), is exact at both ends: w = 0
+gives A and w = 1 gives B bit for bit.
+
+The seed r0 comes from the determinant's sign s, exponent field e and top seven fraction
+bits i:
+
+* ``SEED[i] = min(255, round(256 * (256 / (128 + i + 0.5) - 1)))``, rounding half up.
+* ``r0 = {s, 253 - e, SEED[i], 15'b0}`` when e <= 252, and +0 otherwise.
+
+For det = 1.0, SEED[0] = 254 and r0 = 0.99609375, and the two Newton steps take this to
+1.0. A determinant of magnitude 2^126 or more gets r0 = +0, so its outputs come out as
+f(y, +0, +0), which is +0 for finite y.
+
+The singular rule: a determinant whose exponent field is 0 or 255 (zero, or not finite)
+sets the singular flag, and the six outputs are then +0.
+
+The longest dependent chain is 2 + 2 + 3 + 4 + 1 = 12 operations.
+
+Throughput and latency
+======================
+
+A ray needs 76 operations, and two pipes give 80 issue slots in 40 cycles, so a tile
+starts a ray every 40 cycles. Eight tiles in turn give one ray every 40 / 8 = 5 cycles.
+Dispatch needs four cycles per ray and the feeder one per item, so neither limits this.
+With one pipe per tile (``FMA_PIPES`` = 1, which the tile accepts) the interval would be
+80 cycles per tile and one ray every 10 cycles.
+
+L is the number of cycles from issuing an operation to issuing one that depends on it.
+L = 5, the operand register plus the four ``fma32`` stages. The 12-operation chain then
+takes 60 cycles, and the schedule generator's shortest schedule is 66 steps (12L + 6),
+against a lower bound of 64 from the dependences alone.
+
+Two contexts must hold a ray each for two intervals (80 cycles). A context is busy for
+about 12L + 6 cycles from its first beat, and it can be refilled only after the done
+pulse has climbed the spine (3 cycles from an end tile), dispatch has loaded (1) and the
+next beat 0 has come down (3). So the budget is 12L + 13 <= 80, which L = 5 meets with
+7 cycles to spare. One more cycle of L adds 12 cycles to a context's occupancy
+(85 > 80) and breaks this budget. A fifth ``fma32`` stage would therefore need the credit
+returned early from a fixed schedule step, and that change needs its own design review.
+
+Latency without contention, from the input handshake to the result handshake:
+
+==========================================================================  ====  ===
+Step (cycles)                                                               near  far
+==========================================================================  ====  ===
+Input register, descriptor read and its wrapper register                    3     3
+Time map (operand register, four ``fma32`` stages), clamp and split         7     7
+Keyframe read and its wrapper register, dispatch register                   3     3
+Spine out to the tile, beat 0 captured                                      1     2
+Tile, from start to done pulse (66 steps, decode, move to output)           69    69
+Done up the spine, pull down, two return beats back                         6     9
+FIFO head register and result handshake                                     2     2
+Total (limit 120)                                                           91    95
+==========================================================================  ====  ===
+
+The far tiles add the mid spine stage to the feed, the done pulse, the pull and the
+return, four cycles in all. The 25 cycles to spare against 120 would allow a fifth
+``fma32`` stage (13 cycles more, 12 in the tile and one in the time map), but the
+two-context budget would not.
+
+The testbench's workload run sends its single ray to w0, so its ``latency_cycles``
+covers the near column only. A probe run of the testbench that sent one ray alone to
+each tile in turn gave 91 cycles for w0, e0, w1 and e1 and 95 for w2, e2, w3 and e3. The
+probe is not part of the testbench.
+
+Memories
+========
+
+The seven memories are ``sram_256x128`` wrappers around the kit's ``fakeram_256x128``.
+A read in cycle c gives data registered by the wrapper from cycle c + 2, held until the
+next read replaces it. Each macro has one port.
+
+``u_desc_ram`` holds one descriptor per instance slot, at the slot number.
+
+The keyframes are split into an even bank (``u_key_even_row0`` to ``row2``) and an odd
+bank (``u_key_odd_row0`` to ``row2``). Each macro holds one matrix row, and keyframe k
+lives in bank k[0] at address k[8:1]. A pair k, k + 1 is always one even and one odd
+keyframe, so both are read in one access:
+
+* the even bank reads address (k + 1) >> 1, which wraps within 8 bits,
+* the odd bank reads k >> 1,
+* for odd k, A comes from the odd bank and B from the even bank, so A and B swap.
+
+For example, k = 6 reads even address 3 (keyframe 6, A) and odd address 3 (keyframe 7,
+B), and k = 511 reads odd address 255 (keyframe 511, A) and even address 0 (keyframe 0,
+B). With a single keyframe (count' = 1) only the bank that holds A is read.
+
+Floorplan
+=========
+
+The die is a 6:1 rectangle with traversal to the north and intersection to the south.
+Its size comes from the tile:
+
+* A tile was planned at 26,000 placed cells, tree and repair included: about 4,700 scan
+  flip-flops at 0.36 um2 (SDFHx1 is 1.35 x 0.27 um) and 21,300 other cells at
+  0.12 um2, about 4,250 um2.
+* At 58% utilization its core is about 7,300 um2.
+* Its width is set by the 32 bit columns at 37 sites (1.998 um), 64 um, so its height is
+  about 113 um.
+* Eight tiles of 64 um with 4 um channels, a 200 um center and margins give a width of
+  about 750 um. The tile height and a 10 um spine strip give about 125 um, which is 6:1.
+
+The first tile synthesis (``make synth-tile``) counted 16,663 cells, 3,809 flip-flops
+and 69 clock gates in 2,552.7 um2, well below the plan. The tile's layout settings size
+its core from that count, at 32 columns by 288 rows (63.9 x 77.8 um). The die outline
+above is still the planned one, since the top floorplan is not built yet.
+
+=========================  ================================================================
+Region                     Contents
+=========================  ================================================================
+North strip, about 10 um   Spine stages, the clock trunk and the reset pipeline
+West and east              ``u_tile_w0`` to ``w3`` and ``u_tile_e0`` to ``e3`` in one row,
+                           w0 and e0 against the center, channels of 10 um at most
+Center, about 200 um       Ingress and feeder near the north pins, the seven SRAMs in the
+                           middle, collect near the south pins
+=========================  ================================================================
+
+The SRAM abstract is 16.7 x 84.0 um with its pins on one long edge. The keyframe macros
+stand upright with their pin edges facing the feeder, the even bank to the west of it
+and the odd bank to the east, and the descriptor macro sits next to the ingress. Where a
+pin edge faces another macro the channel is at least 8 um, so a bank of three takes
+3 x 16.7 + 2 x 8 = 66 um and the two banks 132 um of the center. That leaves about 68 um
+between them for the feeder column with the descriptor macro.
+
+Ray input, keyframe port, AHB-Lite, clocks, resets and scan are at the center of the
+north edge, 532 signal pins, which take about 106 um at a 0.2 um pin pitch. The 226
+result pins are at the center of the south edge.
+
+Tiles route on M1 to M5 only and have all their signal pins on their north edge on M5.
+The top routes up to M7 and crosses the tiles on M6 and M7, and M8 and M9 carry power.
+Each side's spine carries about 400 wires (256 feed bits, 128 return bits and control)
+east and west on M6. At every other track of 0.064 um they use about 51 um of the height
+over the north part of the tiles. Each mid spine stage holds about 390 flip-flops, about
+240 um2 at 60%, so it takes about 24 um of the 10 um strip.
+
+Inside a tile the capture and return registers, the output register, the scratch words,
+the operand registers and the result and seed registers stand in 32 bit columns at about
+2.0 um pitch, in bit order, each under the north-edge pins of its bit. Bit j of each
+32-bit word of a bus or register goes to column j, so each column has 12 bus pins (8 feed
+and 4 return bits). A script places these registers, the placer places the rest around them,
+and a check after routing holds each of them to its column.
+
+The tile's ports are budgeted from the spine wire. A tile pin sees 130 to 260 um of top
+wire from or to a spine register. At SS a DFFHQNx2 driving 260 um with two repeaters
+arrives after 266 ps and needs 28 ps of setup. With 5% derate and 30 ps of skew between
+the levels, an input needs 310 ps outside the tile, which we round up to 350 ps. An
+output needs the wire, the setup, the derate and the skew (200 ps), which we round up to
+300 ps. Both leave the tile at least 650 ps.
+
+Clocking and scan
+=================
+
+``clk`` enters at the north center and runs along the spine strip as a trunk to each
+tile's clock pin, to the spine stages, the SRAMs and the center logic. The top tree is
+balanced against the insertion delay in the tile's timing views, so a spine register and
+the tile register it talks to see the same edge. ``hclk`` stays at the center.
+
+The clock gates are ``clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``, with
+``ENA = enable | reset`` and ``SE = scan_en``. They gate the FMA operand registers, the
+scratch write groups, the tile's capture and output registers, the feeder stages, the
+bypass slots, the spine stages, the collect FIFO and the registers of the fabric side.
+
+Scan is full scan with SDFH flip-flops, whose output is inverted, so a chain inverts once
+per flip-flop. Each tile has two chains, the top has four core chains and one fabric
+chain. No chain crosses a clock domain, so no lockup latch is needed. Chains are stitched
+by location after a first placement, and ``scan_en`` gets a buffer tree. In the shift
+mode both clocks run at 100 MHz with ``scan_en`` high, which also opens all clock gates.
+
+Power
+=====
+
+The static IR drop budget is 2% per rail. Because the drops of the two levels add, we
+split it into 0.5% inside a tile and 1.5% in the top. At the TT supply of 0.7 V that is
+3.5 mV and 10.5 mV.
+
+Tiles have M1 and M2 rails and M5 straps, which are their supply pins. A VSS and VDD pair
+sits on every third boundary between bit columns, so the north-edge pins of each column
+stay clear of it. The top's rails and M5 straps cover the center and the spine
+strip, and an M8 and M9 mesh over the whole die that reaches the tiles' M5 straps
+through via stacks.
+
+Each SRAM counts as 2.5 mW, 17.5 mW for the seven. The SRAM models are the kit's
+abstracts, not real macros, so IR figures that include the SRAMs are estimates.
+
+Flip-flops and clock buffers are RVT. Logic may use LVT and SLVT, and SLVT stays at 32%
+of the cells or less at each level. The first tile synthesis used 3.6% SLVT.
+
+Port budgets
+============
+
+Each budget is the share of the clock period that the logic outside the block may use.
+
+======================  ===========================================================  =======
+Group                   Ports                                                        Outside
+======================  ===========================================================  =======
+Ray input (``clk``)     ``ray_in_valid``, ``ray_in_ready``, ``ray_in_data[255:0]``    45%
+Result (``clk``)        ``result_valid``, ``result_ready``, ``result_data[223:0]``    40%
+Key port (``clk``)      ``key_valid``, ``key_ready``, ``key_addr[10:0]``,             55%
+                        ``key_data[127:0]``
+AHB-Lite (``hclk``)     ``ahb_*``                                                    50%
+======================  ===========================================================  =======
+
+The key port gets the largest share because instance fetch is far away.
+
+A budget counts from the mean clock arrival at the block's port registers, not from the
+``clk`` or ``hclk`` pin, since the tree puts the port registers well after the pin. The
+window of arrival times at the port registers relative to the clock pin, per corner, is
+measured after the clock tree is built and given in *Wallaroo-ITU integration notes*.
+A neighbour must budget against that window, not against the pin.
+
+Figures
+=======
+
+========================================  ============  ===========  ====================================
+Figure                                    Limit         Measured     Run
+========================================  ============  ===========  ====================================
+Latency, single ray to w0 (cycles)        120           91           testbench run workload, RTL
+Ray interval, sustained (cycles)          5.0           5.000        testbench run workload, RTL
+Ray interval with key writes (cycles)     5.1 (bench)   5.000        testbench run mixed, RTL, 204
+                                                                     writes among 400 rays
+Tile cells                                26,000 plan   16,663       first tile synthesis
+SLVT share of the tile                    32%           3.6%         first tile synthesis
+========================================  ============  ===========  ====================================
+
+Both runs also reported a failed assertion (``lane_or_result``) in the first clock
+cycle, before the reset had reached the tiles, so neither passes yet.
+Timing, utilization, IR drop, power and the clock arrival window are planned. They come
+from the layout runs.

@@ -4,6 +4,10 @@
 
 #include <stdint.h>
 
+#ifdef __cplusplus
+extern "C" {
+#endif
+
 #define FP32_QNAN 0x7FC00000u
 #define FP32_ONE  0x3F800000u
 
@@ -11,5 +15,9 @@ uint32_t fp32_fma(uint32_t a, uint32_t b, uint32_t c, int negate_product, int ne
 
 float fp32_to_float(uint32_t bits);
 uint32_t fp32_from_float(float value);
+
+#ifdef __cplusplus
+}
+#endif
 
 #endif

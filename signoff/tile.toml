@@ -20,3 +20,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# Tile ports: a tile pin sees up to about 260 um of repeated top wire from the
+# nearest spine stage, about 266 ps at the slow corner, plus derate and skew between levels.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rst_n", "feed_valid", "feed_data*", "pull"]
+input_ns = [0, 0.35]
+
+[[timing.port]]
+name = ["done", "ret_valid", "ret_data*"]
+output_ns = [0, 0.3]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+input_ns = [0, 0.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0, 0.4]

@@ -38,3 +38,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# scan ports, timed in both modes
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+input_ns = [0, 0.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0, 0.4]
+
+# functional ports keep their shares of the period in shift mode
+[[timing.port]]
+name = ["ray_in_*"]
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = ["result_*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["key_*"]
+modes = ["shift"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]

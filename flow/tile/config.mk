@@ -1,0 +1,55 @@
+# Tile partition settings, by stage
+
+TILE_FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TILE_FLOW_DIR)/../..)
+
+export DESIGN_NAME = tile
+export DESIGN_NICKNAME = tile
+export PLATFORM = asap7
+export NUM_CORES = 4
+
+# Netlist and constraints
+# Synthesis runs outside the flow, which only copies its netlist.
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/tile/synth.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tile_func.sdc
+
+# Libraries: SS for setup and FF for hold, RVT first so that flops and clock buffers are RVT
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# The platform sets this list with '=', so the override is needed to add to it.
+# DFFHQx4 has no scan twin, and no sequential cell leaves RVT.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* \
+  DFF*_ASAP7_75t_L SDF*_ASAP7_75t_L ICG*_ASAP7_75t_L \
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+
+# Floorplan
+#
+# The core is 32 bit columns of 37 sites (1.998 um), 63.936 um wide. Synthesis gives
+# 2539 um2, scan flops add 280 um2 (SDFHx1 is 0.073 um2 larger than DFFHQNx1, for 3838
+# flops), and taps, port buffers, the scan_en tree and timing repair in global placement
+# added 121 um2 more in the first placement: 2940 um2. At 58% that needs 5069 um2, or
+# 293.6 rows of 0.27 um: 294 rows, 79.38 um. A margin of 0.54 um at the sides and
+# 1.08 um at the top and bottom keeps the north-edge pins clear of the core.
+export TILE_COLUMNS = 32
+export TILE_COLUMN_SITES = 37
+export DIE_AREA = 0 0 65.016 81.54
+export CORE_AREA = 0.54 1.08 64.476 80.46
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_swap.tcl
+export POST_TAPCELL_TCL = $(TILE_FLOW_DIR)/columns.tcl
+export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TILE_FLOW_DIR)/pins.tcl
+
+# Placement
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/place_report.tcl

@@ -31,16 +31,16 @@ reset-xsim:
 # Scan shift on a stitched tile netlist
 #
 # NETLIST is the tile's structural Verilog or DEF after scan stitching. The chain script traces
-# the chains, writes the testbench and the cell list, and the simulator shifts through them.
-NETLIST ?= build/tile/results/asap7/tile/base/3_3_place_gp.def
-SCAN_NAME := $(basename $(notdir $(NETLIST)))
-SCAN_SHIFT := $(OWN_SIM)/scan/$(SCAN_NAME)
+# the chains and writes the netlist's instance, the patterns and the file list, and the
+# simulator shifts through every chain at once.
+SCAN_SHIFT = $(OWN_SIM)/scan/$(notdir $(NETLIST))
 
 scan-shift-tile:
+	@test -n "$(NETLIST)" || { echo "scan-shift-tile: give the stitched netlist as NETLIST=FILE (.v or .def)"; exit 1; }
 	mkdir -p $(SCAN_SHIFT)
 	python3 signoff/scripts/scan_chains.py --netlist $(NETLIST) --cells $(SIM_CELLS) \
 	  --output $(SCAN_SHIFT) --top tile
-	$(SIM) sim $(SIM_OPTIONS) -nospecify -f $(SCAN_SHIFT)/files.f --top scan_shift_tb \
+	$(SIM) sim $(SIM_OPTIONS) -nospecify +incdir+$(SCAN_SHIFT) -f $(SCAN_SHIFT)/files.f --top scan_shift_tb \
 	  > $(SCAN_SHIFT)/sim.log 2>&1; status=$$?; \
 	  grep -E 'scan_shift|SCAN SHIFT|rror|ssert' $(SCAN_SHIFT)/sim.log | head -40; \
 	  grep -q '^SCAN SHIFT PASS' $(SCAN_SHIFT)/sim.log && [ $$status -eq 0 ] \

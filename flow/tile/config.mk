@@ -28,16 +28,18 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* \
 
 # Floorplan
 #
-# The core is 32 bit columns of 37 sites (1.998 um), 63.936 um wide. Synthesis gives
-# 2539 um2, scan flops add 280 um2 (SDFHx1 is 0.073 um2 larger than DFFHQNx1, for 3838
-# flops), and taps, port buffers, the scan_en tree and timing repair in global placement
-# added 121 um2 more in the first placement: 2940 um2. At 58% that needs 5069 um2, or
-# 293.6 rows of 0.27 um: 294 rows, 79.38 um. A margin of 0.54 um at the sides and
-# 1.08 um at the top and bottom keeps the north-edge pins clear of the core.
+# Synthesis gives 2539 um2, scan flops add 280 um2 (SDFHx1 is 0.073 um2 larger than
+# DFFHQNx1, for 3838 flops), and taps, port buffers, the scan_en tree and timing repair in
+# global placement added 121 um2 more in the first placement: 2940 um2. At 58% that needs
+# 5069 um2. The core is 32 bit columns of 31 sites (1.674 um), 53.568 um wide, so it needs
+# 94.63 um of height, or 351 rows of 0.27 um (94.77 um). The narrow, tall shape lets eight
+# tiles and the center fill a 6:1 die with no empty band under the tiles. A margin of
+# 0.54 um at the sides and 1.08 um at the top and bottom keeps the north-edge pins clear
+# of the core.
 export TILE_COLUMNS = 32
-export TILE_COLUMN_SITES = 37
-export DIE_AREA = 0 0 65.016 81.54
-export CORE_AREA = 0.54 1.08 64.476 80.46
+export TILE_COLUMN_SITES = 31
+export DIE_AREA = 0 0 54.648 96.93
+export CORE_AREA = 0.54 1.08 54.108 95.85
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5

@@ -38,11 +38,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* \
 
 # Floorplan
 #
-# A 6:1 die of 750 x 125 um. The core is 13,869 sites by 455 rows. The top 37 rows
-# (9.99 um) are the spine strip, and the tiles hang from it, 2.088 um apart. Between w0
-# and e0 the center is 216.2 um wide.
-export DIE_AREA = 0 0 750 125
-export CORE_AREA = 0.54 1.08 749.466 123.93
+# A 6:1 die of 684 x 114 um. The tiles (54.648 x 96.93 um) hang from the spine strip,
+# the top 37 rows (9.99 um), 2.088 um apart, which sets the height. Eight tiles take
+# 452 um of the width and leave a center of about 230 um for the seven SRAMs and the
+# top's logic.
+export DIE_AREA = 0 0 684 114
+export CORE_AREA = 0.54 1.08 683.466 112.93
 export SPINE_STRIP_ROWS = 37
 export TILE_CHANNEL = 2.1
 export SRAM_PIN_CHANNEL = 8.0

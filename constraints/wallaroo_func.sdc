@@ -63,7 +63,7 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Scan ports are left free in this mode, so that shift paths are timed and repaired here too.
 # Bits 0 to 19 are tile chains and the core chains on clk, and bit 20 is the fabric chain.
-set core_scan_inputs [get_ports scan_en]
+set core_scan_inputs {}
 set core_scan_outputs {}
 for {set bit 0} {$bit < 20} {incr bit} {
   lappend core_scan_inputs [get_ports "scan_in\[$bit\]"]
@@ -73,8 +73,15 @@ set_input_delay {*}$core -max 400 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 400 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$fabric -max 400 -add_delay [get_ports scan_en]
+
+# scan_en is set by the tester well before the first capture edge and then stays, so it
+# gets only 100 ps of the period outside. It runs about 300 um to the end tiles, whose own
+# scan_en trees take about 340 ps more.
+set_input_delay {*}$core -max 100 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric -max 100 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+
 set_input_delay {*}$fabric -max 400 [get_ports {scan_in[20]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$fabric -max 400 [get_ports {scan_out[20]}]

@@ -37,8 +37,13 @@ name = ["done", "ret_valid", "ret_data*"]
 output_ns = [0, 0.3]
 
 [[timing.port]]
-name = ["scan_en", "scan_in*"]
+name = ["scan_in*"]
 input_ns = [0, 0.4]
+
+# set by the tester long before capture, and held constant in shift mode
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0, 0.1]
 
 [[timing.port]]
 name = ["scan_out*"]

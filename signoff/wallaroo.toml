@@ -41,8 +41,13 @@ reason = "scan chains are stitched by location after the first global placement"
 
 # scan ports, timed in both modes
 [[timing.port]]
-name = ["scan_en", "scan_in*"]
+name = ["scan_in*"]
 input_ns = [0, 0.4]
+
+# set by the tester long before capture, and held constant in shift mode
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0, 0.1]
 
 [[timing.port]]
 name = ["scan_out*"]

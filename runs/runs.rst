@@ -1,0 +1,77 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty. Before the
+clock tree, clocks are ideal and hold is not judged. Area is standard-cell area
+without taps and macros. A dash means the run did not reach that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Sources
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - tile, top
+     - RTL of 4b514ec
+     - synthesis
+     - 0 (tile), -41 (top), estimates
+     - -
+     - -
+     - -
+     - -
+     - 2546 (tile), 5388 (top)
+     - :doc:`r01_first_count`
+   * - r02
+     - tile
+     - 920f0f8
+     - global placement
+     - +24.8
+     - 0
+     - -
+     - -
+     - -
+     - 2940
+     - :doc:`r02_tile_placement`
+   * - r03
+     - top
+     - ad02acb
+     - placement and repair
+     - -38.5 (after repair -28.0)
+     - -119.0
+     - -
+     - 152
+     - -
+     - 6233
+     - :doc:`r03_top_placement`
+   * - r04
+     - tile
+     - f95ccbb
+     - global placement
+     - +31.1
+     - 0
+     - -
+     - -
+     - -
+     - 2962
+     - :doc:`r04_compact_die`
+   * - r05
+     - top
+     - f95ccbb
+     - global placement
+     - -41.6 (functional +66.1)
+     - -141.6
+     - -
+     - -
+     - -
+     - 6029
+     - :doc:`r04_compact_die`

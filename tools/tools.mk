@@ -24,3 +24,20 @@ endef
 define prove
 $(EQUIV) --config $(1)
 endef
+
+# Versions, which the stage stamps count among each stage's settings
+SYNTH_VERSION = $(shell $(SYNTH) --version 2>&1 | head -1)
+PNR_VERSION = $(shell $(PNR) --version 2>&1 | head -1)
+
+# Synthesis as above that also writes the inner stages, which guide the equivalence checker:
+# $(call synthesize_staged,TOP,OUTPUT_DIR,SDC,BLACK_BOXES,FILES)
+# The stages go to OUTPUT_DIR/stages and leave the netlist as it would be without them.
+define synthesize_staged
+rm -rf $(2)/stages
+mkdir -p $(2)
+$(SYNTH) tools/synth_staged.tcl $(2)/stages $(1) $(2) $(3) "$(4)" $(5) > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
+endef
+
+# A script of OpenROAD commands in the place-and-route tool: $(RUN_LAYOUT_TCL) SCRIPT
+# Settings reach the script through the environment, as in the flow.
+RUN_LAYOUT_TCL = $(PNR) -exit -no_init -no_splash -threads 4

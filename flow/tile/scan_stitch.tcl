@@ -133,3 +133,6 @@ foreach {fanout master} {24 BUFx4_ASAP7_75t_R 12 BUFx8_ASAP7_75t_R 12 BUFx12f_AS
 foreach buffer $tree_buffers {
   $buffer setDoNotTouch 1
 }
+
+# The tree's buffers are new instances, so their supply pins join the rails here.
+global_connect

@@ -28,25 +28,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "wallaroo_tb",
-    "files": ["tb/fakeram_256x128.sv", "tb/wallaroo_tb.sv"],
+    "files": [
+      "tb/fakeram_256x128.sv",
+      "tb/wallaroo_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=basic +seed=1",
+      "+test=ordering +seed=2",
+      "+test=mixed +seed=3",
+      "+test=bypass +seed=4",
+      "+test=edges +seed=5",
+      "+test=tiles +seed=6",
+      "+test=ahb +seed=7",
+      "+test=reset +seed=8",
+      "+test=handshake +seed=9"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/itu_model.c",
-  "macros": ["fakeram_256x128", "tile"],
+  "macros": [
+    "fakeram_256x128",
+    "tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/wallaroo/config.mk", "sdc": ["constraints/wallaroo_func.sdc"]},
-  "goal": {"figure": "bench_ray_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/wallaroo/config.mk",
+    "sdc": [
+      "constraints/wallaroo_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ray_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -53,7 +53,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=basic +seed=1",
+      "+test=ordering +seed=2",
+      "+test=mixed +seed=3",
+      "+test=bypass +seed=4",
+      "+test=edges +seed=5",
+      "+test=tiles +seed=6",
+      "+test=ahb +seed=7",
+      "+test=reset +seed=8",
+      "+test=handshake +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

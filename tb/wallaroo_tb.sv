@@ -1,0 +1,1805 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of the instance transform unit
+module wallaroo_tb;
+
+  // vector files
+  localparam int MAX_OPS = 8192;
+  localparam int MAX_RAYS = 8192;
+  localparam int KEY_SPACE = 2048;
+  localparam logic [7:0] OP_KEY = 8'h01;
+  localparam logic [7:0] OP_RAY = 8'h02;
+  localparam string CASE_DIRECTORY = "tests/cases";
+
+  // registers
+  localparam logic [11:0] ADDR_IDENT = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_RAYS_IN = 12'h010;
+  localparam logic [11:0] ADDR_RESULTS_OUT = 12'h014;
+  localparam logic [11:0] ADDR_KEY_WRITES = 12'h018;
+  localparam logic [11:0] ADDR_BYPASS_HITS = 12'h01C;
+  localparam logic [11:0] ADDR_SINGULAR = 12'h020;
+  localparam logic [11:0] ADDR_STALL_CYCLES = 12'h024;
+  localparam logic [31:0] IDENT_VALUE = 32'h4954_5501;
+  localparam logic [31:0] CONTROL_DEFAULT = 32'h0000_0003;
+
+  // limits of the specification
+  localparam int LATENCY_LIMIT = 120;
+  localparam real INTERVAL_LIMIT = 5.0;
+  localparam real MIXED_INTERVAL_LIMIT = 5.1;
+
+  // reset lengths and the cycles a reset needs to reach the ports
+  localparam int CORE_RESET_CYCLES = 32;
+  localparam int FABRIC_RESET_CYCLES = 8;
+  localparam int CORE_RESET_GRACE = 5;
+
+  // AHB-Lite codes
+  localparam logic [1:0] HTRANS_IDLE = 2'b00;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] EXPECT_OKAY = 2'd0;
+  localparam logic [1:0] EXPECT_ERROR = 2'd1;
+  localparam logic [1:0] EXPECT_EITHER = 2'd2;
+
+  // result_ready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+
+  // run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real clk_period = 1.0;
+  real hclk_period = 2.0;
+  real hclk_phase = 0.37;
+
+  // ports
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n;
+  logic hresetn;
+  logic ray_in_valid = 1'b0;
+  logic ray_in_ready;
+  logic [255:0] ray_in_data = '0;
+  logic result_valid;
+  logic result_ready = 1'b0;
+  logic [223:0] result_data;
+  logic key_valid;
+  logic key_ready;
+  logic [10:0] key_addr = '0;
+  logic [127:0] key_data = '0;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = HTRANS_IDLE;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic ahb_hready;
+  logic [31:0] ahb_hwdata = '0;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic scan_en = 1'b0;
+  logic [20:0] scan_in = '0;
+  logic [20:0] scan_out;
+
+  wallaroo dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .ray_in_valid (ray_in_valid),
+    .ray_in_ready (ray_in_ready),
+    .ray_in_data  (ray_in_data),
+    .result_valid (result_valid),
+    .result_ready (result_ready),
+    .result_data  (result_data),
+    .key_valid    (key_valid),
+    .key_ready    (key_ready),
+    .key_addr     (key_addr),
+    .key_data     (key_data),
+    .ahb_hsel     (ahb_hsel),
+    .ahb_haddr    (ahb_haddr),
+    .ahb_htrans   (ahb_htrans),
+    .ahb_hwrite   (ahb_hwrite),
+    .ahb_hsize    (ahb_hsize),
+    .ahb_hready   (ahb_hready),
+    .ahb_hwdata   (ahb_hwdata),
+    .ahb_hrdata   (ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp    (ahb_hresp),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Reporting
+
+  int error_count = 0;
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("BENCH FAIL %s", message);
+    $error("%s", message);
+    if (error_count >= 20) begin
+      $display("BENCH FAIL after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0t] %s: %s", $time, test_name, message);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks and resets
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    hclk_phase = 0.13 + 0.17 * (seed % 9);
+    #(hclk_phase);
+    forever begin
+      #(hclk_period / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // Each reset is asserted by the sequencer at any time and released by its own clock's process after
+  // the set number of edges, so the release lines up with the first transfer offered after it.
+  int unsigned core_asserts = 1;
+  int unsigned core_releases = 0;
+  int unsigned fabric_asserts = 1;
+  int unsigned fabric_releases = 0;
+  int core_reset_length = CORE_RESET_CYCLES;
+  int fabric_reset_length = FABRIC_RESET_CYCLES;
+
+  assign rst_n = (core_asserts == core_releases);
+  assign hresetn = (fabric_asserts == fabric_releases);
+
+  // ---------------------------------------------------------------------------
+  // Scenario files
+
+  logic [263:0] scenario_ops [MAX_OPS];
+  logic [223:0] scenario_results [MAX_RAYS];
+  string scenario_name;
+  int op_total;
+  int ray_total;
+  int op_ray [MAX_OPS];
+  int ray_op [MAX_RAYS];
+
+  // Segments: segment s holds the rays in ops [segment_ray_start, segment_ray_end) and the key writes
+  // that follow them in [segment_ray_end, segment_key_end).
+  int segment_total;
+  int segment_ray_start [MAX_OPS];
+  int segment_ray_end [MAX_OPS];
+  int segment_key_end [MAX_OPS];
+
+  function automatic logic is_key_op(input int index);
+    return scenario_ops[index][263:256] == OP_KEY;
+  endfunction
+
+  function automatic logic [10:0] op_address(input int index);
+    return scenario_ops[index][138:128];
+  endfunction
+
+  function automatic logic [127:0] op_key_data(input int index);
+    return scenario_ops[index][127:0];
+  endfunction
+
+  function automatic logic [7:0] op_slot(input int index);
+    return scenario_ops[index][231:224];
+  endfunction
+
+  task automatic load_scenario(input string name);
+    string ops_path;
+    string results_path;
+    int file;
+    int segment;
+
+    scenario_name = name;
+    ops_path = {CASE_DIRECTORY, "/", name, ".hex"};
+    results_path = {CASE_DIRECTORY, "/", name, "_results.hex"};
+    foreach (scenario_ops[i]) scenario_ops[i] = '0;
+    foreach (scenario_results[i]) scenario_results[i] = '1;
+
+    file = $fopen(ops_path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", ops_path));
+      return;
+    end
+    $fclose(file);
+    file = $fopen(results_path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", results_path));
+      return;
+    end
+    $fclose(file);
+    $readmemh(ops_path, scenario_ops);
+    $readmemh(results_path, scenario_results);
+
+    // operations end at the first empty line of the array
+    op_total = 0;
+    ray_total = 0;
+    while (op_total < MAX_OPS && scenario_ops[op_total][263:256] != 8'h00) begin
+      if (scenario_ops[op_total][263:256] == OP_RAY) begin
+        op_ray[op_total] = ray_total;
+        ray_op[ray_total] = op_total;
+        ray_total++;
+      end else if (scenario_ops[op_total][263:256] == OP_KEY) begin
+        op_ray[op_total] = -1;
+      end else begin
+        fail($sformatf("%s line %0d: unknown operation %02h", ops_path, op_total, scenario_ops[op_total][263:256]));
+        return;
+      end
+      op_total++;
+    end
+    if (op_total == MAX_OPS) begin
+      fail($sformatf("%s holds more than %0d operations", ops_path, MAX_OPS - 1));
+      return;
+    end
+    for (int i = op_total; i < MAX_OPS; i++) begin
+      if (scenario_ops[i] !== '0) begin
+        fail($sformatf("%s: operation %0d follows an empty one", ops_path, i));
+        return;
+      end
+    end
+    for (int n = 0; n < ray_total; n++) begin
+      if ($isunknown(scenario_results[n]) || scenario_results[n][223:217] != 7'd0) begin
+        fail($sformatf("%s: result %0d is missing or malformed", results_path, n));
+        return;
+      end
+    end
+    if (ray_total < MAX_RAYS && scenario_results[ray_total] !== '1) begin
+      fail($sformatf("%s holds more results than %s has rays (%0d)", results_path, ops_path, ray_total));
+      return;
+    end
+
+    segment = 0;
+    segment_ray_start[0] = 0;
+    for (int i = 0; i < op_total;) begin
+      segment_ray_start[segment] = i;
+      while (i < op_total && !is_key_op(i)) i++;
+      segment_ray_end[segment] = i;
+      while (i < op_total && is_key_op(i)) i++;
+      segment_key_end[segment] = i;
+      segment++;
+    end
+    segment_total = segment;
+    note($sformatf("loaded %s: %0d operations, %0d rays, %0d segments", name, op_total, ray_total, segment_total));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Key memory as the bench has written it
+
+  logic [127:0] shadow_data [KEY_SPACE];
+  bit shadow_known [KEY_SPACE];
+  int shadow_pending [KEY_SPACE];
+  longint shadow_accepted [KEY_SPACE];
+  logic [127:0] target_data [KEY_SPACE];
+  bit target_known [KEY_SPACE];
+  int written_addresses [$];
+
+  initial begin
+    foreach (shadow_known[a]) begin
+      shadow_known[a] = 0;
+      shadow_pending[a] = 0;
+      shadow_accepted[a] = 0;
+    end
+  end
+
+  // Descriptor rows ignore index bit 8, so both forms of a descriptor address map to one entry.
+  function automatic int key_index(input logic [10:0] address);
+    if (address[10:9] == 2'd3) begin
+      return int'({2'b11, 1'b0, address[7:0]});
+    end
+    return int'(address);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Ray and key traffic
+
+  typedef struct packed {
+    logic         is_key;
+    logic         pair;
+    logic [15:0]  gap;
+    logic [31:0]  number;
+    logic [255:0] ray;
+    logic [10:0]  address;
+    logic [127:0] data;
+    logic [223:0] expected;
+  } item_t;
+
+  typedef struct packed {
+    logic [223:0] expected;
+    logic [31:0]  number;
+    logic [63:0]  accepted;
+  } expect_t;
+
+  item_t offers [$];
+  expect_t expects [$];
+
+  longint cycle = 0;
+  int idle_left = 0;
+  bit head_loaded = 0;
+  logic key_offer = 1'b0;
+  logic key_pair = 1'b0;
+  bit randomize_idle_data = 1;
+
+  // A key write offered with a ray is withheld unless the ray is taken in the same cycle, so the write
+  // never overtakes the ray.
+  assign key_valid = key_offer && (!key_pair || (ray_in_valid && (ray_in_ready === 1'b1)));
+
+  // core reset state seen by the bench
+  int core_low_edges = 0;
+  bit core_judged = 0;
+  int core_flushes = 0;
+  bit ready_seen = 0;
+
+  // counters the unit should hold, since the last core reset
+  bit counting = 1;
+  int unsigned count_rays = 0;
+  int unsigned count_results = 0;
+  int unsigned count_keys = 0;
+  int unsigned count_singular = 0;
+  int unsigned count_stalls = 0;
+  int unsigned count_stalls_after_ready = 0;
+  int unsigned rays_total = 0;
+  int unsigned results_total = 0;
+
+  // result port
+  int ready_mode = READY_ALWAYS;
+  int ready_percent = 70;
+  int long_stall_permille = 0;
+  int long_stall_min = 100;
+  int long_stall_max = 400;
+  int stall_left = 0;
+  bit hold_pending = 0;
+  logic [223:0] hold_data;
+  longint last_latency = 0;
+  bit record_results = 0;
+  longint result_cycles [$];
+  longint watchdog_cycles = 200000;
+
+  function automatic logic [255:0] random_bits();
+    logic [255:0] value;
+    for (int w = 0; w < 8; w++) value[32 * w +: 32] = $urandom;
+    return value;
+  endfunction
+
+  function automatic void report_result(input expect_t entry, input logic [223:0] got);
+    string fields;
+    string names [8];
+    names = '{"origin x", "origin y", "origin z", "direction x", "direction y", "direction z", "tag", "flags"};
+    fields = "";
+    for (int w = 0; w < 6; w++) begin
+      if (got[32 * w +: 32] !== entry.expected[32 * w +: 32]) begin
+        fields = {fields, $sformatf(" %s %08h (expected %08h)", names[w], got[32 * w +: 32], entry.expected[32 * w +: 32])};
+      end
+    end
+    if (got[215:192] !== entry.expected[215:192]) begin
+      fields = {fields, $sformatf(" tag %06h (expected %06h)", got[215:192], entry.expected[215:192])};
+    end
+    if (got[223:216] !== entry.expected[223:216]) begin
+      fields = {fields, $sformatf(" singular and reserved %02h (expected %02h)", got[223:216], entry.expected[223:216])};
+    end
+    fail($sformatf("%s ray %0d (tag %06h, accepted in cycle %0d): result differs:%s", scenario_name, entry.number,
+                   entry.expected[215:192], entry.accepted, fields));
+  endfunction
+
+  // Everything on clk lives in one process, so that sampling, checking and driving keep one order.
+  always @(posedge clk) begin : core_side
+    logic ray_taken;
+    logic key_taken;
+    logic result_taken;
+    logic releasing;
+    item_t head;
+    expect_t entry;
+    int index;
+
+    cycle = cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // core reset
+    releasing = 1'b0;
+    if (rst_n == 1'b0) begin
+      core_low_edges++;
+      if (core_low_edges == core_reset_length) begin
+        core_releases <= core_releases + 1;
+        releasing = 1'b1;
+      end
+    end else begin
+      core_low_edges = 0;
+    end
+
+    ray_taken = ray_in_valid && (ray_in_ready === 1'b1);
+    key_taken = key_valid && (key_ready === 1'b1);
+    result_taken = core_judged && (result_valid === 1'b1) && result_ready;
+
+    if (core_judged && rst_n == 1'b1) begin
+      if ($isunknown(ray_in_ready) || $isunknown(key_ready) || $isunknown(result_valid)) begin
+        fail("ray_in_ready, key_ready or result_valid is unknown after reset");
+      end
+    end
+
+    // handshakes
+    if (ray_taken) begin
+      head = offers.pop_front();
+      if (head.is_key) fail("bench: a ray was taken while a key write led the queue");
+      entry.expected = head.expected;
+      entry.number = head.number;
+      entry.accepted = cycle;
+      expects.push_back(entry);
+      head_loaded = 0;
+      rays_total++;
+      if (counting) count_rays++;
+    end
+    if (key_taken) begin
+      head = offers.pop_front();
+      if (!head.is_key) fail("bench: a key write was taken while a ray led the queue");
+      index = key_index(head.address);
+      shadow_pending[index]--;
+      shadow_accepted[index] = cycle;
+      head_loaded = 0;
+      if (counting) count_keys++;
+    end
+    if (rst_n == 1'b1 && ray_in_valid && ray_in_ready === 1'b0) begin
+      if (counting) begin
+        count_stalls++;
+        if (ready_seen) count_stalls_after_ready++;
+      end
+    end
+    if (rst_n == 1'b1 && ray_in_ready === 1'b1) ready_seen = 1;
+
+    // results
+    if (result_taken) begin
+      if (expects.size() == 0) begin
+        fail($sformatf("result with tag %06h came out with no ray in flight", result_data[215:192]));
+      end else begin
+        entry = expects.pop_front();
+        if (result_data !== entry.expected) report_result(entry, result_data);
+        last_latency = cycle - longint'(entry.accepted);
+        if (record_results) result_cycles.push_back(cycle);
+        results_total++;
+        if (counting) begin
+          count_results++;
+          if (entry.expected[216]) count_singular++;
+        end
+      end
+    end
+    if (hold_pending && rst_n == 1'b1) begin
+      if (result_valid !== 1'b1) fail("result_valid fell before result_ready took the result");
+      else if (result_data !== hold_data) fail("result_data changed while result_valid waited for result_ready");
+    end
+    hold_pending = core_judged && rst_n == 1'b1 && (result_valid === 1'b1) && !result_ready;
+    hold_data = result_data;
+
+    // reset flush: results still handed over before the reset reached the port were checked above
+    if (rst_n == 1'b0 && core_low_edges == CORE_RESET_GRACE) begin
+      foreach (offers[i]) begin
+        if (offers[i].is_key) shadow_pending[key_index(offers[i].address)]--;
+      end
+      offers.delete();
+      expects.delete();
+      head_loaded = 0;
+      idle_left = 0;
+      hold_pending = 0;
+      ready_seen = 0;
+      count_rays = 0;
+      count_results = 0;
+      count_keys = 0;
+      count_singular = 0;
+      count_stalls = 0;
+      count_stalls_after_ready = 0;
+      // a write still on its way may or may not have reached its macro
+      for (int a = 0; a < KEY_SPACE; a++) begin
+        if (shadow_pending[a] != 0 || cycle - shadow_accepted[a] < 200) shadow_known[a] = 0;
+        shadow_pending[a] = 0;
+      end
+      core_judged = 1;
+      core_flushes++;
+    end
+    if (rst_n == 1'b0 && core_low_edges > CORE_RESET_GRACE && core_judged) begin
+      if (ray_in_ready !== 1'b0 || key_ready !== 1'b0 || result_valid !== 1'b0) begin
+        fail($sformatf("ray_in_ready %b, key_ready %b, result_valid %b while the core is in reset", ray_in_ready,
+                       key_ready, result_valid));
+      end
+    end
+
+    // next offer
+    ray_in_valid <= 1'b0;
+    key_offer <= 1'b0;
+    key_pair <= 1'b0;
+    if (randomize_idle_data) begin
+      ray_in_data <= random_bits();
+      key_addr <= 11'($urandom);
+      key_data <= random_bits();
+    end
+    if ((rst_n == 1'b1 || releasing) && core_judged && offers.size() > 0) begin
+      if (!head_loaded) begin
+        idle_left = offers[0].pair ? 0 : int'(offers[0].gap);
+        head_loaded = 1;
+      end
+      if (idle_left > 0) begin
+        idle_left--;
+      end else if (!offers[0].is_key) begin
+        ray_in_valid <= 1'b1;
+        ray_in_data <= offers[0].ray;
+        if (offers.size() > 1 && offers[1].is_key && offers[1].pair) begin
+          key_offer <= 1'b1;
+          key_pair <= 1'b1;
+          key_addr <= offers[1].address;
+          key_data <= offers[1].data;
+        end
+      end else begin
+        key_offer <= 1'b1;
+        key_addr <= offers[0].address;
+        key_data <= offers[0].data;
+      end
+    end
+
+    // result_ready
+    case (ready_mode)
+      READY_ALWAYS: result_ready <= 1'b1;
+      READY_LOW: result_ready <= 1'b0;
+      default: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          result_ready <= 1'b0;
+        end else if (long_stall_permille > 0 && $urandom_range(999) < long_stall_permille) begin
+          stall_left = $urandom_range(long_stall_max, long_stall_min);
+          result_ready <= 1'b0;
+        end else begin
+          result_ready <= ($urandom_range(99) < ready_percent);
+        end
+      end
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Traffic helpers
+
+  task automatic queue_ray(input int number, input int gap);
+    item_t item;
+    item = '0;
+    item.is_key = 1'b0;
+    item.gap = 16'(gap);
+    item.number = number;
+    item.ray = scenario_ops[ray_op[number]][255:0];
+    item.expected = scenario_results[number];
+    offers.push_back(item);
+  endtask
+
+  task automatic queue_key(input logic [10:0] address, input logic [127:0] data, input int gap, input bit pair);
+    item_t item;
+    int index;
+    item = '0;
+    item.is_key = 1'b1;
+    item.pair = pair;
+    item.gap = 16'(gap);
+    item.address = address;
+    item.data = data;
+    offers.push_back(item);
+    index = key_index(address);
+    if (!shadow_known[index]) written_addresses.push_back(index);
+    shadow_data[index] = data;
+    shadow_known[index] = 1;
+    shadow_pending[index]++;
+  endtask
+
+  // A key write may pair with the ray before it, which the ordering rule puts first.
+  task automatic queue_op(input int index, input int gap, input bit pair);
+    if (is_key_op(index)) begin
+      queue_key(op_address(index), op_key_data(index), gap, pair && index > 0 && !is_key_op(index - 1));
+    end else begin
+      queue_ray(op_ray[index], gap);
+    end
+  endtask
+
+  function automatic int random_gap(input int zero_percent, input int short_max, input int long_max);
+    int roll;
+    roll = $urandom_range(99);
+    if (roll < zero_percent) return 0;
+    if (roll < zero_percent + (100 - zero_percent) * 3 / 4) return $urandom_range(short_max, 1);
+    return $urandom_range(long_max, short_max);
+  endfunction
+
+  task automatic play(input int first, input int last, input int zero_percent, input int long_max,
+                      input int pair_percent);
+    for (int i = first; i < last; i++) begin
+      queue_op(i, random_gap(zero_percent, 3, long_max), $urandom_range(99) < pair_percent);
+    end
+  endtask
+
+  task automatic clk_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic hclk_cycles(input int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  task automatic wait_drained(input string label, input int timeout);
+    int waited;
+    waited = 0;
+    while (offers.size() != 0 || expects.size() != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: %0d operations not taken and %0d results missing after %0d cycles", label, offers.size(),
+                       expects.size(), timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Memories back to the state in which the rays of a segment were generated. Addresses that the
+  // scenario had not written by then are left alone, because no ray of the segment reads them.
+  task automatic restore_segment(input int segment);
+    int limit;
+    limit = segment_ray_start[segment];
+    foreach (target_known[a]) target_known[a] = 0;
+    for (int i = 0; i < limit; i++) begin
+      if (is_key_op(i)) begin
+        target_data[key_index(op_address(i))] = op_key_data(i);
+        target_known[key_index(op_address(i))] = 1;
+      end
+    end
+    for (int a = 0; a < KEY_SPACE; a++) begin
+      if (target_known[a] && (!shadow_known[a] || shadow_data[a] !== target_data[a])) begin
+        queue_key(11'(a), target_data[a], 0, 0);
+      end
+    end
+  endtask
+
+  function automatic int segment_rays(input int segment);
+    return segment_ray_end[segment] - segment_ray_start[segment];
+  endfunction
+
+  function automatic int segment_ray(input int segment, input int unsigned pick);
+    return op_ray[segment_ray_start[segment] + int'(pick % segment_rays(segment))];
+  endfunction
+
+  function automatic int largest_segment();
+    int best;
+    best = 0;
+    for (int s = 1; s < segment_total; s++) begin
+      if (segment_rays(s) > segment_rays(best)) best = s;
+    end
+    return best;
+  endfunction
+
+  // A write that restores what a memory already holds changes no result but still clears bypass slots.
+  task automatic queue_refresh(input int gap, input bit pair);
+    int index;
+    index = written_addresses[$urandom_range(written_addresses.size() - 1)];
+    if (shadow_known[index]) queue_key(11'(index), shadow_data[index], gap, pair);
+  endtask
+
+  task automatic wait_core_ready(input string label);
+    int waited;
+    waited = 0;
+    while (!(rst_n == 1'b1 && core_judged && ray_in_ready === 1'b1 && key_ready === 1'b1)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%s: ray_in_ready and key_ready still low %0d cycles after reset", label, waited));
+        return;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master, with a second slave on the bus that inserts wait states
+
+  typedef struct packed {
+    logic        other;
+    logic        idle;
+    logic [11:0] address;
+    logic        write;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+    logic [7:0]  other_waits;
+    logic [1:0]  expect_response;
+    logic        allow_waits;
+    logic [31:0] read_mask;
+    logic [31:0] read_value;
+  } transfer_t;
+
+  typedef struct packed {
+    logic        aborted;
+    logic        error;
+    logic [31:0] rdata;
+    logic [15:0] waits;
+  } response_t;
+
+  transfer_t ahb_pending [$];
+  response_t ahb_responses [$];
+  int ahb_expected = 0;
+
+  logic address_valid = 1'b0;
+  transfer_t address_phase;
+  logic [1:0] data_owner = 2'd0;
+  transfer_t data_phase;
+  int data_waits = 0;
+  int data_error_cycles = 0;
+  logic data_last_error = 1'b0;
+  int other_left = 0;
+  logic other_ready = 1'b1;
+  int fabric_low_edges = 0;
+  bit fabric_judged = 0;
+  int fabric_flushes = 0;
+  longint hcycle = 0;
+
+  assign ahb_hready = (data_owner == 2'd1) ? ahb_hreadyout : ((data_owner == 2'd2) ? other_ready : 1'b1);
+
+  function automatic string transfer_text(input transfer_t t);
+    return $sformatf("%s of %03h (size %0d)", t.write ? "write" : "read", t.address, t.size);
+  endfunction
+
+  function automatic void drive_address(input logic valid, input transfer_t t);
+    if (valid && !t.idle) begin
+      ahb_hsel <= !t.other;
+      ahb_haddr <= t.address;
+      ahb_htrans <= HTRANS_NONSEQ;
+      ahb_hwrite <= t.write;
+      ahb_hsize <= t.size;
+    end else begin
+      ahb_hsel <= valid && t.idle;
+      ahb_haddr <= 12'($urandom);
+      ahb_htrans <= HTRANS_IDLE;
+      ahb_hwrite <= 1'($urandom);
+      ahb_hsize <= 3'd2;
+    end
+  endfunction
+
+  function automatic void abort_transfer(input transfer_t t);
+    response_t response;
+    if (!t.other && !t.idle) begin
+      response = '0;
+      response.aborted = 1'b1;
+      ahb_responses.push_back(response);
+    end
+  endfunction
+
+  function automatic void finish_data_phase();
+    response_t response;
+    logic error;
+    error = (ahb_hresp === 1'b1);
+    if ($isunknown(ahb_hresp)) fail($sformatf("ahb_hresp unknown at the end of %s", transfer_text(data_phase)));
+    if (data_phase.idle) begin
+      if (error || data_waits != 0) fail("an IDLE transfer got a wait state or an ERROR response");
+      return;
+    end
+    if (error) begin
+      if (data_phase.expect_response == EXPECT_OKAY) fail($sformatf("ERROR response to %s", transfer_text(data_phase)));
+      if (data_error_cycles != 1 || !data_last_error) begin
+        fail($sformatf("ERROR response to %s is not two cycles with ahb_hreadyout low in the first",
+                       transfer_text(data_phase)));
+      end
+      if (!data_phase.allow_waits && data_waits != 1) begin
+        fail($sformatf("ERROR response to %s took %0d wait states", transfer_text(data_phase), data_waits));
+      end
+    end else begin
+      if (data_phase.expect_response == EXPECT_ERROR) begin
+        fail($sformatf("OKAY response to %s, ERROR expected", transfer_text(data_phase)));
+      end
+      if (data_error_cycles != 0) fail($sformatf("ahb_hresp high in a wait state of %s", transfer_text(data_phase)));
+      if (!data_phase.allow_waits && data_waits != 0) begin
+        fail($sformatf("%s took %0d wait states", transfer_text(data_phase), data_waits));
+      end
+      if (!data_phase.write) begin
+        if ($isunknown(ahb_hrdata)) begin
+          fail($sformatf("ahb_hrdata unknown for %s", transfer_text(data_phase)));
+        end else if (((ahb_hrdata ^ data_phase.read_value) & data_phase.read_mask) != 0) begin
+          fail($sformatf("%s returned %08h, expected %08h under mask %08h", transfer_text(data_phase), ahb_hrdata,
+                         data_phase.read_value, data_phase.read_mask));
+        end
+      end
+    end
+    response.aborted = 1'b0;
+    response.error = error;
+    response.rdata = ahb_hrdata;
+    response.waits = 16'(data_waits);
+    ahb_responses.push_back(response);
+  endfunction
+
+  always @(posedge hclk) begin : fabric_side
+    logic ready_now;
+
+    hcycle = hcycle + 1;
+    if (hresetn == 1'b0) begin
+      fabric_low_edges++;
+      if (fabric_low_edges == 2) begin
+        if (address_valid) abort_transfer(address_phase);
+        if (data_owner == 2'd1) abort_transfer(data_phase);
+        foreach (ahb_pending[i]) abort_transfer(ahb_pending[i]);
+        ahb_pending.delete();
+        address_valid = 1'b0;
+        data_owner = 2'd0;
+        other_ready <= 1'b1;
+        drive_address(1'b0, address_phase);
+        fabric_judged = 1;
+        fabric_flushes++;
+      end
+      if (fabric_low_edges == fabric_reset_length) begin
+        // the first transfer after the reset is offered in the cycle in which hresetn rises
+        fabric_releases <= fabric_releases + 1;
+        if (ahb_pending.size() > 0) begin
+          address_phase = ahb_pending.pop_front();
+          address_valid = 1'b1;
+        end
+        drive_address(address_valid, address_phase);
+      end
+    end else if (fabric_judged) begin
+      fabric_low_edges = 0;
+      ready_now = (ahb_hready === 1'b1);
+      if (data_owner == 2'd1) begin
+        if ($isunknown(ahb_hreadyout)) fail("ahb_hreadyout unknown in a data phase");
+        if (ready_now) begin
+          finish_data_phase();
+        end else begin
+          data_waits++;
+          data_last_error = (ahb_hresp === 1'b1);
+          if (ahb_hresp === 1'b1) data_error_cycles++;
+          if (data_waits > 64) begin
+            fail($sformatf("%s held for 64 cycles", transfer_text(data_phase)));
+            data_owner = 2'd0;
+            ahb_responses.push_back('0);
+          end
+        end
+      end
+      if (ready_now) begin
+        data_owner = 2'd0;
+        if (address_valid) begin
+          data_phase = address_phase;
+          data_owner = address_phase.other ? 2'd2 : 2'd1;
+          data_waits = 0;
+          data_error_cycles = 0;
+          data_last_error = 1'b0;
+          ahb_hwdata <= address_phase.wdata;
+          if (address_phase.other) begin
+            other_left = int'(address_phase.other_waits);
+            other_ready <= (other_left == 0);
+          end
+        end else begin
+          ahb_hwdata <= $urandom;
+        end
+        address_valid = 1'b0;
+        if (ahb_pending.size() > 0) begin
+          address_phase = ahb_pending.pop_front();
+          address_valid = 1'b1;
+        end
+        drive_address(address_valid, address_phase);
+      end else if (data_owner == 2'd2) begin
+        other_left--;
+        other_ready <= (other_left <= 0);
+      end
+    end
+  end
+
+  // transfer builders
+  function automatic transfer_t ahb_transfer(input logic [11:0] address, input logic write, input logic [31:0] wdata,
+                                             input logic [1:0] expect_response);
+    transfer_t t;
+    t = '0;
+    t.address = address;
+    t.write = write;
+    t.size = 3'd2;
+    t.wdata = wdata;
+    t.expect_response = expect_response;
+    return t;
+  endfunction
+
+  function automatic transfer_t other_transfer(input int waits);
+    transfer_t t;
+    t = '0;
+    t.other = 1'b1;
+    t.address = ADDR_CONTROL;
+    t.write = 1'b1;
+    t.size = 3'd2;
+    t.wdata = 32'h0;
+    t.other_waits = 8'(waits);
+    return t;
+  endfunction
+
+  function automatic transfer_t idle_transfer();
+    transfer_t t;
+    t = '0;
+    t.idle = 1'b1;
+    return t;
+  endfunction
+
+  task automatic ahb_push(input transfer_t t);
+    if (!t.other && !t.idle) ahb_expected++;
+    ahb_pending.push_back(t);
+  endtask
+
+  task automatic ahb_wait(input string label);
+    int waited;
+    waited = 0;
+    while (ahb_responses.size() < ahb_expected) begin
+      @(posedge hclk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%s: AHB transfers not finished", label));
+        return;
+      end
+    end
+  endtask
+
+  task automatic ahb_begin();
+    @(negedge hclk);
+    ahb_responses.delete();
+    ahb_expected = 0;
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
+    ahb_begin();
+    ahb_push(ahb_transfer(address, 1'b0, 32'h0, EXPECT_EITHER));
+    ahb_wait($sformatf("read of %03h", address));
+    data = ahb_responses[0].rdata;
+    error = ahb_responses[0].error;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] value, input logic [1:0] expect_response);
+    ahb_begin();
+    ahb_push(ahb_transfer(address, 1'b1, value, expect_response));
+    ahb_wait($sformatf("write of %03h", address));
+  endtask
+
+  task automatic ahb_check(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
+                           input string label);
+    transfer_t t;
+    ahb_begin();
+    t = ahb_transfer(address, 1'b0, 32'h0, EXPECT_OKAY);
+    t.read_value = value;
+    t.read_mask = mask;
+    ahb_push(t);
+    ahb_wait(label);
+  endtask
+
+  function automatic logic [11:0] unmapped_address();
+    logic [11:0] address;
+    do begin
+      address = {12'($urandom_range(4095)) & 12'hFFC};
+    end while (address <= ADDR_STATUS || (address >= ADDR_RAYS_IN && address <= ADDR_STALL_CYCLES));
+    return address;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Register checks
+
+  task automatic set_control(input logic [31:0] value);
+    ahb_write(ADDR_CONTROL, value, EXPECT_OKAY);
+    counting = value[1];
+    hclk_cycles(8);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+    logic error;
+    ahb_read(address, value, error);
+    if (error) fail($sformatf("ERROR response reading %03h", address));
+  endtask
+
+  // Counter reads follow the copy across the clocks, so they wait for the traffic to settle first.
+  task automatic check_counters(input string label, input bit stalls_exact, input int hits_expected);
+    logic [31:0] value;
+    clk_cycles(40);
+    hclk_cycles(12);
+    read_register(ADDR_RAYS_IN, value);
+    if (value != count_rays) fail($sformatf("%s: RAYS_IN %0d, expected %0d", label, value, count_rays));
+    read_register(ADDR_RESULTS_OUT, value);
+    if (value != count_results) fail($sformatf("%s: RESULTS_OUT %0d, expected %0d", label, value, count_results));
+    read_register(ADDR_KEY_WRITES, value);
+    if (value != count_keys) fail($sformatf("%s: KEY_WRITES %0d, expected %0d", label, value, count_keys));
+    read_register(ADDR_SINGULAR, value);
+    if (value != count_singular) fail($sformatf("%s: SINGULAR %0d, expected %0d", label, value, count_singular));
+    read_register(ADDR_STALL_CYCLES, value);
+    if (stalls_exact && value != count_stalls) begin
+      fail($sformatf("%s: STALL_CYCLES %0d, expected %0d", label, value, count_stalls));
+    end
+    if (!stalls_exact && (value < count_stalls_after_ready || value > count_stalls)) begin
+      fail($sformatf("%s: STALL_CYCLES %0d, expected %0d to %0d", label, value, count_stalls_after_ready,
+                     count_stalls));
+    end
+    read_register(ADDR_BYPASS_HITS, value);
+    if (hits_expected >= 0 && value != hits_expected) begin
+      fail($sformatf("%s: BYPASS_HITS %0d, expected %0d", label, value, hits_expected));
+    end
+    if (value > count_rays) fail($sformatf("%s: BYPASS_HITS %0d above RAYS_IN %0d", label, value, count_rays));
+    note($sformatf("%s: counters rays %0d, results %0d, keys %0d, singular %0d, stalls %0d, hits %0d", label,
+                   count_rays, count_results, count_keys, count_singular, count_stalls, value));
+  endtask
+
+  // The slot of the ray is cleared by rewriting its descriptor, then the ray is sent again and again with
+  // room for each fill to land: the first is a miss and every later one a keyframe hit.
+  task automatic bypass_probe(input int number, input int repeats, input bit enabled);
+    logic [31:0] earlier;
+    logic [31:0] later;
+    int index;
+    index = key_index({2'b11, 1'b0, scenario_ops[ray_op[number]][231:224]});
+    if (!shadow_known[index]) begin
+      fail($sformatf("bypass probe: descriptor of slot %0d unknown", index & 255));
+      return;
+    end
+    wait_drained("bypass probe", 2000);
+    clk_cycles(30);
+    read_register(ADDR_BYPASS_HITS, earlier);
+    queue_key(11'(index), shadow_data[index], 0, 0);
+    for (int n = 0; n < repeats; n++) queue_ray(number, 24);
+    wait_drained("bypass probe", 4000);
+    clk_cycles(40);
+    hclk_cycles(12);
+    read_register(ADDR_BYPASS_HITS, later);
+    if (later - earlier != (enabled ? repeats - 1 : 0)) begin
+      fail($sformatf("bypass probe with BYPASS_EN %0d: %0d hits for %0d spaced repeats of %s ray %0d, expected %0d",
+                     enabled, later - earlier, repeats, scenario_name, number, enabled ? repeats - 1 : 0));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  task automatic assert_core_reset(input int length);
+    core_reset_length = length;
+    core_asserts++;
+  endtask
+
+  task automatic assert_fabric_reset(input int length);
+    fabric_reset_length = length;
+    fabric_asserts++;
+  endtask
+
+  // waits until the bench has dropped the traffic of the core reset in progress
+  task automatic wait_core_flush(input int flushes);
+    while (core_flushes < flushes) @(posedge clk);
+  endtask
+
+  task automatic wait_fabric_flush(input int flushes);
+    while (fabric_flushes < flushes) @(posedge hclk);
+  endtask
+
+  task automatic start_run();
+    wait_core_flush(1);
+    wait_fabric_flush(1);
+    wait_core_ready("first reset");
+    while (!hresetn) @(posedge hclk);
+    hclk_cycles(4);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  task automatic run_workload();
+    int first_ray;
+    int count;
+    int first;
+    int last;
+    real interval;
+
+    load_scenario("workload");
+    randomize_idle_data = 0;
+    ready_mode = READY_ALWAYS;
+    first_ray = 0;
+    while (first_ray < op_total && is_key_op(first_ray)) first_ray++;
+    play(0, first_ray, 100, 0, 0);
+    wait_drained("workload keys", 4000);
+    clk_cycles(20);
+
+    // one ray alone
+    queue_op(first_ray, 0, 0);
+    wait_drained("workload single ray", 2000);
+    $display("FIGURE latency_cycles %0d", last_latency);
+    if (last_latency > LATENCY_LIMIT) begin
+      fail($sformatf("latency %0d cycles, the limit is %0d", last_latency, LATENCY_LIMIT));
+    end
+    clk_cycles(10);
+
+    // sustained stream with the result port always ready
+    result_cycles.delete();
+    record_results = 1;
+    play(first_ray + 1, op_total, 100, 0, 0);
+    wait_drained("workload stream", 20000);
+    record_results = 0;
+    count = result_cycles.size();
+    if (count < 64) begin
+      fail($sformatf("workload stream of %0d results is too short to measure", count));
+      return;
+    end
+    first = count / 4;
+    last = (3 * count) / 4;
+    interval = real'(result_cycles[last] - result_cycles[first]) / real'(last - first);
+    $display("FIGURE ray_interval_cycles %0.3f", interval);
+    if (interval > INTERVAL_LIMIT) begin
+      fail($sformatf("ray interval %0.3f cycles, the limit is %0.1f", interval, INTERVAL_LIMIT));
+    end
+    check_counters("workload", 1, -1);
+  endtask
+
+  task automatic run_basic();
+    int pool;
+    int accepted;
+
+    load_scenario("basic");
+
+    // random gaps and pairs, random result_ready with long stalls
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    long_stall_permille = 8;
+    long_stall_min = 100;
+    long_stall_max = 500;
+    play(0, op_total, 50, 30, 30);
+    wait_drained("basic", 40000);
+    check_counters("basic", 1, -1);
+
+    // a long stall of the result port fills every buffer, and ray_in_ready must fall
+    pool = largest_segment();
+    ready_mode = READY_LOW;
+    clk_cycles(2);
+    accepted = int'(rays_total);
+    for (int n = 0; n < 80; n++) queue_ray(segment_ray(pool, n), 0);
+    clk_cycles(800);
+    if (ray_in_ready !== 1'b0) fail("ray_in_ready still high after 800 cycles with result_ready low");
+    note($sformatf("%0d rays taken while results were held", int'(rays_total) - accepted));
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    long_stall_permille = 0;
+    wait_drained("basic after the long stall", 20000);
+
+    // result_ready toggling at random under a dense stream
+    for (int n = 0; n < 120; n++) queue_ray(segment_ray(pool, $urandom), 0);
+    wait_drained("basic dense", 20000);
+    ready_mode = READY_ALWAYS;
+    check_counters("basic end", 1, -1);
+  endtask
+
+  // One boundary of the ordering scenario: a ray of segment s, the writes that end s accepted `delay`
+  // cycles after it (0: in the same cycle), then a stream of rays of segment s + 1.
+  task automatic ordering_case(input int segment, input int delay, input bit back_pressure);
+    int chosen;
+    int next_first;
+    restore_segment(segment);
+    next_first = segment_ray_start[segment + 1];
+    chosen = segment_ray_end[segment] - 1;
+    for (int i = segment_ray_start[segment]; i < segment_ray_end[segment]; i++) begin
+      if (op_slot(i) == op_slot(next_first)) chosen = i;
+    end
+    if (back_pressure) begin
+      for (int n = 0; n < 24; n++) queue_ray(segment_ray(segment, $urandom), 0);
+      queue_ray(op_ray[chosen], 0);
+    end else begin
+      queue_ray(op_ray[chosen], 6);
+    end
+    for (int i = segment_ray_end[segment]; i < segment_key_end[segment]; i++) begin
+      if (i == segment_ray_end[segment]) queue_op(i, delay == 0 ? 0 : delay - 1, delay == 0);
+      else queue_op(i, 0, 0);
+    end
+    for (int n = 0; n < 8; n++) queue_ray(segment_ray(segment + 1, n), 0);
+  endtask
+
+  task automatic run_ordering();
+    int boundaries [$];
+
+    load_scenario("ordering");
+
+    // the file as it stands, dense, writes paired with the ray before them where possible
+    ready_mode = READY_ALWAYS;
+    play(0, op_total, 80, 4, 50);
+    wait_drained("ordering dense", 20000);
+    check_counters("ordering dense", 1, -1);
+
+    // every boundary between rays, writes and rays, with the write swept across the ray's reads
+    for (int s = 0; s + 1 < segment_total; s++) begin
+      if (segment_rays(s) > 0 && segment_key_end[s] > segment_ray_end[s] && segment_rays(s + 1) > 0) begin
+        boundaries.push_back(s);
+      end
+    end
+    note($sformatf("%0d boundaries to sweep", boundaries.size()));
+    foreach (boundaries[b]) begin
+      for (int delay = 0; delay < 12; delay++) ordering_case(boundaries[b], delay, 0);
+      wait_drained("ordering sweep", 20000);
+    end
+
+    // the same with the result port stalling, so that the feeder stops around the write
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    long_stall_permille = 20;
+    long_stall_min = 20;
+    long_stall_max = 80;
+    foreach (boundaries[b]) begin
+      for (int delay = 0; delay < 12; delay++) begin
+        ordering_case(boundaries[b], delay, 1);
+        wait_drained("ordering sweep with back-pressure", 20000);
+      end
+    end
+    ready_mode = READY_ALWAYS;
+    long_stall_permille = 0;
+    check_counters("ordering end", 1, -1);
+  endtask
+
+  // Workload stream with a write after about every second ray, each restoring what its memory holds.
+  task automatic run_mixed();
+    int first_ray;
+    int count;
+    int first;
+    int last;
+    int writes;
+    real interval;
+
+    load_scenario("workload");
+    randomize_idle_data = 0;
+    ready_mode = READY_ALWAYS;
+    first_ray = 0;
+    while (first_ray < op_total && is_key_op(first_ray)) first_ray++;
+    play(0, first_ray, 100, 0, 0);
+    wait_drained("mixed keys", 4000);
+
+    result_cycles.delete();
+    record_results = 1;
+    writes = 0;
+    for (int i = first_ray; i < op_total; i++) begin
+      queue_op(i, 0, 0);
+      if (!is_key_op(i) && $urandom_range(99) < 50) begin
+        queue_refresh(0, $urandom_range(1));
+        writes++;
+      end
+    end
+    wait_drained("mixed stream", 20000);
+    record_results = 0;
+    count = result_cycles.size();
+    first = count / 4;
+    last = (3 * count) / 4;
+    interval = real'(result_cycles[last] - result_cycles[first]) / real'(last - first);
+    note($sformatf("ray interval %0.3f cycles with %0d writes among %0d rays", interval, writes, count));
+    if (interval > MIXED_INTERVAL_LIMIT) begin
+      fail($sformatf("ray interval %0.3f cycles with key writes mixed in, the limit is %0.2f", interval,
+                     MIXED_INTERVAL_LIMIT));
+    end
+
+    // bursts of rays with a keyframe write in the middle, back-pressure at random
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    for (int burst = 0; burst < 12; burst++) begin
+      for (int n = 0; n < 16; n++) begin
+        queue_ray(op_ray[first_ray + $urandom_range(op_total - first_ray - 1)], 0);
+        if (n == 8) queue_refresh(0, burst % 2);
+      end
+    end
+    wait_drained("mixed bursts", 20000);
+    ready_mode = READY_ALWAYS;
+    check_counters("mixed", 1, -1);
+  endtask
+
+  task automatic run_bypass();
+    int pool;
+    int a;
+    int b;
+    int c;
+
+    // basic with the slots on, then off
+    load_scenario("basic");
+    play(0, op_total, 70, 12, 20);
+    wait_drained("bypass basic", 20000);
+    pool = largest_segment();
+    bypass_probe(segment_ray(pool, 0), 6, 1);
+    bypass_probe(segment_ray(pool, 1), 4, 1);
+    set_control(32'h2);
+    bypass_probe(segment_ray(pool, 0), 6, 0);
+    for (int n = 0; n < 64; n++) queue_ray(segment_ray(pool, n), $urandom_range(2));
+    wait_drained("bypass off", 20000);
+    check_counters("bypass off", 1, -1);
+
+    // instances repeating back to back, alternating, and three in turn over two slots
+    for (int pass = 0; pass < 2; pass++) begin
+      set_control(pass == 0 ? 32'h3 : 32'h2);
+      a = segment_ray(pool, 0);
+      b = segment_ray(pool, 1);
+      c = segment_ray(pool, 2);
+      for (int n = 0; n < 16; n++) queue_ray(a, 0);
+      for (int n = 0; n < 16; n++) queue_ray(n % 2 ? a : b, $urandom_range(1) * 8);
+      for (int n = 0; n < 24; n++) queue_ray(n % 3 == 0 ? a : (n % 3 == 1 ? b : c), $urandom_range(1) * 8);
+      wait_drained("bypass repeats", 20000);
+    end
+
+    // the ordering scenario with the slots off
+    load_scenario("ordering");
+    set_control(32'h2);
+    play(0, op_total, 80, 4, 50);
+    wait_drained("ordering without bypass", 20000);
+    set_control(32'h3);
+    play(0, op_total, 60, 8, 50);
+    wait_drained("ordering with bypass", 20000);
+    pool = segment_total - 1;
+    bypass_probe(segment_ray(pool, 0), 5, 1);
+    check_counters("bypass end", 1, -1);
+  endtask
+
+  task automatic run_edges();
+    int pool;
+    load_scenario("edges");
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    long_stall_permille = 2;
+    long_stall_min = 20;
+    long_stall_max = 200;
+    play(0, op_total, 60, 20, 30);
+    wait_drained("edges", 60000);
+    check_counters("edges", 1, -1);
+
+    // the last segment again, dense and with the slots off
+    ready_mode = READY_ALWAYS;
+    pool = segment_total - 1;
+    set_control(32'h2);
+    for (int n = 0; n < 3 * segment_rays(pool); n++) queue_ray(segment_ray(pool, n), 0);
+    wait_drained("edges without bypass", 20000);
+    set_control(32'h3);
+    check_counters("edges end", 1, -1);
+  endtask
+
+  // Ray n goes to tile n mod 8, so each group of eight rays reaches every tile once; the group's span
+  // sets when a ray reaches its tile after the previous start there.
+  task automatic run_tiles();
+    int pool;
+    int span;
+    int spacing [8];
+    int used;
+    int pick;
+
+    load_scenario("basic");
+    play(0, op_total, 90, 4, 0);
+    wait_drained("tiles setup", 20000);
+    pool = largest_segment();
+    restore_segment(pool);
+    wait_drained("tiles restore", 4000);
+    clk_cycles(200);
+
+    ready_mode = READY_ALWAYS;
+    pick = 0;
+    for (int group = 0; group < 64; group++) begin
+      span = (group < 31) ? 30 + group : $urandom_range(60, 30);
+      for (int k = 0; k < 8; k++) spacing[k] = span / 8;
+      used = 8 * (span / 8);
+      while (used < span) begin
+        spacing[$urandom_range(7)]++;
+        used++;
+      end
+      for (int k = 0; k < 4; k++) begin
+        int from;
+        int to;
+        from = $urandom_range(7);
+        to = $urandom_range(7);
+        if (spacing[from] > 1) begin
+          spacing[from]--;
+          spacing[to]++;
+        end
+      end
+      for (int k = 0; k < 8; k++) begin
+        queue_ray(segment_ray(pool, pick), spacing[k] - 1);
+        pick++;
+      end
+    end
+    wait_drained("tiles", 20000);
+    check_counters("tiles", 1, -1);
+  endtask
+
+  task automatic run_ahb();
+    logic [31:0] value;
+    logic error;
+    logic [31:0] control;
+    logic [11:0] address;
+    transfer_t t;
+    int pool;
+
+    // reset values
+    ahb_check(ADDR_IDENT, IDENT_VALUE, '1, "IDENT");
+    ahb_check(ADDR_CONTROL, CONTROL_DEFAULT, '1, "CONTROL after reset");
+    ahb_check(ADDR_STATUS, 32'h0, '1, "STATUS when idle");
+    ahb_check(ADDR_RAYS_IN, 32'h0, '1, "RAYS_IN after reset");
+    ahb_check(ADDR_RESULTS_OUT, 32'h0, '1, "RESULTS_OUT after reset");
+    ahb_check(ADDR_KEY_WRITES, 32'h0, '1, "KEY_WRITES after reset");
+    ahb_check(ADDR_BYPASS_HITS, 32'h0, '1, "BYPASS_HITS after reset");
+    ahb_check(ADDR_SINGULAR, 32'h0, '1, "SINGULAR after reset");
+    ahb_check(ADDR_STALL_CYCLES, 32'h0, '1, "STALL_CYCLES after reset");
+
+    // CONTROL keeps two bits, read-only registers ignore writes
+    control = CONTROL_DEFAULT;
+    for (int n = 0; n < 6; n++) begin
+      value = $urandom;
+      value[1] = 1'b1;
+      ahb_write(ADDR_CONTROL, value, EXPECT_OKAY);
+      control = value & 32'h3;
+      ahb_check(ADDR_CONTROL, control, '1, "CONTROL after a write");
+    end
+    ahb_write(ADDR_IDENT, $urandom, EXPECT_OKAY);
+    ahb_write(ADDR_STATUS, 32'hFFFF_FFFF, EXPECT_OKAY);
+    ahb_write(ADDR_RAYS_IN, $urandom, EXPECT_OKAY);
+    ahb_write(ADDR_RESULTS_OUT, $urandom, EXPECT_OKAY);
+    ahb_write(ADDR_KEY_WRITES, $urandom, EXPECT_OKAY);
+    ahb_write(ADDR_BYPASS_HITS, $urandom, EXPECT_OKAY);
+    ahb_write(ADDR_SINGULAR, $urandom, EXPECT_OKAY);
+    ahb_write(ADDR_STALL_CYCLES, $urandom, EXPECT_OKAY);
+    ahb_check(ADDR_IDENT, IDENT_VALUE, '1, "IDENT after a write");
+    ahb_check(ADDR_STATUS, 32'h0, '1, "STATUS after a write");
+    ahb_check(ADDR_RAYS_IN, 32'h0, '1, "RAYS_IN after a write");
+    ahb_check(ADDR_STALL_CYCLES, 32'h0, '1, "STALL_CYCLES after a write");
+    set_control(CONTROL_DEFAULT);
+    control = CONTROL_DEFAULT;
+
+    // ERROR for unmapped addresses, sizes other than 32 bits and misaligned addresses
+    ahb_begin();
+    for (int n = 0; n < 12; n++) begin
+      address = (n < 4) ? (12'h00C + 12'(n) * 12'h01C) : unmapped_address();
+      ahb_push(ahb_transfer(address, n % 2, $urandom, EXPECT_ERROR));
+    end
+    ahb_push(ahb_transfer(12'h00C, 1'b0, 32'h0, EXPECT_ERROR));
+    ahb_push(ahb_transfer(12'h028, 1'b1, 32'h0, EXPECT_ERROR));
+    ahb_push(ahb_transfer(12'hFFC, 1'b0, 32'h0, EXPECT_ERROR));
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        t = ahb_transfer(ADDR_CONTROL, 1'b1, 32'h0, EXPECT_ERROR);
+        t.size = 3'(size);
+        ahb_push(t);
+        t = ahb_transfer(ADDR_IDENT, 1'b0, 32'h0, EXPECT_ERROR);
+        t.size = 3'(size);
+        ahb_push(t);
+      end
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb_push(ahb_transfer(ADDR_CONTROL + 12'(offset), 1'b1, 32'h0, EXPECT_ERROR));
+      ahb_push(ahb_transfer(ADDR_RAYS_IN + 12'(offset), 1'b0, 32'h0, EXPECT_ERROR));
+    end
+    ahb_wait("error responses");
+    ahb_check(ADDR_CONTROL, control, '1, "CONTROL after refused writes");
+
+    // back-to-back transfers mixed with IDLE, errors and a second slave that holds ahb_hready low
+    for (int round = 0; round < 6; round++) begin
+      ahb_begin();
+      for (int n = 0; n < 16; n++) begin
+        int kind;
+        kind = $urandom_range(5);
+        if ($urandom_range(1)) ahb_push(other_transfer($urandom_range(4)));
+        if (kind == 0) begin
+          ahb_push(idle_transfer());
+        end else if (kind == 1) begin
+          value = $urandom;
+          value[1] = 1'b1;
+          ahb_push(ahb_transfer(ADDR_CONTROL, 1'b1, value, EXPECT_OKAY));
+          control = value & 32'h3;
+        end else if (kind == 2) begin
+          t = ahb_transfer(ADDR_CONTROL, 1'b0, 32'h0, EXPECT_OKAY);
+          t.read_value = control;
+          t.read_mask = '1;
+          ahb_push(t);
+        end else if (kind == 3) begin
+          ahb_push(ahb_transfer(unmapped_address(), $urandom_range(1), $urandom, EXPECT_ERROR));
+        end else begin
+          t = ahb_transfer(ADDR_IDENT, 1'b0, 32'h0, EXPECT_OKAY);
+          t.read_value = IDENT_VALUE;
+          t.read_mask = '1;
+          ahb_push(t);
+        end
+      end
+      ahb_wait("pipelined transfers");
+    end
+    ahb_check(ADDR_CONTROL, control, '1, "CONTROL after pipelined transfers");
+    set_control(CONTROL_DEFAULT);
+
+    // counters against the traffic, with stalls on the ray port
+    load_scenario("edges");
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    long_stall_permille = 5;
+    long_stall_min = 50;
+    long_stall_max = 300;
+    play(0, op_total, 30, 10, 20);
+    wait_drained("counters", 60000);
+    ready_mode = READY_ALWAYS;
+    check_counters("counters", 1, -1);
+
+    // BUSY while a ray is in flight
+    pool = segment_total - 1;
+    queue_ray(segment_ray(pool, 0), 0);
+    hclk_cycles(12);
+    ahb_check(ADDR_STATUS, 32'h2, 32'h3, "STATUS with a ray in flight");
+    wait_drained("busy", 2000);
+    clk_cycles(20);
+    ahb_check(ADDR_STATUS, 32'h0, '1, "STATUS after the ray");
+
+    // COUNT_EN off freezes every counter
+    set_control(32'h1);
+    for (int n = 0; n < 16; n++) queue_ray(segment_ray(pool, n), 0);
+    queue_refresh(0, 0);
+    wait_drained("counting off", 4000);
+    set_control(CONTROL_DEFAULT);
+    check_counters("counting off", 1, -1);
+
+    // exact keyframe hits with the slots on and off
+    bypass_probe(segment_ray(pool, 0), 6, 1);
+    set_control(32'h2);
+    bypass_probe(segment_ray(pool, 0), 6, 0);
+    set_control(CONTROL_DEFAULT);
+
+    // core registers while the core is in reset
+    assert_core_reset(CORE_RESET_CYCLES + 80);
+    wait_core_flush(core_flushes + 1);
+    hclk_cycles(6);
+    ahb_begin();
+    ahb_push(ahb_transfer(ADDR_RAYS_IN, 1'b0, 32'h0, EXPECT_ERROR));
+    ahb_push(ahb_transfer(ADDR_RESULTS_OUT, 1'b0, 32'h0, EXPECT_ERROR));
+    ahb_push(ahb_transfer(ADDR_KEY_WRITES, 1'b0, 32'h0, EXPECT_ERROR));
+    ahb_push(ahb_transfer(ADDR_BYPASS_HITS, 1'b0, 32'h0, EXPECT_ERROR));
+    ahb_push(ahb_transfer(ADDR_SINGULAR, 1'b0, 32'h0, EXPECT_ERROR));
+    ahb_push(ahb_transfer(ADDR_STALL_CYCLES, 1'b1, 32'h0, EXPECT_ERROR));
+    t = ahb_transfer(ADDR_STATUS, 1'b0, 32'h0, EXPECT_OKAY);
+    t.read_value = 32'h1;
+    t.read_mask = 32'h1;
+    ahb_push(t);
+    t = ahb_transfer(ADDR_IDENT, 1'b0, 32'h0, EXPECT_OKAY);
+    t.read_value = IDENT_VALUE;
+    t.read_mask = '1;
+    ahb_push(t);
+    ahb_push(ahb_transfer(ADDR_CONTROL, 1'b1, 32'h1, EXPECT_OKAY));
+    t = ahb_transfer(ADDR_CONTROL, 1'b0, 32'h0, EXPECT_OKAY);
+    t.read_value = 32'h1;
+    t.read_mask = '1;
+    ahb_push(t);
+    ahb_wait("accesses during a core reset");
+    while (!rst_n) @(posedge clk);
+    wait_core_ready("core reset");
+    hclk_cycles(16);
+    ahb_check(ADDR_STATUS, 32'h0, 32'h1, "STATUS after the core reset");
+    set_control(CONTROL_DEFAULT);
+    check_counters("after the core reset", 1, 0);
+
+    // a write in the first cycle after a fabric reset; non-default values must not survive the reset
+    set_control(32'h0);
+    @(negedge hclk);
+    ahb_responses.delete();
+    ahb_expected = 0;
+    assert_fabric_reset(FABRIC_RESET_CYCLES);
+    wait_fabric_flush(fabric_flushes + 1);
+    @(negedge hclk);
+    t = ahb_transfer(ADDR_CONTROL, 1'b0, 32'h0, EXPECT_OKAY);
+    t.allow_waits = 1'b1;
+    t.read_value = CONTROL_DEFAULT;
+    t.read_mask = '1;
+    ahb_push(t);
+    ahb_wait("read in the first cycle after hresetn");
+    counting = 1;
+    hclk_cycles(4);
+    @(negedge hclk);
+    ahb_responses.delete();
+    ahb_expected = 0;
+    assert_fabric_reset(FABRIC_RESET_CYCLES);
+    wait_fabric_flush(fabric_flushes + 1);
+    @(negedge hclk);
+    t = ahb_transfer(ADDR_CONTROL, 1'b1, 32'h2, EXPECT_OKAY);
+    t.allow_waits = 1'b1;
+    ahb_push(t);
+    ahb_wait("write in the first cycle after hresetn");
+    ahb_check(ADDR_CONTROL, 32'h2, '1, "CONTROL written in the first cycle after hresetn");
+    set_control(CONTROL_DEFAULT);
+    check_counters("after the fabric reset", 1, 0);
+  endtask
+
+  // Core reset alone, fabric reset alone and both, each at its minimum length in mid-traffic, each
+  // followed by a transfer in the first cycle after it.
+  task automatic run_reset();
+    int pool;
+    int flushes;
+    int fabric_flushes_before;
+    logic [31:0] earlier;
+    logic [31:0] later;
+    transfer_t t;
+
+    load_scenario("after_reset");
+    pool = segment_total - 1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    play(0, op_total, 60, 8, 30);
+    wait_drained("after_reset", 20000);
+    check_counters("after_reset", 1, -1);
+
+    for (int round = 0; round < 3; round++) begin
+      // core reset in mid-traffic, no key write in flight, then a ray in the first cycle after it
+      for (int n = 0; n < 200; n++) queue_ray(segment_ray(pool, $urandom), random_gap(70, 3, 6));
+      clk_cycles(150 + $urandom_range(200));
+      #(clk_period * 0.3);
+      flushes = core_flushes;
+      assert_core_reset(CORE_RESET_CYCLES);
+      wait_core_flush(flushes + 1);
+      for (int n = 0; n < 40; n++) queue_ray(segment_ray(pool, $urandom), n == 0 ? 0 : random_gap(60, 3, 6));
+      wait_drained("rays after a core reset", 20000);
+      check_counters("after a core reset", 0, -1);
+
+      // the whole scenario from its first write, offered in the first cycle after a core reset
+      for (int n = 0; n < 100; n++) queue_ray(segment_ray(pool, $urandom), random_gap(70, 3, 6));
+      clk_cycles(100 + $urandom_range(150));
+      #(clk_period * 0.6);
+      flushes = core_flushes;
+      assert_core_reset(CORE_RESET_CYCLES);
+      wait_core_flush(flushes + 1);
+      queue_op(0, 0, 0);
+      play(1, op_total, 60, 6, 30);
+      wait_drained("after_reset from its first write", 20000);
+      check_counters("after_reset after a core reset", 0, -1);
+
+      // fabric reset in mid-traffic with AHB reads running, then a write in the first cycle after it
+      for (int n = 0; n < 250; n++) queue_ray(segment_ray(pool, $urandom), random_gap(60, 3, 6));
+      ahb_begin();
+      for (int n = 0; n < 40; n++) ahb_push(ahb_transfer(ADDR_RAYS_IN, 1'b0, 32'h0, EXPECT_EITHER));
+      hclk_cycles(10 + $urandom_range(20));
+      #(hclk_period * 0.4);
+      flushes = fabric_flushes;
+      assert_fabric_reset(FABRIC_RESET_CYCLES);
+      wait_fabric_flush(flushes + 1);
+      ahb_wait("reads cut by a fabric reset");
+      @(negedge hclk);
+      ahb_responses.delete();
+      ahb_expected = 0;
+      t = ahb_transfer(ADDR_CONTROL, 1'b1, 32'h1, EXPECT_OKAY);
+      t.allow_waits = 1'b1;
+      ahb_push(t);
+      ahb_wait("write in the first cycle after hresetn");
+      ahb_check(ADDR_CONTROL, 32'h1, '1, "CONTROL written in the first cycle after hresetn");
+      hclk_cycles(8);
+      read_register(ADDR_RAYS_IN, earlier);
+      clk_cycles(200);
+      read_register(ADDR_RAYS_IN, later);
+      if (later != earlier) fail($sformatf("RAYS_IN moved from %0d to %0d with COUNT_EN off", earlier, later));
+      wait_drained("rays across a fabric reset", 20000);
+      ahb_write(ADDR_CONTROL, CONTROL_DEFAULT, EXPECT_OKAY);
+
+      // both resets together, then a ray and an AHB write in the first cycle after each
+      for (int n = 0; n < 150; n++) queue_ray(segment_ray(pool, $urandom), random_gap(60, 3, 6));
+      clk_cycles(120 + $urandom_range(100));
+      #(clk_period * 0.45);
+      @(negedge hclk);
+      ahb_responses.delete();
+      ahb_expected = 0;
+      flushes = core_flushes;
+      fabric_flushes_before = fabric_flushes;
+      assert_core_reset(CORE_RESET_CYCLES);
+      assert_fabric_reset(FABRIC_RESET_CYCLES);
+      wait_core_flush(flushes + 1);
+      wait_fabric_flush(fabric_flushes_before + 1);
+      @(negedge hclk);
+      t = ahb_transfer(ADDR_CONTROL, 1'b1, 32'h3, EXPECT_OKAY);
+      t.allow_waits = 1'b1;
+      ahb_push(t);
+      for (int n = 0; n < 40; n++) queue_ray(segment_ray(pool, $urandom), n == 0 ? 0 : random_gap(60, 3, 6));
+      ahb_wait("write after both resets");
+      counting = 1;
+      wait_drained("rays after both resets", 20000);
+      check_counters("after both resets", 0, -1);
+    end
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  // A core reset asserted in each hclk cycle of the counter copy. A change of RAYS_IN marks the end of
+  // a copy, and the reset follows it by 0 to 15 hclk cycles.
+  task automatic run_handshake();
+    int pool;
+    logic [31:0] value;
+    logic [31:0] seen;
+    logic error;
+    int flushes;
+    bit error_seen;
+    int polls;
+    int rays;
+
+    load_scenario("after_reset");
+    play(0, op_total, 60, 8, 30);
+    wait_drained("after_reset", 20000);
+    pool = segment_total - 1;
+
+    for (int offset = 0; offset < 16; offset++) begin
+      // wait for a copy to land
+      read_register(ADDR_RAYS_IN, seen);
+      queue_ray(segment_ray(pool, offset), 0);
+      polls = 0;
+      do begin
+        read_register(ADDR_RAYS_IN, value);
+        polls++;
+      end while (value == seen && polls < 100);
+      if (value == seen) fail("RAYS_IN never changed after a ray was taken");
+
+      hclk_cycles(offset);
+      #(hclk_period * (0.05 + 0.06 * (offset % 8)));
+      flushes = core_flushes;
+      assert_core_reset(CORE_RESET_CYCLES);
+
+      // poll a counter through the reset: old values, then ERROR, then zero, never an old value again
+      error_seen = 0;
+      polls = 0;
+      while (!(error_seen && rst_n == 1'b1 && polls > 0 && !error)) begin
+        ahb_read(ADDR_RAYS_IN, value, error);
+        if (error) begin
+          error_seen = 1;
+        end else if (error_seen && value != 0) begin
+          fail($sformatf("RAYS_IN read %0d after the core reset was seen, before any new ray", value));
+        end
+        polls++;
+        if (polls > 200) begin
+          fail("counters still refused 400 hclk cycles after a core reset");
+          break;
+        end
+      end
+      if (!error_seen) fail("no ERROR response for a counter read during a core reset");
+      wait_core_ready("handshake reset");
+
+      // the copy must work again and start from zero
+      hclk_cycles(8);
+      ahb_check(ADDR_RAYS_IN, 32'h0, '1, "RAYS_IN after the core reset");
+      rays = 1 + offset % 3;
+      for (int n = 0; n < rays; n++) queue_ray(segment_ray(pool, offset + n), $urandom_range(3));
+      wait_drained("handshake", 4000);
+      check_counters($sformatf("core reset %0d hclk cycles after a copy", offset), 1, -1);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequencer
+
+  initial begin : sequencer
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    note($sformatf("clk period %0.3f ns, hclk period %0.3f ns with phase %0.2f ns", clk_period, hclk_period,
+                   hclk_phase));
+    case (test_name)
+      "workload": watchdog_cycles = 40000;
+      "basic": watchdog_cycles = 120000;
+      "ordering": watchdog_cycles = 200000;
+      "mixed": watchdog_cycles = 60000;
+      "bypass": watchdog_cycles = 120000;
+      "edges": watchdog_cycles = 120000;
+      "tiles": watchdog_cycles = 60000;
+      "ahb": watchdog_cycles = 120000;
+      "reset": watchdog_cycles = 200000;
+      "handshake": watchdog_cycles = 200000;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+
+    start_run();
+    case (test_name)
+      "workload": run_workload();
+      "basic": run_basic();
+      "ordering": run_ordering();
+      "mixed": run_mixed();
+      "bypass": run_bypass();
+      "edges": run_edges();
+      "tiles": run_tiles();
+      "ahb": run_ahb();
+      "reset": run_reset();
+      "handshake": run_handshake();
+      default: ;
+    endcase
+    wait_drained("end of run", 20000);
+    clk_cycles(20);
+
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish;
+  end
+
+endmodule

@@ -4,6 +4,8 @@ include tools/tools.mk
 include tools/equiv.mk
 include model/model.mk
 -include tools/sim.mk
+-include flow/tile/layout.mk
+-include flow/wallaroo/layout.mk
 
 .DEFAULT_GOAL := synth-tile
 

@@ -72,8 +72,9 @@ covering runs and does not report their results.
      - The enable of each clock gate is ORed with its domain's reset.
      - ahb run (CONTROL set to 0, fabric reset, a read in the first cycle after
        ``hresetn`` must give 0x3), every run (``ray_in_ready``, ``key_ready`` and
-       ``result_valid`` known after reset in four-state simulation). The project's
-       four-state reset simulation from X is planned.
+       ``result_valid`` known after reset in four-state simulation), and the four-state
+       reset simulation from X (``make reset-xsim``), which was seen to fail with the
+       reset of a control register removed.
    * - R6
      - Key count 2, translation x of A 100.0 and of B 0.001, time 1.0. The clamp gives
        w = 1, and fma(1, B - A, A) returns 0.0009994507, so all times at or past the
@@ -89,17 +90,18 @@ covering runs and does not report their results.
      - low
      - The 5.0 stands for the planned two pipes and becomes 10.0 only if the first count
        chooses one pipe.
-     - first tile synthesis at ``FMA_PIPES`` = 2 (16,663 cells, below the planned
-       26,000). Its run record is planned.
+     - first synthesis count, run r01: 16,087 cells at ``FMA_PIPES`` = 2 and 11,620 at 1.
+       Two pipes come nearer the planned 26,000 and keep the 5.0 limit.
    * - R8
      - 4,700 flip-flops at 0.36 um2 and 21,000 cells at 0.12 um2 are 4,212 um2, not the
        4,700 um2 that sized the tile, so the first outline would end near 52% instead of
        58%.
      - low
-     - The planned 26,000 placed cells include tree and repair, which gives about
-       4,250 um2, a 7,300 um2 core (64 x 113 um) and a die of about 750 x 125 um.
-     - first tile synthesis (2,552.7 um2 before the scan swap), utilization check on
-       the placed tile (planned)
+     - The tile is sized from its own synthesis count, not the estimate: 2,940 um2 of
+       cells with scan and placement repair, a 5,069 um2 core at 58% (54.6 x 96.9 um)
+       and a 684 x 114 um die.
+     - runs r01 and r04, and the floorplan check on the placed tile (``make
+       check-floorplan``, utilization 58.4%)
    * - R9
      - An AHB write in the first cycle after ``hresetn`` rises was acknowledged while
        the fabric logic was still in reset, and lost.

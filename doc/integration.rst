@@ -2,7 +2,7 @@
 Wallaroo-ITU integration notes
 =================================
 
-Wallaroo-ITU is a hard block of about 750 x 125 um in ASAP7 that sits between traversal
+Wallaroo-ITU is a hard block of 684 x 114 um in ASAP7 that sits between traversal
 to its north and intersection to its south. It contains eight copies of the hardened
 partition ``tile``, the top logic and seven 256 x 128 SRAMs, runs its core on ``clk`` at
 1.0 GHz and its AHB-Lite registers on ``hclk`` at 500 MHz. Its ports and registers are
@@ -178,11 +178,8 @@ Open items
 ==========
 
 * The clock arrival window above, from the first routed run.
-* The chip's supply source sites over the block, which the IR analysis takes as its
-  sources.
-* The die outline is the planned 750 x 125 um. The first tile synthesis gives a tile
-  core of 63.9 x 77.8 um against the planned 64 x 113 um, and the top floorplan that
-  fixes the outline is not built yet.
+* The chip's bumps over the block. The IR analysis takes a regular array on a 40 um
+  pitch (``flow/wallaroo/bumps.tcl``) as its sources until the package fixes them.
 * The SRAM views are the kit's abstract LEF and a single TT Liberty. Timing and power
   through the SRAMs are estimates until real macro views replace them.
 * The SDC takes the mean clock arrival from a procedure of the sign-off tool. The hand-off

@@ -362,21 +362,24 @@ Floorplan
 =========
 
 The die is a 6:1 rectangle with traversal to the north and intersection to the south.
-Its size comes from the tile:
+Its size comes from the tile, whose area is set by its cell count at 58% utilization and
+whose width is set by its 32 bit columns:
 
-* A tile was planned at 26,000 placed cells, tree and repair included: about 4,700 scan
-  flip-flops at 0.36 um2 (SDFHx1 is 1.35 x 0.27 um) and 21,300 other cells at
-  0.12 um2, about 4,250 um2.
-* At 58% utilization its core is about 7,300 um2.
-* Its width is set by the 32 bit columns at 37 sites (1.998 um), 64 um, so its height is
-  about 113 um.
-* Eight tiles of 64 um with 4 um channels, a 200 um center and margins give a width of
-  about 750 um. The tile height and a 10 um spine strip give about 125 um, which is 6:1.
+* The plan counted 26,000 placed cells for a tile. The first synthesis (run r01) counted
+  16,087 cells and 3,933 flip-flops in 2,546 um2, because the two fma32 pipes are half
+  the tile and the scratch file needs only the 32 input words per context.
+* Scan flops add 280 um2, and taps, port buffers, the scan_en tree and repair in global
+  placement about 121 um2, so the tile needs 2,940 um2 of cells, or 5,069 um2 of core
+  at 58%.
+* With 32 columns of 31 sites (1.674 um) the core is 53.6 um wide and needs 351 rows
+  (94.8 um). With margins for the pins the tile is 54.648 x 96.93 um.
+* The tile hangs from a 10 um spine strip, which with the core margins makes the die
+  114 um tall, so a 6:1 die is 684 um wide. Eight tiles with 2.1 um channels take 452 um
+  and leave a center of about 230 um for the seven SRAMs and the top's logic.
 
-The first tile synthesis (``make synth-tile``) counted 16,663 cells, 3,809 flip-flops
-and 69 clock gates in 2,552.7 um2, well below the plan. The tile's layout settings size
-its core from that count, at 32 columns by 288 rows (63.9 x 77.8 um). The die outline
-above is still the planned one, since the top floorplan is not built yet.
+A first floorplan at the plan's 2.0 um columns (tiles of 65.0 x 81.5 um on a 750 x 125 um
+die, run r03) left an empty band of about 34 um under every tile. The narrower columns
+fill the height and shrink the die from 93,750 to 77,976 um2 (run r04).
 
 =========================  ================================================================
 Region                     Contents
@@ -384,7 +387,7 @@ Region                     Contents
 North strip, about 10 um   Spine stages, the clock trunk and the reset pipeline
 West and east              ``u_tile_w0`` to ``w3`` and ``u_tile_e0`` to ``e3`` in one row,
                            w0 and e0 against the center, channels of 10 um at most
-Center, about 200 um       Ingress and feeder near the north pins, the seven SRAMs in the
+Center, about 230 um       Ingress and feeder near the north pins, the seven SRAMs in the
                            middle, collect near the south pins
 =========================  ================================================================
 
@@ -392,8 +395,9 @@ The SRAM abstract is 16.7 x 84.0 um with its pins on one long edge. The keyframe
 stand upright with their pin edges facing the feeder, the even bank to the west of it
 and the odd bank to the east, and the descriptor macro sits next to the ingress. Where a
 pin edge faces another macro the channel is at least 8 um, so a bank of three takes
-3 x 16.7 + 2 x 8 = 66 um and the two banks 132 um of the center. That leaves about 68 um
-between them for the feeder column with the descriptor macro.
+3 x 16.7 + 2 x 8 = 66 um and the two banks 132 um of the center. That leaves about 95 um
+between them for the feeder, split by the descriptor macro into two columns of about
+40 um.
 
 Ray input, keyframe port, AHB-Lite, clocks, resets and scan are at the center of the
 north edge, 532 signal pins, which take about 106 um at a 0.2 um pin pitch. The 226
@@ -404,11 +408,11 @@ The top routes up to M7 and crosses the tiles on M6 and M7, and M8 and M9 carry 
 Each side's spine carries about 400 wires (256 feed bits, 128 return bits and control)
 east and west on M6. At every other track of 0.064 um they use about 51 um of the height
 over the north part of the tiles. Each mid spine stage holds about 390 flip-flops, about
-240 um2 at 60%, so it takes about 24 um of the 10 um strip.
+240 um2 at 60%, so it takes about 24 um of the 10 um strip's length.
 
 Inside a tile the capture and return registers, the output register, the scratch words,
-the operand registers and the result and seed registers stand in 32 bit columns at about
-2.0 um pitch, in bit order, each under the north-edge pins of its bit. Bit j of each
+the operand registers and the result and seed registers stand in 32 bit columns at a
+1.674 um pitch, in bit order, each under the north-edge pins of its bit. Bit j of each
 32-bit word of a bus or register goes to column j, so each column has 12 bus pins (8 feed
 and 4 return bits). A script places these registers, the placer places the rest around them,
 and a check after routing holds each of them to its column.

@@ -194,7 +194,7 @@ early-top: build/wallaroo/synth.v
 # Every step runs even after one fails, and the run fails if any did. A step's output goes to
 # build/ci/STEP.log as well, and steps.txt gets its result and wall time. Checks join the
 # sign-off steps through CI_SIGNOFF_CHECKS.
-CI_SIGNOFF_CHECKS := lock,design,bench
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := ci-model ci-signoff-top ci-signoff-tile place-tile check-layout-tile check-layout-fault \
   equiv-tile equiv-tile-fault early-tile early-top check-floorplan
 CI_LOGS := build/ci

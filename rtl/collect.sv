@@ -302,26 +302,36 @@ module collect
   end
 
 `ifndef SYNTHESIS
+  // Assertions only: each guard arms once its reset has been seen low, so that a random
+  // start state trips nothing before the reset has acted.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Each side must carry a beat exactly where the schedule expects one.
-  west_on_schedule : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  west_on_schedule : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     ret_valid_west == (second_due[WEST][0] || second_due[WEST][1]))
     else $error("collect: west return beat off its schedule");
 
-  east_on_schedule : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  east_on_schedule : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     ret_valid_east == (second_due[EAST][0] || second_due[EAST][1]))
     else $error("collect: east return beat off its schedule");
 
   // busy is decoded from the count before the update, to keep the counter's carry off its path.
-  busy_matches_count : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  busy_matches_count : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     busy == (in_flight != '0))
     else $error("collect: busy disagrees with the rays in flight");
 
-  no_fifo_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_fifo_overflow : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(push && !head_load && ring_count == 2'(RING)))
     else $error("collect: result written to a full FIFO");
 
   for (genvar tile = 0; tile < NUM_TILES; tile++) begin : g_count_check
-    done_count_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    done_count_in_range : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       !(done_tile[tile] && !pull_tile[tile] && done_count[tile] == 2'd3))
       else $error("collect: done count of tile %0d overflows", tile);
   end

@@ -126,9 +126,19 @@ module dispatch
   assign feed_data = record[beat*FEED_WIDTH +: FEED_WIDTH];
 
 `ifndef SYNTHESIS
+  // Assertions only: each guard arms once its reset has been seen low, so that a random
+  // start state trips nothing before the reset has acted.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A done pulse for a tile that holds no ray would raise its credit past two.
   for (genvar tile = 0; tile < NUM_TILES; tile++) begin : g_credit_check
-    credit_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    credit_in_range : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       !(done_tile[tile] && !(accept && next_tile[tile]) && credits[tile] == 2'd2))
       else $error("dispatch: done pulse from tile %0d with no ray outstanding", tile);
   end

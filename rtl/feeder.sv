@@ -707,8 +707,18 @@ module feeder
   end
 
 `ifndef SYNTHESIS
+  // Assertions only: each guard arms once its reset has been seen low, so that a random
+  // start state trips nothing before the reset has acted.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A record that dispatch refuses stays as it is, which the read data hold registers provide.
-  record_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  record_held : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     dispatch_valid && !dispatch_ready |=> dispatch_valid && $stable(dispatch_record))
     else $error("feeder: ray record changed while dispatch held it off");
 `endif

@@ -120,6 +120,16 @@ module key_writer (
   end
 
 `ifndef SYNTHESIS
+  // Assertions only: each guard arms once its reset has been seen low, so that a random
+  // start state trips nothing before the reset has acted.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Staleness shadow: a slot that a landed write matched is stale until it is allocated again,
   // and a stale slot must never be ready. The match is taken against the slot as it stands
   // when the write lands, so a fill that lands after the write is caught too.
@@ -158,26 +168,26 @@ module key_writer (
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_slot_check
-    slot_descriptor_current : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    slot_descriptor_current : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       !(slot_desc_ready[s] && desc_stale[s]))
       else $error("key_writer: bypass slot %0d holds a descriptor older than a landed write", s);
 
-    slot_pair_current : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    slot_pair_current : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       !(slot_pair_ready[s] && pair_stale[s]))
       else $error("key_writer: bypass slot %0d holds a keyframe pair older than a landed write", s);
   end
 
   // Each macro has one port, so a read and a write must never meet on it.
-  desc_read_write_exclusive : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  desc_read_write_exclusive : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(desc_read && desc_write))
     else $error("key_writer: descriptor read and write in one cycle");
 
   for (genvar row = 0; row < 3; row++) begin : g_row_check
-    even_read_write_exclusive : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    even_read_write_exclusive : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       !(even_read[row] && even_write[row]))
       else $error("key_writer: even row %0d read and write in one cycle", row);
 
-    odd_read_write_exclusive : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    odd_read_write_exclusive : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       !(odd_read[row] && odd_write[row]))
       else $error("key_writer: odd row %0d read and write in one cycle", row);
   end

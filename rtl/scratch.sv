@@ -153,7 +153,19 @@ module scratch #(
     tag = word_q[read_context[6]][TAG_WORD][23:0];
   end
 
-  lane_or_result: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || local_rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Assertions only: armed once the block's reset has been seen low, so that a random
+  // start state trips nothing before the reset has acted.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (local_rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  lane_or_result: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || local_rst_n !== 1'b1)
     !write_collision);
+`endif
 
 endmodule

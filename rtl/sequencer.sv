@@ -217,18 +217,30 @@ module sequencer #(
   assign occupied = pending | active | complete;
   assign step_distance = int'(step[0]) - int'(step[1]);
 
+`ifndef SYNTHESIS
+  // Assertions only: armed once the block's reset has been seen low, so that a random
+  // start state trips nothing before the reset has acted.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (local_rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // both contexts claiming one entry would issue two operations on one pipe
   for (genvar p = 0; p < FMA_PIPES; p++) begin : g_check
-    one_issue_per_pipe: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || local_rst_n !== 1'b1)
+    one_issue_per_pipe: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || local_rst_n !== 1'b1)
       $onehot0(issue_claim[p]));
   end
 
-  starts_one_interval_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || local_rst_n !== 1'b1)
+  starts_one_interval_apart: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || local_rst_n !== 1'b1)
     &active |-> (step_distance == INTERVAL || step_distance == -INTERVAL));
 
   for (genvar c = 0; c < 2; c++) begin : g_free_check
-    ray_into_free_context: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || local_rst_n !== 1'b1)
+    ray_into_free_context: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || local_rst_n !== 1'b1)
       first_captured[c] |-> !occupied[c]);
   end
+`endif
 
 endmodule

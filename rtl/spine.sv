@@ -193,18 +193,39 @@ module spine
   end
 
 `ifndef SYNTHESIS
+  // Assertions only: each guard arms once its reset has been seen low, so that a random
+  // start state trips nothing before the reset has acted.
+  logic center_armed = 1'b0;
+  logic near_armed = 1'b0;
+
+  logic [TILES_PER_SIDE-1:0] tile_armed = '0;
+
+  always @(posedge clk) begin
+    for (int position = 0; position < TILES_PER_SIDE; position++) begin
+      if (tile_rst_n[position] === 1'b0) begin
+        tile_armed[position] <= 1'b1;
+      end
+    end
+    if (center_rst_n === 1'b0) begin
+      center_armed <= 1'b1;
+    end
+    if (rst_n === 1'b0) begin
+      near_armed <= 1'b1;
+    end
+  end
+
   // Two beats on one OR bus in a cycle would merge, and a tile that drives data without
   // ret_valid corrupts the beat of another.
-  far_return_single : assert property (@(posedge clk) disable iff (center_rst_n !== 1'b1)
+  far_return_single : assert property (@(posedge clk) disable iff (!center_armed || center_rst_n !== 1'b1)
     $onehot0(tile_ret_valid[TILES_PER_SIDE-1:NEAR]))
     else $error("spine: return beats of two far tiles in one cycle");
 
-  near_return_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  near_return_single : assert property (@(posedge clk) disable iff (!near_armed || rst_n !== 1'b1)
     $onehot0({mid_ret_valid, tile_ret_valid[NEAR-1:0]}))
     else $error("spine: return beats collide at the center stage");
 
   for (genvar position = 0; position < TILES_PER_SIDE; position++) begin : g_idle_check
-    idle_return_zero : assert property (@(posedge clk) disable iff (tile_rst_n[position] !== 1'b1)
+    idle_return_zero : assert property (@(posedge clk) disable iff (!tile_armed[position] || tile_rst_n[position] !== 1'b1)
       tile_ret_valid[position] || (tile_ret_data[position] == '0))
       else $error("spine: tile %0d drives return data without ret_valid", position);
   end

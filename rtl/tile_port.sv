@@ -134,8 +134,20 @@ module tile_port (
     end
   end
 
-  no_back_to_back_moves: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || local_rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Assertions only: armed once the block's reset has been seen low, so that a random
+  // start state trips nothing before the reset has acted.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (local_rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  no_back_to_back_moves: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || local_rst_n !== 1'b1)
     move |=> !move);
+`endif
 
   // return beats, one and two cycles after the pull
   logic [127:0] first_beat_data;
@@ -164,7 +176,9 @@ module tile_port (
     end
   end
 
-  pull_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || local_rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  pull_when_full: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || local_rst_n !== 1'b1)
     pull |-> out_full && !second_beat);
+`endif
 
 endmodule

@@ -55,3 +55,41 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/place_report.tcl
+
+# Detailed placement
+# Design repair and legalization, then improve_placement, as the flow runs them.
+export ENABLE_DPO = 1
+
+# Clock tree
+#
+# The tile builds its own tree from the clk pin. Sign-off allows 60 ps of clock pin slew at
+# the typical corner and holds the port registers within 30 ps of the mean arrival. The tree
+# is aimed at 60 ps at the slow corner, which gives about 42 ps at the typical one, and at
+# 25 ps of skew, with clock wires estimated on M5.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 25
+export PRE_CTS_TCL = $(TILE_FLOW_DIR)/cts_wires.tcl
+
+# The port budgets count from the tree's mean arrival, so the constraints are read again once
+# the tree stands, and timing is repaired in the same session against them.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts_repair.tcl
+export TILE_SDC = $(PROJECT_ROOT)/constraints/tile_func.sdc
+
+# Hold is repaired at the fast corner with 6 ps in hand, which flat timing at the top takes
+# back across the tile's edge.
+export HOLD_SLACK_MARGIN = 6
+
+# Global route
+# No edge may stay over its adjusted capacity when detailed routing starts.
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/route_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+# Detailed route
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Fill
+# Filler and decap cells close every row. The platform has no metal fill rules.
+export USE_FILL = 0
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/final_timing.tcl

@@ -104,8 +104,10 @@ foreach {fanout master} {24 BUFx4_ASAP7_75t_R 12 BUFx8_ASAP7_75t_R 12 BUFx12f_AS
   set group 0
   for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
     set members [lrange $ordered $first [expr {$first + $fanout - 1}]]
+    # The output net is named apart from its buffer, since a Verilog netlist allows no net
+    # and instance of one name.
     set name "scan_en_tree_${level}_${group}"
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_out"]
     set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
     set x 0
     set y 0

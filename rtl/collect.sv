@@ -302,12 +302,19 @@ module collect
   end
 
 `ifndef SYNTHESIS
-  // Assertions only: each guard arms once its reset has been seen low, so that a random
-  // start state trips nothing before the reset has acted.
+  // Assertions only: each guard arms once its reset has been low for eight cycles in a row,
+  // longer than any run that the reset pipeline's random start state can produce, so that
+  // a random start trips nothing before the reset has acted.
   logic checks_armed = 1'b0;
+  logic [3:0] checks_armed_count = '0;
 
   always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
+    if (rst_n !== 1'b0) begin
+      checks_armed_count <= '0;
+    end else if (checks_armed_count != 4'd8) begin
+      checks_armed_count <= checks_armed_count + 4'd1;
+    end
+    if (checks_armed_count == 4'd8) begin
       checks_armed <= 1'b1;
     end
   end

@@ -193,24 +193,42 @@ module spine
   end
 
 `ifndef SYNTHESIS
-  // Assertions only: each guard arms once its reset has been seen low, so that a random
-  // start state trips nothing before the reset has acted.
+  // Assertions only: each guard arms once its reset has been low for eight cycles in a row,
+  // longer than any run that the reset pipeline's random start state can produce, so that
+  // a random start trips nothing before the reset has acted.
   logic center_armed = 1'b0;
+  logic [3:0] center_armed_count = '0;
   logic near_armed = 1'b0;
-
+  logic [3:0] near_armed_count = '0;
   logic [TILES_PER_SIDE-1:0] tile_armed = '0;
+  logic [3:0] tile_armed_count [TILES_PER_SIDE] = '{default: '0};
 
   always @(posedge clk) begin
-    for (int position = 0; position < TILES_PER_SIDE; position++) begin
-      if (tile_rst_n[position] === 1'b0) begin
-        tile_armed[position] <= 1'b1;
-      end
+    if (center_rst_n !== 1'b0) begin
+      center_armed_count <= '0;
+    end else if (center_armed_count != 4'd8) begin
+      center_armed_count <= center_armed_count + 4'd1;
     end
-    if (center_rst_n === 1'b0) begin
+    if (center_armed_count == 4'd8) begin
       center_armed <= 1'b1;
     end
-    if (rst_n === 1'b0) begin
+    if (rst_n !== 1'b0) begin
+      near_armed_count <= '0;
+    end else if (near_armed_count != 4'd8) begin
+      near_armed_count <= near_armed_count + 4'd1;
+    end
+    if (near_armed_count == 4'd8) begin
       near_armed <= 1'b1;
+    end
+    for (int position = 0; position < TILES_PER_SIDE; position++) begin
+      if (tile_rst_n[position] !== 1'b0) begin
+        tile_armed_count[position] <= '0;
+      end else if (tile_armed_count[position] != 4'd8) begin
+        tile_armed_count[position] <= tile_armed_count[position] + 4'd1;
+      end
+      if (tile_armed_count[position] == 4'd8) begin
+        tile_armed[position] <= 1'b1;
+      end
     end
   end
 

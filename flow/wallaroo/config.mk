@@ -1,6 +1,6 @@
 # Top level settings, by stage
 
-WALLAROO_FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export WALLAROO_FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(WALLAROO_FLOW_DIR)/../..)
 
 export DESIGN_NAME = wallaroo
@@ -14,27 +14,36 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/wallaroo/synth.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/wallaroo_func.sdc
 
 # Macros
-# The tile views are stand-ins that tile_views.tcl writes from the tile's placed database,
-# until the tile's own flow writes them. The SRAM has one typical Liberty view, which
+# TILE_VIEWS_DIR holds the tile's abstract, GDS and Liberty for each corner: the tile's own
+# routed views, or the stand-ins of layout.mk's tile-views (build/wallaroo_pnr/tile_views)
+# while those do not exist. The SRAM has one typical Liberty view and no GDS, and the view
 # stands in at both corners.
-export TILE_VIEWS ?= $(PROJECT_ROOT)/build/wallaroo_pnr/tile
+TILE_VIEWS_DIR ?= build/tile/views
+export TILE_VIEWS ?= $(PROJECT_ROOT)/$(TILE_VIEWS_DIR)
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_VIEWS)/tile.lef
+export ADDITIONAL_GDS = $(TILE_VIEWS)/tile.gds
+export GDS_ALLOW_EMPTY = fakeram_256x128
 
 # Libraries: SS for setup and FF for hold, RVT first so that flops and clock buffers are RVT
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/tile_ss.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/tile_ff.lib
-export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/tile_ss.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/tile_fast.lib
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/tile_slow.lib
 
 # The platform sets this list with '=', so the override is needed to add to it.
 # DFFHQx4 has no scan twin, and no sequential cell leaves RVT.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* \
   DFF*_ASAP7_75t_L SDF*_ASAP7_75t_L ICG*_ASAP7_75t_L \
   DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+
+# Settings of the router's own, from tools/, which the database keeps from the floorplan on.
+# Its repair would otherwise buffer nets into or over a tile or SRAM against crosstalk, which
+# no limit asks for: one repair on the global routes took 21,625 buffers, against 41 without.
+export ROUTER_SETTINGS_TCL ?= $(PROJECT_ROOT)/tools/router_top.tcl
 
 # Floorplan
 #
@@ -55,6 +64,7 @@ export MACRO_ROWS_HALO_Y = 0.27
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+export POST_FLOORPLAN_TCL = $(WALLAROO_FLOW_DIR)/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(WALLAROO_FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(WALLAROO_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(WALLAROO_FLOW_DIR)/pdn.tcl
@@ -74,4 +84,57 @@ export PRE_IO_PLACEMENT_TCL = $(WALLAROO_FLOW_DIR)/pin_keepouts.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WALLAROO_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(WALLAROO_FLOW_DIR)/place_report.tcl
+
+# Detailed placement
+export ENABLE_DPO = 1
+
+# Clock tree
+#
+# One tree from the clk pin in the middle of the north edge runs along the spine strip to
+# the tiles' clock pins, the spine stages and the center. The tiles' pins are reached
+# earlier by the insertion delay in their Liberty views (about 200 ps at SS). The SRAMs'
+# clock pins are cut off before the tree is built, or the tree builder puts them with the
+# tiles on one macro tree. After it, each gets a buffer on the register tree, at the level
+# that clocks it no later than SRAM_CLOCK_LEAD (ps) before the flops' mean arrival at SS.
+# hclk gets its own small tree. Aims as in the tile: 60 ps of slew at SS and 25 ps of skew,
+# with clock wires estimated on M5.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 25
+export PRE_CTS_TCL = $(WALLAROO_FLOW_DIR)/cts_prepare.tcl
+export SRAM_CLOCK_LEAD = 10
+
+# The port budgets count from the tree's mean arrival, so the constraints are read again once
+# the tree stands, and timing is repaired in the same session against them.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(WALLAROO_FLOW_DIR)/cts_repair.tcl
+export WALLAROO_SDC = $(PROJECT_ROOT)/constraints/wallaroo_func.sdc
+
+# Repair after the tree keeps 20% of each slew and load limit, 15 ps of setup and 20 ps of
+# hold in hand for routing, since nothing is repaired after it.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 20
+
+# Global route
+# Overflow stops the step, since no congestion is allowed into detailed routing. Timing is
+# not repaired on the global routes: their estimate puts the clock 45 to 75 ps later at the
+# registers than extraction does at SS (the trunks are routed wide), and hold repair on it
+# padded port inputs by 80 ps more than they needed, which then missed setup.
+export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(WALLAROO_FLOW_DIR)/grt_report.tcl
+
+# Detailed route
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Fill
+# Filler and decap cells close every row. The platform has no metal fill rules.
+export USE_FILL = 0
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of the final
+# report, so they get the extraction rules' values first.
+export PRE_FINAL_REPORT_TCL = $(WALLAROO_FLOW_DIR)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(WALLAROO_FLOW_DIR)/final_timing.tcl

@@ -11,7 +11,7 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $::env(TILE_VIEWS)/tile_ss.lib
+read_liberty $::env(TILE_VIEWS)/tile_slow.lib
 
 read_db $::env(STAGE_DB)
 read_sdc $::env(STAGE_SDC)

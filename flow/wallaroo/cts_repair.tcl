@@ -1,0 +1,24 @@
+# SRAM clocks, scan chains by clock leaf, then the last repair against the built tree
+
+source $::env(WALLAROO_FLOW_DIR)/sram_clocks.tcl
+source $::env(WALLAROO_FLOW_DIR)/scan_reorder.tcl
+
+# at_mean_arrival gives each port delay a reference pin at the tree's mean arrival once
+# the tree is marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(WALLAROO_SDC)
+set_propagated_clock [all_clocks]
+
+# Slew, load, setup and hold are repaired here for the last time, on the placement's estimate
+# (see SKIP_INCREMENTAL_REPAIR in the configuration).
+estimate_parasitics -placement
+repair_design_helper
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# The stage's own report comes before this hook, so the slack after repair is written here.
+source $::env(WALLAROO_FLOW_DIR)/stage_report.tcl
+stage_report 4_cts_repaired

@@ -75,3 +75,25 @@ without taps and macros. A dash means the run did not reach that figure.
      - -
      - 6029
      - :doc:`r04_compact_die`
+   * - r06
+     - tile
+     - 4fca8c1
+     - sign-off (SIGNOFF OPEN)
+     - +39.2
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 3097
+     - :doc:`r06_tile_routed`
+   * - r07
+     - top
+     - 4241448
+     - routed, sign-off slack, electrical and clocks
+     - +22.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - -
+     - :doc:`r07_top_routed`

@@ -51,46 +51,24 @@ from the clock pin. A neighbour must budget against this window:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 22 22 24
 
    * - Clock
-     - Corner
-     - Earliest (ps)
-     - Mean (ps)
-     - Latest (ps)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
    * - ``clk``
-     - SS
-     -
-     -
-     -
-   * - ``clk``
-     - FF
-     -
-     -
-     -
-   * - ``clk``
-     - TT
-     -
-     -
-     -
+     - 459
+     - 335
+     - 264
    * - ``hclk``
-     - SS
-     -
-     -
-     -
-   * - ``hclk``
-     - FF
-     -
-     -
-     -
-   * - ``hclk``
-     - TT
-     -
-     -
-     -
+     - 206
+     - 129
+     - 109
 
-The figures come from the first routed run, which has not been made yet. They are
-arrival times at the port registers after the edge at the clock pin.
+These are mean arrival times at the block's registers after the edge at the clock pin,
+from the routed top of run r07 (sign-off clock report). The registers on port paths lie
+within 28 ps of that mean at every corner. The core clock's insertion is large because
+the top's tree is balanced against the tiles' own tree (about 200 ps in their views).
 
 With t the mean arrival from this table, T the period and b the share of the period that
 belongs outside the block, a neighbour must meet:
@@ -177,7 +155,8 @@ ERROR response and the wait of a transfer that starts in the first cycle after
 Open items
 ==========
 
-* The clock arrival window above, from the first routed run.
+* The clock arrival window above is from run r07. It moves with every new layout and must
+  be read again from the release run.
 * The chip's bumps over the block. The IR analysis takes a regular array on a 40 um
   pitch (``flow/wallaroo/bumps.tcl``) as its sources until the package fixes them.
 * The SRAM views are the kit's abstract LEF and a single TT Liberty. Timing and power

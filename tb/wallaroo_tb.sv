@@ -1,6 +1,9 @@
 `timescale 1ns / 1ps
 
 // Self-checking top-level testbench of the instance transform unit
+//
+// Loops carry unroll_disable, and each run has its own initial block: unrolled and inlined into one
+// process, the bench alone took over half an hour to compile in Verilator.
 module wallaroo_tb;
 
   // vector files
@@ -28,6 +31,14 @@ module wallaroo_tb;
   localparam int LATENCY_LIMIT = 120;
   localparam real INTERVAL_LIMIT = 5.0;
   localparam real MIXED_INTERVAL_LIMIT = 5.1;
+
+  // Two counter copies are a four-phase round trip apart, two synchronizer crossings into each clock:
+  // at least four hclk and four clk cycles, six hclk cycles at the bench's clock ratio.
+  localparam int COPY_SPACING_MIN = 6;
+  localparam int COPY_POLLS = 96;
+
+  // A counter read is at most a few hclk cycles old: we allow 16 hclk cycles, 32 clk cycles.
+  localparam int COPY_AGE_MAX = 32;
 
   // reset lengths and the cycles a reset needs to reach the ports
   localparam int CORE_RESET_CYCLES = 32;
@@ -207,7 +218,9 @@ module wallaroo_tb;
     scenario_name = name;
     ops_path = {CASE_DIRECTORY, "/", name, ".hex"};
     results_path = {CASE_DIRECTORY, "/", name, "_results.hex"};
+    /* verilator unroll_disable */
     foreach (scenario_ops[i]) scenario_ops[i] = '0;
+    /* verilator unroll_disable */
     foreach (scenario_results[i]) scenario_results[i] = '1;
 
     file = $fopen(ops_path, "r");
@@ -245,12 +258,14 @@ module wallaroo_tb;
       fail($sformatf("%s holds more than %0d operations", ops_path, MAX_OPS - 1));
       return;
     end
+    /* verilator unroll_disable */
     for (int i = op_total; i < MAX_OPS; i++) begin
       if (scenario_ops[i] !== '0) begin
         fail($sformatf("%s: operation %0d follows an empty one", ops_path, i));
         return;
       end
     end
+    /* verilator unroll_disable */
     for (int n = 0; n < ray_total; n++) begin
       if ($isunknown(scenario_results[n]) || scenario_results[n][223:217] != 7'd0) begin
         fail($sformatf("%s: result %0d is missing or malformed", results_path, n));
@@ -264,6 +279,7 @@ module wallaroo_tb;
 
     segment = 0;
     segment_ray_start[0] = 0;
+    /* verilator unroll_disable */
     for (int i = 0; i < op_total;) begin
       segment_ray_start[segment] = i;
       while (i < op_total && !is_key_op(i)) i++;
@@ -288,6 +304,7 @@ module wallaroo_tb;
   int written_addresses [$];
 
   initial begin
+    /* verilator unroll_disable */
     foreach (shadow_known[a]) begin
       shadow_known[a] = 0;
       shadow_pending[a] = 0;
@@ -309,6 +326,7 @@ module wallaroo_tb;
   typedef struct packed {
     logic         is_key;
     logic         pair;
+    logic         mark;
     logic [15:0]  gap;
     logic [31:0]  number;
     logic [255:0] ray;
@@ -325,6 +343,12 @@ module wallaroo_tb;
 
   item_t offers [$];
   expect_t expects [$];
+
+  // a marked ray and the marked write behind it record how far apart they were taken
+  bit mark_next = 0;
+  longint marked_ray_cycle = 0;
+  int marked_delays [$];
+  int pairs_together = 0;
 
   longint cycle = 0;
   int idle_left = 0;
@@ -370,6 +394,7 @@ module wallaroo_tb;
 
   function automatic logic [255:0] random_bits();
     logic [255:0] value;
+    /* verilator unroll_disable */
     for (int w = 0; w < 8; w++) value[32 * w +: 32] = $urandom;
     return value;
   endfunction
@@ -379,6 +404,7 @@ module wallaroo_tb;
     string names [8];
     names = '{"origin x", "origin y", "origin z", "direction x", "direction y", "direction z", "tag", "flags"};
     fields = "";
+    /* verilator unroll_disable */
     for (int w = 0; w < 6; w++) begin
       if (got[32 * w +: 32] !== entry.expected[32 * w +: 32]) begin
         fields = {fields, $sformatf(" %s %08h (expected %08h)", names[w], got[32 * w +: 32], entry.expected[32 * w +: 32])};
@@ -441,6 +467,7 @@ module wallaroo_tb;
       entry.number = head.number;
       entry.accepted = cycle;
       expects.push_back(entry);
+      if (head.mark) marked_ray_cycle = cycle;
       head_loaded = 0;
       rays_total++;
       if (counting) count_rays++;
@@ -451,6 +478,8 @@ module wallaroo_tb;
       index = key_index(head.address);
       shadow_pending[index]--;
       shadow_accepted[index] = cycle;
+      if (head.mark) marked_delays.push_back(int'(cycle - marked_ray_cycle));
+      if (ray_taken) pairs_together++;
       head_loaded = 0;
       if (counting) count_keys++;
     end
@@ -487,6 +516,7 @@ module wallaroo_tb;
 
     // reset flush: results still handed over before the reset reached the port were checked above
     if (rst_n == 1'b0 && core_low_edges == CORE_RESET_GRACE) begin
+      /* verilator unroll_disable */
       foreach (offers[i]) begin
         if (offers[i].is_key) shadow_pending[key_index(offers[i].address)]--;
       end
@@ -503,6 +533,7 @@ module wallaroo_tb;
       count_stalls = 0;
       count_stalls_after_ready = 0;
       // a write still on its way may or may not have reached its macro
+      /* verilator unroll_disable */
       for (int a = 0; a < KEY_SPACE; a++) begin
         if (shadow_pending[a] != 0 || cycle - shadow_accepted[a] < 200) shadow_known[a] = 0;
         shadow_pending[a] = 0;
@@ -574,6 +605,8 @@ module wallaroo_tb;
     item_t item;
     item = '0;
     item.is_key = 1'b0;
+    item.mark = mark_next;
+    mark_next = 0;
     item.gap = 16'(gap);
     item.number = number;
     item.ray = scenario_ops[ray_op[number]][255:0];
@@ -586,6 +619,8 @@ module wallaroo_tb;
     int index;
     item = '0;
     item.is_key = 1'b1;
+    item.mark = mark_next;
+    mark_next = 0;
     item.pair = pair;
     item.gap = 16'(gap);
     item.address = address;
@@ -617,6 +652,7 @@ module wallaroo_tb;
 
   task automatic play(input int first, input int last, input int zero_percent, input int long_max,
                       input int pair_percent);
+    /* verilator unroll_disable */
     for (int i = first; i < last; i++) begin
       queue_op(i, random_gap(zero_percent, 3, long_max), $urandom_range(99) < pair_percent);
     end
@@ -649,13 +685,16 @@ module wallaroo_tb;
   task automatic restore_segment(input int segment);
     int limit;
     limit = segment_ray_start[segment];
+    /* verilator unroll_disable */
     foreach (target_known[a]) target_known[a] = 0;
+    /* verilator unroll_disable */
     for (int i = 0; i < limit; i++) begin
       if (is_key_op(i)) begin
         target_data[key_index(op_address(i))] = op_key_data(i);
         target_known[key_index(op_address(i))] = 1;
       end
     end
+    /* verilator unroll_disable */
     for (int a = 0; a < KEY_SPACE; a++) begin
       if (target_known[a] && (!shadow_known[a] || shadow_data[a] !== target_data[a])) begin
         queue_key(11'(a), target_data[a], 0, 0);
@@ -674,6 +713,7 @@ module wallaroo_tb;
   function automatic int largest_segment();
     int best;
     best = 0;
+    /* verilator unroll_disable */
     for (int s = 1; s < segment_total; s++) begin
       if (segment_rays(s) > segment_rays(best)) best = s;
     end
@@ -722,6 +762,7 @@ module wallaroo_tb;
     logic        error;
     logic [31:0] rdata;
     logic [15:0] waits;
+    logic [31:0] stalls_then;
   } response_t;
 
   transfer_t ahb_pending [$];
@@ -745,7 +786,10 @@ module wallaroo_tb;
   assign ahb_hready = (data_owner == 2'd1) ? ahb_hreadyout : ((data_owner == 2'd2) ? other_ready : 1'b1);
 
   function automatic string transfer_text(input transfer_t t);
-    return $sformatf("%s of %03h (size %0d)", t.write ? "write" : "read", t.address, t.size);
+    string kind;
+    kind = "read";
+    if (t.write) kind = "write";
+    return $sformatf("%s of %03h (size %0d)", kind, t.address, t.size);
   endfunction
 
   function automatic void drive_address(input logic valid, input transfer_t t);
@@ -812,6 +856,7 @@ module wallaroo_tb;
     response.error = error;
     response.rdata = ahb_hrdata;
     response.waits = 16'(data_waits);
+    response.stalls_then = count_stalls;
     ahb_responses.push_back(response);
   endfunction
 
@@ -824,6 +869,7 @@ module wallaroo_tb;
       if (fabric_low_edges == 2) begin
         if (address_valid) abort_transfer(address_phase);
         if (data_owner == 2'd1) abort_transfer(data_phase);
+        /* verilator unroll_disable */
         foreach (ahb_pending[i]) abort_transfer(ahb_pending[i]);
         ahb_pending.delete();
         address_valid = 1'b0;
@@ -995,32 +1041,38 @@ module wallaroo_tb;
 
   // Counter reads follow the copy across the clocks, so they wait for the traffic to settle first.
   task automatic check_counters(input string label, input bit stalls_exact, input int hits_expected);
-    logic [31:0] value;
+    logic [11:0] addresses [6];
+    logic [31:0] rays;
+    logic [31:0] results;
+    logic [31:0] keys;
+    logic [31:0] singular;
+    logic [31:0] stalls;
+    logic [31:0] hits;
+    addresses = '{ADDR_RAYS_IN, ADDR_RESULTS_OUT, ADDR_KEY_WRITES, ADDR_SINGULAR, ADDR_STALL_CYCLES, ADDR_BYPASS_HITS};
     clk_cycles(40);
     hclk_cycles(12);
-    read_register(ADDR_RAYS_IN, value);
-    if (value != count_rays) fail($sformatf("%s: RAYS_IN %0d, expected %0d", label, value, count_rays));
-    read_register(ADDR_RESULTS_OUT, value);
-    if (value != count_results) fail($sformatf("%s: RESULTS_OUT %0d, expected %0d", label, value, count_results));
-    read_register(ADDR_KEY_WRITES, value);
-    if (value != count_keys) fail($sformatf("%s: KEY_WRITES %0d, expected %0d", label, value, count_keys));
-    read_register(ADDR_SINGULAR, value);
-    if (value != count_singular) fail($sformatf("%s: SINGULAR %0d, expected %0d", label, value, count_singular));
-    read_register(ADDR_STALL_CYCLES, value);
-    if (stalls_exact && value != count_stalls) begin
-      fail($sformatf("%s: STALL_CYCLES %0d, expected %0d", label, value, count_stalls));
+    ahb_begin();
+    /* verilator unroll_disable */
+    for (int i = 0; i < 6; i++) ahb_push(ahb_transfer(addresses[i], 1'b0, 32'h0, EXPECT_OKAY));
+    ahb_wait(label);
+    rays = ahb_responses[0].rdata;
+    results = ahb_responses[1].rdata;
+    keys = ahb_responses[2].rdata;
+    singular = ahb_responses[3].rdata;
+    stalls = ahb_responses[4].rdata;
+    hits = ahb_responses[5].rdata;
+    if (rays != count_rays || results != count_results || keys != count_keys || singular != count_singular ||
+        (stalls_exact && stalls != count_stalls) ||
+        (!stalls_exact && (stalls < count_stalls_after_ready || stalls > count_stalls)) ||
+        (hits_expected >= 0 && hits != hits_expected) || hits > rays) begin
+      fail({$sformatf("%s: RAYS_IN %0d, RESULTS_OUT %0d, KEY_WRITES %0d, SINGULAR %0d, STALL_CYCLES %0d, BYPASS_HITS %0d",
+                      label, rays, results, keys, singular, stalls, hits),
+            $sformatf("; expected %0d, %0d, %0d, %0d, %0d to %0d, and %0d (-1: at most RAYS_IN)", count_rays,
+                      count_results, count_keys, count_singular, stalls_exact ? count_stalls : count_stalls_after_ready,
+                      count_stalls, hits_expected)});
     end
-    if (!stalls_exact && (value < count_stalls_after_ready || value > count_stalls)) begin
-      fail($sformatf("%s: STALL_CYCLES %0d, expected %0d to %0d", label, value, count_stalls_after_ready,
-                     count_stalls));
-    end
-    read_register(ADDR_BYPASS_HITS, value);
-    if (hits_expected >= 0 && value != hits_expected) begin
-      fail($sformatf("%s: BYPASS_HITS %0d, expected %0d", label, value, hits_expected));
-    end
-    if (value > count_rays) fail($sformatf("%s: BYPASS_HITS %0d above RAYS_IN %0d", label, value, count_rays));
     note($sformatf("%s: counters rays %0d, results %0d, keys %0d, singular %0d, stalls %0d, hits %0d", label,
-                   count_rays, count_results, count_keys, count_singular, count_stalls, value));
+                   count_rays, count_results, count_keys, count_singular, count_stalls, hits));
   endtask
 
   // The slot of the ray is cleared by rewriting its descriptor, then the ray is sent again and again with
@@ -1038,6 +1090,7 @@ module wallaroo_tb;
     clk_cycles(30);
     read_register(ADDR_BYPASS_HITS, earlier);
     queue_key(11'(index), shadow_data[index], 0, 0);
+    /* verilator unroll_disable */
     for (int n = 0; n < repeats; n++) queue_ray(number, 24);
     wait_drained("bypass probe", 4000);
     clk_cycles(40);
@@ -1149,6 +1202,7 @@ module wallaroo_tb;
     ready_mode = READY_LOW;
     clk_cycles(2);
     accepted = int'(rays_total);
+    /* verilator unroll_disable */
     for (int n = 0; n < 80; n++) queue_ray(segment_ray(pool, n), 0);
     clk_cycles(800);
     if (ray_in_ready !== 1'b0) fail("ray_in_ready still high after 800 cycles with result_ready low");
@@ -1159,6 +1213,7 @@ module wallaroo_tb;
     wait_drained("basic after the long stall", 20000);
 
     // result_ready toggling at random under a dense stream
+    /* verilator unroll_disable */
     for (int n = 0; n < 120; n++) queue_ray(segment_ray(pool, $urandom), 0);
     wait_drained("basic dense", 20000);
     ready_mode = READY_ALWAYS;
@@ -1173,19 +1228,26 @@ module wallaroo_tb;
     restore_segment(segment);
     next_first = segment_ray_start[segment + 1];
     chosen = segment_ray_end[segment] - 1;
+    /* verilator unroll_disable */
     for (int i = segment_ray_start[segment]; i < segment_ray_end[segment]; i++) begin
       if (op_slot(i) == op_slot(next_first)) chosen = i;
     end
     if (back_pressure) begin
-      for (int n = 0; n < 24; n++) queue_ray(segment_ray(segment, $urandom), 0);
+      /* verilator unroll_disable */
+      for (int n = 0; n < 16; n++) queue_ray(segment_ray(segment, $urandom), 0);
+      mark_next = 1;
       queue_ray(op_ray[chosen], 0);
     end else begin
+      mark_next = 1;
       queue_ray(op_ray[chosen], 6);
     end
+    /* verilator unroll_disable */
     for (int i = segment_ray_end[segment]; i < segment_key_end[segment]; i++) begin
+      mark_next = (i == segment_ray_end[segment]);
       if (i == segment_ray_end[segment]) queue_op(i, delay == 0 ? 0 : delay - 1, delay == 0);
       else queue_op(i, 0, 0);
     end
+    /* verilator unroll_disable */
     for (int n = 0; n < 8; n++) queue_ray(segment_ray(segment + 1, n), 0);
   endtask
 
@@ -1199,17 +1261,28 @@ module wallaroo_tb;
     play(0, op_total, 80, 4, 50);
     wait_drained("ordering dense", 20000);
     check_counters("ordering dense", 1, -1);
+    if (pairs_together == 0) fail("no ray and key write were taken in the same cycle");
 
     // every boundary between rays, writes and rays, with the write swept across the ray's reads
+    /* verilator unroll_disable */
     for (int s = 0; s + 1 < segment_total; s++) begin
       if (segment_rays(s) > 0 && segment_key_end[s] > segment_ray_end[s] && segment_rays(s + 1) > 0) begin
         boundaries.push_back(s);
       end
     end
     note($sformatf("%0d boundaries to sweep", boundaries.size()));
+    /* verilator unroll_disable */
     foreach (boundaries[b]) begin
+      /* verilator unroll_disable */
       for (int delay = 0; delay < 12; delay++) ordering_case(boundaries[b], delay, 0);
       wait_drained("ordering sweep", 20000);
+    end
+    /* verilator unroll_disable */
+    for (int delay = 0; delay < 10; delay++) begin
+      bit reached;
+      reached = 0;
+      foreach (marked_delays[i]) reached |= (marked_delays[i] == delay);
+      if (!reached) fail($sformatf("no write of the sweep was taken %0d cycles after its ray", delay));
     end
 
     // the same with the result port stalling, so that the feeder stops around the write
@@ -1218,11 +1291,11 @@ module wallaroo_tb;
     long_stall_permille = 20;
     long_stall_min = 20;
     long_stall_max = 80;
+    /* verilator unroll_disable */
     foreach (boundaries[b]) begin
-      for (int delay = 0; delay < 12; delay++) begin
-        ordering_case(boundaries[b], delay, 1);
-        wait_drained("ordering sweep with back-pressure", 20000);
-      end
+      /* verilator unroll_disable */
+      for (int delay = 0; delay < 12; delay++) ordering_case(boundaries[b], delay, 1);
+      wait_drained("ordering sweep with back-pressure", 20000);
     end
     ready_mode = READY_ALWAYS;
     long_stall_permille = 0;
@@ -1249,6 +1322,7 @@ module wallaroo_tb;
     result_cycles.delete();
     record_results = 1;
     writes = 0;
+    /* verilator unroll_disable */
     for (int i = first_ray; i < op_total; i++) begin
       queue_op(i, 0, 0);
       if (!is_key_op(i) && $urandom_range(99) < 50) begin
@@ -1271,7 +1345,9 @@ module wallaroo_tb;
     // bursts of rays with a keyframe write in the middle, back-pressure at random
     ready_mode = READY_RANDOM;
     ready_percent = 40;
+    /* verilator unroll_disable */
     for (int burst = 0; burst < 12; burst++) begin
+      /* verilator unroll_disable */
       for (int n = 0; n < 16; n++) begin
         queue_ray(op_ray[first_ray + $urandom_range(op_total - first_ray - 1)], 0);
         if (n == 8) queue_refresh(0, burst % 2);
@@ -1297,18 +1373,23 @@ module wallaroo_tb;
     bypass_probe(segment_ray(pool, 1), 4, 1);
     set_control(32'h2);
     bypass_probe(segment_ray(pool, 0), 6, 0);
+    /* verilator unroll_disable */
     for (int n = 0; n < 64; n++) queue_ray(segment_ray(pool, n), $urandom_range(2));
     wait_drained("bypass off", 20000);
     check_counters("bypass off", 1, -1);
 
     // instances repeating back to back, alternating, and three in turn over two slots
+    /* verilator unroll_disable */
     for (int pass = 0; pass < 2; pass++) begin
       set_control(pass == 0 ? 32'h3 : 32'h2);
       a = segment_ray(pool, 0);
       b = segment_ray(pool, 1);
       c = segment_ray(pool, 2);
+      /* verilator unroll_disable */
       for (int n = 0; n < 16; n++) queue_ray(a, 0);
+      /* verilator unroll_disable */
       for (int n = 0; n < 16; n++) queue_ray(n % 2 ? a : b, $urandom_range(1) * 8);
+      /* verilator unroll_disable */
       for (int n = 0; n < 24; n++) queue_ray(n % 3 == 0 ? a : (n % 3 == 1 ? b : c), $urandom_range(1) * 8);
       wait_drained("bypass repeats", 20000);
     end
@@ -1342,6 +1423,7 @@ module wallaroo_tb;
     ready_mode = READY_ALWAYS;
     pool = segment_total - 1;
     set_control(32'h2);
+    /* verilator unroll_disable */
     for (int n = 0; n < 3 * segment_rays(pool); n++) queue_ray(segment_ray(pool, n), 0);
     wait_drained("edges without bypass", 20000);
     set_control(32'h3);
@@ -1367,14 +1449,17 @@ module wallaroo_tb;
 
     ready_mode = READY_ALWAYS;
     pick = 0;
+    /* verilator unroll_disable */
     for (int group = 0; group < 64; group++) begin
       span = (group < 31) ? 30 + group : $urandom_range(60, 30);
+      /* verilator unroll_disable */
       for (int k = 0; k < 8; k++) spacing[k] = span / 8;
       used = 8 * (span / 8);
       while (used < span) begin
         spacing[$urandom_range(7)]++;
         used++;
       end
+      /* verilator unroll_disable */
       for (int k = 0; k < 4; k++) begin
         int from;
         int to;
@@ -1385,6 +1470,7 @@ module wallaroo_tb;
           spacing[to]++;
         end
       end
+      /* verilator unroll_disable */
       for (int k = 0; k < 8; k++) begin
         queue_ray(segment_ray(pool, pick), spacing[k] - 1);
         pick++;
@@ -1415,6 +1501,7 @@ module wallaroo_tb;
 
     // CONTROL keeps two bits, read-only registers ignore writes
     control = CONTROL_DEFAULT;
+    /* verilator unroll_disable */
     for (int n = 0; n < 6; n++) begin
       value = $urandom;
       value[1] = 1'b1;
@@ -1439,6 +1526,7 @@ module wallaroo_tb;
 
     // ERROR for unmapped addresses, sizes other than 32 bits and misaligned addresses
     ahb_begin();
+    /* verilator unroll_disable */
     for (int n = 0; n < 12; n++) begin
       address = (n < 4) ? (12'h00C + 12'(n) * 12'h01C) : unmapped_address();
       ahb_push(ahb_transfer(address, n % 2, $urandom, EXPECT_ERROR));
@@ -1446,6 +1534,7 @@ module wallaroo_tb;
     ahb_push(ahb_transfer(12'h00C, 1'b0, 32'h0, EXPECT_ERROR));
     ahb_push(ahb_transfer(12'h028, 1'b1, 32'h0, EXPECT_ERROR));
     ahb_push(ahb_transfer(12'hFFC, 1'b0, 32'h0, EXPECT_ERROR));
+    /* verilator unroll_disable */
     for (int size = 0; size < 8; size++) begin
       if (size != 2) begin
         t = ahb_transfer(ADDR_CONTROL, 1'b1, 32'h0, EXPECT_ERROR);
@@ -1456,6 +1545,7 @@ module wallaroo_tb;
         ahb_push(t);
       end
     end
+    /* verilator unroll_disable */
     for (int offset = 1; offset < 4; offset++) begin
       ahb_push(ahb_transfer(ADDR_CONTROL + 12'(offset), 1'b1, 32'h0, EXPECT_ERROR));
       ahb_push(ahb_transfer(ADDR_RAYS_IN + 12'(offset), 1'b0, 32'h0, EXPECT_ERROR));
@@ -1464,8 +1554,10 @@ module wallaroo_tb;
     ahb_check(ADDR_CONTROL, control, '1, "CONTROL after refused writes");
 
     // back-to-back transfers mixed with IDLE, errors and a second slave that holds ahb_hready low
+    /* verilator unroll_disable */
     for (int round = 0; round < 6; round++) begin
       ahb_begin();
+      /* verilator unroll_disable */
       for (int n = 0; n < 16; n++) begin
         int kind;
         kind = $urandom_range(5);
@@ -1519,13 +1611,16 @@ module wallaroo_tb;
 
     // COUNT_EN off freezes every counter
     set_control(32'h1);
+    /* verilator unroll_disable */
     for (int n = 0; n < 16; n++) queue_ray(segment_ray(pool, n), 0);
     queue_refresh(0, 0);
     wait_drained("counting off", 4000);
     set_control(CONTROL_DEFAULT);
     check_counters("counting off", 1, -1);
 
-    // exact keyframe hits with the slots on and off
+    // exact keyframe hits with the slots on and off; each probe refills the least recently filled
+    // slot, so the two probes with the slots on use both slots
+    bypass_probe(segment_ray(pool, 0), 6, 1);
     bypass_probe(segment_ray(pool, 0), 6, 1);
     set_control(32'h2);
     bypass_probe(segment_ray(pool, 0), 6, 0);
@@ -1577,6 +1672,7 @@ module wallaroo_tb;
     t.read_mask = '1;
     ahb_push(t);
     ahb_wait("read in the first cycle after hresetn");
+    note($sformatf("read in the first cycle after hresetn took %0d wait states", ahb_responses[0].waits));
     counting = 1;
     hclk_cycles(4);
     @(negedge hclk);
@@ -1612,19 +1708,23 @@ module wallaroo_tb;
     wait_drained("after_reset", 20000);
     check_counters("after_reset", 1, -1);
 
+    /* verilator unroll_disable */
     for (int round = 0; round < 3; round++) begin
       // core reset in mid-traffic, no key write in flight, then a ray in the first cycle after it
+      /* verilator unroll_disable */
       for (int n = 0; n < 200; n++) queue_ray(segment_ray(pool, $urandom), random_gap(70, 3, 6));
       clk_cycles(150 + $urandom_range(200));
       #(clk_period * 0.3);
       flushes = core_flushes;
       assert_core_reset(CORE_RESET_CYCLES);
       wait_core_flush(flushes + 1);
+      /* verilator unroll_disable */
       for (int n = 0; n < 40; n++) queue_ray(segment_ray(pool, $urandom), n == 0 ? 0 : random_gap(60, 3, 6));
       wait_drained("rays after a core reset", 20000);
       check_counters("after a core reset", 0, -1);
 
       // the whole scenario from its first write, offered in the first cycle after a core reset
+      /* verilator unroll_disable */
       for (int n = 0; n < 100; n++) queue_ray(segment_ray(pool, $urandom), random_gap(70, 3, 6));
       clk_cycles(100 + $urandom_range(150));
       #(clk_period * 0.6);
@@ -1637,8 +1737,10 @@ module wallaroo_tb;
       check_counters("after_reset after a core reset", 0, -1);
 
       // fabric reset in mid-traffic with AHB reads running, then a write in the first cycle after it
+      /* verilator unroll_disable */
       for (int n = 0; n < 250; n++) queue_ray(segment_ray(pool, $urandom), random_gap(60, 3, 6));
       ahb_begin();
+      /* verilator unroll_disable */
       for (int n = 0; n < 40; n++) ahb_push(ahb_transfer(ADDR_RAYS_IN, 1'b0, 32'h0, EXPECT_EITHER));
       hclk_cycles(10 + $urandom_range(20));
       #(hclk_period * 0.4);
@@ -1653,6 +1755,7 @@ module wallaroo_tb;
       t.allow_waits = 1'b1;
       ahb_push(t);
       ahb_wait("write in the first cycle after hresetn");
+      note($sformatf("write in the first cycle after hresetn took %0d wait states", ahb_responses[0].waits));
       ahb_check(ADDR_CONTROL, 32'h1, '1, "CONTROL written in the first cycle after hresetn");
       hclk_cycles(8);
       read_register(ADDR_RAYS_IN, earlier);
@@ -1663,6 +1766,7 @@ module wallaroo_tb;
       ahb_write(ADDR_CONTROL, CONTROL_DEFAULT, EXPECT_OKAY);
 
       // both resets together, then a ray and an AHB write in the first cycle after each
+      /* verilator unroll_disable */
       for (int n = 0; n < 150; n++) queue_ray(segment_ray(pool, $urandom), random_gap(60, 3, 6));
       clk_cycles(120 + $urandom_range(100));
       #(clk_period * 0.45);
@@ -1679,6 +1783,7 @@ module wallaroo_tb;
       t = ahb_transfer(ADDR_CONTROL, 1'b1, 32'h3, EXPECT_OKAY);
       t.allow_waits = 1'b1;
       ahb_push(t);
+      /* verilator unroll_disable */
       for (int n = 0; n < 40; n++) queue_ray(segment_ray(pool, $urandom), n == 0 ? 0 : random_gap(60, 3, 6));
       ahb_wait("write after both resets");
       counting = 1;
@@ -1689,7 +1794,8 @@ module wallaroo_tb;
   endtask
 
   // A core reset asserted in each hclk cycle of the counter copy. A change of RAYS_IN marks the end of
-  // a copy, and the reset follows it by 0 to 15 hclk cycles.
+  // a copy, and the reset follows it by 0 to 15 hclk cycles. Then the spacing of the copies, read under
+  // a counter that moves in every cycle.
   task automatic run_handshake();
     int pool;
     logic [31:0] value;
@@ -1699,12 +1805,20 @@ module wallaroo_tb;
     bit error_seen;
     int polls;
     int rays;
+    int stalled;
+    int copies;
+    int run;
+    int shortest;
+    int age;
+    int youngest;
+    int oldest;
 
     load_scenario("after_reset");
     play(0, op_total, 60, 8, 30);
     wait_drained("after_reset", 20000);
     pool = segment_total - 1;
 
+    /* verilator unroll_disable */
     for (int offset = 0; offset < 16; offset++) begin
       // wait for a copy to land
       read_register(ADDR_RAYS_IN, seen);
@@ -1744,14 +1858,78 @@ module wallaroo_tb;
       hclk_cycles(8);
       ahb_check(ADDR_RAYS_IN, 32'h0, '1, "RAYS_IN after the core reset");
       rays = 1 + offset % 3;
+      /* verilator unroll_disable */
       for (int n = 0; n < rays; n++) queue_ray(segment_ray(pool, offset + n), $urandom_range(3));
       wait_drained("handshake", 4000);
       check_counters($sformatf("core reset %0d hclk cycles after a copy", offset), 1, -1);
     end
+
+    // STALL_CYCLES moves every clk cycle while the ray port is refused, so every copy gives a new value.
+    // A read in every hclk cycle then sees how far apart the copies are.
+    ready_mode = READY_LOW;
+    /* verilator unroll_disable */
+    for (int n = 0; n < 120; n++) queue_ray(segment_ray(pool, n), 0);
+    stalled = 0;
+    polls = 0;
+    while (stalled < 32 && polls < 2000) begin
+      @(posedge clk);
+      stalled = (ray_in_valid && ray_in_ready === 1'b0) ? stalled + 1 : 0;
+      polls++;
+    end
+    if (stalled < 32) fail("ray_in_ready still high 2000 cycles after result_ready fell");
+    ahb_begin();
+    /* verilator unroll_disable */
+    for (int n = 0; n < COPY_POLLS; n++) ahb_push(ahb_transfer(ADDR_STALL_CYCLES, 1'b0, 32'h0, EXPECT_OKAY));
+    ahb_wait("copy spacing");
+    if (ray_in_ready !== 1'b0 || offers.size() == 0) fail("copy spacing: the ray port stopped stalling while polled");
+
+    copies = 0;
+    run = 1;
+    shortest = COPY_POLLS;
+    youngest = 1000;
+    oldest = 0;
+    /* verilator unroll_disable */
+    foreach (ahb_responses[n]) begin
+      age = int'(ahb_responses[n].stalls_then - ahb_responses[n].rdata);
+      if (age < youngest) youngest = age;
+      if (age > oldest) oldest = age;
+    end
+    note($sformatf("STALL_CYCLES read %0d to %0d clk cycles behind the count", youngest, oldest));
+    if (oldest > COPY_AGE_MAX) begin
+      fail($sformatf("a counter read returned a value %0d clk cycles old, more than %0d", oldest, COPY_AGE_MAX));
+    end
+    /* verilator unroll_disable */
+    for (int n = 1; n < ahb_responses.size(); n++) begin
+      if (ahb_responses[n].waits != 0) fail("copy spacing: a counter read took a wait state");
+      if (ahb_responses[n].rdata == ahb_responses[n - 1].rdata) begin
+        run++;
+      end else begin
+        if (ahb_responses[n].rdata < ahb_responses[n - 1].rdata) begin
+          fail($sformatf("STALL_CYCLES fell from %0d to %0d", ahb_responses[n - 1].rdata, ahb_responses[n].rdata));
+        end
+        // the run before the first change started before the polls did
+        if (copies > 0 && run < shortest) shortest = run;
+        copies++;
+        run = 1;
+      end
+    end
+    note($sformatf("%0d copies of STALL_CYCLES in %0d hclk cycles, the closest %0d hclk cycles apart", copies,
+                   COPY_POLLS, shortest));
+    if (copies < 4) fail($sformatf("only %0d copies of STALL_CYCLES in %0d hclk cycles", copies, COPY_POLLS));
+    if (shortest < COPY_SPACING_MIN) begin
+      fail($sformatf("STALL_CYCLES copied %0d hclk cycles after the copy before, a round trip takes at least %0d",
+                     shortest, COPY_SPACING_MIN));
+    end
+    ready_mode = READY_ALWAYS;
+    wait_drained("copy spacing", 4000);
+    check_counters("copy spacing", 1, -1);
   endtask
 
   // ---------------------------------------------------------------------------
   // Sequencer
+
+  bit run_started = 0;
+  bit run_done = 0;
 
   initial begin : sequencer
     void'($value$plusargs("test=%s", test_name));
@@ -1778,19 +1956,8 @@ module wallaroo_tb;
     endcase
 
     start_run();
-    case (test_name)
-      "workload": run_workload();
-      "basic": run_basic();
-      "ordering": run_ordering();
-      "mixed": run_mixed();
-      "bypass": run_bypass();
-      "edges": run_edges();
-      "tiles": run_tiles();
-      "ahb": run_ahb();
-      "reset": run_reset();
-      "handshake": run_handshake();
-      default: ;
-    endcase
+    run_started = 1;
+    while (!run_done) @(posedge clk);
     wait_drained("end of run", 20000);
     clk_cycles(20);
 
@@ -1800,6 +1967,87 @@ module wallaroo_tb;
       $display("BENCH FAIL (%0d errors)", error_count);
     end
     $finish;
+  end
+
+  // Each run has a process of its own, which keeps the simulator's code for each one apart.
+  initial begin : workload_run
+    while (!run_started) @(posedge clk);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin : basic_run
+    while (!run_started) @(posedge clk);
+    if (test_name == "basic") begin
+      run_basic();
+      run_done = 1;
+    end
+  end
+
+  initial begin : ordering_run
+    while (!run_started) @(posedge clk);
+    if (test_name == "ordering") begin
+      run_ordering();
+      run_done = 1;
+    end
+  end
+
+  initial begin : mixed_run
+    while (!run_started) @(posedge clk);
+    if (test_name == "mixed") begin
+      run_mixed();
+      run_done = 1;
+    end
+  end
+
+  initial begin : bypass_run
+    while (!run_started) @(posedge clk);
+    if (test_name == "bypass") begin
+      run_bypass();
+      run_done = 1;
+    end
+  end
+
+  initial begin : edges_run
+    while (!run_started) @(posedge clk);
+    if (test_name == "edges") begin
+      run_edges();
+      run_done = 1;
+    end
+  end
+
+  initial begin : tiles_run
+    while (!run_started) @(posedge clk);
+    if (test_name == "tiles") begin
+      run_tiles();
+      run_done = 1;
+    end
+  end
+
+  initial begin : ahb_run
+    while (!run_started) @(posedge clk);
+    if (test_name == "ahb") begin
+      run_ahb();
+      run_done = 1;
+    end
+  end
+
+  initial begin : reset_run
+    while (!run_started) @(posedge clk);
+    if (test_name == "reset") begin
+      run_reset();
+      run_done = 1;
+    end
+  end
+
+  initial begin : handshake_run
+    while (!run_started) @(posedge clk);
+    if (test_name == "handshake") begin
+      run_handshake();
+      run_done = 1;
+    end
   end
 
 endmodule

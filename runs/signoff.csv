@@ -1,0 +1,15 @@
+name,figure,value
+tile,bench_latency_cycles,91
+tile,bench_ray_interval_cycles,5
+tile,cell_area_um2,3066.42
+tile,core_area_um2,5076.64
+tile,die_area_um2,5297.03
+tile,excepted_endpoints,0
+tile,exceptions,1
+tile,hold_slack_ns,0.010494
+tile,period_ns,1
+tile,power_mw,6.86442
+tile,setup_slack_ns,0.039165
+tile,synth_cells,16087
+tile,timed_endpoints,20104
+tile,wire_length_um,123189

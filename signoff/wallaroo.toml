@@ -1,5 +1,6 @@
 # Top level of the transform unit
-include = "signoff/wallaroo.limits.toml"
+# the bump array that flow/wallaroo/bumps.tcl writes gives the supply sources
+include = ["signoff/wallaroo.limits.toml", "flow/wallaroo/bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -32,6 +33,25 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain"
+
+# single control bits between clk and hclk, each through sync_2ff
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_collect.busy", "u_counters.counter_acknowledge", "u_regs.control", "u_regs.counter_request"]
+reason = "STATUS.BUSY into hclk, the counter handshake both ways and the CONTROL bits into clk"
+
+# each domain's synchronized reset, synchronized again in the other domain
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.u_sync.second_stage", "u_fabric_reset_sync.u_sync.second_stage", "u_spine_east.center_release_rst_n", "u_spine_west.center_release_rst_n"]
+reason = "the core reset clears the fabric side of the handshake and sets STATUS.CORE_RESET; the fabric reset clears the core side"
+
+# counters held still by the clk side while the acknowledge is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.held_counts"]
+to = ["u_regs.counts"]
+reason = "the fabric copies the held counters only on the synchronized acknowledge, and the core side changes them only while the acknowledge is low"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -622,6 +622,218 @@ static void diagonal_key(uint32_t m[12], uint32_t x, uint32_t y, uint32_t z)
     m[11] = bits(0.25f);
 }
 
+/* Time maps whose sum u = time * scale + offset has its leading one at each position of the time fma32's
+   76-bit normalization field, where bit 48 holds the unit bit of the product. Each position gets a sum with
+   a single set bit and one with a dense pattern below the leading one, and u stays in (0, 1), so w = u
+   reaches the tile. Keyframe A is zero and B is scaled by 2^-exponent(u), which keeps the matrix w * B
+   regular and every bit of w visible in the result. */
+static uint32_t inverse_odd(uint32_t a)
+{
+    uint32_t x = a;
+    for (int n = 0; n < 5; n++)
+        x *= 2u - a * x;
+    return x;
+}
+
+static void time_map_at(int position, int dense, uint32_t *time, uint32_t *scale, uint32_t *offset)
+{
+    const uint32_t pattern = 0x1A5A5Au;
+
+    if (position <= 24) {
+        /* product of two 24-bit significands less its top 24 bits: the low bits a * b mod 2^23 are set to r */
+        uint32_t r = 1u << (position - 2);
+        uint32_t a = 1;
+        if (dense) {
+            r |= 0x2D4B69u & (r - 1u);
+            a = 0x00A5A5u;
+        }
+        uint64_t product;
+        uint32_t b;
+        for (;; a += 2) {
+            b = (r * inverse_odd(a)) & 0x7FFFFFu;
+            product = ((1ull << 23) | a) * ((1ull << 23) | b);
+            if (product >> 47 == 0)
+                break;
+        }
+        *time = 0x3F800000u | a;
+        *scale = 0x3F800000u | b;
+        *offset = 0xBF800000u | (uint32_t)((product >> 23) & 0x7FFFFFu);
+    } else if (position < 48) {
+        /* a time in [1, 2) less its own leading bits */
+        unsigned keep = 48 - (unsigned)position;
+        uint32_t low = (1u << (24 - keep)) - 1u;
+        uint32_t a = (dense ? pattern | 0x400000u : 0) | (1u << (23 - keep));
+        if (!dense)
+            a |= ~low & 0x7FFFFFu;
+        *time = 0x3F800000u | a;
+        *scale = FP32_ONE;
+        *offset = 0x80000000u | 0x3F800000u | (a & ~low);
+    } else {
+        /* product 2^-30 plus an offset 2^(position - 78), or a far smaller one at position 48 */
+        int shift = position - 48;
+        *time = make_float(0, 97, dense ? pattern : 0);
+        *scale = FP32_ONE;
+        *offset = make_float(0, shift == 0 ? 67 : 97 + (unsigned)shift, dense ? pattern ^ 0x0F0000u : 0);
+    }
+}
+
+static void normalization_sweep(struct scenario *s, unsigned slot, unsigned base, const uint32_t origin[3],
+                                 const uint32_t direction[3])
+{
+    static const uint32_t zero_key[12];
+    static const float shape[3][3] = {{1.5f, 0.25f, 0}, {0, -1.25f, 0.5f}, {0.125f, 0, 0.75f}};
+    static const float shift[3] = {3.0f, -1.0f, 2.0f};
+    struct instance inst = {.slot = slot, .base = base, .count = 2};
+
+    write_keyframe_bits(s, base, zero_key);
+    for (int position = 2; position <= 75; position++) {
+        int exponent = position < 48 ? position - 48 : position - 78;
+        float l[3][3], t[3];
+
+        for (unsigned row = 0; row < 3; row++) {
+            for (unsigned column = 0; column < 3; column++)
+                l[row][column] = ldexpf(shape[row][column], -exponent);
+            t[row] = ldexpf(shift[row], -exponent);
+        }
+        write_keyframe(s, base + 1, l, t);
+
+        for (int dense = 0; dense < 2; dense++) {
+            uint32_t time, scale, offset;
+            struct itu_time_map map;
+
+            time_map_at(position, dense, &time, &scale, &offset);
+            inst.scale = fp32_to_float(scale);
+            inst.offset = fp32_to_float(offset);
+            write_descriptor(s, &inst);
+            itu_time_map(&s->model, slot, time, &map);
+            if (map.index != 0 || (int)((map.w >> 23) & 0xFFu) - 127 != exponent || (map.w >> 31)) {
+                fprintf(stderr, "gen_vectors: time map for position %d gives u %08x, w %08x\n", position, map.u,
+                        map.w);
+                exit(1);
+            }
+            ray_bits(s, slot, origin, direction, time, 0);
+        }
+    }
+}
+
+/* Eight rays in a row reach every tile once */
+static void ray_to_every_tile(struct scenario *s, unsigned slot, const uint32_t origin[3],
+                              const uint32_t direction[3], uint32_t time)
+{
+    for (unsigned tile = 0; tile < 8; tile++)
+        ray_bits(s, slot, origin, direction, time, 0);
+}
+
+/* A regular matrix whose nine cofactors are all nonzero */
+static const float dense_shape[3][3] = {{2.0f, 1.0f, 0.5f}, {0.5f, 3.0f, 1.0f}, {1.0f, 0.25f, 4.0f}};
+
+/* Interpolation at w = 1 cancels A exactly in T = -w * A + A. With A near 2^100 a sum taken for
+   nonzero would come out near 1.0 rather than flushed, and M = B + T would show it. */
+static void exact_cancellation(struct scenario *s, unsigned slot, unsigned base, const uint32_t origin[3],
+                               const uint32_t direction[3])
+{
+    static const float shift[3] = {1.0f, 2.0f, 3.0f};
+    float l[3][3], t[3];
+
+    for (unsigned row = 0; row < 3; row++) {
+        for (unsigned column = 0; column < 3; column++)
+            l[row][column] = ldexpf(dense_shape[row][column], 100);
+        t[row] = ldexpf(shift[row], 100);
+    }
+    write_keyframe(s, base, l, t);
+    write_keyframe(s, base + 1, dense_shape, shift);
+    struct instance inst = {.slot = slot, .base = base, .count = 2, .scale = 1.0f, .offset = 0.0f};
+    write_descriptor(s, &inst);
+    ray_to_every_tile(s, slot, origin, direction, bits(1.0f));
+}
+
+/* An infinite translation in B only, reached at w = 0.5, against an infinite origin component i:
+   q_i = o_i - t_i is inf - inf and NaN, and every origin out is NaN while the regular matrix keeps
+   the directions. One component at a time, so that no other NaN hides a wrong q_i. */
+static void infinite_difference(struct scenario *s, unsigned slot, unsigned base, const uint32_t direction[3])
+{
+    const float finite_shift[3] = {1.0f, 2.0f, 3.0f};
+
+    for (unsigned i = 0; i < 3; i++) {
+        float infinite_shift[3] = {1.0f, 2.0f, 3.0f};
+        uint32_t origin[3] = {bits(5.0f), bits(-4.0f), bits(6.0f)};
+        infinite_shift[i] = INFINITY;
+        origin[i] = 0x7F800000u;
+
+        write_keyframe(s, base, dense_shape, finite_shift);
+        write_keyframe(s, base + 1, dense_shape, infinite_shift);
+        struct instance inst = {.slot = slot, .base = base, .count = 2, .scale = 1.0f, .offset = 0.0f};
+        write_descriptor(s, &inst);
+        ray_to_every_tile(s, slot, origin, direction, bits(0.5f));
+    }
+}
+
+/* Single keyframe (w = 0, M = A) with a row and a column of zeros around the products */
+static void write_single_key(struct scenario *s, unsigned slot, unsigned base, const float l[3][3])
+{
+    static const float no_shift[3] = {0.0f, 0.0f, 0.0f};
+
+    write_keyframe(s, base, l, no_shift);
+    struct instance inst = {.slot = slot, .base = base, .count = 1, .scale = 1.0f, .offset = 0.0f};
+    write_descriptor(s, &inst);
+}
+
+/* With L = [[1, -c, 0], [0, c, 0], [0, 0, 1]] the cofactors C00 and C10 are both c, so
+   S2 = c * (-v) + round(c * v) for v = (x, -x, 0) leaves the rounding error of c * x, which then
+   passes unchanged to y and out. c and x are picked so that the error's leading one lies at each
+   position of the normalization field below the product's last kept bit, with a single set bit
+   and with a dense pattern, on the origin's S2 (one pipe) and the direction's S2 (the other). */
+static void rounding_residual_sweep(struct scenario *s, unsigned slot, unsigned base)
+{
+    for (int position = 2; position <= 24; position++) {
+        for (int dense = 0; dense < 2; dense++) {
+            uint32_t r = 1u << (position - 2);
+            uint32_t a = 1;
+            uint32_t b;
+            uint64_t product;
+
+            if (dense) {
+                r |= 0x2D4B69u & (r - 1u);
+                a = 0x00A5A5u;
+            }
+            for (;; a += 2) {
+                b = (r * inverse_odd(a)) & 0x7FFFFFu;
+                product = ((1ull << 23) | a) * ((1ull << 23) | b);
+                if (product >> 47 == 0)
+                    break;
+            }
+            float c = fp32_to_float(0x3F800000u | a);
+            float l[3][3] = {{1.0f, -c, 0.0f}, {0.0f, c, 0.0f}, {0.0f, 0.0f, 1.0f}};
+            uint32_t x = 0x3F800000u | b;
+            uint32_t vector[3] = {x, x ^ 0x80000000u, 0};
+
+            write_single_key(s, slot, base, l);
+            ray_to_every_tile(s, slot, vector, vector, 0);
+        }
+    }
+}
+
+/* Outputs of about 2^-133 from regular operands: every out is flushed to +0 */
+static void flushed_outputs(struct scenario *s, unsigned slot, unsigned base)
+{
+    const float scaled[3][3] = {{0x1p13f, 0, 0}, {0, 0x1p13f, 0}, {0, 0, 0x1p13f}};
+    const uint32_t tiny[3] = {bits(0x1p-120f), bits(-0x1p-120f), bits(0x1.8p-120f)};
+
+    write_single_key(s, slot, base, scaled);
+    ray_to_every_tile(s, slot, tiny, tiny, 0);
+}
+
+/* A swap of x and y has C00 = 0, so an infinite direction x meets 0 * inf in S1 */
+static void zero_times_infinity(struct scenario *s, unsigned slot, unsigned base)
+{
+    const float swap[3][3] = {{0, 1, 0}, {1, 0, 0}, {0, 0, 1}};
+    const uint32_t origin[3] = {bits(2.0f), bits(3.0f), bits(4.0f)};
+    const uint32_t direction[3] = {0x7F800000u, bits(1.0f), bits(1.0f)};
+
+    write_single_key(s, slot, base, swap);
+    ray_to_every_tile(s, slot, origin, direction, 0);
+}
+
 static void scenario_edges(const char *directory)
 {
     struct scenario *s = calloc(1, sizeof *s);
@@ -761,12 +973,25 @@ static void scenario_edges(const char *directory)
         ray_bits(s, 31, origin, direction, 0x7F800000, 0);
     }
 
+    /* every normalization shift of the time map */
+    normalization_sweep(s, 33, 460, origin, direction);
+
+    /* tile arithmetic: exact zero, inf - inf, 0 * inf, flushed outputs and every normalization shift
+       below the product, each on every tile */
+    exact_cancellation(s, 34, 470, origin, direction);
+    infinite_difference(s, 35, 472, direction);
+    zero_times_infinity(s, 36, 474);
+    flushed_outputs(s, 37, 475);
+    rounding_residual_sweep(s, 38, 476);
+
     /* non-finite and subnormal ray vectors */
     static const uint32_t odd_vectors[][3] = {
         {0x7F800000, 0, 0}, {0, 0xFF800000, 0}, {0x7FC00000, 0, 0}, {0x00000001, 0x807FFFFF, 0},
         {0x7F7FFFFF, 0x7F7FFFFF, 0x7F7FFFFF}, {0x80000000, 0x80000000, 0x80000000},
     };
-    make_instance(&inst, 32, 440, 4);
+    /* Base 410 is the low nine bits of the direction's y (0.6f), so a ray's own data in the keyframe
+       stage reads like a write to its pair, which must not clear the pair's bypass slot. */
+    make_instance(&inst, 32, 410, 4);
     load_instance(s, &inst);
     for (unsigned n = 0; n < sizeof odd_vectors / sizeof odd_vectors[0]; n++) {
         ray_bits(s, 32, odd_vectors[n], direction, bits(inst.first_time), 1);

@@ -53,6 +53,18 @@ from = ["u_counters.held_counts"]
 to = ["u_regs.counts"]
 reason = "the fabric copies the held counters only on the synchronized acknowledge, and the core side changes them only while the acknowledge is low"
 
+# reserved result bits, driven low by the specification
+[[allow]]
+what = "constant_output"
+names = ["result_data[217]", "result_data[218]", "result_data[219]", "result_data[220]", "result_data[221]", "result_data[222]", "result_data[223]"]
+reason = "result_data bits 223 to 217 are reserved and always low"
+
+# AHB-Lite inputs that the register map does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which this slave treats alike; CONTROL has two bits, so write data bits 31 to 2 are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -97,3 +97,14 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - -
      - :doc:`r07_top_routed`
+   * - r08
+     - tile
+     - 26db43a, with the vectors of 5148bf5
+     - sign-off (SIGNOFF PASS)
+     - +39.2
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 3066
+     - :doc:`r08_tile_signed_off`

@@ -6,6 +6,7 @@ include model/model.mk
 -include tools/sim.mk
 -include flow/tile/layout.mk
 -include flow/wallaroo/layout.mk
+-include tools/check.mk
 
 .DEFAULT_GOAL := synth-tile
 
@@ -229,4 +230,186 @@ ci:
 	@cat $(CI_LOGS)/steps.txt
 	@passed=$$(grep -c ' pass ' $(CI_LOGS)/steps.txt); failed=$$(grep -c ' FAIL ' $(CI_LOGS)/steps.txt); \
 	  echo "ci: $$passed passed, $$failed failed"; \
+	  [ $$failed -eq 0 ]
+
+# Own checks across the levels
+#
+# They cover what the sign-off command does not judge between the tile and the top. The flat
+# sessions and the IR split read the output folders of each level's last whole sign-off run,
+# and the layout checks read the final DEFs. Each flat session loads both levels' netlists and
+# parasitics at one corner, as the sign-off times one corner at a time, and takes five to ten
+# minutes.
+.PHONY: flat-timing level-clocks tile-arrangement routed-tile slvt-share ir-split
+
+OWN_CHECKS := build/owncheck
+TOP_RUN := build/signoff/wallaroo
+TILE_RUN := build/signoff/tile
+TOP_DEF := build/wallaroo/final.def
+TILE_DEF := build/tile/final.def
+FLAT_SDC_DIR := constraints
+STA := sta -no_splash -exit -threads 4
+FLAT_SESSIONS := func:SS func:FF shift:SS shift:FF
+CLOCK_CORNERS := SS FF
+SRAM_LIB := $(ASAP7_LIB_DIR)/fakeram_256x128.lib
+
+corner_libs = $(strip $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) $(SRAM_LIB))
+
+FLAT_TIMING_STEPS := $(foreach session,$(FLAT_SESSIONS),flat-timing-$(subst :,-,$(session)))
+LEVEL_CLOCK_STEPS := $(addprefix level-clocks-,$(CLOCK_CORNERS))
+.PHONY: $(FLAT_TIMING_STEPS) $(LEVEL_CLOCK_STEPS)
+
+# $(call flat_session,SCRIPT,MODE,CORNER,LOG,VERDICT)
+# A session passes only if the script exits 0 and prints its PASS line.
+define flat_session
+@mkdir -p $(OWN_CHECKS)/flat
+FLAT_TOP=wallaroo FLAT_BLOCK=tile FLAT_TOP_RUN=$(abspath $(TOP_RUN)) FLAT_BLOCK_RUN=$(abspath $(TILE_RUN)) \
+  FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(FLAT_SDC_DIR)/wallaroo_$(2).sdc FLAT_LIBS="$(call corner_libs,$(3))" \
+  FLAT_REPORTS=$(OWN_CHECKS)/flat $(STA) signoff/scripts/$(1) > $(4) 2>&1; status=$$?; \
+  grep '^$(5):' $(4) || tail -5 $(4); \
+  [ $$status -eq 0 ] && grep -q '^$(5): PASS' $(4)
+endef
+
+flat-timing: $(FLAT_TIMING_STEPS)
+level-clocks: $(LEVEL_CLOCK_STEPS)
+
+$(FLAT_TIMING_STEPS): flat-timing-%:
+	$(call flat_session,flat_timing.tcl,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(OWN_CHECKS)/flat/timing_$*.log,flat timing)
+
+$(LEVEL_CLOCK_STEPS): level-clocks-%:
+	$(call flat_session,level_clocks.tcl,func,$*,$(OWN_CHECKS)/flat/clocks_$*.log,level clocks)
+
+tile-arrangement:
+	python3 signoff/scripts/tile_arrangement.py --def $(TOP_DEF) --block-def $(TILE_DEF) --block-lef build/tile/views/tile.lef
+
+routed-tile:
+	python3 signoff/scripts/routed_tile.py --def $(TILE_DEF) --config $(TILE_CONFIG) --columns flow/tile/columns.tcl \
+	  --floorplan-log build/tile/logs/asap7/tile/base/2_3_floorplan_tapcell.log $(addprefix --lef ,$(CELL_LEFS))
+
+slvt-share:
+	python3 signoff/scripts/slvt_share.py --def $(TOP_DEF) --block-def $(TILE_DEF)
+
+ir-split:
+	python3 signoff/scripts/ir_split.py --block-report $(TILE_RUN)/report.json --block-limits signoff/tile.limits.toml \
+	  --top-report $(TOP_RUN)/report.json --top-limits signoff/wallaroo.limits.toml
+
+# Faults for the own checks
+#
+# Each check must fail on a bad copy of its input, made under build/owncheck/faults, and the
+# failure must come from the check itself, not from an input that could not be read. The flat
+# faults are a clock period cut to 800 ps and a tile whose first two clock buffers are HB1xp67,
+# which must show as tile registers clocked late (a positive skew).
+OWN_FAULTS := $(OWN_CHECKS)/faults
+FAULT_STEPS := fault-flat-timing fault-level-clocks fault-tile-arrangement fault-routed-tile-columns \
+  fault-routed-tile-rows fault-slvt-share fault-ir-split
+.PHONY: own-check-faults $(FAULT_STEPS)
+
+own-check-faults: $(FAULT_STEPS)
+
+# $(call expect_failure,NAME,VERDICT,MAKE ARGUMENTS[,FAIL LINE])
+define expect_failure
+$(MAKE) --no-print-directory $(3) > $(OWN_FAULTS)/$(1).log 2>&1; status=$$?; \
+  grep -E '^(FAIL|$(2))' $(OWN_FAULTS)/$(1).log; \
+  if [ $$status -ne 0 ] && grep -Eq '^$(2): FAIL$(4)' $(OWN_FAULTS)/$(1).log \
+      && ! grep -q '^$(2): FAIL, could not run' $(OWN_FAULTS)/$(1).log; then \
+    echo "$(1): fault found"; \
+  else \
+    echo "$(1): fault missed (exit $$status)"; exit 1; \
+  fi
+endef
+
+fault-flat-timing:
+	mkdir -p $(OWN_FAULTS)/constraints
+	sed -e 's/^set clk_period 1000$$/set clk_period 800/' constraints/wallaroo_func.sdc > $(OWN_FAULTS)/constraints/wallaroo_func.sdc
+	! cmp -s constraints/wallaroo_func.sdc $(OWN_FAULTS)/constraints/wallaroo_func.sdc
+	@$(call expect_failure,$@,flat timing,flat-timing-func-SS FLAT_SDC_DIR=$(OWN_FAULTS)/constraints OWN_CHECKS=$(OWN_FAULTS))
+
+fault-level-clocks:
+	mkdir -p $(OWN_FAULTS)/tile_run/layout
+	sed -E 's/^ BUFx[0-9a-z]+_ASAP7_75t_R (clkbuf_0_clk|clkbuf_1_0__f_clk) / HB1xp67_ASAP7_75t_R \1 /' \
+	  $(TILE_RUN)/layout/final.v > $(OWN_FAULTS)/tile_run/layout/final.v
+	! cmp -s $(TILE_RUN)/layout/final.v $(OWN_FAULTS)/tile_run/layout/final.v
+	ln -sfn $(abspath $(TILE_RUN))/parasitics $(OWN_FAULTS)/tile_run/parasitics
+	@$(call expect_failure,$@,level clocks,level-clocks-FF TILE_RUN=$(OWN_FAULTS)/tile_run OWN_CHECKS=$(OWN_FAULTS),.*largest skew \+)
+
+fault-tile-arrangement:
+	mkdir -p $(OWN_FAULTS)
+	sed -e 's/^\( *- u_tile_e0 tile + FIXED ( \)458544 /\1448544 /' $(TOP_DEF) > $(OWN_FAULTS)/top_moved_tile.def
+	! cmp -s $(TOP_DEF) $(OWN_FAULTS)/top_moved_tile.def
+	@$(call expect_failure,$@,tile arrangement,tile-arrangement TOP_DEF=$(OWN_FAULTS)/top_moved_tile.def)
+
+fault-routed-tile-columns:
+	mkdir -p $(OWN_FAULTS)
+	awk '/^ *- u_scratch\.g_context\\\[0\\\]\.g_word\\\[0\\\]\.stored\\\[5\\\]/ { $$(NF - 4) += 1674 } { print }' \
+	  $(TILE_DEF) > $(OWN_FAULTS)/tile_moved_register.def
+	! cmp -s $(TILE_DEF) $(OWN_FAULTS)/tile_moved_register.def
+	@$(call expect_failure,$@,routed tile,routed-tile TILE_DEF=$(OWN_FAULTS)/tile_moved_register.def)
+
+fault-routed-tile-rows:
+	mkdir -p $(OWN_FAULTS)
+	sed -e '/^ROW ROW_3[0-4][0-9] /d' $(TILE_DEF) > $(OWN_FAULTS)/tile_fewer_rows.def
+	! cmp -s $(TILE_DEF) $(OWN_FAULTS)/tile_fewer_rows.def
+	@$(call expect_failure,$@,routed tile,routed-tile TILE_DEF=$(OWN_FAULTS)/tile_fewer_rows.def)
+
+fault-slvt-share:
+	mkdir -p $(OWN_FAULTS)
+	sed -E 's/^( *- [^ ]+ [A-Za-z0-9]+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' $(TILE_DEF) > $(OWN_FAULTS)/tile_slvt.def
+	! cmp -s $(TILE_DEF) $(OWN_FAULTS)/tile_slvt.def
+	@$(call expect_failure,$@,slvt share,slvt-share TILE_DEF=$(OWN_FAULTS)/tile_slvt.def)
+
+# The tile's report gets a drop over its share, with its ir check failed, and that must be the
+# only fault found.
+ONE_FAILED := , [0-9]+ passed, 1 failed$$
+
+fault-ir-split:
+	mkdir -p $(OWN_FAULTS)/tile_run_ir
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["ir_drop_pct"] = 0.62; \
+	  report["checks"]["ir"]["status"] = "fail"; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(TILE_RUN)/report.json $(OWN_FAULTS)/tile_run_ir/report.json
+	@$(call expect_failure,$@,ir split,ir-split TILE_RUN=$(OWN_FAULTS)/tile_run_ir,$(ONE_FAILED))
+
+# Sign-off of every level
+#
+# Both levels are built to GDS from their sources, the tile's views included, and each is
+# signed off whole, the tile first since the top's run reads the tile's. The own checks, the
+# reset check from an unknown state and the scan shifts follow. Every step runs even after one
+# fails, and the target fails if any did. A sign-off run counts only with SIGNOFF PASS, since
+# OPEN also exits 0. Each step's output also goes to build/owncheck/signoff/STEP.log.
+SIGNOFF_LOGS := $(OWN_CHECKS)/signoff
+SIGNOFF_STEPS := signoff-run-tile signoff-run-top flat-timing level-clocks tile-arrangement routed-tile \
+  slvt-share ir-split reset-xsim scan-shift-routed-tile scan-shift-top
+.PHONY: signoff signoff-run-tile signoff-run-top scan-shift-routed-tile
+
+# $(call signoff_run,CONFIGURATION)
+define signoff_run
+signoff run $(1) -j 4 > $(SIGNOFF_LOGS)/$(basename $(notdir $(1))).run 2>&1; status=$$?; \
+  tail -3 $(SIGNOFF_LOGS)/$(basename $(notdir $(1))).run; \
+  [ $$status -eq 0 ] && tail -1 $(SIGNOFF_LOGS)/$(basename $(notdir $(1))).run | grep -q '^SIGNOFF PASS'
+endef
+
+signoff-run-tile:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@$(call signoff_run,signoff/tile.toml)
+
+signoff-run-top:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@$(call signoff_run,signoff/wallaroo.toml)
+
+scan-shift-routed-tile:
+	$(MAKE) --no-print-directory scan-shift-tile NETLIST=$(TILE_DEF)
+
+signoff: final-tile views-tile final-top
+	@mkdir -p $(SIGNOFF_LOGS)
+	@printf '%-24s %-6s %s\n' step result seconds > $(SIGNOFF_LOGS)/steps.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	  echo "==== $$step"; \
+	  start=$$(date +%s); \
+	  { $(MAKE) --no-print-directory -k $$step; echo $$? > $(SIGNOFF_LOGS)/$$step.status; } 2>&1 | tee $(SIGNOFF_LOGS)/$$step.log; \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.status)" = 0 ]; then result=pass; else result=FAIL; fi; \
+	  printf '%-24s %-6s %d\n' $$step $$result $$(($$(date +%s) - start)) >> $(SIGNOFF_LOGS)/steps.txt; \
+	done
+	@echo "==== summary"
+	@cat $(SIGNOFF_LOGS)/steps.txt
+	@passed=$$(grep -c ' pass ' $(SIGNOFF_LOGS)/steps.txt); failed=$$(grep -c ' FAIL ' $(SIGNOFF_LOGS)/steps.txt); \
+	  echo "signoff: $$passed passed, $$failed failed"; \
 	  [ $$failed -eq 0 ]

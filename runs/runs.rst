@@ -108,3 +108,14 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 3066
      - :doc:`r08_tile_signed_off`
+   * - r10
+     - top
+     - 2365ec8
+     - sign-off (SIGNOFF FAIL on ir only)
+     - +22.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 7309
+     - :doc:`r10_top_signoff`

@@ -366,8 +366,10 @@ Its size comes from the tile, whose area is set by its cell count at 58% utiliza
 whose width is set by its 32 bit columns:
 
 * The plan counted 26,000 placed cells for a tile. The first synthesis (run r01) counted
-  16,087 cells and 3,933 flip-flops in 2,546 um2, because the two fma32 pipes are half
-  the tile and the scratch file needs only the 32 input words per context.
+  16,087 cells and 3,933 flip-flops in 2,546 um2 at two FMA pipes, the top of the
+  range, because the two fma32 pipes are half the tile and the scratch file needs only
+  the 32 input words per context. The planned size is therefore corrected to about
+  16,000 cells, with the ceiling at twice that (32,000).
 * Scan flops add 280 um2, and taps, port buffers, the scan_en tree and repair in global
   placement about 121 um2, so the tile needs 2,940 um2 of cells, or 5,069 um2 of core
   at 58%.
@@ -495,7 +497,7 @@ Latency, single ray to w0 (cycles)        120           91           testbench r
 Ray interval, sustained (cycles)          5.0           5.000        testbench run workload, RTL
 Ray interval with key writes (cycles)     5.1 (bench)   5.000        testbench run mixed, RTL, 204
                                                                      writes among 400 rays
-Tile cells                                26,000 plan   16,663       first tile synthesis
+Tile cells                                16,000 plan   16,087       first tile synthesis (r01)
 SLVT share of the tile                    32%           3.6%         first tile synthesis
 ========================================  ============  ===========  ====================================
 

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned 26,000 cells; ceiling at twice that
-cells = 52000
+# planned 26,000 cells at first; the first synthesis at the largest FMA_PIPES (2)
+# counted 16,087, so the planned size is corrected to 16,000, ceiling at twice that
+cells = 32000
 
 # share of the 2% static drop that falls inside a tile
 [limits]
@@ -28,3 +29,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# outline at RTL freeze: 54.6 x 96.9 um, the tile's cells at 58% of the core,
+# with 1% allowance
+[[goal]]
+figure = "die_area_um2"
+max = 5350

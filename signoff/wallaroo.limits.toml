@@ -90,3 +90,16 @@ max = 5.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 120
+
+# outline at RTL freeze: 684 x 114 um, four tiles at 58% to each side of the
+# center, with 1% allowance
+[[goal]]
+figure = "die_area_um2"
+max = 78750
+
+# a 6:1 rectangle, within 3%
+[[goal]]
+figure = "outline_aspect"
+value = "width_um / height_um"
+min = 5.8
+max = 6.2

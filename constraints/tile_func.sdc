@@ -25,12 +25,14 @@ set_load 4 [all_outputs]
 # By an estimate at SS with the platform's M6 wire values, a DFFHQNx2 that drives 260 um
 # through two BUFx12f repeaters reaches the far end after 266 ps (138 ps of it clock to
 # output) and needs 28 ps of setup there, and 213 ps over 130 um. An input gets that
-# arrival with 5% derate and 30 ps of skew between the levels (310 ps), rounded up to
-# 350 ps. An output gets the wire, setup, derate and skew (200 ps), rounded up to 300 ps.
-# That leaves the tile at least 650 ps, of which its port registers need little. The
-# minimum is 0 both ways, because the top balances its tree to the tile's insertion delay
-# and a spine register changes no earlier than its own clock edge. Test ports run up to
-# 400 um from the top's pins and get 400 ps.
+# arrival with 5% derate and 40 ps of skew between the levels (320 ps), rounded up to
+# 350 ps. An output gets the wire, setup, derate and skew (210 ps), rounded up to 300 ps.
+# The skew is the 35.5 ps measured at FF on the routed top (r10), rounded up, and the
+# level-clocks check holds every spine-to-tile pair to it. That leaves the tile at least
+# 650 ps, of which its port registers need little. The minimum is 0 both ways, because
+# the top balances its tree to the tile's insertion delay and a spine register changes no
+# earlier than its own clock edge. Test ports run up to 400 um from the top's pins and
+# get 400 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

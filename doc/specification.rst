@@ -421,10 +421,14 @@ and a check after routing holds each of them to its column.
 
 The tile's ports are budgeted from the spine wire. A tile pin sees 130 to 260 um of top
 wire from or to a spine register. At SS a DFFHQNx2 driving 260 um with two repeaters
-arrives after 266 ps and needs 28 ps of setup. With 5% derate and 30 ps of skew between
-the levels, an input needs 310 ps outside the tile, which we round up to 350 ps. An
-output needs the wire, the setup, the derate and the skew (200 ps), which we round up to
-300 ps. Both leave the tile at least 650 ps.
+arrives after 266 ps and needs 28 ps of setup. With 5% derate and 40 ps of skew between
+the levels, an input needs 320 ps outside the tile, which we round up to 350 ps. An
+output needs the wire, the setup, the derate and the skew (210 ps), which we round up to
+300 ps. Both leave the tile at least 650 ps. The skew allowance was first 30 ps. The
+routed top (run r10) measured up to 35.5 ps at FF between a spine register near the
+center and the tile register it talks to, so the allowance is 40 ps. The budgets
+themselves did not move, since the rounding already covered it, and a check after
+routing holds every such pair to 40 ps.
 
 Clocking and scan
 =================

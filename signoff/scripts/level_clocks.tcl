@@ -1,14 +1,15 @@
 # Clock arrival at the tiles' port registers against the spine registers they talk to, at
 # one corner, in ps
 #
-# The tile's port budgets of 350 ps in and 300 ps out were set with 30 ps of skew between a
-# spine register and the tile register at the other end of the wire (Wallaroo-ITU
-# specification, section Floorplan), so that is the bound on each such pair, either way.
+# The tile's port budgets of 350 ps in and 300 ps out are derived with 40 ps of skew between
+# a spine register and the tile register at the other end of the wire (Wallaroo-ITU
+# specification, section Floorplan, and the tile's SDC), so that is the bound on each such
+# pair, either way.
 # The margins of the paths themselves are in the flat timing. Arrival is taken midway
 # between early and late, as the sign-off's budgets take it, since the derates are timed in
 # the paths.
 
-set skew_bound_ps 30.0
+set skew_bound_ps 40.0
 set input_ports {feed_valid feed_data* pull rst_n}
 set output_ports {done ret_valid ret_data*}
 

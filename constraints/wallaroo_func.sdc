@@ -76,11 +76,11 @@ set_output_delay {*}$core -min 0 $core_scan_outputs
 
 # scan_en is set by the tester well before the first capture edge and then stays, so it
 # gets only 100 ps of the period outside. It runs about 300 um to the end tiles, whose own
-# scan_en trees take about 340 ps more.
+# scan_en trees take about 340 ps more. It is timed on clk only, because a second delay on
+# hclk put every clk register's SE pin under the crossing bound below. The fabric chain's
+# SE pins are then bounded as a crossing from clk, within one core period.
 set_input_delay {*}$core -max 100 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$fabric -max 100 -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
 set_input_delay {*}$fabric -max 400 [get_ports {scan_in[20]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[20]}]

@@ -119,3 +119,14 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 7309
      - :doc:`r10_top_signoff`
+   * - r11
+     - tile
+     - 2456868
+     - routed, at three placement densities
+     - +33.9 (0.66), +26.1 (0.58), +28.8 (0.52), flow's report
+     - 0
+     - +11.0 (0.66)
+     - 0
+     - -
+     - -
+     - :doc:`r11_tile_density`

@@ -48,3 +48,24 @@ input_ns = [0, 0.1]
 [[timing.port]]
 name = ["scan_out*"]
 output_ns = [0, 0.4]
+
+# hand-off views that are committed under release/; make release builds them again
+[[rebuilt]]
+committed = "release/tile/tile.lef"
+built = "build/release/tile/tile.lef"
+
+[[rebuilt]]
+committed = "release/tile/*.sdc"
+built = "build/release/tile/*.sdc"
+
+[[rebuilt]]
+committed = "release/tile/*.lib"
+built = "build/release/tile/*.lib"
+
+[[rebuilt]]
+committed = "release/tile/tile_shift.txt"
+built = "build/release/tile/tile_shift.txt"
+
+[[rebuilt]]
+committed = "release/tile/scan/*"
+built = "build/release/tile/scan/*"

@@ -1,0 +1,233 @@
+# Hand-off package of the tile and the top
+#
+# The package is made from the finished layouts as they stand, after final-tile, views-tile
+# and final-top, and from the scan chain files. Those inputs are named by absolute path, so
+# that make never runs a layout stage for them: a missing one stops the release instead.
+# release builds every file and the manifest in build/release. release-update then copies the
+# small views and the manifest to release/ to be committed. release itself leaves release/
+# alone, so that sign-off's rebuilt check compares the committed views with a fresh build.
+# The layout sessions run one after the other, so run these targets without -j.
+
+RELEASE_BUILD := build/release
+RELEASE_COMMITTED := release
+RELEASE_RECORDS = $(RELEASE_BUILD)/records
+RELEASE_LOGS = $(RELEASE_BUILD)/logs
+RELEASE_CORNERS := slow typical fast
+RELEASE_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+TILE_RESULTS ?= build/tile/results/asap7/tile/base
+WALLAROO_RESULTS ?= build/wallaroo_pnr/results/asap7/wallaroo/base
+TILE_VIEWS_DIR ?= build/tile/views
+
+release_input = $(abspath $(1))
+release_tag = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
+
+# Cell libraries of a corner (SS, TT or FF), RVT first, in the releases that the flow reads.
+# A wildcard would also take a second SIMPLE RVT library at FF, whose delays win over the
+# flow's. The SRAM has one typical view, which stands in at every corner as in the top's flow.
+RELEASE_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RELEASE_CELL_LIBS := AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+  SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
+release_cell_libs = $(foreach vt,RVT LVT SLVT,$(foreach name,$(RELEASE_CELL_LIBS),\
+  $(RELEASE_LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(1),$(name))))
+SRAM_LIB ?= $(RELEASE_LIB_DIR)/fakeram_256x128.lib
+
+# Scan chain files of each level, where % stands for the level (tile or wallaroo).
+# RELEASE_SCAN_CHAINS_tile or RELEASE_SCAN_CHAINS_wallaroo names one level's files instead.
+RELEASE_SCAN_CHAINS ?= build/owncheck/sim/scan/%/chains.txt
+release_chains = $(or $(RELEASE_SCAN_CHAINS_$(1)),$(subst %,$(1),$(RELEASE_SCAN_CHAINS)))
+
+# Contents
+# Committed: abstracts, constraints, Liberty views (each under 2 MB), scan chains and shift
+# settings. Kept in build/release: layouts, netlists and parasitics.
+release_committed = $(1)/$(1).lef $(addprefix $(1)/$(1)_,func.sdc shift.sdc views.sdc shift.txt) \
+  $(foreach corner,$(RELEASE_CORNERS),$(1)/$(1)_$(corner).lib) \
+  $(addprefix $(1)/scan/,$(notdir $(call release_chains,$(1))))
+release_built = $(1)/$(1).gds $(1)/$(1)_synth.v $(1)/$(1)_final.v \
+  $(foreach corner,$(RELEASE_CORNERS),$(1)/$(1)_$(corner).spef)
+
+RELEASE_COMMITTED_FILES := $(foreach level,tile wallaroo,$(call release_committed,$(level)))
+RELEASE_FILES := $(RELEASE_COMMITTED_FILES) $(foreach level,tile wallaroo,$(call release_built,$(level)))
+
+.PHONY: release release-update release-clean
+
+release: $(addprefix $(RELEASE_BUILD)/,$(RELEASE_FILES))
+	$(foreach level,tile wallaroo,$(if $(call release_chains,$(level)),,$(error release: no scan chain files for $(level), see RELEASE_SCAN_CHAINS)))
+	python3 flow/release/manifest.py write --records $(RELEASE_RECORDS) --root $(RELEASE_BUILD) \
+	  --committed-root $(RELEASE_COMMITTED) --files $(RELEASE_FILES) --committed $(RELEASE_COMMITTED_FILES) \
+	  --output $(RELEASE_BUILD)/MANIFEST.rst
+
+# The level folders are emptied first, so that no view left out of the package stays.
+release-update: release
+	rm -rf $(addprefix $(RELEASE_COMMITTED)/,tile wallaroo)
+	@for file in $(RELEASE_COMMITTED_FILES); do \
+	  mkdir -p $(RELEASE_COMMITTED)/$$(dirname $$file) && cp $(RELEASE_BUILD)/$$file $(RELEASE_COMMITTED)/$$file || exit 1; \
+	done
+	cp $(RELEASE_BUILD)/MANIFEST.rst $(RELEASE_COMMITTED)/MANIFEST.rst
+	@echo "release-update: $(words $(RELEASE_COMMITTED_FILES)) views and MANIFEST.rst copied to $(RELEASE_COMMITTED)"
+
+release-clean:
+	rm -rf $(RELEASE_BUILD)
+
+# Steps
+#
+# Each step records its files for the manifest: level, view, corner or mode, source, note, and
+# the commit it ran at.
+# $(call release_record,LEVEL,VIEW,CORNER OR MODE,SOURCE[,NOTE[,FILES]])
+release_record = python3 flow/release/manifest.py record --records $(RELEASE_RECORDS) --root $(RELEASE_BUILD) \
+  --level $(1) --view "$(2)" --condition "$(3)" --source "$(patsubst $(CURDIR)/%,%,$(4))" --note "$(5)" \
+  $(if $(6),$(6),$@)
+
+# $(call release_copy,LEVEL,VIEW,CORNER OR MODE[,NOTE])
+define release_copy
+@mkdir -p $(@D)
+cp $< $@
+@$(call release_record,$(1),$(2),$(3),$<,$(4))
+endef
+
+# The layout tool heads a LEF or Liberty file with a comment line that names its build, which
+# would change a committed view at every update of the tool. That line is taken off.
+# $(call release_strip,FROM,TO)
+release_strip = sed -e '1{/^\(\#\|\/\*\)/d}' $(1) > $(2)
+RELEASE_STRIPPED := Its first line, which names the generator and its build, is taken off.
+
+RELEASE_VIEWS_NOTE := The functional constraints without set_driving_cell. The Liberty views are written from them.
+RELEASE_TOP_LIB_NOTE := Written from wallaroo_views.sdc and the corner's parasitics, with the tile's view of the corner \
+  and the one typical view of fakeram_256x128.
+
+# $(call release_session,SCRIPT,LOG,SETTINGS)
+define release_session
+@mkdir -p $(@D) $(RELEASE_LOGS)
+$(3) $(RUN_LAYOUT_TCL) flow/release/$(1) > $(RELEASE_LOGS)/$(2) 2>&1 \
+  || { tail -20 $(RELEASE_LOGS)/$(2); exit 1; }
+endef
+
+# $(call release_extract,LEVEL,CORNER), from the final database as the first prerequisite
+define release_extract
+$(call release_session,extract.tcl,$(1)_$(2)_spef.log,\
+  RELEASE_DB=$< RELEASE_RULES=$(RELEASE_RULES) RELEASE_CORNER=$(2) RELEASE_SPEF=$@)
+@$(call release_record,$(1),parasitics,$(2),$<)
+endef
+
+# $(call release_shift,LEVEL), from the shift-mode SDC as the first prerequisite
+define release_shift
+@mkdir -p $(@D)
+python3 flow/release/shift_settings.py --sdc $< --level $(1) --output $@
+@$(call release_record,$(1),shift settings,shift,$<)
+endef
+
+# $(call release_scan,LEVEL,FILE)
+define release_scan
+$(RELEASE_BUILD)/$(1)/scan/$(notdir $(2)): $(call release_input,$(2))
+	$$(call release_copy,$(1),scan chains,shift)
+endef
+
+$(foreach level,tile wallaroo,$(foreach file,$(call release_chains,$(level)),$(eval $(call release_scan,$(level),$(file)))))
+
+# Tile
+RELEASE_TILE := $(RELEASE_BUILD)/tile
+RELEASE_TILE_DB := $(call release_input,$(TILE_RESULTS)/6_final.odb)
+
+# The tile's layout must be the one that the top merged.
+$(RELEASE_TILE)/tile.gds: $(call release_input,build/tile/final.gds) $(call release_input,$(TILE_VIEWS_DIR)/tile.gds)
+	cmp $^
+	$(call release_copy,tile,layout,,The layout that the top merged.)
+
+$(RELEASE_TILE)/tile.lef: $(call release_input,$(TILE_VIEWS_DIR)/tile.lef)
+	@mkdir -p $(@D)
+	$(call release_strip,$<,$@)
+	@$(call release_record,tile,abstract,,$<,The abstract that the top reads. $(RELEASE_STRIPPED))
+
+# The synthesized netlist must be the one that the layout started from.
+$(RELEASE_TILE)/tile_synth.v: $(call release_input,build/tile/synth.v) $(call release_input,$(TILE_RESULTS)/1_2_yosys.v)
+	cmp $^
+	$(call release_copy,tile,netlist,synthesized)
+
+$(RELEASE_TILE)/tile_final.v: $(RELEASE_TILE_DB) flow/release/final_views.tcl
+	$(call release_session,final_views.tcl,tile_final.log,RELEASE_DB=$< RELEASE_NETLIST=$@)
+	@$(call release_record,tile,netlist,final,$<,Physical-only cells (taps, fillers and decaps) are left out.)
+
+$(RELEASE_TILE)/tile_func.sdc: constraints/tile_func.sdc
+	$(call release_copy,tile,constraints,func)
+
+$(RELEASE_TILE)/tile_shift.sdc: constraints/tile_shift.sdc
+	$(call release_copy,tile,constraints,shift)
+
+# The views' constraints must still be the functional ones without set_driving_cell.
+$(RELEASE_TILE)/tile_views.sdc: $(call release_input,$(TILE_VIEWS_DIR)/tile_views.sdc) constraints/tile_func.sdc
+	grep -v '^ *set_driving_cell' constraints/tile_func.sdc | cmp -s - $< \
+	  || { echo "release: $< is not tile_func.sdc without set_driving_cell; run views-tile again"; exit 1; }
+	$(call release_copy,tile,constraints,func,$(RELEASE_VIEWS_NOTE))
+
+$(addprefix $(RELEASE_TILE)/tile_,$(addsuffix .lib,$(RELEASE_CORNERS))): \
+  $(RELEASE_TILE)/tile_%.lib: $(call release_input,$(TILE_VIEWS_DIR))/tile_%.lib
+	@mkdir -p $(@D)
+	$(call release_strip,$<,$@)
+	@$(call release_record,tile,timing,$*,$<,The view that the top reads. $(RELEASE_STRIPPED))
+
+$(addprefix $(RELEASE_TILE)/tile_,$(addsuffix .spef,$(RELEASE_CORNERS))): \
+  $(RELEASE_TILE)/tile_%.spef: $(RELEASE_TILE_DB) flow/release/extract.tcl
+	$(call release_extract,tile,$*)
+
+$(RELEASE_TILE)/tile_shift.txt: constraints/tile_shift.sdc flow/release/shift_settings.py
+	$(call release_shift,tile)
+
+# Top
+RELEASE_TOP := $(RELEASE_BUILD)/wallaroo
+RELEASE_TOP_DB := $(call release_input,$(WALLAROO_RESULTS)/6_final.odb)
+
+# The GDS is the merged one that sign-off reads. The kit has no layout for fakeram_256x128,
+# so its cells are empty.
+$(RELEASE_TOP)/wallaroo.gds: $(call release_input,build/wallaroo/final.gds) $(call release_input,build/wallaroo/final.def) \
+  flow/release/gds_check.py
+	python3 flow/release/gds_check.py --gds $< --def $(word 2,$^) --top wallaroo \
+	  --cell tile --cell fakeram_256x128 --no-layout fakeram_256x128
+	$(call release_copy,wallaroo,layout,,The merged layout with the eight tiles. The fakeram_256x128 cells are empty since the kit has no layout for them.)
+
+# Final netlist and the abstract for the chip, with the signal pins on the north and south
+# edges and the supply pins on the M9 straps
+$(RELEASE_TOP)/wallaroo.lef $(RELEASE_TOP)/wallaroo_final.v &: $(RELEASE_TOP_DB) flow/release/final_views.tcl \
+  flow/release/lef_pins.py
+	$(call release_session,final_views.tcl,wallaroo_final.log,\
+	  RELEASE_DB=$< RELEASE_NETLIST=$(RELEASE_TOP)/wallaroo_final.v RELEASE_LEF=$(RELEASE_LOGS)/wallaroo_written.lef)
+	$(call release_strip,$(RELEASE_LOGS)/wallaroo_written.lef,$(RELEASE_TOP)/wallaroo.lef)
+	python3 flow/release/lef_pins.py --lef $(RELEASE_TOP)/wallaroo.lef --macro wallaroo \
+	  --signal-sides north south --supply-layers M9
+	@$(call release_record,wallaroo,abstract,,$<,Every layer in use is blocked over the whole die. $(RELEASE_STRIPPED),$(RELEASE_TOP)/wallaroo.lef)
+	@$(call release_record,wallaroo,netlist,final,$<,The tiles and SRAMs are instances of tile and fakeram_256x128. Physical-only cells are left out.,$(RELEASE_TOP)/wallaroo_final.v)
+
+$(RELEASE_TOP)/wallaroo_synth.v: $(call release_input,build/wallaroo/synth.v) \
+  $(call release_input,$(WALLAROO_RESULTS)/1_2_yosys.v)
+	cmp $^
+	$(call release_copy,wallaroo,netlist,synthesized)
+
+$(RELEASE_TOP)/wallaroo_func.sdc: constraints/wallaroo_func.sdc
+	$(call release_copy,wallaroo,constraints,func)
+
+$(RELEASE_TOP)/wallaroo_shift.sdc: constraints/wallaroo_shift.sdc
+	$(call release_copy,wallaroo,constraints,shift)
+
+$(RELEASE_TOP)/wallaroo_views.sdc: constraints/wallaroo_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+	@$(call release_record,wallaroo,constraints,func,$<,$(RELEASE_VIEWS_NOTE))
+
+$(addprefix $(RELEASE_TOP)/wallaroo_,$(addsuffix .spef,$(RELEASE_CORNERS))): \
+  $(RELEASE_TOP)/wallaroo_%.spef: $(RELEASE_TOP_DB) flow/release/extract.tcl
+	$(call release_extract,wallaroo,$*)
+
+# Each corner in a session of its own, with the corner's cells, the SRAM and the tile's view
+# of the corner
+$(addprefix $(RELEASE_TOP)/wallaroo_,$(addsuffix .lib,$(RELEASE_CORNERS))): \
+  $(RELEASE_TOP)/wallaroo_%.lib: $(RELEASE_TOP_DB) $(RELEASE_TOP)/wallaroo_%.spef $(RELEASE_TOP)/wallaroo_views.sdc \
+  $(call release_input,$(TILE_VIEWS_DIR))/tile_%.lib flow/release/timing_model.tcl
+	$(call release_session,timing_model.tcl,wallaroo_$*_lib.log,\
+	  RELEASE_LIBS="$(call release_cell_libs,$(call release_tag,$*)) $(SRAM_LIB) $(word 4,$^)" RELEASE_DB=$< \
+	  RELEASE_SDC=$(word 3,$^) RELEASE_SPEF=$(word 2,$^) RELEASE_CORNER=$* RELEASE_CELL=wallaroo \
+	  RELEASE_LIB=$(RELEASE_LOGS)/wallaroo_$*_written.lib RELEASE_REPORT=$(RELEASE_LOGS)/wallaroo_$*_paths.rpt)
+	head -1 $(RELEASE_LOGS)/wallaroo_$*_paths.rpt
+	$(call release_strip,$(RELEASE_LOGS)/wallaroo_$*_written.lib,$@)
+	@$(call release_record,wallaroo,timing,$*,$<,$(RELEASE_TOP_LIB_NOTE) $(RELEASE_STRIPPED))
+
+$(RELEASE_TOP)/wallaroo_shift.txt: constraints/wallaroo_shift.sdc flow/release/shift_settings.py
+	$(call release_shift,wallaroo)

@@ -39,19 +39,109 @@ whose low bits alias the keyframe compare.
 The survivors left change no port in any run that starts with a reset of at least 32
 cycles. They are of three kinds:
 
-* Registers that load only during reset, or FMA stage registers that load or hold while
-  no operation is in flight (8, 96, 97, 6, 93, 17, 103, 104, 109, 25, 100, 106). Two
-  properties were proved with SBY on copies of the units with their concurrent
-  assertions removed: every scratch word that an operation or a move reads was written
-  since reset, and every FMA result is used exactly five cycles after its pipe issued,
-  with all four stages enabled over those cycles. A third proves that collect reads each
-  side's return bus only in cycles where a beat is due. The harnesses are not in the
-  repository, so these proofs are not repeated by any target.
+* Registers that load only during reset, or FMA stage registers that load or hold while no
+  operation is in flight (8, 96, 97, 6, 93, 17, 103, 104, 109, 25, 100, 106). The proofs
+  below, with the reading listed after them, show that no such value is read.
 * A schedule ROM write at step 35 to a word that nothing reads before the determinant
   overwrites it at step 36 (27), by reading the schedule only.
 * A feeder stage that loads bubbles nobody reads (99), and an ingress entry not loaded
   in reset whose value only reaches logic that first checks for a ray (102), by reading
   the RTL only.
+
+Proofs
+------
+
+The proofs are in ``proofs/``, one SBY file and one property module each, and ``make
+proofs`` runs all three (one target each, as in the table). Each reads the RTL as it is,
+with ``SYNTHESIS`` defined so that the units' own concurrent assertions drop out, and binds
+its property module into the unit. They ran on the RTL of 5148bf5, which is unchanged at
+0077656. The core reset is low in the first cycle and lasts at least 32 cycles each time (Wallaroo-ITU
+specification, "Minimum reset lengths"). In the two tile proofs the tile's inputs keep the
+rules of dispatch, the spine and collect: four beats on consecutive cycles, at most two rays
+without a done, a pull only for a done already seen and never in two cycles running, nothing
+during the tile's reset, and no beat or pull in the first two cycles after it. The return
+schedule leaves every port's ``complete`` input and all feed inputs free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Property
+     - Mutants
+     - Engine
+     - Result
+   * - ``proof-scratch-reads``
+     - Every scratch word that an issuing operation selects, or that a move copies into the
+       output register, was written by a beat lane or a result since the scratch's reset.
+       The seed register is read only after a capture since the reset, and the lanes write
+       the scratch only in the cycle after the capture register took a beat.
+     - 6, 93, 96 (top), 106 (seed)
+     - abc pdr, 11 assertions in three tasks run side by side
+     - proved, 126 s
+   * - ``proof-fma-timing``
+     - Every use of an FMA result (scratch write, forward, seed capture) comes exactly five
+       cycles after its pipe issued, with the pipe's enable high in the four cycles between.
+       A result write goes only to words of its own pipe's mask, one pipe per word. No
+       operation issues from the third cycle of a reset on.
+     - 17, 25, 96 (tile), 100, 103, 104, 109, 106
+     - abc pdr, 3 assertions
+     - proved, 24 s
+   * - ``proof-return-schedule``
+     - Each side's return bus carries a beat in exactly the cycles where collect's schedule
+       samples it. Every pull finds the tile's output register full, filled by a move since
+       the port's reset, and no second beat still going out.
+     - 8, 97
+     - smtbmc with yices, k-induction, depth 48
+     - proved, 13 s
+
+The return schedule also proves two invariants that make it inductive: collect has exactly
+one turn bit set, and for every tile the dones on their way to collect, collect's done count
+and the pulls on their way back add up to one while the output register holds a result that
+no pull has reached, and to zero otherwise. The scratch reads split their checks into the
+operand ports of pipe 0 (125 s), those of pipe 1 (82 s) and the rest (24 s), because with all
+eleven in one task the prover took between 192 s and 397 s. The times are those of one
+``make proofs`` run (2 min 44 s in all), and every proof fails at 540 s. A target fails on a
+counterexample, an undecided result, a time-out or a changed count of assertions.
+
+``make proofs-fault`` runs each proof once more on a copy of one RTL file with a planted
+error, under ``build/proofs/faults/``, and passes only on a counterexample against the
+expected assertion. All three were found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Planted error
+     - Counterexample
+   * - Scratch reads
+     - beat lane of word 17 dropped
+     - ``operand_written`` of pipe 0, first port, step 54
+   * - FMA timing
+     - each pipe's enable low in the fourth cycle after an issue
+     - ``results_on_time``, step 60
+   * - Return schedule
+     - near latency 2 instead of 3 (far 4 instead of 5)
+     - ``west_on_schedule``, step 40
+
+A wrong latency at the far tiles alone was not found. The base case ends 16 cycles after the
+first reset, before a far tile is pulled, and the run timed out in the induction step.
+
+What is still argued by reading
+-------------------------------
+
+* The step from each property to its mutants. A word takes lane data only with a lane write,
+  the scratch takes the result of the pipe whose write it is, and the operand register feeds
+  only stage 1. Collect loads its first-beat register and its FIFO only where a beat is
+  due, so the center return register, which mutant 8 leaves holding the last beat, is read
+  only in the cycle after it loaded one. Mutant 106 leaves the pipes' activity register
+  out of reset, but since no operation issues from the third cycle of a reset, any reset
+  of six cycles or more empties it.
+* The clock-gating cell is modelled as passing the clock, so every gated register loads in
+  every cycle of a proof. No property reads a gated register. Each one tracks the gate's
+  enable, which is computed on the ungated clock.
+* The tile's input rules above are taken from dispatch, the spine and collect, and are not
+  proved at the top.
+* Mutants 27, 99 and 102, as listed above.
 
 A direct proof that mutant 8 equals the design timed out after 2,400 s and counts for
 nothing. The copy-spacing bound of 6 hclk cycles in the handshake run is one cycle above

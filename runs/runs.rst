@@ -130,3 +130,26 @@ without taps and macros. A dash means the run did not reach that figure.
      - -
      - -
      - :doc:`r11_tile_density`
+   * - r12
+     - tile, top
+     - 2456868
+     - scan shift on the routed netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r12_scan_shift`
+   * - r13
+     - tile, top
+     - 2456868
+     - sign-off (tile SIGNOFF PASS; top FAIL on the locked outline goal only)
+     - +39.2 (tile), +33.8 (top)
+     - 0
+     - +10.5 (tile), +6.2 (top)
+     - 0
+     - 0
+     - 3066 (tile), 7313 (top)
+     - :doc:`r13_whole_runs`
+

@@ -15,16 +15,16 @@ tile,timed_endpoints,20104
 tile,wire_length_um,123189
 wallaroo,bench_latency_cycles,91
 wallaroo,bench_ray_interval_cycles,5
-wallaroo,cell_area_um2,7309.06
+wallaroo,cell_area_um2,7313.24
 wallaroo,core_area_um2,76332.8
 wallaroo,die_area_um2,77976
-wallaroo,excepted_endpoints,24882
+wallaroo,excepted_endpoints,1244
 wallaroo,exceptions,13
-wallaroo,hold_slack_ns,0.008259
+wallaroo,hold_slack_ns,0.006241
 wallaroo,max_delays_ns,1
 wallaroo,period_ns,1
-wallaroo,power_mw,104.574
-wallaroo,setup_slack_ns,0.022636
+wallaroo,power_mw,104.46
+wallaroo,setup_slack_ns,0.033842
 wallaroo,synth_cells,33672
 wallaroo,timed_endpoints,66747
-wallaroo,wire_length_um,732810
+wallaroo,wire_length_um,744512

@@ -54,13 +54,14 @@ Proofs
 The proofs are in ``proofs/``, one SBY file and one property module each, and ``make
 proofs`` runs all three (one target each, as in the table). Each reads the RTL as it is,
 with ``SYNTHESIS`` defined so that the units' own concurrent assertions drop out, and binds
-its property module into the unit. They ran on the RTL of 5148bf5, which is unchanged at
-0077656. The core reset is low in the first cycle and lasts at least 32 cycles each time (Wallaroo-ITU
-specification, "Minimum reset lengths"). In the two tile proofs the tile's inputs keep the
-rules of dispatch, the spine and collect: four beats on consecutive cycles, at most two rays
-without a done, a pull only for a done already seen and never in two cycles running, nothing
-during the tile's reset, and no beat or pull in the first two cycles after it. The return
-schedule leaves every port's ``complete`` input and all feed inputs free.
+its property module into the unit. They ran on the RTL of 5148bf5, which no later commit
+has changed. The core reset is low in the first cycle and lasts at least 32 cycles each
+time (Wallaroo-ITU specification, "Minimum reset lengths"). In the two tile proofs the
+tile's inputs keep the rules of dispatch, the spine and collect: four beats on consecutive
+cycles, at most two rays without a done, a pull only for a done already seen and never in
+two cycles running, nothing during the tile's reset, and no beat or pull in the first two
+cycles after it. The return schedule leaves every port's ``complete`` input and all feed
+inputs free.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +78,7 @@ schedule leaves every port's ``complete`` input and all feed inputs free.
        the scratch only in the cycle after the capture register took a beat.
      - 6, 93, 96 (top), 106 (seed)
      - abc pdr, 11 assertions in three tasks run side by side
-     - proved, 126 s
+     - proved, 133 s
    * - ``proof-fma-timing``
      - Every use of an FMA result (scratch write, forward, seed capture) comes exactly five
        cycles after its pipe issued, with the pipe's enable high in the four cycles between.
@@ -85,22 +86,22 @@ schedule leaves every port's ``complete`` input and all feed inputs free.
        operation issues from the third cycle of a reset on.
      - 17, 25, 96 (tile), 100, 103, 104, 109, 106
      - abc pdr, 3 assertions
-     - proved, 24 s
+     - proved, 29 s
    * - ``proof-return-schedule``
      - Each side's return bus carries a beat in exactly the cycles where collect's schedule
        samples it. Every pull finds the tile's output register full, filled by a move since
        the port's reset, and no second beat still going out.
      - 8, 97
      - smtbmc with yices, k-induction, depth 48
-     - proved, 13 s
+     - proved, 12 s
 
 The return schedule also proves two invariants that make it inductive: collect has exactly
 one turn bit set, and for every tile the dones on their way to collect, collect's done count
 and the pulls on their way back add up to one while the output register holds a result that
 no pull has reached, and to zero otherwise. The scratch reads split their checks into the
-operand ports of pipe 0 (125 s), those of pipe 1 (82 s) and the rest (24 s), because with all
+operand ports of pipe 0 (132 s), those of pipe 1 (61 s) and the rest (27 s), because with all
 eleven in one task the prover took between 192 s and 397 s. The times are those of one
-``make proofs`` run (2 min 44 s in all), and every proof fails at 540 s. A target fails on a
+``make proofs`` run (2 min 54 s in all), and every proof fails at 540 s. A target fails on a
 counterexample, an undecided result, a time-out or a changed count of assertions.
 
 ``make proofs-fault`` runs each proof once more on a copy of one RTL file with a planted

@@ -1,0 +1,78 @@
+# Formal proofs behind the surviving mutants
+#
+# Each proof reads the RTL as it stands, with SYNTHESIS defined so that the units' own
+# concurrent assertions drop out, and binds its properties in from proofs/. A target passes
+# only when the prover reports the proof complete. A counterexample, an undecided result, a
+# time-out or a harness whose assertion count has changed fails it.
+PROOFS := build/proofs
+PROOF_FAULTS := $(PROOFS)/faults
+
+.PHONY: proofs proof-scratch-reads proof-fma-timing proof-return-schedule
+.PHONY: proofs-fault proof-fault-scratch-reads proof-fault-fma-timing proof-fault-return-schedule
+
+proofs: proof-scratch-reads proof-fma-timing proof-return-schedule
+
+# $(call sby_proof,NAME,SBY FILE,WORK FOLDER)
+# The tasks of a file run side by side, each in WORK FOLDER_TASK, and every one must pass.
+define sby_proof
+@mkdir -p $(dir $(3))
+@start=$$(date +%s); sby -j 3 -f --prefix $(3) $(2) > $(3).log 2>&1; status=$$?; \
+  grep -E '\] (summary|DONE)' $(3).log | sed -e 's/^SBY [0-9:]* //'; \
+  tasks=$$(sby --dumptasks $(2)); folders=$(3); \
+  if [ -n "$$tasks" ]; then folders=$$(for task in $$tasks; do echo $(3)_$$task; done); fi; \
+  passed=yes; for folder in $$folders; do grep -q '^PASS' $$folder/status 2>/dev/null || passed=no; done; \
+  if [ $$status -eq 0 ] && [ $$passed = yes ]; then \
+    echo "$(1): proved in $$(($$(date +%s) - start)) s"; \
+  else \
+    echo "$(1): not proved (exit $$status), see $(3).log"; exit 1; \
+  fi
+endef
+
+proof-scratch-reads:
+	$(call sby_proof,scratch reads,proofs/scratch_reads.sby,$(PROOFS)/scratch_reads)
+
+proof-fma-timing:
+	$(call sby_proof,FMA timing,proofs/fma_timing.sby,$(PROOFS)/fma_timing)
+
+proof-return-schedule:
+	$(call sby_proof,return schedule,proofs/return_schedule.sby,$(PROOFS)/return_schedule)
+
+# Faults
+#
+# Each proof runs once more on a copy of one RTL file with a planted error, and must end in
+# a counterexample against the named assertion (the scratch reads in the task of pipe 0
+# only, whose first operand port reads word 17). The scratch copy drops the beat lane of word
+# 17, which the schedule reads as a ray input, the tile copy leaves the last FMA stage
+# disabled, and the collect copy expects the beats of every pull one cycle early. A fault at
+# the far tiles alone is out of reach of the return schedule's base case, which ends 16
+# cycles after the first reset, so it would show only as a time-out.
+proofs-fault: proof-fault-scratch-reads proof-fault-fma-timing proof-fault-return-schedule
+
+# $(call sby_fault,NAME,SBY FILE,RTL FILE,SED EXPRESSION,ASSERTION[,TASK])
+define sby_fault
+@mkdir -p $(PROOF_FAULTS)/$(1)
+sed -e $(4) $(3) > $(PROOF_FAULTS)/$(1)/$(notdir $(3))
+! cmp -s $(3) $(PROOF_FAULTS)/$(1)/$(notdir $(3))
+sed -e 's|^$(3)$$|$(PROOF_FAULTS)/$(1)/$(notdir $(3))|' $(2) > $(PROOF_FAULTS)/$(1).sby
+grep -qx '$(PROOF_FAULTS)/$(1)/$(notdir $(3))' $(PROOF_FAULTS)/$(1).sby
+@sby -f -d $(PROOF_FAULTS)/$(1)/work $(PROOF_FAULTS)/$(1).sby $(6) > $(PROOF_FAULTS)/$(1).log 2>&1; status=$$?; \
+  grep -E '\] (summary|DONE)' $(PROOF_FAULTS)/$(1).log | sed -e 's/^SBY [0-9:]* //'; \
+  if [ $$status -eq 2 ] && grep -q '^FAIL' $(PROOF_FAULTS)/$(1)/work/status \
+      && grep -Eq 'summary: +failed assertion .*$(5)' $(PROOF_FAULTS)/$(1).log; then \
+    echo "$(1): fault found"; \
+  else \
+    echo "$(1): fault missed (exit $$status)"; exit 1; \
+  fi
+endef
+
+proof-fault-scratch-reads:
+	$(call sby_fault,scratch_reads,proofs/scratch_reads.sby,rtl/scratch.sv,\
+	  's/(w < 32) ? beat_write/(w < 32 \&\& w != 17) ? beat_write/',operand_written,pipe0)
+
+proof-fault-fma-timing:
+	$(call sby_fault,fma_timing,proofs/fma_timing.sby,rtl/tile.sv,\
+	  's/fma_enable\[p\] = |in_flight\[p\];/fma_enable[p] = |in_flight[p][2:0];/',results_on_time)
+
+proof-fault-return-schedule:
+	$(call sby_fault,return_schedule,proofs/return_schedule.sby,rtl/collect.sv,\
+	  's/NEAR_LATENCY = 3;/NEAR_LATENCY = 2;/',_on_schedule)

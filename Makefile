@@ -7,6 +7,8 @@ include model/model.mk
 -include flow/tile/layout.mk
 -include flow/wallaroo/layout.mk
 -include tools/check.mk
+-include flow/release/release.mk
+-include proofs/proofs.mk
 
 .DEFAULT_GOAL := synth-tile
 
@@ -252,8 +254,10 @@ FLAT_SESSIONS := func:SS func:FF shift:SS shift:FF
 CLOCK_CORNERS := SS FF
 SRAM_LIB := $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 
-corner_libs = $(strip $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
-  $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) $(SRAM_LIB))
+# The kit has a second release of the FF SIMPLE RVT library (250407) that the flow and sign-off
+# do not read, so only the releases they read are taken.
+corner_libs = $(strip $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) $(SRAM_LIB))
 
 FLAT_TIMING_STEPS := $(foreach session,$(FLAT_SESSIONS),flat-timing-$(subst :,-,$(session)))
 LEVEL_CLOCK_STEPS := $(addprefix level-clocks-,$(CLOCK_CORNERS))
@@ -301,7 +305,7 @@ ir-split:
 # which must show as tile registers clocked late (a positive skew).
 OWN_FAULTS := $(OWN_CHECKS)/faults
 FAULT_STEPS := fault-flat-timing fault-level-clocks fault-tile-arrangement fault-routed-tile-columns \
-  fault-routed-tile-rows fault-slvt-share fault-ir-split
+  fault-routed-tile-rows fault-slvt-share fault-ir-split fault-scan-cut fault-scan-swap proofs-fault
 .PHONY: own-check-faults $(FAULT_STEPS)
 
 own-check-faults: $(FAULT_STEPS)
@@ -370,19 +374,27 @@ fault-ir-split:
 
 # Sign-off of every level
 #
-# Both levels are built to GDS from their sources, the tile's views included, and each is
-# signed off whole, the tile first since the top's run reads the tile's. The own checks, the
-# reset check from an unknown state and the scan shifts follow. Every step runs even after one
-# fails, and the target fails if any did. A sign-off run counts only with SIGNOFF PASS, since
-# OPEN also exits 0. Each step's output also goes to build/owncheck/signoff/STEP.log.
+# Both levels are built to GDS from their sources, the tile's views and the hand-off package
+# included, and each is signed off whole, the tile first since the top's run reads the tile's.
+# The own checks, the reset check from an unknown state, the scan shifts, the proofs and the
+# own checks' planted faults follow. Every step runs even after one fails, and the target
+# fails if any did. A sign-off run counts only with SIGNOFF PASS, since OPEN also exits 0.
+# Each step's output also goes to build/owncheck/signoff/STEP.log, and steps.txt gives each
+# step's time. SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_LOGS := $(OWN_CHECKS)/signoff
-SIGNOFF_STEPS := signoff-run-tile signoff-run-top flat-timing level-clocks tile-arrangement routed-tile \
-  slvt-share ir-split reset-xsim scan-shift-routed-tile scan-shift-top
-.PHONY: signoff signoff-run-tile signoff-run-top scan-shift-routed-tile
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := layout-tile layout-top scan-shift-routed-tile scan-shift-top release signoff-run-tile \
+  signoff-run-top flat-timing level-clocks tile-arrangement routed-tile slvt-share ir-split reset-xsim proofs \
+  own-check-faults
+.PHONY: signoff signoff-run-tile signoff-run-top scan-shift-routed-tile layout-tile layout-top
+
+layout-tile: final-tile views-tile
+layout-top: final-top
 
 # $(call signoff_run,CONFIGURATION)
 define signoff_run
-signoff run $(1) -j 4 > $(SIGNOFF_LOGS)/$(basename $(notdir $(1))).run 2>&1; status=$$?; \
+signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(basename $(notdir $(1))).run 2>&1; status=$$?; \
   tail -3 $(SIGNOFF_LOGS)/$(basename $(notdir $(1))).run; \
   [ $$status -eq 0 ] && tail -1 $(SIGNOFF_LOGS)/$(basename $(notdir $(1))).run | grep -q '^SIGNOFF PASS'
 endef
@@ -398,7 +410,7 @@ signoff-run-top:
 scan-shift-routed-tile:
 	$(MAKE) --no-print-directory scan-shift-tile NETLIST=$(TILE_DEF)
 
-signoff: final-tile views-tile final-top
+signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@printf '%-24s %-6s %s\n' step result seconds > $(SIGNOFF_LOGS)/steps.txt
 	@for step in $(SIGNOFF_STEPS); do \

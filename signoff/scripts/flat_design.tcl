@@ -48,7 +48,7 @@ foreach run [list $top_run $block_run] {
 read_parasitics
 
 # Constraints
-# The tree is built, so the helper that the SDC sources measures the mean arrival. A port
+# The tree is built, so the procedure that the SDC sources measures the mean arrival. A port
 # load set after the parasitics is not timed until they are read again, so they are.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)

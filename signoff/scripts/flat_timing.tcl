@@ -8,7 +8,7 @@ if {[catch {
   file mkdir $reports
 
   # Reference of the port budgets
-  # In the flat session the mean that the helper measures counts the tiles' registers too.
+  # In the flat session the mean that the procedure measures counts the tiles' registers too.
   foreach clock {clk hclk} {
     set reference {}
     foreach key [array names ::clock_arrival::chosen $clock,*] {

@@ -71,6 +71,7 @@ def check_columns(layout, sizes, settings, groups):
 
     counts = Counter()
     faults = []
+    largest_offset = 0
     for name, (master, status, x, _y, _orient) in sorted(layout.components.items()):
         if not master.startswith("SDFH"):
             continue
@@ -88,6 +89,7 @@ def check_columns(layout, sizes, settings, groups):
             faults.append(f"{register} is {status}")
             continue
         width = round(sizes[master][0] * dbu)
+        largest_offset = max(largest_offset, abs(2 * x + width - 2 * column_left - pitch) / 2)
         if x < column_left or x + width > column_left + pitch:
             faults.append(f"{register} ({group}) at x {x / dbu:.3f} um, outside column {column} "
                           f"({column_left / dbu:.3f} to {(column_left + pitch) / dbu:.3f} um)")
@@ -99,7 +101,8 @@ def check_columns(layout, sizes, settings, groups):
     if faults:
         shown = "; ".join(faults[:10]) + (f"; and {len(faults) - 10} more" if len(faults) > 10 else "")
         return False, f"bit columns: {len(faults)} faults among {total} registers ({summary}): {shown}", total
-    return True, f"bit columns: {total} registers in their columns of {pitch / dbu:.3f} um ({summary})", total
+    return True, (f"bit columns: {total} registers in their columns of {pitch / dbu:.3f} um ({summary}), "
+                  f"centres at most {largest_offset / dbu:.3f} um from their column's centre"), total
 
 
 def placed_count(log):

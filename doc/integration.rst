@@ -11,64 +11,159 @@ given in *Wallaroo-ITU interface* and its design in *Wallaroo-ITU specification*
 Views
 =====
 
+``make release`` builds the hand-off package of both levels from the routed databases
+into ``build/release/``, with a manifest (``release/MANIFEST.rst``) that gives each file's
+level, corner or mode, the step that made it, its commit and its SHA-256. The small views
+are committed under ``release/tile/`` and ``release/wallaroo/``, and each sign-off run
+holds them to a fresh build. The large ones are rebuilt by ``make release`` and compared
+by their checksums in the manifest. Two builds of the package gave the same bytes in
+every file.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 54 30
 
    * - View
      - Contents
-     - State
+     - Where
    * - GDS
-     - Top with the tiles merged in. The SRAMs are the kit's abstracts, which have no
-       layout, so the chip merges the real macros.
-     - planned
+     - Each level. The top's has the tiles merged in, as sign-off reads it. The SRAMs are
+       the kit's abstracts with no layout, so the chip merges the real macros.
+     - ``build/release``
    * - LEF
-     - Abstract of the top, with its pins and the obstructions on all layers it uses
-       (M1 to M9)
-     - planned
+     - The tile's abstract as the top uses it. The top's abstract for the chip, 684 x 114
+       um, with 758 signal pins on M5 at the north and south edge centres, VDD and VSS
+       straps on M9, and obstructions over the whole die on every layer.
+     - ``release/``
    * - Liberty
-     - Timing model of the top, per corner: SS (0.63 V, 100 C) for setup, FF for hold,
-       TT for power
-     - planned
+     - Each level at SS, TT and FF, each corner written in a session of its own from the
+       SDC without ``set_driving_cell``
+     - ``release/``
    * - Netlist
-     - Verilog of the top and of ``tile``, scan stitched
-     - planned
+     - Synthesized and final Verilog of each level. The top's final netlist holds
+       ``tile`` as a cell.
+     - ``build/release``
    * - SPEF
-     - Parasitics of the top and of ``tile``, per extraction corner
-     - planned
+     - Each level at each corner. The kit has one set of extraction rules, so the three
+       files of a level are identical.
+     - ``build/release``
    * - SDC
-     - Per level and mode: functional (``func``) and scan shift (``shift``)
-     - written, ``constraints/``
+     - Each level in ``func`` and ``shift``, and the SDC without ``set_driving_cell``
+       that the timing views come from
+     - ``release/``
+   * - Scan
+     - Each chain's ports, length, clock, order and inversion (``scan/chains.txt``), and
+       the shift mode's settings (``*_shift.txt``)
+     - ``release/``
 
-The views are built by the project's Makefile from a clean checkout. Its hand-off target
-is planned.
+Pins
+====
+
+All signal pins are on M5 at the middle of the north and south edges. The north edge
+holds the 532 pins of the ray input, key port, AHB-Lite, clocks, resets and scan, which
+``flow/wallaroo/pins.tcl`` keeps within 66 um of the middle (x = 276 to 408 um). The
+south edge holds the 226 pins of the result port, kept within 40 um of the middle
+(x = 302 to 382 um). Each interface has its own region of the north group, from west to
+east: the west tiles' scan bits, the ray input, the clocks and resets with the top's own
+chains (bits 16 to 20), the key port, AHB-Lite and the east tiles' scan bits.
+
+The pins use every other M5 track (0.096 um). They keep off the tracks on which the
+top's M5 supply straps end at the core edge, so a run of pins has gaps, and its mean
+spacing is larger than the pitch in the table. The spans are from the first to the last
+pin centre.
+
+.. include:: pin_map.rst
+
+The tables come from the routed top of run r13 and the tile's abstract, and are made
+again with::
+
+    python3 scripts/pin_map.py --def build/wallaroo/final.def \
+        --lef build/tile/views/tile.lef --output doc/pin_map.rst
+
+The chip does not see the tile's pins. They are listed because the top's wires reach
+them on M5 from the spine above each tile.
+
+Supply pins
+===========
+
+The supply pins are the M9 straps of the block's mesh, a VSS and a VDD strap in every
+6 um across the whole width, and the chip connects to them. ``flow/wallaroo/pdn.tcl``
+sets them with a width of 2.0 um, a spacing of 1.0 um, a pitch of 6.0 um and an offset
+of 2.0 um, which in the routed top of run r13 puts them here:
+
+=====  =====  ======  ==========  ==========  =====================  ==================
+Net    Layer  Straps  Width (um)  Pitch (um)  Centres, x (um)        Extent, y (um)
+=====  =====  ======  ==========  ==========  =====================  ==================
+VSS    M9     114     2.0         6.0         2.54 to 680.54         1.071 to 112.869
+VDD    M9     113     2.0         6.0         5.54 to 677.54         1.071 to 112.869
+=====  =====  ======  ==========  ==========  =====================  ==================
+
+The M9 straps feed an M8 mesh of the same widths and pitch, which reaches the top's M5
+straps and, through via stacks, the M5 straps that are the tiles' supply pins.
+
+The IR analysis assumes bumps until the package fixes them. ``flow/wallaroo/bumps.tcl``
+places a square array on a 40 um pitch centred on the die, 17 columns (x = 22 to 662 um)
+by 3 rows (y = 17, 57 and 97 um), with 16 um pads. VDD and VSS alternate in a
+checkerboard with VDD in the middle, so each rail repeats every 80 um along a row and
+shifts by 40 um from one row to the next. Each M9 strap of the bump's net under its pad
+becomes a supply point of the analysis (``flow/wallaroo/bumps.toml``):
+
+=====  =====  =============================  ===============================  =========
+Rail   Bumps  Sites in the row y = 57 um     Sites in the rows y = 17, 97 um  M9 points
+=====  =====  =============================  ===============================  =========
+VDD    25     9, x = 22 to 662 um            8 each, x = 62 to 622 um         66
+VSS    26     8, x = 62 to 622 um            9 each, x = 22 to 662 um         70
+=====  =====  =============================  ===============================  =========
+
+The analysis is static and holds each point at the ideal supply (0.70 V and 0), so the
+bumps, the package and the chip's grid above the block are outside it. The static drop
+split between the tiles and the top comes from the sign-off runs of the two levels,
+each with its own supply points. **Drop figures: see the table in section Power.**
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS. The static IR drop budget is 2% per rail
+inside the block, split into 0.5% in a tile and 1.5% in the top. The drop in the chip's
+grid above the block is outside this budget. Each level is analysed in its own sign-off
+run at the workload's power (TT), the tile with ideal supplies at its M5 straps and the
+top at the bump points above, and the split check adds the two.
+
+=====  =====  ======  ===================  ====================================  =====
+Rail   Level  Limit   Drop                 Peak                                  Run
+=====  =====  ======  ===================  ====================================  =====
+VDD    tile   0.5%    0.184% (1.28 mV)     clock buffer at (29.9, 51.0) um       r13
+VDD    top    1.5%    0.945% (6.61 mV)     in u_tile_w1 at (141.5, 54.4) um      r13
+VDD    sum    2.0%    1.129%                                                     r13
+VSS    tile   0.5%    0.171% (1.20 mV)     clock buffer at (25.9, 73.4) um       r13
+VSS    top    1.5%    1.302% (9.11 mV)     in u_tile_e3 at (656.0, 54.4) um      r13
+VSS    sum    2.0%    1.473%                                                     r13
+=====  =====  ======  ===================  ====================================  =====
+
+The top's peaks lie inside tiles, at mid-height. Power on the workload is 104.5 mW at
+TT, of which the tiles take 6.86 mW each.
+
+Each SRAM counts as 2.5 mW in the specification. Its models are the kit's abstracts, not
+real macros, so power and IR figures that include them are estimates (see SRAM views).
 
 Clock arrival at the port registers
 ===================================
 
 Each port budget counts from the mean clock arrival at the block's port registers, not
-from the clock pin. A neighbour must budget against this window:
+from the clock pin. The mean arrival and the spread of the port registers around it, from
+the sign-off clocks check of run r13:
 
-.. list-table::
-   :header-rows: 1
+========  ==========  ==========  ==========  ============================
+Clock     SS (ps)     TT (ps)     FF (ps)     Port registers within (ps)
+========  ==========  ==========  ==========  ============================
+``clk``   465         341         270         23.5 (SS), 19.3 (TT), 18.4 (FF)
+``hclk``  203         142         108         2.8 (SS), 3.4 (TT), 5.3 (FF)
+========  ==========  ==========  ==========  ============================
 
-   * - Clock
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - ``clk``
-     - 459
-     - 335
-     - 264
-   * - ``hclk``
-     - 206
-     - 129
-     - 109
-
-These are mean arrival times at the block's registers after the edge at the clock pin,
-from the routed top of run r07 (sign-off clock report). The registers on port paths lie
-within 28 ps of that mean at every corner. The core clock's insertion is large because
-the top's tree is balanced against the tiles' own tree (about 200 ps in their views).
+These are times after the edge at the clock pin. The core clock's insertion is large
+because the top's tree is balanced against the tiles' own tree (about 200 ps at SS in
+their views). The sign-off's bound on the spread is 5% of the period, 50 ps for ``clk``
+and 100 ps for ``hclk``.
 
 With t the mean arrival from this table, T the period and b the share of the period that
 belongs outside the block, a neighbour must meet:
@@ -78,44 +173,161 @@ belongs outside the block, a neighbour must meet:
 * at an output, the block changes the pin no earlier than t and no later than
   t + (1 - b) T after the launching edge.
 
-=====================  ===================================  =====
-Group                  Neighbour                            b
-=====================  ===================================  =====
-Ray input              traversal                            45%
-Result                 intersection                         40%
-Key port               instance fetch                       55%
-AHB-Lite               fabric                               50%
-=====================  ===================================  =====
+The windows that follow, in ps after the launching edge at the clock pin:
 
-Power
-=====
+===============  =====  ====  ================================  ================================
+Group            Clock  b     Input settles by (SS, TT, FF)     Output valid from, until (SS)
+===============  =====  ====  ================================  ================================
+Ray input        clk    45%   915, 791, 720                     465 to 1015 (``ray_in_ready``)
+Result           clk    40%   865, 741, 670 (``result_ready``)  465 to 1065
+Key port         clk    55%   1015, 891, 820                    465 to 915 (``key_ready``)
+AHB-Lite         hclk   50%   1203, 1142, 1108                  203 to 1203
+===============  =====  ====  ================================  ================================
 
-The block has one supply pair, VDD and VSS. Its M8 and M9 mesh covers the whole block
-and carries the supply down to the top's M5 straps and, through via stacks, to the M5
-straps that are the tiles' supply pins. The chip connects to the M9 straps.
+At TT and FF the output windows start at 341 and 270 ps (``clk``) and 142 and 108 ps
+(``hclk``) and keep their lengths. The result input ``result_ready`` has the least hold
+margin. With the sign-off's driver (BUFx4) it holds by 6.2 ps or more at FF (r13), and
+by 2.0 ps in flat timing, where the mean arrival also counts the tiles' registers. The
+timing views have no driver on the port, and there it misses hold by up to 10.5 ps (SS)
+against a change at t. A neighbour must therefore keep ``result_ready`` steady until
+11 ps after t.
 
-The static IR drop budget is 2% per rail inside the block, 0.5% in a tile and 1.5% in the
-top. The drop in the chip's grid above the block is outside this budget. Each SRAM counts
-as 2.5 mW. The SRAM models are the kit's abstracts, not real macros, so IR figures that
-include them are estimates.
+Skew between the levels
+=======================
 
-Pins
-====
+The tile's port budgets (350 ps in, 300 ps out) allow 40 ps of skew between a spine
+register and the tile register at the other end of the wire. The level-clocks check
+measures every such pair in a flat session of both netlists:
 
-Ray input, key port, AHB-Lite, ``clk``, ``rst_n``, ``hclk``, ``hresetn`` and the scan
-ports are at the center of the north edge, 532 signal pins in about 106 um. The result
-port is at the center of the south edge, 226 pins in about 45 um. The pin layers and
-exact positions are set with the top floorplan.
+=======  ========================  ==========================================================
+Corner   Largest skew (ps)         Pair
+=======  ========================  ==========================================================
+SS       -34.8 (bound 40)          ``u_spine_west.center_pull[0]`` to ``u_tile_w0/u_port.ret_data[85]``
+FF       -27.9 (bound 40)          ``u_spine_west.center_feed_data[74]`` to ``u_tile_w0/u_port.beat_lane[74]``
+=======  ========================  ==========================================================
 
-Scan and test mode
-==================
+A negative skew is a tile register clocked before its spine register. Flat timing across
+both levels passes in both modes at SS and FF: setup +39.2 ps (SS), hold +2.0 ps (FF, on
+``result_ready``), and across the tiles' pins setup +69.8 ps and hold +34.3 ps or more.
 
-The block has 21 scan chains of SDFH flip-flops (``scan_in[20:0]``, ``scan_out[20:0]``).
-Chains 0 to 15 are two per tile, 16 to 19 the top's core chains on ``clk``, and 20 the
-fabric chain on ``hclk``. In the shift mode both clocks run at 100 MHz and ``scan_en`` is
-high, which also opens all clock gates. The SDFH output is inverted, so each chain
-returns its data inverted or not according to its length. The chain lengths come from
-the scan stitching of the first routed run. ``scan_en`` must be 0 in functional mode.
+Timing exceptions
+=================
+
+Each exception bounds a crossing or an asynchronous input. The sign-off lists the
+endpoints that each one covers (run r13, timing audit at SS):
+
+=============================================  ======  ========  ==========================================
+Exception                                      Mode    Covers    Reason and scheme
+=============================================  ======  ========  ==========================================
+``set_max_delay 1000`` from ``rst_n``,         both    2 each    Each reset pin feeds only the first stage
+``hresetn``, and ``set_false_path -hold``                        of its two-flop synchronizer (crossing
+                                                                 scheme reset)
+``set_max_delay 1000`` from ``clk`` to         func    415 each  Two-flop synchronizers for STATUS.BUSY,
+``hclk``, and ``set_false_path -hold``                           the acknowledge and the core reset; the
+                                                                 counter copy held still by the handshake
+                                                                 (scheme qualified); and the SE pins of the
+                                                                 fabric chain's registers, which ``scan_en``
+                                                                 reaches from its ``clk`` delay
+``set_max_delay 1000`` from ``clk`` to         shift   195 each  As in func, without the SE pins, which
+``hclk``, and ``set_false_path -hold``                           case analysis holds at 1
+``set_max_delay 1000`` from ``hclk`` to        both    4 each    Two-flop synchronizers for the request,
+``clk``, and ``set_false_path -hold``                            both CONTROL bits and the fabric reset
+``set_case_analysis 1`` on ``scan_en``         shift   none      Shift mode
+=============================================  ======  ========  ==========================================
+
+That is 13 exceptions over 1,244 endpoints of 66,747 in all (r13). Until r13 ``scan_en``
+also had an input delay on ``hclk``, which put the SE pin of every ``clk`` register under
+the ``hclk``-to-``clk`` bound, 24,882 endpoints in all. The crossing check of the
+sign-off proves that each listed crossing has its scheme's structure, and the handshake
+run of the testbench exercises the counter copy at every clock phase. The tile has one
+exception, a ``set_case_analysis`` in its shift mode, and no endpoint under a path
+exception.
+
+Bit-sliced datapath
+===================
+
+In the tile, the capture and return registers, the output register, the scratch words,
+the operand registers and the result and seed registers are placed by script in 32 bit
+columns of 31 sites (1.674 um), in bit order. After routing, the routed-tile check finds
+all 2,920 scripted registers in their columns (port 384, output 216, scratch 2,032,
+operands 192, results 96), their centres at most 0.162 um from their column's centre,
+and the tile meets every target (run r13)::
+
+  PASS  utilization 61.01% (3097.2 um2 of 5076.6 um2 of rows, taps included, fill and decap left out), band 56 to 64%
+  PASS  bit columns: 2920 registers in their columns of 1.674 um (port 384, output 216, scratch 2032,
+        operands 192, results 96), centres at most 0.162 um from their column's centre
+  PASS  register count: 2920 in the routed tile, 2920 placed by the column script
+
+Register map
+============
+
+The registers are 32 bits wide at byte offsets on ``ahb_haddr[11:0]`` and are reached
+only with ``ahb_hsize`` = 2. The details are in *Wallaroo-ITU interface*, sections
+Registers, Counters and AHB-Lite behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 22 40
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - IDENT
+     - RO
+     - 0x49545501
+     - Constant
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x00000003 (fabric reset only)
+     - Bit 0 BYPASS_EN, bit 1 COUNT_EN. Other bits read 0 and ignore writes.
+   * - 0x008
+     - STATUS
+     - RO
+     - see *Wallaroo-ITU interface*, section Registers
+     - Bit 0 CORE_RESET, bit 1 BUSY. Other bits read 0.
+   * - 0x010
+     - RAYS_IN
+     - RO, core
+     - 0 (core reset only)
+     - Ray handshakes
+   * - 0x014
+     - RESULTS_OUT
+     - RO, core
+     - 0 (core reset only)
+     - Result handshakes
+   * - 0x018
+     - KEY_WRITES
+     - RO, core
+     - 0 (core reset only)
+     - Key handshakes
+   * - 0x01C
+     - BYPASS_HITS
+     - RO, core
+     - 0 (core reset only)
+     - Rays whose keyframe reads a bypass slot skipped (descriptor hits are not counted)
+   * - 0x020
+     - SINGULAR
+     - RO, core
+     - 0 (core reset only)
+     - Results delivered with the singular bit set
+   * - 0x024
+     - STALL_CYCLES
+     - RO, core
+     - 0 (core reset only)
+     - ``clk`` cycles with ``ray_in_valid`` high and ``ray_in_ready`` low while the core
+       is out of reset
+
+The six counters are 32 bits wide and wrap, count only while COUNT_EN is 1, and are read
+as a copy in ``hclk`` that is at most about 11 ``hclk`` cycles old (about 23 just after
+a fabric reset). Writes to RO registers are ignored with OKAY. An unmapped address, a
+size other than 32 bits, or any access to a counter while STATUS.CORE_RESET is 1 gets the
+two-cycle ERROR response and has no effect. Every other transfer completes with OKAY and
+no wait state, except one whose address phase is in the first cycle after ``hresetn``
+rises.
 
 Reset sequencing
 ================
@@ -152,16 +364,133 @@ The fabric reaches the registers over AHB-Lite with no wait states, except the t
 ERROR response and the wait of a transfer that starts in the first cycle after
 ``hresetn`` rises.
 
-Open items
+SRAM views
 ==========
 
-* The clock arrival window above is from run r07. It moves with every new layout and must
-  be read again from the release run.
-* The chip's bumps over the block. The IR analysis takes a regular array on a 40 um
-  pitch (``flow/wallaroo/bumps.tcl``) as its sources until the package fixes them.
-* The SRAM views are the kit's abstract LEF and a single TT Liberty. Timing and power
-  through the SRAMs are estimates until real macro views replace them.
-* The SDC takes the mean clock arrival from a procedure of the sign-off tool. The hand-off
-  SDC must carry that figure itself.
-* Capture-mode constraints and test patterns are not part of the views.
-* The hand-off target of the Makefile.
+The seven memories are instances of the kit's ``fakeram_256x128``. The top's sign-off
+configuration names the macro with its simulation model only, so the layout, timing and
+power take the kit's own views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - View
+     - What the block uses
+     - What follows
+   * - LEF
+     - The kit's abstract, 16.72 x 84.0 um, pins on M4 along one long edge,
+       obstructions on M1 to M4
+     - No layout exists. The top's DRC and LVS take the macro as a black box of its LEF
+       pins (run r10), and the chip must merge the real macro.
+   * - Liberty
+     - One file with a single typical condition (0.7 V, 25 C), which serves the SS, TT
+       and FF corners alike
+     - Both SDCs (``func`` and ``shift``) derate the macro's own arcs by 10% each way
+       (early 0.90, late 1.10) at every corner, against 5% on other cells and on all
+       wires. Sign-off marks every path that touches the macro as an estimate.
+   * - Power
+     - ``macro_mw.fakeram_256x128 = 2.5`` in the top's locked limits
+       (``signoff/wallaroo.limits.toml``), and the Liberty's own power tables
+     - See below
+
+The specification counts each SRAM as 2.5 mW, and the record of run r10 repeats it. The
+figures of that run suggest that the sign-off adds the 2.5 mW to what the Liberty gives
+rather than using it in its place. The run's instance report gives each SRAM 2.82 to
+2.86 mW from the Liberty (19.91 mW for the seven, on the workload at TT), and the macro
+share of 92.33 mW equals the eight tiles at 6.864 mW each, plus 7 x 2.5 mW, plus those
+19.91 mW. Each SRAM then counts as about 5.3 mW in the power and IR figures. The
+sign-off notes only that the SRAM's power is what the Liberty and the macro figure
+state.
+
+Scan and test mode
+==================
+
+The block has 21 scan chains of SDFH flip-flops (``scan_in[20:0]``, ``scan_out[20:0]``).
+In the shift mode both clocks run at 100 MHz and ``scan_en`` is high, which also opens all
+clock gates. ``scan_en`` must be 0 in functional mode. SDFH has only an inverted output,
+so a chain returns its data inverted or not according to the inversions along it. The
+chain files in the release package (``release/<level>/scan/chains.txt``) give every
+flop's position and the inversion before and after it.
+
+=========  ==================  =====  =========  ========
+Chains     Part                Flops  Clock      Output
+=========  ==================  =====  =========  ========
+0 to 15    two in each tile    1,966  ``clk``    plain
+           (even, odd)         1,967             inverted
+16 to 19   top, core           2,944  ``clk``    plain
+20         top, fabric         218    ``hclk``   plain
+=========  ==================  =====  =========  ========
+
+Chains 2t and 2t + 1 belong to tile t in the order w0, e0, w1, e1 and so on. 43,458 of
+the block's 43,467 flops are on chains. The nine others are synchronizer first stages,
+kept off the chains because each may go metastable and feeds only its second stage: the
+core and fabric reset synchronizers, and in the counters and registers the request, both
+CONTROL bits, the acknowledge, STATUS.BUSY and the resets of the other domain. The
+routed netlists of both levels shift a maximal-length sequence, 1100, a walking one and
+a walking zero through every chain with every bit compared at ``scan_out`` (run r12).
+
+Capture-mode constraints and test patterns are not part of the views.
+
+Known weaknesses
+================
+
+Sign-off state
+--------------
+
+* The top's locked goal on the outline's aspect divides ``width_um`` by ``height_um``,
+  figures that no sign-off run measures, so it errors on every layout and stands open in
+  ``signoff/pending``. The project's own goal on the measured ``die_width_um`` and
+  ``die_height_um`` gives 6.0, within 5.8 to 6.2 (r13).
+* Hold is thin at the top: +6.2 ps at FF in its own run, on a scan path inside the
+  feeder, and +2.0 ps in flat timing, on ``result_ready`` (r13). The top's flow repairs
+  hold with a 20 ps margin after the clock tree, and the routed and extracted figure is
+  the lower one. The tile keeps +10.5 ps alone, from repair with a 6 ps margin.
+* The skew between the levels reaches 34.8 ps at SS, within the 40 ps that the tile's
+  budgets now allow but over the 30 ps first planned.
+
+Views and assumptions
+---------------------
+
+* The SRAM views are the kit's abstract LEF and a single typical Liberty. Timing through
+  the SRAMs rests on a 10% derate, not on slow and fast views, and their power is an
+  estimate whose count is unclear (see SRAM views).
+* The bumps are assumed. The IR analysis takes a regular array on a 40 um pitch as ideal
+  sources until the package fixes them.
+* The SDC takes the mean clock arrival from a procedure of the sign-off tool
+  (``at_mean_arrival``), so the packaged SDCs need it. The arrival per corner is in the
+  table above for a tool that lacks it.
+* The top's timing views leave out the crossing bounds (``set_max_delay`` with ``-to``),
+  which the model cannot carry, and have no driver on the ports, so ``result_ready``
+  shows a hold miss of up to 10.5 ps there.
+* The kit has one set of extraction rules, so the slow and fast parasitics are the same.
+* Capture-mode constraints and test patterns are not part of the views, and no pattern
+  has been generated.
+
+Checks that did not run in full
+-------------------------------
+
+* The kit has no LVS deck. The top's metal and vias were traced to the cells' pins, no
+  device was extracted, and the tiles were checked only up to their pins (r13).
+* The DRC deck ran on 166 of the top's 828 windows, and 144,160 markers in 14 rules that
+  stock blocks also break were not judged (r13).
+* Equivalence was checked with ``scan_en`` = 0 only, and the ``scan_out`` bits were not
+  compared. The crossing check is structural.
+* The scan shift runs without delays and does not simulate capture. Its planted faults
+  are in the tile only, and without a reference chain file it expects the chains as
+  traced (r12).
+* The power activity comes from a simulation without cell delays, so glitch power is
+  left out.
+
+Verification
+------------
+
+* Mutants survive at both levels (tile 28 of 30 and 17 of 20, top 29 of 30 and 19 of 20,
+  r13). ``make proofs`` proves the properties that argue most survivors of run r09
+  equivalent. Survivor 27 is argued by reading the schedule only, and 99 and 102 by
+  reading the RTL only. A direct proof for survivor 8 timed out and counts for nothing.
+* The return-schedule proof does not catch a far tile's latency one cycle short, since
+  its base case ends before a far tile is pulled.
+* The testbench's latency figure covers the near tiles only (91 cycles). The far tiles'
+  95 cycles come from a probe run that is not part of the testbench.
+* No testbench check holds each tile position's context turnaround to 80 cycles.

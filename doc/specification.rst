@@ -402,8 +402,11 @@ between them for the feeder, split by the descriptor macro into two columns of a
 40 um.
 
 Ray input, keyframe port, AHB-Lite, clocks, resets and scan are at the center of the
-north edge, 532 signal pins, which take about 106 um at a 0.2 um pin pitch. The 226
-result pins are at the center of the south edge.
+north edge, 532 signal pins on M5 within 66 um of the middle. The 226 result pins are at
+the center of the south edge, within 40 um of the middle. The pins use every other M5
+track (0.096 um) and leave out the tracks where the top's M5 supply straps end, so the
+north group spans about 132 um. The pin map is in *Wallaroo-ITU integration notes*,
+section Pins.
 
 Tiles route on M1 to M5 only and have all their signal pins on their north edge on M5.
 The top routes up to M7 and crosses the tiles on M6 and M7, and M8 and M9 carry power.
@@ -494,6 +497,10 @@ A neighbour must budget against that window, not against the pin.
 Figures
 =======
 
+The measured figures against every target, each with the run and commit that made it,
+are in the README's targets table and in *Wallaroo-ITU release notes*. Those of the
+testbench and of the first count:
+
 ========================================  ============  ===========  ====================================
 Figure                                    Limit         Measured     Run
 ========================================  ============  ===========  ====================================
@@ -502,10 +509,4 @@ Ray interval, sustained (cycles)          5.0           5.000        testbench r
 Ray interval with key writes (cycles)     5.1 (bench)   5.000        testbench run mixed, RTL, 204
                                                                      writes among 400 rays
 Tile cells                                16,000 plan   16,087       first tile synthesis (r01)
-SLVT share of the tile                    32%           3.6%         first tile synthesis
 ========================================  ============  ===========  ====================================
-
-Both runs also reported a failed assertion (``lane_or_result``) in the first clock
-cycle, before the reset had reached the tiles, so neither passes yet.
-Timing, utilization, IR drop, power and the clock arrival window are planned. They come
-from the layout runs.

@@ -102,6 +102,8 @@ def same_parasitics(entries):
                          "set of extraction rules, so each corner's extraction gives the same file.")
         else:
             notes.append(f"The parasitics of {level} differ between the corners ({names}).")
+    notes.append("A GDS file holds the dates it was written, so a rebuild gives other bytes and another "
+                 "checksum. make release-gds-compare compares the geometry of two builds' GDS instead.")
     return notes
 
 

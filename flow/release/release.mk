@@ -231,3 +231,19 @@ $(addprefix $(RELEASE_TOP)/wallaroo_,$(addsuffix .lib,$(RELEASE_CORNERS))): \
 
 $(RELEASE_TOP)/wallaroo_shift.txt: constraints/wallaroo_shift.sdc flow/release/shift_settings.py
 	$(call release_shift,wallaroo)
+
+# GDS against another build's
+#
+# A GDS stream carries the dates it was written, so two builds of the same layout differ in
+# their bytes and in the manifest's checksum. This compares the geometry of each level's GDS
+# with the one in RELEASE_REFERENCE, the build/release folder of another build.
+.PHONY: release-gds-compare
+
+PYTHON_EXE ?= python3
+
+release-gds-compare:
+	@test -n "$(RELEASE_REFERENCE)" || { echo "release-gds-compare: give RELEASE_REFERENCE=FOLDER"; exit 1; }
+	@status=0; for level in tile wallaroo; do \
+	  $(PYTHON_EXE) flow/release/gds_compare.py $(RELEASE_REFERENCE)/$$level/$$level.gds \
+	    $(RELEASE_BUILD)/$$level/$$level.gds || status=1; \
+	done; exit $$status

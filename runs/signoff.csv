@@ -18,6 +18,7 @@ wallaroo,bench_ray_interval_cycles,5
 wallaroo,cell_area_um2,7313.24
 wallaroo,core_area_um2,76332.8
 wallaroo,die_area_um2,77976
+wallaroo,die_aspect,6
 wallaroo,excepted_endpoints,1244
 wallaroo,exceptions,13
 wallaroo,hold_slack_ns,0.006241

@@ -152,4 +152,14 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 3066 (tile), 7313 (top)
      - :doc:`r13_whole_runs`
-
+   * - r14
+     - tile, top
+     - a68517e, clean checkout
+     - release run of ``make signoff`` (tile SIGNOFF PASS; top FAIL on the locked outline goal only)
+     - +39.2 (tile), +33.8 (top)
+     - 0
+     - +10.5 (tile), +6.2 (top)
+     - 0
+     - 0
+     - 3066 (tile), 7313 (top)
+     - :doc:`r14_release`

@@ -16,8 +16,10 @@ into ``build/release/``, with a manifest (``release/MANIFEST.rst``) that gives e
 level, corner or mode, the step that made it, its commit and its SHA-256. The small views
 are committed under ``release/tile/`` and ``release/wallaroo/``, and each sign-off run
 holds them to a fresh build. The large ones are rebuilt by ``make release`` and compared
-by their checksums in the manifest. Two builds of the package gave the same bytes in
-every file.
+by their checksums in the manifest. Two builds of the package from the same databases
+gave the same bytes in every file. A GDS stream also holds the dates it was written, so
+after the layouts are built again the GDS files differ in their bytes, and ``make
+release-gds-compare`` compares them by geometry (two clean builds compared equal).
 
 .. list-table::
    :header-rows: 1

@@ -97,9 +97,9 @@ max = 120
 figure = "die_area_um2"
 max = 78750
 
-# a 6:1 rectangle, within 3%
+# a 6:1 rectangle, within 3%, from the die's measured width and height
 [[goal]]
 figure = "outline_aspect"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 5.8
 max = 6.2

@@ -68,6 +68,39 @@ $(STAMPS)/top_synth: $(TOP_SYNTH_INPUTS) FORCE
 build/wallaroo/synth.v: $(STAMPS)/top_synth
 	$(TOP_SYNTH)
 
+# Released top
+#
+# The top's layout starts from release 1.0.1: its RTL, at BASE_RTL_COMMIT, is taken from git
+# into build/wallaroo_base/source with that commit's design file, synthesized as above, and
+# laid out by the top's flow. The ECO stage then brings the routed layout to the netlist of
+# the working tree (flow/wallaroo/eco.mk).
+BASE_RTL_COMMIT := 1e83701
+BASE_SOURCE := $(WALLAROO_BASE)/source
+BASE_RTL_ID := $(shell git rev-parse --verify --quiet '$(BASE_RTL_COMMIT)^{commit}' 2>/dev/null)
+
+.PHONY: synth-top-base
+synth-top-base: $(WALLAROO_BASE)/synth.v
+
+$(STAMPS)/base_rtl: FORCE
+	@test -n "$(BASE_RTL_ID)" || { echo "base RTL: commit $(BASE_RTL_COMMIT) (BASE_RTL_COMMIT) is not in this clone"; exit 1; }
+	$(call stamp,,$(BASE_RTL_COMMIT) $(BASE_RTL_ID))
+
+$(BASE_SOURCE)/design.json: $(STAMPS)/base_rtl
+	rm -rf $(BASE_SOURCE)
+	mkdir -p $(BASE_SOURCE)
+	git archive $(BASE_RTL_ID) design.json rtl | tar -x -m -C $(BASE_SOURCE)
+
+# The file list is read once the sources are there, when the recipe is expanded.
+BASE_TOP_RTL = $(addprefix $(BASE_SOURCE)/,$(call design_files,$(BASE_SOURCE)/design.json))
+BASE_SYNTH_INPUTS := $(BASE_SOURCE)/design.json constraints/wallaroo_func.sdc tools/synth.tcl
+BASE_SYNTH = $(call synthesize,wallaroo,$(WALLAROO_BASE),constraints/wallaroo_func.sdc,tile fakeram_256x128,$(BASE_TOP_RTL))
+
+$(STAMPS)/base_synth: $(BASE_SYNTH_INPUTS) FORCE
+	$(call stamp,$(BASE_SYNTH_INPUTS) $(BASE_TOP_RTL),$(BASE_SYNTH) $(SYNTH_VERSION))
+
+$(WALLAROO_BASE)/synth.v: $(STAMPS)/base_synth
+	$(BASE_SYNTH)
+
 # Tile layout
 #
 # Each stage runs the flow's steps from the database that the stage before it saved.
@@ -390,7 +423,7 @@ SIGNOFF_STEPS := layout-tile layout-top scan-shift-routed-tile scan-shift-top re
 .PHONY: signoff signoff-run-tile signoff-run-top scan-shift-routed-tile layout-tile layout-top
 
 layout-tile: final-tile views-tile
-layout-top: final-top
+layout-top: final-top-base
 
 # $(call signoff_run,CONFIGURATION)
 define signoff_run

@@ -6,6 +6,7 @@ include model/model.mk
 -include tools/sim.mk
 -include flow/tile/layout.mk
 -include flow/wallaroo/layout.mk
+-include flow/wallaroo/eco.mk
 -include tools/check.mk
 -include flow/release/release.mk
 -include proofs/proofs.mk
@@ -423,7 +424,7 @@ SIGNOFF_STEPS := layout-tile layout-top scan-shift-routed-tile scan-shift-top re
 .PHONY: signoff signoff-run-tile signoff-run-top scan-shift-routed-tile layout-tile layout-top
 
 layout-tile: final-tile views-tile
-layout-top: final-top-base
+layout-top: final-top
 
 # $(call signoff_run,CONFIGURATION)
 define signoff_run

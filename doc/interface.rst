@@ -201,6 +201,9 @@ When requests meet
      - BYPASS_EN and COUNT_EN reach the core through a synchronizer a few ``clk`` cycles
        after the write completes. Which rays the change applies to is free. Results never
        depend on BYPASS_EN, and the counters count what the core sees of COUNT_EN.
+   * - A COUNT_CLEAR write and the events being counted
+     - Each event is counted exactly once, before the clear or after it. Which side of the
+       clear an event close to the write falls on is free.
    * - A counter read and the events it counts
      - The read returns the fabric's copy, whose age is given under Counters. Whether an
        event younger than that is in the value read is free.
@@ -242,7 +245,8 @@ The registers are 32 bits wide at byte addresses ``ahb_haddr[11:0]``.
      - CONTROL
      - RW
      - 0x00000003
-     - Bit 0 BYPASS_EN, bit 1 COUNT_EN. Other bits read 0 and ignore writes.
+     - Bit 0 BYPASS_EN, bit 1 COUNT_EN, bit 2 COUNT_CLEAR (W1, reads 0). Other bits read
+       0 and ignore writes.
    * - 0x008
      - STATUS
      - RO
@@ -285,8 +289,9 @@ of core counters, which answer any access with ERROR while STATUS.CORE_RESET is 
 All other addresses are unmapped.
 
 CONTROL.BYPASS_EN = 0 makes all bypass-slot lookups miss. CONTROL.COUNT_EN = 0
-stops all counters. The fabric reset returns CONTROL to 0x3, and the core reset leaves
-it alone.
+stops all counters. Writing 1 to CONTROL.COUNT_CLEAR clears all six counters, and writing
+0 does nothing. The bit always reads 0, and the same write sets BYPASS_EN and COUNT_EN
+as usual. The fabric reset returns CONTROL to 0x3, and the core reset leaves it alone.
 
 STATUS.CORE_RESET is 1 while the core, synchronized into ``hclk``, is in reset. It rises
 within about three ``hclk`` cycles of the core reset and falls within about three
@@ -298,10 +303,38 @@ Counters
 --------
 
 The six counters are 32 bits wide and wrap. They count only while COUNT_EN is 1 and are
-cleared only by the core reset. They run on ``clk`` and are copied to ``hclk``
-continuously by a four-phase handshake, so a read returns the copy, which is at most about 11
-``hclk`` cycles old (up to about 23 just after a fabric reset). The copies are cleared
-by the core reset too, and a fabric reset alone keeps them.
+cleared by the core reset and by COUNT_CLEAR. They run on ``clk`` and are copied to
+``hclk`` continuously by a four-phase handshake, so a read returns the copy, which is at
+most about 11 ``hclk`` cycles old (up to about 23 just after a fabric reset). The copies
+are cleared by the core reset too, and a fabric reset alone keeps them.
+
+A clear reaches the counters a few ``clk`` cycles after the write, and the copies follow
+through the running handshake. With no events after it, every counter register reads 0
+from 18 ``hclk`` cycles after the end of the write's data phase. With events, a counter
+then reads the events counted since the clear reached it, and earlier reads may still
+return the old value. A counter whose event comes in the ``clk`` cycle of the clear
+counts it after the clear, so it starts from 1. No event is lost, and the counts between
+clears add up to the total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - COUNT_CLEAR written
+     - Outcome
+   * - While COUNT_EN is 0
+     - The counters are cleared and stay at 0 until COUNT_EN is set again.
+   * - While STATUS.CORE_RESET is 1
+     - No clear. The core reset holds the counters and their copies at 0 anyway, and
+       BYPASS_EN and COUNT_EN are written as usual.
+   * - In the first cycle after ``hresetn`` rises
+     - The write waits as in AHB-Lite behaviour and then clears as usual.
+   * - Shortly before a fabric reset
+     - The clear still takes place. A fabric reset never clears the counters.
+   * - In two consecutive transfers
+     - Two clears, each as above.
+   * - Before a core reset
+     - The core reset clears the counters. No clear follows after it ends.
 
 AHB-Lite behaviour
 ==================
@@ -355,8 +388,10 @@ Resets seen at the ports
      - As in AHB-Lite behaviour. CONTROL returns to 0x3, which the core then sees as
        BYPASS_EN = 1 and COUNT_EN = 1.
    * - Counters
-     - Cleared, with their copies
-     - Kept, and the copy handshake restarts
+     - Cleared, with their copies. A clear written before the reset has no effect after
+       it.
+     - Kept, and the copy handshake restarts. A clear written before the reset still
+       takes place.
    * - Key memory
      - Kept, but writes still inside the unit are lost
      - Not affected

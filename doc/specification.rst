@@ -72,10 +72,78 @@ the counters and the bypass slots, and keeps the SRAM contents and the AHB regis
 While it lasts, the fabric answers accesses to the counter registers with ERROR.
 
 A fabric reset alone returns CONTROL to its default and restarts the counter handshake.
-The core keeps running, and the fabric's copies of the counters are kept.
+The core keeps running, and the fabric's copies of the counters are kept. A counter clear
+that was written before the reset still takes place (section Counter clear).
 
 Each reset, synchronized into the other domain, clears that domain's side of the
 handshakes between them.
+
+Counter clear
+-------------
+
+The six counters run on ``clk`` and the fabric reads copies of them. A four-phase
+handshake moves the copies: the fabric raises a request, the core captures all six
+counters into held registers and raises its acknowledge, and once the fabric sees the
+acknowledge it copies the held registers and drops the request. Both then wait for the
+other side to fall. Each of the four crossings takes up to three edges of the receiving
+clock and one more for the register behind it, so one round is at most
+2 x 4 ``clk`` + 2 x 4 ``hclk`` cycles, 12 ``hclk`` cycles.
+
+A write of 1 to CONTROL.COUNT_CLEAR flips a flip-flop in the fabric,
+``count_clear_toggle``. The toggle crosses into ``clk`` through its own ``sync_2ff``
+(``u_clear_sync``), and a flip-flop without reset, ``clear_seen``, follows the
+synchronized level one cycle later. The two differ for exactly one ``clk`` cycle after
+each flip, and that cycle clears the counters. We send a level rather than a pulse
+because two clears in consecutive transfers would merge into one long pulse. Each level
+of the toggle lasts at least one ``hclk`` cycle, which is two ``clk`` cycles, so the
+synchronizer sees every level and each write gives its own clear.
+
+In the cycle of the clear a counter loads 1 if its event is counted in that cycle
+(COUNT_EN and the event) and 0 otherwise. So no event is lost, and the counts between
+clears add up to the total. The core reset wins over the clear, and a clear while
+COUNT_EN is 0 still clears.
+
+The copies are not cleared directly. The running handshake brings the cleared values
+over, and in the worst case the capture at the edge of the clear still takes the old
+values, so the cleared ones wait for the next round:
+
+===============================================================================  ===========
+From the ``hclk`` edge that ends the write's data phase                          hclk cycles
+===============================================================================  ===========
+Toggle through the ``clk`` synchronizer, counters cleared (4 ``clk``)            2
+A capture at the clear's edge takes the old values, the next is one round later  12
+Acknowledge through the ``hclk`` synchronizer, copy taken                        4
+Total                                                                            18
+===============================================================================  ===========
+
+With no events after the clear, a read whose data phase starts 18 ``hclk`` cycles or more
+after the write's data phase returns 0 from every counter register. The counters
+themselves are cleared at the third or fourth rising edge of ``clk`` after the write,
+depending on whether the first stage of the synchronizer resolves at once. After a
+fabric reset the handshake starts its first round as the fabric leaves reset, before a
+write held in its data phase can complete, so the same bound holds.
+
+The toggle is held at 0 by the core reset as the fabric sees it, that is while
+STATUS.CORE_RESET is 1, and not by the fabric reset. A fabric reset therefore neither
+clears the counters nor cancels a clear already written, and a COUNT_CLEAR write while
+STATUS.CORE_RESET is 1 does nothing. A toggle at 1 that the core reset returns to 0 is a
+flip like any other, and its clear must reach the core while the counters are still in
+reset:
+
+========================================================================  ==========
+Core reset, the toggle's return to 0 seen by the counters                 clk cycles
+========================================================================  ==========
+``rst_n`` through the core synchronizer                                   3
+Core reset through the ``hclk`` synchronizer (3 ``hclk``)                 6
+Toggle returns to 0 (1 ``hclk``)                                          2
+Toggle through the ``clk`` synchronizer, clear cycle                      4
+Total                                                                     15
+========================================================================  ==========
+
+The counters stay in reset for as long as ``rst_n`` is low, give or take one edge of
+their synchronizer, so for at least 31 cycles, and this clear lands on counters that are
+held at zero. Once the core leaves reset the toggle stays at 0 until STATUS.CORE_RESET
+falls, which is later, so a core reset never causes a clear after it ends.
 
 Data path
 =========

@@ -1,7 +1,7 @@
 // Event counters of the core, and the core side of their copy to the fabric
 //
 // Six 32-bit counters count one-cycle events while CONTROL.COUNT_EN is set, and are cleared by the
-// core reset. When the synchronized request from the fabric is high and the acknowledge is low, all
+// core reset and by each flip of the fabric's clear toggle. When the synchronized request from the fabric is high and the acknowledge is low, all
 // six are captured into held registers and the acknowledge is raised. It falls again after the
 // request falls, and the held registers do not change while it is high, so the fabric can copy them
 // without synchronizers.
@@ -13,6 +13,7 @@ module counters (
 
   input  logic             control_bypass_enable,
   input  logic             control_count_enable,
+  input  logic             count_clear_toggle,
   output logic             bypass_enable,
 
   input  logic             ray_accepted,
@@ -52,6 +53,24 @@ module counters (
     .data_out(request)
   );
 
+  // Toggle synchronizer: every change of the synchronized level is one clear, so two clears written in
+  // consecutive hclk cycles give two clears here.
+  logic clear_level;
+  logic clear_seen;
+  logic clear;
+
+  sync_2ff u_clear_sync (
+    .clk     (clk),
+    .data_in (count_clear_toggle),
+    .data_out(clear_level)
+  );
+
+  always_ff @(posedge clk) begin
+    clear_seen <= clear_level;
+  end
+
+  assign clear = clear_level ^ clear_seen;
+
   // resets
   logic core_reset;
   logic handshake_reset;
@@ -60,6 +79,7 @@ module counters (
   assign handshake_reset = core_reset | !fabric_reset_core_n;
 
   // counters, in register order
+  // An event in the cycle of a clear is counted after it, so none is lost.
   logic [COUNTERS-1:0]      events;
   logic [5:0][31:0]         counts;
 
@@ -69,6 +89,8 @@ module counters (
     for (int index = 0; index < COUNTERS; index++) begin
       if (core_reset) begin
         counts[index] <= '0;
+      end else if (clear) begin
+        counts[index] <= 32'(count_enable && events[index]);
       end else if (count_enable && events[index]) begin
         counts[index] <= counts[index] + 32'd1;
       end

@@ -5,6 +5,7 @@
 // while the fabric reset is still asserted (in the first cycle after hresetn rises) waits with
 // ahb_hreadyout low until the reset has been released, and then completes normally. The counter
 // registers read local copies, which a four-phase request/acknowledge handshake refreshes from the core.
+// CONTROL.COUNT_CLEAR is not stored: each write of 1 flips a toggle that the core turns into a clear.
 
 module regs (
   input  logic             hclk,
@@ -25,6 +26,7 @@ module regs (
 
   output logic             control_bypass_enable,
   output logic             control_count_enable,
+  output logic             count_clear_toggle,
   input  logic             core_busy,
 
   output logic             counter_request,
@@ -156,6 +158,21 @@ module regs (
 
   assign control_bypass_enable = control[0];
   assign control_count_enable = control[1];
+
+  // counter clear
+  // The core reset as the fabric sees it holds the toggle at 0, and the fabric reset leaves it alone, so
+  // a fabric reset cannot cancel a clear on its way to the core.
+  logic count_clear_write;
+
+  assign count_clear_write = control_write & ahb_hwdata[2];
+
+  always_ff @(posedge hclk) begin
+    if (core_in_reset) begin
+      count_clear_toggle <= 1'b0;
+    end else if (count_clear_write) begin
+      count_clear_toggle <= !count_clear_toggle;
+    end
+  end
 
   // counter handshake
   logic acknowledge;

@@ -547,6 +547,7 @@ module wallaroo
   // registers and counters
   logic             control_bypass_enable;
   logic             control_count_enable;
+  logic             count_clear_toggle;
   logic             counter_request;
   logic             counter_acknowledge;
   logic [5:0][31:0] held_counts;
@@ -568,6 +569,7 @@ module wallaroo
     .ahb_hresp            (ahb_hresp),
     .control_bypass_enable(control_bypass_enable),
     .control_count_enable (control_count_enable),
+    .count_clear_toggle   (count_clear_toggle),
     .core_busy            (core_busy),
     .counter_request      (counter_request),
     .counter_acknowledge  (counter_acknowledge),
@@ -580,6 +582,7 @@ module wallaroo
     .fabric_reset_n       (fabric_reset_n),
     .control_bypass_enable(control_bypass_enable),
     .control_count_enable (control_count_enable),
+    .count_clear_toggle   (count_clear_toggle),
     .bypass_enable        (bypass_enable),
     .ray_accepted         (ray_accepted),
     .result_delivered     (result_delivered),

@@ -36,9 +36,11 @@ ECO_PATCH_RUN = python3 flow/wallaroo/eco_patch.py --old $(WALLAROO_BASE)/synth.
 $(STAMPS)/eco_patch: $(ECO_PATCH_INPUTS) FORCE
 	$(call stamp,$(ECO_PATCH_INPUTS),$(ECO_PATCH_RUN))
 
+# The new netlist is kept beside the patch as the netlist of this layout, under the flow's name.
 $(ECO_PATCH): $(STAMPS)/eco_patch
 	mkdir -p $(@D)
 	$(ECO_PATCH_RUN)
+	cp build/wallaroo/synth.v $(ECO_RESULTS)/1_2_yosys.v
 
 # Start: the routed top of release 1.0.1, as its final stage saved it
 $(ECO_RESULTS)/eco_0_start.odb: $(STAMPS)/top_final | $(WALLAROO_BASE)/final.def

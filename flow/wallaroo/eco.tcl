@@ -57,9 +57,12 @@ proc is_flop {inst} {
   regexp {^(DFF|SDF)} [[$inst getMaster] getName]
 }
 
-proc inst_center {inst} {
-  set box [$inst getBBox]
+proc box_center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc inst_center {inst} {
+  box_center [$inst getBBox]
 }
 
 proc load_count {net} {
@@ -261,7 +264,8 @@ switch -- $step {
       }
     }
 
-    # A port's signal is taken after the input buffer that the flow put on it.
+    # A port's signal is taken after the input buffer that the flow put on it. A port that the
+    # released netlist did not read has none, and gets one of the same kind.
     proc source_net {kind name pin} {
       switch -- $kind {
         port {
@@ -269,6 +273,14 @@ switch -- $step {
           set loads [$net getITerms]
           if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
             set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+          } elseif {[llength $loads] == 0} {
+            regsub -all {[^A-Za-z0-9]+} $name _ label
+            set buffer [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_R] eco_input_[string trimright $label _]]
+            [$buffer findITerm A] connect $net
+            touch $net
+            set net [odb::dbNet_create $::block eco_net_[string trimright $label _]]
+            [$buffer findITerm Y] connect $net
+            lappend ::added_cells [$buffer getName]
           }
         }
         register {
@@ -285,6 +297,7 @@ switch -- $step {
     }
 
     set nets [dict create]
+    set added_cells {}
     foreach source $eco_sources {
       lassign $source net_name kind name pin
       set net [source_net $kind $name $pin]
@@ -304,7 +317,6 @@ switch -- $step {
       dict get $::nets $name
     }
 
-    set added_cells {}
     foreach cell $eco_cells {
       lassign $cell name master pins
       set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -431,6 +443,9 @@ switch -- $step {
           if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40} {
             continue
           }
+          foreach bterm [$net getBTerms] {
+            lappend points [box_center [$bterm getBBox]]
+          }
           foreach other [$net getITerms] {
             set neighbour [$other getInst]
             if {$neighbour eq $inst} {
@@ -467,11 +482,17 @@ switch -- $step {
           if {$net eq "NULL" || [$net isSpecial]} {
             continue
           }
-          set pins [llength [$net getITerms]]
+          set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
           if {$pins < 2 || $pins > 40} {
             continue
           }
           set share [expr {1.0 / ($pins - 1)}]
+          foreach bterm [$net getBTerms] {
+            lassign [box_center [$bterm getBBox]] x y
+            set sum_x [expr {$sum_x + $share * $x}]
+            set sum_y [expr {$sum_y + $share * $y}]
+            set weight [expr {$weight + $share}]
+          }
           foreach other [$net getITerms] {
             set neighbour [$other getInst]
             if {$neighbour eq $inst} {

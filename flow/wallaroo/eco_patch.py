@@ -320,9 +320,11 @@ def main():
     prefix = arguments.prefix
     net_names = {}
 
+    # Nets and cells get names apart, since a netlist reader and a parasitics reader both take
+    # a net named like an instance for that instance.
     def patch_net(net):
         if net not in net_names:
-            net_names[net] = prefix + re.sub(r"[^\w]+", "_", net).strip("_")
+            net_names[net] = prefix + "net_" + re.sub(r"[^\w]+", "_", net).strip("_")
         return net_names[net]
 
     def brace(value):

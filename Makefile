@@ -409,7 +409,8 @@ fault-ir-split:
 # Sign-off of every level
 #
 # Both levels are built to GDS from their sources, the tile's views and the hand-off package
-# included, and each is signed off whole, the tile first since the top's run reads the tile's.
+# included, the top as released in 1.0.1 and then through the ECO to the working tree's RTL.
+# Each level is signed off whole, the tile first since the top's run reads the tile's.
 # The own checks, the reset check from an unknown state, the scan shifts, the proofs and the
 # own checks' planted faults follow. Every step runs even after one fails, and the target
 # fails if any did. A sign-off run counts only with SIGNOFF PASS, since OPEN also exits 0.
@@ -424,7 +425,7 @@ SIGNOFF_STEPS := layout-tile layout-top scan-shift-routed-tile scan-shift-top re
 .PHONY: signoff signoff-run-tile signoff-run-top scan-shift-routed-tile layout-tile layout-top
 
 layout-tile: final-tile views-tile
-layout-top: final-top
+layout-top: final-top-base final-top
 
 # $(call signoff_run,CONFIGURATION)
 define signoff_run

@@ -43,7 +43,7 @@ $(ECO_PATCH): $(STAMPS)/eco_patch
 	cp build/wallaroo/synth.v $(ECO_RESULTS)/1_2_yosys.v
 
 # Start: the routed top of release 1.0.1, as its final stage saved it
-$(ECO_RESULTS)/eco_0_start.odb: $(STAMPS)/top_final | $(WALLAROO_BASE)/final.def
+$(ECO_RESULTS)/eco_0_start.odb: $(WALLAROO_BASE)/final.def
 	mkdir -p $(@D)
 	cp $(WALLAROO_RESULTS)/6_final.odb $@
 

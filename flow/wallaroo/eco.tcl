@@ -6,6 +6,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 
 set step $::env(ECO_STEP)
 read_db $::env(ECO_INPUT)

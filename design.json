@@ -73,7 +73,9 @@
       "+test=tiles +seed=6",
       "+test=ahb +seed=7",
       "+test=reset +seed=8",
-      "+test=handshake +seed=9"
+      "+test=handshake +seed=9",
+      "+test=clear +seed=10",
+      "+test=clear_reset +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -40,6 +40,19 @@ module wallaroo_tb;
   // A counter read is at most a few hclk cycles old: we allow 16 hclk cycles, 32 clk cycles.
   localparam int COPY_AGE_MAX = 32;
 
+  // Copies read a clear within 18 hclk cycles of the write's data phase (Wallaroo-ITU specification,
+  // Counter clear). The specification lets the clear land on the third or fourth clk edge after the
+  // write; simulation has no metastability, so it is always the third, and the bench holds it there,
+  // which is what shows an event in the clear's own cycle to be counted. Ingress and collect register
+  // the events they count, so port events from the second clk edge after the write on count after it.
+  localparam int CLEAR_BOUND = 18;
+  localparam logic [31:0] COUNT_CLEAR = 32'h0000_0004;
+  localparam int CLEAR_FIRST_EVENT = 2;
+  localparam int HISTORY = 4096;
+  localparam int QUIET_POLLS = 24;
+  localparam int BUSY_POLLS = 30;
+  localparam int QUIET_SPACING = 121;
+
   // reset lengths and the cycles a reset needs to reach the ports
   localparam int CORE_RESET_CYCLES = 32;
   localparam int FABRIC_RESET_CYCLES = 8;
@@ -366,6 +379,7 @@ module wallaroo_tb;
   bit core_judged = 0;
   int core_flushes = 0;
   bit ready_seen = 0;
+  longint core_release_cycle = 0;
 
   // counters the unit should hold, since the last core reset
   bit counting = 1;
@@ -377,6 +391,43 @@ module wallaroo_tb;
   int unsigned count_stalls_after_ready = 0;
   int unsigned rays_total = 0;
   int unsigned results_total = 0;
+
+  // Event counts of every clk cycle, raw: a clear subtracts what the counters held before it from the
+  // counts above and adds it to removed, so count + removed never jumps except at a core reset.
+  localparam int MODELLED = 6;
+  int unsigned removed [MODELLED];
+  int unsigned history [HISTORY][MODELLED];
+  int clears_taken = 0;
+
+  function automatic int unsigned model_count(input int index);
+    case (index)
+      0: return count_rays;
+      1: return count_results;
+      2: return count_keys;
+      3: return count_singular;
+      4: return count_stalls;
+      default: return count_stalls_after_ready;
+    endcase
+  endfunction
+
+  // A ray taken before a clear can still hit a bypass slot after it, from the ingress buffer or any
+  // feeder stage up to the keyframe read.
+  localparam int HIT_STAGES = 12;
+
+  function automatic int unsigned hits_in_flight();
+    return clears_taken > 0 ? HIT_STAGES : 0;
+  endfunction
+
+  function automatic void set_model_count(input int index, input int unsigned value);
+    case (index)
+      0: count_rays = value;
+      1: count_results = value;
+      2: count_keys = value;
+      3: count_singular = value;
+      4: count_stalls = value;
+      default: count_stalls_after_ready = value;
+    endcase
+  endfunction
 
   // result port
   int ready_mode = READY_ALWAYS;
@@ -444,6 +495,7 @@ module wallaroo_tb;
       if (core_low_edges == core_reset_length) begin
         core_releases <= core_releases + 1;
         releasing = 1'b1;
+        core_release_cycle = cycle;
       end
     end else begin
       core_low_edges = 0;
@@ -538,9 +590,14 @@ module wallaroo_tb;
         if (shadow_pending[a] != 0 || cycle - shadow_accepted[a] < 200) shadow_known[a] = 0;
         shadow_pending[a] = 0;
       end
+      /* verilator unroll_disable */
+      for (int k = 0; k < MODELLED; k++) removed[k] = 0;
+      clears_taken = 0;
       core_judged = 1;
       core_flushes++;
     end
+    /* verilator unroll_disable */
+    for (int k = 0; k < MODELLED; k++) history[int'(cycle % HISTORY)][k] = model_count(k) + removed[k];
     if (rst_n == 1'b0 && core_low_edges > CORE_RESET_GRACE && core_judged) begin
       if (ray_in_ready !== 1'b0 || key_ready !== 1'b0 || result_valid !== 1'b0) begin
         fail($sformatf("ray_in_ready %b, key_ready %b, result_valid %b while the core is in reset", ray_in_ready,
@@ -763,6 +820,8 @@ module wallaroo_tb;
     logic [31:0] rdata;
     logic [15:0] waits;
     logic [31:0] stalls_then;
+    logic [63:0] cycle_then;
+    logic [63:0] hcycle_then;
   } response_t;
 
   transfer_t ahb_pending [$];
@@ -857,6 +916,8 @@ module wallaroo_tb;
     response.rdata = ahb_hrdata;
     response.waits = 16'(data_waits);
     response.stalls_then = count_stalls;
+    response.cycle_then = 64'(cycle);
+    response.hcycle_then = 64'(hcycle);
     ahb_responses.push_back(response);
   endfunction
 
@@ -1064,7 +1125,7 @@ module wallaroo_tb;
     if (rays != count_rays || results != count_results || keys != count_keys || singular != count_singular ||
         (stalls_exact && stalls != count_stalls) ||
         (!stalls_exact && (stalls < count_stalls_after_ready || stalls > count_stalls)) ||
-        (hits_expected >= 0 && hits != hits_expected) || hits > rays) begin
+        (hits_expected >= 0 && hits != hits_expected) || hits > rays + hits_in_flight()) begin
       fail({$sformatf("%s: RAYS_IN %0d, RESULTS_OUT %0d, KEY_WRITES %0d, SINGULAR %0d, STALL_CYCLES %0d, BYPASS_HITS %0d",
                       label, rays, results, keys, singular, stalls, hits),
             $sformatf("; expected %0d, %0d, %0d, %0d, %0d to %0d, and %0d (-1: at most RAYS_IN)", count_rays,
@@ -1926,6 +1987,442 @@ module wallaroo_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Counter clear
+
+  logic [31:0] counter_values [6];
+  int events_at_clear [MODELLED];
+  int quiet_fastest = 1000;
+  int quiet_slowest = 0;
+
+  function automatic logic [11:0] counter_address(input int index);
+    case (index % 6)
+      0: return ADDR_RAYS_IN;
+      1: return ADDR_RESULTS_OUT;
+      2: return ADDR_KEY_WRITES;
+      3: return ADDR_BYPASS_HITS;
+      4: return ADDR_SINGULAR;
+      default: return ADDR_STALL_CYCLES;
+    endcase
+  endfunction
+
+  // model index of each counter register, -1 for BYPASS_HITS, which the bench does not model
+  function automatic int counter_model(input int index);
+    case (index % 6)
+      0: return 0;
+      1: return 1;
+      2: return 2;
+      3: return -1;
+      4: return 3;
+      default: return 4;
+    endcase
+  endfunction
+
+  function automatic int unsigned raw_count(input int index, input longint at_cycle);
+    return history[int'(at_cycle % HISTORY)][index];
+  endfunction
+
+  // events that a clear written at write_cycle leaves in the counter, up to at_cycle
+  function automatic int unsigned counted_since(input int index, input longint write_cycle, input longint at_cycle);
+    if (at_cycle < write_cycle + CLEAR_FIRST_EVENT) return 0;
+    return raw_count(index, at_cycle) - raw_count(index, write_cycle + CLEAR_FIRST_EVENT - 1);
+  endfunction
+
+  // The model takes the clear: every count restarts from the events of the clear's first cycle.
+  function automatic void apply_clear(input longint write_cycle);
+    int unsigned cleared;
+    int unsigned raw;
+    if (cycle <= write_cycle + CLEAR_FIRST_EVENT || cycle >= write_cycle + HISTORY) begin
+      fail($sformatf("bench: clear of clk cycle %0d applied in cycle %0d", write_cycle, cycle));
+      return;
+    end
+    /* verilator unroll_disable */
+    for (int k = 0; k < MODELLED; k++) begin
+      cleared = raw_count(k, write_cycle + CLEAR_FIRST_EVENT - 1);
+      raw = model_count(k) + removed[k];
+      set_model_count(k, raw - cleared);
+      removed[k] = cleared;
+      if (raw_count(k, write_cycle + CLEAR_FIRST_EVENT) != cleared) events_at_clear[k]++;
+    end
+    clears_taken++;
+  endfunction
+
+  task automatic read_counters(input string label);
+    ahb_begin();
+    /* verilator unroll_disable */
+    for (int i = 0; i < 6; i++) ahb_push(ahb_transfer(counter_address(i), 1'b0, 32'h0, EXPECT_OKAY));
+    ahb_wait(label);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 6; i++) counter_values[i] = ahb_responses[i].rdata;
+  endtask
+
+  // The values read against the model, with the clear of write_cycle applied when write_cycle >= 0
+  function automatic bit counters_agree(input longint write_cycle, input bit stalls_exact);
+    int unsigned expected [MODELLED];
+    /* verilator unroll_disable */
+    for (int k = 0; k < MODELLED; k++) begin
+      expected[k] = model_count(k);
+      if (write_cycle >= 0) expected[k] = counted_since(k, write_cycle, cycle);
+    end
+    return counter_values[0] == expected[0] && counter_values[1] == expected[1] && counter_values[2] == expected[2] &&
+           counter_values[4] == expected[3] && counter_values[3] <= counter_values[0] + hits_in_flight() &&
+           (stalls_exact ? counter_values[5] == expected[4]
+                         : (counter_values[5] >= expected[5] && counter_values[5] <= expected[4]));
+  endfunction
+
+  function automatic string counters_text();
+    return $sformatf("RAYS_IN %0d, RESULTS_OUT %0d, KEY_WRITES %0d, BYPASS_HITS %0d, SINGULAR %0d, STALL_CYCLES %0d",
+                     counter_values[0], counter_values[1], counter_values[2], counter_values[3], counter_values[4],
+                     counter_values[5]);
+  endfunction
+
+  // One or two COUNT_CLEAR writes in consecutive transfers, the first optionally in the first cycle after
+  // a fabric reset, then a read in every hclk cycle: of RAYS_IN alone, or of each counter in turn.
+  task automatic clear_and_poll(input logic [31:0] control, input int writes, input int polls, input bit rays_only,
+                                input bit fabric_reset_first, input string label);
+    transfer_t t;
+    int flushes;
+    ahb_begin();
+    if (fabric_reset_first) begin
+      flushes = fabric_flushes;
+      assert_fabric_reset(FABRIC_RESET_CYCLES);
+      wait_fabric_flush(flushes + 1);
+      @(negedge hclk);
+    end
+    /* verilator unroll_disable */
+    for (int w = 0; w < writes; w++) begin
+      t = ahb_transfer(ADDR_CONTROL, 1'b1, control | COUNT_CLEAR, EXPECT_OKAY);
+      t.allow_waits = fabric_reset_first && w == 0;
+      ahb_push(t);
+    end
+    /* verilator unroll_disable */
+    for (int n = 0; n < polls; n++) ahb_push(ahb_transfer(rays_only ? ADDR_RAYS_IN : counter_address(n), 1'b0, 32'h0,
+                                                         EXPECT_OKAY));
+    ahb_wait(label);
+    if (ahb_responses.size() != writes + polls) fail($sformatf("%s: %0d responses", label, ahb_responses.size()));
+    if (writes == 2 && ahb_responses[1].hcycle_then != ahb_responses[0].hcycle_then + 1) begin
+      fail($sformatf("%s: the two writes were not in consecutive transfers", label));
+    end
+  endtask
+
+  function automatic int since_write(input int write, input int poll);
+    return int'(ahb_responses[poll].hcycle_then - ahb_responses[write].hcycle_then) - 1;
+  endfunction
+
+  // With no events, RAYS_IN reads its old value, then 0 from some read on, at the latest from the bound.
+  task automatic quiet_clear(input logic [31:0] control, input int writes, input bit fabric_reset_first,
+                             input string label);
+    int last;
+    int latency;
+    last = writes - 1;
+    clear_and_poll(control, writes, QUIET_POLLS, 1, fabric_reset_first, label);
+    if (ahb_responses[writes].rdata == 0) fail($sformatf("%s: RAYS_IN was already 0 before the clear", label));
+    latency = -1;
+    /* verilator unroll_disable */
+    for (int n = writes; n < writes + QUIET_POLLS; n++) begin
+      if (ahb_responses[n].waits != 0) fail($sformatf("%s: a read took a wait state", label));
+      if (ahb_responses[n].rdata == 0 && latency < 0) latency = since_write(last, n);
+      if (latency >= 0 && ahb_responses[n].rdata != 0) begin
+        fail($sformatf("%s: RAYS_IN read %0d after it had read 0", label, ahb_responses[n].rdata));
+      end
+    end
+    if (latency < 0 || latency > CLEAR_BOUND) begin
+      fail($sformatf("%s: RAYS_IN still read the old value %0d hclk cycles after the write, the bound is %0d", label,
+                     latency < 0 ? QUIET_POLLS : latency, CLEAR_BOUND));
+    end
+    if (latency >= 0 && latency < quiet_fastest) quiet_fastest = latency;
+    if (latency > quiet_slowest) quiet_slowest = latency;
+    clk_cycles(4);
+    /* verilator unroll_disable */
+    for (int w = 0; w < writes; w++) apply_clear(longint'(ahb_responses[w].cycle_then));
+    read_counters(label);
+    if (counter_values[0] != 0 || counter_values[1] != 0 || counter_values[2] != 0 || counter_values[3] != 0 ||
+        counter_values[4] != 0 || counter_values[5] != 0) begin
+      fail($sformatf("%s: %s after a clear with no events", label, counters_text()));
+    end
+    note($sformatf("%s: copies read 0 %0d hclk cycles after the write", label, latency));
+  endtask
+
+  // Under traffic, every read from the bound on holds the events since the clear, up to its own cycle and
+  // no older than a copy can be. The counts after the traffic are checked exactly by check_counters.
+  task automatic busy_clear(input logic [31:0] control, input int writes, input bit fabric_reset_first,
+                            input string label);
+    int last;
+    int model;
+    int p;
+    longint write_cycle;
+    longint read_cycle;
+    int unsigned upper;
+    int unsigned lower;
+    last = writes - 1;
+    clear_and_poll(control, writes, BUSY_POLLS, 0, fabric_reset_first, label);
+    write_cycle = longint'(ahb_responses[last].cycle_then);
+    /* verilator unroll_disable */
+    for (int n = 0; n < BUSY_POLLS; n++) begin
+      p = writes + n;
+      model = counter_model(n);
+      read_cycle = longint'(ahb_responses[p].cycle_then);
+      if (ahb_responses[p].waits != 0) fail($sformatf("%s: a read took a wait state", label));
+      if (model >= 0 && since_write(last, p) >= CLEAR_BOUND) begin
+        upper = counted_since(model, write_cycle, read_cycle);
+        lower = counted_since(model, write_cycle, read_cycle - COPY_AGE_MAX);
+        if (ahb_responses[p].rdata > upper || ahb_responses[p].rdata < lower) begin
+          fail($sformatf("%s: %03h read %0d %0d hclk cycles after the clear, expected %0d to %0d", label,
+                         counter_address(n), ahb_responses[p].rdata, since_write(last, p), lower, upper));
+        end
+      end
+    end
+    clk_cycles(4);
+    /* verilator unroll_disable */
+    for (int w = 0; w < writes; w++) apply_clear(longint'(ahb_responses[w].cycle_then));
+  endtask
+
+  // Quiet clears QUIET_SPACING hclk cycles apart. The spacing shares no factor with the round of the
+  // copy handshake (8 hclk cycles in simulation), so the clears meet the handshake at every offset.
+  task automatic quiet_sweep(input int pool, input int steps);
+    longint anchor;
+    anchor = hcycle;
+    /* verilator unroll_disable */
+    for (int step = 0; step < steps; step++) begin
+      queue_ray(segment_ray(pool, step), 0);
+      queue_ray(segment_ray(pool, step + 1), 0);
+      wait_drained("quiet clear", 4000);
+      if (hcycle > anchor + longint'(step + 1) * QUIET_SPACING) begin
+        fail($sformatf("bench: quiet clear %0d started late", step));
+      end
+      while (hcycle < anchor + longint'(step + 1) * QUIET_SPACING) @(posedge hclk);
+      quiet_clear(CONTROL_DEFAULT, 1 + int'(step % 4 == 3), 0, $sformatf("quiet clear %0d", step));
+    end
+    note($sformatf("quiet clears: copies read 0 %0d to %0d hclk cycles after the write, bound %0d", quiet_fastest,
+                   quiet_slowest, CLEAR_BOUND));
+  endtask
+
+  task automatic queue_traffic(input int pool, input int rays, input int gap);
+    /* verilator unroll_disable */
+    for (int n = 0; n < rays; n++) begin
+      queue_ray(segment_ray(pool, $urandom), gap);
+      if (n % 2 == 1) queue_refresh(0, 1);
+    end
+  endtask
+
+  // the segment with the most rays among those holding a singular one
+  function automatic int singular_segment();
+    int best;
+    int singular;
+    best = -1;
+    /* verilator unroll_disable */
+    for (int s = 0; s < segment_total; s++) begin
+      singular = 0;
+      /* verilator unroll_disable */
+      for (int i = segment_ray_start[s]; i < segment_ray_end[s]; i++) singular += int'(scenario_results[op_ray[i]][216]);
+      if (singular > 0 && segment_rays(s) > 1 && (best < 0 || segment_rays(s) > segment_rays(best))) best = s;
+    end
+    return best;
+  endfunction
+
+  task automatic run_clear();
+    int pool;
+    int covered;
+    string names [MODELLED];
+
+    load_scenario("edges");
+    ready_mode = READY_ALWAYS;
+    pool = singular_segment();
+    if (pool < 0) begin
+      fail("clear: no segment of edges has a singular ray");
+      return;
+    end
+    restore_segment(pool);
+    queue_traffic(pool, 60, 0);
+    wait_drained("clear setup", 20000);
+    check_counters("before any clear", 1, -1);
+
+    quiet_sweep(pool, 16);
+
+    // clears at full traffic, one or two at a time, some with the ray port refused in every cycle
+    /* verilator unroll_disable */
+    for (int round = 0; round < 24; round++) begin
+      bit refused;
+      refused = (round % 4 == 1);
+      ready_mode = refused ? READY_LOW : READY_ALWAYS;
+      // The last step ended on an hclk edge. Without the random start the results would keep one phase
+      // against the clear's first cycle in every round.
+      clk_cycles($urandom_range(3));
+      queue_traffic(pool, 60, 0);
+      clk_cycles((refused ? 300 : 40) + $urandom_range(120));
+      busy_clear(CONTROL_DEFAULT, 1 + int'(round % 3 == 2), 0, $sformatf("busy clear %0d", round));
+      ready_mode = READY_ALWAYS;
+      wait_drained("busy clear", 20000);
+      check_counters($sformatf("busy clear %0d", round), 1, -1);
+    end
+    names = '{"RAYS_IN", "RESULTS_OUT", "KEY_WRITES", "SINGULAR", "STALL_CYCLES", "STALL_CYCLES after ready"};
+    /* verilator unroll_disable */
+    for (int k = 0; k < 5; k++) begin
+      note($sformatf("%0d clears with a %s event in their first cycle", events_at_clear[k], names[k]));
+      if (k != 3 && events_at_clear[k] == 0) fail($sformatf("no clear met a %s event in its first cycle", names[k]));
+    end
+
+    // COUNT_EN off: the clear still clears, and the counters stay at 0 under traffic
+    set_control(32'h1);
+    queue_traffic(pool, 60, 0);
+    clk_cycles(80);
+    busy_clear(32'h1, 1, 0, "clear with COUNT_EN off");
+    wait_drained("clear with COUNT_EN off", 20000);
+    check_counters("clear with COUNT_EN off", 1, 0);
+    set_control(CONTROL_DEFAULT);
+    queue_traffic(pool, 30, 1);
+    wait_drained("counting again", 20000);
+    check_counters("counting again after the clear", 1, -1);
+    covered = clears_taken;
+    note($sformatf("%0d clears taken", covered));
+  endtask
+
+  // After a core reset the bench cannot tell the stalls before ray_in_ready rose, so STALL_CYCLES is
+  // held to a range there.
+  task automatic run_clear_reset();
+    int pool;
+    int flushes;
+    int quiet [3];
+    int running;
+    bit reset_before;
+    bit reset_after;
+    longint write_cycle;
+    transfer_t t;
+
+    load_scenario("after_reset");
+    ready_mode = READY_ALWAYS;
+    play(0, op_total, 60, 8, 30);
+    wait_drained("after_reset", 20000);
+    check_counters("after_reset", 1, -1);
+    pool = segment_total - 1;
+    quiet_sweep(pool, 12);
+
+    // a clear in the first cycle after a fabric reset, quiet and under traffic
+    queue_ray(segment_ray(pool, 0), 0);
+    wait_drained("fabric reset", 4000);
+    clk_cycles(20);
+    quiet_clear(CONTROL_DEFAULT, 1, 1, "quiet clear after a fabric reset");
+
+    // a fabric reset alone under traffic, with the toggle at 1, clears nothing
+    queue_traffic(pool, 100, 0);
+    clk_cycles(80);
+    flushes = fabric_flushes;
+    assert_fabric_reset(FABRIC_RESET_CYCLES);
+    wait_fabric_flush(flushes + 1);
+    while (!hresetn) @(posedge hclk);
+    wait_drained("fabric reset with the toggle at 1", 20000);
+    check_counters("fabric reset with the toggle at 1", 1, -1);
+    /* verilator unroll_disable */
+    for (int round = 0; round < 3; round++) begin
+      queue_traffic(pool, 100, 0);
+      clk_cycles(60 + $urandom_range(100));
+      busy_clear(CONTROL_DEFAULT, 1, 1, $sformatf("busy clear after a fabric reset %0d", round));
+      wait_drained("busy clear after a fabric reset", 20000);
+      check_counters($sformatf("busy clear after a fabric reset %0d", round), 1, -1);
+    end
+
+    // a clear just before a fabric reset still takes place, and the reset clears nothing
+    queue_traffic(pool, 100, 0);
+    clk_cycles(80);
+    ahb_write(ADDR_CONTROL, CONTROL_DEFAULT | COUNT_CLEAR, EXPECT_OKAY);
+    write_cycle = longint'(ahb_responses[0].cycle_then);
+    flushes = fabric_flushes;
+    assert_fabric_reset(FABRIC_RESET_CYCLES);
+    wait_fabric_flush(flushes + 1);
+    apply_clear(write_cycle);
+    while (!hresetn) @(posedge hclk);
+    wait_drained("clear before a fabric reset", 20000);
+    check_counters("clear before a fabric reset", 1, -1);
+
+    // a clear in the middle of a long core reset
+    queue_traffic(pool, 60, 0);
+    clk_cycles(100);
+    flushes = core_flushes;
+    assert_core_reset(CORE_RESET_CYCLES + 80);
+    wait_core_flush(flushes + 1);
+    hclk_cycles(8);
+    ahb_begin();
+    t = ahb_transfer(ADDR_STATUS, 1'b0, 32'h0, EXPECT_OKAY);
+    t.read_value = 32'h1;
+    t.read_mask = 32'h1;
+    ahb_push(t);
+    ahb_push(ahb_transfer(ADDR_CONTROL, 1'b1, CONTROL_DEFAULT | COUNT_CLEAR, EXPECT_OKAY));
+    t = ahb_transfer(ADDR_CONTROL, 1'b0, 32'h0, EXPECT_OKAY);
+    t.read_value = CONTROL_DEFAULT;
+    t.read_mask = '1;
+    ahb_push(t);
+    t = ahb_transfer(ADDR_STATUS, 1'b0, 32'h0, EXPECT_OKAY);
+    t.read_value = 32'h1;
+    t.read_mask = 32'h1;
+    ahb_push(t);
+    ahb_wait("clear during a core reset");
+    queue_traffic(pool, 40, 0);
+    wait_drained("after a clear during a core reset", 20000);
+    check_counters("after a clear during a core reset", 0, -1);
+
+    // Clears around the end of a core reset, one hclk cycle later each time. While STATUS.CORE_RESET reads
+    // 1 they do nothing, also once the counters run again, from the third clk edge after rst_n rises.
+    quiet = '{0, 0, 0};
+    running = 0;
+    /* verilator unroll_disable */
+    for (int step = 0; step < 10; step++) begin
+      queue_traffic(pool, 60, 0);
+      clk_cycles(100 + $urandom_range(100));
+      flushes = core_flushes;
+      assert_core_reset(CORE_RESET_CYCLES);
+      wait_core_flush(flushes + 1);
+      queue_traffic(pool, 40, 0);
+      while (core_low_edges < CORE_RESET_CYCLES - 8) @(posedge clk);
+      hclk_cycles(step);
+      ahb_begin();
+      ahb_push(ahb_transfer(ADDR_STATUS, 1'b0, 32'h0, EXPECT_OKAY));
+      ahb_push(ahb_transfer(ADDR_CONTROL, 1'b1, CONTROL_DEFAULT | COUNT_CLEAR, EXPECT_OKAY));
+      ahb_push(ahb_transfer(ADDR_STATUS, 1'b0, 32'h0, EXPECT_OKAY));
+      ahb_wait("clear at the end of a core reset");
+      reset_before = ahb_responses[0].rdata[0];
+      reset_after = ahb_responses[2].rdata[0];
+      write_cycle = longint'(ahb_responses[1].cycle_then);
+      wait_drained("clear at the end of a core reset", 20000);
+      clk_cycles(40);
+      hclk_cycles(12);
+      read_counters("clear at the end of a core reset");
+      if (reset_before && reset_after) begin
+        quiet[0]++;
+        if (rst_n && write_cycle >= core_release_cycle + 3) running++;
+        if (!counters_agree(-1, 0)) begin
+          fail($sformatf("clear %0d while STATUS.CORE_RESET read 1 took effect: %s", step, counters_text()));
+        end
+      end else if (!reset_before && !reset_after) begin
+        quiet[2]++;
+        if (!counters_agree(write_cycle, 1)) fail($sformatf("clear %0d after the core reset: %s", step, counters_text()));
+        apply_clear(write_cycle);
+      end else begin
+        quiet[1]++;
+        if (counters_agree(write_cycle, 1)) apply_clear(write_cycle);
+        else if (!counters_agree(-1, 0)) fail($sformatf("clear %0d as STATUS.CORE_RESET fell: %s", step, counters_text()));
+      end
+    end
+    note($sformatf("clears at the end of a core reset: %0d while STATUS.CORE_RESET read 1 (%0d with the counters running), %0d as it fell, %0d after",
+                   quiet[0], running, quiet[1], quiet[2]));
+    if (running == 0 || quiet[2] == 0) fail("the clears at the end of a core reset missed a case");
+
+    // Core resets of the minimum length with the toggle at 1 or 0, set long before the reset or in the
+    // hclk cycle before it: no clear may follow the reset.
+    /* verilator unroll_disable */
+    for (int round = 0; round < 4; round++) begin
+      queue_traffic(pool, 60, 0);
+      clk_cycles(60 + $urandom_range(60));
+      if (round == 0 || round == 3) busy_clear(CONTROL_DEFAULT, 1, 0, "clear before a core reset");
+      if (round == 2 || round == 3) ahb_write(ADDR_CONTROL, CONTROL_DEFAULT | COUNT_CLEAR, EXPECT_OKAY);
+      flushes = core_flushes;
+      assert_core_reset(CORE_RESET_CYCLES);
+      wait_core_flush(flushes + 1);
+      queue_traffic(pool, 40, 0);
+      wait_drained("core reset after a clear", 20000);
+      check_counters($sformatf("core reset %0d with the toggle at %0d", round, int'(round == 0 || round == 2)), 0, -1);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequencer
 
   bit run_started = 0;
@@ -1948,6 +2445,8 @@ module wallaroo_tb;
       "ahb": watchdog_cycles = 120000;
       "reset": watchdog_cycles = 200000;
       "handshake": watchdog_cycles = 200000;
+      "clear": watchdog_cycles = 120000;
+      "clear_reset": watchdog_cycles = 120000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
@@ -2046,6 +2545,22 @@ module wallaroo_tb;
     while (!run_started) @(posedge clk);
     if (test_name == "handshake") begin
       run_handshake();
+      run_done = 1;
+    end
+  end
+
+  initial begin : clear_run
+    while (!run_started) @(posedge clk);
+    if (test_name == "clear") begin
+      run_clear();
+      run_done = 1;
+    end
+  end
+
+  initial begin : clear_reset_run
+    while (!run_started) @(posedge clk);
+    if (test_name == "clear_reset") begin
+      run_clear_reset();
       run_done = 1;
     end
   end

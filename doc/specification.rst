@@ -576,5 +576,8 @@ Latency, single ray to w0 (cycles)        120           91           testbench r
 Ray interval, sustained (cycles)          5.0           5.000        testbench run workload, RTL
 Ray interval with key writes (cycles)     5.1 (bench)   5.000        testbench run mixed, RTL, 204
                                                                      writes among 400 rays
+Copies read 0 after a clear (hclk)        18            12           testbench runs clear and
+                                                                     clear_reset, RTL, 28 quiet clears
+                                                                     at two clock phases
 Tile cells                                16,000 plan   16,087       first tile synthesis (r01)
 ========================================  ============  ===========  ====================================

@@ -1,10 +1,10 @@
 // Event counters of the core, and the core side of their copy to the fabric
 //
 // Six 32-bit counters count one-cycle events while CONTROL.COUNT_EN is set, and are cleared by the
-// core reset and by each flip of the fabric's clear toggle. When the synchronized request from the fabric is high and the acknowledge is low, all
-// six are captured into held registers and the acknowledge is raised. It falls again after the
-// request falls, and the held registers do not change while it is high, so the fabric can copy them
-// without synchronizers.
+// core reset and by each flip of the fabric's clear toggle. When the synchronized request from the
+// fabric is high and the acknowledge is low, all six are captured into held registers and the
+// acknowledge is raised. It falls again after the request falls, and the held registers do not change
+// while it is high, so the fabric can copy them without synchronizers.
 
 module counters (
   input  logic             clk,

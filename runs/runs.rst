@@ -163,3 +163,14 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 3066 (tile), 7313 (top)
      - :doc:`r14_release`
+   * - r15
+     - top
+     - 9733c85, ECO of the routed 1.0.1 top
+     - functional ECO to GDS; frozen, structure, equiv, placement, routing, slack, electrical and clocks pass
+     - +37.0
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 7328
+     - :doc:`r15_eco`

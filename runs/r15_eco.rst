@@ -1,0 +1,136 @@
+r15: release 1.1 as a functional ECO of the routed top
+=====================================================
+
+Release 1.1 adds CONTROL.COUNT_CLEAR. We did not lay the top out again for it: the routed
+top of release 1.0.1 takes on the new netlist by a functional ECO, and the tile is not
+touched. The run was made from the sources of 9733c85, in an incremental build folder.
+
+``make layout-top-base`` takes ``rtl/`` and ``design.json`` at 1e83701 from git and runs
+the top's own stages on them. Its synthesized netlist and its final DEF are byte for byte
+those of the flow on 1e83701 (same checksums). ``make final-top`` then runs the ECO steps
+of ``flow/wallaroo/eco.tcl`` on that routed database and the flow's final stage on the
+result.
+
+The patch compares every register, clock-gate pin, macro input and output port of the two
+netlists by the function of its fan-in cone. A purely structural comparison flagged 3,725
+endpoints, because synthesis maps unchanged logic differently once the RTL changes (the
+LVT share alone went from 9.8% to 2.6%). Simulating both netlists over 4,096 patterns left
+exactly the 192 counter registers, and the four new flops. The cones came to 921 gates.
+That the patched layout equals the new netlist is then the equivalence check's to prove.
+
+Two things needed a fix after the first round. The new gates were first placed at the
+middle of their placed neighbours, which left some of the 25-gate counter carry chains
+strewn over 30 um, and after routing they missed setup at SS by 35.7 ps where the
+placement's estimate had given +18.6. Placing each new gate at the weighted middle of its
+neighbours over 30 rounds pulled the chains together (-110 ps to +18.6 ps before any
+repair), and a second repair on extracted parasitics follows the first route. Sign-off's
+electrical check also found ``ahb_hwdata[2]`` feeding logic with no port buffer, since the
+released netlist never read it, so the ECO now gives such a port a buffer of the flow's
+kind.
+
+Steps
+-----
+
+Times are wall-clock seconds on this machine, four threads, each step from the database
+that the step before it saved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it does
+     - Time (s)
+   * - ``layout-top-base``
+     - 1.0.1 RTL from git, synthesis, the top's flow to GDS
+     - 142
+   * - ``eco-patch``
+     - cones compared, patch written (921 gates, 4 flops, 225 sources)
+     - 9
+   * - ``eco-netlist``
+     - patch applied, 192 data pins moved, 696 dead cells removed
+     - 6
+   * - ``eco-place``
+     - fillers out, 926 new cells placed with every other cell LOCKED
+     - 7
+   * - ``eco-scan``
+     - new flops on clock leaves and in chains 19 and 20
+     - 5
+   * - ``eco-repair``
+     - repair on the placement's estimate, touched cells and nets only
+     - 16
+   * - ``eco-route``
+     - incremental global route of 1,355 nets, detailed route, 0 violations
+     - 12
+   * - ``eco-rc-repair``
+     - repair on extracted parasitics
+     - 13
+   * - ``eco-reroute``
+     - the 15 nets that it touched, 0 violations
+     - 10
+   * - ``eco-fill``
+     - fillers and decaps back, supplies connected
+     - 4
+   * - ``final-top``
+     - the flow's final stage, merged GDS and picture
+     - 36
+
+Results
+-------
+
+From ``signoff run signoff/wallaroo.toml`` with ``--only frozen,structure,equiv`` and
+then ``--only slack,electrical,routing,placement,clocks`` (``-j 4``), each with its own
+output folder. Every check of both runs passed::
+
+  frozen     ports, pins, pin_order, outline: 0 changes; placement: 696 removed cells
+             listed; clock_tree: 4 added flops listed
+             cells_added 939, cells_removed 696, cells_resized 0, cells_moved 0,
+             nets_rerouted 2280
+  equiv      6 of 6 items, scan_en held at 0
+  routing    0 violations, 0 of 48387 signal nets open, 0 shorts
+  clocks     16 of 16 items, skew 37.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0.1 (r14)
+     - 1.1 (r15)
+   * - Setup slack, func SS / TT / FF (ps)
+     - +33.8 / +145.5 / +205.5
+     - +37.0 / +146.2 / +205.6
+   * - Hold slack, func SS / TT / FF (ps)
+     - +19.9 / +12.0 / +6.2
+     - +22.5 / +12.4 / +6.2
+   * - Setup slack, shift SS (ps)
+     - +598
+     - +598
+   * - Cell area (um2)
+     - 7313
+     - 7328
+   * - Flops in scan chains
+     - 43,458 of 43,467
+     - 43,461 of 43,471
+
+On the new logic alone, from the final stage's extraction, the worst setup path is a
+counter's carry chain (``counts[1]`` to ``counts[31]``, +47.4 ps at SS) and the worst hold
+is the clear synchronizer's second stage (+32.3 ps at FF). The toggle has +712.6 ps of
+setup on hclk, and its path into the synchronizer is 863.9 ps inside the 1 ns bound on
+crossings. ``make scan-shift-top`` shifts every chain of the ECO'd top with the new first
+stage left out, and ``make release`` rebuilt the package: the tile's views and the top's
+abstract and constraints came out unchanged, and the top's Liberty views and chain
+description are new.
+
+The tile was checked against the build of 1e83701: the final DEF has the same checksum,
+the abstract and the three Liberty views are the same files, and both GDS files have the
+same geometry (``flow/release/gds_compare.py``), since a GDS stream carries its dates.
+
+Not run
+-------
+
+No whole sign-off run was made on release 1.1, so lock, design, bench, coverage,
+mutants, gatesim, rtl, crossings, size, macros, grid, antenna, power, ir, drc, lvs,
+corners, parasitics, sdc, constrained, exceptions, rebuilt, levels, goals, faults and
+record were not judged on this layout. The record check will fail until a run with
+``--record`` writes the new figures to ``runs/signoff.csv``. The own checks across the
+levels (flat timing, level clocks, IR split, SLVT share) were not run on the ECO'd top
+either.

@@ -110,7 +110,8 @@ proc slack_summary {label} {
 #
 # Cells and nets that the ECO did not touch are kept from the repair by dont_touch, which is
 # taken off again after it, so that only the new cells are sized and only touched nets get
-# buffers. The repair's cells are then legalized with every other cell LOCKED.
+# buffers. Clock nets are kept too, new flops' leaves among them, so that no tree grows. The
+# repair's cells are then legalized with every other cell LOCKED.
 proc repair_touched {eco_nets parasitics} {
   global block report_file
   source $::env(ECO_PATCH)
@@ -144,7 +145,8 @@ proc repair_touched {eco_nets parasitics} {
   }
   set kept_nets {}
   foreach net [$block getNets] {
-    if {![dict exists $open_nets [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    set open [expr {[dict exists $open_nets [$net getName]] && [$net getSigType] ne "CLOCK"}]
+    if {!$open && ![$net isSpecial] && ![$net isDoNotTouch]} {
       $net setDoNotTouch 1
       lappend kept_nets $net
     }

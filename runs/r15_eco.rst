@@ -124,13 +124,17 @@ The tile was checked against the build of 1e83701: the final DEF has the same ch
 the abstract and the three Liberty views are the same files, and both GDS files have the
 same geometry (``flow/release/gds_compare.py``), since a GDS stream carries its dates.
 
+Separate runs of ``--only`` lock, rebuilt, crossings, and rtl with gatesim also passed on
+the same layout: the committed views and ``flow/wallaroo/eco_frozen.toml`` equal the built
+ones, the clear's synchronizer has the synchroniser scheme's structure, the final netlist
+matches the RTL, and the bench passes on the synthesized and final netlists (24 of 24).
+
 Not run
 -------
 
-No whole sign-off run was made on release 1.1, so lock, design, bench, coverage,
-mutants, gatesim, rtl, crossings, size, macros, grid, antenna, power, ir, drc, lvs,
-corners, parasitics, sdc, constrained, exceptions, rebuilt, levels, goals, faults and
-record were not judged on this layout. The record check will fail until a run with
+No whole sign-off run was made on release 1.1, so design, bench, coverage, mutants,
+size, macros, grid, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained,
+exceptions, levels, goals, faults and record were not judged on this layout. The record check will fail until a run with
 ``--record`` writes the new figures to ``runs/signoff.csv``. The own checks across the
 levels (flat timing, level clocks, IR split, SLVT share) were not run on the ECO'd top
 either.

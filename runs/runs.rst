@@ -166,7 +166,7 @@ without taps and macros. A dash means the run did not reach that figure.
    * - r15
      - top
      - 9733c85, ECO of the routed 1.0.1 top
-     - functional ECO to GDS; frozen, structure, equiv, placement, routing, slack, electrical and clocks pass
+     - functional ECO to GDS; thirteen sign-off checks pass, no whole run
      - +37.0
      - 0
      - +6.2

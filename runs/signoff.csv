@@ -18,11 +18,11 @@ wallaroo,bench_ray_interval_cycles,5
 wallaroo,cell_area_um2,7313.24
 wallaroo,core_area_um2,76332.8
 wallaroo,die_area_um2,77976
-wallaroo,die_aspect,6
 wallaroo,excepted_endpoints,1244
 wallaroo,exceptions,13
 wallaroo,hold_slack_ns,0.006241
 wallaroo,max_delays_ns,1
+wallaroo,outline_aspect,6
 wallaroo,period_ns,1
 wallaroo,power_mw,104.46
 wallaroo,setup_slack_ns,0.033842

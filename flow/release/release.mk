@@ -32,6 +32,11 @@ release_cell_libs = $(foreach vt,RVT LVT SLVT,$(foreach name,$(RELEASE_CELL_LIBS
   $(RELEASE_LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(1),$(name))))
 SRAM_LIB ?= $(RELEASE_LIB_DIR)/fakeram_256x128.lib
 
+# Every library of a level at one corner (slow, typical or fast), the top's with the tile's
+# view from the package
+release_libs = $(call release_cell_libs,$(call release_tag,$(2))) $(SRAM_LIB) \
+  $(if $(filter wallaroo,$(1)),$(RELEASE_BUILD)/tile/tile_$(2).lib)
+
 # Scan chain files of each level, where % stands for the level (tile or wallaroo).
 # RELEASE_SCAN_CHAINS_tile or RELEASE_SCAN_CHAINS_wallaroo names one level's files instead.
 RELEASE_SCAN_CHAINS ?= build/owncheck/sim/scan/%/chains.txt
@@ -91,7 +96,7 @@ endef
 release_strip = sed -e '1{/^\(\#\|\/\*\)/d}' $(1) > $(2)
 RELEASE_STRIPPED := Its first line, which names the generator and its build, is taken off.
 
-RELEASE_VIEWS_NOTE := The functional constraints without set_driving_cell. The Liberty views are written from them.
+RELEASE_VIEWS_NOTE := The packaged functional constraints without set_driving_cell.
 RELEASE_TOP_LIB_NOTE := Written from wallaroo_views.sdc and the corner's parasitics, with the tile's view of the corner \
   and the one typical view of fakeram_256x128.
 
@@ -114,6 +119,54 @@ define release_shift
 @mkdir -p $(@D)
 python3 flow/release/shift_settings.py --sdc $< --level $(1) --output $@
 @$(call release_record,$(1),shift settings,shift,$<)
+endef
+
+# Packaged constraints
+#
+# The flow's SDCs source the sign-off helper and take each port delay's reference pin from
+# its at_mean_arrival, and a chip team's timing tool has neither. A layout session runs the
+# same procedure on the final database with the parasitics of all three corners, and the
+# packaged SDC gets the pin written out in its place. Each packaged SDC must then be read in
+# a timing session of its own against the release netlist, with no name missing.
+RELEASE_STA := sta -no_splash -exit -threads 4
+
+# The shift mode holds every clock gate open by case analysis on scan_en.
+RELEASE_OPEN_GATE_MODES := shift
+
+# $(call release_reference,LEVEL,MODE,DATABASE), from the flow's SDC as the first prerequisite
+define release_reference
+$(call release_session,clock_reference.tcl,$(1)_$(2)_reference.log,\
+  RELEASE_OPEN_GATES=$(if $(filter $(RELEASE_OPEN_GATE_MODES),$(2)),1,0) \
+  RELEASE_CORNER_LIBS="$(foreach corner,$(RELEASE_CORNERS),$(corner) {$(call release_libs,$(1),$(corner))})" \
+  RELEASE_CORNER_SPEFS="$(foreach corner,$(RELEASE_CORNERS),$(corner) $(RELEASE_BUILD)/$(1)/$(1)_$(corner).spef)" \
+  RELEASE_DB=$(3) RELEASE_SDC=$< RELEASE_REFERENCE=$@)
+endef
+
+# $(call release_sdc_names,LEVEL,SDC,LOG)
+define release_sdc_names
+mkdir -p $(dir $(3)); \
+  CHECK_SDC=$(2) CHECK_LIBS="$(call release_libs,$(1),slow)" CHECK_NETLIST=$(RELEASE_BUILD)/$(1)/$(1)_final.v \
+  CHECK_TOP=$(1) $(RELEASE_STA) flow/release/sdc_check.tcl > $(3) 2>&1; status=$$?; \
+  grep '^release sdc:' $(3) || tail -5 $(3); \
+  [ $$status -eq 0 ] && grep -q '^release sdc: PASS' $(3)
+endef
+
+# A packaged SDC that fails its check is removed, so that the next release must write it again.
+# $(call release_package_sdc,LEVEL,MODE), from the flow's SDC and the reference as the first
+# prerequisites
+define release_package_sdc
+@mkdir -p $(@D)
+python3 flow/release/packaged_sdc.py --sdc $< --reference $(word 2,$^) --output $@ --note $(RELEASE_LOGS)/$(@F).note
+@$(call release_sdc_names,$(1),$@,$(RELEASE_LOGS)/$(1)_$(2)_names.log) || { rm -f $@; exit 1; }
+@$(call release_record,$(1),constraints,$(2),$<,$$(cat $(RELEASE_LOGS)/$(@F).note))
+endef
+
+# $(call release_views_sdc,LEVEL,NOTE), from the packaged functional SDC as the first prerequisite
+define release_views_sdc
+@mkdir -p $(@D)
+sed -e '/^ *set_driving_cell/d' -e '2a # The functional constraints without set_driving_cell, for the timing views.' $< > $@
+@$(call release_sdc_names,$(1),$@,$(RELEASE_LOGS)/$(1)_views_names.log) || { rm -f $@; exit 1; }
+@$(call release_record,$(1),constraints,func,$<,$(RELEASE_VIEWS_NOTE) $(2))
 endef
 
 # $(call release_scan,LEVEL,FILE)
@@ -147,17 +200,22 @@ $(RELEASE_TILE)/tile_final.v: $(RELEASE_TILE_DB) flow/release/final_views.tcl
 	$(call release_session,final_views.tcl,tile_final.log,RELEASE_DB=$< RELEASE_NETLIST=$@)
 	@$(call release_record,tile,netlist,final,$<,Physical-only cells (taps, fillers and decaps) are left out.)
 
-$(RELEASE_TILE)/tile_func.sdc: constraints/tile_func.sdc
-	$(call release_copy,tile,constraints,func)
+$(addprefix $(RELEASE_LOGS)/tile_,func_reference.txt shift_reference.txt): $(RELEASE_LOGS)/tile_%_reference.txt: \
+  constraints/tile_%.sdc $(RELEASE_TILE_DB) $(addprefix $(RELEASE_TILE)/tile_,$(addsuffix .spef,$(RELEASE_CORNERS))) \
+  flow/release/clock_reference.tcl
+	$(call release_reference,tile,$*,$(RELEASE_TILE_DB))
 
-$(RELEASE_TILE)/tile_shift.sdc: constraints/tile_shift.sdc
-	$(call release_copy,tile,constraints,shift)
+$(RELEASE_TILE)/tile_func.sdc $(RELEASE_TILE)/tile_shift.sdc: $(RELEASE_TILE)/tile_%.sdc: constraints/tile_%.sdc \
+  $(RELEASE_LOGS)/tile_%_reference.txt $(RELEASE_TILE)/tile_final.v flow/release/packaged_sdc.py flow/release/sdc_check.tcl
+	$(call release_package_sdc,tile,$*)
 
-# The views' constraints must still be the functional ones without set_driving_cell.
-$(RELEASE_TILE)/tile_views.sdc: $(call release_input,$(TILE_VIEWS_DIR)/tile_views.sdc) constraints/tile_func.sdc
-	grep -v '^ *set_driving_cell' constraints/tile_func.sdc | cmp -s - $< \
-	  || { echo "release: $< is not tile_func.sdc without set_driving_cell; run views-tile again"; exit 1; }
-	$(call release_copy,tile,constraints,func,$(RELEASE_VIEWS_NOTE))
+# The tile's Liberty views are written in the flow from its own views SDC, which must still be
+# the functional constraints without set_driving_cell.
+$(RELEASE_TILE)/tile_views.sdc: $(RELEASE_TILE)/tile_func.sdc $(call release_input,$(TILE_VIEWS_DIR)/tile_views.sdc) \
+  constraints/tile_func.sdc
+	grep -v '^ *set_driving_cell' constraints/tile_func.sdc | cmp -s - $(word 2,$^) \
+	  || { echo "release: $(word 2,$^) is not tile_func.sdc without set_driving_cell; run views-tile again"; exit 1; }
+	$(call release_views_sdc,tile,The Liberty views were written in the flow from the same constraints with the sign-off helper.)
 
 $(addprefix $(RELEASE_TILE)/tile_,$(addsuffix .lib,$(RELEASE_CORNERS))): \
   $(RELEASE_TILE)/tile_%.lib: $(call release_input,$(TILE_VIEWS_DIR))/tile_%.lib
@@ -201,16 +259,18 @@ $(RELEASE_TOP)/wallaroo_synth.v: $(call release_input,build/wallaroo/synth.v) \
 	cmp $^
 	$(call release_copy,wallaroo,netlist,synthesized)
 
-$(RELEASE_TOP)/wallaroo_func.sdc: constraints/wallaroo_func.sdc
-	$(call release_copy,wallaroo,constraints,func)
+$(addprefix $(RELEASE_LOGS)/wallaroo_,func_reference.txt shift_reference.txt): $(RELEASE_LOGS)/wallaroo_%_reference.txt: \
+  constraints/wallaroo_%.sdc $(RELEASE_TOP_DB) $(addprefix $(RELEASE_TOP)/wallaroo_,$(addsuffix .spef,$(RELEASE_CORNERS))) \
+  $(addprefix $(RELEASE_TILE)/tile_,$(addsuffix .lib,$(RELEASE_CORNERS))) flow/release/clock_reference.tcl
+	$(call release_reference,wallaroo,$*,$(RELEASE_TOP_DB))
 
-$(RELEASE_TOP)/wallaroo_shift.sdc: constraints/wallaroo_shift.sdc
-	$(call release_copy,wallaroo,constraints,shift)
+$(RELEASE_TOP)/wallaroo_func.sdc $(RELEASE_TOP)/wallaroo_shift.sdc: $(RELEASE_TOP)/wallaroo_%.sdc: constraints/wallaroo_%.sdc \
+  $(RELEASE_LOGS)/wallaroo_%_reference.txt $(RELEASE_TOP)/wallaroo_final.v flow/release/packaged_sdc.py \
+  flow/release/sdc_check.tcl
+	$(call release_package_sdc,wallaroo,$*)
 
-$(RELEASE_TOP)/wallaroo_views.sdc: constraints/wallaroo_func.sdc
-	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
-	@$(call release_record,wallaroo,constraints,func,$<,$(RELEASE_VIEWS_NOTE))
+$(RELEASE_TOP)/wallaroo_views.sdc: $(RELEASE_TOP)/wallaroo_func.sdc
+	$(call release_views_sdc,wallaroo,The Liberty views are written from them.)
 
 $(addprefix $(RELEASE_TOP)/wallaroo_,$(addsuffix .spef,$(RELEASE_CORNERS))): \
   $(RELEASE_TOP)/wallaroo_%.spef: $(RELEASE_TOP_DB) flow/release/extract.tcl

@@ -305,7 +305,8 @@ ir-split:
 # which must show as tile registers clocked late (a positive skew).
 OWN_FAULTS := $(OWN_CHECKS)/faults
 FAULT_STEPS := fault-flat-timing fault-level-clocks fault-tile-arrangement fault-routed-tile-columns \
-  fault-routed-tile-rows fault-slvt-share fault-ir-split fault-scan-cut fault-scan-swap proofs-fault
+  fault-routed-tile-rows fault-slvt-share fault-ir-split fault-scan-cut fault-scan-swap fault-release-sdc-source \
+  fault-release-sdc-pin fault-release-sdc-gated proofs-fault
 .PHONY: own-check-faults $(FAULT_STEPS)
 
 own-check-faults: $(FAULT_STEPS)
@@ -371,6 +372,34 @@ fault-ir-split:
 	  report["checks"]["ir"]["status"] = "fail"; json.dump(report, open(sys.argv[2], "w"))' \
 	  $(TILE_RUN)/report.json $(OWN_FAULTS)/tile_run_ir/report.json
 	@$(call expect_failure,$@,ir split,ir-split TILE_RUN=$(OWN_FAULTS)/tile_run_ir,$(ONE_FAILED))
+
+# The release's check of a packaged SDC must fail on a copy of the tile's that sources the
+# sign-off helper again, on one whose first reference pin names no instance of the release
+# netlist, and on a shift-mode copy that counts from the functional pin, a register behind a
+# clock gate that scan_en holds open.
+RELEASE_FAULTS := $(OWN_FAULTS)/release
+RELEASE_SOURCE_FAILED := , tile_func.sdc line 3 sources a file
+
+fault-release-sdc-source:
+	mkdir -p $(RELEASE_FAULTS)
+	sed -e '2a source /opt/signoff/sdc.tcl' $(RELEASE_BUILD)/tile/tile_func.sdc > $(RELEASE_FAULTS)/tile_func.sdc
+	! cmp -s $(RELEASE_BUILD)/tile/tile_func.sdc $(RELEASE_FAULTS)/tile_func.sdc
+	@$(call expect_failure,$@,release sdc,release-sdc-names RELEASE_SDC_LEVEL=tile RELEASE_SDC_FILE=$(RELEASE_FAULTS)/tile_func.sdc,$(RELEASE_SOURCE_FAILED))
+
+fault-release-sdc-pin:
+	mkdir -p $(RELEASE_FAULTS)
+	sed -e '0,/-reference_pin \[get_pins {/s//&u_missing_/' $(RELEASE_BUILD)/tile/tile_func.sdc > $(RELEASE_FAULTS)/tile_func_pin.sdc
+	! cmp -s $(RELEASE_BUILD)/tile/tile_func.sdc $(RELEASE_FAULTS)/tile_func_pin.sdc
+	@$(call expect_failure,$@,release sdc,release-sdc-names RELEASE_SDC_LEVEL=tile RELEASE_SDC_FILE=$(RELEASE_FAULTS)/tile_func_pin.sdc,.*pin .u_missing_.* not found)
+
+fault-release-sdc-gated:
+	mkdir -p $(RELEASE_FAULTS)
+	python3 -c 'import re, sys; pin = lambda text: re.search(r"-reference_pin \[get_pins \{([^}]*)\}", text)[1]; \
+	  func, shift = (open(name).read() for name in sys.argv[1:3]); \
+	  open(sys.argv[3], "w").write(shift.replace(pin(shift), pin(func)))' \
+	  $(RELEASE_BUILD)/tile/tile_func.sdc $(RELEASE_BUILD)/tile/tile_shift.sdc $(RELEASE_FAULTS)/tile_shift_gated.sdc
+	! cmp -s $(RELEASE_BUILD)/tile/tile_shift.sdc $(RELEASE_FAULTS)/tile_shift_gated.sdc
+	@$(call expect_failure,$@,release sdc,release-sdc-names RELEASE_SDC_LEVEL=tile RELEASE_SDC_FILE=$(RELEASE_FAULTS)/tile_shift_gated.sdc,.*which no rising edge of clk reaches)
 
 # Sign-off of every level
 #

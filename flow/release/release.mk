@@ -169,6 +169,15 @@ sed -e '/^ *set_driving_cell/d' -e '2a # The functional constraints without set_
 @$(call release_record,$(1),constraints,func,$<,$(RELEASE_VIEWS_NOTE) $(2))
 endef
 
+# The same check of one SDC alone, for a copy with a planted fault:
+# make release-sdc-names RELEASE_SDC_LEVEL=LEVEL RELEASE_SDC_FILE=SDC
+.PHONY: release-sdc-names
+
+release-sdc-names:
+	@test -n "$(RELEASE_SDC_LEVEL)" -a -n "$(RELEASE_SDC_FILE)" \
+	  || { echo "release sdc: FAIL, could not run: give RELEASE_SDC_LEVEL and RELEASE_SDC_FILE"; exit 1; }
+	@$(call release_sdc_names,$(RELEASE_SDC_LEVEL),$(RELEASE_SDC_FILE),$(basename $(RELEASE_SDC_FILE))_names.log)
+
 # $(call release_scan,LEVEL,FILE)
 define release_scan
 $(RELEASE_BUILD)/$(1)/scan/$(notdir $(2)): $(call release_input,$(2))

@@ -316,3 +316,42 @@ release-gds-compare:
 	  $(PYTHON_EXE) flow/release/gds_compare.py $(RELEASE_REFERENCE)/$$level/$$level.gds \
 	    $(RELEASE_BUILD)/$$level/$$level.gds || status=1; \
 	done; exit $$status
+
+# Packaged constraints against the flow's
+#
+# Each packaged SDC is read in a fresh timing session with only the release netlist, the
+# corner's libraries and its parasitics, and the worst slack of its port paths is held to that
+# of the flow's SDC in the same session. The flow's SDC sources the sign-off helper, whose
+# at_mean_arrival then sees one corner only and may choose another pin. RELEASE_SDC_SIGNOFF
+# names the folder of the sign-off runs whose figures the table shows beside them.
+.PHONY: release-sdc-check
+
+RELEASE_SDC_CHECKS := build/owncheck/release_sdc
+RELEASE_SDC_LIMIT := 1.0
+RELEASE_SDC_SIGNOFF ?= build/signoff
+RELEASE_MODES := func shift
+
+# $(call release_sdc_session,LEVEL,MODE,CORNER,KIND), KIND packaged or flow
+define release_sdc_session
+$(RELEASE_SDC_CHECKS)/$(1)_$(2)_$(3)_$(4).txt: $(if $(filter flow,$(4)),constraints,$(RELEASE_BUILD)/$(1))/$(1)_$(2).sdc \
+  $(RELEASE_BUILD)/$(1)/$(1)_final.v $(RELEASE_BUILD)/$(1)/$(1)_$(3).spef \
+  $(if $(filter wallaroo,$(1)),$(RELEASE_BUILD)/tile/tile_$(3).lib) flow/release/sdc_check.tcl
+	@mkdir -p $$(@D)
+	CHECK_SDC=$$< CHECK_FLOW=$(if $(filter flow,$(4)),1,0) CHECK_LIBS="$(call release_libs,$(1),$(3))" \
+	  CHECK_NETLIST=$(RELEASE_BUILD)/$(1)/$(1)_final.v CHECK_TOP=$(1) CHECK_SPEF=$(RELEASE_BUILD)/$(1)/$(1)_$(3).spef \
+	  CHECK_RESULT=$$@.part $(RELEASE_STA) flow/release/sdc_check.tcl > $$(basename $$@).log 2>&1; status=$$$$?; \
+	  grep '^release sdc:' $$(basename $$@).log || tail -5 $$(basename $$@).log; \
+	  [ $$$$status -eq 0 ] && grep -q '^release sdc: PASS' $$(basename $$@).log
+	mv $$@.part $$@
+endef
+
+RELEASE_SDC_RESULTS := $(foreach level,tile wallaroo,$(foreach mode,$(RELEASE_MODES),$(foreach corner,$(RELEASE_CORNERS),\
+  $(foreach kind,packaged flow,$(RELEASE_SDC_CHECKS)/$(level)_$(mode)_$(corner)_$(kind).txt))))
+
+$(foreach level,tile wallaroo,$(foreach mode,$(RELEASE_MODES),$(foreach corner,$(RELEASE_CORNERS),\
+  $(foreach kind,packaged flow,$(eval $(call release_sdc_session,$(level),$(mode),$(corner),$(kind)))))))
+
+release-sdc-check: $(RELEASE_SDC_RESULTS)
+	python3 flow/release/sdc_compare.py --results $(RELEASE_SDC_CHECKS) --levels tile wallaroo --modes $(RELEASE_MODES) \
+	  --corners $(RELEASE_CORNERS) --signoff $(RELEASE_SDC_SIGNOFF) --limit $(RELEASE_SDC_LIMIT) \
+	  --output $(RELEASE_SDC_CHECKS)/table.rst

@@ -45,7 +45,11 @@ def arrivals_short(arrivals):
     return f"{times} ps ({', '.join(corner for corner, time in arrivals)})"
 
 
-def package(sdc, clocks, generator):
+OPEN_GATES = ["Every clock gate is held open in this mode, and OpenSTA passes no rising edge",
+              "through one, so each pin is chosen among the registers that no clock gate drives."]
+
+
+def package(sdc, clocks, generator, open_gates):
     with open(sdc) as text:
         lines = text.read().splitlines()
     if not lines or not lines[0].startswith("#"):
@@ -69,6 +73,8 @@ def package(sdc, clocks, generator):
                        f"# the mean at every corner of the final layout:",
                        f"#   {pin}",
                        f"# The mean arrival of {clock} after its port is {arrivals_text(arrivals)}."]
+            if open_gates:
+                output += [f"# {line}" for line in OPEN_GATES]
             continue
         if SOURCE.search(code):
             raise PackageError(f"{sdc}:{number}: sources a file other than the sign-off helper: {line.strip()}")
@@ -102,11 +108,12 @@ def main():
     parser.add_argument("--reference", required=True, help="reference pins and mean arrivals of the layout")
     parser.add_argument("--output", required=True)
     parser.add_argument("--note", help="file for the manifest's note on the reference pins")
+    parser.add_argument("--open-gates", action="store_true", help="the mode holds every clock gate open")
     arguments = parser.parse_args()
 
     try:
         clocks = read_reference(arguments.reference)
-        lines, resolved = package(arguments.sdc, clocks, os.path.relpath(__file__))
+        lines, resolved = package(arguments.sdc, clocks, os.path.relpath(__file__), arguments.open_gates)
     except (OSError, ValueError, PackageError) as error:
         print(f"packaged sdc: FAIL, {error}")
         return 1
@@ -117,9 +124,12 @@ def main():
         pins = [f"on {clock} from ``{clocks[clock][0]}`` (mean arrival "
                 + ", ".join(f"{time:.1f} ps {corner}" for corner, time in clocks[clock][1]) + ")"
                 for clock in sorted(set(resolved.values()))]
+        text = (f"Port delays count {' and '.join(pins)}, as at_mean_arrival chose on the final database with the "
+                "parasitics of all three corners. No file is sourced.")
+        if arguments.open_gates:
+            text += " " + " ".join(OPEN_GATES)
         with open(arguments.note, "w") as note:
-            note.write(f"Port delays count {' and '.join(pins)}. at_mean_arrival chose these pins on the final "
-                       "database with the parasitics of all three corners, and no file is sourced.\n")
+            note.write(text + "\n")
     for variable, clock in sorted(resolved.items()):
         print(f"packaged sdc: ${variable} is -clock {clock} -reference_pin {clocks[clock][0]}")
     return 0

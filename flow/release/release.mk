@@ -156,7 +156,8 @@ endef
 # prerequisites
 define release_package_sdc
 @mkdir -p $(@D)
-python3 flow/release/packaged_sdc.py --sdc $< --reference $(word 2,$^) --output $@ --note $(RELEASE_LOGS)/$(@F).note
+python3 flow/release/packaged_sdc.py --sdc $< --reference $(word 2,$^) --output $@ --note $(RELEASE_LOGS)/$(@F).note \
+  $(if $(filter $(RELEASE_OPEN_GATE_MODES),$(2)),--open-gates)
 @$(call release_sdc_names,$(1),$@,$(RELEASE_LOGS)/$(1)_$(2)_names.log) || { rm -f $@; exit 1; }
 @$(call release_record,$(1),constraints,$(2),$<,$$(cat $(RELEASE_LOGS)/$(@F).note))
 endef

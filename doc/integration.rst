@@ -51,7 +51,8 @@ release-gds-compare`` compares them by geometry (two clean builds compared equal
      - ``build/release``
    * - SDC
      - Each level in ``func`` and ``shift``, and the SDC without ``set_driving_cell``
-       that the timing views come from
+       that the timing views come from, each with its reference pins written out and no
+       file sourced (see Packaged constraints)
      - ``release/``
    * - Scan
      - Each chain's ports, length, clock, order and inversion (``scan/chains.txt``), and
@@ -193,6 +194,140 @@ by 2.0 ps in flat timing, where the mean arrival also counts the tiles' register
 timing views have no driver on the port, and there it misses hold by up to 10.5 ps (SS)
 against a change at t. A neighbour must therefore keep ``result_ready`` steady until
 11 ps after t.
+
+Packaged constraints
+--------------------
+
+The SDCs of the package (``release/LEVEL/LEVEL_func.sdc``, ``LEVEL_shift.sdc`` and
+``LEVEL_views.sdc``) need no file beyond the package. The flow's SDCs in
+``constraints/`` source the sign-off helper and take the clock and reference pin of every
+port delay from its ``at_mean_arrival``, which returns the clock pin of the register whose
+arrival lies nearest the mean at every corner. ``make release`` runs that procedure in a
+layout session of the final database with the parasitics of all three corners, and writes
+the result into each port delay with the mean arrivals in a comment. For example, the top's
+ray input reads::
+
+    set_input_delay -clock clk -reference_pin [get_pins {u_spine_east.mid_ret_data[115]$_DFF_P_/CLK}] -max [expr {0.45 * $clk_period}] $ray_inputs ;# mean clk arrival 457.5, 333.8, 262.8 ps (slow, typical, fast)
+
+Nothing else differs from the flow's text. Read them with the release netlist, the corner's
+Liberty files (at the top also the tile's from the package), the corner's SPEF and the
+clocks propagated, as sign-off does. The reference pins:
+
+=========  =====  =====  ===========================================================  ======================
+Level      Mode   Clock  Reference pin                                                Mean arrival (ps),
+                                                                                      SS, TT, FF
+=========  =====  =====  ===========================================================  ======================
+tile       func   clk    ``u_scratch.g_context[0].g_word[8].stored[12]$_DFF_P_/CLK``  206.4, 145.5, 111.7
+tile       shift  clk    ``g_second_pipe.u_fma1.s1_addend[16]$_DFFE_PP_/CLK``         204.1, 144.7, 111.5
+wallaroo   func   clk    ``u_spine_east.mid_ret_data[115]$_DFF_P_/CLK``               457.5, 333.8, 262.8
+wallaroo   func   hclk   ``u_regs.counts[127]$_DFFE_PP_/CLK``                         203.5, 141.9, 107.7
+wallaroo   shift  clk    ``u_feeder.u_time_fma.s1_product_sum[22]$_DFFE_PP_/CLK``     459.7, 335.4, 263.8
+wallaroo   shift  hclk   ``u_regs.transfer_address[7]$_DFFE_PP_/CLK``                 204.7, 139.7, 103.7
+=========  =====  =====  ===========================================================  ======================
+
+These means are the helper's, over every register that it ranks. At the top they lie 6 to
+8 ps below the clocks check's figures in the table above (457.5 against 465 ps for ``clk``
+at SS). The release stops if a packaged SDC still sources a file or calls the helper, if it
+names a pin, port or cell that the release netlist lacks, or if OpenSTA sees no rising clock
+edge at one of its reference pins.
+
+The views SDC is the packaged functional one without ``set_driving_cell``. The tile's
+Liberty views are still written in its flow from ``constraints/tile_func.sdc`` without
+``set_driving_cell``, and the top's now from the packaged views SDC. Both give the same
+files as release 1.0. The top's view sessions now report a hold miss of 7.7 ps at SS on
+``result_ready`` where r13's reported 10.5 ps, because that session chose its reference pin
+before it had read the parasitics.
+
+Shift mode
+^^^^^^^^^^
+
+In the shift mode ``scan_en`` holds every clock gate open. OpenSTA passes no rising edge
+through such a gate, so a register behind one has no clock there, and a port delay that
+counts from it is dropped without a warning. The layout tool does pass the edge, and it
+first chose the functional mode's registers, which are gated at both levels. The shift-mode
+session therefore cuts the gates' arcs before it calls ``at_mean_arrival``, and the shift
+SDCs count from registers that no gate drives. The same limit leaves the gated registers'
+own paths untimed in an OpenSTA session in shift mode, so the shift figures below cover the
+port paths of ungated registers only. Sign-off times the gated registers too.
+
+Check in a timing session of their own
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make release-sdc-check`` reads each packaged SDC in a fresh OpenSTA session for every mode
+and corner, with the release netlist, that corner's Liberty files and SPEF and nothing else,
+and fails on any name that is not found. The same session with the flow's SDC, which sources
+the helper, gives the figures to compare. The target fails where a worst port slack of the
+two differs by more than 1 ps. Its figures at commit 321b14d, on the layouts of release 1.0
+(r14), which were built again unchanged (the final netlists and parasitics have release
+1.0's checksums), in ps, with the largest of the four differences (packaged minus flow SDC)
+in the last column:
+
+========  =====  =======  =================  ================  ================  ===============  =========================
+Level     Mode   Corner   Setup from inputs  Setup to outputs  Hold from inputs  Hold to outputs  Largest difference
+========  =====  =======  =================  ================  ================  ===============  =========================
+tile      func   slow     +138.39            +409.72           +37.32            +121.51          +0.81 (hold from inputs)
+tile      func   typical  +288.69            +465.47           +22.39            +76.36           -0.66 (setup from inputs)
+tile      func   fast     +372.86            +496.31           +12.15            +50.37           -0.13 (hold to outputs)
+tile      shift  slow     +8872.00           +9219.68          +36.69            +122.13          -0.31 (setup from inputs)
+tile      shift  typical  +9020.76           +9285.20          +22.34            +76.40           +0.07 (setup from inputs)
+tile      shift  fast     +9103.93           +9320.56          +12.53            +49.99           -0.40 (setup to outputs)
+wallaroo  func   slow     +33.22             +75.70            +25.79            +120.45          +0.79 (setup to outputs)
+wallaroo  func   typical  +145.47            +178.52           +16.43            +76.12           +0.97 (setup from inputs)
+wallaroo  func   fast     +205.06            +236.51           +9.60             +51.03           +0.86 (setup from inputs)
+wallaroo  shift  slow     +926.30            +3858.20          +26.35            +118.28          +0.66 (setup to outputs)
+wallaroo  shift  typical  +951.11            +3961.08          +17.77            +77.32           +1.06 (hold from inputs)
+wallaroo  shift  fast     +963.32            +4018.59          +10.89            +53.76           +1.11 (hold from inputs)
+========  =====  =======  =================  ================  ================  ===============  =========================
+
+The check fails on two of its 48 figures. At the top in shift mode, hold from the inputs
+(``result_ready``) differs by 1.06 ps at TT and 1.11 ps at FF. The helper of the flow's SDC
+sees one corner in each session, and it chooses another pin at every corner of both levels,
+except for ``hclk`` in shift mode at TT and FF (the target's table lists them). At TT in shift mode its mean for ``clk`` is 334.8 ps against 335.4 ps in the layout session,
+and the early arrival of its pin (``u_feeder.u_time_fma.s3_normalized[1]$_DFFE_PP_/CLK``)
+is 1.06 ps before the packaged pin's. Every other figure agrees within 0.97 ps.
+
+Sign-off extracts its own parasitics, picks its own pins in each session, and clocks the
+gated registers in shift mode. The table gives its figures for the same paths, from
+sign-off runs of the same layouts whose slack figures equal r14's, with the packaged SDC's
+difference in parentheses. Sign-off gives a figure from the inputs only where its worst path
+of all starts at an input (a dash otherwise):
+
+========  =====  =======  =================  =================  ================  ===============
+Level     Mode   Corner   Setup from inputs  Setup to outputs   Hold from inputs  Hold to outputs
+========  =====  =======  =================  =================  ================  ===============
+tile      func   slow     -                  +411.15 (-1.43)    +36.28 (+1.04)    +120.31 (+1.20)
+tile      func   typical  +289.40 (-0.71)    +467.00 (-1.53)    +20.71 (+1.68)    +76.56 (-0.20)
+tile      func   fast     +373.96 (-1.10)    +496.61 (-0.30)    -                 +49.83 (+0.54)
+tile      shift  slow     -                  +9141.20 (+78.48)  +36.28 (+0.41)    +120.31 (+1.82)
+tile      shift  typical  +9019.40 (+1.36)   +9197.00 (+88.20)  +20.71 (+1.63)    +76.56 (-0.16)
+tile      shift  fast     +9104.00 (-0.07)   +9226.60 (+93.96)  -                 +49.83 (+0.16)
+wallaroo  func   slow     +33.84 (-0.62)     +81.69 (-5.99)     +19.91 (+5.88)    +117.59 (+2.86)
+wallaroo  func   typical  +145.45 (+0.02)    +182.74 (-4.22)    +11.96 (+4.47)    +74.22 (+1.90)
+wallaroo  func   fast     +205.52 (-0.46)    +239.08 (-2.57)    -                 +49.71 (+1.32)
+wallaroo  shift  slow     -                  +3861.70 (-3.50)   +19.91 (+6.44)    +117.59 (+0.69)
+wallaroo  shift  typical  -                  +3962.70 (-1.62)   +11.96 (+5.81)    +74.22 (+3.10)
+wallaroo  shift  fast     -                  +4019.10 (-0.51)   -                 +49.71 (+4.05)
+========  =====  =======  =================  =================  ================  ===============
+
+The shift mode's setup to the outputs of the tile is 78 to 94 ps higher in the OpenSTA
+session because the gated registers, among them the one before ``scan_out[1]`` that is worst
+in sign-off, are not timed there. Sign-off's reference pins, as its sessions read the
+constraints (``timing/MODE/CORNER/effective.sdc`` of each run), are the same in both modes
+and none of them is a packaged SDC's:
+
+=========  =====  ======  ==================================================================
+Level      Clock  Corner  Sign-off's reference pin
+=========  =====  ======  ==================================================================
+tile       clk    SS      ``u_scratch.g_context[1].g_word[14].stored[5]$_DFF_P_/CLK``
+tile       clk    TT      ``u_scratch.g_context[1].g_word[22].stored[25]$_DFF_P_/CLK``
+tile       clk    FF      ``u_port.beat_lane[82]$_DFF_P_/CLK``
+wallaroo   clk    SS      ``u_collect.g_ring[1].entry[85]$_DFF_P_/CLK``
+wallaroo   clk    TT      ``u_dispatch.record[366]$_DFF_P_/CLK``
+wallaroo   clk    FF      ``u_feeder.u_bypass_slots.g_data[1].rows_q[652]$_DFF_P_/CLK``
+wallaroo   hclk   SS      ``u_regs.counts[177]$_DFFE_PP_/CLK``
+wallaroo   hclk   TT      ``u_regs.counts[66]$_DFFE_PP_/CLK``
+wallaroo   hclk   FF      ``u_regs.counts[70]$_DFFE_PP_/CLK``
+=========  =====  ======  ==================================================================
 
 Skew between the levels
 =======================
@@ -459,9 +594,15 @@ Views and assumptions
   estimate whose count is unclear (see SRAM views).
 * The bumps are assumed. The IR analysis takes a regular array on a 40 um pitch as ideal
   sources until the package fixes them.
-* The SDC takes the mean clock arrival from a procedure of the sign-off tool
-  (``at_mean_arrival``), so the packaged SDCs need it. The arrival per corner is in the
-  table above for a tool that lacks it.
+* The packaged SDCs fix each reference pin for this layout, chosen from all three corners
+  at once. The flow's SDC in OpenSTA, one corner a session, chooses other pins, and at the
+  top in shift mode its hold from ``result_ready`` differs by up to 1.11 ps, over the 1 ps
+  that ``make release-sdc-check`` allows, so that target fails. Sign-off's own figures for
+  the same paths differ by up to 6.4 ps, apart from the paths of gated registers in shift
+  mode (see Packaged constraints).
+* OpenSTA clocks no register behind a clock gate that case analysis holds open, so the
+  shift SDCs count from ungated registers, and an OpenSTA session in shift mode leaves the
+  gated registers' paths untimed.
 * The top's timing views leave out the crossing bounds (``set_max_delay`` with ``-to``),
   which the model cannot carry, and have no driver on the ports, so ``result_ready``
   shows a hold miss of up to 10.5 ps there.

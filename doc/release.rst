@@ -36,6 +36,11 @@ complete it. Each sign-off run holds the committed views to a fresh build. A GDS
 carries the dates it was written, so ``make release-gds-compare`` compares two builds'
 GDS by geometry instead of by checksum.
 
+The packaged SDCs were rewritten after the release to stand alone (commit 321b14d, on
+the same layouts). Each names the reference pin of every port delay outright and sources
+no file, and ``make release-sdc-check`` reads it in OpenSTA with only the release netlist,
+Liberty and parasitics (*Wallaroo-ITU integration notes*, section Packaged constraints).
+
 Verdicts
 ========
 
@@ -86,8 +91,11 @@ ones:
 * The SRAMs are the kit's abstracts with a typical-only Liberty, so their timing and
   power are estimates, and the chip must merge the real macros.
 * The bumps are assumed, and the drop figures take them as ideal supplies.
-* The packaged SDCs need the sign-off tool's ``at_mean_arrival`` procedure, and the
-  top's timing views leave out the crossing bounds.
+* The packaged SDCs fix the reference pins that the layout tool chose from all three
+  corners. The flow's SDC, one corner at a time, chooses others, and at the top in shift
+  mode the hold slack from ``result_ready`` then differs by up to 1.11 ps, over the 1 ps
+  that ``make release-sdc-check`` allows.
+* The top's timing views leave out the crossing bounds.
 * The kit has no LVS deck for devices, and its one set of extraction rules serves every
   corner.
 * Mutant survivors remain at both levels. Most are covered by proofs, three are argued

@@ -575,10 +575,6 @@ Known weaknesses
 Sign-off state
 --------------
 
-* The top's locked goal on the outline's aspect divides ``width_um`` by ``height_um``,
-  figures that no sign-off run measures, so it errors on every layout and stands open in
-  ``signoff/pending``. The project's own goal on the measured ``die_width_um`` and
-  ``die_height_um`` gives 6.0, within 5.8 to 6.2 (r13).
 * Hold is thin at the top: +6.2 ps at FF in its own run, on a scan path inside the
   feeder, and +2.0 ps in flat timing, on ``result_ready`` (r13). The top's flow repairs
   hold with a 20 ps margin after the clock tree, and the routed and extracted figure is
@@ -615,8 +611,14 @@ Checks that did not run in full
 
 * The kit has no LVS deck. The top's metal and vias were traced to the cells' pins, no
   device was extracted, and the tiles were checked only up to their pins (r13).
-* The DRC deck ran on 166 of the top's 828 windows, and 144,160 markers in 14 rules that
-  stock blocks also break were not judged (r13).
+* The sign-off DRC checks a sample of a large die. A die of more than 36 windows of
+  10 um is checked on 36 windows or a fifth of them, whichever is more, so the deck ran on
+  36 of the tile's 60 windows (60%) and on 166 of the top's 828 (20%). The other windows
+  were not checked by any DRC run of the project, so the chip team must run the full deck
+  on the merged layout.
+* The same DRC counts, and does not judge, the markers of the rules that the kit's stock
+  blocks also break: 14,110 markers in 9 rules in the tile and 144,160 in 14 rules at the
+  top (r15). A marker of those rules in the project's own wiring would go unseen.
 * Equivalence was checked with ``scan_en`` = 0 only, and the ``scan_out`` bits were not
   compared. The crossing check is structural.
 * The scan shift runs without delays and does not simulate capture. Its planted faults

@@ -85,7 +85,6 @@ Known weaknesses
 The full list is in *Wallaroo-ITU integration notes*, section Known weaknesses. The main
 ones:
 
-* The top is not signed off, because the locked outline goal cannot be evaluated.
 * Hold is thin at the top (+6.2 ps alone, +2.0 ps flat, both on paths at FF), and the
   neighbour must keep ``result_ready`` steady until 11 ps after the mean clock arrival.
 * The SRAMs are the kit's abstracts with a typical-only Liberty, so their timing and
@@ -98,5 +97,8 @@ ones:
 * The top's timing views leave out the crossing bounds.
 * The kit has no LVS deck for devices, and its one set of extraction rules serves every
   corner.
+* The sign-off DRC checks 36 of the tile's 60 windows of 10 um and 166 of the top's 828,
+  and does not judge the markers of the 9 (tile) and 14 (top) rules that stock blocks
+  break too. The chip team must run the full deck on the merged layout.
 * Mutant survivors remain at both levels. Most are covered by proofs, three are argued
   by reading.

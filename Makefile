@@ -75,7 +75,7 @@ build/wallaroo/synth.v: $(STAMPS)/top_synth
 # into build/wallaroo_base/source with that commit's design file, synthesized as above, and
 # laid out by the top's flow. The ECO stage then brings the routed layout to the netlist of
 # the working tree (flow/wallaroo/eco.mk).
-BASE_RTL_COMMIT := 1e83701
+BASE_RTL_COMMIT := 7f23efa
 BASE_SOURCE := $(WALLAROO_BASE)/source
 BASE_RTL_ID := $(shell git rev-parse --verify --quiet '$(BASE_RTL_COMMIT)^{commit}' 2>/dev/null)
 

@@ -163,7 +163,7 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 3066 (tile), 7313 (top)
      - :doc:`r14_release`
-   * - r15
+   * - r17
      - top
      - 9733c85, ECO of the routed 1.0.1 top
      - functional ECO to GDS; thirteen sign-off checks pass, no whole run
@@ -173,4 +173,4 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 0
      - 7328
-     - :doc:`r15_eco`
+     - :doc:`r17_eco`

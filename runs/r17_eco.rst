@@ -1,4 +1,4 @@
-r15: release 1.1 as a functional ECO of the routed top
+r17: release 1.1 as a functional ECO of the routed top
 =====================================================
 
 Release 1.1 adds CONTROL.COUNT_CLEAR. We did not lay the top out again for it: the routed
@@ -94,7 +94,7 @@ output folder. Every check of both runs passed::
 
    * - Figure
      - 1.0.1 (r14)
-     - 1.1 (r15)
+     - 1.1 (r17)
    * - Setup slack, func SS / TT / FF (ps)
      - +33.8 / +145.5 / +205.5
      - +37.0 / +146.2 / +205.6

@@ -351,7 +351,7 @@ Timing exceptions
 =================
 
 Each exception bounds a crossing or an asynchronous input. The sign-off lists the
-endpoints that each one covers (run r13, timing audit at SS):
+endpoints that each one covers (run r17, timing audit at SS, on the top of release 1.1):
 
 =============================================  ======  ========  ==========================================
 Exception                                      Mode    Covers    Reason and scheme
@@ -359,7 +359,7 @@ Exception                                      Mode    Covers    Reason and sche
 ``set_max_delay 1000`` from ``rst_n``,         both    2 each    Each reset pin feeds only the first stage
 ``hresetn``, and ``set_false_path -hold``                        of its two-flop synchronizer (crossing
                                                                  scheme reset)
-``set_max_delay 1000`` from ``clk`` to         func    415 each  Two-flop synchronizers for STATUS.BUSY,
+``set_max_delay 1000`` from ``clk`` to         func    416 each  Two-flop synchronizers for STATUS.BUSY,
 ``hclk``, and ``set_false_path -hold``                           the acknowledge and the core reset; the
                                                                  counter copy held still by the handshake
                                                                  (scheme qualified); and the SE pins of the
@@ -367,12 +367,17 @@ Exception                                      Mode    Covers    Reason and sche
                                                                  reaches from its ``clk`` delay
 ``set_max_delay 1000`` from ``clk`` to         shift   195 each  As in func, without the SE pins, which
 ``hclk``, and ``set_false_path -hold``                           case analysis holds at 1
-``set_max_delay 1000`` from ``hclk`` to        both    4 each    Two-flop synchronizers for the request,
-``clk``, and ``set_false_path -hold``                            both CONTROL bits and the fabric reset
+``set_max_delay 1000`` from ``hclk`` to        both    5 each    Two-flop synchronizers for the request,
+``clk``, and ``set_false_path -hold``                            both CONTROL bits, the fabric reset and
+                                                                 the COUNT_CLEAR toggle
 ``set_case_analysis 1`` on ``scan_en``         shift   none      Shift mode
 =============================================  ======  ========  ==========================================
 
-That is 13 exceptions over 1,244 endpoints of 66,747 in all (r13). Until r13 ``scan_en``
+That is 13 exceptions over 1,250 endpoints of 66,764 in all (r17). Release 1.1 added six:
+the first stage of the clear's synchronizer under the ``hclk``-to-``clk`` bound in each
+mode (twice, for the max delay and the hold false path), and the SE pin of the toggle,
+a new register of the fabric chain, under the ``clk``-to-``hclk`` bound in func mode
+(twice again). Release 1.0.1 had 1,244 of 66,747 (r13, r16). Until r13 ``scan_en``
 also had an input delay on ``hclk``, which put the SE pin of every ``clk`` register under
 the ``hclk``-to-``clk`` bound, 24,882 endpoints in all. The crossing check of the
 sign-off proves that each listed crossing has its scheme's structure, and the handshake
@@ -420,7 +425,8 @@ Registers, Counters and AHB-Lite behaviour.
      - CONTROL
      - RW
      - 0x00000003 (fabric reset only)
-     - Bit 0 BYPASS_EN, bit 1 COUNT_EN. Other bits read 0 and ignore writes.
+     - Bit 0 BYPASS_EN, bit 1 COUNT_EN, bit 2 COUNT_CLEAR (write 1 to clear all six
+       counters; reads 0). Other bits read 0 and ignore writes.
    * - 0x008
      - STATUS
      - RO
@@ -429,38 +435,43 @@ Registers, Counters and AHB-Lite behaviour.
    * - 0x010
      - RAYS_IN
      - RO, core
-     - 0 (core reset only)
+     - 0 (core reset or COUNT_CLEAR)
      - Ray handshakes
    * - 0x014
      - RESULTS_OUT
      - RO, core
-     - 0 (core reset only)
+     - 0 (core reset or COUNT_CLEAR)
      - Result handshakes
    * - 0x018
      - KEY_WRITES
      - RO, core
-     - 0 (core reset only)
+     - 0 (core reset or COUNT_CLEAR)
      - Key handshakes
    * - 0x01C
      - BYPASS_HITS
      - RO, core
-     - 0 (core reset only)
+     - 0 (core reset or COUNT_CLEAR)
      - Rays whose keyframe reads a bypass slot skipped (descriptor hits are not counted)
    * - 0x020
      - SINGULAR
      - RO, core
-     - 0 (core reset only)
+     - 0 (core reset or COUNT_CLEAR)
      - Results delivered with the singular bit set
    * - 0x024
      - STALL_CYCLES
      - RO, core
-     - 0 (core reset only)
+     - 0 (core reset or COUNT_CLEAR)
      - ``clk`` cycles with ``ray_in_valid`` high and ``ray_in_ready`` low while the core
        is out of reset
 
 The six counters are 32 bits wide and wrap, count only while COUNT_EN is 1, and are read
 as a copy in ``hclk`` that is at most about 11 ``hclk`` cycles old (about 23 just after
-a fabric reset). Writes to RO registers are ignored with OKAY. An unmapped address, a
+a fabric reset). Writing 1 to CONTROL.COUNT_CLEAR clears all six counters (release 1.1):
+with no events after the write every counter reads 0 from 18 ``hclk`` cycles after the
+write's data phase, an event in the ``clk`` cycle of the clear is counted after it, a
+clear while COUNT_EN is 0 still clears, and a write while STATUS.CORE_RESET is 1 does not
+clear (*Wallaroo-ITU interface*, section Counters). The clear crosses into ``clk`` as a
+toggle through a two-flop synchronizer (section Timing exceptions). Writes to RO registers are ignored with OKAY. An unmapped address, a
 size other than 32 bits, or any access to a counter while STATUS.CORE_RESET is 1 gets the
 two-cycle ERROR response and has no effect. Every other transfer completes with OKAY and
 no wait state, except one whose address phase is in the first cycle after ``hresetn``
@@ -555,17 +566,21 @@ Chains     Part                Flops  Clock      Output
 =========  ==================  =====  =========  ========
 0 to 15    two in each tile    1,966  ``clk``    plain
            (even, odd)         1,967             inverted
-16 to 19   top, core           2,944  ``clk``    plain
-20         top, fabric         218    ``hclk``   plain
+16 to 18   top, core           2,944  ``clk``    plain
+19         top, core           2,946  ``clk``    plain
+20         top, fabric         219    ``hclk``   plain
 =========  ==================  =====  =========  ========
 
-Chains 2t and 2t + 1 belong to tile t in the order w0, e0, w1, e1 and so on. 43,458 of
-the block's 43,467 flops are on chains. The nine others are synchronizer first stages,
+Chains 2t and 2t + 1 belong to tile t in the order w0, e0, w1, e1 and so on. 43,461 of
+the block's 43,471 flops are on chains. The ten others are synchronizer first stages,
 kept off the chains because each may go metastable and feeds only its second stage: the
 core and fabric reset synchronizers, and in the counters and registers the request, both
-CONTROL bits, the acknowledge, STATUS.BUSY and the resets of the other domain. The
+CONTROL bits, the COUNT_CLEAR toggle, the acknowledge, STATUS.BUSY and the resets of the
+other domain. Release 1.1's ECO put the clear's second stage and ``clear_seen`` on chain
+19 and the toggle on chain 20, the fabric chain. The
 routed netlists of both levels shift a maximal-length sequence, 1100, a walking one and
-a walking zero through every chain with every bit compared at ``scan_out`` (run r12).
+a walking zero through every chain with every bit compared at ``scan_out`` (run r12 on
+release 1.0, run r17 on release 1.1's top).
 
 Capture-mode constraints and test patterns are not part of the views.
 

@@ -163,3 +163,25 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 3066 (tile), 7313 (top)
      - :doc:`r14_release`
+   * - r15
+     - top
+     - 1e83701, layouts of r14
+     - sign-off with ``--record`` for the corrected outline goal (SIGNOFF PASS)
+     - +33.8
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 7313
+     - :doc:`r15_record`
+   * - r16
+     - tile, top
+     - 7f23efa, clean checkout
+     - release run of ``make signoff`` (both levels SIGNOFF PASS)
+     - +39.2 (tile), +33.8 (top)
+     - 0
+     - +10.5 (tile), +6.2 (top)
+     - 0
+     - 0
+     - 3066 (tile), 7313 (top)
+     - :doc:`r16_release`

@@ -129,12 +129,43 @@ the same layout: the committed views and ``flow/wallaroo/eco_frozen.toml`` equal
 ones, the clear's synchronizer has the synchroniser scheme's structure, the final netlist
 matches the RTL, and the bench passes on the synthesized and final netlists (24 of 24).
 
-Not run
--------
+Whole run
+---------
 
-No whole sign-off run was made on release 1.1, so design, bench, coverage, mutants,
-size, macros, grid, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained,
-exceptions, levels, goals, faults and record were not judged on this layout. The record check will fail until a run with
-``--record`` writes the new figures to ``runs/signoff.csv``. The own checks across the
-levels (flat timing, level clocks, IR split, SLVT share) were not run on the ECO'd top
-either.
+After the views were rebuilt (9f9dec1), a whole ``signoff run signoff/wallaroo.toml
+--record`` (``-j 4``) on the same layout, after a whole run of the tile, ended in SIGNOFF
+PASS with 31 checks, frozen, drc, lvs, ir, power, exceptions, mutants and goals among
+them. It wrote the top's figures to ``runs/signoff.csv`` (9d6a069), so record was not
+compared in it. From its ``report.json``::
+
+  frozen      ports, pins, pin_order, outline, placement, clock_tree: 0 changes
+              placement: frozen.except allows 696 changes; clock_tree: frozen.except allows 4 changes
+              listed: 0 frozen.except names that match no change
+              cells_added 939, cells_removed 696, cells_resized 0, cells_moved 0, nets_rerouted 2280
+  slack       setup func SS +0.03704 ns, hold func FF +0.006241 ns, setup shift SS +0.597512 ns
+  ir          drop/VDD 0.94471 % at u_tile_w1, drop/VSS 1.3016 % at u_tile_e3 (at most 1.5)
+  drc         0 wires or cells differ from the database, ran 258 rules on 166 of the die's 828
+              windows, 144614 markers in 14 rules that stock blocks break too, not judged
+  lvs         0 shorts, 0 of 48387 nets open, 0 of 760 ports without their label
+  crossings   synchroniser/u_regs.count_clear_toggle: 1 crossing; 204 crossings in all
+  exceptions  13 exceptions over 1250 endpoints of 66764
+  power       104.47 mW
+  SIGNOFF PASS wallaroo: 31 passed; not applicable: antenna, faults, record
+
+Every own check across the levels then passed on the ECO'd top with the 1.0.1 tile
+(``make flat-timing level-clocks tile-arrangement routed-tile slvt-share ir-split
+reset-xsim proofs own-check-faults``)::
+
+  flat timing: PASS func SS, setup +39.16 ps, hold +14.97 ps
+  flat timing: PASS func FF, setup +208.63 ps, hold +2.42 ps
+  flat timing: PASS shift SS, setup +597.51 ps, hold +14.97 ps
+  flat timing: PASS shift FF, setup +806.10 ps, hold +2.42 ps
+  level clocks: PASS SS, largest skew -34.4 ps, bound 40 ps
+  level clocks: PASS FF, largest skew -27.9 ps, bound 40 ps
+  PASS  wallaroo: SLVT 1.8% of 45520 cells (R 43146, L 1570, SL 804), limit 32%
+  PASS  sum: 0.184% + 1.302% = 1.485% (at most 2.0%)
+  RESET XSIM PASS
+  scratch reads, FMA timing, return schedule: proved; every planted fault found
+
+The flat hold margin is +2.42 ps against release 1.0.1's +2.02 ps (r16), so the ECO kept
+it. The release run of 1.1 from a clean checkout is r18.

@@ -633,7 +633,8 @@ Checks that did not run in full
   on the merged layout.
 * The same DRC counts, and does not judge, the markers of the rules that the kit's stock
   blocks also break: 14,110 markers in 9 rules in the tile and 144,160 in 14 rules at the
-  top (r15). A marker of those rules in the project's own wiring would go unseen.
+  top of release 1.0.1 (r16), 144,614 at the top of release 1.1 (r17). A marker of those
+  rules in the project's own wiring would go unseen.
 * Equivalence was checked with ``scan_en`` = 0 only, and the ``scan_out`` bits were not
   compared. The crossing check is structural.
 * The scan shift runs without delays and does not simulate capture. Its planted faults
@@ -654,3 +655,14 @@ Verification
 * The testbench's latency figure covers the near tiles only (91 cycles). The far tiles'
   95 cycles come from a probe run that is not part of the testbench.
 * No testbench check holds each tile position's context turnaround to 80 cycles.
+* The COUNT_CLEAR runs check that an event in the ``clk`` cycle of the clear is counted
+  after it. The simulator has no metastability, so the runs see the synchronizer take the
+  toggle at a fixed edge. In silicon it may take it one ``clk`` cycle later, which moves
+  the clear's cycle but keeps every event counted once.
+* The testbench does not model BYPASS_HITS. After a clear it holds that counter only to
+  at most RAYS_IN plus the rays in flight.
+* A write that sets COUNT_CLEAR and changes COUNT_EN at once reaches the core through two
+  synchronizers, so the events of the cycle or two between them may be counted or not.
+  The interface does not say which, and no run checks it.
+* The interface gives the counter copies' age as about 11 ``hclk`` cycles. The testbench
+  allows 16 when it compares a read with its own count, and does not measure the age.

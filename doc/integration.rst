@@ -329,6 +329,48 @@ wallaroo   hclk   TT      ``u_regs.counts[66]$_DFFE_PP_/CLK``
 wallaroo   hclk   FF      ``u_regs.counts[70]$_DFFE_PP_/CLK``
 =========  =====  ======  ==================================================================
 
+Release 1.1
+^^^^^^^^^^^
+
+The ECO of release 1.1 put new flops on the top's clock leaves, so the packaged SDCs of the
+top were written again from the ECO'd layout, and the helper chose other pins for ``clk``
+in func mode and for ``hclk`` in shift mode:
+
+=========  =====  =====  ===========================================================  ======================
+Level      Mode   Clock  Reference pin                                                Mean arrival (ps),
+                                                                                      SS, TT, FF
+=========  =====  =====  ===========================================================  ======================
+wallaroo   func   clk    ``u_spine_east.mid_ret_data[53]$_DFF_P_/CLK``                457.4, 333.7, 262.7
+wallaroo   func   hclk   ``u_regs.counts[127]$_DFFE_PP_/CLK``                         203.7, 142.0, 107.7
+wallaroo   shift  clk    ``u_feeder.u_time_fma.s1_product_sum[14]$_DFFE_PP_/CLK``     459.7, 335.4, 263.8
+wallaroo   shift  hclk   ``u_regs.captured_in_reset$_DFFE_PP_/CLK``                   205.2, 140.0, 103.9
+=========  =====  =====  ===========================================================  ======================
+
+``make release-sdc-check`` on the ECO'd top (the build of r17, whose layouts r18 rebuilt
+with the same checksums) fails on eight of its 48 figures, all at the top, where it failed
+on two for release 1.0.1 (r16's layouts gave the same two as the table above). The tile's
+figures are unchanged. At the top, in ps:
+
+========  =====  =======  =================  ================  ================  ===============  =========================
+Level     Mode   Corner   Setup from inputs  Setup to outputs  Hold from inputs  Hold to outputs  Largest difference
+========  =====  =======  =================  ================  ================  ===============  =========================
+wallaroo  func   slow     +33.24             +75.63            +24.84            +135.41          +1.10 (hold from inputs)
+wallaroo  func   typical  +145.48            +178.47           +15.89            +86.34           +1.14 (setup from inputs)
+wallaroo  func   fast     +205.04            +236.47           +9.21             +58.50           -0.39 (hold from inputs)
+wallaroo  shift  slow     +926.29            +3858.72          +25.87            +130.66          -1.86 (hold to outputs)
+wallaroo  shift  typical  +951.11            +3961.27          +17.48            +85.94           +1.28 (setup to outputs)
+wallaroo  shift  fast     +963.32            +4018.59          +10.56            +60.62           +1.04 (hold from inputs)
+========  =====  =======  =================  ================  ================  ===============  =========================
+
+The cause is the one described above: one pin serves all three corners in a packaged SDC,
+while the flow's SDC picks a pin for each corner. The ECO moved the mean arrivals by at
+most 0.2 ps, but both sets of pins changed, and with them the differences. The largest,
+1.86 ps, is on the hold to the outputs in shift mode at SS. The packaged SDCs stay as they
+are, and the target stays failed, as listed under Known weaknesses. Apart from the gated
+registers' paths in shift mode, sign-off's own figures for the same paths differ from the
+packaged SDCs' by up to 5.1 ps (hold from inputs in shift mode at TT), against 6.4 ps for
+release 1.0.1.
+
 Skew between the levels
 =======================
 
@@ -606,9 +648,10 @@ Views and assumptions
 * The bumps are assumed. The IR analysis takes a regular array on a 40 um pitch as ideal
   sources until the package fixes them.
 * The packaged SDCs fix each reference pin for this layout, chosen from all three corners
-  at once. The flow's SDC in OpenSTA, one corner a session, chooses other pins, and at the
-  top in shift mode its hold from ``result_ready`` differs by up to 1.11 ps, over the 1 ps
-  that ``make release-sdc-check`` allows, so that target fails. Sign-off's own figures for
+  at once. The flow's SDC in OpenSTA, one corner a session, chooses other pins, and the
+  worst port slacks of the two differ by more than the 1 ps that ``make
+  release-sdc-check`` allows, so that target fails: on two of 48 figures for release
+  1.0.1 (up to 1.11 ps), on eight for release 1.1 (up to 1.86 ps, all at the top). Sign-off's own figures for
   the same paths differ by up to 6.4 ps, apart from the paths of gated registers in shift
   mode (see Packaged constraints).
 * OpenSTA clocks no register behind a clock gate that case analysis holds open, so the

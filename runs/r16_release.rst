@@ -125,7 +125,9 @@ From ``build/owncheck/signoff/*.log`` of this run::
 Not run
 -------
 
-``make release-sdc-check`` is not part of ``make signoff`` and was not run here. Its last
-run, on the same layouts, found two of 48 figures over its 1 ps limit (*Wallaroo-ITU
-integration notes*, section Packaged constraints). The sign-off DRC ran on a sample of
+``make release-sdc-check`` is not part of ``make signoff``. Run afterwards in this run's
+build folder, it failed on the same two of its 48 figures as on release 1.0's layouts, with
+the same values (top, shift mode, hold from ``result_ready``: packaged +17.77 against
++16.71 ps at TT, +10.89 against +9.78 ps at FF; *Wallaroo-ITU integration notes*, section
+Packaged constraints). The sign-off DRC ran on a sample of
 windows, as the excerpt says.

@@ -85,3 +85,13 @@ build/wallaroo/final.gds: build/wallaroo/final.def
 
 build/wallaroo/wallaroo.png: build/wallaroo/final.def
 	$(call layout_picture,$<,$@)
+
+# Picture of the ECO's cells alone, for the documents
+.PHONY: eco-picture
+eco-picture: build/wallaroo/eco.png
+
+build/wallaroo/eco.png: build/wallaroo/final.def flow/wallaroo/eco_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ TILE_VIEWS=$(TILE_VIEWS_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads 4 flow/wallaroo/eco_picture.tcl > $(@D)/eco_picture.log 2>&1 \
+	  || (tail -20 $(@D)/eco_picture.log; exit 1)
+	grep '^eco picture:' $(@D)/eco_picture.log

@@ -197,3 +197,14 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 7328
      - :doc:`r17_eco`
+   * - r18
+     - tile, top
+     - c5e8749, clean checkout
+     - release run of ``make signoff`` with the ECO (both levels SIGNOFF PASS, frozen included)
+     - +39.2 (tile), +37.0 (top)
+     - 0
+     - +10.5 (tile), +6.2 (top)
+     - 0
+     - 0
+     - 3066 (tile), 7328 (top)
+     - :doc:`r18_release`

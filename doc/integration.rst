@@ -610,7 +610,7 @@ Chains     Part                Flops  Clock      Output
            (even, odd)         1,967             inverted
 16 to 18   top, core           2,944  ``clk``    plain
 19         top, core           2,946  ``clk``    plain
-20         top, fabric         219    ``hclk``   plain
+20         top, fabric         219    ``hclk``   inverted
 =========  ==================  =====  =========  ========
 
 Chains 2t and 2t + 1 belong to tile t in the order w0, e0, w1, e1 and so on. 43,461 of
@@ -619,7 +619,9 @@ kept off the chains because each may go metastable and feeds only its second sta
 core and fabric reset synchronizers, and in the counters and registers the request, both
 CONTROL bits, the COUNT_CLEAR toggle, the acknowledge, STATUS.BUSY and the resets of the
 other domain. Release 1.1's ECO put the clear's second stage and ``clear_seen`` on chain
-19 and the toggle on chain 20, the fabric chain. The
+19 and the toggle on chain 20, the fabric chain. The toggle's flop, like every SDFH, passes
+its bit on inverted, so chain 20 now returns its data inverted where it was plain in
+release 1.0.1. Patterns must be built from release 1.1's chain file. The
 routed netlists of both levels shift a maximal-length sequence, 1100, a walking one and
 a walking zero through every chain with every bit compared at ``scan_out`` (run r12 on
 release 1.0, run r17 on release 1.1's top).

@@ -2,12 +2,12 @@
 Wallaroo-ITU release notes
 ==============================
 
-Release 1.0.1 of Wallaroo-ITU is commit 7f23efa. It is the matrix-motion instance
+Release 1.1 of Wallaroo-ITU is commit c5e8749. It is the matrix-motion instance
 transform unit in ASAP7 at 1.0 GHz, a 684 x 114 um block of eight hardened tiles, the top
-logic and seven 256 x 128 SRAMs, with the RTL frozen at e820d0e. Both levels are signed
-off. Its figures come from run r16, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of that commit with an empty build folder. The layouts are those of release 1.0
-(a68517e, run r14).
+logic and seven 256 x 128 SRAMs. Release 1.1 adds a counter clear (CONTROL.COUNT_CLEAR),
+made as a functional ECO on the routed top of release 1.0.1, and both levels are signed
+off. Its figures come from run r18, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of that commit with an empty build folder. The tile is release 1.0.1's.
 
 Contents
 ========
@@ -37,30 +37,101 @@ complete it. Each sign-off run holds the committed views to a fresh build. A GDS
 carries the dates it was written, so ``make release-gds-compare`` compares two builds'
 GDS by geometry instead of by checksum.
 
-The packaged SDCs were rewritten after the release to stand alone (commit 321b14d, on
-the same layouts). Each names the reference pin of every port delay outright and sources
-no file, and ``make release-sdc-check`` reads it in OpenSTA with only the release netlist,
-Liberty and parasitics (*Wallaroo-ITU integration notes*, section Packaged constraints).
+The packaged SDCs stand alone since release 1.0.1. Each names the reference pin of every
+port delay outright and sources no file, and ``make release-sdc-check`` reads it in
+OpenSTA with only the release netlist, Liberty and parasitics (*Wallaroo-ITU integration
+notes*, section Packaged constraints).
 
 Verdicts
 ========
 
 =====  =============================  ==========================================================
-Level  Sign-off (run r16, --release)  Checks
+Level  Sign-off (run r18, --release)  Checks
 =====  =============================  ==========================================================
 tile   SIGNOFF PASS                   29 passed; frozen, macros, antenna, levels and faults had
                                       nothing to judge
-top    SIGNOFF PASS                   31 passed; frozen, antenna and faults had nothing to judge
+top    SIGNOFF PASS                   32 passed, frozen among them; antenna and faults had
+                                      nothing to judge
 =====  =============================  ==========================================================
 
 ``signoff/pending`` is empty. The project's own checks in ``make signoff`` all passed in
 the same run. They are listed with their figures in the README's targets table and in
-``runs/r16_release.rst``.
+``runs/r18_release.rst``.
+
+Release 1.1
+===========
+
+Software that reads the counters per frame had to keep the last values and subtract, and
+could not tell a wrapped counter from a quiet one. Writing 1 to CONTROL bit 2,
+COUNT_CLEAR, now clears all six counters. The specification changed first
+(*Wallaroo-ITU interface*, sections Registers and Counters, and *Wallaroo-ITU
+specification*, section Counter clear), and it is the reason for the RTL change after the
+freeze. The clear crosses from ``hclk`` to ``clk`` as a toggle through a two-flop
+synchronizer, listed among the top's crossings and under the ``hclk``-to-``clk`` bound.
+
+The change was made the way a change after tape-out is made. The tile and the top's
+floorplan, placement and clock trees are release 1.0.1's. ``make layout-top-base``
+builds the routed 1.0.1 top from the RTL at 7f23efa, taken from git, and the ECO stage
+(``flow/wallaroo/eco.tcl``) brings the new netlist's changed cones into that database,
+sweeps the dead cells, places only the new ones, joins the new flops to clock leaves and
+scan chains, and reroutes the touched nets. The top's sign-off holds the result to the
+routed 1.0.1 top with its frozen check, and proves it equal to the new RTL.
+
+======================  ============================================================
+ECO figure              Value (frozen check, run r18)
+======================  ============================================================
+Cells added             939: 926 of the patch, the four new flops among them, and 13
+                        from the timing repair
+Cells removed           696, each under ``except`` in ``flow/wallaroo/eco_frozen.toml``
+Cells resized, moved    0, 0
+Nets rerouted           2,280
+Ports, pins, outline,   unchanged
+placement, clock tree
+======================  ============================================================
+
+.. image:: images/wallaroo_eco.png
+   :width: 700
+   :alt: The ECO's 926 new cells alone in the north part of the top's center, around and
+         between the SRAM outlines, with every other standard cell and all wiring left out
+
+The picture (``make eco-picture``, from the ECO'd top's final DEF) shows the patch's 926
+cells alone, in the free sites of the top's center beside and between the SRAMs.
+
+The top's setup slack went from +33.8 to +37.0 ps (SS), its hold stays +6.2 ps (FF), and
+the flat hold across both levels went from +2.0 to +2.4 ps. Full scan keeps every flop
+but ten synchronizer first stages, the clear's first stage being the tenth (43,461 of
+43,471). Chain 19 grew by two flops and chain 20 by one, and chain 20 now returns its
+data inverted, where it was plain in release 1.0.1, so test patterns must be built from
+release 1.1's chain file.
+
+The tile's files have release 1.0.1's checksums (LEF, Liberty, netlists, parasitics, scan
+chains), its final DEF has the same checksum and its GDS the same geometry. At the top the
+abstract and the shift settings are unchanged, and the packaged SDCs, the Liberty views,
+the scan chains, the netlists, the parasitics and the GDS are new. Checksums from the
+manifest of r18 (SHA-256, first 16 digits):
+
+==============================  ================
+Top                             SHA-256
+==============================  ================
+``wallaroo.lef``                25c1957bbc9e7221
+``wallaroo_func.sdc``           0cff410388eec166
+``wallaroo_shift.sdc``          013255bfca61dd4b
+``wallaroo_views.sdc``          4da4deb3d7e62da7
+``wallaroo_slow.lib``           6bca63b1914148f3
+``wallaroo_typical.lib``        8656ffbf21ace501
+``wallaroo_fast.lib``           0856f346ead655a0
+``scan/chains.txt``             db4df3c00c7532f0
+``wallaroo_synth.v``            edc63d524536921b
+``wallaroo_final.v``            1981a2ae063389b6
+``wallaroo_*.spef``             cb48d61c047c4233
+``wallaroo.gds``                abc46e1e5718eda8
+==============================  ================
 
 Release 1.0.1
 =============
 
-Release 1.0 left the top one check short of SIGNOFF PASS. The locked goal on the
+Release 1.0.1 is commit 7f23efa (run r16), and both levels were signed off. Release 1.0
+left the top one check short of SIGNOFF PASS. The locked goal on the
 outline's aspect divided ``width_um`` by ``height_um``, figures that no sign-off run
 measures, so the goal errored on every layout. The locked goal now divides
 ``die_width_um`` by ``die_height_um``, and the project's own goal ``die_aspect``, which
@@ -84,8 +155,7 @@ sources on this machine (SHA-256 ``84711cd6...`` tile, ``a200e0ab...`` top), and
 geometry is the same (``flow/release/gds_compare.py``). Release 1.0's GDS files were not
 at hand, so they were not compared.
 
-Checksums from the manifest of r16 (SHA-256, first 16 digits; ``release/MANIFEST.rst``
-has them in full with sizes):
+Checksums from the manifest of r16 (SHA-256, first 16 digits):
 
 ==============================  ================  ==============================  ================
 Tile                            SHA-256           Top                             SHA-256
@@ -117,23 +187,25 @@ Targets
 =======
 
 The README's targets table gives every target of the specification with its measured
-figure from r16. The main ones:
+figure from r18. The main ones:
 
 ===============================  ======================  ==================================
 Target                           Limit                   Measured
 ===============================  ======================  ==================================
-Core clock                       1.0 GHz, SS, OCV 5%     setup +39.2 ps (tile), +33.8 ps
+Core clock                       1.0 GHz, SS, OCV 5%     setup +39.2 ps (tile), +37.0 ps
                                                          (top), +39.2 ps (flat)
 Hold                             0 ps                    +10.5 ps (tile), +6.2 ps (top),
-                                                         +2.0 ps (flat), at FF
+                                                         +2.4 ps (flat), at FF
 Throughput                       5.0 cycles per ray      5.0
 Latency                          120 cycles              91
 Static IR drop per rail          0.5% tile, 1.5% top,    VDD 0.18% + 0.94% = 1.13%,
                                  2% in all               VSS 0.17% + 1.30% = 1.47%
 Outline                          78,750 um2, 6:1         77,976 um2, 684 x 114 um (6.0)
-SLVT share                       32%                     11.1% (tile), 1.7% (top)
-Full scan                        every flop              43,458 of 43,467, nine
+SLVT share                       32%                     11.1% (tile), 1.8% (top)
+Full scan                        every flop              43,461 of 43,471, ten
                                                          synchronizer first stages left out
+Counter clear                    copies read 0 within    at most 12 cycles in the testbench
+                                 18 ``hclk`` cycles
 ===============================  ======================  ==================================
 
 Known weaknesses
@@ -142,15 +214,16 @@ Known weaknesses
 The full list is in *Wallaroo-ITU integration notes*, section Known weaknesses. The main
 ones:
 
-* Hold is thin at the top (+6.2 ps alone, +2.0 ps flat, both on paths at FF), and the
+* Hold is thin at the top (+6.2 ps alone, +2.4 ps flat, both on paths at FF), and the
   neighbour must keep ``result_ready`` steady until 11 ps after the mean clock arrival.
 * The SRAMs are the kit's abstracts with a typical-only Liberty, so their timing and
   power are estimates, and the chip must merge the real macros.
 * The bumps are assumed, and the drop figures take them as ideal supplies.
 * The packaged SDCs fix the reference pins that the layout tool chose from all three
-  corners. The flow's SDC, one corner at a time, chooses others, and at the top in shift
-  mode the hold slack from ``result_ready`` then differs by up to 1.11 ps, over the 1 ps
-  that ``make release-sdc-check`` allows.
+  corners. The flow's SDC, one corner at a time, chooses others, and the worst port slacks
+  then differ by more than the 1 ps that ``make release-sdc-check`` allows: on two of 48
+  figures for release 1.0.1 (up to 1.11 ps), on eight for release 1.1 (up to 1.86 ps, all
+  at the top).
 * The top's timing views leave out the crossing bounds.
 * The kit has no LVS deck for devices, and its one set of extraction rules serves every
   corner.
@@ -159,3 +232,5 @@ ones:
   break too. The chip team must run the full deck on the merged layout.
 * Mutant survivors remain at both levels. Most are covered by proofs, three are argued
   by reading.
+* The counter clear's testbench runs see no metastability, leave a write that clears and
+  changes COUNT_EN at once unchecked, and do not model BYPASS_HITS after a clear.

@@ -461,8 +461,9 @@ Registers, Counters and AHB-Lite behaviour.
    * - 0x000
      - IDENT
      - RO
-     - 0x49545501
-     - Constant
+     - 0x49545502
+     - Bits 31:8 0x495455, bits 7:0 the layout revision (0x02 for release 1.2, one more
+       for each metal-only revision)
    * - 0x004
      - CONTROL
      - RW

@@ -239,8 +239,8 @@ The registers are 32 bits wide at byte addresses ``ahb_haddr[11:0]``.
    * - 0x000
      - IDENT
      - RO
-     - 0x49545501
-     - Constant
+     - 0x49545502
+     - Bits 31:8 are 0x495455 ("ITU"). Bits 7:0 are the revision (see Revision).
    * - 0x004
      - CONTROL
      - RW
@@ -283,6 +283,24 @@ The registers are 32 bits wide at byte addresses ``ahb_haddr[11:0]``.
      - 0
      - ``clk`` cycles with ``ray_in_valid`` high and ``ray_in_ready`` low while the core
        is out of reset
+
+IDENT[7:0] tells software which revision of the layout it runs on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - IDENT[7:0]
+     - Layout
+   * - 0x01
+     - Releases 1.0, 1.0.1 and 1.1
+   * - 0x02
+     - Release 1.2, the base layout with spare cells
+   * - 0x03 and up
+     - One more for each metal-only revision of the 1.2 base
+
+The revision byte comes from tie cells that a change of metal and vias alone can swap, so
+a metal-only revision always shows in IDENT.
 
 RO registers ignore writes and answer OKAY. "RO, core" registers are read-only copies
 of core counters, which answer any access with ERROR while STATUS.CORE_RESET is 1.

@@ -520,6 +520,21 @@ chain. No chain crosses a clock domain, so no lockup latch is needed. Chains are
 by location after a first placement, and ``scan_en`` gets a buffer tree. In the shift
 mode both clocks run at 100 MHz with ``scan_en`` high, which also opens all clock gates.
 
+Revision byte
+=============
+
+IDENT[7:0] is the layout's revision (*Wallaroo-ITU interface*, section Registers): 0x01
+for releases 1.0 to 1.1, 0x02 for the 1.2 base, and one more for each metal-only revision
+of that base. Until 1.1 the whole IDENT value was a constant that synthesis folded into
+the read multiplexer, so even a new revision number needed new base layers.
+
+The byte now comes from ``revision``, a wrapper of eight ``revision_bit`` cells, in the
+way that ``clock_gate`` wraps the kit's clock gate. Each ``revision_bit`` holds a
+``TIEHIx1_ASAP7_75t_R`` and a ``TIELOx1_ASAP7_75t_R``, both kept, and its output is
+wired to one of them by the parameter ``VALUE``. A metal-only revision moves the bit's
+wire from one tie cell to the other, so no cell is added or moved. Both tie cells of
+every bit stay in the layout, also the one that drives nothing.
+
 Power
 =====
 

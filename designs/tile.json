@@ -39,6 +39,8 @@
       "rtl/dispatch.sv",
       "rtl/spine.sv",
       "rtl/collect.sv",
+      "rtl/revision_bit.sv",
+      "rtl/revision.sv",
       "rtl/regs.sv",
       "rtl/counters.sv",
       "rtl/wallaroo.sv",

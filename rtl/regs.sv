@@ -34,7 +34,7 @@ module regs (
   input  logic [5:0][31:0] held_counts
 );
 
-  localparam logic [31:0] IDENT_VALUE = 32'h4954_5501;
+  localparam logic [23:0] IDENT_PREFIX = 24'h49_5455;
   localparam logic [1:0] CONTROL_DEFAULT = 2'b11;
   localparam logic [2:0] SIZE_WORD = 3'd2;
 
@@ -218,13 +218,22 @@ module regs (
     end
   end
 
+  // layout revision, IDENT[7:0]
+  logic [7:0] revision_value;
+
+  revision #(
+    .VALUE(8'h02)
+  ) u_revision (
+    .value(revision_value)
+  );
+
   // read data
   logic [31:0] read_data;
 
   always_comb begin
     read_data = '0;
     if (select_ident) begin
-      read_data = IDENT_VALUE;
+      read_data = {IDENT_PREFIX, revision_value};
     end
     if (select_control) begin
       read_data[1:0] = control;

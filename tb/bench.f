@@ -20,9 +20,12 @@ rtl/feeder.sv
 rtl/dispatch.sv
 rtl/spine.sv
 rtl/collect.sv
+rtl/revision_bit.sv
+rtl/revision.sv
 rtl/regs.sv
 rtl/counters.sv
 rtl/wallaroo.sv
 tb/fakeram_256x128.sv
 tb/wallaroo_tb.sv
 -v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+-v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v

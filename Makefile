@@ -6,7 +6,6 @@ include model/model.mk
 -include tools/sim.mk
 -include flow/tile/layout.mk
 -include flow/wallaroo/layout.mk
--include flow/wallaroo/eco.mk
 -include tools/check.mk
 -include flow/release/release.mk
 -include proofs/proofs.mk
@@ -69,38 +68,35 @@ $(STAMPS)/top_synth: $(TOP_SYNTH_INPUTS) FORCE
 build/wallaroo/synth.v: $(STAMPS)/top_synth
 	$(TOP_SYNTH)
 
-# Released top
+# Layouts of release 1.0.1
 #
-# The top's layout starts from release 1.0.1: its RTL, at BASE_RTL_COMMIT, is taken from git
-# into build/wallaroo_base/source with that commit's design file, synthesized as above, and
-# laid out by the top's flow. The ECO stage then brings the routed layout to the netlist of
-# the working tree (flow/wallaroo/eco.mk).
-BASE_RTL_COMMIT := 7f23efa
-BASE_SOURCE := $(WALLAROO_BASE)/source
-BASE_RTL_ID := $(shell git rev-parse --verify --quiet '$(BASE_RTL_COMMIT)^{commit}' 2>/dev/null)
+# The frozen checks hold the ports, pins, pin order and outline of both levels to release
+# 1.0.1's routed layouts, which release 1.1 kept. Its whole tree, at BASE_COMMIT, is taken
+# from git into build/base/source and built there by its own Makefile, with a build folder of
+# its own, so a clone needs that commit. The final DEFs are copied to build/base.
+BASE_COMMIT := 7f23efa
+BASE_BUILD := build/base
+BASE_SOURCE := $(BASE_BUILD)/source
+BASE_ID := $(shell git rev-parse --verify --quiet '$(BASE_COMMIT)^{commit}' 2>/dev/null)
 
-.PHONY: synth-top-base
-synth-top-base: $(WALLAROO_BASE)/synth.v
+.PHONY: layout-base
 
-$(STAMPS)/base_rtl: FORCE
-	@test -n "$(BASE_RTL_ID)" || { echo "base RTL: commit $(BASE_RTL_COMMIT) (BASE_RTL_COMMIT) is not in this clone"; exit 1; }
-	$(call stamp,,$(BASE_RTL_COMMIT) $(BASE_RTL_ID))
+layout-base: $(BASE_BUILD)/tile.def $(BASE_BUILD)/wallaroo.def
 
-$(BASE_SOURCE)/design.json: $(STAMPS)/base_rtl
+$(STAMPS)/base_source: FORCE
+	@test -n "$(BASE_ID)" || { echo "base layouts: commit $(BASE_COMMIT) (BASE_COMMIT) is not in this clone"; exit 1; }
+	$(call stamp,,$(BASE_COMMIT) $(BASE_ID))
+
+$(BASE_SOURCE)/Makefile: $(STAMPS)/base_source
 	rm -rf $(BASE_SOURCE)
 	mkdir -p $(BASE_SOURCE)
-	git archive $(BASE_RTL_ID) design.json rtl | tar -x -m -C $(BASE_SOURCE)
+	git archive $(BASE_ID) | tar -x -m -C $(BASE_SOURCE)
 
-# The file list is read once the sources are there, when the recipe is expanded.
-BASE_TOP_RTL = $(addprefix $(BASE_SOURCE)/,$(call design_files,$(BASE_SOURCE)/design.json))
-BASE_SYNTH_INPUTS := $(BASE_SOURCE)/design.json constraints/wallaroo_func.sdc tools/synth.tcl
-BASE_SYNTH = $(call synthesize,wallaroo,$(WALLAROO_BASE),constraints/wallaroo_func.sdc,tile fakeram_256x128,$(BASE_TOP_RTL))
-
-$(STAMPS)/base_synth: $(BASE_SYNTH_INPUTS) FORCE
-	$(call stamp,$(BASE_SYNTH_INPUTS) $(BASE_TOP_RTL),$(BASE_SYNTH) $(SYNTH_VERSION))
-
-$(WALLAROO_BASE)/synth.v: $(STAMPS)/base_synth
-	$(BASE_SYNTH)
+$(BASE_BUILD)/tile.def $(BASE_BUILD)/wallaroo.def &: $(BASE_SOURCE)/Makefile
+	$(MAKE) --no-print-directory -C $(BASE_SOURCE) layout-tile layout-top > $(BASE_BUILD)/layout.log 2>&1 \
+	  || { tail -30 $(BASE_BUILD)/layout.log; exit 1; }
+	cp $(BASE_SOURCE)/build/tile/final.def $(BASE_BUILD)/tile.def
+	cp $(BASE_SOURCE)/build/wallaroo/final.def $(BASE_BUILD)/wallaroo.def
 
 # Tile layout
 #
@@ -437,9 +433,9 @@ fault-release-sdc-gated:
 
 # Sign-off of every level
 #
-# Both levels are built to GDS from their sources, the tile's views and the hand-off package
-# included, the top as released in 1.0.1 and then through the ECO to the working tree's RTL.
-# Each level is signed off whole, the tile first since the top's run reads the tile's.
+# Release 1.0.1's layouts are built first, for the frozen checks. Both levels are then built to
+# GDS from their sources, the tile's views and the hand-off package included, and each is
+# signed off whole, the tile first since the top's run reads the tile's.
 # The own checks, the reset check from an unknown state, the scan shifts, the proofs and the
 # own checks' planted faults follow. Every step runs even after one fails, and the target
 # fails if any did. A sign-off run counts only with SIGNOFF PASS, since OPEN also exits 0.
@@ -448,13 +444,13 @@ fault-release-sdc-gated:
 SIGNOFF_LOGS := $(OWN_CHECKS)/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := layout-tile layout-top scan-shift-routed-tile scan-shift-top release signoff-run-tile \
+SIGNOFF_STEPS := layout-base layout-tile layout-top scan-shift-routed-tile scan-shift-top release signoff-run-tile \
   signoff-run-top flat-timing level-clocks tile-arrangement routed-tile slvt-share ir-split reset-xsim proofs \
   own-check-faults
 .PHONY: signoff signoff-run-tile signoff-run-top scan-shift-routed-tile layout-tile layout-top
 
 layout-tile: final-tile views-tile
-layout-top: final-top-base final-top
+layout-top: final-top
 
 # $(call signoff_run,CONFIGURATION)
 define signoff_run

@@ -7,6 +7,13 @@ synth = "build/tile/synth.v"
 def = "build/tile/final.def"
 gds = "build/tile/final.gds"
 
+# The 1.2 base is laid out again with spare cells, and the top places the tile by its abstract
+# of release 1.0.1, which release 1.1 kept.
+[frozen]
+start = "build/base/tile.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the new base keeps the tile's abstract of releases 1.0.1 and 1.1, so its places in the top stay valid"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tile_func.sdc"]

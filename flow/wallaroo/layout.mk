@@ -2,33 +2,30 @@
 #
 # Each stage runs the flow's steps from the database that the stage before it saved, and has
 # a stamp of its inputs as the tile's stages have. The stamps chain, so a new floorplan or
-# new tile views redo every stage after them. These stages lay out the top of release 1.0.1
-# from its own netlist (WALLAROO_BASE), and the ECO stage of eco.mk takes it from there.
+# new tile views redo every stage after them.
 
 WALLAROO_CONFIG := flow/wallaroo/config.mk
 WALLAROO_WORK := build/wallaroo_pnr
 WALLAROO_RESULTS := $(WALLAROO_WORK)/results/asap7/wallaroo/base
 WALLAROO_REPORTS := $(WALLAROO_WORK)/reports/asap7/wallaroo/base
-WALLAROO_BASE := build/wallaroo_base
 ROUTER_SETTINGS_TCL ?= tools/router_top.tcl
 WALLAROO_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(WALLAROO_CONFIG) WORK_HOME=$(CURDIR)/$(WALLAROO_WORK) $(PNR_FLOW_VARS) \
-  ROUTER_SETTINGS_TCL=$(abspath $(ROUTER_SETTINGS_TCL)) SYNTH_NETLIST_FILES=$(CURDIR)/$(WALLAROO_BASE)/synth.v
+  ROUTER_SETTINGS_TCL=$(abspath $(ROUTER_SETTINGS_TCL))
 
 # The folder of the tile's views is set in the top's configuration.
 $(eval $(shell grep '^TILE_VIEWS_DIR' $(WALLAROO_CONFIG)))
 TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS_DIR)/,tile.lef tile.gds tile_slow.lib tile_typical.lib tile_fast.lib)
 STAND_IN_VIEWS := build/wallaroo_pnr/tile_views
 
-.PHONY: tile-views floorplan-top place-top cts-top route-top final-top-base layout-top-base
+.PHONY: tile-views floorplan-top place-top cts-top route-top final-top
 
 tile-views: $(addprefix $(STAND_IN_VIEWS)/,tile.lef tile.gds tile_slow.lib tile_typical.lib tile_fast.lib)
 floorplan-top: $(WALLAROO_RESULTS)/2_floorplan.odb
 place-top: $(WALLAROO_RESULTS)/3_place.odb
 cts-top: $(WALLAROO_RESULTS)/4_cts.odb
 route-top: $(WALLAROO_RESULTS)/5_route.odb
-final-top-base: $(WALLAROO_BASE)/final.def $(WALLAROO_BASE)/final.gds $(WALLAROO_BASE)/wallaroo.png
-layout-top-base: final-top-base
+final-top: build/wallaroo/final.def build/wallaroo/final.gds build/wallaroo/wallaroo.png
 
 # Stand-in tile views
 #
@@ -67,7 +64,7 @@ CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_
 # Floorplan
 # The router's own settings for the top (ROUTER_SETTINGS_TCL, in tools/), scan flops in
 # place of the plain ones, then macros, rows and taps, the power grid and the bumps.
-WALLAROO_FLOORPLAN_INPUTS := $(WALLAROO_BASE)/synth.v constraints/wallaroo_func.sdc $(WALLAROO_CONFIG) \
+WALLAROO_FLOORPLAN_INPUTS := build/wallaroo/synth.v constraints/wallaroo_func.sdc $(WALLAROO_CONFIG) \
   $(TILE_VIEW_FILES) $(ROUTER_SETTINGS_TCL) \
   $(addprefix flow/wallaroo/,floorplan_post.tcl scan_swap.tcl macros.tcl rows.tcl pdn.tcl bumps.tcl)
 
@@ -76,7 +73,7 @@ $(STAMPS)/top_floorplan: $(WALLAROO_FLOORPLAN_INPUTS) FORCE
 
 $(WALLAROO_RESULTS)/2_floorplan.odb: $(STAMPS)/top_floorplan
 	mkdir -p $(@D)
-	cp $(WALLAROO_BASE)/synth.v $(@D)/1_2_yosys.v
+	cp build/wallaroo/synth.v $(@D)/1_2_yosys.v
 	cp constraints/wallaroo_func.sdc $(@D)/1_2_yosys.sdc
 	$(WALLAROO_FLOW) do-1_synth do-floorplan
 
@@ -127,20 +124,15 @@ WALLAROO_FINAL_INPUTS := $(STAMPS)/top_route $(addprefix flow/wallaroo/,final_rc
 $(STAMPS)/top_final: $(WALLAROO_FINAL_INPUTS) FORCE
 	$(call stamp,$(WALLAROO_FINAL_INPUTS),$(WALLAROO_FLOW) $(PNR_VERSION))
 
-$(WALLAROO_BASE)/final.def: $(STAMPS)/top_final | $(WALLAROO_RESULTS)/5_route.odb
+build/wallaroo/final.def: $(STAMPS)/top_final | $(WALLAROO_RESULTS)/5_route.odb
 	$(WALLAROO_FLOW) do-finish do-gds
 	cp $(WALLAROO_RESULTS)/6_final.def $@
 	head -12 $(WALLAROO_REPORTS)/6_final_timing.rpt
 
-$(WALLAROO_BASE)/final.gds: $(WALLAROO_BASE)/final.def
+build/wallaroo/final.gds: build/wallaroo/final.def
 	cp $(WALLAROO_RESULTS)/6_final.gds $@
 
-# $(call layout_picture,DEF,IMAGE)
-define layout_picture
-LAYOUT_DEF=$(1) LAYOUT_IMAGE=$(2) TILE_VIEWS=$(TILE_VIEWS_DIR) LAYOUT_HIDDEN="M8 M9 V7 V8" QT_QPA_PLATFORM=offscreen \
-  openroad -exit -no_init -no_splash -threads 4 flow/wallaroo/picture.tcl > $(dir $(2))picture.log 2>&1 \
-  || (tail -20 $(dir $(2))picture.log; exit 1)
-endef
-
-$(WALLAROO_BASE)/wallaroo.png: $(WALLAROO_BASE)/final.def
-	$(call layout_picture,$<,$@)
+build/wallaroo/wallaroo.png: build/wallaroo/final.def
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ TILE_VIEWS=$(TILE_VIEWS_DIR) LAYOUT_HIDDEN="M8 M9 V7 V8" QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads 4 flow/wallaroo/picture.tcl > build/wallaroo/picture.log 2>&1 \
+	  || (tail -20 build/wallaroo/picture.log; exit 1)

@@ -64,6 +64,7 @@ export MACRO_ROWS_HALO_Y = 0.27
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+export PRE_FLOORPLAN_TCL = $(WALLAROO_FLOW_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(WALLAROO_FLOW_DIR)/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(WALLAROO_FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(WALLAROO_FLOW_DIR)/rows.tcl
@@ -85,7 +86,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WALLAROO_FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(WALLAROO_FLOW_DIR)/place_report.tcl
+export POST_GLOBAL_PLACE_TCL = $(WALLAROO_FLOW_DIR)/global_place_post.tcl
 
 # Detailed placement
 export ENABLE_DPO = 1

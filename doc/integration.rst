@@ -63,12 +63,18 @@ Pins
 ====
 
 All signal pins are on M5 at the middle of the north and south edges. The north edge
-holds the 532 pins of the ray input, key port, AHB-Lite, clocks, resets and scan, which
-``flow/wallaroo/pins.tcl`` keeps within 66 um of the middle (x = 276 to 408 um). The
+holds the 532 pins of the ray input, key port, AHB-Lite, clocks, resets and scan, within
+66 um of the middle (x = 276 to 408 um). The
 south edge holds the 226 pins of the result port, kept within 40 um of the middle
 (x = 302 to 382 um). Each interface has its own region of the north group, from west to
 east: the west tiles' scan bits, the ray input, the clocks and resets with the top's own
 chains (bits 16 to 20), the key port, AHB-Lite and the east tiles' scan bits.
+
+Release 1.2 keeps every pin where release 1.0.1 placed it, so the chip's floorplan stays
+valid. The top's flow places each pin from ``flow/wallaroo/pin_places.tcl``, which
+``flow/wallaroo/pin_table.py`` wrote from release 1.0.1's routed top, and the frozen check
+of each level's sign-off compares ports, pins, pin order and outline with release 1.0.1's
+routed layouts. The tile's pins come from its own script, as before.
 
 The pins use every other M5 track (0.096 um). They keep off the tracks on which the
 top's M5 supply straps end at the core edge, so a run of pins has gaps, and its mean

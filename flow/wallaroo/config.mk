@@ -70,7 +70,9 @@ export MACRO_PLACEMENT_TCL = $(WALLAROO_FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(WALLAROO_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(WALLAROO_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(WALLAROO_FLOW_DIR)/bumps.tcl
-export IO_CONSTRAINTS = $(WALLAROO_FLOW_DIR)/pins.tcl
+# The pins stand where release 1.0.1 placed them, since the chip's floorplan rests on that
+# abstract. pin_places.tcl is generated from its routed top by pin_table.py.
+export IO_CONSTRAINTS = $(WALLAROO_FLOW_DIR)/pin_places.tcl
 
 # Bumps over M9, VDD and VSS in a checkerboard
 # Static drop is judged at the typical supply.
@@ -81,7 +83,6 @@ export PWR_NETS_VOLTAGES = VDD $(SUPPLY_VOLTAGE)
 export GND_NETS_VOLTAGES = VSS 0.0
 
 # Placement
-export PRE_IO_PLACEMENT_TCL = $(WALLAROO_FLOW_DIR)/pin_keepouts.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

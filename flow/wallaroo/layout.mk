@@ -66,7 +66,7 @@ CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_
 # place of the plain ones, then macros, rows and taps, the power grid and the bumps.
 WALLAROO_FLOORPLAN_INPUTS := build/wallaroo/synth.v constraints/wallaroo_func.sdc $(WALLAROO_CONFIG) \
   $(TILE_VIEW_FILES) $(ROUTER_SETTINGS_TCL) \
-  $(addprefix flow/wallaroo/,floorplan_pre.tcl revision_keep.tcl floorplan_post.tcl scan_swap.tcl macros.tcl rows.tcl pdn.tcl bumps.tcl)
+  $(addprefix flow/wallaroo/,floorplan_pre.tcl revision_keep.tcl floorplan_post.tcl scan_swap.tcl macros.tcl rows.tcl pdn.tcl bumps.tcl pin_places.tcl)
 
 $(STAMPS)/top_floorplan: $(WALLAROO_FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(WALLAROO_FLOORPLAN_INPUTS),$(WALLAROO_FLOW) $(PNR_VERSION))
@@ -80,7 +80,7 @@ $(WALLAROO_RESULTS)/2_floorplan.odb: $(STAMPS)/top_floorplan
 # Placement
 # A first placement for the scan chains, pins, the timed placement, repair and legalization
 WALLAROO_PLACE_INPUTS := $(STAMPS)/top_floorplan \
-  $(addprefix flow/wallaroo/,scan_stitch.tcl pin_keepouts.tcl pins.tcl global_place_post.tcl revision_pairs.tcl place_report.tcl)
+  $(addprefix flow/wallaroo/,scan_stitch.tcl global_place_post.tcl revision_pairs.tcl place_report.tcl)
 
 $(STAMPS)/top_place: $(WALLAROO_PLACE_INPUTS) FORCE
 	$(call stamp,$(WALLAROO_PLACE_INPUTS),$(WALLAROO_FLOW) $(PNR_VERSION))

@@ -8,6 +8,13 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
 
+# first placement, for locations only
+# The pins are fixed from the floorplan on, so the flow skips its own placement before them.
+if {[all_pins_placed]} {
+  global_placement -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
 proc inst_center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -6,6 +6,7 @@ include model/model.mk
 -include tools/sim.mk
 -include flow/tile/layout.mk
 -include flow/wallaroo/layout.mk
+-include flow/wallaroo/metal_eco.mk
 -include tools/check.mk
 -include flow/release/release.mk
 -include proofs/proofs.mk

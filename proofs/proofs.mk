@@ -9,6 +9,7 @@ PROOF_FAULTS := $(PROOFS)/faults
 
 .PHONY: proofs proof-scratch-reads proof-fma-timing proof-return-schedule
 .PHONY: proofs-fault proof-fault-scratch-reads proof-fault-fma-timing proof-fault-return-schedule
+.PHONY: proof-fault-far-return
 
 proofs: proof-scratch-reads proof-fma-timing proof-return-schedule
 
@@ -43,10 +44,10 @@ proof-return-schedule:
 # a counterexample against the named assertion (the scratch reads in the task of pipe 0
 # only, whose first operand port reads word 17). The scratch copy drops the beat lane of word
 # 17, which the schedule reads as a ray input, the tile copy leaves the last FMA stage
-# disabled, and the collect copy expects the beats of every pull one cycle early. A fault at
-# the far tiles alone is out of reach of the return schedule's base case, which ends 16
-# cycles after the first reset, so it would show only as a time-out.
-proofs-fault: proof-fault-scratch-reads proof-fault-fma-timing proof-fault-return-schedule
+# disabled, and the collect copies expect the beats of every pull one cycle early, or those of
+# the far tiles alone.
+proofs-fault: proof-fault-scratch-reads proof-fault-fma-timing proof-fault-return-schedule \
+  proof-fault-far-return
 
 # $(call sby_fault,NAME,SBY FILE,RTL FILE,SED EXPRESSION,ASSERTION[,TASK])
 define sby_fault
@@ -76,3 +77,7 @@ proof-fault-fma-timing:
 proof-fault-return-schedule:
 	$(call sby_fault,return_schedule,proofs/return_schedule.sby,rtl/collect.sv,\
 	  's/NEAR_LATENCY = 3;/NEAR_LATENCY = 2;/',_on_schedule)
+
+proof-fault-far-return:
+	$(call sby_fault,far_return,proofs/return_schedule.sby,rtl/collect.sv,\
+	  's/FAR_LATENCY = NEAR_LATENCY + 2;/FAR_LATENCY = NEAR_LATENCY + 1;/',_on_schedule)

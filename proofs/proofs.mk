@@ -9,7 +9,7 @@ PROOF_FAULTS := $(PROOFS)/faults
 
 .PHONY: proofs proof-scratch-reads proof-fma-timing proof-return-schedule
 .PHONY: proofs-fault proof-fault-scratch-reads proof-fault-fma-timing proof-fault-return-schedule
-.PHONY: proof-fault-far-return
+.PHONY: proof-fault-far-return proof-fault-center-valid
 
 proofs: proof-scratch-reads proof-fma-timing proof-return-schedule
 
@@ -45,9 +45,10 @@ proof-return-schedule:
 # only, whose first operand port reads word 17). The scratch copy drops the beat lane of word
 # 17, which the schedule reads as a ray input, the tile copy leaves the last FMA stage
 # disabled, and the collect copies expect the beats of every pull one cycle early, or those of
-# the far tiles alone.
+# the far tiles alone. The spine copy keeps center_ret_valid low, which is mutant 8 of the
+# top (here on both sides).
 proofs-fault: proof-fault-scratch-reads proof-fault-fma-timing proof-fault-return-schedule \
-  proof-fault-far-return
+  proof-fault-far-return proof-fault-center-valid
 
 # $(call sby_fault,NAME,SBY FILE,RTL FILE,SED EXPRESSION,ASSERTION[,TASK])
 define sby_fault
@@ -76,8 +77,12 @@ proof-fault-fma-timing:
 
 proof-fault-return-schedule:
 	$(call sby_fault,return_schedule,proofs/return_schedule.sby,rtl/collect.sv,\
-	  's/NEAR_LATENCY = 3;/NEAR_LATENCY = 2;/',_on_schedule)
+	  's/NEAR_LATENCY = 3;/NEAR_LATENCY = 2;/',sampled_after_load)
 
 proof-fault-far-return:
 	$(call sby_fault,far_return,proofs/return_schedule.sby,rtl/collect.sv,\
-	  's/FAR_LATENCY = NEAR_LATENCY + 2;/FAR_LATENCY = NEAR_LATENCY + 1;/',_on_schedule)
+	  's/FAR_LATENCY = NEAR_LATENCY + 2;/FAR_LATENCY = NEAR_LATENCY + 1;/',sampled_after_load)
+
+proof-fault-center-valid:
+	$(call sby_fault,center_valid,proofs/return_schedule.sby,rtl/spine.sv,\
+	  's/center_ret_valid <= near_ret_valid;/center_ret_valid <= 1\x27b0;/',west_on_schedule)

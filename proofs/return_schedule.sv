@@ -174,6 +174,31 @@ module return_schedule
     end
   end
 
+  // Collect samples a side's bus only where the center return register has just loaded a beat
+  // of the near bus, or the reset. Its gate then opens whether or not center_ret_valid holds it
+  // open for the cycle after, so a register that holds its last beat instead of loading the idle
+  // bus (mutant 8 of the top) gives collect the same data.
+  logic first_reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    first_reset_done <= first_reset_done | (low_cycles >= 7'd4);
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : g_sampled
+    logic center_loaded;
+
+    always_ff @(posedge clk) begin
+      center_loaded <= g_side[side].u_spine.near_ret_valid || !core_rst_n;
+    end
+
+    always @(posedge clk) begin
+      if (first_reset_done) begin
+        sampled_after_load: assert (center_loaded
+                                    || !(u_collect.second_due[side][0] || u_collect.second_due[side][1]));
+      end
+    end
+  end
+
 endmodule
 
 // Collect's return schedule: bit 0 of a side's due vector is a second beat in this cycle, bit 1

@@ -7,11 +7,12 @@
 PROOFS := build/proofs
 PROOF_FAULTS := $(PROOFS)/faults
 
-.PHONY: proofs proof-scratch-reads proof-fma-timing proof-return-schedule
+.PHONY: proofs proof-scratch-reads proof-fma-timing proof-return-schedule proof-dead-word
 .PHONY: proofs-fault proof-fault-scratch-reads proof-fault-fma-timing proof-fault-return-schedule
-.PHONY: proof-fault-far-return proof-fault-center-valid
+.PHONY: proof-fault-far-return proof-fault-center-valid proof-fault-dead-word-write
+.PHONY: proof-fault-dead-word-read proof-fault-dead-word-move
 
-proofs: proof-scratch-reads proof-fma-timing proof-return-schedule
+proofs: proof-scratch-reads proof-fma-timing proof-return-schedule proof-dead-word
 
 # $(call sby_proof,NAME,SBY FILE,WORK FOLDER)
 # The tasks of a file run side by side, each in WORK FOLDER_TASK, and every one must pass.
@@ -38,6 +39,9 @@ proof-fma-timing:
 proof-return-schedule:
 	$(call sby_proof,return schedule,proofs/return_schedule.sby,$(PROOFS)/return_schedule)
 
+proof-dead-word:
+	$(call sby_proof,dead word,proofs/dead_word.sby,$(PROOFS)/dead_word)
+
 # Faults
 #
 # Each proof runs once more on a copy of one RTL file with a planted error, and must end in
@@ -45,10 +49,14 @@ proof-return-schedule:
 # only, whose first operand port reads word 17). The scratch copy drops the beat lane of word
 # 17, which the schedule reads as a ray input, the tile copy leaves the last FMA stage
 # disabled, and the collect copies expect the beats of every pull one cycle early, or those of
-# the far tiles alone. The spine copy keeps center_ret_valid low, which is mutant 8 of the
-# top (here on both sides).
+# the far tiles alone. Two faults are mutants themselves: the spine copy keeps
+# center_ret_valid low (mutant 8 of the top, here on both sides), and the ROM copy adds the
+# write of word 12 at step 35 (mutant 27 of the tile). The other ROM copy drops the
+# determinant's write at step 36, so the stale word reaches the read of step 37, and the port
+# copy moves a result without waiting for it to complete.
 proofs-fault: proof-fault-scratch-reads proof-fault-fma-timing proof-fault-return-schedule \
-  proof-fault-far-return proof-fault-center-valid
+  proof-fault-far-return proof-fault-center-valid proof-fault-dead-word-write \
+  proof-fault-dead-word-read proof-fault-dead-word-move
 
 # $(call sby_fault,NAME,SBY FILE,RTL FILE,SED EXPRESSION,ASSERTION[,TASK])
 define sby_fault
@@ -86,3 +94,15 @@ proof-fault-far-return:
 proof-fault-center-valid:
 	$(call sby_fault,center_valid,proofs/return_schedule.sby,rtl/spine.sv,\
 	  's/center_ret_valid <= near_ret_valid;/center_ret_valid <= 1\x27b0;/',west_on_schedule)
+
+proof-fault-dead-word-write:
+	$(call sby_fault,dead_word_write,proofs/dead_word.sby,rtl/schedule_rom.sv,\
+	  's|// yd2. step 35|written_1_stage0[2] = 1\x27b1; &|',quiet_at_step,quiet)
+
+proof-fault-dead-word-read:
+	$(call sby_fault,dead_word_read,proofs/dead_word.sby,rtl/schedule_rom.sv,\
+	  '/det into word 12/{n;s/= 1\x27b1;/= 1\x27b0;/}',operand_fresh,operands)
+
+proof-fault-dead-word-move:
+	$(call sby_fault,dead_word_move,proofs/dead_word.sby,rtl/tile_port.sv,\
+	  's/assign move = complete\[move_context\] \& /assign move = /',move_reads_fresh,moves)

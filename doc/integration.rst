@@ -692,11 +692,34 @@ Verification
 ------------
 
 * Mutants survive at both levels (tile 28 of 30 and 17 of 20, top 29 of 30 and 19 of 20,
-  r13). ``make proofs`` proves the properties that argue most survivors of run r09
-  equivalent. Survivor 27 is argued by reading the schedule only, and 99 and 102 by
-  reading the RTL only. A direct proof for survivor 8 timed out and counts for nothing.
-* The return-schedule proof does not catch a far tile's latency one cycle short, since
-  its base case ends before a far tile is pulled.
+  r13). ``make proofs`` proves the properties that argue the survivors of run r09
+  equivalent, all but 99 and 102. Each proof still leaves the step from its property to
+  the mutant to reading, as r09 lists.
+* Survivor 8 of the top holds the west spine's ``center_ret_valid`` low, so the center
+  return register keeps its last beat instead of loading the idle bus. The return-schedule
+  proof shows that collect samples a side's bus only in the cycle after that register
+  loaded a beat (or during reset), when the mutant's register loads too. That collect
+  takes return data nowhere else, and reads ``ret_valid_west`` only in its assertions, is
+  read from its RTL. The mutant itself, planted in ``make proofs-fault``, breaks the
+  schedule's check on ``ret_valid``. The direct proof that the mutant equals the design
+  (2,400 s, no result) was not repeated.
+* Survivor 27 of the tile also writes pipe 1's result into word 12, the determinant, at
+  step 35. The dead-word proof shows that no operand port, move or determinant flag reads
+  that word between this write and the determinant's own at step 36, and fails on the
+  mutant, which ``make proofs-fault`` plants. Its check on moves takes three invariants of
+  the tile as given, each proved in a task of its own: a ray's first beat goes only into a
+  context that holds no ray and is not finishing one, a stale word belongs to an active
+  context, and no context is active while its result waits to move.
+* Survivors 99 and 102 of the top are still argued by reading the RTL only. Mutant 99
+  clocks feeder stage 6 on every advance, so a bubble overwrites the stage's registers,
+  and 102 leaves entry 0 of the ray buffer out of the loads during reset, so that the
+  feeder's stages load its old ray instead of the port's input while the reset lasts.
+  Each changes only values that no logic uses before a ray or key write replaces them,
+  but the reset's own loads carry some of them on through the feeder, dispatch and the
+  spine into the tiles. That a tile's scratch words are read only after a write since the
+  reset is proved (scratch reads), and the rest is read from the RTL. A proof needs the
+  design and the mutant side by side across that path, which no harness here has, and no
+  test can show a mutant that changes no port.
 * The testbench's latency figure covers the near tiles only (91 cycles). The far tiles'
   95 cycles come from a probe run that is not part of the testbench.
 * No testbench check holds each tile position's context turnaround to 80 cycles.

@@ -147,3 +147,41 @@ What is still argued by reading
 A direct proof that mutant 8 equals the design timed out after 2,400 s and counts for
 nothing. The copy-spacing bound of 6 hclk cycles in the handshake run is one cycle above
 what the mutant gives at one clock phase.
+
+Corrections
+-----------
+
+The three draws with survivors were repeated on the sources of 483d59b (``signoff run
+CONFIG --only mutants``, with ``--seed 2`` for the second draw of the top). They gave the
+same scores and survivors as the After column. Since 5148bf5 the ECO of release 1.1 has
+changed ``counters.sv``, ``regs.sv`` and ``wallaroo.sv``, which no proof reads. The
+sign-off command names each change of the four survivors that the proofs did not cover:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Draw
+     - Change
+   * - 8
+     - top, seed 1
+     - ``spine.sv`` line 74: the west spine's ``center_ret_valid`` is never set (the
+       value of its reset ``if`` stuck at 0)
+   * - 27
+     - tile, seed 1
+     - ``schedule_rom.sv`` line 621: slot bit 1 stuck at 0 in the compare with step 33
+       that drives ``written_1_stage0``, so step 35 also writes word 12
+   * - 99
+     - top, seed 2
+     - ``feeder.sv`` line 284: ``incoming_ray[n] || incoming_write[n]`` stuck at 1 for
+       stage 6 (as the mutated netlist shows), which then loads on every advance
+   * - 102
+     - top, seed 2
+     - ``ingress.sv`` line 137: the reset input of ray entry 0's clock gate stuck at 0
+
+Two statements above are loose. Mutant 8 is no register that loads only during reset. It
+holds a valid flag low, so that the center return register keeps its last beat. Mutant
+102's entry reaches more than logic that checks for a ray: its instance field drives the
+descriptor macro's address while no ray waits, and the feeder's stages load its ray
+during reset. Survivors 8 and 27 and the far tiles' latency were later covered by proofs
+(*Wallaroo-ITU integration notes*, section Known weaknesses).

@@ -29,6 +29,7 @@ module wallaroo_tb;
   localparam logic [31:0] CONTROL_DEFAULT = 32'h0000_0003;
 
   // limits of the specification
+  localparam int TILES = 8;
   localparam int LATENCY_LIMIT = 120;
   localparam real INTERVAL_LIMIT = 5.0;
   localparam real MIXED_INTERVAL_LIMIT = 5.1;
@@ -391,6 +392,9 @@ module wallaroo_tb;
   int unsigned count_stalls = 0;
   int unsigned count_stalls_after_ready = 0;
   int unsigned rays_total = 0;
+
+  // Dispatch sends the n-th ray after a core reset to tile position n mod 8.
+  int unsigned rays_since_reset = 0;
   int unsigned results_total = 0;
 
   // Event counts of every clk cycle, raw: a clear subtracts what the counters held before it from the
@@ -523,6 +527,7 @@ module wallaroo_tb;
       if (head.mark) marked_ray_cycle = cycle;
       head_loaded = 0;
       rays_total++;
+      rays_since_reset++;
       if (counting) count_rays++;
     end
     if (key_taken) begin
@@ -594,6 +599,7 @@ module wallaroo_tb;
       /* verilator unroll_disable */
       for (int k = 0; k < MODELLED; k++) removed[k] = 0;
       clears_taken = 0;
+      rays_since_reset = 0;
       core_judged = 1;
       core_flushes++;
     end
@@ -776,6 +782,15 @@ module wallaroo_tb;
       if (segment_rays(s) > segment_rays(best)) best = s;
     end
     return best;
+  endfunction
+
+  // tile positions in dispatch order
+  function automatic int next_position();
+    return int'(rays_since_reset % TILES);
+  endfunction
+
+  function automatic string position_name(input int position);
+    return $sformatf("%s%0d", position % 2 ? "e" : "w", position / 2);
   endfunction
 
   // A write that restores what a memory already holds changes no result but still clears bypass slots.
@@ -1199,6 +1214,7 @@ module wallaroo_tb;
 
   task automatic run_workload();
     int first_ray;
+    int worst;
     int count;
     int first;
     int last;
@@ -1213,14 +1229,23 @@ module wallaroo_tb;
     wait_drained("workload keys", 4000);
     clk_cycles(20);
 
-    // one ray alone
-    queue_op(first_ray, 0, 0);
-    wait_drained("workload single ray", 2000);
-    $display("FIGURE latency_cycles %0d", last_latency);
-    if (last_latency > LATENCY_LIMIT) begin
-      fail($sformatf("latency %0d cycles, the limit is %0d", last_latency, LATENCY_LIMIT));
+    // one ray alone to each tile position in turn
+    worst = 0;
+    /* verilator unroll_disable */
+    for (int position = 0; position < TILES; position++) begin
+      if (next_position() != position) fail($sformatf("bench: single ray meant for %s goes to %s",
+                                                      position_name(position), position_name(next_position())));
+      queue_op(first_ray, 0, 0);
+      wait_drained("workload single ray", 2000);
+      $display("FIGURE latency_%s_cycles %0d", position_name(position), last_latency);
+      if (last_latency > LATENCY_LIMIT) begin
+        fail($sformatf("latency %0d cycles to %s, the limit is %0d", last_latency, position_name(position),
+                       LATENCY_LIMIT));
+      end
+      if (last_latency > worst) worst = int'(last_latency);
+      clk_cycles(10);
     end
-    clk_cycles(10);
+    $display("FIGURE latency_cycles %0d", worst);
 
     // sustained stream with the result port always ready
     result_cycles.delete();

@@ -31,6 +31,9 @@ module wallaroo_tb;
   // limits of the specification
   localparam int TILES = 8;
   localparam int LATENCY_LIMIT = 120;
+  localparam int TURNAROUND_LIMIT = 80;
+  localparam int TILE_INTERVAL = 40;
+  localparam int DISPATCH_CYCLES = 4;
   localparam real INTERVAL_LIMIT = 5.0;
   localparam real MIXED_INTERVAL_LIMIT = 5.1;
 
@@ -446,6 +449,8 @@ module wallaroo_tb;
   longint last_latency = 0;
   bit record_results = 0;
   longint result_cycles [$];
+  bit record_inputs = 0;
+  longint input_cycles [$];
   longint watchdog_cycles = 200000;
 
   function automatic logic [255:0] random_bits();
@@ -526,6 +531,7 @@ module wallaroo_tb;
       expects.push_back(entry);
       if (head.mark) marked_ray_cycle = cycle;
       head_loaded = 0;
+      if (record_inputs) input_cycles.push_back(cycle);
       rays_total++;
       rays_since_reset++;
       if (counting) count_rays++;
@@ -1525,6 +1531,8 @@ module wallaroo_tb;
     int spacing [8];
     int used;
     int pick;
+    int turnaround;
+    int worst;
 
     load_scenario("basic");
     play(0, op_total, 90, 4, 0);
@@ -1565,6 +1573,76 @@ module wallaroo_tb;
     end
     wait_drained("tiles", 20000);
     check_counters("tiles", 1, -1);
+
+    // context turnaround at every position
+    worst = 0;
+    /* verilator unroll_disable */
+    for (int position = 0; position < TILES; position++) begin
+      turnaround_burst(pool, position, turnaround);
+      if (turnaround > worst) worst = turnaround;
+    end
+    $display("FIGURE turnaround_cycles %0d", worst);
+    check_counters("tiles turnaround", 1, -1);
+  endtask
+
+  // Context turnaround of one tile position: from the first beat of a ray into a context to the first
+  // beat of the next ray into the same context. A burst after a drain starts at the position, so its
+  // first ray finds the tile idle. The 2 x 8 - 1 rays behind it leave dispatch every four cycles, and
+  // the seventeenth waits for the first one's credit. By then ingress and the feeder are full, so each
+  // dispatch lets exactly one ray in at the port, and the first gap of more than four cycles between
+  // input handshakes is the wait. The burst is five rounds long because ingress and the feeder hold
+  // fourteen rays, and the port must still have rays to offer when the seventeenth leaves.
+  task automatic turnaround_burst(input int pool, input int position, output int turnaround);
+    int refill;
+    int first_full;
+    longint gap;
+
+    turnaround = -1;
+    wait_drained("turnaround", 4000);
+    clk_cycles(20);
+    while (next_position() != position) begin
+      queue_ray(segment_ray(pool, 0), 0);
+      wait_drained("turnaround", 2000);
+    end
+    input_cycles.delete();
+    result_cycles.delete();
+    record_inputs = 1;
+    record_results = 1;
+    /* verilator unroll_disable */
+    for (int n = 0; n < 5 * TILES + 1; n++) queue_ray(segment_ray(pool, n), 0);
+    wait_drained("turnaround burst", 4000);
+    record_inputs = 0;
+    record_results = 0;
+
+    refill = 2 * TILES;
+    first_full = -1;
+    /* verilator unroll_disable */
+    for (int n = 1; n < input_cycles.size() && turnaround < 0; n++) begin
+      gap = input_cycles[n] - input_cycles[n - 1];
+      if (gap == DISPATCH_CYCLES && first_full < 0) first_full = n;
+      if (gap > DISPATCH_CYCLES && first_full >= 0) turnaround = int'(gap) + (refill - 1) * DISPATCH_CYCLES;
+    end
+    if (first_full < 0 || turnaround < 0) begin
+      fail($sformatf("bench: the turnaround burst at %s never backed up to dispatch", position_name(position)));
+      return;
+    end
+    if (result_cycles.size() != 5 * TILES + 1) begin
+      fail($sformatf("bench: turnaround burst at %s gave %0d results", position_name(position), result_cycles.size()));
+      return;
+    end
+    $display("FIGURE turnaround_%s_cycles %0d", position_name(position), turnaround);
+    if (turnaround > TURNAROUND_LIMIT) begin
+      fail($sformatf("context turnaround %0d cycles at %s, the budget is %0d", turnaround, position_name(position),
+                     TURNAROUND_LIMIT));
+    end
+
+    // the refill starts two intervals after the first ray, with the other context between them
+    if (result_cycles[TILES] - result_cycles[0] != TILE_INTERVAL ||
+        result_cycles[refill] - result_cycles[0] != 2 * TILE_INTERVAL) begin
+      fail($sformatf("at %s the second and third ray came out %0d and %0d cycles after the first, expected %0d and %0d",
+                     position_name(position), result_cycles[TILES] - result_cycles[0],
+                     result_cycles[refill] - result_cycles[0], TILE_INTERVAL, 2 * TILE_INTERVAL));
+    end
   endtask
 
   task automatic run_ahb();

@@ -418,12 +418,137 @@ module wallaroo_tb;
     endcase
   endfunction
 
-  // A ray taken before a clear can still hit a bypass slot after it, from the ingress buffer or any
-  // feeder stage up to the keyframe read.
-  localparam int HIT_STAGES = 12;
+  // ---------------------------------------------------------------------------
+  // Bypass slots as the bench can know them
+  //
+  // The model replays the two slots item by item in acceptance order. That is exact for an item that
+  // enters an empty feeder, because every fill of the items before it has landed by the time it looks
+  // up, and nothing stalls while at most eight rays are in flight. Such a ray hits at a fixed cycle after
+  // its input handshake. Any closer item leaves the slots unknown until the next core reset or until the
+  // bench rewrites every descriptor that they might hold, and its own hit is only possible. A pair is
+  // known by the ray's time, since two rays of one instance with the same time read the same keyframes.
+  localparam int SPACED_GAP = 16;
+  localparam int SPACED_IN_FLIGHT = 8;
+  localparam int HIT_DELAY = 10;
+  localparam int PAIR_NONE = 0;
+  localparam int PAIR_READY = 1;
+  localparam int PAIR_MAYBE = 2;
 
-  function automatic int unsigned hits_in_flight();
-    return clears_taken > 0 ? HIT_STAGES : 0;
+  bit slots_known = 1;
+  bit slot_held [2];
+  logic [7:0] slot_owner [2];
+  int slot_pair [2];
+  logic [31:0] slot_time [2];
+  int least_recent = 0;
+  bit slot_suspects [256];
+  longint last_item_cycle = -1000;
+
+  // BYPASS_EN and COUNT_EN as the core sees them, and the windows in which either may be changing
+  localparam int SWITCH_MARGIN = 4;
+  bit bypass_core = 1;
+  bit pending_switch = 0;
+  longint switch_cycle = 0;
+  logic [1:0] switch_value;
+  longint unsure_until = -1000;
+  logic [1:0] control_written = CONTROL_DEFAULT[1:0];
+
+  // one entry per ray since the last core reset whose keyframe read could have hit
+  typedef struct {
+    longint earliest;
+    longint latest;
+    bit possible;
+    bit sure;
+    bit enabled;
+    bit enable_unsure;
+  } hit_t;
+
+  hit_t hit_candidates [$];
+  int hit_order [$];
+  longint hit_clear_cycle = -1;
+
+  function automatic void reset_slots();
+    slots_known = 1;
+    slot_held = '{0, 0};
+    least_recent = 0;
+    /* verilator unroll_disable */
+    foreach (slot_suspects[i]) slot_suspects[i] = 0;
+  endfunction
+
+  // a change of BYPASS_EN or COUNT_EN makes every hit still in flight around it uncertain
+  function automatic void enables_unsure(input longint from);
+    /* verilator unroll_disable */
+    for (int i = hit_candidates.size() - 1; i >= 0; i--) begin
+      if (hit_candidates[i].latest >= 0 && hit_candidates[i].latest < from - SWITCH_MARGIN) break;
+      hit_candidates[i].enable_unsure = 1;
+    end
+  endfunction
+
+  // Returns 0 for a miss, 1 for a possible hit and 2 for a certain one, and updates the slots.
+  function automatic int slot_ray(input logic [7:0] instance_slot, input logic [31:0] time_value, input bit spaced);
+    int held;
+    int outcome;
+    slot_suspects[instance_slot] = 1;
+    if (!spaced) slots_known = 0;
+    if (!slots_known) return 1;
+    held = -1;
+    /* verilator unroll_disable */
+    for (int s = 0; s < 2; s++) if (slot_held[s] && slot_owner[s] == instance_slot) held = s;
+    if (held < 0) begin
+      held = least_recent;
+      least_recent = 1 - least_recent;
+      slot_held[held] = 1;
+      slot_owner[held] = instance_slot;
+      slot_pair[held] = PAIR_NONE;
+    end
+    outcome = 0;
+    if (slot_pair[held] == PAIR_READY && slot_time[held] == time_value) outcome = 2;
+    else if (slot_pair[held] != PAIR_NONE) outcome = 1;
+    slot_pair[held] = PAIR_READY;
+    slot_time[held] = time_value;
+    return outcome;
+  endfunction
+
+  // A descriptor write empties the slot of its instance. A keyframe write may or may not meet a pair,
+  // since the bench does not know which keyframes a ray read.
+  function automatic void slot_key(input logic [10:0] address, input bit spaced);
+    if (!spaced) slots_known = 0;
+    if (!slots_known) return;
+    /* verilator unroll_disable */
+    for (int s = 0; s < 2; s++) begin
+      if (address[10:9] == 2'd3 && slot_held[s] && slot_owner[s] == address[7:0]) slot_held[s] = 0;
+      else if (address[10:9] != 2'd3 && slot_held[s] && slot_pair[s] == PAIR_READY) slot_pair[s] = PAIR_MAYBE;
+    end
+  endfunction
+
+  function automatic void hit_ray(input logic [255:0] ray, input bit spaced);
+    hit_t entry;
+    int outcome;
+    outcome = slot_ray(ray[231:224], ray[223:192], spaced);
+    entry.earliest = cycle + HIT_DELAY;
+    entry.latest = spaced ? cycle + HIT_DELAY : -1;
+    entry.possible = (outcome != 0);
+    entry.sure = (outcome == 2);
+    entry.enabled = bypass_core && counting;
+    entry.enable_unsure = pending_switch || cycle <= unsure_until + SWITCH_MARGIN;
+    hit_order.push_back(hit_candidates.size());
+    hit_candidates.push_back(entry);
+  endfunction
+
+  // BYPASS_HITS that a copy read in clk cycle read_cycle may hold, with the last clear first counting
+  // events of cycle from (-1: no clear since the core reset)
+  function automatic void hit_bounds(input longint from, input longint read_cycle, output int unsigned lower,
+                                     output int unsigned upper);
+    longint latest;
+    lower = 0;
+    upper = 0;
+    /* verilator unroll_disable */
+    foreach (hit_candidates[i]) begin
+      latest = hit_candidates[i].latest < 0 ? read_cycle : hit_candidates[i].latest;
+      if (hit_candidates[i].possible && (hit_candidates[i].enabled || hit_candidates[i].enable_unsure) &&
+          latest >= from && hit_candidates[i].earliest <= read_cycle) upper++;
+      if (hit_candidates[i].sure && hit_candidates[i].enabled && !hit_candidates[i].enable_unsure &&
+          hit_candidates[i].earliest >= from && latest <= read_cycle - COPY_AGE_MAX) lower++;
+    end
   endfunction
 
   function automatic void set_model_count(input int index, input int unsigned value);
@@ -492,6 +617,11 @@ module wallaroo_tb;
     int index;
 
     cycle = cycle + 1;
+    if (pending_switch && cycle >= switch_cycle) begin
+      bypass_core = switch_value[0];
+      counting = switch_value[1];
+      pending_switch = 0;
+    end
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_cycles));
       $display("BENCH FAIL");
@@ -530,6 +660,8 @@ module wallaroo_tb;
       entry.accepted = cycle;
       expects.push_back(entry);
       if (head.mark) marked_ray_cycle = cycle;
+      hit_ray(head.ray, cycle - last_item_cycle >= SPACED_GAP && expects.size() <= SPACED_IN_FLIGHT);
+      last_item_cycle = cycle;
       head_loaded = 0;
       if (record_inputs) input_cycles.push_back(cycle);
       rays_total++;
@@ -544,6 +676,8 @@ module wallaroo_tb;
       shadow_accepted[index] = cycle;
       if (head.mark) marked_delays.push_back(int'(cycle - marked_ray_cycle));
       if (ray_taken) pairs_together++;
+      slot_key(head.address, !ray_taken && cycle - last_item_cycle >= SPACED_GAP);
+      last_item_cycle = cycle;
       head_loaded = 0;
       if (counting) count_keys++;
     end
@@ -561,6 +695,8 @@ module wallaroo_tb;
         fail($sformatf("result with tag %06h came out with no ray in flight", result_data[215:192]));
       end else begin
         entry = expects.pop_front();
+        index = hit_order.pop_front();
+        if (hit_candidates[index].latest < 0) hit_candidates[index].latest = cycle;
         if (result_data !== entry.expected) report_result(entry, result_data);
         last_latency = cycle - longint'(entry.accepted);
         if (record_results) result_cycles.push_back(cycle);
@@ -606,6 +742,10 @@ module wallaroo_tb;
       for (int k = 0; k < MODELLED; k++) removed[k] = 0;
       clears_taken = 0;
       rays_since_reset = 0;
+      reset_slots();
+      hit_candidates.delete();
+      hit_order.delete();
+      hit_clear_cycle = -1;
       core_judged = 1;
       core_flushes++;
     end
@@ -933,6 +1073,16 @@ module wallaroo_tb;
         end
       end
     end
+    if (!error && data_phase.write && data_phase.address == ADDR_CONTROL) begin
+      pending_switch = 1;
+      switch_cycle = cycle + CLEAR_FIRST_EVENT;
+      switch_value = data_phase.wdata[1:0];
+      if (data_phase.wdata[1:0] != control_written) begin
+        enables_unsure(cycle);
+        if (switch_cycle > unsure_until) unsure_until = switch_cycle;
+      end
+      control_written = data_phase.wdata[1:0];
+    end
     response.aborted = 1'b0;
     response.error = error;
     response.rdata = ahb_hrdata;
@@ -961,6 +1111,13 @@ module wallaroo_tb;
         drive_address(1'b0, address_phase);
         fabric_judged = 1;
         fabric_flushes++;
+        // CONTROL returns to 0x3, which the core sees some cycles after the reset ends
+        if (control_written != CONTROL_DEFAULT[1:0]) begin
+          enables_unsure(cycle - 8);
+          unsure_until = cycle + 4 * fabric_reset_length + 16;
+        end
+        control_written = CONTROL_DEFAULT[1:0];
+        bypass_core = 1;
       end
       if (fabric_low_edges == fabric_reset_length) begin
         // the first transfer after the reset is offered in the cycle in which hresetn rises
@@ -1112,7 +1269,6 @@ module wallaroo_tb;
 
   task automatic set_control(input logic [31:0] value);
     ahb_write(ADDR_CONTROL, value, EXPECT_OKAY);
-    counting = value[1];
     hclk_cycles(8);
   endtask
 
@@ -1131,6 +1287,8 @@ module wallaroo_tb;
     logic [31:0] singular;
     logic [31:0] stalls;
     logic [31:0] hits;
+    int unsigned hits_lower;
+    int unsigned hits_upper;
     addresses = '{ADDR_RAYS_IN, ADDR_RESULTS_OUT, ADDR_KEY_WRITES, ADDR_SINGULAR, ADDR_STALL_CYCLES, ADDR_BYPASS_HITS};
     clk_cycles(40);
     hclk_cycles(12);
@@ -1144,19 +1302,63 @@ module wallaroo_tb;
     singular = ahb_responses[3].rdata;
     stalls = ahb_responses[4].rdata;
     hits = ahb_responses[5].rdata;
+    hit_bounds(hit_clear_cycle, longint'(ahb_responses[5].cycle_then), hits_lower, hits_upper);
+    if (hits_expected >= 0) begin
+      hits_lower = int'(hits_expected);
+      hits_upper = int'(hits_expected);
+    end
     if (rays != count_rays || results != count_results || keys != count_keys || singular != count_singular ||
         (stalls_exact && stalls != count_stalls) ||
         (!stalls_exact && (stalls < count_stalls_after_ready || stalls > count_stalls)) ||
-        (hits_expected >= 0 && hits != hits_expected) || hits > rays + hits_in_flight()) begin
+        hits < hits_lower || hits > hits_upper) begin
       fail({$sformatf("%s: RAYS_IN %0d, RESULTS_OUT %0d, KEY_WRITES %0d, SINGULAR %0d, STALL_CYCLES %0d, BYPASS_HITS %0d",
                       label, rays, results, keys, singular, stalls, hits),
-            $sformatf("; expected %0d, %0d, %0d, %0d, %0d to %0d, and %0d (-1: at most RAYS_IN)", count_rays,
-                      count_results, count_keys, count_singular, stalls_exact ? count_stalls : count_stalls_after_ready,
-                      count_stalls, hits_expected)});
+            $sformatf("; expected %0d, %0d, %0d, %0d, %0d to %0d, and %0d to %0d", count_rays, count_results,
+                      count_keys, count_singular, stalls_exact ? count_stalls : count_stalls_after_ready, count_stalls,
+                      hits_lower, hits_upper)});
     end
-    note($sformatf("%s: counters rays %0d, results %0d, keys %0d, singular %0d, stalls %0d, hits %0d", label,
-                   count_rays, count_results, count_keys, count_singular, count_stalls, hits));
+    note($sformatf("%s: counters rays %0d, results %0d, keys %0d, singular %0d, stalls %0d, hits %0d (%0d to %0d)",
+                   label, count_rays, count_results, count_keys, count_singular, count_stalls, hits, hits_lower,
+                   hits_upper));
   endtask
+
+  // Every descriptor that the slots might hold is written again with what it holds, spaced out, which
+  // leaves both slots empty and the model exact again.
+  task automatic flush_slots();
+    int index;
+    bit complete;
+    complete = 1;
+    wait_drained("slot flush", 4000);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 256; i++) begin
+      if (slot_suspects[i]) begin
+        index = key_index({2'b11, 1'b0, 8'(i)});
+        if (shadow_known[index]) queue_key(11'(index), shadow_data[index], SPACED_GAP, 0);
+        else complete = 0;
+      end
+    end
+    wait_drained("slot flush", 20000);
+    clk_cycles(SPACED_GAP);
+    // with both slots empty it no longer matters which one is the least recent
+    if (complete) reset_slots();
+  endtask
+
+  // fails where the model is not exact although the traffic was chosen to make it so
+  task automatic expect_exact_hits(input string label);
+    int unsigned lower;
+    int unsigned upper;
+    clk_cycles(COPY_AGE_MAX);
+    hit_bounds(hit_clear_cycle, cycle, lower, upper);
+    if (!slots_known || lower != upper) fail($sformatf("bench: %s: the hit model gives %0d to %0d", label, lower, upper));
+  endtask
+
+  // the last read, of BYPASS_HITS, against the model
+  function automatic void check_hits_value(input logic [31:0] value, input string label);
+    int unsigned lower;
+    int unsigned upper;
+    hit_bounds(hit_clear_cycle, longint'(ahb_responses[0].cycle_then), lower, upper);
+    if (value < lower || value > upper) fail($sformatf("%s: BYPASS_HITS %0d, expected %0d to %0d", label, value, lower, upper));
+  endfunction
 
   // The slot of the ray is cleared by rewriting its descriptor, then the ray is sent again and again with
   // room for each fill to land: the first is a miss and every later one a keyframe hit.
@@ -1169,9 +1371,10 @@ module wallaroo_tb;
       fail($sformatf("bypass probe: descriptor of slot %0d unknown", index & 255));
       return;
     end
-    wait_drained("bypass probe", 2000);
+    flush_slots();
     clk_cycles(30);
     read_register(ADDR_BYPASS_HITS, earlier);
+    check_hits_value(earlier, "bypass probe, before");
     queue_key(11'(index), shadow_data[index], 0, 0);
     /* verilator unroll_disable */
     for (int n = 0; n < repeats; n++) queue_ray(number, 24);
@@ -1179,6 +1382,8 @@ module wallaroo_tb;
     clk_cycles(40);
     hclk_cycles(12);
     read_register(ADDR_BYPASS_HITS, later);
+    check_hits_value(later, "bypass probe, after");
+    if (!slots_known) fail("bench: the bypass probe left the slot model unknown");
     if (later - earlier != (enabled ? repeats - 1 : 0)) begin
       fail($sformatf("bypass probe with BYPASS_EN %0d: %0d hits for %0d spaced repeats of %s ray %0d, expected %0d",
                      enabled, later - earlier, repeats, scenario_name, number, enabled ? repeats - 1 : 0));
@@ -2109,7 +2314,7 @@ module wallaroo_tb;
     endcase
   endfunction
 
-  // model index of each counter register, -1 for BYPASS_HITS, which the bench does not model
+  // model index of each counter register, -1 for BYPASS_HITS, which has a model of its own
   function automatic int counter_model(input int index);
     case (index % 6)
       0: return 0;
@@ -2147,6 +2352,7 @@ module wallaroo_tb;
       removed[k] = cleared;
       if (raw_count(k, write_cycle + CLEAR_FIRST_EVENT) != cleared) events_at_clear[k]++;
     end
+    hit_clear_cycle = write_cycle + CLEAR_FIRST_EVENT;
     clears_taken++;
   endfunction
 
@@ -2160,6 +2366,16 @@ module wallaroo_tb;
   endtask
 
   // The values read against the model, with the clear of write_cycle applied when write_cycle >= 0
+  // BYPASS_HITS as read by read_counters, against the model with the clear of write_cycle applied when
+  // write_cycle >= 0
+  function automatic bit hits_agree(input longint write_cycle);
+    int unsigned lower;
+    int unsigned upper;
+    hit_bounds(write_cycle >= 0 ? write_cycle + CLEAR_FIRST_EVENT : hit_clear_cycle,
+               longint'(ahb_responses[3].cycle_then), lower, upper);
+    return counter_values[3] >= lower && counter_values[3] <= upper;
+  endfunction
+
   function automatic bit counters_agree(input longint write_cycle, input bit stalls_exact);
     int unsigned expected [MODELLED];
     /* verilator unroll_disable */
@@ -2168,7 +2384,7 @@ module wallaroo_tb;
       if (write_cycle >= 0) expected[k] = counted_since(k, write_cycle, cycle);
     end
     return counter_values[0] == expected[0] && counter_values[1] == expected[1] && counter_values[2] == expected[2] &&
-           counter_values[4] == expected[3] && counter_values[3] <= counter_values[0] + hits_in_flight() &&
+           counter_values[4] == expected[3] && hits_agree(write_cycle) &&
            (stalls_exact ? counter_values[5] == expected[4]
                          : (counter_values[5] >= expected[5] && counter_values[5] <= expected[4]));
   endfunction
@@ -2180,7 +2396,10 @@ module wallaroo_tb;
   endfunction
 
   // One or two COUNT_CLEAR writes in consecutive transfers, the first optionally in the first cycle after
-  // a fabric reset, then a read in every hclk cycle: of RAYS_IN alone, or of each counter in turn.
+  // a fabric reset, then a read in every hclk cycle: of RAYS_IN alone, or of each counter in turn. With
+  // follow_control set, a CONTROL write without the clear comes right after the clears.
+  int follow_control = -1;
+
   task automatic clear_and_poll(input logic [31:0] control, input int writes, input int polls, input bit rays_only,
                                 input bit fabric_reset_first, input string label);
     transfer_t t;
@@ -2198,11 +2417,14 @@ module wallaroo_tb;
       t.allow_waits = fabric_reset_first && w == 0;
       ahb_push(t);
     end
+    if (follow_control >= 0) ahb_push(ahb_transfer(ADDR_CONTROL, 1'b1, 32'(follow_control), EXPECT_OKAY));
     /* verilator unroll_disable */
     for (int n = 0; n < polls; n++) ahb_push(ahb_transfer(rays_only ? ADDR_RAYS_IN : counter_address(n), 1'b0, 32'h0,
                                                          EXPECT_OKAY));
     ahb_wait(label);
-    if (ahb_responses.size() != writes + polls) fail($sformatf("%s: %0d responses", label, ahb_responses.size()));
+    if (ahb_responses.size() != writes + int'(follow_control >= 0) + polls) begin
+      fail($sformatf("%s: %0d responses", label, ahb_responses.size()));
+    end
     if (writes == 2 && ahb_responses[1].hcycle_then != ahb_responses[0].hcycle_then + 1) begin
       fail($sformatf("%s: the two writes were not in consecutive transfers", label));
     end
@@ -2262,13 +2484,17 @@ module wallaroo_tb;
     write_cycle = longint'(ahb_responses[last].cycle_then);
     /* verilator unroll_disable */
     for (int n = 0; n < BUSY_POLLS; n++) begin
-      p = writes + n;
+      p = writes + int'(follow_control >= 0) + n;
       model = counter_model(n);
       read_cycle = longint'(ahb_responses[p].cycle_then);
       if (ahb_responses[p].waits != 0) fail($sformatf("%s: a read took a wait state", label));
-      if (model >= 0 && since_write(last, p) >= CLEAR_BOUND) begin
-        upper = counted_since(model, write_cycle, read_cycle);
-        lower = counted_since(model, write_cycle, read_cycle - COPY_AGE_MAX);
+      if (since_write(last, p) >= CLEAR_BOUND) begin
+        if (model >= 0) begin
+          upper = counted_since(model, write_cycle, read_cycle);
+          lower = counted_since(model, write_cycle, read_cycle - COPY_AGE_MAX);
+        end else begin
+          hit_bounds(write_cycle + CLEAR_FIRST_EVENT, read_cycle, lower, upper);
+        end
         if (ahb_responses[p].rdata > upper || ahb_responses[p].rdata < lower) begin
           fail($sformatf("%s: %03h read %0d %0d hclk cycles after the clear, expected %0d to %0d", label,
                          counter_address(n), ahb_responses[p].rdata, since_write(last, p), lower, upper));
@@ -2376,6 +2602,55 @@ module wallaroo_tb;
     queue_traffic(pool, 30, 1);
     wait_drained("counting again", 20000);
     check_counters("counting again after the clear", 1, -1);
+
+    // A clear and a change of COUNT_EN in one write: the counters restart from the clear and count as the
+    // new COUNT_EN says from the clear's own cycle on. Clear and stop leaves every counter at 0.
+    queue_traffic(pool, 60, 0);
+    clk_cycles(80);
+    busy_clear(32'h1, 1, 0, "clear and stop");
+    wait_drained("clear and stop", 20000);
+    check_counters("clear and stop", 1, 0);
+    queue_traffic(pool, 60, 0);
+    clk_cycles(80);
+    busy_clear(CONTROL_DEFAULT, 1, 0, "clear and start");
+    wait_drained("clear and start", 20000);
+    check_counters("clear and start", 1, -1);
+    quiet_clear(32'h1, 1, 0, "quiet clear and stop");
+    queue_traffic(pool, 20, 0);
+    wait_drained("stopped after a quiet clear", 20000);
+    check_counters("stopped after a quiet clear", 1, 0);
+    set_control(CONTROL_DEFAULT);
+
+    // CONTROL written again while a clear is on its way: the clear still takes place, and the second
+    // write's COUNT_EN applies two clk cycles after the clear
+    queue_traffic(pool, 60, 0);
+    clk_cycles(80);
+    follow_control = 32'h1;
+    busy_clear(CONTROL_DEFAULT, 1, 0, "clear, then COUNT_EN off");
+    follow_control = -1;
+    wait_drained("clear, then COUNT_EN off", 20000);
+    check_counters("clear, then COUNT_EN off", 1, -1);
+    set_control(CONTROL_DEFAULT);
+
+    // BYPASS_HITS exactly, from spaced repeats of one ray, which hit from the second on: across a quiet
+    // clear, which leaves the slots alone, and with a clear among the hits
+    flush_slots();
+    /* verilator unroll_disable */
+    for (int n = 0; n < 6; n++) queue_ray(segment_ray(pool, 0), SPACED_GAP);
+    wait_drained("spaced hits", 4000);
+    quiet_clear(CONTROL_DEFAULT, 1, 0, "quiet clear after spaced hits");
+    /* verilator unroll_disable */
+    for (int n = 0; n < 6; n++) queue_ray(segment_ray(pool, 0), SPACED_GAP);
+    wait_drained("spaced hits after a clear", 4000);
+    expect_exact_hits("spaced hits after a clear");
+    check_counters("spaced hits after a clear", 1, 6);
+    /* verilator unroll_disable */
+    for (int n = 0; n < 12; n++) queue_ray(segment_ray(pool, 0), SPACED_GAP);
+    clk_cycles(100);
+    busy_clear(CONTROL_DEFAULT, 1, 0, "clear among spaced hits");
+    wait_drained("clear among spaced hits", 4000);
+    expect_exact_hits("clear among spaced hits");
+    check_counters("clear among spaced hits", 1, -1);
     covered = clears_taken;
     note($sformatf("%0d clears taken", covered));
   endtask

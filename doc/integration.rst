@@ -697,17 +697,23 @@ Verification
   reading the RTL only. A direct proof for survivor 8 timed out and counts for nothing.
 * The return-schedule proof does not catch a far tile's latency one cycle short, since
   its base case ends before a far tile is pulled.
-* The testbench's latency figure covers the near tiles only (91 cycles). The far tiles'
-  95 cycles come from a probe run that is not part of the testbench.
-* No testbench check holds each tile position's context turnaround to 80 cycles.
+* The context turnaround is measured from the ports, through the gap that the wait for a
+  credit leaves between input handshakes. The far tiles take 75 cycles, two more than the
+  specification's derivation, so they have 5 cycles to spare against 80, not 7.
 * The COUNT_CLEAR runs check that an event in the ``clk`` cycle of the clear is counted
   after it. The simulator has no metastability, so the runs see the synchronizer take the
   toggle at a fixed edge. In silicon it may take it one ``clk`` cycle later, which moves
   the clear's cycle but keeps every event counted once.
-* The testbench does not model BYPASS_HITS. After a clear it holds that counter only to
-  at most RAYS_IN plus the rays in flight.
-* A write that sets COUNT_CLEAR and changes COUNT_EN at once reaches the core through two
-  synchronizers, so the events of the cycle or two between them may be counted or not.
-  The interface does not say which, and no run checks it.
+* The testbench's model of the bypass slots is exact only for rays that enter an empty
+  feeder after a core reset or after the bench has written again every descriptor that the
+  slots might hold. Under denser traffic it knows the slots no longer, and holds
+  BYPASS_HITS to a range: from the hits that must have happened to every ray that could
+  have hit. It knows a keyframe pair only by the ray's instance and time, so two rays of one
+  instance at different times, or a keyframe write, leave a possible hit.
+* A write that sets COUNT_CLEAR and changes COUNT_EN reaches the core through two
+  separate synchronizers. The simulator takes both at the same edge, so the clear run sees
+  the specified outcome. In silicon COUNT_EN can arrive one ``clk`` cycle after the
+  clear, and a write of 0x5 then leaves 1 in every counter whose event falls in the
+  clear's cycle, where the interface says 0.
 * The interface gives the counter copies' age as about 11 ``hclk`` cycles. The testbench
   allows 16 when it compares a read with its own count, and does not measure the age.

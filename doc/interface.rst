@@ -204,6 +204,19 @@ When requests meet
    * - A COUNT_CLEAR write and the events being counted
      - Each event is counted exactly once, before the clear or after it. Which side of the
        clear an event close to the write falls on is free.
+   * - A COUNT_CLEAR write and an event in the ``clk`` cycle in which the clear reaches
+       the counters
+     - The event is counted after the clear, so its counter reads 1.
+   * - A COUNT_CLEAR write that also changes COUNT_EN
+     - The counters are cleared, and from the clear's own ``clk`` cycle on they count as
+       the new COUNT_EN says. With COUNT_EN = 0 in the write every counter reads 0 and
+       stays at 0. With COUNT_EN = 1 the counters count from the clear.
+   * - A CONTROL write while an earlier COUNT_CLEAR is on its way to the core
+     - The clear takes place. The later write's BYPASS_EN and COUNT_EN reach the core
+       after the clear, in the order of the writes.
+   * - A COUNT_CLEAR write and a counter copy in flight
+     - A copy captured before the clear reached the counters carries the old values, and
+       a later one the cleared values. Section Counters gives the bound.
    * - A counter read and the events it counts
      - The read returns the fabric's copy, whose age is given under Counters. Whether an
        event younger than that is in the value read is free.
@@ -291,7 +304,9 @@ All other addresses are unmapped.
 CONTROL.BYPASS_EN = 0 makes all bypass-slot lookups miss. CONTROL.COUNT_EN = 0
 stops all counters. Writing 1 to CONTROL.COUNT_CLEAR clears all six counters, and writing
 0 does nothing. The bit always reads 0, and the same write sets BYPASS_EN and COUNT_EN
-as usual. The fabric reset returns CONTROL to 0x3, and the core reset leaves it alone.
+as usual. A COUNT_EN written together with the clear applies from the clear on, so a
+write of 0x5 clears the counters and stops them at 0, and a write of 0x7 clears them and
+lets them count from the clear. The fabric reset returns CONTROL to 0x3, and the core reset leaves it alone.
 
 STATUS.CORE_RESET is 1 while the core, synchronized into ``hclk``, is in reset. It rises
 within about three ``hclk`` cycles of the core reset and falls within about three
@@ -333,6 +348,13 @@ clears add up to the total.
      - The clear still takes place. A fabric reset never clears the counters.
    * - In two consecutive transfers
      - Two clears, each as above.
+   * - Together with a change of COUNT_EN
+     - The counters are cleared and then count as the new COUNT_EN says. With COUNT_EN =
+       0 they read 0 until COUNT_EN is set again.
+   * - Followed at once by a CONTROL write without COUNT_CLEAR
+     - The clear takes place, and the second write's COUNT_EN reaches the counters one
+       ``hclk`` cycle after it. Events in between are counted as the first write's
+       COUNT_EN says.
    * - Before a core reset
      - The core reset clears the counters. No clear follows after it ends.
 

@@ -399,10 +399,20 @@ return, four cycles in all. The 25 cycles to spare against 120 would allow a fif
 ``fma32`` stage (13 cycles more, 12 in the tile and one in the time map), but the
 two-context budget would not.
 
-The testbench's workload run sends its single ray to w0, so its ``latency_cycles``
-covers the near column only. A probe run of the testbench that sent one ray alone to
-each tile in turn gave 91 cycles for w0, e0, w1 and e1 and 95 for w2, e2, w3 and e3. The
-probe is not part of the testbench.
+The testbench's workload run sends one ray alone to each tile position in turn and checks
+each latency against 120 cycles. It measures 91 cycles for w0, e0, w1 and e1 and 95 for
+w2, e2, w3 and e3, and ``latency_cycles`` is the worst of the eight.
+
+The tiles run measures each position's context turnaround from the ports. After a drain
+it sends a burst of 41 rays that starts at the position, so the first ray finds the tile
+idle. The next fifteen leave dispatch every four cycles, and the seventeenth, which goes
+into the first ray's context, waits for its credit. By then ingress and the feeder are
+full, so each dispatch lets one ray in at the ray port, and the wait shows as the first
+gap of more than four cycles between input handshakes. The turnaround is that gap plus
+15 x 4 cycles. The run gives 73 cycles for the near tiles and 75 for the far ones, two
+more than the 12L + 13 above, so an end tile has 5 cycles to spare against 80. The run
+also checks that the second and third rays of the position come out 40 and 80 cycles
+after the first.
 
 Memories
 ========
@@ -572,12 +582,15 @@ testbench and of the first count:
 ========================================  ============  ===========  ====================================
 Figure                                    Limit         Measured     Run
 ========================================  ============  ===========  ====================================
-Latency, single ray to w0 (cycles)        120           91           testbench run workload, RTL
+Latency, single ray (cycles)              120           95 (91 near  testbench run workload, RTL,
+                                                        tiles)       each tile position once
+Context turnaround (cycles)               80            75 (73 near  testbench run tiles, RTL,
+                                                        tiles)       each tile position once
 Ray interval, sustained (cycles)          5.0           5.000        testbench run workload, RTL
 Ray interval with key writes (cycles)     5.1 (bench)   5.000        testbench run mixed, RTL, 204
                                                                      writes among 400 rays
 Copies read 0 after a clear (hclk)        18            12           testbench runs clear and
-                                                                     clear_reset, RTL, 28 quiet clears
+                                                                     clear_reset, RTL, 31 quiet clears
                                                                      at two clock phases
 Tile cells                                16,000 plan   16,087       first tile synthesis (r01)
 ========================================  ============  ===========  ====================================

@@ -1360,6 +1360,79 @@ module wallaroo_tb;
     if (value < lower || value > upper) fail($sformatf("%s: BYPASS_HITS %0d, expected %0d to %0d", label, value, lower, upper));
   endfunction
 
+  // Spaced repeats of rays of up to four instances in turn, so that both slots are allocated, filled and
+  // replaced while the model is exact. The hits of the rotation must be exactly the model's.
+  task automatic spaced_rotation(input string label);
+    int pool;
+    int best;
+    int picks [$];
+    bit seen [256];
+    logic [31:0] earlier;
+    logic [31:0] later;
+    int unsigned lower_before;
+    int unsigned upper_before;
+    int unsigned lower_after;
+    int unsigned upper_after;
+    // the segment with rays of the most instances
+    pool = 0;
+    best = 0;
+    /* verilator unroll_disable */
+    for (int segment = 0; segment < segment_total; segment++) begin
+      /* verilator unroll_disable */
+      foreach (seen[i]) seen[i] = 0;
+      picks.delete();
+      /* verilator unroll_disable */
+      for (int i = segment_ray_start[segment]; i < segment_ray_end[segment] && picks.size() < 4; i++) begin
+        if (!seen[op_slot(i)]) begin
+          seen[op_slot(i)] = 1;
+          picks.push_back(op_ray[i]);
+        end
+      end
+      if (picks.size() > best) begin
+        best = picks.size();
+        pool = segment;
+      end
+    end
+    /* verilator unroll_disable */
+    foreach (seen[i]) seen[i] = 0;
+    picks.delete();
+    /* verilator unroll_disable */
+    for (int i = segment_ray_start[pool]; i < segment_ray_end[pool] && picks.size() < 4; i++) begin
+      if (!seen[op_slot(i)]) begin
+        seen[op_slot(i)] = 1;
+        picks.push_back(op_ray[i]);
+      end
+    end
+    restore_segment(pool);
+    if (picks.size() < 3) begin
+      fail($sformatf("bench: %s: segment %0d has rays of %0d instances, three are needed", label, pool, picks.size()));
+      return;
+    end
+    flush_slots();
+    clk_cycles(COPY_AGE_MAX);
+    read_register(ADDR_BYPASS_HITS, earlier);
+    hit_bounds(hit_clear_cycle, cycle, lower_before, upper_before);
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      /* verilator unroll_disable */
+      foreach (picks[k]) begin
+        /* verilator unroll_disable */
+        for (int n = 0; n < 3; n++) queue_ray(picks[k], SPACED_GAP);
+      end
+    end
+    wait_drained(label, 8000);
+    clk_cycles(40);
+    hclk_cycles(12);
+    read_register(ADDR_BYPASS_HITS, later);
+    hit_bounds(hit_clear_cycle, cycle - COPY_AGE_MAX, lower_after, upper_after);
+    if (!slots_known || lower_after - lower_before != upper_after - upper_before) begin
+      fail($sformatf("bench: %s: the hit model is not exact", label));
+    end else if (later - earlier != lower_after - lower_before) begin
+      fail($sformatf("%s: %0d hits over %0d instances in turn, expected %0d", label, later - earlier, picks.size(),
+                     lower_after - lower_before));
+    end
+  endtask
+
   // The slot of the ray is cleared by rewriting its descriptor, then the ray is sent again and again with
   // room for each fill to land: the first is a miss and every later one a keyframe hit.
   task automatic bypass_probe(input int number, input int repeats, input bit enabled);
@@ -1702,6 +1775,7 @@ module wallaroo_tb;
     wait_drained("ordering with bypass", 20000);
     pool = segment_total - 1;
     bypass_probe(segment_ray(pool, 0), 5, 1);
+    spaced_rotation("slots in turn");
     check_counters("bypass end", 1, -1);
   endtask
 

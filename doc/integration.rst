@@ -742,8 +742,9 @@ Verification
   instance at different times, or a keyframe write, leave a possible hit.
 * A write that sets COUNT_CLEAR and changes COUNT_EN reaches the core through two
   separate synchronizers. The simulator takes both at the same edge, so the clear run sees
-  the specified outcome. In silicon COUNT_EN can arrive one ``clk`` cycle after the
-  clear, and a write of 0x5 then leaves 1 in every counter whose event falls in the
-  clear's cycle, where the interface says 0.
+  only that order. In silicon COUNT_EN can arrive one ``clk`` cycle after the clear. The
+  counters therefore clear a stopped counter again in the cycle after a clear, and the
+  counters' proof (``make proofs``) shows a write of 0x5 leaving every counter at 0 for
+  either order of arrival.
 * The interface gives the counter copies' age as about 11 ``hclk`` cycles. The testbench
   allows 16 when it compares a read with its own count, and does not measure the age.

@@ -368,7 +368,11 @@ clears add up to the total.
      - Two clears, each as above.
    * - Together with a change of COUNT_EN
      - The counters are cleared and then count as the new COUNT_EN says. With COUNT_EN =
-       0 they read 0 until COUNT_EN is set again.
+       0 they read 0 until COUNT_EN is set again. COUNT_EN and the clear reach ``clk``
+       through separate synchronizers and can arrive one ``clk`` cycle apart, so a
+       counter started by the write may miss an event in the clear's own cycle. A counter
+       stopped by the write is cleared again in the cycle after the clear, so it still
+       reads 0.
    * - Followed at once by a CONTROL write without COUNT_CLEAR
      - The clear takes place, and the second write's COUNT_EN reaches the counters one
        ``hclk`` cycle after it. Events in between are counted as the first write's

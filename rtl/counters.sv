@@ -71,6 +71,15 @@ module counters (
 
   assign clear = clear_level ^ clear_seen;
 
+  // COUNT_EN crosses in its own synchronizer and can arrive one cycle after a clear written with
+  // it. A stopped counter is therefore cleared again in the cycle after a clear, so that an event
+  // in the clear's own cycle does not stay counted.
+  logic clear_last;
+
+  always_ff @(posedge clk) begin
+    clear_last <= clear;
+  end
+
   // resets
   logic core_reset;
   logic handshake_reset;
@@ -91,6 +100,8 @@ module counters (
         counts[index] <= '0;
       end else if (clear) begin
         counts[index] <= 32'(count_enable && events[index]);
+      end else if (clear_last && !count_enable) begin
+        counts[index] <= '0;
       end else if (count_enable && events[index]) begin
         counts[index] <= counts[index] + 32'd1;
       end

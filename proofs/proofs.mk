@@ -1,4 +1,4 @@
-# Formal proofs behind the surviving mutants
+# Formal proofs behind the surviving mutants, and of the counters' clears
 #
 # Each proof reads the RTL as it stands, with SYNTHESIS defined so that the units' own
 # concurrent assertions drop out, and binds its properties in from proofs/. A target passes
@@ -8,11 +8,12 @@ PROOFS := build/proofs
 PROOF_FAULTS := $(PROOFS)/faults
 
 .PHONY: proofs proof-scratch-reads proof-fma-timing proof-return-schedule proof-dead-word
+.PHONY: proof-counters-clear
 .PHONY: proofs-fault proof-fault-scratch-reads proof-fault-fma-timing proof-fault-return-schedule
 .PHONY: proof-fault-far-return proof-fault-center-valid proof-fault-dead-word-write
 .PHONY: proof-fault-dead-word-read proof-fault-dead-word-move
 
-proofs: proof-scratch-reads proof-fma-timing proof-return-schedule proof-dead-word
+proofs: proof-scratch-reads proof-fma-timing proof-return-schedule proof-dead-word proof-counters-clear
 
 # $(call sby_proof,NAME,SBY FILE,WORK FOLDER)
 # The tasks of a file run side by side, each in WORK FOLDER_TASK, and every one must pass.
@@ -41,6 +42,9 @@ proof-return-schedule:
 
 proof-dead-word:
 	$(call sby_proof,dead word,proofs/dead_word.sby,$(PROOFS)/dead_word)
+
+proof-counters-clear:
+	$(call sby_proof,counters clear,proofs/counters_clear.sby,$(PROOFS)/counters_clear)
 
 # Faults
 #

@@ -11,7 +11,8 @@ PROOF_FAULTS := $(PROOFS)/faults
 .PHONY: proof-counters-clear
 .PHONY: proofs-fault proof-fault-scratch-reads proof-fault-fma-timing proof-fault-return-schedule
 .PHONY: proof-fault-far-return proof-fault-center-valid proof-fault-dead-word-write
-.PHONY: proof-fault-dead-word-read proof-fault-dead-word-move
+.PHONY: proof-fault-dead-word-read proof-fault-dead-word-move proof-fault-clear-last
+.PHONY: proof-fault-clear-last-copy proof-fault-clear-event proof-fault-clear-last-running
 
 proofs: proof-scratch-reads proof-fma-timing proof-return-schedule proof-dead-word proof-counters-clear
 
@@ -57,10 +58,13 @@ proof-counters-clear:
 # center_ret_valid low (mutant 8 of the top, here on both sides), and the ROM copy adds the
 # write of word 12 at step 35 (mutant 27 of the tile). The other ROM copy drops the
 # determinant's write at step 36, so the stale word reaches the read of step 37, and the port
-# copy moves a result without waiting for it to complete.
+# copy moves a result without waiting for it to complete. The counters' copies drop the second
+# clear of a stopped counter, once against the counters and once against their copy, leave the
+# event of a clear's own cycle uncounted, or clear a running counter a second time.
 proofs-fault: proof-fault-scratch-reads proof-fault-fma-timing proof-fault-return-schedule \
   proof-fault-far-return proof-fault-center-valid proof-fault-dead-word-write \
-  proof-fault-dead-word-read proof-fault-dead-word-move
+  proof-fault-dead-word-read proof-fault-dead-word-move proof-fault-clear-last \
+  proof-fault-clear-last-copy proof-fault-clear-event proof-fault-clear-last-running
 
 # $(call sby_fault,NAME,SBY FILE,RTL FILE,SED EXPRESSION,ASSERTION[,TASK])
 define sby_fault
@@ -110,3 +114,19 @@ proof-fault-dead-word-read:
 proof-fault-dead-word-move:
 	$(call sby_fault,dead_word_move,proofs/dead_word.sby,rtl/tile_port.sv,\
 	  's/assign move = complete\[move_context\] \& /assign move = /',move_reads_fresh,moves)
+
+proof-fault-clear-last:
+	$(call sby_fault,clear_last,proofs/counters_clear.sby,rtl/counters.sv,\
+	  '/clear_last \&\& !count_enable/{N;d}',stopped_at_zero,stopped)
+
+proof-fault-clear-last-copy:
+	$(call sby_fault,clear_last_copy,proofs/counters_clear.sby,rtl/counters.sv,\
+	  '/clear_last \&\& !count_enable/{N;d}',copy_at_zero,copies)
+
+proof-fault-clear-event:
+	$(call sby_fault,clear_event,proofs/counters_clear.sby,rtl/counters.sv,\
+	  '/else if (clear) begin/{n;s/count_enable \&\& events\[index\]/1\x27b0/}',counted_since_clear,running)
+
+proof-fault-clear-last-running:
+	$(call sby_fault,clear_last_running,proofs/counters_clear.sby,rtl/counters.sv,\
+	  's/if (clear_last \&\& !count_enable)/if (clear_last)/',counted_since_clear,running)

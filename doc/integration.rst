@@ -743,8 +743,21 @@ Verification
 * A write that sets COUNT_CLEAR and changes COUNT_EN reaches the core through two
   separate synchronizers. The simulator takes both at the same edge, so the clear run sees
   only that order. In silicon COUNT_EN can arrive one ``clk`` cycle after the clear. The
-  counters therefore clear a stopped counter again in the cycle after a clear, and the
-  counters' proof (``make proofs``) shows a write of 0x5 leaving every counter at 0 for
-  either order of arrival.
+  counters therefore clear a stopped counter again in the cycle after a clear. The
+  counters' proof (``make proofs``) drives every input of the counters freely, resets and
+  the copy handshake included, and lets the clear and the fall of COUNT_EN reach their
+  synchronizers in the same cycle or one cycle apart in either order. It proves that every
+  counter then reads 0 from the third ``clk`` cycle after the later of the two until COUNT_EN
+  arrives set again, and that a copy taken in that time reads 0 until the next copy. It also
+  proves that while COUNT_EN stays set from a clear's arrival on, each counter holds exactly
+  the events since the clear reached it, the clear's own cycle included. The prover ends
+  with an invariant, so these hold for runs of any length.
+* The counters' proof stops at the counters' held registers. The regs unit's copies, the
+  handshake that fills them on ``hclk`` and the 18 ``hclk`` cycles after which the interface
+  has a cleared counter read 0 are not part of it, and neither is the netlist. It models a
+  synchronizer that resolves late as a change arriving one cycle later, so a skew of more
+  than one cycle is outside it. A clear written with COUNT_EN set whose COUNT_EN arrives
+  after the clear, which may miss the event of the clear's cycle, is not checked, and
+  neither is counting while COUNT_EN changes.
 * The interface gives the counter copies' age as about 11 ``hclk`` cycles. The testbench
   allows 16 when it compares a read with its own count, and does not measure the age.

@@ -562,6 +562,159 @@ window of arrival times at the port registers relative to the clock pin, per cor
 measured after the clock tree is built and given in *Wallaroo-ITU integration notes*.
 A neighbour must budget against that window, not against the pin.
 
+Spare cells
+===========
+
+From release 1.2 on, a fix after tape-out must cost metal masks only. A revision may
+change every metal and via layer, but no cell, no cell's place and no filler. Both levels
+therefore carry spare cells, placed and fixed with the rest of the layout, their inputs
+tied low and their outputs open, so that a fix can be wired from them. Every spare's
+instance name starts with ``spare_``, and the spares are counted apart from the design's
+own cells in every table and report.
+
+Groups
+------
+
+Spares come in groups of 16 RVT cells:
+
+===========  =========  ==============================================================
+Cell         Per group  Use in a fix
+===========  =========  ==============================================================
+SDFHx1       1          A register, a scan flop like every other flop of the design
+INVx1        2          An inversion, or the select inverter of a mux
+INVx4        1          An inversion that drives a long wire or a large load
+BUFx2        2          A repeater, or the delay cell of a hold fix
+BUFx4        1          A repeater with more drive
+NAND2x1      1          A missing or wrong term in an enable or a select
+NOR2x1       1          The same, or a synchronous reset in front of the flop
+AOI22x1      1          Also an AOI21, with one input on the group's tie-high cell
+OAI22x1      1          Also an OAI21, likewise
+XOR2x1       1          A compare bit, or an inversion under control
+XNOR2x1      1          The same with the other polarity
+AO22x1       1          A 2:1 mux, with an INVx1 on the select
+TIEHIx1      1          A constant 1
+TIELOx1      1          Ties every input of the group, and gives a constant 0
+===========  =========  ==============================================================
+
+A group takes 6.75 um of row, or 1.82 um2. The mix is what a fix after tape-out usually
+needs: a gate missing from an enable or a select, an inversion, a compare bit, a mux, a
+register, a repeater and a hold fix.
+
+Only cells that the flow itself may place are used. Both levels bar the xp and x1p sizes
+in synthesis and layout, so the spares are the x1 and larger sizes. The library has no
+2:1 mux (asap7sc7p5t has no MUX cell), so an AO22x1 and an inverter stand in. The same
+bar removes the kit's HB delay cells (HB1xp67 to HB4xp67), and the BUFx2 serves for hold
+instead. It is about as slow as the smallest HB cell, 12.5 ps at FF against 13.4 ps for
+HB1xp67, and 24.9 ps against 27.3 ps at SS, with a 15 ps input slew and a 1 fF load on
+the kit's RVT Liberty in OpenSTA. One group's two BUFx2 in series therefore add about
+25 ps of hold, and its BUFx4 and inverter pairs more.
+
+The spares are RVT because a cell's threshold voltage is set by implant layers, which a
+metal fix cannot change, and RVT leaks least of the three.
+
+Count
+-----
+
+A metal fix usually needs a handful of gates close to the logic it mends, so we spread
+many small groups rather than a few large ones. Their number follows the level's size at
+about 1.5% of its synthesized cells, the usual share for a block that expects only small
+fixes after tape-out. A functional change as large as release 1.1's counter clear (939
+cells) would not fit in any spare budget and remains a new layout.
+
+=====  ===========  ===========  ==============  ===========  ======  =========
+Level  Synthesized  Grid pitch   Groups, grid    Spare cells  Share   Area
+       cells                     and extra
+=====  ===========  ===========  ==============  ===========  ======  =========
+tile   16,087       18 x 24 um   12 + 4          256          1.6%    29.2 um2
+top    33,785       48 x 28 um   28 + 4          512          1.5%    58.3 um2
+=====  ===========  ===========  ==============  ===========  ======  =========
+
+In the tile the pitch divides the 53.6 x 94.8 um core into 3 x 4 cells of 17.9 x 23.7 um,
+and each cell's group stands at its center, so no point of the core is more than about
+15 um from a group. The spares' 29.2 um2 are 0.6% of the tile's 5,077 um2 of rows, which
+raises the utilization at placement from 58.4% (run r04) to about 59.0%. The floorplan's
+58% sizes the core for the design's own cells, and the spares come on top of it.
+
+At the top the logic lies in the 10 um spine strip and in the center. The pitch divides the core into 14 x 4 cells of 48.8 x 28.0 um. Each of the 14
+cells along the north edge takes a group in the strip, or just below it in the center, so
+no spine stage is more than about 25 um from a group. The center's other cells take 14
+more, in the feeder's columns, the SRAM channels and the south band.
+
+Spread
+------
+
+Each level's core is divided into a grid of its pitch. Every grid cell with at least four
+times a group's area of free rows takes one group, at the centroid of that free area. Four
+extra groups go where the registers are densest. They are dealt out on a grid of half the
+pitch, one at a time, each to the cell with the most registers for each group it would
+then hold, and stand at the centroid of that cell's registers. Port registers, which take
+D from an input or drive an output through at most three buffers or inverters, count
+twice. In the tile all four extras fall along the north edge, among the capture and
+return registers of the bit columns.
+
+The groups are placed after the first global placement, when the registers' places are
+known. A group's cells take the free sites nearest its target, the widest first and the
+others around it, each legal in its row and orientation, and are fixed there. The free
+sites are found from the rows themselves, less the sites of cells already fixed, the
+macros with their halos, and placement blockages.
+
+In the tile, the cells already fixed are the taps and the registers of the bit columns,
+so no spare takes a site reserved for a column register. Spares may take the free sites
+between the column registers, which the placer fills with the operand muxes and the rest
+of the bit-sliced logic. We allow that because a fix to the datapath needs its gates right
+there. The band of the bit columns is the top 183 rows of the core (49.4 um), with about
+5,800 um of free row, and the ten groups that fall in it take 68 um of that, about 1.2%.
+
+At the top the floorplan cuts the rows around each SRAM with its halo (2 um at the sides
+and one row above and below), and the spares keep the same clearance, so none lies in an
+SRAM's halo or under a tile.
+
+Ties and protection
+-------------------
+
+Every input of a group is tied low through the group's own TIELOx1, which stands among its
+cells, and every output is open. The spare flop is the exception, since its clock, scan
+enable and scan input are connected as below and its QN feeds the next stage of its chain.
+
+The logic spares and their tie nets are marked dont_touch as they are placed, so that no
+repair, buffer removal or resizing uses or moves them while the base layout is closed. The
+spare flops are marked once the clock tree stands, before the repair that follows it,
+because the tree builder cannot connect the clock pin of a dont_touch cell.
+
+Spare flops
+-----------
+
+Each spare flop is clocked from the root of the clock that its nearest register uses,
+before the tree is built, so the tree builder makes it an ungated sink of a nearby leaf.
+At the top one group stands by the register block, and its flop is on ``hclk``.
+We prefer that to a tied clock pin for two reasons. A flop on the tree can stand in a scan
+chain and be tested with the rest, and a fix that uses it needs only wires to D and QN,
+not a new clock route to a leaf whose load and skew the tree was not built for. The price
+is clock power. At the typical corner and 1 GHz each spare flop of the routed tile takes
+1.22 uW of internal power with D, SI and SE still, and 0.23 uW to switch its 0.48 fF clock pin at 0.7 V, or
+1.45 uW in all. A tied clock would save that, and would leave the flop out of the chains.
+
+SDFH has no reset pin, and no scan flop of the kit has one. A register built from a spare
+takes a synchronous reset through a gate in front of D, as every register of the design
+does, for example the group's NOR2x1 with the inverted ``rst_n``.
+
+The spare flops are placed in the same step as the scan chains are stitched, just before
+it, so each joins the chain that passes it, with SE on the ``scan_en`` tree. In functional
+mode it loads 0 every cycle. Full scan then counts the spare flops among the chains' flops.
+A fix that uses a spare flop leaves its SI and the QN link to the next stage in place, so
+the chain still shifts through it.
+
+Metal-only fixes
+----------------
+
+A fix disconnects the spare pins it needs from the tie net and wires them into the logic.
+Its wires may use every metal and via layer of the level, M1 to M5 and V1 to V4 in the
+tile and M1 to M9 and V1 to V8 at the top. Nothing below M1 changes (active, gate, the
+implants and V0, which belong to the cells), no cell is added, removed, resized or moved,
+and the filler and decap cells stay where they are. Sign-off judges such a revision
+against release 1.2's layout of the same level with its frozen check, keeping the base
+layers (the same cells in the same places, fillers too).
+
 Figures
 =======
 

@@ -56,6 +56,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/place_report.tcl
 
+# Spare cells
+# A group on each cell of an 18 x 24 um grid that has room, and four more where the
+# registers are densest, placed after the first global placement so that the flops join the
+# chains. The mix and count are derived in the specification's section Spare cells.
+export SPARE_TCL = $(PROJECT_ROOT)/flow/spares.tcl
+export SPARE_CELLS = SDFHx1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 INVx4_ASAP7_75t_R 1 \
+  BUFx2_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 \
+  AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1 \
+  AO22x1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1
+export SPARE_PITCH = 18 24
+export SPARE_EXTRA_GROUPS = 4
+
 # Detailed placement
 # Design repair and legalization, then improve_placement, as the flow runs them.
 export ENABLE_DPO = 1

@@ -1,5 +1,12 @@
 # Port budgets against the built tree, then timing repair
 
+# The tree has reached the spare flops, so they are kept from repair like the other spares.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # at_mean_arrival gives each port delay a reference pin at the tree's mean arrival once
 # the tree is marked as built.
 set ::clock_tree_built 1

@@ -8,6 +8,9 @@ set core [$block getCoreArea]
 # first placement, for locations only
 global_placement -density [place_density_with_lb_addon]
 
+# Spare cells go in now, so that their flops join the chains and the scan_en tree.
+source $::env(SPARE_TCL)
+
 # Orders {object x y} items in vertical strips, down the first strip and up the next.
 # With an even count of strips the order ends at the top, near the north-edge pins.
 proc serpentine {items strips left right descending} {

@@ -87,6 +87,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WALLAROO_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(WALLAROO_FLOW_DIR)/place_report.tcl
 
+# Spare cells
+# A group on each cell of a 48 x 28 um grid that has room, and four more where the
+# registers are densest, placed before the chains are stitched so that the flops join them.
+# The mix and count are derived in the specification's section Spare cells.
+export SPARE_TCL = $(PROJECT_ROOT)/flow/spares.tcl
+export SPARE_CELLS = SDFHx1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 INVx4_ASAP7_75t_R 1 \
+  BUFx2_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 \
+  AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1 \
+  AO22x1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1
+export SPARE_PITCH = 48 28
+export SPARE_EXTRA_GROUPS = 4
+
 # Detailed placement
 export ENABLE_DPO = 1
 

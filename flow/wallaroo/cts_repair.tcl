@@ -3,6 +3,14 @@
 source $::env(WALLAROO_FLOW_DIR)/sram_clocks.tcl
 source $::env(WALLAROO_FLOW_DIR)/scan_reorder.tcl
 
+# The tree has reached the spare flops and the chains are in their last order, so the flops
+# are kept from repair like the other spares.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # at_mean_arrival gives each port delay a reference pin at the tree's mean arrival once
 # the tree is marked as built.
 set ::clock_tree_built 1

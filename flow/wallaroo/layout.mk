@@ -82,7 +82,7 @@ $(WALLAROO_RESULTS)/2_floorplan.odb: $(STAMPS)/top_floorplan
 
 # Placement
 # A first placement for the scan chains, pins, the timed placement, repair and legalization
-WALLAROO_PLACE_INPUTS := $(STAMPS)/top_floorplan \
+WALLAROO_PLACE_INPUTS := $(STAMPS)/top_floorplan flow/spares.tcl \
   $(addprefix flow/wallaroo/,scan_stitch.tcl pin_keepouts.tcl pins.tcl place_report.tcl)
 
 $(STAMPS)/top_place: $(WALLAROO_PLACE_INPUTS) FORCE

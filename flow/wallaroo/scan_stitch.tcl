@@ -8,6 +8,9 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
 
+# Spare cells go in first, so that their flops join the chains and the scan_en tree.
+source $::env(SPARE_TCL)
+
 proc inst_center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

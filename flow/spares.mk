@@ -1,0 +1,92 @@
+# Spare cells: report of each level, its planted faults, and a picture of the top's spares
+#
+# The report counts each level's spares and checks them (group mix, tie nets, open outputs,
+# fixed places) on the placed and the final layout, and the two lists of spares must be
+# equal, so no spare moved or changed cell after placement.
+
+SPARES_OUT := build/spares
+SPARE_VOLTAGE := 0.70
+TYPICAL_LIBS := $(strip $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))))
+SPARE_TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_TOP_LEFS = $(SPARE_TILE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TILE_VIEWS_DIR)/tile.lef
+SPARE_TOP_LIBS = $(TYPICAL_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(TILE_VIEWS_DIR)/tile_typical.lib
+
+SPARE_TILE_PLACED ?= build/tile/results/asap7/tile/base/3_3_place_gp.def
+SPARE_TILE_FINAL ?= build/tile/final.def
+SPARE_TOP_PLACED_DB ?= build/wallaroo_pnr/results/asap7/wallaroo/base/3_3_place_gp.odb
+SPARE_TOP_FINAL ?= build/wallaroo/final.def
+
+.PHONY: spare-report-tile spare-report-top spare-report-fault spare-picture
+
+# $(call spare_report,DEF,LEFS,LIBS,SDC,CONFIG,OUTPUT)
+define spare_report
+LAYOUT_DEF=$(1) LAYOUT_LEFS="$(2)" LAYOUT_LIBS="$(3)" LAYOUT_SDC=$(4) LAYOUT_VOLTAGE=$(SPARE_VOLTAGE) \
+  SPARE_CONFIG=$(5) SPARE_LIST=$(6).txt openroad -exit -no_init -no_splash -threads 4 \
+  signoff/scripts/spare_report.tcl > $(6).log 2>&1; status=$$?; \
+  grep '^spare report' $(6).log || tail -20 $(6).log; \
+  [ $$status -eq 0 ] && tail -1 $(6).log | grep -q '^spare report: PASS'
+endef
+
+# $(call same_spares,PLACED LIST,FINAL LIST)
+define same_spares
+if cmp -s $(1) $(2); then \
+  echo "spare report: the final layout has the placed layout's $$(wc -l < $(2)) spares, each in its cell, place and orientation"; \
+else \
+  echo "spare report: FAIL, the spares differ between placement and the final layout:"; diff $(1) $(2) | head -20; exit 1; \
+fi
+endef
+
+spare-report-tile: $(SPARE_TILE_PLACED) $(SPARE_TILE_FINAL)
+	mkdir -p $(SPARES_OUT)/tile
+	@$(call spare_report,$(SPARE_TILE_PLACED),$(SPARE_TILE_LEFS),$(TYPICAL_LIBS),constraints/tile_func.sdc,flow/tile/config.mk,$(SPARES_OUT)/tile/placed)
+	@$(call spare_report,$(SPARE_TILE_FINAL),$(SPARE_TILE_LEFS),$(TYPICAL_LIBS),constraints/tile_func.sdc,flow/tile/config.mk,$(SPARES_OUT)/tile/final)
+	@$(call same_spares,$(SPARES_OUT)/tile/placed.txt,$(SPARES_OUT)/tile/final.txt)
+
+# The top's placement is kept as a database only, so its DEF is written here.
+$(SPARES_OUT)/wallaroo/placed.def: $(SPARE_TOP_PLACED_DB)
+	mkdir -p $(@D)
+	VIEW_DB=$< VIEW_DEF=$@ $(RUN_LAYOUT_TCL) flow/wallaroo/write_def.tcl > $(@D)/placed_def.log 2>&1 \
+	  || (tail -20 $(@D)/placed_def.log; exit 1)
+
+spare-report-top: $(SPARES_OUT)/wallaroo/placed.def $(SPARE_TOP_FINAL)
+	@$(call spare_report,$<,$(SPARE_TOP_LEFS),$(SPARE_TOP_LIBS),constraints/wallaroo_func.sdc,flow/wallaroo/config.mk,$(SPARES_OUT)/wallaroo/placed)
+	@$(call spare_report,$(SPARE_TOP_FINAL),$(SPARE_TOP_LEFS),$(SPARE_TOP_LIBS),constraints/wallaroo_func.sdc,flow/wallaroo/config.mk,$(SPARES_OUT)/wallaroo/final)
+	@$(call same_spares,$(SPARES_OUT)/wallaroo/placed.txt,$(SPARES_OUT)/wallaroo/final.txt)
+
+# Faults for the report
+# Each copy of the tile's final layout holds one fault, which the report must name: a spare
+# left movable, and a spare input cut from its tie net.
+SPARE_FAULTS := $(SPARES_OUT)/faults
+
+# $(call expect_spare_fault,NAME,SED SCRIPT,PROBLEM)
+define expect_spare_fault
+sed -e $(2) $(SPARE_TILE_FINAL) > $(SPARE_FAULTS)/$(1).def
+! cmp -s $(SPARE_TILE_FINAL) $(SPARE_FAULTS)/$(1).def
+@if ( $(call spare_report,$(SPARE_FAULTS)/$(1).def,$(SPARE_TILE_LEFS),$(TYPICAL_LIBS),constraints/tile_func.sdc,flow/tile/config.mk,$(SPARE_FAULTS)/$(1)) ) > /dev/null; then \
+  echo "spare report: fault $(1) missed"; exit 1; \
+elif grep -qF '$(3)' $(SPARE_FAULTS)/$(1).log; then \
+  echo "spare report: fault $(1) found: $$(grep -F '$(3)' $(SPARE_FAULTS)/$(1).log)"; \
+else \
+  echo "spare report: fault $(1) failed the report for another reason"; tail -5 $(SPARE_FAULTS)/$(1).log; exit 1; \
+fi
+endef
+
+SPARE_MOVABLE := 's/^\(    - spare_g03_c05 .*\) + FIXED /\1 + PLACED /'
+SPARE_CUT_INPUT := '/^    - spare_g03_low /,/;/s/ ( spare_g03_c08 A )//'
+
+spare-report-fault: $(SPARE_TILE_FINAL)
+	mkdir -p $(SPARE_FAULTS)
+	$(call expect_spare_fault,movable,$(SPARE_MOVABLE),spare_g03_c05 is PLACED)
+	$(call expect_spare_fault,cut_input,$(SPARE_CUT_INPUT),spare_g03_c08/A is on no net)
+
+# Picture of the top's spares, with the macros for orientation
+spare-picture: $(SPARES_OUT)/wallaroo_spares.png
+
+$(SPARES_OUT)/wallaroo_spares.png: $(SPARE_TOP_FINAL) signoff/scripts/spare_picture.tcl
+	mkdir -p $(@D)
+	LAYOUT_DEF=$< LAYOUT_LEFS="$(SPARE_TOP_LEFS)" LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads 4 signoff/scripts/spare_picture.tcl > $(@D)/spare_picture.log 2>&1 \
+	  || (tail -20 $(@D)/spare_picture.log; exit 1)
+	grep '^spare picture:' $(@D)/spare_picture.log

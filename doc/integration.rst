@@ -628,6 +628,144 @@ release 1.0, run r17 on release 1.1's top).
 
 Capture-mode constraints and test patterns are not part of the views.
 
+Spare cells
+===========
+
+From release 1.2 on, both levels carry spare cells for fixes that change metal and vias
+only. *Wallaroo-ITU specification*, section Spare cells, gives the plan and its reasons.
+This section tells how to find the spares, what they cost and how a fix uses them.
+
+Names
+-----
+
+Every spare belongs to a group, and every name that the spares bring starts with
+``spare_``, so the spares can be counted apart from the design's cells by name alone:
+
+============================  ==========================================================
+Name                          Object
+============================  ==========================================================
+``spare_gNN``                 A group, numbered from 00 (tile 00 to 15, top 00 to 31)
+``spare_gNN_c00``             The group's SDFHx1
+``spare_gNN_c01`` to ``c14``  The group's other spares, widest first
+``spare_gNN_tie``             The TIELOx1 that ties the group's inputs
+``spare_gNN_low``             The tie net
+``spare_gNN_c00_chain``       The net from the spare flop's QN to the next scan stage
+============================  ==========================================================
+
+``make spare-report-tile`` and ``make spare-report-top`` list every spare with its cell,
+place and orientation (``build/spares/LEVEL/final.txt``), check that each group is whole,
+tied, open and fixed, and that the final layout has the same spares in the same places as
+the placed one. ``make spare-picture`` draws the top's spares among the macros
+(``build/spares/wallaroo_spares.png``). The tile's spares lie inside each tile's abstract
+and do not show there.
+
+Figures
+-------
+
+The figures below come from layouts built for this plan at commits f65371d (tile) and
+5e928d2 (top). The top was laid out from release 1.0.1's netlist (``make
+final-top-base``) with the spare tile's views, so its chain lengths and slacks will move
+when the top of release 1.2 is laid out from its own netlist. "Before" is the same build
+without spares. Utilization is from the placed layout, and slack from sign-off with
+``--only`` on the routed layout.
+
+==============================================  ====================  ================
+Figure                                          Tile                  Top
+==============================================  ====================  ================
+Groups, on the grid and extra                   12 + 4                28 + 4
+Spare cells                                     256                   512
+Share of the synthesized cells                  1.6% of 16,087        1.5% of 33,785
+Spare area                                      29.2 um2              58.3 um2
+Utilization at placement, before and after      58.4%, 59.0%          37.7%, 38.0%
+Leakage of the spares, typical corner           31.5 nW               63.0 nW
+Clock power of the spare flops, typical, 1 GHz  23.3 uW               45.9 uW
+Cell area in sign-off, before and after         3,066.4, 3,085.6 um2  7,161, 7,339 um2
+Setup slack, before and after                   +39.2, +55.1 ps       +16.9, +27.3 ps
+Hold slack, before and after                    +10.5, +11.0 ps       +8.0, -2.6 ps
+==============================================  ====================  ================
+
+Each level holds its groups' cells in equal numbers, so the tile has 16 of each cell of
+the group (32 INVx1 and 32 BUFx2) and the top 32 (64 INVx1 and 64 BUFx2). The tile's
+spare clock power is 0.34% of the tile's 6.86 mW. The utilization of the top counts the
+center and the spine strip only, since no rows lie under the tiles.
+
+The top misses hold by 2.6 ps at FF on one scan path, from
+``u_feeder.even_hold[2][80]`` to ``u_spine_west.center_feed_data[196]``. It runs between
+the subtrees of two clock gates, whose clocks arrive 53 ps apart there. The spares are not
+on that path, but they moved the tree and the chain order that the scan reorder after the
+tree makes. The flow's hold margin does not cure it. The same build with
+HOLD_SLACK_MARGIN = 25 in place of 20 took 9,031 hold buffers and still missed by 3.8 ps
+on the same path, because the flow repairs hold on the placement's estimate, which
+misjudges this skew, and repairs nothing after routing.
+
+The spares also raised the hold buffers of the repair after the tree from 3,923 to 5,679
+(4,411 with the logic spares alone and no spare flops). The rise is almost all on the
+inputs of ``u_ingress``, whose registers took 2,000 hold buffers on D against 23. In that
+build all flops are clocked about 14 ps earlier at FF than without spares, and the ingress
+registers' mean arrival is 7 ps after that of all flops, against 2 ps without spares
+(OpenSTA on sign-off's FF extraction of each build). Four of the top's groups and their
+flops stand among those port registers, as the plan asks. Each of these builds ran once.
+The flow is repeatable (a second build of the spare top gave the same DEF), and we have
+not tried to separate the effects further.
+
+Scan chains
+-----------
+
+The spare flops join the chains that pass them, so every chain of release 1.2 is longer
+than the table in section Scan and test mode gives. In the tile, chains 0 and 1 hold
+1,974 and 1,975 flops, 8 spares each, and keep their output polarity. In the test top,
+chains 16 to 19 hold 2,952, 2,952, 2,951 and 2,952 flops and chain 20 holds 219 with one
+spare on ``hclk``. Chain 18 then returns its data inverted, where it was plain. Patterns
+must be built from release 1.2's chain files, which give every spare flop's position.
+
+A spare flop loads 0 in functional mode, so capture tests it with a constant only.
+Shift passes through every spare flop like any other stage (``make scan-shift-tile``
+and ``make scan-shift-top`` on these layouts).
+
+Using a spare
+-------------
+
+A fix after release 1.2 changes metal and vias only, from M1 and V1 up: M1 to M5 and
+V1 to V4 in a tile, M1 to M9 and V1 to V8 at the top. No cell, filler or decap is added,
+removed, resized or moved. A fix that uses a spare takes these steps in the layout
+database:
+
+#. Clear dont_touch on each spare that the fix uses and on its group's tie net. The flow
+   set both, and the tools refuse to rewire an untouchable cell.
+#. Disconnect the used input pins from ``spare_gNN_low`` and connect them to the logic.
+   Inputs that the fix leaves unused stay on the tie net, and so do the other spares.
+#. Connect the used outputs. A spare flop keeps its clock, SE, SI and the QN link to
+   the next scan stage, and gets its D and its QN loads from the fix.
+#. Route the changed nets only, with every cell where it stands.
+
+A hold fix inserts the group's BUFx2, each about 12.5 ps at FF, and its BUFx4 and
+inverter pairs if it needs more. An AOI22x1 or OAI22x1 becomes the 21 form with one input
+on the group's TIEHIx1.
+
+Each level is then signed off again against its release 1.2 layout by the frozen check.
+Its ``[frozen]`` section names that layout as ``start`` and keeps ``ports``, ``pins``,
+``pin_order``, ``outline``, ``placement``, ``clock_tree`` and ``base_layers``. The last one
+holds the same cells in the same places, fillers too (``signoff help logic``, section
+frozen), which is what makes the revision metal-only. A fix in the tile also needs new
+tile views, and the top signed off again with them.
+
+Limits
+------
+
+* The spares are RVT x1 and x4 cells. A fix on a path with little slack may need a faster
+  cell than they offer, which only a new layout can give.
+* There is one spare flop a group, 16 in a tile and 32 at the top, so a fix that needs a
+  register of many bits will not fit.
+* There is no spare clock gate, so a fix cannot gate a new set of registers.
+* No fix has been tried on these layouts. The steps above and the frozen check on a
+  revised layout are untested.
+* The top was tested on release 1.0.1's netlist, and it missed hold by 2.6 ps as given
+  under Figures. Its sign-off also failed structure, without spares too, on
+  ``ahb_hwdata[2]``, an input that release 1.0.1 leaves unread and the current
+  configuration does not list.
+* The spares cost the test top 1,756 more hold buffers (178 um2 more cell area in
+  all), far more than their own 58.3 um2, and the cause is only partly known.
+
 Known weaknesses
 ================
 

@@ -693,6 +693,8 @@ not a new clock route to a leaf whose load and skew the tree was not built for. 
 is clock power. At the typical corner and 1 GHz each spare flop of the routed tile takes
 1.22 uW of internal power with D, SI and SE still, and 0.23 uW to switch its 0.48 fF clock pin at 0.7 V, or
 1.45 uW in all. A tied clock would save that, and would leave the flop out of the chains.
+The spare flops also change the tree they join, which in the top's test layout cost hold
+buffers (*Wallaroo-ITU integration notes*, section Spare cells).
 
 SDFH has no reset pin, and no scan flop of the kit has one. A register built from a spare
 takes a synchronous reset through a gate in front of D, as every register of the design

@@ -738,7 +738,7 @@ database:
    the next scan stage, and gets its D and its QN loads from the fix.
 #. Route the changed nets only, with every cell where it stands.
 
-A hold fix inserts the group's BUFx2, each about 12.5 ps at FF, and its BUFx4 and
+A hold fix inserts the group's BUFx2, each about 12.4 ps at FF, and its BUFx4 and
 inverter pairs if it needs more. An AOI22x1 or OAI22x1 becomes the 21 form with one input
 on the group's TIEHIx1.
 

@@ -604,10 +604,10 @@ Only cells that the flow itself may place are used. Both levels bar the xp and x
 in synthesis and layout, so the spares are the x1 and larger sizes. The library has no
 2:1 mux (asap7sc7p5t has no MUX cell), so an AO22x1 and an inverter stand in. The same
 bar removes the kit's HB delay cells (HB1xp67 to HB4xp67), and the BUFx2 serves for hold
-instead. It is about as slow as the smallest HB cell, 12.5 ps at FF against 13.4 ps for
-HB1xp67, and 24.9 ps against 27.3 ps at SS, with a 15 ps input slew and a 1 fF load on
-the kit's RVT Liberty in OpenSTA. One group's two BUFx2 in series therefore add about
-25 ps of hold, and its BUFx4 and inverter pairs more.
+instead. It is about as slow as the smallest HB cell, 12.4 ps at FF against 13.4 ps for
+HB1xp67, and 24.8 ps against 27.1 ps at SS, each cell driven by a BUFx2 and loaded by an
+INVx1 on the kit's RVT Liberty (``make spare-delays``). One group's two BUFx2 in series
+therefore add about 25 ps of hold, and its BUFx4 (16.8 ps at FF) and inverter pairs more.
 
 The spares are RVT because a cell's threshold voltage is set by implant layers, which a
 metal fix cannot change, and RVT leaks least of the three.

@@ -1,4 +1,5 @@
-# Spare cells: report of each level, its planted faults, and a picture of the top's spares
+# Spare cells: report of each level, its planted faults, a picture of the top's spares and
+# the delays of the spare buffers
 #
 # The report counts each level's spares and checks them (group mix, tie nets, open outputs,
 # fixed places) on the placed and the final layout, and the two lists of spares must be
@@ -18,7 +19,7 @@ SPARE_TILE_FINAL ?= build/tile/final.def
 SPARE_TOP_PLACED_DB ?= build/wallaroo_pnr/results/asap7/wallaroo/base/3_3_place_gp.odb
 SPARE_TOP_FINAL ?= build/wallaroo/final.def
 
-.PHONY: spare-report-tile spare-report-top spare-report-fault spare-picture
+.PHONY: spare-report-tile spare-report-top spare-report-fault spare-picture spare-delays
 
 # $(call spare_report,DEF,LEFS,LIBS,SDC,CONFIG,OUTPUT)
 define spare_report
@@ -90,3 +91,13 @@ $(SPARES_OUT)/wallaroo_spares.png: $(SPARE_TOP_FINAL) signoff/scripts/spare_pict
 	  openroad -exit -no_init -no_splash -threads 4 signoff/scripts/spare_picture.tcl > $(@D)/spare_picture.log 2>&1 \
 	  || (tail -20 $(@D)/spare_picture.log; exit 1)
 	grep '^spare picture:' $(@D)/spare_picture.log
+
+# Delays of the spare buffers against the kit's HB delay cells, which the flow bars
+spare-delays:
+	mkdir -p $(SPARES_OUT)/delays
+	@for corner in FF SS; do \
+	  DELAY_LIBS="$$(ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$${corner}_nldm_*.lib*)" \
+	    DELAY_CORNER=$$corner DELAY_DIR=$(SPARES_OUT)/delays sta -no_splash -exit signoff/scripts/spare_delays.tcl \
+	    > $(SPARES_OUT)/delays/$$corner.log 2>&1; \
+	  grep '^spare delays' $(SPARES_OUT)/delays/$$corner.log || { tail -5 $(SPARES_OUT)/delays/$$corner.log; exit 1; }; \
+	done

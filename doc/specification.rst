@@ -569,8 +569,8 @@ From release 1.2 on, a fix after tape-out must cost metal masks only. A revision
 change every metal and via layer, but no cell, no cell's place and no filler. Both levels
 therefore carry spare cells, placed and fixed with the rest of the layout, their inputs
 tied low and their outputs open, so that a fix can be wired from them. Every spare's
-instance name starts with ``spare_``, and the spares are counted apart from the design's
-own cells in every table and report.
+instance name starts with ``spare_``, so that a table can count the spares apart from the
+design's own cells. Sign-off's cell area and the floorplan checks count them with the rest.
 
 Groups
 ------

@@ -7,6 +7,7 @@ include model/model.mk
 -include flow/tile/layout.mk
 -include flow/wallaroo/layout.mk
 -include flow/wallaroo/metal_eco.mk
+-include flow/spares.mk
 -include tools/check.mk
 -include flow/release/release.mk
 -include proofs/proofs.mk
@@ -126,7 +127,7 @@ $(TILE_RESULTS)/2_floorplan.odb: $(STAMPS)/tile_floorplan
 	cp constraints/tile_func.sdc $(@D)/1_2_yosys.sdc
 	$(TILE_FLOW) do-1_synth do-floorplan
 
-TILE_PLACE_INPUTS := $(STAMPS)/tile_floorplan $(TILE_CONFIG) flow/tile/scan_stitch.tcl flow/tile/place_report.tcl
+TILE_PLACE_INPUTS := $(STAMPS)/tile_floorplan $(TILE_CONFIG) flow/tile/scan_stitch.tcl flow/spares.tcl flow/tile/place_report.tcl
 
 $(STAMPS)/tile_place: $(TILE_PLACE_INPUTS) FORCE
 	$(call stamp,$(TILE_PLACE_INPUTS),$(TILE_FLOW) $(PNR_VERSION))

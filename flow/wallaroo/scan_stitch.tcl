@@ -15,6 +15,9 @@ if {[all_pins_placed]} {
     -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 }
 
+# Spare cells go in first, so that their flops join the chains and the scan_en tree.
+source $::env(SPARE_TCL)
+
 proc inst_center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

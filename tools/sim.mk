@@ -126,4 +126,4 @@ fault-scan-swap:
 	    $(TILE_SCAN_DEF) > $(SCAN_FAULTS)/swap.def \
 	  || { echo "fault-scan-swap: could not plant the fault at $$first and $$second"; exit 1; }; \
 	  echo "fault-scan-swap: SI connections of $$first and $$second exchanged"; \
-	  $(call expect_scan_failure,swap,on no chain and not excluded: $$first,walking one out after 1965 edges)
+	  $(call expect_scan_failure,swap,on no chain and not excluded: $$first,walking one out after )

@@ -61,8 +61,8 @@ covering runs and does not report their results.
      - medium
      - The budget is 12L + 13 <= 80, so L = 5. A deeper ``fma32`` needs the credit
        returned early from a fixed schedule step, and its own review.
-     - workload run (``ray_interval_cycles``). A check of each tile position's
-       turnaround against 80 cycles is not in the testbench yet.
+     - workload run (``ray_interval_cycles``), tiles run (each tile position's
+       turnaround against 80 cycles)
    * - R5
      - CONTROL is written, then ``hresetn`` is held for its minimum length with no AHB
        transfer. The register's clock gate stays closed and the old value survives. From
@@ -140,3 +140,51 @@ covering runs and does not report their results.
        integration notes.
      - sign-off clocks and sdc checks on the routed top (runs r07 and r10: port-register
        spread 28 ps), arrival table in the integration notes
+   * - R13
+     - A fix found after the base masks are made should cost metal masks only. The 1.1
+       layouts had no spare cells, and IDENT's revision byte was a constant that synthesis
+       folded into the read logic, so even a new revision number needed new base layers.
+     - medium
+     - Release 1.2 is a new base with spare groups at both levels (*Wallaroo-ITU
+       specification*, section Spare cells). IDENT[7:0] comes from a pair of kept tie
+       cells per bit (section Revision byte).
+     - ahb run (IDENT = 0x49545502), spare reports of both levels, the trial metal-only
+       ECO (``make metal-eco-signoff``: frozen with base_layers, equiv, routing)
+   * - R14
+     - The latency goal read 91 cycles from the near column. The far tiles' 95 cycles came
+       from a probe outside the testbench.
+     - low
+     - The workload run sends a lone ray to every tile position and reports the worst
+       as ``latency_cycles``.
+     - workload run (eight latencies, each against 120 cycles)
+   * - R15
+     - BYPASS_HITS was read but not modelled by the testbench, before or after a clear.
+     - low
+     - The testbench models the bypass slots and checks every BYPASS_HITS read, exactly
+       where its model knows the slots and within a range elsewhere.
+     - bypass and clear runs
+   * - R16
+     - A CONTROL write that clears and changes COUNT_EN had no specified outcome. COUNT_EN
+       and the clear cross in separate synchronizers, so in silicon a write of 0x5 could
+       leave 1 in a counter whose event came in the clear's cycle.
+     - medium
+     - *Wallaroo-ITU interface*, section Counters, gives the outcome where a clear meets
+       COUNT_EN, a CONTROL write, an event or a copy. The counters clear a stopped
+       counter again in the cycle after a clear.
+     - clear run, counters' clear proof (either order of arrival) with its planted faults
+   * - R17
+     - Mutant survivors 27, 99 and 102 were argued by reading only, survivor 8's proof
+       timed out, and the return-schedule proof missed a far tile's latency one cycle
+       short.
+     - low
+     - Proofs now cover survivors 8 and 27, and the return schedule's base case reaches
+       the far tiles. Survivors 99 and 102 stay argued by reading, with the reason.
+     - ``make proofs`` and ``make proofs-fault``
+   * - R18
+     - The packaged SDCs named one reference pin for all corners, where the flow's SDC
+       picks one per corner, so a standalone read missed the flow's slack by up to
+       1.86 ps.
+     - low
+     - The package holds an SDC per mode and corner, each with the pin and mean arrival
+       of that corner.
+     - ``make release-sdc-check``

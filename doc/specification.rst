@@ -375,7 +375,7 @@ Two contexts must hold a ray each for two intervals (80 cycles). A context is bu
 about 12L + 6 cycles from its first beat, and it can be refilled only after the done
 pulse has climbed the spine (3 cycles from an end tile), dispatch has loaded (1) and the
 next beat 0 has come down (3). So the budget is 12L + 13 <= 80, which L = 5 meets with
-7 cycles to spare. One more cycle of L adds 12 cycles to a context's occupancy
+7 cycles to spare by this count and 5 as measured at the far tiles (below). One more cycle of L adds 12 cycles to a context's occupancy
 (85 > 80) and breaks this budget. A fifth ``fma32`` stage would therefore need the credit
 returned early from a fixed schedule step, and that change needs its own design review.
 

@@ -44,8 +44,11 @@ release_chains = $(or $(RELEASE_SCAN_CHAINS_$(1)),$(subst %,$(1),$(RELEASE_SCAN_
 
 # Contents
 # Committed: abstracts, constraints, Liberty views (each under 2 MB), scan chains and shift
-# settings. Kept in build/release: layouts, netlists and parasitics.
-release_committed = $(1)/$(1).lef $(addprefix $(1)/$(1)_,func.sdc shift.sdc views.sdc shift.txt) \
+# settings. Kept in build/release: layouts, netlists and parasitics. The constraints come
+# for each mode and corner, the views SDC for each corner.
+RELEASE_MODES := func shift
+release_sdcs = $(foreach mode,$(RELEASE_MODES) views,$(foreach corner,$(RELEASE_CORNERS),$(1)/$(1)_$(mode)_$(corner).sdc))
+release_committed = $(1)/$(1).lef $(call release_sdcs,$(1)) $(1)/$(1)_shift.txt \
   $(foreach corner,$(RELEASE_CORNERS),$(1)/$(1)_$(corner).lib) \
   $(addprefix $(1)/scan/,$(notdir $(call release_chains,$(1))))
 release_built = $(1)/$(1).gds $(1)/$(1)_synth.v $(1)/$(1)_final.v \
@@ -56,8 +59,11 @@ RELEASE_FILES := $(RELEASE_COMMITTED_FILES) $(foreach level,tile wallaroo,$(call
 
 .PHONY: release release-update release-clean
 
+# An SDC left from an earlier layout of the package is removed, so that sign-off's rebuilt
+# check and release-update see only this one's.
 release: $(addprefix $(RELEASE_BUILD)/,$(RELEASE_FILES))
 	$(foreach level,tile wallaroo,$(if $(call release_chains,$(level)),,$(error release: no scan chain files for $(level), see RELEASE_SCAN_CHAINS)))
+	rm -f $(filter-out $(addprefix $(RELEASE_BUILD)/,$(RELEASE_FILES)),$(wildcard $(RELEASE_BUILD)/tile/*.sdc $(RELEASE_BUILD)/wallaroo/*.sdc))
 	python3 flow/release/manifest.py write --records $(RELEASE_RECORDS) --root $(RELEASE_BUILD) \
 	  --committed-root $(RELEASE_COMMITTED) --files $(RELEASE_FILES) --committed $(RELEASE_COMMITTED_FILES) \
 	  --output $(RELEASE_BUILD)/MANIFEST.rst
@@ -97,7 +103,7 @@ release_strip = sed -e '1{/^\(\#\|\/\*\)/d}' $(1) > $(2)
 RELEASE_STRIPPED := Its first line, which names the generator and its build, is taken off.
 
 RELEASE_VIEWS_NOTE := The packaged functional constraints without set_driving_cell.
-RELEASE_TOP_LIB_NOTE := Written from wallaroo_views.sdc and the corner's parasitics, with the tile's view of the corner \
+RELEASE_TOP_LIB_NOTE := Written from the corner's wallaroo_views SDC and parasitics, with the tile's view of the corner \
   and the one typical view of fakeram_256x128.
 
 # $(call release_session,SCRIPT,LOG,SETTINGS)
@@ -124,60 +130,81 @@ endef
 # Packaged constraints
 #
 # The flow's SDCs source the sign-off helper and take each port delay's reference pin from
-# its at_mean_arrival, and a chip team's timing tool has neither. A layout session runs the
-# same procedure on the final database with the parasitics of all three corners, and the
-# packaged SDC gets the pin written out in its place. Each packaged SDC must then be read in
-# a timing session of its own against the release netlist, with no name missing.
+# its at_mean_arrival, and a chip team's timing tool has neither. With one corner loaded the
+# helper picks the register nearest that corner's mean, and a pin picked at another corner
+# can be a picosecond or more off it. The package therefore has an SDC for each mode and
+# corner. A timing session reads the flow's SDC with only the release netlist and the
+# corner's libraries and parasitics, and the pin that the helper picks there is written out
+# in the packaged SDC. Each packaged SDC must then be read in a timing session of its own
+# against the release netlist, with no name missing.
 RELEASE_STA := sta -no_splash -exit -threads 4
 
 # The shift mode holds every clock gate open by case analysis on scan_en.
 RELEASE_OPEN_GATE_MODES := shift
 
-# $(call release_reference,LEVEL,MODE,DATABASE), from the flow's SDC as the first prerequisite
+# $(call release_reference,LEVEL,CORNER), from the flow's SDC as the first prerequisite
 define release_reference
-$(call release_session,clock_reference.tcl,$(1)_$(2)_reference.log,\
-  RELEASE_OPEN_GATES=$(if $(filter $(RELEASE_OPEN_GATE_MODES),$(2)),1,0) \
-  RELEASE_CORNER_LIBS="$(foreach corner,$(RELEASE_CORNERS),$(corner) {$(call release_libs,$(1),$(corner))})" \
-  RELEASE_CORNER_SPEFS="$(foreach corner,$(RELEASE_CORNERS),$(corner) $(RELEASE_BUILD)/$(1)/$(1)_$(corner).spef)" \
-  RELEASE_DB=$(3) RELEASE_SDC=$< RELEASE_REFERENCE=$@)
+@mkdir -p $(@D)
+rm -f $@
+RELEASE_LIBS="$(call release_libs,$(1),$(2))" RELEASE_NETLIST=$(RELEASE_BUILD)/$(1)/$(1)_final.v RELEASE_TOP=$(1) \
+  RELEASE_SPEF=$(RELEASE_BUILD)/$(1)/$(1)_$(2).spef RELEASE_CORNER=$(2) RELEASE_SDC=$< RELEASE_REFERENCE=$@ \
+  $(RELEASE_STA) flow/release/clock_reference.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 endef
 
-# $(call release_sdc_names,LEVEL,SDC,LOG)
+# $(call release_sdc_names,LEVEL,SDC,LOG,CORNER)
 define release_sdc_names
 mkdir -p $(dir $(3)); \
-  CHECK_SDC=$(2) CHECK_LIBS="$(call release_libs,$(1),slow)" CHECK_NETLIST=$(RELEASE_BUILD)/$(1)/$(1)_final.v \
+  CHECK_SDC=$(2) CHECK_LIBS="$(call release_libs,$(1),$(4))" CHECK_NETLIST=$(RELEASE_BUILD)/$(1)/$(1)_final.v \
   CHECK_TOP=$(1) $(RELEASE_STA) flow/release/sdc_check.tcl > $(3) 2>&1; status=$$?; \
   grep '^release sdc:' $(3) || tail -5 $(3); \
   [ $$status -eq 0 ] && grep -q '^release sdc: PASS' $(3)
 endef
 
 # A packaged SDC that fails its check is removed, so that the next release must write it again.
-# $(call release_package_sdc,LEVEL,MODE), from the flow's SDC and the reference as the first
-# prerequisites
+# $(call release_package_sdc,LEVEL,MODE,CORNER), from the flow's SDC and the reference as the
+# first prerequisites
 define release_package_sdc
 @mkdir -p $(@D)
-python3 flow/release/packaged_sdc.py --sdc $< --reference $(word 2,$^) --output $@ --note $(RELEASE_LOGS)/$(@F).note \
-  $(if $(filter $(RELEASE_OPEN_GATE_MODES),$(2)),--open-gates)
-@$(call release_sdc_names,$(1),$@,$(RELEASE_LOGS)/$(1)_$(2)_names.log) || { rm -f $@; exit 1; }
-@$(call release_record,$(1),constraints,$(2),$<,$$(cat $(RELEASE_LOGS)/$(@F).note))
+python3 flow/release/packaged_sdc.py --sdc $< --reference $(word 2,$^) --corner $(3) --output $@ \
+  --note $(RELEASE_LOGS)/$(@F).note $(if $(filter $(RELEASE_OPEN_GATE_MODES),$(2)),--open-gates)
+@$(call release_sdc_names,$(1),$@,$(RELEASE_LOGS)/$(basename $(@F))_names.log,$(3)) || { rm -f $@; exit 1; }
+@$(call release_record,$(1),constraints,$(2) at $(3),$<,$$(cat $(RELEASE_LOGS)/$(@F).note))
 endef
 
-# $(call release_views_sdc,LEVEL,NOTE), from the packaged functional SDC as the first prerequisite
+# $(call release_packaged,LEVEL,MODE,CORNER)
+define release_packaged
+$(RELEASE_LOGS)/$(1)_$(2)_$(3)_reference.txt: constraints/$(1)_$(2).sdc $(RELEASE_BUILD)/$(1)/$(1)_final.v \
+  $(RELEASE_BUILD)/$(1)/$(1)_$(3).spef $(if $(filter wallaroo,$(1)),$(RELEASE_BUILD)/tile/tile_$(3).lib) \
+  flow/release/clock_reference.tcl
+	$$(call release_reference,$(1),$(3))
+
+$(RELEASE_BUILD)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc $(RELEASE_LOGS)/$(1)_$(2)_$(3)_reference.txt \
+  $(RELEASE_BUILD)/$(1)/$(1)_final.v flow/release/packaged_sdc.py flow/release/sdc_check.tcl
+	$$(call release_package_sdc,$(1),$(2),$(3))
+endef
+
+$(foreach level,tile wallaroo,$(foreach mode,$(RELEASE_MODES),$(foreach corner,$(RELEASE_CORNERS),\
+  $(eval $(call release_packaged,$(level),$(mode),$(corner))))))
+
+# $(call release_views_sdc,LEVEL,CORNER,NOTE), from the packaged functional SDC of the corner
+# as the first prerequisite
 define release_views_sdc
 @mkdir -p $(@D)
-sed -e '/^ *set_driving_cell/d' -e '2a # The functional constraints without set_driving_cell, for the timing views.' $< > $@
-@$(call release_sdc_names,$(1),$@,$(RELEASE_LOGS)/$(1)_views_names.log) || { rm -f $@; exit 1; }
-@$(call release_record,$(1),constraints,func,$<,$(RELEASE_VIEWS_NOTE) $(2))
+sed -e '/^ *set_driving_cell/d' -e '3a # The functional constraints without set_driving_cell, for the timing views.' $< > $@
+@$(call release_sdc_names,$(1),$@,$(RELEASE_LOGS)/$(basename $(@F))_names.log,$(2)) || { rm -f $@; exit 1; }
+@$(call release_record,$(1),constraints,func at $(2),$<,$(RELEASE_VIEWS_NOTE) $(3))
 endef
 
 # The same check of one SDC alone, for a copy with a planted fault:
-# make release-sdc-names RELEASE_SDC_LEVEL=LEVEL RELEASE_SDC_FILE=SDC
+# make release-sdc-names RELEASE_SDC_LEVEL=LEVEL RELEASE_SDC_FILE=SDC [RELEASE_SDC_CORNER=CORNER]
 .PHONY: release-sdc-names
+
+RELEASE_SDC_CORNER ?= slow
 
 release-sdc-names:
 	@test -n "$(RELEASE_SDC_LEVEL)" -a -n "$(RELEASE_SDC_FILE)" \
 	  || { echo "release sdc: FAIL, could not run: give RELEASE_SDC_LEVEL and RELEASE_SDC_FILE"; exit 1; }
-	@$(call release_sdc_names,$(RELEASE_SDC_LEVEL),$(RELEASE_SDC_FILE),$(basename $(RELEASE_SDC_FILE))_names.log)
+	@$(call release_sdc_names,$(RELEASE_SDC_LEVEL),$(RELEASE_SDC_FILE),$(basename $(RELEASE_SDC_FILE))_names.log,$(RELEASE_SDC_CORNER))
 
 # $(call release_scan,LEVEL,FILE)
 define release_scan
@@ -210,22 +237,13 @@ $(RELEASE_TILE)/tile_final.v: $(RELEASE_TILE_DB) flow/release/final_views.tcl
 	$(call release_session,final_views.tcl,tile_final.log,RELEASE_DB=$< RELEASE_NETLIST=$@)
 	@$(call release_record,tile,netlist,final,$<,Physical-only cells (taps, fillers and decaps) are left out.)
 
-$(addprefix $(RELEASE_LOGS)/tile_,func_reference.txt shift_reference.txt): $(RELEASE_LOGS)/tile_%_reference.txt: \
-  constraints/tile_%.sdc $(RELEASE_TILE_DB) $(addprefix $(RELEASE_TILE)/tile_,$(addsuffix .spef,$(RELEASE_CORNERS))) \
-  flow/release/clock_reference.tcl
-	$(call release_reference,tile,$*,$(RELEASE_TILE_DB))
-
-$(RELEASE_TILE)/tile_func.sdc $(RELEASE_TILE)/tile_shift.sdc: $(RELEASE_TILE)/tile_%.sdc: constraints/tile_%.sdc \
-  $(RELEASE_LOGS)/tile_%_reference.txt $(RELEASE_TILE)/tile_final.v flow/release/packaged_sdc.py flow/release/sdc_check.tcl
-	$(call release_package_sdc,tile,$*)
-
 # The tile's Liberty views are written in the flow from its own views SDC, which must still be
 # the functional constraints without set_driving_cell.
-$(RELEASE_TILE)/tile_views.sdc: $(RELEASE_TILE)/tile_func.sdc $(call release_input,$(TILE_VIEWS_DIR)/tile_views.sdc) \
-  constraints/tile_func.sdc
+$(addprefix $(RELEASE_TILE)/tile_views_,$(addsuffix .sdc,$(RELEASE_CORNERS))): $(RELEASE_TILE)/tile_views_%.sdc: \
+  $(RELEASE_TILE)/tile_func_%.sdc $(call release_input,$(TILE_VIEWS_DIR)/tile_views.sdc) constraints/tile_func.sdc
 	grep -v '^ *set_driving_cell' constraints/tile_func.sdc | cmp -s - $(word 2,$^) \
 	  || { echo "release: $(word 2,$^) is not tile_func.sdc without set_driving_cell; run views-tile again"; exit 1; }
-	$(call release_views_sdc,tile,The Liberty views were written in the flow from the same constraints with the sign-off helper.)
+	$(call release_views_sdc,tile,$*,The Liberty views were written in the flow from the same constraints with the sign-off helper.)
 
 $(addprefix $(RELEASE_TILE)/tile_,$(addsuffix .lib,$(RELEASE_CORNERS))): \
   $(RELEASE_TILE)/tile_%.lib: $(call release_input,$(TILE_VIEWS_DIR))/tile_%.lib
@@ -270,18 +288,9 @@ $(RELEASE_TOP)/wallaroo_synth.v: $(call release_input,build/wallaroo/synth.v) \
 	cmp $^
 	$(call release_copy,wallaroo,netlist,synthesized)
 
-$(addprefix $(RELEASE_LOGS)/wallaroo_,func_reference.txt shift_reference.txt): $(RELEASE_LOGS)/wallaroo_%_reference.txt: \
-  constraints/wallaroo_%.sdc $(RELEASE_TOP_DB) $(addprefix $(RELEASE_TOP)/wallaroo_,$(addsuffix .spef,$(RELEASE_CORNERS))) \
-  $(addprefix $(RELEASE_TILE)/tile_,$(addsuffix .lib,$(RELEASE_CORNERS))) flow/release/clock_reference.tcl
-	$(call release_reference,wallaroo,$*,$(RELEASE_TOP_DB))
-
-$(RELEASE_TOP)/wallaroo_func.sdc $(RELEASE_TOP)/wallaroo_shift.sdc: $(RELEASE_TOP)/wallaroo_%.sdc: constraints/wallaroo_%.sdc \
-  $(RELEASE_LOGS)/wallaroo_%_reference.txt $(RELEASE_TOP)/wallaroo_final.v flow/release/packaged_sdc.py \
-  flow/release/sdc_check.tcl
-	$(call release_package_sdc,wallaroo,$*)
-
-$(RELEASE_TOP)/wallaroo_views.sdc: $(RELEASE_TOP)/wallaroo_func.sdc
-	$(call release_views_sdc,wallaroo,The Liberty views are written from them.)
+$(addprefix $(RELEASE_TOP)/wallaroo_views_,$(addsuffix .sdc,$(RELEASE_CORNERS))): $(RELEASE_TOP)/wallaroo_views_%.sdc: \
+  $(RELEASE_TOP)/wallaroo_func_%.sdc
+	$(call release_views_sdc,wallaroo,$*,The Liberty view of the same corner is written from it.)
 
 $(addprefix $(RELEASE_TOP)/wallaroo_,$(addsuffix .spef,$(RELEASE_CORNERS))): \
   $(RELEASE_TOP)/wallaroo_%.spef: $(RELEASE_TOP_DB) flow/release/extract.tcl
@@ -290,7 +299,7 @@ $(addprefix $(RELEASE_TOP)/wallaroo_,$(addsuffix .spef,$(RELEASE_CORNERS))): \
 # Each corner in a session of its own, with the corner's cells, the SRAM and the tile's view
 # of the corner
 $(addprefix $(RELEASE_TOP)/wallaroo_,$(addsuffix .lib,$(RELEASE_CORNERS))): \
-  $(RELEASE_TOP)/wallaroo_%.lib: $(RELEASE_TOP_DB) $(RELEASE_TOP)/wallaroo_%.spef $(RELEASE_TOP)/wallaroo_views.sdc \
+  $(RELEASE_TOP)/wallaroo_%.lib: $(RELEASE_TOP_DB) $(RELEASE_TOP)/wallaroo_%.spef $(RELEASE_TOP)/wallaroo_views_%.sdc \
   $(call release_input,$(TILE_VIEWS_DIR))/tile_%.lib flow/release/timing_model.tcl
 	$(call release_session,timing_model.tcl,wallaroo_$*_lib.log,\
 	  RELEASE_LIBS="$(call release_cell_libs,$(call release_tag,$*)) $(SRAM_LIB) $(word 4,$^)" RELEASE_DB=$< \
@@ -323,19 +332,24 @@ release-gds-compare:
 #
 # Each packaged SDC is read in a fresh timing session with only the release netlist, the
 # corner's libraries and its parasitics, and the worst slack of its port paths is held to that
-# of the flow's SDC in the same session. The flow's SDC sources the sign-off helper, whose
-# at_mean_arrival then sees one corner only and may choose another pin. RELEASE_SDC_SIGNOFF
-# names the folder of the sign-off runs whose figures the table shows beside them.
+# of the flow's SDC in the same session. RELEASE_SDC_SIGNOFF names the folder of the sign-off
+# runs whose figures the table shows beside them. RELEASE_SDC_LEVELS, _MODES and _CORNERS
+# narrow the check, and RELEASE_SDC_PACKAGED names another folder of packaged SDCs, for a
+# copy with a planted fault.
 .PHONY: release-sdc-check
 
 RELEASE_SDC_CHECKS := build/owncheck/release_sdc
 RELEASE_SDC_LIMIT := 1.0
 RELEASE_SDC_SIGNOFF ?= build/signoff
-RELEASE_MODES := func shift
+RELEASE_SDC_PACKAGED ?= $(RELEASE_BUILD)
+RELEASE_SDC_LEVELS ?= tile wallaroo
+RELEASE_SDC_MODES ?= $(RELEASE_MODES)
+RELEASE_SDC_CORNERS ?= $(RELEASE_CORNERS)
 
 # $(call release_sdc_session,LEVEL,MODE,CORNER,KIND), KIND packaged or flow
 define release_sdc_session
-$(RELEASE_SDC_CHECKS)/$(1)_$(2)_$(3)_$(4).txt: $(if $(filter flow,$(4)),constraints,$(RELEASE_BUILD)/$(1))/$(1)_$(2).sdc \
+$(RELEASE_SDC_CHECKS)/$(1)_$(2)_$(3)_$(4).txt: \
+  $(if $(filter flow,$(4)),constraints/$(1)_$(2).sdc,$(RELEASE_SDC_PACKAGED)/$(1)/$(1)_$(2)_$(3).sdc) \
   $(RELEASE_BUILD)/$(1)/$(1)_final.v $(RELEASE_BUILD)/$(1)/$(1)_$(3).spef \
   $(if $(filter wallaroo,$(1)),$(RELEASE_BUILD)/tile/tile_$(3).lib) flow/release/sdc_check.tcl
 	@mkdir -p $$(@D)
@@ -347,13 +361,15 @@ $(RELEASE_SDC_CHECKS)/$(1)_$(2)_$(3)_$(4).txt: $(if $(filter flow,$(4)),constrai
 	mv $$@.part $$@
 endef
 
-RELEASE_SDC_RESULTS := $(foreach level,tile wallaroo,$(foreach mode,$(RELEASE_MODES),$(foreach corner,$(RELEASE_CORNERS),\
-  $(foreach kind,packaged flow,$(RELEASE_SDC_CHECKS)/$(level)_$(mode)_$(corner)_$(kind).txt))))
+release_sdc_each = $(foreach level,$(RELEASE_SDC_LEVELS),$(foreach mode,$(RELEASE_SDC_MODES),\
+  $(foreach corner,$(RELEASE_SDC_CORNERS),$(foreach kind,packaged flow,$(call $(1),$(level),$(mode),$(corner),$(kind))))))
+release_sdc_result = $(RELEASE_SDC_CHECKS)/$(1)_$(2)_$(3)_$(4).txt
+release_sdc_rule = $(eval $(call release_sdc_session,$(1),$(2),$(3),$(4)))
 
-$(foreach level,tile wallaroo,$(foreach mode,$(RELEASE_MODES),$(foreach corner,$(RELEASE_CORNERS),\
-  $(foreach kind,packaged flow,$(eval $(call release_sdc_session,$(level),$(mode),$(corner),$(kind)))))))
+RELEASE_SDC_RESULTS := $(call release_sdc_each,release_sdc_result)
+$(call release_sdc_each,release_sdc_rule)
 
 release-sdc-check: $(RELEASE_SDC_RESULTS)
-	python3 flow/release/sdc_compare.py --results $(RELEASE_SDC_CHECKS) --levels tile wallaroo --modes $(RELEASE_MODES) \
-	  --corners $(RELEASE_CORNERS) --signoff $(RELEASE_SDC_SIGNOFF) --limit $(RELEASE_SDC_LIMIT) \
-	  --output $(RELEASE_SDC_CHECKS)/table.rst
+	python3 flow/release/sdc_compare.py --results $(RELEASE_SDC_CHECKS) --levels $(RELEASE_SDC_LEVELS) \
+	  --modes $(RELEASE_SDC_MODES) --corners $(RELEASE_SDC_CORNERS) --signoff $(RELEASE_SDC_SIGNOFF) \
+	  --limit $(RELEASE_SDC_LIMIT) --output $(RELEASE_SDC_CHECKS)/table.rst

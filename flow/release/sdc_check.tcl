@@ -61,8 +61,10 @@ set_propagated_clock [all_clocks]
 set file [open $sdc]
 set content [read $file]
 close $file
+set named {}
 foreach {match clock pin} [lsort -unique -stride 3 [regexp -all -inline -- \
     {-clock (\S+) -reference_pin \[get_pins \{([^\}]*)\}\]} $content]] {
+  lappend named $clock $pin
   sta::redirect_string_begin
   report_arrival [get_pins $pin]
   set arrival [sta::redirect_string_end]
@@ -102,12 +104,18 @@ foreach {key side direction ports} [list \
   puts [format "release sdc: %s %s %+.2f ps (%s to %s)" $name $key $slack $start $end]
 }
 
-# The flow's reference pins, as the helper chose them with this corner alone
+# The flow's reference pins, as the helper chose them with this corner alone, and the
+# packaged SDC's as written
 if {$flow} {
   foreach chosen [lsort [array names ::clock_arrival::chosen]] {
     regexp {^([^,]+),(.*)$} $chosen -> clock pin
     puts $result [join [list reference $clock $pin [format %.1f [mean_clock_arrival $clock]]] \t]
     puts "release sdc: $name reference $clock $pin"
+  }
+} else {
+  foreach {clock pin} $named {
+    puts $result [join [list named $clock $pin] \t]
+    puts "release sdc: $name names $clock $pin"
   }
 }
 close $result

@@ -15,12 +15,14 @@ class CompareError(Exception):
     pass
 
 
-# Each line: figure, slack in ps, startpoint and endpoint; or reference, clock, pin, mean arrival.
+# Each line: figure, slack in ps, startpoint and endpoint; reference, clock, pin and mean arrival
+# (the helper's choice); or named, clock and pin (as a packaged SDC writes it).
 def read_result(path):
     if not os.path.isfile(path):
         raise CompareError(f"{path} is missing: its session did not finish")
     figures = {}
     references = {}
+    named = {}
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
             fields = line.rstrip("\n").split("\t")
@@ -28,12 +30,14 @@ def read_result(path):
                 figures[fields[0]] = (float(fields[1]), fields[2], fields[3])
             elif fields[0] == "reference" and len(fields) == 4:
                 references[fields[1]] = (fields[2], float(fields[3]))
+            elif fields[0] == "named" and len(fields) == 3:
+                named.setdefault(fields[1], []).append(fields[2])
             else:
                 raise CompareError(f"{path}:{number}: line not read: {line.strip()}")
     missing = [figure for figure in FIGURES if figure not in figures]
     if missing:
         raise CompareError(f"{path} lacks {', '.join(missing)}")
-    return figures, references
+    return figures, references, named
 
 
 # Sign-off names the worst path to the outputs, and the worst path of all, which is the worst
@@ -86,8 +90,8 @@ def main():
             for mode in arguments.modes:
                 for corner in arguments.corners:
                     stem = os.path.join(arguments.results, f"{level}_{mode}_{corner}")
-                    packaged, _ = read_result(stem + "_packaged.txt")
-                    flow, references = read_result(stem + "_flow.txt")
+                    packaged, _, named = read_result(stem + "_packaged.txt")
+                    flow, references, _ = read_result(stem + "_flow.txt")
                     if not references:
                         raise CompareError(f"{stem}_flow.txt names no reference pin of the helper")
                     differences = {figure: packaged[figure][0] - flow[figure][0] for figure in FIGURES}
@@ -107,7 +111,9 @@ def main():
                             f"{signoff[figure][0]:+.2f} ({packaged[figure][0] - signoff[figure][0]:+.2f})"
                             if figure in signoff else "-" for figure in FIGURES])
                     for clock, (pin, mean) in sorted(references.items()):
-                        pins.append([level, mode, corner, clock, pin, f"{mean:.1f}"])
+                        written = named.get(clock, [])
+                        same = "same" if written == [pin] else ", ".join(written) or "none"
+                        pins.append([level, mode, corner, clock, pin, f"{mean:.1f}", same])
     except (OSError, ValueError, KeyError, CompareError) as error:
         print(f"release sdc check: FAIL, could not run: {error}")
         return 1
@@ -117,8 +123,8 @@ def main():
     lines += table(["Level", "Mode", "Corner"] + figures + ["Largest difference"], rows)
     lines += ["", f"Sign-off's figures (ps) from {arguments.signoff}, with the packaged SDC's difference to them:", ""]
     lines += table(["Level", "Mode", "Corner"] + figures, signoff_rows)
-    lines += ["", "The flow SDC's reference pins, which the helper chose with one corner loaded:", ""]
-    lines += table(["Level", "Mode", "Corner", "Clock", "Pin", "Mean arrival (ps)"], pins)
+    lines += ["", "The flow SDC's reference pins, which the helper chose with one corner loaded, and the packaged SDC's:", ""]
+    lines += table(["Level", "Mode", "Corner", "Clock", "Pin", "Mean arrival (ps)", "Packaged SDC"], pins)
     with open(arguments.output, "w") as output:
         output.write("\n".join(lines) + "\n")
     print("\n".join(lines))

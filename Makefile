@@ -340,7 +340,7 @@ ir-split:
 OWN_FAULTS := $(OWN_CHECKS)/faults
 FAULT_STEPS := fault-flat-timing fault-level-clocks fault-tile-arrangement fault-routed-tile-columns \
   fault-routed-tile-rows fault-slvt-share fault-ir-split fault-scan-cut fault-scan-swap fault-release-sdc-source \
-  fault-release-sdc-pin fault-release-sdc-gated proofs-fault
+  fault-release-sdc-pin fault-release-sdc-gated fault-release-sdc-corner proofs-fault
 .PHONY: own-check-faults $(FAULT_STEPS)
 
 own-check-faults: $(FAULT_STEPS)
@@ -410,30 +410,44 @@ fault-ir-split:
 # The release's check of a packaged SDC must fail on a copy of the tile's that sources the
 # sign-off helper again, on one whose first reference pin names no instance of the release
 # netlist, and on a shift-mode copy that counts from the functional pin, a register behind a
-# clock gate that scan_en holds open.
+# clock gate that scan_en holds open. The comparison with the flow's SDC must fail on a copy
+# of the top's fast functional SDC that counts from the slow corner's pins.
 RELEASE_FAULTS := $(OWN_FAULTS)/release
-RELEASE_SOURCE_FAILED := , tile_func.sdc line 3 sources a file
+RELEASE_SOURCE_FAILED := , tile_func_slow.sdc line 3 sources a file
 
 fault-release-sdc-source:
 	mkdir -p $(RELEASE_FAULTS)
-	sed -e '2a source /opt/signoff/sdc.tcl' $(RELEASE_BUILD)/tile/tile_func.sdc > $(RELEASE_FAULTS)/tile_func.sdc
-	! cmp -s $(RELEASE_BUILD)/tile/tile_func.sdc $(RELEASE_FAULTS)/tile_func.sdc
-	@$(call expect_failure,$@,release sdc,release-sdc-names RELEASE_SDC_LEVEL=tile RELEASE_SDC_FILE=$(RELEASE_FAULTS)/tile_func.sdc,$(RELEASE_SOURCE_FAILED))
+	sed -e '2a source /opt/signoff/sdc.tcl' $(RELEASE_BUILD)/tile/tile_func_slow.sdc > $(RELEASE_FAULTS)/tile_func_slow.sdc
+	! cmp -s $(RELEASE_BUILD)/tile/tile_func_slow.sdc $(RELEASE_FAULTS)/tile_func_slow.sdc
+	@$(call expect_failure,$@,release sdc,release-sdc-names RELEASE_SDC_LEVEL=tile RELEASE_SDC_FILE=$(RELEASE_FAULTS)/tile_func_slow.sdc,$(RELEASE_SOURCE_FAILED))
 
 fault-release-sdc-pin:
 	mkdir -p $(RELEASE_FAULTS)
-	sed -e '0,/-reference_pin \[get_pins {/s//&u_missing_/' $(RELEASE_BUILD)/tile/tile_func.sdc > $(RELEASE_FAULTS)/tile_func_pin.sdc
-	! cmp -s $(RELEASE_BUILD)/tile/tile_func.sdc $(RELEASE_FAULTS)/tile_func_pin.sdc
-	@$(call expect_failure,$@,release sdc,release-sdc-names RELEASE_SDC_LEVEL=tile RELEASE_SDC_FILE=$(RELEASE_FAULTS)/tile_func_pin.sdc,.*pin .u_missing_.* not found)
+	sed -e '0,/-reference_pin \[get_pins {/s//&u_missing_/' $(RELEASE_BUILD)/tile/tile_func_slow.sdc > $(RELEASE_FAULTS)/tile_func_slow_pin.sdc
+	! cmp -s $(RELEASE_BUILD)/tile/tile_func_slow.sdc $(RELEASE_FAULTS)/tile_func_slow_pin.sdc
+	@$(call expect_failure,$@,release sdc,release-sdc-names RELEASE_SDC_LEVEL=tile RELEASE_SDC_FILE=$(RELEASE_FAULTS)/tile_func_slow_pin.sdc,.*pin .u_missing_.* not found)
 
 fault-release-sdc-gated:
 	mkdir -p $(RELEASE_FAULTS)
 	python3 -c 'import re, sys; pin = lambda text: re.search(r"-reference_pin \[get_pins \{([^}]*)\}", text)[1]; \
 	  func, shift = (open(name).read() for name in sys.argv[1:3]); \
 	  open(sys.argv[3], "w").write(shift.replace(pin(shift), pin(func)))' \
-	  $(RELEASE_BUILD)/tile/tile_func.sdc $(RELEASE_BUILD)/tile/tile_shift.sdc $(RELEASE_FAULTS)/tile_shift_gated.sdc
-	! cmp -s $(RELEASE_BUILD)/tile/tile_shift.sdc $(RELEASE_FAULTS)/tile_shift_gated.sdc
-	@$(call expect_failure,$@,release sdc,release-sdc-names RELEASE_SDC_LEVEL=tile RELEASE_SDC_FILE=$(RELEASE_FAULTS)/tile_shift_gated.sdc,.*which no rising edge of clk reaches)
+	  $(RELEASE_BUILD)/tile/tile_func_slow.sdc $(RELEASE_BUILD)/tile/tile_shift_slow.sdc $(RELEASE_FAULTS)/tile_shift_slow_gated.sdc
+	! cmp -s $(RELEASE_BUILD)/tile/tile_shift_slow.sdc $(RELEASE_FAULTS)/tile_shift_slow_gated.sdc
+	@$(call expect_failure,$@,release sdc,release-sdc-names RELEASE_SDC_LEVEL=tile RELEASE_SDC_FILE=$(RELEASE_FAULTS)/tile_shift_slow_gated.sdc,.*which no rising edge of clk reaches)
+
+RELEASE_CORNER_FAILED := , wallaroo func fast .* more than 1.0 ps apart
+
+fault-release-sdc-corner:
+	mkdir -p $(RELEASE_FAULTS)/packaged/wallaroo
+	python3 -c 'import re, sys; slow, fast = (open(name).read() for name in sys.argv[1:3]); \
+	  reference = r"(-clock (\S+) -reference_pin \[get_pins \{)([^}]*)"; moved = {clock: pin for _, clock, pin in re.findall(reference, slow)}; \
+	  open(sys.argv[3], "w").write(re.sub(reference, lambda match: match[1] + moved[match[2]], fast))' \
+	  $(RELEASE_BUILD)/wallaroo/wallaroo_func_slow.sdc $(RELEASE_BUILD)/wallaroo/wallaroo_func_fast.sdc \
+	  $(RELEASE_FAULTS)/packaged/wallaroo/wallaroo_func_fast.sdc
+	! cmp -s $(RELEASE_BUILD)/wallaroo/wallaroo_func_fast.sdc $(RELEASE_FAULTS)/packaged/wallaroo/wallaroo_func_fast.sdc
+	@$(call expect_failure,$@,release sdc check,release-sdc-check RELEASE_SDC_LEVELS=wallaroo RELEASE_SDC_MODES=func \
+	  RELEASE_SDC_CORNERS=fast RELEASE_SDC_PACKAGED=$(RELEASE_FAULTS)/packaged RELEASE_SDC_CHECKS=$(RELEASE_FAULTS)/sdc_check,$(RELEASE_CORNER_FAILED))
 
 # Sign-off of every level
 #

@@ -198,178 +198,139 @@ against a change at t. A neighbour must therefore keep ``result_ready`` steady u
 Packaged constraints
 --------------------
 
-The SDCs of the package (``release/LEVEL/LEVEL_func.sdc``, ``LEVEL_shift.sdc`` and
-``LEVEL_views.sdc``) need no file beyond the package. The flow's SDCs in
-``constraints/`` source the sign-off helper and take the clock and reference pin of every
-port delay from its ``at_mean_arrival``, which returns the clock pin of the register whose
-arrival lies nearest the mean at every corner. ``make release`` runs that procedure in a
-layout session of the final database with the parasitics of all three corners, and writes
-the result into each port delay with the mean arrivals in a comment. For example, the top's
-ray input reads::
+The package holds an SDC for each level, mode and corner. Each one is read in a timing
+session of its own corner, with the release netlist, that corner's Liberty files (the
+SRAM's one typical view at every corner, and at the top also the tile's view of the corner
+from the package) and that corner's SPEF, and with the clocks propagated, as sign-off does:
 
-    set_input_delay -clock clk -reference_pin [get_pins {u_spine_east.mid_ret_data[115]$_DFF_P_/CLK}] -max [expr {0.45 * $clk_period}] $ray_inputs ;# mean clk arrival 457.5, 333.8, 262.8 ps (slow, typical, fast)
+======  ========================================================  =======================================
+Corner  SDCs in ``release/LEVEL/``                                Read with
+======  ========================================================  =======================================
+SS      ``LEVEL_func_slow.sdc``, ``LEVEL_shift_slow.sdc``,        SS cell libraries, ``tile_slow.lib``
+        ``LEVEL_views_slow.sdc``                                  at the top, ``LEVEL_slow.spef``
+TT      ``LEVEL_func_typical.sdc``, ``LEVEL_shift_typical.sdc``,  TT cell libraries, ``tile_typical.lib``
+        ``LEVEL_views_typical.sdc``                               at the top, ``LEVEL_typical.spef``
+FF      ``LEVEL_func_fast.sdc``, ``LEVEL_shift_fast.sdc``,        FF cell libraries, ``tile_fast.lib``
+        ``LEVEL_views_fast.sdc``                                  at the top, ``LEVEL_fast.spef``
+======  ========================================================  =======================================
 
-Nothing else differs from the flow's text. Read them with the release netlist, the corner's
-Liberty files (at the top also the tile's from the package), the corner's SPEF and the
-clocks propagated, as sign-off does. The reference pins:
+The views SDC of a corner is the functional one of that corner without
+``set_driving_cell``, for timing views. An SDC read at another corner loads without a
+warning, but its port delays then count from a register that lies off that corner's mean,
+and a port slack can move by several picoseconds (4.2 ps in the planted fault below).
 
-=========  =====  =====  ===========================================================  ======================
-Level      Mode   Clock  Reference pin                                                Mean arrival (ps),
-                                                                                      SS, TT, FF
-=========  =====  =====  ===========================================================  ======================
-tile       func   clk    ``u_scratch.g_context[0].g_word[8].stored[12]$_DFF_P_/CLK``  206.4, 145.5, 111.7
-tile       shift  clk    ``g_second_pipe.u_fma1.s1_addend[16]$_DFFE_PP_/CLK``         204.1, 144.7, 111.5
-wallaroo   func   clk    ``u_spine_east.mid_ret_data[115]$_DFF_P_/CLK``               457.5, 333.8, 262.8
-wallaroo   func   hclk   ``u_regs.counts[127]$_DFFE_PP_/CLK``                         203.5, 141.9, 107.7
-wallaroo   shift  clk    ``u_feeder.u_time_fma.s1_product_sum[22]$_DFFE_PP_/CLK``     459.7, 335.4, 263.8
-wallaroo   shift  hclk   ``u_regs.transfer_address[7]$_DFFE_PP_/CLK``                 204.7, 139.7, 103.7
-=========  =====  =====  ===========================================================  ======================
+The flow's SDCs in ``constraints/`` source the sign-off helper and take the clock and
+reference pin of every port delay from its ``at_mean_arrival``. With one corner loaded, as
+in each sign-off session, it returns the clock pin of the register whose arrival lies
+nearest that corner's mean. On our layouts that is another register at every corner.
+``make release`` therefore reads each flow SDC in an OpenSTA session of one corner with
+only the release netlist, the corner's Liberty files and its SPEF, and writes the pin that
+the helper returns there into every port delay, with the mean arrival in a comment.
+Nothing else differs from the flow's text. For example, the top's ray input at SS reads::
 
-These means are the helper's, over every register that it ranks. At the top they lie 6 to
-8 ps below the clocks check's figures in the table above (457.5 against 465 ps for ``clk``
-at SS). The release stops if a packaged SDC still sources a file or calls the helper, if it
-names a pin, port or cell that the release netlist lacks, or if OpenSTA sees no rising clock
-edge at one of its reference pins.
+    set_input_delay -clock clk -reference_pin [get_pins {u_key_even_row1.read_data[31]$_DFFE_PP_/CLK}] -max [expr {0.45 * $clk_period}] $ray_inputs ;# mean clk arrival 457.1 ps (slow)
 
-The views SDC is the packaged functional one without ``set_driving_cell``. The tile's
-Liberty views are still written in its flow from ``constraints/tile_func.sdc`` without
-``set_driving_cell``, and the top's now from the packaged views SDC. Both give the same
-files as release 1.0. The top's view sessions now report a hold miss of 7.7 ps at SS on
-``result_ready`` where r13's reported 10.5 ps, because that session chose its reference pin
-before it had read the parasitics.
+The reference pins on the layouts of release 1.1 (the build of r18):
+
+========  =====  ======  =====  ===========================================================  =================
+Level     Mode   Corner  Clock  Reference pin                                                Mean arrival (ps)
+========  =====  ======  =====  ===========================================================  =================
+tile      func   SS      clk    ``u_scratch.g_context[0].g_word[1].stored[15]$_DFF_P_/CLK``  206.4
+tile      func   TT      clk    ``u_fma0.s1_top_exponent[7]$_DFFE_PP_/CLK``                  145.6
+tile      func   FF      clk    ``u_scratch.g_context[0].g_word[9].stored[15]$_DFF_P_/CLK``  111.8
+tile      shift  SS      clk    ``g_second_pipe.u_fma1.s1_addend[3]$_DFFE_PP_/CLK``          204.2
+tile      shift  TT      clk    ``g_second_pipe.u_fma1.s1_product_sum[42]$_DFFE_PP_/CLK``    144.7
+tile      shift  FF      clk    ``u_fma0.s3_exponent[1]$_DFFE_PP_/CLK``                      111.6
+wallaroo  func   SS      clk    ``u_key_even_row1.read_data[31]$_DFFE_PP_/CLK``              457.1
+wallaroo  func   SS      hclk   ``u_regs.counts[89]$_DFFE_PP_/CLK``                          203.7
+wallaroo  func   TT      clk    ``u_dispatch.record[990]$_DFF_P_/CLK``                       333.6
+wallaroo  func   TT      hclk   ``u_regs.counts[183]$_DFFE_PP_/CLK``                         142.0
+wallaroo  func   FF      clk    ``u_feeder.g_stage[2].payload_q[73]$_DFF_P_/CLK``            262.6
+wallaroo  func   FF      hclk   ``u_regs.counts[121]$_DFFE_PP_/CLK``                         107.7
+wallaroo  shift  SS      clk    ``u_feeder.u_time_fma.s3_normalized[16]$_DFFE_PP_/CLK``      458.7
+wallaroo  shift  SS      hclk   ``u_regs.transfer_address[4]$_DFFE_PP_/CLK``                 205.2
+wallaroo  shift  TT      clk    ``u_feeder.stage_write[5]$_DFFE_PP_/CLK``                    334.7
+wallaroo  shift  TT      hclk   ``u_regs.transfer_address[2]$_DFFE_PP_/CLK``                 140.0
+wallaroo  shift  FF      clk    ``u_desc_ram.read_data[30]$_DFFE_PP_/CLK``                   263.3
+wallaroo  shift  FF      hclk   ``u_regs.captured_in_reset$_DFFE_PP_/CLK``                   103.9
+========  =====  ======  =====  ===========================================================  =================
+
+These means are the helper's, over every register that it ranks. For ``clk`` at the top
+they lie 7 to 8 ps below the clocks check's figures in the table above (457.1 against 465
+ps at SS), and for ``hclk`` within 1 ps of them. The release stops if a packaged SDC still
+sources a file or calls the helper, if it names a pin, port or cell that the release
+netlist lacks, or if OpenSTA sees no rising clock edge at one of its reference pins.
+
+The tile's Liberty views are still written in its flow from ``constraints/tile_func.sdc``
+without ``set_driving_cell``, and the top's from the packaged views SDC of the same corner.
+A timing model leaves the port delays out, so the six Liberty files kept release 1.1's
+checksums when the pins changed. The report of the top's view session at SS did move. Its
+worst setup went from +19.2 to +38.7 ps, because the output ``key_ready`` now counts from a
+pin that shares more of its launching register's clock path (45.5 ps of reconvergence
+credit), and its worst hold on ``result_ready`` went from -8.6 to -9.8 ps.
 
 Shift mode
 ^^^^^^^^^^
 
 In the shift mode ``scan_en`` holds every clock gate open. OpenSTA passes no rising edge
 through such a gate, so a register behind one has no clock there, and a port delay that
-counts from it is dropped without a warning. The layout tool does pass the edge, and it
-first chose the functional mode's registers, which are gated at both levels. The shift-mode
-session therefore cuts the gates' arcs before it calls ``at_mean_arrival``, and the shift
-SDCs count from registers that no gate drives. The same limit leaves the gated registers'
-own paths untimed in an OpenSTA session in shift mode, so the shift figures below cover the
-port paths of ungated registers only. Sign-off times the gated registers too.
+counts from it is dropped without a warning. The helper ranks only the registers that the
+session sees clocked, so in an OpenSTA session the shift SDCs count from registers that no
+gate drives. Up to release 1.1 the pins were chosen in the layout tool, which does pass
+the edge, and its session had to cut the gates' arcs first. The same limit leaves the gated
+registers' own paths untimed in an OpenSTA session in shift mode, so the shift figures
+below cover the port paths of ungated registers only. Sign-off times the gated registers
+too.
 
 Check in a timing session of their own
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``make release-sdc-check`` reads each packaged SDC in a fresh OpenSTA session for every mode
+``make release-sdc-check`` reads each packaged SDC in a fresh OpenSTA session of its mode
 and corner, with the release netlist, that corner's Liberty files and SPEF and nothing else,
-and fails on any name that is not found. The same session with the flow's SDC, which sources
-the helper, gives the figures to compare. The target fails where a worst port slack of the
-two differs by more than 1 ps. Its figures at commit 321b14d, on the layouts of release 1.0
-(r14), which were built again unchanged (the final netlists and parasitics have release
-1.0's checksums), in ps, with the largest of the four differences (packaged minus flow SDC)
-in the last column:
+and fails on any name that is not found. The same session with the flow's SDC, which
+sources the helper, gives the figures to compare. The target fails where a worst port
+slack of the two differs by more than 1 ps. On the layouts of release 1.1 (the build of
+r18), in ps, with the largest of the four differences (packaged minus flow SDC) for release
+1.1's package and for the per-corner one:
 
-========  =====  =======  =================  ================  ================  ===============  =========================
-Level     Mode   Corner   Setup from inputs  Setup to outputs  Hold from inputs  Hold to outputs  Largest difference
-========  =====  =======  =================  ================  ================  ===============  =========================
-tile      func   slow     +138.39            +409.72           +37.32            +121.51          +0.81 (hold from inputs)
-tile      func   typical  +288.69            +465.47           +22.39            +76.36           -0.66 (setup from inputs)
-tile      func   fast     +372.86            +496.31           +12.15            +50.37           -0.13 (hold to outputs)
-tile      shift  slow     +8872.00           +9219.68          +36.69            +122.13          -0.31 (setup from inputs)
-tile      shift  typical  +9020.76           +9285.20          +22.34            +76.40           +0.07 (setup from inputs)
-tile      shift  fast     +9103.93           +9320.56          +12.53            +49.99           -0.40 (setup to outputs)
-wallaroo  func   slow     +33.22             +75.70            +25.79            +120.45          +0.79 (setup to outputs)
-wallaroo  func   typical  +145.47            +178.52           +16.43            +76.12           +0.97 (setup from inputs)
-wallaroo  func   fast     +205.06            +236.51           +9.60             +51.03           +0.86 (setup from inputs)
-wallaroo  shift  slow     +926.30            +3858.20          +26.35            +118.28          +0.66 (setup to outputs)
-wallaroo  shift  typical  +951.11            +3961.08          +17.77            +77.32           +1.06 (hold from inputs)
-wallaroo  shift  fast     +963.32            +4018.59          +10.89            +53.76           +1.11 (hold from inputs)
-========  =====  =======  =================  ================  ================  ===============  =========================
+========  =====  =======  ==========  ==========  ==========  ==========  =========================  ==========
+Level     Mode   Corner   Setup from  Setup to    Hold from   Hold to     Largest difference,        Per corner
+                          inputs      outputs     inputs      outputs     release 1.1
+========  =====  =======  ==========  ==========  ==========  ==========  =========================  ==========
+tile      func   slow     +137.59     +410.52     +36.51      +122.32     +0.81 (hold from inputs)   0.00
+tile      func   typical  +289.35     +464.81     +22.77      +75.97      -0.66 (setup from inputs)  0.00
+tile      func   fast     +372.88     +496.28     +12.02      +50.50      -0.13 (hold to outputs)    0.00
+tile      shift  slow     +8872.31    +9219.37    +36.79      +122.04     -0.31 (setup from inputs)  0.00
+tile      shift  typical  +9020.69    +9285.27    +22.33      +76.42      +0.07 (setup from inputs)  0.00
+tile      shift  fast     +9103.54    +9320.96    +12.31      +50.21      -0.40 (setup to outputs)   0.00
+wallaroo  func   slow     +32.91      +75.96      +23.74      +135.21     +1.10 (hold from inputs)   0.00
+wallaroo  func   typical  +144.34     +179.60     +15.12      +86.33      +1.14 (setup from inputs)  0.00
+wallaroo  func   fast     +205.21     +236.30     +9.60       +58.68      -0.39 (hold from inputs)   0.00
+wallaroo  shift  slow     +926.29     +3857.53    +25.22      +132.52     -1.86 (hold to outputs)    0.00
+wallaroo  shift  typical  +951.11     +3959.99    +16.97      +87.02      +1.28 (setup to outputs)   0.00
+wallaroo  shift  fast     +963.32     +4017.74    +9.52       +60.62      +1.04 (hold from inputs)   0.00
+========  =====  =======  ==========  ==========  ==========  ==========  =========================  ==========
 
-The check fails on two of its 48 figures. At the top in shift mode, hold from the inputs
-(``result_ready``) differs by 1.06 ps at TT and 1.11 ps at FF. The helper of the flow's SDC
-sees one corner in each session, and it chooses another pin at every corner of both levels,
-except for ``hclk`` in shift mode at TT and FF (the target's table lists them). At TT in shift mode its mean for ``clk`` is 334.8 ps against 335.4 ps in the layout session,
-and the early arrival of its pin (``u_feeder.u_time_fma.s3_normalized[1]$_DFFE_PP_/CLK``)
-is 1.06 ps before the packaged pin's. Every other figure agrees within 0.97 ps.
+Release 1.1's package had one SDC for each mode, whose pins the layout tool had chosen with
+all three corners loaded. It failed on eight of the 48 figures, all at the top (release
+1.0.1's on two), by up to 1.86 ps. The mean arrival of a pin does not settle a figure
+alone: the timer also credits the clock path that the reference pin shares with the
+register at the other end, so two pins with nearly the same arrival can give port slacks
+apart by more than 1 ps. With a package for each corner the pins are the helper's at every
+mode and corner, and all 48 figures equal the flow SDC's. The check was seen to fail on a
+planted fault (``make fault-release-sdc-corner``). The top's fast functional SDC with the
+slow corner's pins differed from the flow's by -4.21 ps (setup from the inputs), +4.21 ps
+(setup to the outputs), +2.56 ps (hold from the inputs) and -0.84 ps (hold to the outputs).
 
-Sign-off extracts its own parasitics, picks its own pins in each session, and clocks the
-gated registers in shift mode. The table gives its figures for the same paths, from
-sign-off runs of the same layouts whose slack figures equal r14's, with the packaged SDC's
-difference in parentheses. Sign-off gives a figure from the inputs only where its worst path
-of all starts at an input (a dash otherwise):
-
-========  =====  =======  =================  =================  ================  ===============
-Level     Mode   Corner   Setup from inputs  Setup to outputs   Hold from inputs  Hold to outputs
-========  =====  =======  =================  =================  ================  ===============
-tile      func   slow     -                  +411.15 (-1.43)    +36.28 (+1.04)    +120.31 (+1.20)
-tile      func   typical  +289.40 (-0.71)    +467.00 (-1.53)    +20.71 (+1.68)    +76.56 (-0.20)
-tile      func   fast     +373.96 (-1.10)    +496.61 (-0.30)    -                 +49.83 (+0.54)
-tile      shift  slow     -                  +9141.20 (+78.48)  +36.28 (+0.41)    +120.31 (+1.82)
-tile      shift  typical  +9019.40 (+1.36)   +9197.00 (+88.20)  +20.71 (+1.63)    +76.56 (-0.16)
-tile      shift  fast     +9104.00 (-0.07)   +9226.60 (+93.96)  -                 +49.83 (+0.16)
-wallaroo  func   slow     +33.84 (-0.62)     +81.69 (-5.99)     +19.91 (+5.88)    +117.59 (+2.86)
-wallaroo  func   typical  +145.45 (+0.02)    +182.74 (-4.22)    +11.96 (+4.47)    +74.22 (+1.90)
-wallaroo  func   fast     +205.52 (-0.46)    +239.08 (-2.57)    -                 +49.71 (+1.32)
-wallaroo  shift  slow     -                  +3861.70 (-3.50)   +19.91 (+6.44)    +117.59 (+0.69)
-wallaroo  shift  typical  -                  +3962.70 (-1.62)   +11.96 (+5.81)    +74.22 (+3.10)
-wallaroo  shift  fast     -                  +4019.10 (-0.51)   -                 +49.71 (+4.05)
-========  =====  =======  =================  =================  ================  ===============
-
-The shift mode's setup to the outputs of the tile is 78 to 94 ps higher in the OpenSTA
-session because the gated registers, among them the one before ``scan_out[1]`` that is worst
-in sign-off, are not timed there. Sign-off's reference pins, as its sessions read the
-constraints (``timing/MODE/CORNER/effective.sdc`` of each run), are the same in both modes
-and none of them is a packaged SDC's:
-
-=========  =====  ======  ==================================================================
-Level      Clock  Corner  Sign-off's reference pin
-=========  =====  ======  ==================================================================
-tile       clk    SS      ``u_scratch.g_context[1].g_word[14].stored[5]$_DFF_P_/CLK``
-tile       clk    TT      ``u_scratch.g_context[1].g_word[22].stored[25]$_DFF_P_/CLK``
-tile       clk    FF      ``u_port.beat_lane[82]$_DFF_P_/CLK``
-wallaroo   clk    SS      ``u_collect.g_ring[1].entry[85]$_DFF_P_/CLK``
-wallaroo   clk    TT      ``u_dispatch.record[366]$_DFF_P_/CLK``
-wallaroo   clk    FF      ``u_feeder.u_bypass_slots.g_data[1].rows_q[652]$_DFF_P_/CLK``
-wallaroo   hclk   SS      ``u_regs.counts[177]$_DFFE_PP_/CLK``
-wallaroo   hclk   TT      ``u_regs.counts[66]$_DFFE_PP_/CLK``
-wallaroo   hclk   FF      ``u_regs.counts[70]$_DFFE_PP_/CLK``
-=========  =====  ======  ==================================================================
-
-Release 1.1
-^^^^^^^^^^^
-
-The ECO of release 1.1 put new flops on the top's clock leaves, so the packaged SDCs of the
-top were written again from the ECO'd layout, and the helper chose other pins for ``clk``
-in func mode and for ``hclk`` in shift mode:
-
-=========  =====  =====  ===========================================================  ======================
-Level      Mode   Clock  Reference pin                                                Mean arrival (ps),
-                                                                                      SS, TT, FF
-=========  =====  =====  ===========================================================  ======================
-wallaroo   func   clk    ``u_spine_east.mid_ret_data[53]$_DFF_P_/CLK``                457.4, 333.7, 262.7
-wallaroo   func   hclk   ``u_regs.counts[127]$_DFFE_PP_/CLK``                         203.7, 142.0, 107.7
-wallaroo   shift  clk    ``u_feeder.u_time_fma.s1_product_sum[14]$_DFFE_PP_/CLK``     459.7, 335.4, 263.8
-wallaroo   shift  hclk   ``u_regs.captured_in_reset$_DFFE_PP_/CLK``                   205.2, 140.0, 103.9
-=========  =====  =====  ===========================================================  ======================
-
-``make release-sdc-check`` on the ECO'd top (the build of r17, whose layouts r18 rebuilt
-with the same checksums) fails on eight of its 48 figures, all at the top, where it failed
-on two for release 1.0.1 (r16's layouts gave the same two as the table above). The tile's
-figures are unchanged. At the top, in ps:
-
-========  =====  =======  =================  ================  ================  ===============  =========================
-Level     Mode   Corner   Setup from inputs  Setup to outputs  Hold from inputs  Hold to outputs  Largest difference
-========  =====  =======  =================  ================  ================  ===============  =========================
-wallaroo  func   slow     +33.24             +75.63            +24.84            +135.41          +1.10 (hold from inputs)
-wallaroo  func   typical  +145.48            +178.47           +15.89            +86.34           +1.14 (setup from inputs)
-wallaroo  func   fast     +205.04            +236.47           +9.21             +58.50           -0.39 (hold from inputs)
-wallaroo  shift  slow     +926.29            +3858.72          +25.87            +130.66          -1.86 (hold to outputs)
-wallaroo  shift  typical  +951.11            +3961.27          +17.48            +85.94           +1.28 (setup to outputs)
-wallaroo  shift  fast     +963.32            +4018.59          +10.56            +60.62           +1.04 (hold from inputs)
-========  =====  =======  =================  ================  ================  ===============  =========================
-
-The cause is the one described above: one pin serves all three corners in a packaged SDC,
-while the flow's SDC picks a pin for each corner. The ECO moved the mean arrivals by at
-most 0.2 ps, but both sets of pins changed, and with them the differences. The largest,
-1.86 ps, is on the hold to the outputs in shift mode at SS. The packaged SDCs stay as they
-are, and the target stays failed, as listed under Known weaknesses. Apart from the gated
-registers' paths in shift mode, sign-off's own figures for the same paths differ from the
-packaged SDCs' by up to 5.1 ps (hold from inputs in shift mode at TT), against 6.4 ps for
-release 1.0.1.
+Sign-off extracts its own parasitics and picks its own pins in each session, the same in
+both modes (``timing/MODE/CORNER/effective.sdc`` of each run), and none of them is a
+packaged SDC's. It also clocks the gated registers in shift mode, so the shift mode's setup
+to the tile's outputs is 78 to 94 ps higher in the OpenSTA session, where the register
+before ``scan_out[1]`` that is worst in sign-off is not timed. Apart from that, sign-off's
+figures for the same paths in r18 differ from the packaged SDCs' by up to 4.59 ps (top,
+shift mode, hold from the inputs at TT), against 5.10 ps for release 1.1's package. A
+figure from the inputs is compared only where sign-off's worst path of all starts at an
+input.
 
 Skew between the levels
 =======================

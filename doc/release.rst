@@ -22,8 +22,10 @@ View          Files                                                      Committ
 GDS           ``LEVEL.gds``, the top's with the tiles merged             no
 LEF           ``LEVEL.lef``                                              ``release/LEVEL/``
 Netlists      ``LEVEL_synth.v``, ``LEVEL_final.v``                       no
-Constraints   ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, and                ``release/LEVEL/``
-              ``LEVEL_views.sdc`` without ``set_driving_cell``
+Constraints   ``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``,     ``release/LEVEL/``
+              and ``LEVEL_views_CORNER.sdc`` without
+              ``set_driving_cell``, for each of ``slow``, ``typical``
+              and ``fast``
 Liberty       ``LEVEL_slow.lib``, ``LEVEL_typical.lib``,                 ``release/LEVEL/``
               ``LEVEL_fast.lib``, one session each
 Parasitics    ``LEVEL_slow.spef``, ``LEVEL_typical.spef``,               no
@@ -39,7 +41,9 @@ GDS by geometry instead of by checksum.
 
 The packaged SDCs stand alone since release 1.0.1. Each names the reference pin of every
 port delay outright and sources no file, and ``make release-sdc-check`` reads it in
-OpenSTA with only the release netlist, Liberty and parasitics (*Wallaroo-ITU integration
+OpenSTA with only the release netlist, Liberty and parasitics. There is one for each mode
+and corner, since the flow's SDC picks another reference pin at each corner, and each must
+be read with its own corner's Liberty files and parasitics (*Wallaroo-ITU integration
 notes*, section Packaged constraints).
 
 Verdicts

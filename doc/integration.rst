@@ -755,13 +755,13 @@ Views and assumptions
   estimate whose count is unclear (see SRAM views).
 * The bumps are assumed. The IR analysis takes a regular array on a 40 um pitch as ideal
   sources until the package fixes them.
-* The packaged SDCs fix each reference pin for this layout, chosen from all three corners
-  at once. The flow's SDC in OpenSTA, one corner a session, chooses other pins, and the
-  worst port slacks of the two differ by more than the 1 ps that ``make
-  release-sdc-check`` allows, so that target fails: on two of 48 figures for release
-  1.0.1 (up to 1.11 ps), on eight for release 1.1 (up to 1.86 ps, all at the top). Sign-off's own figures for
-  the same paths differ by up to 6.4 ps, apart from the paths of gated registers in shift
-  mode (see Packaged constraints).
+* The packaged SDCs fix each reference pin for this layout, one SDC for each mode and
+  corner. An SDC read at another corner loads without a warning and gave port slacks up to
+  4.2 ps off on release 1.1's layouts. Sign-off picks its own pins, and its figures
+  differed from the packaged SDCs' by up to 4.6 ps there, apart from the paths of gated
+  registers in shift mode (see Packaged constraints). ``make release-sdc-check`` agrees
+  with the flow's SDC by construction, since both take their pins from the same kind of
+  session, and its planted fault shows that it finds a pin of the wrong corner.
 * OpenSTA clocks no register behind a clock gate that case analysis holds open, so the
   shift SDCs count from ungated registers, and an OpenSTA session in shift mode leaves the
   gated registers' paths untimed.

@@ -17,7 +17,7 @@ METAL_ECO_FLOW = $(WALLAROO_FLOW) FLOW_VARIANT=metal_eco
 # Edits: the revision byte of the RTL at METAL_ECO_COMMIT, and one spare buffer in front of
 # the pin named here
 METAL_ECO_REVISION ?= 0x03
-METAL_ECO_BUFFER_PIN ?=
+METAL_ECO_BUFFER_PIN ?= u_regs.control[0]$$_DFFE_PP_/D
 METAL_ECO_SPARE_NAME ?= spare_*
 METAL_ECO_SPARE_MASTER ?= BUFx2_*
 

@@ -1,0 +1,135 @@
+# Hold repair of the routed top on extracted parasitics
+#
+# The last repair before routing runs on the placement's estimate, which put the clock
+# arrivals of some gated subtrees tens of ps away from extraction at FF. Hold is repaired
+# here once more on the routed wires: only buffers are added, every other cell stays where
+# it is, and only the nets that the repair touched are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+read_db $::env(HOLD_INPUT)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(WALLAROO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Port paths are left out. With both corners in one session the port delays count from the
+# pin nearest the slow corner's mean, which lies tens of ps early at the fast corner, so the
+# repair would pad inputs that sign-off, one corner at a time, finds met.
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
+
+set report_file [open [file rootname $::env(HOLD_OUTPUT)].rpt w]
+proc note {line} {
+  puts "hold repair: $line"
+  puts $::report_file $line
+}
+
+proc slack_summary {label} {
+  foreach corner $::env(CORNERS) {
+    note [format "%-7s %-5s setup %7.1f ps  hold %7.1f ps (tns %8.1f)" $label $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+}
+
+# Extracted parasitics, read for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file rootname $::env(HOLD_OUTPUT)].spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+slack_summary before
+
+# Repair
+# Fillers come out first to make room. Cells that were there before are locked while the new
+# buffers are legalized.
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+
+set touched {}
+set added 0
+set resized 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set new [expr {![dict exists $before $name]}]
+  if {$new || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    if {$new} {
+      incr added
+    } else {
+      incr resized
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched $net
+      }
+    }
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+note "repair: $added buffers added, $resized cells resized"
+
+# Routes of the touched nets
+# The global router reroutes only nets edited inside its incremental session, so each has
+# its wire taken off and one pin connected again there.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set rerouted 0
+foreach net [lsort -unique $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+  }
+  incr rerouted
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/hold_repair_congestion.rpt
+note "global route: $rerouted nets rerouted"
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/hold_repair_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$arguments
+if {![design_is_routed]} {
+  error "hold repair: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+slack_summary after
+
+close $report_file
+write_db $::env(HOLD_OUTPUT)

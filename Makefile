@@ -338,7 +338,7 @@ ir-split:
 OWN_FAULTS := $(OWN_CHECKS)/faults
 FAULT_STEPS := fault-flat-timing fault-level-clocks fault-tile-arrangement fault-routed-tile-columns \
   fault-routed-tile-rows fault-slvt-share fault-ir-split fault-scan-cut fault-scan-swap fault-release-sdc-source \
-  fault-release-sdc-pin fault-release-sdc-gated fault-release-sdc-corner proofs-fault
+  fault-release-sdc-pin fault-release-sdc-gated fault-release-sdc-corner spare-report-fault proofs-fault
 .PHONY: own-check-faults $(FAULT_STEPS)
 
 own-check-faults: $(FAULT_STEPS)
@@ -461,8 +461,8 @@ SIGNOFF_LOGS := $(OWN_CHECKS)/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := layout-base layout-tile layout-top scan-shift-routed-tile scan-shift-top release signoff-run-tile \
-  signoff-run-top flat-timing level-clocks tile-arrangement routed-tile slvt-share ir-split reset-xsim proofs \
-  own-check-faults
+  signoff-run-top flat-timing level-clocks tile-arrangement routed-tile slvt-share spare-report-tile spare-report-top \
+  ir-split reset-xsim proofs own-check-faults
 .PHONY: signoff signoff-run-tile signoff-run-top scan-shift-routed-tile layout-tile layout-top
 
 layout-tile: final-tile views-tile

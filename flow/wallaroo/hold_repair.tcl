@@ -1,9 +1,12 @@
-# Hold repair of the routed top on extracted parasitics
+# Hold repair of the routed top on extracted parasitics, at the fast corner alone
 #
 # The last repair before routing runs on the placement's estimate, which put the clock
 # arrivals of some gated subtrees tens of ps away from extraction at FF. Hold is repaired
 # here once more on the routed wires: only buffers are added, every other cell stays where
-# it is, and only the nets that the repair touched are routed again.
+# it is, and only the nets that the repair touched are routed again. The session loads the
+# fast corner only (CORNERS = fast), as sign-off's hold session does, because with both
+# corners loaded the port delays count from the pin nearest the slow corner's mean, which
+# lies about 29 ps early at FF.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -16,12 +19,6 @@ set ::clock_tree_built 1
 read_sdc $::env(WALLAROO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-
-# Port paths are left out. With both corners in one session the port delays count from the
-# pin nearest the slow corner's mean, which lies tens of ps early at the fast corner, so the
-# repair would pad inputs that sign-off, one corner at a time, finds met.
-set_false_path -hold -from [all_inputs]
-set_false_path -hold -to [all_outputs]
 
 set report_file [open [file rootname $::env(HOLD_OUTPUT)].rpt w]
 proc note {line} {

@@ -113,8 +113,8 @@ $(WALLAROO_RESULTS)/5_1_grt.odb: $(STAMPS)/top_route | $(WALLAROO_RESULTS)/4_cts
 	$(WALLAROO_FLOW) do-5_1_grt
 	head -12 $(WALLAROO_REPORTS)/5_1_grt.rpt
 
-# Hold is then repaired once more on extracted parasitics (hold_repair.tcl), and the
-# repaired database takes the routed one's place.
+# Hold is then repaired once more on extracted parasitics at the fast corner
+# (hold_repair.tcl), and the repaired database takes the routed one's place.
 ROUTED_HOLD_MARGIN ?= 4
 
 $(WALLAROO_RESULTS)/5_route.odb: $(WALLAROO_RESULTS)/5_1_grt.odb
@@ -122,7 +122,7 @@ $(WALLAROO_RESULTS)/5_route.odb: $(WALLAROO_RESULTS)/5_1_grt.odb
 	mv $(WALLAROO_RESULTS)/5_route.odb $(WALLAROO_RESULTS)/5_4_route_before_hold.odb
 	HOLD_INPUT=$(abspath $(WALLAROO_RESULTS)/5_4_route_before_hold.odb) HOLD_OUTPUT=$(abspath $@) \
 	  WALLAROO_SDC=$(abspath constraints/wallaroo_func.sdc) ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) \
-	  $(WALLAROO_FLOW) run RUN_SCRIPT=$(abspath flow/wallaroo/hold_repair.tcl) RUN_LOG_NAME_STEM=5_4_hold_repair > /dev/null \
+	  $(WALLAROO_FLOW) CORNERS=fast run RUN_SCRIPT=$(abspath flow/wallaroo/hold_repair.tcl) RUN_LOG_NAME_STEM=5_4_hold_repair > /dev/null \
 	  || { tail -30 $(WALLAROO_WORK)/logs/asap7/wallaroo/base/5_4_hold_repair.log; exit 1; }
 	cat $(WALLAROO_RESULTS)/5_route.rpt
 

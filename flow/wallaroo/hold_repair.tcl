@@ -15,10 +15,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 read_db $::env(HOLD_INPUT)
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc $::env(WALLAROO_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
 set report_file [open [file rootname $::env(HOLD_OUTPUT)].rpt w]
 proc note {line} {
@@ -33,7 +29,10 @@ proc slack_summary {label} {
   }
 }
 
-# Extracted parasitics, read for each corner
+# Extracted parasitics, then the constraints
+# The SDC comes after the parasitics, since its port delays take the register nearest the
+# mean arrival as it stands when the SDC is read, as in sign-off's sessions.
+source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file rootname $::env(HOLD_OUTPUT)].spef
@@ -41,6 +40,9 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(WALLAROO_SDC)
+set_propagated_clock [all_clocks]
 slack_summary before
 
 # Repair

@@ -1,12 +1,12 @@
-# Hold repair of the routed top on extracted parasitics, at the fast corner alone
+# Hold repair of the routed top on extracted parasitics
 #
 # The last repair before routing runs on the placement's estimate, which put the clock
 # arrivals of some gated subtrees tens of ps away from extraction at FF. Hold is repaired
 # here once more on the routed wires: only buffers are added, every other cell stays where
-# it is, and only the nets that the repair touched are routed again. The session loads the
-# fast corner only (CORNERS = fast), as sign-off's hold session does, because with both
-# corners loaded the port delays count from the pin nearest the slow corner's mean, which
-# lies about 29 ps early at FF.
+# it is, and only the nets that the repair touched are routed again. Both corners are
+# loaded so that no buffer may take setup at SS below ROUTED_SETUP_MARGIN. The port delays
+# then count from the pin nearest the slow corner's mean, which lies early at FF, so the
+# session pads port inputs for more hold than sign-off asks, as far as setup allows.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -53,7 +53,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
 
 set touched {}
 set added 0

@@ -106,23 +106,24 @@ $(WALLAROO_RESULTS)/4_cts.odb: $(STAMPS)/top_cts | $(WALLAROO_RESULTS)/3_place.o
 # detailed router. Filler cells close the rows.
 WALLAROO_ROUTE_INPUTS := $(STAMPS)/top_cts flow/wallaroo/grt_report.tcl flow/wallaroo/hold_repair.tcl
 
+# Hold is then repaired once more on extracted parasitics (hold_repair.tcl), with setup
+# at SS kept, and the repaired database takes the routed one's place.
+ROUTED_HOLD_MARGIN ?= 4
+ROUTED_SETUP_MARGIN ?= 10
+
 $(STAMPS)/top_route: $(WALLAROO_ROUTE_INPUTS) FORCE
-	$(call stamp,$(WALLAROO_ROUTE_INPUTS),$(WALLAROO_FLOW) $(PNR_VERSION))
+	$(call stamp,$(WALLAROO_ROUTE_INPUTS),$(WALLAROO_FLOW) $(PNR_VERSION) $(ROUTED_HOLD_MARGIN) $(ROUTED_SETUP_MARGIN))
 
 $(WALLAROO_RESULTS)/5_1_grt.odb: $(STAMPS)/top_route | $(WALLAROO_RESULTS)/4_cts.odb
 	$(WALLAROO_FLOW) do-5_1_grt
 	head -12 $(WALLAROO_REPORTS)/5_1_grt.rpt
 
-# Hold is then repaired once more on extracted parasitics at the fast corner
-# (hold_repair.tcl), and the repaired database takes the routed one's place.
-ROUTED_HOLD_MARGIN ?= 4
-
 $(WALLAROO_RESULTS)/5_route.odb: $(WALLAROO_RESULTS)/5_1_grt.odb
 	$(WALLAROO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mv $(WALLAROO_RESULTS)/5_route.odb $(WALLAROO_RESULTS)/5_4_route_before_hold.odb
 	HOLD_INPUT=$(abspath $(WALLAROO_RESULTS)/5_4_route_before_hold.odb) HOLD_OUTPUT=$(abspath $@) \
-	  WALLAROO_SDC=$(abspath constraints/wallaroo_func.sdc) ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) \
-	  $(WALLAROO_FLOW) CORNERS=fast run RUN_SCRIPT=$(abspath flow/wallaroo/hold_repair.tcl) RUN_LOG_NAME_STEM=5_4_hold_repair > /dev/null \
+	  WALLAROO_SDC=$(abspath constraints/wallaroo_func.sdc) ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) \
+	  $(WALLAROO_FLOW) run RUN_SCRIPT=$(abspath flow/wallaroo/hold_repair.tcl) RUN_LOG_NAME_STEM=5_4_hold_repair > /dev/null \
 	  || { tail -30 $(WALLAROO_WORK)/logs/asap7/wallaroo/base/5_4_hold_repair.log; exit 1; }
 	cat $(WALLAROO_RESULTS)/5_route.rpt
 

@@ -208,3 +208,25 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 3066 (tile), 7328 (top)
      - :doc:`r18_release`
+   * - r19
+     - tile, top
+     - 2e62a70 to 85af8b5
+     - both levels laid out again with spares; partial sign-off runs after each layout
+     - +55.1 (tile), +9.2 (top)
+     - 0
+     - +11.0 (tile), +1.9 (top)
+     - 0
+     - 0 (tile)
+     - 3086 (tile)
+     - :doc:`r19_new_base`
+   * - r20
+     - top
+     - fbef20d and the branch metal-eco-trial
+     - trial metal-only ECO: frozen (base_layers), equiv and routing
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - :doc:`r20_metal_eco_trial`

@@ -574,25 +574,24 @@ flop's position and the inversion before and after it.
 =========  ==================  =====  =========  ========
 Chains     Part                Flops  Clock      Output
 =========  ==================  =====  =========  ========
-0 to 15    two in each tile    1,966  ``clk``    plain
-           (even, odd)         1,967             inverted
-16 to 18   top, core           2,944  ``clk``    plain
-19         top, core           2,946  ``clk``    plain
-20         top, fabric         219    ``hclk``   inverted
+0 to 15    two in each tile    1,974  ``clk``    plain
+           (even, odd)         1,975             inverted
+16, 18     top, core           2,953  ``clk``    inverted
+17, 19     top, core           2,952  ``clk``    plain
+20         top, fabric         220    ``hclk``   plain
 =========  ==================  =====  =========  ========
 
-Chains 2t and 2t + 1 belong to tile t in the order w0, e0, w1, e1 and so on. 43,461 of
-the block's 43,471 flops are on chains. The ten others are synchronizer first stages,
-kept off the chains because each may go metastable and feeds only its second stage: the
-core and fabric reset synchronizers, and in the counters and registers the request, both
-CONTROL bits, the COUNT_CLEAR toggle, the acknowledge, STATUS.BUSY and the resets of the
-other domain. Release 1.1's ECO put the clear's second stage and ``clear_seen`` on chain
-19 and the toggle on chain 20, the fabric chain. The toggle's flop, like every SDFH, passes
-its bit on inverted, so chain 20 now returns its data inverted where it was plain in
-release 1.0.1. Patterns must be built from release 1.1's chain file. The
-routed netlists of both levels shift a maximal-length sequence, 1100, a walking one and
-a walking zero through every chain with every bit compared at ``scan_out`` (run r12 on
-release 1.0, run r17 on release 1.1's top).
+Chains 2t and 2t + 1 belong to tile t in the order w0, e0, w1, e1 and so on. 43,622 of
+the block's 43,632 flops are on chains, the 160 spare flops among them (16 in each tile,
+32 at the top). The ten others are synchronizer first stages, kept off the chains because
+each may go metastable and feeds only its second stage: the core and fabric reset
+synchronizers, and in the counters and registers the request, both CONTROL bits, the
+COUNT_CLEAR toggle, the acknowledge, STATUS.BUSY and the resets of the other domain. The
+chains are stitched by location, so their lengths and polarities change with every new
+base: patterns must be built from release 1.2's chain files, which give every flop's
+position, spares included. The routed netlists of both levels shift a maximal-length
+sequence, 1100, a walking one and a walking zero through every chain with every bit
+compared at ``scan_out`` (``make scan-shift-tile`` and ``make scan-shift-top``).
 
 Capture-mode constraints and test patterns are not part of the views.
 
@@ -657,7 +656,12 @@ the group (32 INVx1 and 32 BUFx2) and the top 32 (64 INVx1 and 64 BUFx2). The ti
 spare clock power is 0.34% of the tile's 6.86 mW. The utilization of the top counts the
 center and the spine strip only, since no rows lie under the tiles.
 
-The top misses hold by 2.6 ps at FF on one scan path, from
+In release 1.2 itself the top is laid out from its own netlist, and a hold repair on the
+routed, extracted layout cures the miss described next (run r19). That repair added 2,934
+buffers, and the top's margins are thinner than in release 1.1 (see the README's targets
+table).
+
+In the test build, the top missed hold by 2.6 ps at FF on one scan path, from
 ``u_feeder.even_hold[2][80]`` to ``u_spine_west.center_feed_data[196]``. It runs between
 the subtrees of two clock gates, whose clocks arrive 53 ps apart there. The spares are not
 on that path, but they moved the tree and the chain order that the scan reorder after the
@@ -679,16 +683,9 @@ not tried to separate the effects further.
 Scan chains
 -----------
 
-The spare flops join the chains that pass them, so every chain of release 1.2 is longer
-than the table in section Scan and test mode gives. In the tile, chains 0 and 1 hold
-1,974 and 1,975 flops, 8 spares each, and keep their output polarity. In the test top,
-chains 16 to 19 hold 2,952, 2,952, 2,951 and 2,952 flops and chain 20 holds 219 with one
-spare on ``hclk``. Chain 18 then returns its data inverted, where it was plain. Patterns
-must be built from release 1.2's chain files, which give every spare flop's position.
-
-A spare flop loads 0 in functional mode, so capture tests it with a constant only.
-Shift passes through every spare flop like any other stage (``make scan-shift-tile``
-and ``make scan-shift-top`` on these layouts).
+The spare flops join the chains that pass them (section Scan and test mode gives the
+lengths). A spare flop loads 0 in functional mode, so capture tests it with a constant
+only. Shift passes through every spare flop like any other stage.
 
 Using a spare
 -------------

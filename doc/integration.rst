@@ -631,7 +631,7 @@ Figures
 
 The figures below come from layouts built for this plan at commits f65371d (tile) and
 5e928d2 (top). The top was laid out from release 1.0.1's netlist (``make
-final-top-base``) with the spare tile's views, so its chain lengths and slacks will move
+final-top-base`` at that commit) with the spare tile's views, so its chain lengths and slacks will move
 when the top of release 1.2 is laid out from its own netlist. "Before" is the same build
 without spares. Utilization is from the placed layout, and slack from sign-off with
 ``--only`` on the routed layout.

@@ -62,6 +62,86 @@ top    SIGNOFF PASS                   32 passed, frozen among them; antenna and 
 the same run. They are listed with their figures in the README's targets table and in
 ``runs/r18_release.rst``.
 
+Release 1.2
+===========
+
+Release 1.2 is a new base. A fix found after the base masks are made should cost metal
+masks only, and the layouts of release 1.1 had no spare cells, while IDENT's revision byte
+was folded into the read logic. Release 1.2 lays both levels out again from the RTL of
+release 1.1 with two changes, keeps release 1.0.1's floorplan, outline, pins, power grid
+and clock plan, and adds spare groups at both levels.
+
+The RTL changed after the freeze twice, each time for a finding of the review of release
+1.1 (*Wallaroo-ITU design review*, rows R13 and R16). IDENT[7:0] comes from ``revision``,
+eight ``revision_bit`` cells of one kept tie-high and one kept tie-low each, and reads
+0x02, one more for each metal-only revision (*Wallaroo-ITU specification*, section
+Revision byte). And the counters clear a stopped counter again in the cycle after a
+clear, since COUNT_EN and the clear cross in separate synchronizers and a write of 0x5
+could otherwise leave 1 in a counter (*Wallaroo-ITU interface*, section Counters).
+
+Spares
+------
+
+*Wallaroo-ITU specification*, section Spare cells, gives the plan and its reasons, and
+*Wallaroo-ITU integration notes*, section Spare cells, what the chip team must know. Each
+group holds 16 RVT cells: an SDFHx1, two INVx1, an INVx4, two BUFx2, a BUFx4, NAND2x1,
+NOR2x1, AOI22x1, OAI22x1, XOR2x1, XNOR2x1, AO22x1 (the mux, since the library has none),
+TIEHIx1 and the TIELOx1 that ties the group's inputs. The groups stand on a grid over each
+level's placed area, with four more where the registers are densest, and are fixed and
+dont_touch. The spare flops sit on clock leaves and in the scan chains. The figures come
+from ``make spare-report-tile`` and ``spare-report-top`` on the layouts of run r21:
+
+==============================================  ==============  ==============
+Figure                                          Tile            Top
+==============================================  ==============  ==============
+Groups, on the grid and extra                   12 + 4          28 + 4
+Spare cells                                     256             512
+Share of the synthesized cells                  1.6% of 16,087  1.5% of 33,686
+Spare area                                      29.2 um2        58.3 um2
+Utilization at placement, without and with      58.4%, 59.0%    37.5%, 37.8%
+Leakage of the spares, typical corner           31.5 nW         63.0 nW
+Clock power of the spare flops, typical, 1 GHz  39.8 uW         45.8 uW
+==============================================  ==============  ==============
+
+The tile holds to its 58% target without the spares (58.4%), and the spares come on top
+(59.0%). The top's utilization counts the rows of the center and the spine strip only.
+
+.. image:: images/wallaroo_spares.png
+   :width: 700
+   :alt: The routed top's 32 spare groups, small marks along the spine strip and in the
+         center between the SRAMs, with the eight tiles and seven SRAMs outlined
+
+The picture (``make spare-picture``) shows the top's 32 groups among the tiles and
+SRAMs. The tiles' own groups lie inside their abstracts.
+
+A trial fix, not released, showed that the base takes a metal-only ECO (run r20). On the
+routed 1.2 top, ``make metal-eco`` moved IDENT bit 0 to its tie-high and put a spare
+buffer before a register's D pin, to the RTL of the branch ``metal-eco-trial``. The
+frozen check with the base layers kept found no cell added, removed, resized or moved (6
+nets rerouted), the netlist was proved equal to the trial RTL, and routing passed.
+
+Layout
+------
+
+The abstracts are release 1.0.1's. Each level's frozen check holds ports, pins, pin
+order and outline to the routed layouts of release 1.0.1, which ``make layout-base``
+builds from git, and both LEFs of the package are byte-equal to release 1.1's. The top's
+pins are placed from a table written from release 1.0.1's top, since the placer had moved
+620 of them on the new netlist. The spares cost the top hold: the flow now repairs hold
+once more on the routed, extracted top (2,934 buffers), and the top's margins are
+thinner than in release 1.1 (run r19).
+
+Package
+-------
+
+Every file of the package but four is new. The two LEFs and the two shift settings
+(``LEVEL_shift.txt``) are unchanged. The GDS, both netlists, the Liberty views, the
+parasitics and the scan chain files follow the new layouts, and the chains now hold the
+spare flops, so test patterns must be built from release 1.2's chain files. The packaged
+SDCs now come one for each mode and corner (``LEVEL_func_slow.sdc`` and so on), each with
+the reference pin and mean arrival that the flow's SDC picks at that corner, in place of
+one SDC per mode, so ``make release-sdc-check`` passes.
+
 Release 1.1
 ===========
 
@@ -74,7 +154,7 @@ freeze. The clear crosses from ``hclk`` to ``clk`` as a toggle through a two-flo
 synchronizer, listed among the top's crossings and under the ``hclk``-to-``clk`` bound.
 
 The change was made the way a change after tape-out is made. The tile and the top's
-floorplan, placement and clock trees are release 1.0.1's. ``make layout-top-base``
+floorplan, placement and clock trees are release 1.0.1's. At c5e8749, ``make layout-top-base``
 builds the routed 1.0.1 top from the RTL at 7f23efa, taken from git, and the ECO stage
 (``flow/wallaroo/eco.tcl``) brings the new netlist's changed cones into that database,
 sweeps the dead cells, places only the new ones, joins the new flops to clock leaves and
@@ -98,7 +178,7 @@ placement, clock tree
    :alt: The ECO's 926 new cells alone in the north part of the top's center, around and
          between the SRAM outlines, with every other standard cell and all wiring left out
 
-The picture (``make eco-picture``, from the ECO'd top's final DEF) shows the patch's 926
+The picture (``make eco-picture`` at c5e8749, from the ECO'd top's final DEF) shows the patch's 926
 cells alone, in the free sites of the top's center beside and between the SRAMs.
 
 The top's setup slack went from +33.8 to +37.0 ps (SS), its hold stays +6.2 ps (FF), and

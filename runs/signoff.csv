@@ -1,31 +1,65 @@
 name,figure,value
-tile,bench_latency_cycles,91
+tile,bench_latency_cycles,95
+tile,bench_latency_e0_cycles,91
+tile,bench_latency_e1_cycles,91
+tile,bench_latency_e2_cycles,95
+tile,bench_latency_e3_cycles,95
+tile,bench_latency_w0_cycles,91
+tile,bench_latency_w1_cycles,91
+tile,bench_latency_w2_cycles,95
+tile,bench_latency_w3_cycles,95
 tile,bench_ray_interval_cycles,5
-tile,cell_area_um2,3066.42
+tile,bench_turnaround_cycles,75
+tile,bench_turnaround_e0_cycles,73
+tile,bench_turnaround_e1_cycles,73
+tile,bench_turnaround_e2_cycles,75
+tile,bench_turnaround_e3_cycles,75
+tile,bench_turnaround_w0_cycles,73
+tile,bench_turnaround_w1_cycles,73
+tile,bench_turnaround_w2_cycles,75
+tile,bench_turnaround_w3_cycles,75
+tile,cell_area_um2,3085.55
 tile,core_area_um2,5076.64
 tile,die_area_um2,5297.03
 tile,excepted_endpoints,0
 tile,exceptions,1
-tile,hold_slack_ns,0.010494
+tile,hold_slack_ns,0.010972
 tile,period_ns,1
-tile,power_mw,6.86442
-tile,setup_slack_ns,0.039165
+tile,power_mw,6.06114
+tile,setup_slack_ns,0.055068
 tile,synth_cells,16087
-tile,timed_endpoints,20104
-tile,wire_length_um,123189
-wallaroo,bench_latency_cycles,91
+tile,timed_endpoints,20152
+tile,wire_length_um,122671
+wallaroo,bench_latency_cycles,95
+wallaroo,bench_latency_e0_cycles,91
+wallaroo,bench_latency_e1_cycles,91
+wallaroo,bench_latency_e2_cycles,95
+wallaroo,bench_latency_e3_cycles,95
+wallaroo,bench_latency_w0_cycles,91
+wallaroo,bench_latency_w1_cycles,91
+wallaroo,bench_latency_w2_cycles,95
+wallaroo,bench_latency_w3_cycles,95
 wallaroo,bench_ray_interval_cycles,5
-wallaroo,cell_area_um2,7327.79
+wallaroo,bench_turnaround_cycles,75
+wallaroo,bench_turnaround_e0_cycles,73
+wallaroo,bench_turnaround_e1_cycles,73
+wallaroo,bench_turnaround_e2_cycles,75
+wallaroo,bench_turnaround_e3_cycles,75
+wallaroo,bench_turnaround_w0_cycles,73
+wallaroo,bench_turnaround_w1_cycles,73
+wallaroo,bench_turnaround_w2_cycles,75
+wallaroo,bench_turnaround_w3_cycles,75
+wallaroo,cell_area_um2,7635.27
 wallaroo,core_area_um2,76332.8
 wallaroo,die_area_um2,77976
-wallaroo,excepted_endpoints,1250
+wallaroo,excepted_endpoints,1252
 wallaroo,exceptions,13
-wallaroo,hold_slack_ns,0.006241
+wallaroo,hold_slack_ns,0.001867
 wallaroo,max_delays_ns,1
 wallaroo,outline_aspect,6
 wallaroo,period_ns,1
-wallaroo,power_mw,104.474
-wallaroo,setup_slack_ns,0.03704
-wallaroo,synth_cells,33785
-wallaroo,timed_endpoints,66764
-wallaroo,wire_length_um,745987
+wallaroo,power_mw,96.5358
+wallaroo,setup_slack_ns,0.009202
+wallaroo,synth_cells,33710
+wallaroo,timed_endpoints,66865
+wallaroo,wire_length_um,739764

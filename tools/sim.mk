@@ -22,6 +22,7 @@ reset-xsim:
 	python3 signoff/scripts/rtl_files.py design.json --replace $(RTL_REPLACE) > $(RESET_XSIM)/files.f
 	echo tb/fakeram_256x128.sv >> $(RESET_XSIM)/files.f
 	echo $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $(RESET_XSIM)/files.f
+	echo $(SIM_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v >> $(RESET_XSIM)/files.f
 	echo signoff/scripts/reset_xsim_tb.sv >> $(RESET_XSIM)/files.f
 	$(SIM) sim $(SIM_OPTIONS) -nospecify -f $(RESET_XSIM)/files.f --top reset_xsim_tb \
 	  > $(RESET_XSIM)/sim.log 2>&1; status=$$?; \

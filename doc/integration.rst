@@ -737,12 +737,31 @@ Known weaknesses
 Sign-off state
 --------------
 
-* Hold is thin at the top: +6.2 ps at FF in its own run, on a scan path inside the
-  feeder, and +2.0 ps in flat timing, on ``result_ready`` (r13). The top's flow repairs
-  hold with a 20 ps margin after the clock tree, and the routed and extracted figure is
-  the lower one. The tile keeps +10.5 ps alone, from repair with a 6 ps margin.
-* The skew between the levels reaches 34.8 ps at SS, within the 40 ps that the tile's
-  budgets now allow but over the 30 ps first planned.
+* Both levels sign off, but the top's margins are thin: setup +9.2 ps at SS and hold
+  +1.9 ps at FF in its own run (r21 and r22), against +37.0 and +6.2 ps in release 1.1.
+  Both worst paths run from ``key_data`` into the entry registers of ``u_ingress``
+  (``g_entry[0].key_q``), which sit behind the entry's clock gate. The spares changed the
+  top's tree, the repair after the tree padded these inputs, and the repair after routing
+  took the rest of their setup for the hold of other paths.
+* Flat timing across both levels fails hold at FF by 7.4 ps on 220 of those key inputs
+  (r22). The flat session takes its mean clock arrival over the registers of both levels
+  (235.8 ps at FF), 9.5 ps before the top's own (245.3 ps), since the tiles' registers are
+  clocked earlier than the top's. The inputs' budgets then count from an earlier edge and
+  lose that much hold, which the top's own +1.9 ps cannot cover. Setup in the flat
+  sessions passes (+23.9 ps at SS), and so does everything across the tiles' edge.
+* The skew between the levels fails the 40 ps that the tile's budgets allow: the port
+  registers of ``u_tile_e0`` and ``u_tile_e1`` are clocked up to 58.4 ps (SS) and 52.4 ps
+  (FF) before the east spine's center stages that talk to them, those of ``u_tile_w0``
+  and ``u_tile_w1`` up to 45.4 ps (SS), and the far tiles stay within 40 ps (r22). The tile's own insertion fell from 205 to 193 ps at SS when it was laid out
+  again with spares, and the top's tree, built against the new views, still clocks the
+  spine stages near the center late. The timing of the paths across the tiles' edge is met
+  (hold +25.9 ps out of the tiles and +38.2 ps into them at FF in flat timing), so the
+  miss is against the budgets' assumption, not a failing path.
+* A trial outside the release (run r23, branch ``tile-clock-trial``) put one BUFx4 in
+  front of each tile's clock pin after the top's tree. It brought the skew between the
+  levels to 22.7 ps (SS) and 20.0 ps (FF), flat hold at FF to +8.4 ps, and the top's own
+  slack to setup +24.4 ps and hold +4.3 ps. It is not in release 1.2, and was judged by
+  partial runs only.
 
 Views and assumptions
 ---------------------
@@ -794,8 +813,8 @@ Checks that did not run in full
 Verification
 ------------
 
-* Mutants survive at both levels (tile 28 of 30 and 17 of 20, top 29 of 30 and 19 of 20,
-  r13). ``make proofs`` proves the properties that argue the survivors of run r09
+* Mutants survive at both levels (tile 28 of 30 and 17 of 20, top 30 of 30 and 19 of 20,
+  r21). ``make proofs`` proves the properties that argue the survivors of run r09
   equivalent, all but 99 and 102. Each proof still leaves the step from its property to
   the mutant to reading, as r09 lists.
 * Survivor 8 of the top holds the west spine's ``center_ret_valid`` low, so the center

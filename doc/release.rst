@@ -2,12 +2,13 @@
 Wallaroo-ITU release notes
 ==============================
 
-Release 1.1 of Wallaroo-ITU is commit c5e8749. It is the matrix-motion instance
+Release 1.2 of Wallaroo-ITU is commit 2d87210. It is the matrix-motion instance
 transform unit in ASAP7 at 1.0 GHz, a 684 x 114 um block of eight hardened tiles, the top
-logic and seven 256 x 128 SRAMs. Release 1.1 adds a counter clear (CONTROL.COUNT_CLEAR),
-made as a functional ECO on the routed top of release 1.0.1, and both levels are signed
-off. Its figures come from run r18, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of that commit with an empty build folder. The tile is release 1.0.1's.
+logic and seven 256 x 128 SRAMs. Release 1.2 is a new base of both levels, laid out again
+with spare cells and a revision byte that a metal-only change can flip, and both levels
+are signed off. Two of the project's own checks fail (see Verdicts). Its figures come from
+run r22, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of that commit with
+an empty build folder.
 
 Contents
 ========
@@ -50,17 +51,17 @@ Verdicts
 ========
 
 =====  =============================  ==========================================================
-Level  Sign-off (run r18, --release)  Checks
+Level  Sign-off (run r22, --release)  Checks
 =====  =============================  ==========================================================
-tile   SIGNOFF PASS                   29 passed; frozen, macros, antenna, levels and faults had
-                                      nothing to judge
-top    SIGNOFF PASS                   32 passed, frozen among them; antenna and faults had
-                                      nothing to judge
+tile   SIGNOFF PASS                   30 passed, frozen and record among them; macros, antenna,
+                                      levels and faults had nothing to judge
+top    SIGNOFF PASS                   32 passed, frozen and record among them; antenna and faults
+                                      had nothing to judge
 =====  =============================  ==========================================================
 
-``signoff/pending`` is empty. The project's own checks in ``make signoff`` all passed in
-the same run. They are listed with their figures in the README's targets table and in
-``runs/r18_release.rst``.
+``signoff/pending`` is empty. Of the 19 steps of ``make signoff``, 17 pass and 2 fail. The two
+failing own checks, flat timing across the levels and the skew between the levels, are
+described under Known weaknesses, and ``runs/r22_release.rst`` gives every step.
 
 Release 1.2
 ===========
@@ -96,7 +97,7 @@ Figure                                          Tile            Top
 ==============================================  ==============  ==============
 Groups, on the grid and extra                   12 + 4          28 + 4
 Spare cells                                     256             512
-Share of the synthesized cells                  1.6% of 16,087  1.5% of 33,686
+Share of the synthesized cells                  1.6% of 16,087  1.5% of 33,710
 Spare area                                      29.2 um2        58.3 um2
 Utilization at placement, without and with      58.4%, 59.0%    37.5%, 37.8%
 Leakage of the spares, typical corner           31.5 nW         63.0 nW
@@ -140,7 +141,74 @@ parasitics and the scan chain files follow the new layouts, and the chains now h
 spare flops, so test patterns must be built from release 1.2's chain files. The packaged
 SDCs now come one for each mode and corner (``LEVEL_func_slow.sdc`` and so on), each with
 the reference pin and mean arrival that the flow's SDC picks at that corner, in place of
-one SDC per mode, so ``make release-sdc-check`` passes.
+one SDC per mode, so ``make release-sdc-check`` passes on release 1.2's layouts, every
+port figure of every mode and corner within 1 ps of the flow's SDC.
+
+Checksums from the manifest of r22 (SHA-256, first 16 digits), which equal those of the
+incremental build of r21, GDS included:
+
+==============================  ================  ==============================  ================
+Tile                            SHA-256           Top                             SHA-256
+==============================  ================  ==============================  ================
+``tile.lef``                    a42149ed29edf888  ``wallaroo.lef``                25c1957bbc9e7221
+``tile_slow.lib``               c6c0dc83a6e03e4d  ``wallaroo_slow.lib``           50b84e02478dfbfa
+``tile_typical.lib``            c0de431a48f514e8  ``wallaroo_typical.lib``        4cf94d6adb174962
+``tile_fast.lib``               c28975ec16d953e5  ``wallaroo_fast.lib``           aafba9b38bd8db28
+``scan/chains.txt``             287167b35086c6a8  ``scan/chains.txt``             914ae5915106c6ee
+``tile_synth.v``                b7a51292cb9ddd09  ``wallaroo_synth.v``            c55e0a4812c1c068
+``tile_final.v``                882b2085f1f36c35  ``wallaroo_final.v``            4c27b07dbbe8545a
+``tile_*.spef``                 3ac538fa959e05a4  ``wallaroo_*.spef``             a31dff2861d2ea27
+``tile.gds``                    0d33e0f6b37a9895  ``wallaroo.gds``                2516af0ad06e061d
+==============================  ================  ==============================  ================
+
+Against release 1.1
+-------------------
+
+Release 1.1's figures come from its release run r18, release 1.2's from r22. Slack is at
+SS for setup and FF for hold, with the specification's uncertainty.
+
+==================================  ===============  ===============  ===============  ===============
+Figure                              Tile 1.1         Tile 1.2         Top 1.1          Top 1.2
+==================================  ===============  ===============  ===============  ===============
+Setup, the level alone              +39.2 ps         +55.1 ps         +37.0 ps         +9.2 ps (1)
+Hold, the level alone               +10.5 ps         +11.0 ps         +6.2 ps          +1.9 ps (1)
+Setup, flat across both levels      \-               \-               +39.2 ps         +23.9 ps (1)
+Hold, flat across both levels       \-               \-               +2.4 ps          -7.4 ps (2)
+Skew between the levels, SS / FF    \-               \-               34.4 / 27.9 ps   58.4 / 52.4 ps (3)
+IR drop, VDD / VSS                  0.18 / 0.17%     0.18 / 0.18%     0.94 / 1.30%     0.84 / 1.15%
+Power, workload run (4)             6.86 mW          6.06 mW          104.5 mW         96.5 mW
+Clock power                         1.28 mW          1.37 mW (5)      2.72 mW          2.62 mW
+Spares' leakage, typical            \-               31.5 nW          \-               63.0 nW
+Spare flops' clock power, typical   \-               39.8 uW          \-               45.8 uW
+Utilization, routed                 61.0%            61.4% (5)        78.2%            78.6% (5)
+Cells, synthesized                  16,087           16,087           33,785           33,710
+Spare cells                         \-               256              \-               512
+Cells, placed                       18,001           18,299 (5)       45,520           49,157 (6)
+SLVT share                          11.1%            4.0%             1.8%             1.6%
+Flops in scan                       3,933 of 3,933   3,949 of 3,949   43,461 of        43,622 of
+                                                                      43,471           43,632
+==================================  ===============  ===============  ===============  ===============
+
+(1) The spares changed the top's tree, and both worst paths run from ``key_data`` into
+the entry registers of ``u_ingress``, behind the entry's clock gate. The repair after the
+tree padded these inputs, and the repair after routing, which cured the scan-path hold
+misses that the spares had caused, took the rest of their setup.
+
+(2) The flat session's mean clock arrival lies 9.5 ps before the top's own, so the key
+inputs' budgets count from an earlier edge, which the top's +1.9 ps of hold cannot cover.
+The own check fails.
+
+(3) The relaid tile's insertion fell from 205 to 193 ps at SS, and the top's tree clocks
+the spine stages near the center late against the near tiles. The own check fails.
+
+(4) Not comparable: the workload run now sends one ray to each tile position as well, so
+sign-off averages over 3,294 ns instead of 2,555 ns. The top's energy over the run rose
+from 267 to 318 nJ.
+
+(5) The spares: 16 more clock sinks in the tile, and 29.2 um2 of cells in the tile and
+58.3 um2 at the top.
+
+(6) The 544 spare and tie cells, and 2,934 hold buffers from the repair after routing.
 
 Release 1.1
 ===========
@@ -296,25 +364,30 @@ Known weaknesses
 ================
 
 The full list is in *Wallaroo-ITU integration notes*, section Known weaknesses. The main
-ones:
+ones in release 1.2:
 
-* Hold is thin at the top (+6.2 ps alone, +2.4 ps flat, both on paths at FF), and the
-  neighbour must keep ``result_ready`` steady until 11 ps after the mean clock arrival.
+* Two of the project's own checks fail, both from the top's clock tree (run r22). Flat
+  timing across the levels misses hold at FF by 7.4 ps on 220 key inputs into
+  ``u_ingress``, and the near tiles' port registers are clocked up to 58.4 ps before the
+  spine stages that talk to them, against the 40 ps that the tile's budgets allow. The
+  paths across the tiles' edge meet timing.
+* The top's margins are thin: setup +9.2 ps at SS and hold +1.9 ps at FF, both on those
+  key inputs, and the neighbour must keep ``result_ready`` steady until 11 ps after the
+  mean clock arrival.
 * The SRAMs are the kit's abstracts with a typical-only Liberty, so their timing and
   power are estimates, and the chip must merge the real macros.
 * The bumps are assumed, and the drop figures take them as ideal supplies.
-* The packaged SDCs fix the reference pins that the layout tool chose from all three
-  corners. The flow's SDC, one corner at a time, chooses others, and the worst port slacks
-  then differ by more than the 1 ps that ``make release-sdc-check`` allows: on two of 48
-  figures for release 1.0.1 (up to 1.11 ps), on eight for release 1.1 (up to 1.86 ps, all
-  at the top).
+* An SDC of the package read at another corner than its own loads without a warning and
+  gives port slacks several ps off.
 * The top's timing views leave out the crossing bounds.
 * The kit has no LVS deck for devices, and its one set of extraction rules serves every
   corner.
 * The sign-off DRC checks 36 of the tile's 60 windows of 10 um and 166 of the top's 828,
   and does not judge the markers of the 9 (tile) and 14 (top) rules that stock blocks
   break too. The chip team must run the full deck on the merged layout.
-* Mutant survivors remain at both levels. Most are covered by proofs, three are argued
-  by reading.
-* The counter clear's testbench runs see no metastability, leave a write that clears and
-  changes COUNT_EN at once unchecked, and do not model BYPASS_HITS after a clear.
+* Mutant survivors remain at both levels. All but two, survivors 99 and 102 of the top,
+  are covered by proofs, and those two are argued by reading.
+* The simulator has no metastability. The counters' proof covers a clear that meets a
+  change of COUNT_EN for either order of arrival, but not the fabric side of the copies.
+* The trial metal-only ECO was judged by frozen, equiv and routing alone, and used only
+  the revision bits and one spare buffer.

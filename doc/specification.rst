@@ -651,7 +651,7 @@ Level  Synthesized  Grid pitch   Groups, grid    Spare cells  Share   Area
        cells                     and extra
 =====  ===========  ===========  ==============  ===========  ======  =========
 tile   16,087       18 x 24 um   12 + 4          256          1.6%    29.2 um2
-top    33,785       48 x 28 um   28 + 4          512          1.5%    58.3 um2
+top    33,710       48 x 28 um   28 + 4          512          1.5%    58.3 um2
 =====  ===========  ===========  ==============  ===========  ======  =========
 
 In the tile the pitch divides the 53.6 x 94.8 um core into 3 x 4 cells of 17.9 x 23.7 um,

@@ -1,5 +1,5 @@
 r20: a trial metal-only ECO on the 1.2 base
-==========================================
+===========================================
 
 A fix after tape-out may change metal and vias only, so release 1.2 is a base with spare
 cells and a revision byte that a metal change can flip. This run tries one such fix on

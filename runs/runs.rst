@@ -230,3 +230,36 @@ without taps and macros. A dash means the run did not reach that figure.
      - -
      - -
      - :doc:`r20_metal_eco_trial`
+   * - r21
+     - tile, top
+     - 85af8b5 (layouts), fbef20d (views)
+     - whole sign-off of both levels with ``--record`` (both SIGNOFF PASS, frozen included)
+     - +55.1 (tile), +9.2 (top)
+     - 0
+     - +11.0 (tile), +1.9 (top)
+     - 0
+     - 0
+     - 3086 (tile), 7635 (top)
+     - :doc:`r21_record`
+   * - r22
+     - tile, top
+     - 2d87210, clean checkout
+     - release run of ``make signoff`` (both levels SIGNOFF PASS, two own checks fail)
+     - +55.1 (tile), +9.2 (top)
+     - 0
+     - +11.0 (tile), +1.9 (top)
+     - 0
+     - 0
+     - 3086 (tile), 7635 (top)
+     - :doc:`r22_release`
+   * - r23
+     - top
+     - branch tile-clock-trial (c49cb35)
+     - trial: one buffer before each tile's clock pin; partial sign-off and own checks
+     - +24.4
+     - 0
+     - +4.3
+     - 0
+     - -
+     - -
+     - :doc:`r23_tile_clock_trial`

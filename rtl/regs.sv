@@ -221,9 +221,7 @@ module regs (
   // layout revision, IDENT[7:0]
   logic [7:0] revision_value;
 
-  revision #(
-    .VALUE(8'h02)
-  ) u_revision (
+  revision u_revision (
     .value(revision_value)
   );
 

@@ -16,7 +16,7 @@ RELEASE_CORNERS := slow typical fast
 RELEASE_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 TILE_RESULTS ?= build/tile/results/asap7/tile/base
-WALLAROO_RESULTS ?= build/wallaroo_pnr/results/asap7/wallaroo/base
+TOP_FINAL_RESULTS ?= build/wallaroo_pnr/results/asap7/wallaroo/metal_eco
 TILE_VIEWS_DIR ?= build/tile/views
 
 release_input = $(abspath $(1))
@@ -260,7 +260,7 @@ $(RELEASE_TILE)/tile_shift.txt: constraints/tile_shift.sdc flow/release/shift_se
 
 # Top
 RELEASE_TOP := $(RELEASE_BUILD)/wallaroo
-RELEASE_TOP_DB := $(call release_input,$(WALLAROO_RESULTS)/6_final.odb)
+RELEASE_TOP_DB := $(call release_input,$(TOP_FINAL_RESULTS)/6_final.odb)
 
 # The GDS is the merged one that sign-off reads. The kit has no layout for fakeram_256x128,
 # so its cells are empty.
@@ -283,7 +283,7 @@ $(RELEASE_TOP)/wallaroo.lef $(RELEASE_TOP)/wallaroo_final.v &: $(RELEASE_TOP_DB)
 	@$(call release_record,wallaroo,netlist,final,$<,The tiles and SRAMs are instances of tile and fakeram_256x128. Physical-only cells are left out.,$(RELEASE_TOP)/wallaroo_final.v)
 
 $(RELEASE_TOP)/wallaroo_synth.v: $(call release_input,build/wallaroo/synth.v) \
-  $(call release_input,$(WALLAROO_RESULTS)/1_2_yosys.v)
+  $(call release_input,$(TOP_FINAL_RESULTS)/1_2_yosys.v)
 	cmp $^
 	$(call release_copy,wallaroo,netlist,synthesized)
 

@@ -72,6 +72,7 @@ proc release {net} {
 # Revision byte
 # Each bit's wired tie cell is the one whose output net has loads.
 set revision [expr {$::env(METAL_ECO_REVISION)}]
+note [format "revision 0x%02x" $revision]
 for {set bit 0} {$bit < 8} {incr bit} {
   set prefix "u_regs.u_revision.g_bit\[$bit\].u_bit"
   set high [find_inst $prefix.u_high]
@@ -107,59 +108,103 @@ for {set bit 0} {$bit < 8} {incr bit} {
   note "revision bit $bit: [llength $loads] loads moved from [$from_net getName] to [$to_net getName]"
 }
 
-# Spare buffer in front of a load pin
-# The nearest free spare of the named kind takes the pin's net at its input and drives the pin.
-if {[env_var_exists_and_non_empty METAL_ECO_BUFFER_PIN]} {
-  lassign [split $::env(METAL_ECO_BUFFER_PIN) /] load_name load_pin
-  set load [find_inst $load_name]
-  set load_iterm [$load findITerm $load_pin]
-  set signal [$load_iterm getNet]
-  lassign [$load getLocation] load_x load_y
-
-  set spare {}
-  set best {}
-  foreach inst [$block getInsts] {
-    if {![string match $::env(METAL_ECO_SPARE_NAME) [$inst getName]]
-        || ![string match $::env(METAL_ECO_SPARE_MASTER) [[$inst getMaster] getName]]} {
-      continue
-    }
-    lassign [output_net $inst] spare_output spare_net
-    if {$spare_net ne "NULL" && [llength [$spare_net getITerms]] > 1} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
-    if {$best eq {} || $distance < $best} {
-      set best $distance
-      set spare $inst
-    }
-  }
-  if {$spare eq {}} {
-    error "metal eco: no free spare $::env(METAL_ECO_SPARE_MASTER)"
-  }
-
-  set spare_input {}
-  foreach iterm [$spare getITerms] {
+# Spares in front of the tiles' clock pins
+# Each chain names the tiles that its last spare drives, then its spares in the order the
+# clock passes them. The first spare takes the tiles' present clock net at its input, or the
+# net named after "from". Spares are found free (input on a tie net, output open) first.
+proc spare_pins {inst} {
+  set input {}
+  set output {}
+  foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
-      set spare_input $iterm
+      set input $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
     }
   }
-  set tie_net [$spare_input getNet]
-  release $tie_net
-  release $signal
-  $spare setDoNotTouch 0
-  $spare_input disconnect
-  $spare_input connect $signal
-  set buffered [driven_net $spare "metal_eco_buffered_1"]
-  $load_iterm disconnect
-  $load_iterm connect $buffered
-  $spare setDoNotTouch 1
-  lappend touched $signal $buffered
-  if {$tie_net ne "NULL"} {
-    lappend touched $tie_net
+  return [list $input $output]
+}
+
+proc centre_um {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+source $::env(METAL_ECO_SETTINGS)
+foreach {chain_tiles spares} $clock_chains {
+  set first_pin [[find_inst [lindex $chain_tiles 0]] findITerm clk]
+  set net [$first_pin getNet]
+  if {[lindex $spares 0] eq "from"} {
+    set net [$block findNet [lindex $spares 1]]
+    if {$net eq "NULL"} {
+      error "metal eco: no net [lindex $spares 1]"
+    }
+    set spares [lrange $spares 2 end]
   }
-  note [format "spare [$spare getName] ([[$spare getMaster] getName]) drives $load_name/$load_pin from [$signal getName], %.1f um away" \
-    [expr {double($best) / $dbu}]]
+  foreach spare_name $spares {
+    set spare [find_inst $spare_name]
+    if {![string match spare_* $spare_name]} {
+      error "metal eco: $spare_name is not a spare"
+    }
+    lassign [spare_pins $spare] input output
+    set tie_net [$input getNet]
+    if {$tie_net eq "NULL" || ![regexp {^spare_g[0-9]+_(low|high)$} [$tie_net getName]]
+        || ([$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1)} {
+      error "metal eco: $spare_name is not free"
+    }
+    release $tie_net
+    release $net
+    $spare setDoNotTouch 0
+    $input disconnect
+    $input connect $net
+    set next [odb::dbNet_create $block "metal_eco_clock_$spare_name"]
+    $next setSigType CLOCK
+    $output connect $next
+    $spare setDoNotTouch 1
+    lappend touched $tie_net $net $next
+    lassign [centre_um $input] x y
+    lassign [centre_um $first_pin] pin_x pin_y
+    note [format "spare %s (%s) drives %s from %s, %.1f um from %s/clk" $spare_name [[$spare getMaster] getName] \
+      [join [lmap tile $chain_tiles {set tile}] " and "] [$net getName] [expr {abs($x - $pin_x) + abs($y - $pin_y)}] [lindex $chain_tiles 0]]
+    set net $next
+  }
+  foreach tile $chain_tiles {
+    set tile_pin [[find_inst $tile] findITerm clk]
+    set old_net [$tile_pin getNet]
+    release $old_net
+    $tile_pin disconnect
+    $tile_pin connect $net
+    lappend touched $old_net
+    note "tile $tile clock pin moved from [$old_net getName] to [$net getName]"
+  }
+}
+
+# Bypassed cells
+# A cell that a chain has bypassed stays in place with its input tied and its output open.
+foreach {cell_name tie_name} $bypassed_cells {
+  set cell [find_inst $cell_name]
+  set tie_net [$block findNet $tie_name]
+  if {$tie_net eq "NULL"} {
+    error "metal eco: no tie net $tie_name"
+  }
+  lassign [spare_pins $cell] input output
+  set output_net [$output getNet]
+  if {$output_net ne "NULL" && [llength [$output_net getITerms]] > 1} {
+    error "metal eco: $cell_name still drives [expr {[llength [$output_net getITerms]] - 1}] pins"
+  }
+  set input_net [$input getNet]
+  release $input_net
+  release $tie_net
+  set kept [$cell isDoNotTouch]
+  $cell setDoNotTouch 0
+  $input disconnect
+  $input connect $tie_net
+  $cell setDoNotTouch $kept
+  lappend touched $input_net $tie_net
+  if {$output_net ne "NULL"} {
+    lappend touched $output_net
+  }
+  note "cell $cell_name ([[$cell getMaster] getName]) bypassed, input moved from [$input_net getName] to $tie_name"
 }
 
 # Routes
@@ -184,6 +229,7 @@ foreach net [lsort -unique $touched] {
     $iterm connect $net
     $inst setDoNotTouch $kept
   }
+  note "net [$net getName] rerouted"
   incr rerouted
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/metal_eco_congestion.rpt

@@ -8,6 +8,7 @@ include model/model.mk
 -include flow/wallaroo/layout.mk
 -include flow/wallaroo/metal_eco.mk
 -include flow/spares.mk
+-include flow/spare_ledger.mk
 -include tools/check.mk
 -include flow/release/release.mk
 -include proofs/proofs.mk

@@ -1,0 +1,476 @@
+#!/usr/bin/env python3
+"""Writes the spare ledger: each level's spare cells, free or used, through its revisions.
+
+A level is read from its base layout and then from each revision's final layout, in order.
+A spare is used in a revision once an input that the base had on the group's tie net has
+left it, or an output drives a pin that it did not drive in the base. The ledger stops on a
+layout it cannot read, a spare that is missing or moved or changed cell, and a spare that
+is free again after it was used, unless that release is named with --release.
+"""
+
+import argparse
+import hashlib
+import re
+import sys
+from pathlib import Path
+
+SPARE = re.compile(r"^spare_g(\d+)_(c\d+|tie)$")
+TIE_NET = re.compile(r"^spare_g\d+_(low|high)$")
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
+FLOP_WIRED_INPUTS = {"CLK", "SE", "SI"}
+
+
+class LedgerError(Exception):
+    pass
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_pin_directions(paths):
+    directions = {}
+    for path in paths:
+        macro = pin = None
+        try:
+            lines = Path(path).read_text().splitlines()
+        except OSError as error:
+            raise LedgerError(f"cannot read LEF {path}: {error.strerror}")
+        for line in lines:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+                directions[macro] = {}
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                directions[macro][pin] = words[1].rstrip(";")
+            elif macro and len(words) == 2 and words[0] == "END" and words[1] == pin:
+                pin = None
+            elif macro and len(words) == 2 and words[0] == "END" and words[1] == macro:
+                macro = None
+    return directions
+
+
+class Layout:
+    """Cells of a DEF, and the connections of every net that reaches a spare."""
+
+    def __init__(self, path):
+        self.path = path
+        self.design = None
+        self.dbu = None
+        self.cells = {}
+        self.nets = {}
+        self.pins_of = {}
+        self.read()
+
+    def read(self):
+        try:
+            handle = open(self.path, "rb")
+        except OSError as error:
+            raise LedgerError(f"cannot read {self.path}: {error.strerror}")
+        digest = hashlib.sha256()
+        section = None
+        declared = {}
+        found = {"COMPONENTS": 0, "NETS": 0}
+        ended = set()
+        statement = []
+        net_name = None
+        net_links = None
+        in_links = False
+        with handle:
+            for number, raw in enumerate(handle, 1):
+                digest.update(raw)
+                line = raw.decode("utf-8", "replace")
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if section is None:
+                    if words[0] == "DESIGN" and len(words) >= 2:
+                        self.design = words[1]
+                    elif words[0] == "UNITS" and len(words) >= 4 and words[1] == "DISTANCE":
+                        self.dbu = int(words[3])
+                    elif words[0] in ("COMPONENTS", "NETS") and len(words) >= 2:
+                        section = words[0]
+                        declared[section] = int(words[1])
+                    elif words[0] in ("SPECIALNETS", "PINS", "VIAS", "NONDEFAULTRULES", "BLOCKAGES"):
+                        section = "skip:" + words[0]
+                    continue
+                if words[0] == "END" and len(words) == 2 and section.split(":")[-1] == words[1]:
+                    if statement or in_links:
+                        raise LedgerError(f"{self.path}:{number}: {words[1]} ends inside a statement")
+                    ended.add(words[1])
+                    section = None
+                    continue
+                if section.startswith("skip:"):
+                    continue
+
+                if section == "COMPONENTS":
+                    statement.extend(words)
+                    if statement[-1] != ";":
+                        continue
+                    if statement[0] != "-" or len(statement) < 4:
+                        raise LedgerError(f"{self.path}:{number}: cannot read component {' '.join(statement)}")
+                    self.add_cell(statement, number)
+                    found["COMPONENTS"] += 1
+                    statement = []
+                    continue
+
+                # Nets: the connections come before the first '+', then the routes until ';'.
+                if words[0] == "-" and not in_links and net_name is None:
+                    if len(words) < 2:
+                        raise LedgerError(f"{self.path}:{number}: net without a name")
+                    net_name = words[1]
+                    net_links = []
+                    in_links = True
+                    words = words[2:]
+                    found["NETS"] += 1
+                if net_name is None:
+                    raise LedgerError(f"{self.path}:{number}: cannot read net line {line.strip()}")
+                if in_links:
+                    index = 0
+                    while index < len(words):
+                        word = words[index]
+                        if word == "(":
+                            if index + 3 >= len(words) or words[index + 3] != ")":
+                                raise LedgerError(f"{self.path}:{number}: cannot read a connection of {net_name}")
+                            net_links.append((words[index + 1], words[index + 2]))
+                            index += 4
+                        elif word in ("+", ";"):
+                            in_links = False
+                            break
+                        else:
+                            raise LedgerError(f"{self.path}:{number}: cannot read a connection of {net_name}")
+                    if not in_links:
+                        self.add_net(net_name, net_links)
+                if words and words[-1] == ";":
+                    if in_links:
+                        self.add_net(net_name, net_links)
+                        in_links = False
+                    net_name = None
+                    net_links = None
+        self.checksum = digest.hexdigest()
+
+        for name in ("COMPONENTS", "NETS"):
+            if name not in declared:
+                raise LedgerError(f"cannot read {self.path}: no {name} section")
+            if name not in ended:
+                raise LedgerError(f"cannot read {self.path}: {name} has no END, the file may be cut short")
+            if found[name] != declared[name]:
+                raise LedgerError(f"cannot read {self.path}: {name} declares {declared[name]} and holds {found[name]}")
+        if self.design is None or self.dbu is None:
+            raise LedgerError(f"cannot read {self.path}: no DESIGN or UNITS line")
+
+    def add_cell(self, words, number):
+        name, master = words[1], words[2]
+        status = place = orient = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER", "UNPLACED") and index > 0 and words[index - 1] == "+":
+                status = word
+                if word != "UNPLACED":
+                    try:
+                        place = (int(words[index + 2]), int(words[index + 3]))
+                        orient = words[index + 5]
+                    except (IndexError, ValueError):
+                        raise LedgerError(f"{self.path}:{number}: cannot read the place of {name}")
+        if name in self.cells:
+            raise LedgerError(f"{self.path}:{number}: component {name} twice")
+        self.cells[name] = (master, status, place, orient)
+
+    def add_net(self, name, links):
+        if not any(inst.startswith("spare_") for inst, _ in links):
+            return
+        self.nets[name] = links
+        for inst, pin in links:
+            if inst.startswith("spare_"):
+                self.pins_of[(inst, pin)] = name
+
+    def spares(self):
+        return sorted(name for name in self.cells if SPARE.match(name))
+
+    def loads(self, inst, pin):
+        net = self.pins_of.get((inst, pin))
+        if net is None:
+            return net, []
+        return net, [link for link in self.nets[net] if link != (inst, pin)]
+
+
+def show_link(link):
+    inst, pin = link
+    return f"port {unescape(pin)}" if inst == "PIN" else f"{unescape(inst)}/{unescape(pin)}"
+
+
+def spare_pins(master, directions):
+    pins = directions.get(master)
+    if pins is None:
+        raise LedgerError(f"no LEF gives the pins of {master}")
+    inputs = sorted(pin for pin, way in pins.items() if way == "INPUT")
+    outputs = sorted(pin for pin, way in pins.items() if way == "OUTPUT")
+    return inputs, outputs
+
+
+def base_state(layout, name, directions):
+    """The base's wiring of one spare: {input: tie net}, {output: set of loads}."""
+    master = layout.cells[name][0]
+    inputs, outputs = spare_pins(master, directions)
+    tied = {}
+    for pin in inputs:
+        net = layout.pins_of.get((name, pin))
+        if net is not None and TIE_NET.match(net):
+            tied[pin] = net
+        elif not (master.startswith("SDF") and pin in FLOP_WIRED_INPUTS):
+            raise LedgerError(f"base {layout.path}: {name}/{pin} is on {net or 'no net'}, not on a tie net")
+    driven = {}
+    for pin in outputs:
+        net, loads = layout.loads(name, pin)
+        if loads and not master.startswith(("SDF", "TIELO")):
+            raise LedgerError(f"base {layout.path}: {name}/{pin} drives {show_link(loads[0])}, so it is not free")
+        driven[pin] = set(loads)
+    return tied, driven
+
+
+def revision_use(layout, name, base, directions):
+    """What a spare drives in a revision beyond the base, and from which nets, or None."""
+    tied, driven = base
+    master = layout.cells[name][0]
+    inputs, outputs = spare_pins(master, directions)
+    sources = []
+    for pin, tie in tied.items():
+        net = layout.pins_of.get((name, pin))
+        if net != tie:
+            sources.append((pin, net))
+    loads = []
+    for pin in outputs:
+        net, now = layout.loads(name, pin)
+        loads.extend(link for link in now if link not in driven.get(pin, set()))
+    if not sources and not loads:
+        return None
+    return sources, loads
+
+
+def build_level(level, base_path, revisions, directions, released):
+    problems = []
+    base = Layout(base_path)
+    spares = base.spares()
+    if not spares:
+        raise LedgerError(f"base {base_path} of {level} has no spare cells")
+    states = {name: base_state(base, name, directions) for name in spares}
+    ledger = {name: {"cell": base.cells[name][0], "place": base.cells[name][2], "orient": base.cells[name][3],
+                     "status": base.cells[name][1], "use": None, "since": None, "by": {}} for name in spares}
+    history = []
+    others_base = {name: value for name, value in base.cells.items() if not SPARE.match(name)}
+    for revision, path in revisions:
+        layout = Layout(path)
+        if layout.design != base.design:
+            problems.append(f"{level} {revision}: {path} holds design {layout.design}, the base {base.design}")
+            history.append((revision, layout))
+            continue
+        for name in spares:
+            entry = ledger[name]
+            cell = layout.cells.get(name)
+            if cell is None:
+                problems.append(f"{level} {revision}: spare {name} of the base is missing from {path}")
+                continue
+            if (cell[0], cell[2], cell[3]) != (entry["cell"], entry["place"], entry["orient"]):
+                problems.append(f"{level} {revision}: spare {name} was {entry['cell']} at {entry['place']} {entry['orient']}"
+                                f" and is {cell[0]} at {cell[2]} {cell[3]} in {path}")
+                continue
+            if cell[1] != entry["status"]:
+                problems.append(f"{level} {revision}: spare {name} is {cell[1]}, the base has it {entry['status']}")
+            use = revision_use(layout, name, states[name], directions)
+            if use is None and entry["use"] is not None:
+                if (level, revision, name) in released:
+                    entry["use"] = None
+                    entry["since"] = None
+                    entry["released"] = revision
+                else:
+                    problems.append(f"{level} {revision}: spare {name}, used since {entry['since']}, is free again"
+                                    f" in {path} (name it with --release if that is meant)")
+                continue
+            if use is not None:
+                if entry["use"] is None:
+                    entry["since"] = revision
+                entry["use"] = use
+        extra = sorted(name for name in layout.cells if SPARE.match(name) and name not in ledger)
+        if extra:
+            problems.append(f"{level} {revision}: {len(extra)} spares that the base lacks, {', '.join(extra[:4])}")
+
+        # Other cells: a metal-only revision keeps them all, so each difference is listed.
+        others = {name: value for name, value in layout.cells.items() if not SPARE.match(name)}
+        missing = sorted(set(others_base) - set(others))
+        added = sorted(set(others) - set(others_base))
+        changed = sorted(name for name in set(others) & set(others_base)
+                         if (others[name][0], others[name][2], others[name][3])
+                         != (others_base[name][0], others_base[name][2], others_base[name][3]))
+        for kind, names in (("missing", missing), ("added", added), ("moved or changed", changed)):
+            if names:
+                shown = ", ".join(unescape(name) for name in names[:5])
+                problems.append(f"{level} {revision}: {len(names)} other cells {kind} against the base, so it is not"
+                                f" a metal-only revision of it: {shown}{' ...' if len(names) > 5 else ''}")
+        history.append((revision, layout))
+        for name in spares:
+            ledger[name]["by"][revision] = ledger[name]["use"]
+    return base, history, ledger, problems
+
+
+def group_key(name):
+    number, cell = SPARE.match(name).groups()
+    return int(number), (99 if cell == "tie" else int(cell[1:]))
+
+
+def place_text(entry, dbu):
+    x, y = entry["place"]
+    return f"{x / dbu:.3f}, {y / dbu:.3f}"
+
+
+def use_text(use):
+    sources, loads = use
+    driven = ", ".join(literal(show_link(link)) for link in loads) or "nothing"
+    nets = sorted({net for _, net in sources if net is not None})
+    text = f"drives {driven}"
+    if nets:
+        text += " from " + ", ".join(literal(unescape(net)) for net in nets)
+    if any(net is None for _, net in sources):
+        text += ", " + ", ".join(pin for pin, net in sources if net is None) + " open"
+    return text
+
+
+def table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def literal(text):
+    return f"``{text}``" if text else ""
+
+
+def write_rst(levels, base_release):
+    lines = [
+        "Spare ledger",
+        "============",
+        "",
+        ".. This file is generated by scripts/spare_ledger.py (make spare-ledger). Do not edit it.",
+        "",
+        "The ledger lists every spare cell of each level, whether it is free or used, and in which",
+        "revision it was taken. It is generated by ``scripts/spare_ledger.py`` with ``make",
+        "spare-ledger`` from each level's base layout and its revisions' final layouts, whose DEFs",
+        "are named below by their checksums. The make target fails when this copy no longer",
+        "matches them.",
+        "A spare counts as used once an input that the base had on its group's tie net has left",
+        "it, or an output drives a pin that the base did not give it. The place is the cell's",
+        "origin in um.",
+        "",
+    ]
+    for level, base, history, ledger in levels:
+        lines += [level, "-" * len(level), ""]
+        layouts = [(f"{base_release} (base)", base)] + [(f"{revision}", layout) for revision, layout in history]
+        lines += table(["Layout", "Design", "SHA-256 of the DEF"],
+                       [[name, layout.design, literal(layout.checksum)] for name, layout in layouts])
+        lines.append("")
+
+        revisions = [revision for revision, _ in history]
+        cells = sorted({entry["cell"] for entry in ledger.values()})
+        header = ["Cell", "Spares"] + [f"Used in {revision}" for revision in revisions] + ["Left"]
+        rows = []
+        for cell in cells:
+            names = [name for name, entry in ledger.items() if entry["cell"] == cell]
+            row = [cell, len(names)]
+            for revision in revisions:
+                row.append(sum(1 for name in names if ledger[name]["by"].get(revision) is not None
+                               and ledger[name]["since"] == revision))
+            row.append(sum(1 for name in names if ledger[name]["use"] is None))
+            rows.append(row)
+        total = ["All", len(ledger)] + [sum(row[2 + index] for row in rows) for index in range(len(revisions))] \
+            + [sum(row[-1] for row in rows)]
+        lines += table(header, rows + [total])
+        lines.append("")
+        if not revisions:
+            lines += ["No revision of this level has been laid out, so every spare is free.", ""]
+
+        rows = []
+        for name in sorted(ledger, key=group_key):
+            entry = ledger[name]
+            if entry["use"] is None:
+                state, note = "free", ""
+            else:
+                state, note = f"used in {entry['since']}", use_text(entry["use"])
+            if entry.get("released"):
+                note = (note + "; " if note else "") + f"freed in {entry['released']}"
+            rows.append([literal(name), entry["cell"], place_text(entry, base.dbu), entry["orient"], state, note])
+        lines += table(["Spare", "Cell", "Place", "Orient", "State", "Wiring"], rows)
+        lines.append("")
+    return "\n".join(lines)
+
+
+def write_used_lists(folder, levels, base_release):
+    folder.mkdir(parents=True, exist_ok=True)
+    for level, base, history, ledger in levels:
+        stages = [base_release] + [revision for revision, _ in history]
+        for index, stage in enumerate(stages):
+            path = folder / f"{level}_{stage}.txt"
+            lines = [f"# spares of {level} used in its layout of revision {stage}, from scripts/spare_ledger.py"]
+            for name in sorted(ledger, key=group_key):
+                entry = ledger[name]
+                use = None if index == 0 else entry["by"].get(stage)
+                if use is not None:
+                    lines.append(f"{name} {entry['cell']}")
+            path.write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--level", nargs=2, action="append", default=[], metavar=("LEVEL", "BASE_DEF"),
+                        help="a level and its base layout")
+    parser.add_argument("--revision", nargs=3, action="append", default=[], metavar=("LEVEL", "REVISION", "DEF"),
+                        help="a revision's final layout, in order")
+    parser.add_argument("--release", nargs=3, action="append", default=[], metavar=("LEVEL", "REVISION", "SPARE"),
+                        help="a used spare that the revision frees on purpose")
+    parser.add_argument("--base-release", default="1.2", help="the release of the base layouts")
+    parser.add_argument("--lef", action="append", default=[], help="cell LEF with the spares' pin directions")
+    parser.add_argument("--output", required=True, help="the ledger, reStructuredText")
+    parser.add_argument("--used-lists", help="folder for LEVEL_REVISION.txt, the spares used in each layout")
+    args = parser.parse_args()
+
+    try:
+        if not args.level:
+            raise LedgerError("no --level given")
+        directions = read_pin_directions(args.lef)
+        known = [level for level, _ in args.level]
+        for level, revision, _ in args.revision:
+            if level not in known:
+                raise LedgerError(f"revision {revision} names level {level}, which has no --level")
+        released = {tuple(item) for item in args.release}
+        levels = []
+        problems = []
+        for level, base_path in args.level:
+            revisions = [(revision, path) for name, revision, path in args.revision if name == level]
+            base, history, ledger, found = build_level(level, base_path, revisions, directions, released)
+            problems += found
+            levels.append((level, base, history, ledger))
+        if problems:
+            for problem in problems:
+                print(f"spare ledger: {problem}", file=sys.stderr)
+            raise LedgerError(f"{len(problems)} problems, no ledger written")
+    except LedgerError as error:
+        print(f"spare ledger: FAIL, {error}", file=sys.stderr)
+        return 1
+
+    Path(args.output).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.output).write_text(write_rst(levels, args.base_release))
+    if args.used_lists:
+        write_used_lists(Path(args.used_lists), levels, args.base_release)
+    for level, base, history, ledger in levels:
+        used = sum(1 for entry in ledger.values() if entry["use"] is not None)
+        stages = " ".join(revision for revision, _ in history) or "none"
+        print(f"spare ledger: {level}, {len(ledger)} spares, {used} used, {len(ledger) - used} left, revisions {stages}")
+    print(f"spare ledger: PASS, {args.output}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -13,7 +13,7 @@ SPARE_LEDGER_RELEASED ?=
 
 SPARE_LEDGER_DOC := doc/spare_ledger.rst
 SPARE_LEDGER_OUT := build/spares/spare_ledger.rst
-SPARE_USED_DIR := build/spares/used
+
 SPARE_LEDGER_LEFS := $(foreach vt,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 ledger_revisions = $(foreach revision,$(2),--revision $(1) $(subst =, ,$(revision)))
@@ -26,7 +26,7 @@ SPARE_LEDGER = python3 scripts/spare_ledger.py $(SPARE_LEDGER_LEFS) --base-relea
 .PHONY: spare-ledger spare-ledger-doc spare-ledger-fault
 
 spare-ledger:
-	$(SPARE_LEDGER) --output $(SPARE_LEDGER_OUT) --used-lists $(SPARE_USED_DIR)
+	$(SPARE_LEDGER) --output $(SPARE_LEDGER_OUT)
 	@if diff -u $(SPARE_LEDGER_DOC) $(SPARE_LEDGER_OUT) > $(SPARE_LEDGER_OUT).diff; then \
 	  echo "spare ledger: $(SPARE_LEDGER_DOC) matches the layouts"; \
 	else \
@@ -36,7 +36,7 @@ spare-ledger:
 
 # Rewrites the committed ledger from the same layouts, to commit with them
 spare-ledger-doc:
-	$(SPARE_LEDGER) --output $(SPARE_LEDGER_DOC) --used-lists $(SPARE_USED_DIR)
+	$(SPARE_LEDGER) --output $(SPARE_LEDGER_DOC)
 
 # Faults for the ledger
 # Each is a copy of the tile's base under build/spares/ledger_faults, given as a revision,

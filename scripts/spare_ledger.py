@@ -395,35 +395,58 @@ def write_rst(levels, base_release):
         rows = []
         for name in sorted(ledger, key=group_key):
             entry = ledger[name]
-            if entry["use"] is None:
-                state, note = "free", ""
-            else:
-                state, note = f"used in {entry['since']}", use_text(entry["use"])
+            states = ["free"] + ["used" if entry["by"][revision] is not None else "free" for revision in revisions]
+            note = use_text(entry["use"]) if entry["use"] is not None else ""
             if entry.get("released"):
                 note = (note + "; " if note else "") + f"freed in {entry['released']}"
-            rows.append([literal(name), entry["cell"], place_text(entry, base.dbu), entry["orient"], state, note])
-        lines += table(["Spare", "Cell", "Place", "Orient", "State", "Wiring"], rows)
+            rows.append([literal(name), entry["cell"], place_text(entry, base.dbu), entry["orient"]] + states + [note])
+        lines += table(["Spare", "Cell", "Place", "Orient", base_release] + revisions + ["Wiring"], rows)
         lines.append("")
     return "\n".join(lines)
 
 
-def write_used_lists(folder, levels, base_release):
-    folder.mkdir(parents=True, exist_ok=True)
-    for level, base, history, ledger in levels:
-        stages = [base_release] + [revision for revision, _ in history]
-        for index, stage in enumerate(stages):
-            path = folder / f"{level}_{stage}.txt"
-            lines = [f"# spares of {level} used in its layout of revision {stage}, from scripts/spare_ledger.py"]
-            for name in sorted(ledger, key=group_key):
-                entry = ledger[name]
-                use = None if index == 0 else entry["by"].get(stage)
-                if use is not None:
-                    lines.append(f"{name} {entry['cell']}")
-            path.write_text("\n".join(lines) + "\n")
+def read_used(path, level, revision):
+    """The spares that a committed ledger gives as used in one layout of a level."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise LedgerError(f"cannot read ledger {path}: {error.strerror}")
+    try:
+        start = next(index for index in range(len(lines) - 1)
+                     if lines[index] == level and set(lines[index + 1]) == {"-"})
+    except StopIteration:
+        raise LedgerError(f"ledger {path} has no section {level}")
+    index = start + 2
+    while index < len(lines) - 2:
+        if lines[index].startswith("==") and lines[index + 1].startswith("Spare "):
+            break
+        if lines[index] and lines[index + 1] and set(lines[index + 1]) == {"-"}:
+            index = len(lines)
+        index += 1
+    if index >= len(lines) - 2:
+        raise LedgerError(f"ledger {path} has no table of spares under {level}")
+    rule = lines[index]
+    spans = [(match.start(), match.end()) for match in re.finditer(r"=+", rule)]
+    header = [lines[index + 1][low:high].strip() for low, high in spans]
+    if revision not in header:
+        raise LedgerError(f"ledger {path} has no column for {level} {revision}, only {', '.join(header[4:-1])}")
+    column = header.index(revision)
+    used = []
+    for line in lines[index + 3:]:
+        if line == rule:
+            return used
+        cells = [line[low:high if number < len(spans) - 1 else None].strip() for number, (low, high) in enumerate(spans)]
+        if not SPARE.match(cells[0].strip("`")) or cells[column] not in ("free", "used"):
+            raise LedgerError(f"ledger {path}: cannot read the row {line.strip()}")
+        if cells[column] == "used":
+            used.append((cells[0].strip("`"), cells[1]))
+    raise LedgerError(f"ledger {path}: the table of spares under {level} has no end")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--used", nargs=3, metavar=("LEDGER", "LEVEL", "REVISION"),
+                        help="write the spares that a committed ledger gives as used in a layout, and nothing else")
     parser.add_argument("--level", nargs=2, action="append", default=[], metavar=("LEVEL", "BASE_DEF"),
                         help="a level and its base layout")
     parser.add_argument("--revision", nargs=3, action="append", default=[], metavar=("LEVEL", "REVISION", "DEF"),
@@ -432,11 +455,18 @@ def main():
                         help="a used spare that the revision frees on purpose")
     parser.add_argument("--base-release", default="1.2", help="the release of the base layouts")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF with the spares' pin directions")
-    parser.add_argument("--output", required=True, help="the ledger, reStructuredText")
-    parser.add_argument("--used-lists", help="folder for LEVEL_REVISION.txt, the spares used in each layout")
+    parser.add_argument("--output", required=True, help="the ledger (reStructuredText), or with --used the list")
     args = parser.parse_args()
 
     try:
+        if args.used:
+            ledger, level, revision = args.used
+            used = read_used(ledger, level, revision)
+            Path(args.output).parent.mkdir(parents=True, exist_ok=True)
+            Path(args.output).write_text(f"# spares of {level} used in revision {revision}, from {ledger}\n"
+                                         + "".join(f"{name} {cell}\n" for name, cell in used))
+            print(f"spare ledger: {level} {revision}, {len(used)} spares used, {args.output}")
+            return 0
         if not args.level:
             raise LedgerError("no --level given")
         directions = read_pin_directions(args.lef)
@@ -462,8 +492,6 @@ def main():
 
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)
     Path(args.output).write_text(write_rst(levels, args.base_release))
-    if args.used_lists:
-        write_used_lists(Path(args.used_lists), levels, args.base_release)
     for level, base, history, ledger in levels:
         used = sum(1 for entry in ledger.values() if entry["use"] is not None)
         stages = " ".join(revision for revision, _ in history) or "none"

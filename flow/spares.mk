@@ -3,7 +3,9 @@
 #
 # The report counts each level's spares and checks them (group mix, tie nets, open outputs,
 # fixed places) on the placed and the final layout, and the two lists of spares must be
-# equal, so no spare moved or changed cell after placement.
+# equal, so no spare moved or changed cell after placement. The final layout may be a
+# revision, whose spares in use the committed ledger gives: those must be wired and the
+# rest still tied and open.
 
 SPARES_OUT := build/spares
 SPARE_VOLTAGE := 0.70
@@ -16,15 +18,33 @@ SPARE_TOP_LIBS = $(TYPICAL_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_2
 
 SPARE_TILE_PLACED ?= build/tile/results/asap7/tile/base/3_3_place_gp.def
 SPARE_TILE_FINAL ?= build/tile/final.def
+SPARE_TILE_REVISION ?= 1.2
+# A metal-only revision keeps its base's placement, so for 1.2.1 the placed database is the
+# 1.2 base build's (build/base12/source/build/wallaroo_pnr/...).
 SPARE_TOP_PLACED_DB ?= build/wallaroo_pnr/results/asap7/wallaroo/base/3_3_place_gp.odb
+SPARE_TOP_PLACED_DEF ?= $(SPARES_OUT)/wallaroo/placed.def
 SPARE_TOP_FINAL ?= build/wallaroo/final.def
+SPARE_TOP_REVISION ?= 1.2.1
+SPARE_LEDGER_FILE ?= doc/spare_ledger.rst
+SPARE_TILE_USED ?= $(SPARES_OUT)/tile/used_$(SPARE_TILE_REVISION).txt
+SPARE_TOP_USED ?= $(SPARES_OUT)/wallaroo/used_$(SPARE_TOP_REVISION).txt
 
 .PHONY: spare-report-tile spare-report-top spare-report-fault spare-picture spare-delays
 
-# $(call spare_report,DEF,LEFS,LIBS,SDC,CONFIG,OUTPUT)
+# Spares in use in a level's layout, from the committed ledger
+# $(call spare_used,LEVEL,REVISION)
+spare_used = python3 scripts/spare_ledger.py --used $(SPARE_LEDGER_FILE) $(1) $(2) --output $@
+
+$(SPARES_OUT)/tile/used_%.txt: $(SPARE_LEDGER_FILE) scripts/spare_ledger.py
+	$(call spare_used,tile,$*)
+
+$(SPARES_OUT)/wallaroo/used_%.txt: $(SPARE_LEDGER_FILE) scripts/spare_ledger.py
+	$(call spare_used,wallaroo,$*)
+
+# $(call spare_report,DEF,LEFS,LIBS,SDC,CONFIG,OUTPUT[,USED LIST])
 define spare_report
 LAYOUT_DEF=$(1) LAYOUT_LEFS="$(2)" LAYOUT_LIBS="$(3)" LAYOUT_SDC=$(4) LAYOUT_VOLTAGE=$(SPARE_VOLTAGE) \
-  SPARE_CONFIG=$(5) SPARE_LIST=$(6).txt openroad -exit -no_init -no_splash -threads 4 \
+  SPARE_CONFIG=$(5) SPARE_LIST=$(6).txt SPARE_USED=$(7) openroad -exit -no_init -no_splash -threads 4 \
   signoff/scripts/spare_report.tcl > $(6).log 2>&1; status=$$?; \
   grep '^spare report' $(6).log || tail -20 $(6).log; \
   [ $$status -eq 0 ] && tail -1 $(6).log | grep -q '^spare report: PASS'
@@ -39,10 +59,10 @@ else \
 fi
 endef
 
-spare-report-tile: $(SPARE_TILE_PLACED) $(SPARE_TILE_FINAL)
+spare-report-tile: $(SPARE_TILE_PLACED) $(SPARE_TILE_FINAL) $(SPARE_TILE_USED)
 	mkdir -p $(SPARES_OUT)/tile
 	@$(call spare_report,$(SPARE_TILE_PLACED),$(SPARE_TILE_LEFS),$(TYPICAL_LIBS),constraints/tile_func.sdc,flow/tile/config.mk,$(SPARES_OUT)/tile/placed)
-	@$(call spare_report,$(SPARE_TILE_FINAL),$(SPARE_TILE_LEFS),$(TYPICAL_LIBS),constraints/tile_func.sdc,flow/tile/config.mk,$(SPARES_OUT)/tile/final)
+	@$(call spare_report,$(SPARE_TILE_FINAL),$(SPARE_TILE_LEFS),$(TYPICAL_LIBS),constraints/tile_func.sdc,flow/tile/config.mk,$(SPARES_OUT)/tile/final,$(SPARE_TILE_USED))
 	@$(call same_spares,$(SPARES_OUT)/tile/placed.txt,$(SPARES_OUT)/tile/final.txt)
 
 # The top's placement is kept as a database only, so its DEF is written here.
@@ -51,21 +71,24 @@ $(SPARES_OUT)/wallaroo/placed.def: $(SPARE_TOP_PLACED_DB)
 	VIEW_DB=$< VIEW_DEF=$@ $(RUN_LAYOUT_TCL) flow/wallaroo/write_def.tcl > $(@D)/placed_def.log 2>&1 \
 	  || (tail -20 $(@D)/placed_def.log; exit 1)
 
-spare-report-top: $(SPARES_OUT)/wallaroo/placed.def $(SPARE_TOP_FINAL)
-	@$(call spare_report,$<,$(SPARE_TOP_LEFS),$(SPARE_TOP_LIBS),constraints/wallaroo_func.sdc,flow/wallaroo/config.mk,$(SPARES_OUT)/wallaroo/placed)
-	@$(call spare_report,$(SPARE_TOP_FINAL),$(SPARE_TOP_LEFS),$(SPARE_TOP_LIBS),constraints/wallaroo_func.sdc,flow/wallaroo/config.mk,$(SPARES_OUT)/wallaroo/final)
+spare-report-top: $(SPARE_TOP_PLACED_DEF) $(SPARE_TOP_FINAL) $(SPARE_TOP_USED)
+	mkdir -p $(SPARES_OUT)/wallaroo
+	@$(call spare_report,$(SPARE_TOP_PLACED_DEF),$(SPARE_TOP_LEFS),$(SPARE_TOP_LIBS),constraints/wallaroo_func.sdc,flow/wallaroo/config.mk,$(SPARES_OUT)/wallaroo/placed)
+	@$(call spare_report,$(SPARE_TOP_FINAL),$(SPARE_TOP_LEFS),$(SPARE_TOP_LIBS),constraints/wallaroo_func.sdc,flow/wallaroo/config.mk,$(SPARES_OUT)/wallaroo/final,$(SPARE_TOP_USED))
 	@$(call same_spares,$(SPARES_OUT)/wallaroo/placed.txt,$(SPARES_OUT)/wallaroo/final.txt)
 
 # Faults for the report
 # Each copy of the tile's final layout holds one fault, which the report must name: a spare
-# left movable, and a spare input cut from its tie net.
+# left movable, a spare input cut from its tie net, a spare wired onto the net at its group
+# flop's SI that the ledger gives as free, and a spare that a ledger gives as used but is
+# still tied and open.
 SPARE_FAULTS := $(SPARES_OUT)/faults
 
-# $(call expect_spare_fault,NAME,SED SCRIPT,PROBLEM)
+# $(call expect_spare_fault,NAME,SED SCRIPT,PROBLEM[,USED LIST])
 define expect_spare_fault
 sed -e $(2) $(SPARE_TILE_FINAL) > $(SPARE_FAULTS)/$(1).def
-! cmp -s $(SPARE_TILE_FINAL) $(SPARE_FAULTS)/$(1).def
-@if ( $(call spare_report,$(SPARE_FAULTS)/$(1).def,$(SPARE_TILE_LEFS),$(TYPICAL_LIBS),constraints/tile_func.sdc,flow/tile/config.mk,$(SPARE_FAULTS)/$(1)) ) > /dev/null; then \
+$(if $(4),,! cmp -s $(SPARE_TILE_FINAL) $(SPARE_FAULTS)/$(1).def)
+@if ( $(call spare_report,$(SPARE_FAULTS)/$(1).def,$(SPARE_TILE_LEFS),$(TYPICAL_LIBS),constraints/tile_func.sdc,flow/tile/config.mk,$(SPARE_FAULTS)/$(1),$(4)) ) > /dev/null; then \
   echo "spare report: fault $(1) missed"; exit 1; \
 elif grep -qF '$(3)' $(SPARE_FAULTS)/$(1).log; then \
   echo "spare report: fault $(1) found: $$(grep -F '$(3)' $(SPARE_FAULTS)/$(1).log)"; \
@@ -76,11 +99,16 @@ endef
 
 SPARE_MOVABLE := 's/^\(    - spare_g03_c05 .*\) + FIXED /\1 + PLACED /'
 SPARE_CUT_INPUT := '/^    - spare_g03_low /,/;/s/ ( spare_g03_c08 A )//'
+SPARE_WIRED := '/^    - spare_g03_low /,/;/s/ ( spare_g03_c10 A )//; s/( spare_g03_c00 SI )/& ( spare_g03_c10 A )/'
+SPARE_UNCHANGED := 's/^$$//'
 
 spare-report-fault: $(SPARE_TILE_FINAL)
 	mkdir -p $(SPARE_FAULTS)
 	$(call expect_spare_fault,movable,$(SPARE_MOVABLE),spare_g03_c05 is PLACED)
 	$(call expect_spare_fault,cut_input,$(SPARE_CUT_INPUT),spare_g03_c08/A is on no net)
+	$(call expect_spare_fault,wired_free,$(SPARE_WIRED),spare_g03_c10 is wired$(comma) but the ledger gives it as free)
+	printf '# planted: a spare given as used that is still tied\nspare_g03_c11 BUFx2_ASAP7_75t_R\n' > $(SPARE_FAULTS)/listed_tied.txt
+	$(call expect_spare_fault,listed_tied,$(SPARE_UNCHANGED),spare_g03_c11 is given as used in the ledger$(comma) but is still tied,$(SPARE_FAULTS)/listed_tied.txt)
 
 # Picture of the top's spares, with the macros for orientation
 spare-picture: $(SPARES_OUT)/wallaroo_spares.png

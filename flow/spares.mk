@@ -129,3 +129,22 @@ spare-delays:
 	    > $(SPARES_OUT)/delays/$$corner.log 2>&1; \
 	  grep '^spare delays' $(SPARES_OUT)/delays/$$corner.log || { tail -5 $(SPARES_OUT)/delays/$$corner.log; exit 1; }; \
 	done
+
+# Picture of the top's revision: the spares that the ledger gives as used, labelled, and the
+# nets that the revision's report names as rerouted, among the macros. REVISION_NETS may also
+# be a plain list of net names.
+REVISION_DEF ?= $(SPARE_TOP_FINAL)
+REVISION_NETS ?= build/wallaroo_pnr/results/asap7/wallaroo/metal_eco/6_1_fill.rpt
+REVISION_USED ?= $(SPARE_TOP_USED)
+
+.PHONY: revision-picture
+
+revision-picture: $(SPARES_OUT)/wallaroo_revision.png
+
+$(SPARES_OUT)/wallaroo_revision.png: $(REVISION_DEF) $(REVISION_NETS) $(REVISION_USED) signoff/scripts/revision_picture.tcl
+	mkdir -p $(@D)
+	LAYOUT_DEF=$(REVISION_DEF) LAYOUT_LEFS="$(SPARE_TOP_LEFS)" LAYOUT_IMAGE=$@ REVISION_USED=$(REVISION_USED) \
+	  REVISION_NETS=$(REVISION_NETS) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 4 \
+	  signoff/scripts/revision_picture.tcl > $(@D)/revision_picture.log 2>&1; status=$$?; \
+	  grep '^revision picture:' $(@D)/revision_picture.log || tail -20 $(@D)/revision_picture.log; \
+	  [ $$status -eq 0 ] && [ -s $@ ] && ! grep -q '^revision picture: FAIL' $(@D)/revision_picture.log

@@ -137,14 +137,40 @@ REVISION_DEF ?= $(SPARE_TOP_FINAL)
 REVISION_NETS ?= build/wallaroo_pnr/results/asap7/wallaroo/metal_eco/6_1_fill.rpt
 REVISION_USED ?= $(SPARE_TOP_USED)
 
-.PHONY: revision-picture
+.PHONY: revision-picture revision-picture-fault
 
 revision-picture: $(SPARES_OUT)/wallaroo_revision.png
 
+# $(call revision_picture,DEF,NETS,USED LIST,IMAGE,LOG)
+define revision_picture
+LAYOUT_DEF=$(1) LAYOUT_LEFS="$(SPARE_TOP_LEFS)" LAYOUT_IMAGE=$(4) REVISION_USED=$(3) REVISION_NETS=$(2) \
+  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 4 signoff/scripts/revision_picture.tcl > $(5) 2>&1
+endef
+
 $(SPARES_OUT)/wallaroo_revision.png: $(REVISION_DEF) $(REVISION_NETS) $(REVISION_USED) signoff/scripts/revision_picture.tcl
 	mkdir -p $(@D)
-	LAYOUT_DEF=$(REVISION_DEF) LAYOUT_LEFS="$(SPARE_TOP_LEFS)" LAYOUT_IMAGE=$@ REVISION_USED=$(REVISION_USED) \
-	  REVISION_NETS=$(REVISION_NETS) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 4 \
-	  signoff/scripts/revision_picture.tcl > $(@D)/revision_picture.log 2>&1; status=$$?; \
+	@$(call revision_picture,$(REVISION_DEF),$(REVISION_NETS),$(REVISION_USED),$@,$(@D)/revision_picture.log); status=$$?; \
 	  grep '^revision picture:' $(@D)/revision_picture.log || tail -20 $(@D)/revision_picture.log; \
 	  [ $$status -eq 0 ] && [ -s $@ ] && ! grep -q '^revision picture: FAIL' $(@D)/revision_picture.log
+
+# The picture must stop on a report line it cannot read, and on a report that wires a spare
+# which the ledger gives as free (here with an empty ledger list).
+REVISION_FAULTS := $(SPARES_OUT)/revision_faults
+
+# $(call expect_picture_fault,NAME,REPORT LINE,PROBLEM)
+define expect_picture_fault
+printf '%s\n' '$(2)' > $(REVISION_FAULTS)/$(1).rpt
+@$(call revision_picture,$(REVISION_DEF),$(REVISION_FAULTS)/$(1).rpt,$(REVISION_FAULTS)/none.txt,$(REVISION_FAULTS)/$(1).png,$(REVISION_FAULTS)/$(1).log); \
+  if grep -qF 'revision picture: FAIL, $(3)' $(REVISION_FAULTS)/$(1).log && [ ! -e $(REVISION_FAULTS)/$(1).png ]; then \
+    echo "revision picture: fault $(1) found: $$(grep '^revision picture: FAIL' $(REVISION_FAULTS)/$(1).log)"; \
+  else \
+    echo "revision picture: fault $(1) missed"; tail -5 $(REVISION_FAULTS)/$(1).log; exit 1; \
+  fi
+endef
+
+revision-picture-fault: $(REVISION_DEF)
+	rm -rf $(REVISION_FAULTS)
+	mkdir -p $(REVISION_FAULTS)
+	echo '# planted: no spare in use' > $(REVISION_FAULTS)/none.txt
+	$(call expect_picture_fault,unread_line,spare report follows,cannot read line 1)
+	$(call expect_picture_fault,free_spare,spare spare_g05_c06 (BUFx4_ASAP7_75t_R) drives u_tile_e0/clk from clknet_leaf_4_clk,the report wires spare spare_g05_c06)

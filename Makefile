@@ -7,6 +7,7 @@ include model/model.mk
 -include flow/tile/layout.mk
 -include flow/wallaroo/layout.mk
 -include flow/wallaroo/metal_eco.mk
+-include flow/wallaroo/hold_census.mk
 -include flow/spares.mk
 -include tools/check.mk
 -include flow/release/release.mk

@@ -257,10 +257,10 @@ def classify(census, buffer, outputs, lef_blocks):
     return path_class, driver, loads, load_kinds, groups
 
 
-def hold_class(endpoint, startpoint):
-    if endpoint.endswith("/SI") or re.search(r"/scan_in\[\d+\]$", endpoint) or startpoint.startswith("scan_in"):
+def hold_class(endpoint, startpoint, from_port):
+    if endpoint.endswith("/SI") or re.search(r"/scan_in\[\d+\]$", endpoint) or (from_port and startpoint.startswith("scan_in")):
         return "scan hop"
-    if "/" not in startpoint:
+    if from_port:
         return "port input"
     return "other"
 
@@ -277,6 +277,7 @@ def read_hold(path):
     for line in text.splitlines():
         if line.startswith("Startpoint: "):
             start = line.split()[1]
+            from_port = "(input port" in line
         elif line.startswith("Endpoint: "):
             end = line.split()[1]
         elif line.strip().endswith("data arrival time") and pin is None:
@@ -285,7 +286,7 @@ def read_hold(path):
         elif re.search(r"slack \((MET|VIOLATED)\)$", line):
             if start is None or end is None or pin is None:
                 raise CensusError(f"{path}: a path ends with no startpoint, endpoint or end pin")
-            rows.append({"startpoint": start, "endpoint": pin, "slack_ps": line.split()[0]})
+            rows.append({"startpoint": start, "from_port": from_port, "endpoint": pin, "slack_ps": line.split()[0]})
             start = end = pin = None
         if line.strip():
             previous = line
@@ -403,7 +404,7 @@ def main():
     by_master = collections.Counter()
     end_pins = set()
     with open(args.buffers, "w", newline="") as tsv:
-        writer = csv.writer(tsv, delimiter="\t")
+        writer = csv.writer(tsv, delimiter="\t", lineterminator="\n")
         writer.writerow(["buffer", "cell", "class", "source", "port_groups", "load_kinds", "loads"])
         for buffer in sorted(inserted):
             path_class, driver, loads, load_kinds, groups = classify(census, buffer, outputs, blocks)
@@ -469,7 +470,7 @@ def main():
         for row in rows:
             slack = float(row["slack_ps"])
             band = "below 0" if slack < 0 else "0 to margin"
-            tally[(hold_class(row["endpoint"], row["startpoint"]), band)] += 1
+            tally[(hold_class(row["endpoint"], row["startpoint"], row["from_port"]), band)] += 1
         for path_class in ("port input", "scan hop", "other"):
             print(f"  {path_class:12s} below 0 {tally[(path_class, 'below 0')]:6d}   0 to margin {tally[(path_class, '0 to margin')]:6d}", file=out)
         if rows:
@@ -492,14 +493,23 @@ def main():
                       f"(early {float(shared['early_ps']):.1f}); this corner's own pin {paths['reference']} "
                       f"{midway(own) - means[corner]:+.1f} ps (early {float(own['early_ps']):.1f})", file=out)
         for corner, (clocks, paths) in sessions.items():
-            print(f"\nClock paths at {corner} (driver, cell, early, late, fanout)", file=out)
+            print(f"\nClock paths at {corner}, late arrivals (driver, cell, fanout, arrival, wire before it, cell)", file=out)
             for path in paths["paths"]:
                 print(f"  {path['label']} {path['pin']}", file=out)
                 previous = None
-                for name, master, early, late, fanout in path["stages"]:
-                    step = "" if previous is None else f"  +{float(late) - previous:.1f}"
-                    print(f"    {name[:60]:60s} {master:22s} {float(early):7.1f} {float(late):7.1f} {fanout:>4s}{step}", file=out)
+                wires = cells = 0.0
+                for name, master, early, late, fanout, input_early, input_late in path["stages"]:
+                    if previous is None:
+                        parts = ""
+                    else:
+                        wire = float(input_late) - previous
+                        cell = float(late) - float(input_late)
+                        wires += wire
+                        cells += cell
+                        parts = f"  wire {wire:5.1f}  cell {cell:5.1f}"
+                    print(f"    {name[:60]:60s} {master:22s} {fanout:>4s} {float(late):7.1f}{parts}", file=out)
                     previous = float(late)
+                print(f"    stages {len(path['stages']) - 1}, wire {wires:.1f} ps, cells {cells:.1f} ps", file=out)
     print("\nhold census: done", file=out)
 
 

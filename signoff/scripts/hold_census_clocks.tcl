@@ -81,7 +81,7 @@ if {[catch {
       if {[llength $inputs] != 1} {
         error "clock stage [get_full_name $cell] ($master) has [llength $inputs] clock inputs"
       }
-      set stages [concat [stages_above $inputs] [list [list $name $master]]]
+      set stages [concat [stages_above $inputs] [list [list $name $master [get_full_name $inputs]]]]
     }
     set stages_cache($name) $stages
     return $stages
@@ -133,7 +133,7 @@ if {[catch {
       lappend stages [list [get_full_name $pin] sink]
     }
     foreach stage $stages {
-      lassign $stage name master
+      lassign $stage name master input
       # The port's own arrival is the clock's edge, and OpenSTA gives ports no such property.
       set object [get_pins -quiet $name]
       if {$object eq ""} {
@@ -143,8 +143,14 @@ if {[catch {
         lassign [times $object] early late
         set net [get_nets -of_objects $object]
       }
+      # arrival at the stage's own clock input, to part wire from cell
+      if {$input eq ""} {
+        lassign [list $early $late] input_early input_late
+      } else {
+        lassign [times [get_pins $input]] input_early input_late
+      }
       set fanout [llength [get_pins -of_objects $net -filter "direction == input"]]
-      puts $channel [format "stage\t%s\t%s\t%.2f\t%.2f\t%d" $name $master $early $late $fanout]
+      puts $channel [format "stage\t%s\t%s\t%.2f\t%.2f\t%d\t%.2f\t%.2f" $name $master $early $late $fanout $input_early $input_late]
     }
   }
 

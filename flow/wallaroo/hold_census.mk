@@ -21,7 +21,7 @@ HOLD_CENSUS_LEFS = $(TECH_LEF_FILE) $(CELL_LEFS) $(FLOW_HOME)/platforms/asap7/le
   $(HOLD_CENSUS_TILE_VIEWS)/tile.lef
 RCX_RULES_FILE := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
-.PHONY: hold-census hold-census-fault
+.PHONY: hold-census hold-census-report hold-census-fault hold-census-probe
 
 hold_census_tile_lib = $(HOLD_CENSUS_TILE_VIEWS)/tile_$(if $(filter SS,$(1)),slow,fast).lib
 
@@ -66,6 +66,10 @@ hold-census:
 	$(call hold_census_session,FF,final,$(HOLD_CENSUS_SIGNOFF)/layout/final.def,$(HOLD_CENSUS_SIGNOFF)/parasitics/FF.spef)
 	$(call hold_census_session,SS,before,$(HOLD_CENSUS_OUT)/before.def,$(HOLD_CENSUS_OUT)/before.spef)
 	$(call hold_census_session,FF,before,$(HOLD_CENSUS_OUT)/before.def,$(HOLD_CENSUS_OUT)/before.spef)
+	$(MAKE) --no-print-directory hold-census-report
+
+# The census alone, on the sessions' outputs
+hold-census-report:
 	$(call hold_census_report,$(HOLD_CENSUS_OUT)/before.def,$(HOLD_CENSUS_OUT)/after.def,$(HOLD_CENSUS_OUT)/census.txt,$(HOLD_CENSUS_OUT)/buffers.tsv,$(HOLD_CENSUS_LEFS))
 
 # Two bad inputs, after hold-census: the database before the repair taken for both (no
@@ -73,3 +77,27 @@ hold-census:
 hold-census-fault:
 	$(call hold_census_fault,fault_no_buffer,$(HOLD_CENSUS_OUT)/before.def,$(HOLD_CENSUS_OUT)/before.def,$(HOLD_CENSUS_LEFS))
 	$(call hold_census_fault,fault_no_tile_lef,$(HOLD_CENSUS_OUT)/before.def,$(HOLD_CENSUS_OUT)/after.def,$(filter-out %/tile.lef,$(HOLD_CENSUS_LEFS)))
+
+# The repair after routing, run again on the database before it with both corners, as the
+# flow runs it, and counted by the census. HOLD_CENSUS_REPAIR_OPTIONS adds options to the
+# repair. Run after hold-census.
+HOLD_CENSUS_PROBE ?= probe
+HOLD_CENSUS_REPAIR_OPTIONS ?=
+HOLD_CENSUS_DONT_USE := $(shell sed -n '/^override export DONT_USE_CELLS/,/[^\\]$$/p' $(WALLAROO_CONFIG) \
+  | sed 's/^override export DONT_USE_CELLS = //; s/\\$$//')
+
+hold-census-probe:
+	cut -f7 $(HOLD_CENSUS_OUT)/buffers.tsv | tr ' ' '\n' | grep -E '/(D|SI)$$' | sort -u \
+	  > $(HOLD_CENSUS_OUT)/$(HOLD_CENSUS_PROBE)_pins.txt
+	CENSUS_DB=$(HOLD_CENSUS_BEFORE) CENSUS_SPEF=$(HOLD_CENSUS_OUT)/before.spef \
+	  CENSUS_SLOW_LIBS="$(call corner_libs,SS) $(call hold_census_tile_lib,SS)" \
+	  CENSUS_FAST_LIBS="$(call corner_libs,FF) $(call hold_census_tile_lib,FF)" \
+	  CENSUS_SDC=constraints/wallaroo_func.sdc CENSUS_PINS=$(HOLD_CENSUS_OUT)/$(HOLD_CENSUS_PROBE)_pins.txt \
+	  CENSUS_OUT=$(HOLD_CENSUS_OUT)/$(HOLD_CENSUS_PROBE) CENSUS_DONT_USE="$(HOLD_CENSUS_DONT_USE)" \
+	  CENSUS_HOLD_MARGIN=$(HOLD_CENSUS_MARGIN) CENSUS_SETUP_MARGIN=10 CENSUS_REPAIR_OPTIONS="$(HOLD_CENSUS_REPAIR_OPTIONS)" \
+	  $(RUN_LAYOUT_TCL) signoff/scripts/hold_census_repair_probe.tcl > $(HOLD_CENSUS_OUT)/$(HOLD_CENSUS_PROBE).log 2>&1 \
+	  || { tail -5 $(HOLD_CENSUS_OUT)/$(HOLD_CENSUS_PROBE).log; exit 1; }
+	grep -h '^hold census\|RSZ-00[34][26]' $(HOLD_CENSUS_OUT)/$(HOLD_CENSUS_PROBE).log
+	python3 signoff/scripts/hold_census.py --before-def $(HOLD_CENSUS_OUT)/before.def --after-def $(HOLD_CENSUS_OUT)/$(HOLD_CENSUS_PROBE).def \
+	  $(addprefix --lef ,$(HOLD_CENSUS_LEFS)) --buffers $(HOLD_CENSUS_OUT)/$(HOLD_CENSUS_PROBE)_buffers.tsv \
+	  > $(HOLD_CENSUS_OUT)/$(HOLD_CENSUS_PROBE).txt; status=$$?; cat $(HOLD_CENSUS_OUT)/$(HOLD_CENSUS_PROBE).txt; [ $$status -eq 0 ]

@@ -40,7 +40,8 @@ define hold_census_report
 python3 signoff/scripts/hold_census.py --before-def $(1) --after-def $(2) $(addprefix --lef ,$(5)) \
   --buffers $(4) $(foreach corner,$(HOLD_CENSUS_CORNERS),\
   --clocks $(corner)=$(HOLD_CENSUS_OUT)/final_$(corner) --before-hold $(corner)=$(HOLD_CENSUS_OUT)/before_$(corner).hold.rpt \
-  --before-slacks $(corner)=$(HOLD_CENSUS_OUT)/before_$(corner).slacks.tsv) \
+  --before-slacks $(corner)=$(HOLD_CENSUS_OUT)/before_$(corner).slacks.tsv \
+  --after-slacks $(corner)=$(HOLD_CENSUS_OUT)/final_$(corner).slacks.tsv) \
   > $(3); status=$$?; cat $(3); [ $$status -eq 0 ]
 endef
 
@@ -101,3 +102,8 @@ hold-census-probe:
 	python3 signoff/scripts/hold_census.py --before-def $(HOLD_CENSUS_OUT)/before.def --after-def $(HOLD_CENSUS_OUT)/$(HOLD_CENSUS_PROBE).def \
 	  $(addprefix --lef ,$(HOLD_CENSUS_LEFS)) --buffers $(HOLD_CENSUS_OUT)/$(HOLD_CENSUS_PROBE)_buffers.tsv \
 	  > $(HOLD_CENSUS_OUT)/$(HOLD_CENSUS_PROBE).txt; status=$$?; cat $(HOLD_CENSUS_OUT)/$(HOLD_CENSUS_PROBE).txt; [ $$status -eq 0 ]
+	python3 signoff/scripts/hold_census.py --before-def $(HOLD_CENSUS_OUT)/before.def --after-def $(HOLD_CENSUS_OUT)/after.def \
+	  $(addprefix --lef ,$(HOLD_CENSUS_LEFS)) --buffers $(HOLD_CENSUS_OUT)/$(HOLD_CENSUS_PROBE)_view_buffers.tsv \
+	  --margin $(HOLD_CENSUS_MARGIN) --repair-view $(HOLD_CENSUS_OUT)/$(HOLD_CENSUS_PROBE).before.fast.rpt \
+	  > $(HOLD_CENSUS_OUT)/$(HOLD_CENSUS_PROBE)_view.txt; status=$$?; sed -n "/own view/,/^$$/p" $(HOLD_CENSUS_OUT)/$(HOLD_CENSUS_PROBE)_view.txt; \
+	  [ $$status -eq 0 ]

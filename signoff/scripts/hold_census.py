@@ -295,6 +295,20 @@ def read_hold(path):
     return rows
 
 
+def read_ends(path):
+    """Slack of each endpoint from an endpoint-format report."""
+    slacks = {}
+    pattern = re.compile(r"^(\S+) \(\S+\)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+) \((MET|VIOLATED)\)$")
+    with open(path) as report:
+        for line in report:
+            match = pattern.match(line.strip())
+            if match:
+                slacks[unescape(match.group(1))] = float(match.group(2))
+    if not slacks:
+        raise CensusError(f"{path} holds no endpoint")
+    return slacks
+
+
 def read_clocks(path):
     pins = {}
     with open(path) as tsv:
@@ -373,6 +387,11 @@ def main():
     parser.add_argument("--before-hold", action="append", default=[], metavar="CORNER=REPORT")
     parser.add_argument("--before-slacks", action="append", default=[], metavar="CORNER=TSV",
                         help="slack at every register data pin before the repair")
+    parser.add_argument("--after-slacks", action="append", default=[], metavar="CORNER=TSV",
+                        help="slack at every register data pin of the final layout")
+    parser.add_argument("--margin", default="4", help="the repair's hold margin, ps")
+    parser.add_argument("--repair-view", metavar="REPORT",
+                        help="the repair's own hold slack at the buffered pins before it, at FF")
     parser.add_argument("--buffers", required=True, help="TSV of every inserted buffer")
     args = parser.parse_args()
 
@@ -437,14 +456,20 @@ def main():
     for master, count in sorted(by_master.items()):
         print(f"  {master:22s} {count:6d}", file=out)
 
-    for item in args.before_slacks:
-        corner, path = item.split("=", 1)
+    def read_slacks(path):
         slacks = {}
         with open(path) as tsv:
             for row in csv.DictReader(tsv, delimiter="\t"):
-                slacks[row["pin"]] = float(row["hold_ps"])
+                slacks[row["pin"]] = (float(row["hold_ps"]), float(row["setup_ps"]))
         if not slacks:
             raise CensusError(f"{path} lists no slack")
+        return slacks
+
+    finals = dict(item.split("=", 1) for item in args.after_slacks)
+    for item in args.before_slacks:
+        corner, path = item.split("=", 1)
+        both = read_slacks(path)
+        slacks = {pin: hold for pin, (hold, setup) in both.items()}
         bands = [(-1e9, 0, "below 0"), (0, 4, "0 to 4"), (4, 10, "4 to 10"), (10, 20, "10 to 20"), (20, 1e9, "20 and more")]
         print(f"\nBuffered register pins by their hold slack at {corner} before the repair, sign-off's way", file=out)
         print(f"  {'class':12s}" + "".join(f"{label:>13s}" for low, high, label in bands) + f"{'pins':>8s}", file=out)
@@ -461,6 +486,31 @@ def main():
                     if low <= slacks[pin] < high:
                         tally[label] += 1
             print(f"  {path_class:12s}" + "".join(f"{tally[label]:13d}" for low, high, label in bands) + f"{len(pins):8d}", file=out)
+        if corner in finals:
+            final = read_slacks(finals[corner])
+            print(f"  Median slack of the same pins at {corner}, before the repair and in the final layout (ps)", file=out)
+            for path_class in ("port input", "scan hop", "other"):
+                pins = [pin for pin, pin_class in end_pins if pin_class == path_class]
+                if not pins:
+                    continue
+                missing = [pin for pin in pins if pin not in final]
+                if missing:
+                    raise CensusError(f"buffered pin {missing[0]} has no slack in {finals[corner]}")
+                print(f"  {path_class:12s} hold {statistics.median(both[pin][0] for pin in pins):6.1f} to "
+                      f"{statistics.median(final[pin][0] for pin in pins):6.1f}, setup {statistics.median(both[pin][1] for pin in pins):6.1f} to "
+                      f"{statistics.median(final[pin][1] for pin in pins):6.1f}", file=out)
+
+    if args.repair_view:
+        view = read_ends(args.repair_view)
+        print("\nBuffered register pins in the repair's own view before it, at FF", file=out)
+        for path_class in ("port input", "scan hop", "other"):
+            pins = sorted(pin for pin, pin_class in end_pins if pin_class == path_class)
+            missing = [pin for pin in pins if pin not in view]
+            if missing:
+                raise CensusError(f"{len(missing)} buffered pins are not in {args.repair_view}, such as {missing[0]}")
+            below = sum(view[pin] < float(args.margin) for pin in pins)
+            print(f"  {path_class:12s} {len(pins):5d} pins, {below:5d} below the margin, median slack "
+                  f"{statistics.median(view[pin] for pin in pins):.1f} ps" if pins else f"  {path_class:12s}     0 pins", file=out)
 
     for item in args.before_hold:
         corner, path = item.split("=", 1)

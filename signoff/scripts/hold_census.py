@@ -345,7 +345,7 @@ def arrival_table(corners, out):
     """Key registers, their gates and the reference pin, at each corner."""
     entry = re.compile(r"^u_ingress\.g_entry\[(\d+)\]\.key_q")
     print("\nClock arrivals, rise, early / late (ps)", file=out)
-    print(f"{'object':58s}" + "".join(f"{corner:>22s}" for corner in corners), file=out)
+    print(f"{'object':58s}" + "".join(f"{corner:>28s}" for corner in corners), file=out)
     lines = collections.OrderedDict()
     for corner, (clocks, paths) in corners.items():
         mean = statistics.fmean(midway(row) for row in clocks.values())
@@ -366,7 +366,7 @@ def arrival_table(corners, out):
             lines.setdefault(f"{label}, {len(rows)} registers", {})[corner] = \
                 f"{min(early):.1f}-{max(early):.1f} / {min(late):.1f}-{max(late):.1f}"
     for label, values in lines.items():
-        print(f"{label[:58]:58s}" + "".join(f"{values.get(corner, '-'):>22s}" for corner in corners), file=out)
+        print(f"{label[:58]:58s}" + "".join(f"{values.get(corner, '-'):>28s}" for corner in corners), file=out)
 
 
 def reference_of_both(corners):

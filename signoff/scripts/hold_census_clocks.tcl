@@ -104,8 +104,9 @@ if {[catch {
     if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
       continue
     }
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match ICG* $master]} {
+    # Clock gates and macros are no sinks of the tree, as in the constraints' mean.
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]] || [get_property $cell is_macro]} {
       continue
     }
     set stages [stages_above $pin]

@@ -10,6 +10,7 @@ include model/model.mk
 -include flow/spares.mk
 -include tools/check.mk
 -include flow/release/release.mk
+-include flow/masks.mk
 -include proofs/proofs.mk
 
 .DEFAULT_GOAL := synth-tile

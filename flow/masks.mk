@@ -1,0 +1,62 @@
+# Masks of a metal-only revision: every GDS layer of the revised top against release 1.2's
+#
+# MASKS_BEFORE is release 1.2's top GDS (r22), put there from the release build. A layer
+# outside M1 to M9 and V1 to V8 that changes, a layer in one file only or a file that can't
+# be read fails the comparison.
+
+MASKS_BEFORE ?= build/base12/wallaroo.gds
+MASKS_AFTER ?= build/wallaroo/final.gds
+MASKS_OUT := build/masks
+MASKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+MASKS_COMPARE = $(MASKS_PYTHON) flow/mask_compare.py --threads 4
+
+.PHONY: mask-compare mask-compare-fault
+
+mask-compare:
+	mkdir -p $(MASKS_OUT)
+	@$(MASKS_COMPARE) $(MASKS_BEFORE) $(MASKS_AFTER) --rst $(MASKS_OUT)/masks.rst --json $(MASKS_OUT)/masks.json \
+	  > $(MASKS_OUT)/compare.log 2>&1; status=$$?; \
+	  grep -v ' unchanged *$$' $(MASKS_OUT)/compare.log; exit $$status
+
+# Planted copies of MASKS_BEFORE
+#
+# Each copy holds one change, and the comparison must give the status and the changed
+# layers written beside it. Exit status 1 is a base layer changed, 2 a layer in one file
+# only, 4 a file that can't be read.
+MASKS_FAULT := $(MASKS_OUT)/fault
+MASKS_PLANT = $(MASKS_PYTHON) flow/mask_plant.py $(MASKS_BEFORE)
+
+# $(call mask_fault,NAME,PLANT,EXPECT)
+define mask_fault
+$(MASKS_PLANT) $(MASKS_FAULT)/$(1).gds $(2) > $(MASKS_FAULT)/$(1).plant.log 2>&1 \
+  || { cat $(MASKS_FAULT)/$(1).plant.log; exit 1; }; \
+$(MASKS_COMPARE) $(MASKS_BEFORE) $(MASKS_FAULT)/$(1).gds --json $(MASKS_FAULT)/$(1).json \
+  > $(MASKS_FAULT)/$(1).log 2>&1; actual=$$?; \
+$(MASKS_PYTHON) flow/mask_expect.py $(1) $(MASKS_FAULT)/$(1).log --actual $$actual $(3) || status=1; \
+rm -f $(MASKS_FAULT)/$(1).gds
+endef
+
+BASE_REASON := '^mask compare: FAIL, base layer '
+
+mask-compare-fault:
+	rm -rf $(MASKS_FAULT)
+	mkdir -p $(MASKS_FAULT)
+	@status=0; \
+	$(call mask_fault,gate,--add-box 7/0,--status 1 --json $(MASKS_FAULT)/gate.json \
+	  --changed 'Gate drawing 7/0' --only-changed --reason $(BASE_REASON)'Gate drawing 7/0 changed$$'); \
+	$(call mask_fault,moved,--move,--status 1 --json $(MASKS_FAULT)/moved.json \
+	  --changed 'Active drawing 11/0' --changed 'Gate drawing 7/0' --changed 'BOUNDARY drawing 100/0' \
+	  --reason $(BASE_REASON)); \
+	$(call mask_fault,sram,--move --master fakeram_256x128 --dx 1,--status 1 --json $(MASKS_FAULT)/sram.json \
+	  --changed 'fakeram_256x128 (no geometry) placements' --only-changed --reason $(BASE_REASON)'fakeram_256x128 '); \
+	$(call mask_fault,layer,--add-box 99/0,--status 2 --reason 'SRAMDRC drawing 99/0 is only in after$$'); \
+	$(call mask_fault,metal,--add-box 40/0,--status 0 --json $(MASKS_FAULT)/metal.json \
+	  --changed 'M4 drawing 40/0' --only-changed); \
+	$(call mask_fault,stream,--reorder,--status 0 --json $(MASKS_FAULT)/stream.json --only-changed); \
+	$(call mask_fault,rewrite,--rewrite,--status 0 --json $(MASKS_FAULT)/rewrite.json --only-changed); \
+	$(MASKS_PLANT) $(MASKS_FAULT)/cut.gds --reorder > /dev/null && truncate -s 1000000 $(MASKS_FAULT)/cut.gds; \
+	$(MASKS_COMPARE) $(MASKS_BEFORE) $(MASKS_FAULT)/cut.gds > $(MASKS_FAULT)/cut.log 2>&1; actual=$$?; \
+	$(MASKS_PYTHON) flow/mask_expect.py cut $(MASKS_FAULT)/cut.log --actual $$actual --status 4 \
+	  --reason 'could not read $(MASKS_FAULT)/cut.gds' || status=1; \
+	rm -f $(MASKS_FAULT)/cut.gds; \
+	exit $$status

@@ -331,6 +331,8 @@ def compare(before, after, names, threads, limit):
 
 
 def difference_text(row):
+    if row["result"] == "unchanged" and "xor_polygons" in row:
+        return "same geometry, in other shapes or cells"
     if row["result"] != "changed":
         return ""
     if "placements_differing" in row:

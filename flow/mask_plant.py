@@ -66,9 +66,10 @@ def main():
     change.add_argument("--reorder", action="store_true", help="reverse the order of the cells and renew the dates")
     change.add_argument("--rewrite", action="store_true", help="read and write the layout again")
     change.add_argument("--add-box", metavar="LAYER/DATATYPE", type=parse_layer,
-                        help="add one box to the top cell, over the first instance of --master")
+                        help="add one box to the top cell over the first instance of --master, or to --cell")
     change.add_argument("--move", action="store_true", help="move the first top-level instance of --master")
     parser.add_argument("--master", default="DECAPx10_ASAP7_75t_R")
+    parser.add_argument("--cell", help="cell to draw the box in, at the middle of its outline")
     parser.add_argument("--dx", type=float, default=0.054, help="move in um")
     parser.add_argument("--size", type=float, default=0.1, help="box side in um")
     arguments = parser.parse_args()
@@ -84,13 +85,21 @@ def main():
     if arguments.rewrite:
         print(f"mask plant: {arguments.source} read and written again")
     elif arguments.add_box:
-        instance = first_instance(top, arguments.master)
-        centre = instance.bbox().center()
+        if arguments.cell:
+            cell = layout.cell(arguments.cell)
+            if cell is None:
+                raise SystemExit(f"mask plant: no cell {arguments.cell}")
+            centre = cell.bbox().center()
+            place = f"in {arguments.cell}, {cell.parent_cells()} parent cells"
+        else:
+            cell = top
+            instance = first_instance(top, arguments.master)
+            centre = instance.bbox().center()
+            place = f"over {arguments.master} at {instance.trans}"
         half = int(round(arguments.size / layout.dbu / 2))
         box = db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half)
-        top.shapes(layout.layer(*arguments.add_box)).insert(box)
-        print(f"mask plant: box {box.to_dtype(layout.dbu)} um on {arguments.add_box[0]}/{arguments.add_box[1]}"
-              f" over {arguments.master} at {instance.trans}")
+        cell.shapes(layout.layer(*arguments.add_box)).insert(box)
+        print(f"mask plant: box {box.to_dtype(layout.dbu)} um on {arguments.add_box[0]}/{arguments.add_box[1]} {place}")
     else:
         instance = first_instance(top, arguments.master)
         before = instance.trans

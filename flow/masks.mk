@@ -6,7 +6,7 @@
 
 MASKS_BEFORE ?= build/base12/wallaroo.gds
 MASKS_AFTER ?= build/wallaroo/final.gds
-MASKS_OUT := build/masks
+MASKS_OUT ?= build/masks
 MASKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 MASKS_COMPARE = $(MASKS_PYTHON) flow/mask_compare.py --threads 4
 
@@ -47,6 +47,10 @@ mask-compare-fault:
 	$(call mask_fault,moved,--move,--status 1 --json $(MASKS_FAULT)/moved.json \
 	  --changed 'Active drawing 11/0' --changed 'Gate drawing 7/0' --changed 'BOUNDARY drawing 100/0' \
 	  --reason $(BASE_REASON)); \
+	$(call mask_fault,tile,--add-box 7/0 --cell tile,--status 1 --json $(MASKS_FAULT)/tile.json \
+	  --changed 'Gate drawing 7/0' --only-changed --reason $(BASE_REASON)'Gate drawing 7/0 changed$$'); \
+	$(call mask_fault,master,--add-box 11/0 --cell DECAPx10_ASAP7_75t_R,--status 1 --json $(MASKS_FAULT)/master.json \
+	  --changed 'Active drawing 11/0' --only-changed --reason $(BASE_REASON)'Active drawing 11/0 changed$$'); \
 	$(call mask_fault,sram,--move --master fakeram_256x128 --dx 1,--status 1 --json $(MASKS_FAULT)/sram.json \
 	  --changed 'fakeram_256x128 (no geometry) placements' --only-changed --reason $(BASE_REASON)'fakeram_256x128 '); \
 	$(call mask_fault,layer,--add-box 99/0,--status 2 --reason 'SRAMDRC drawing 99/0 is only in after$$'); \

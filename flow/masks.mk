@@ -22,7 +22,7 @@ mask-compare:
 #
 # Each copy holds one change, and the comparison must give the status and the changed
 # layers written beside it. Exit status 1 is a base layer changed, 2 a layer in one file
-# only, 4 a file that can't be read.
+# only, 4 a file that can't be read and 8 a comparison that stopped.
 MASKS_FAULT := $(MASKS_OUT)/fault
 MASKS_PLANT = $(MASKS_PYTHON) flow/mask_plant.py $(MASKS_BEFORE)
 

@@ -12,6 +12,7 @@ include model/model.mk
 -include flow/spare_ledger.mk
 -include tools/check.mk
 -include flow/release/release.mk
+-include flow/masks.mk
 -include proofs/proofs.mk
 
 .DEFAULT_GOAL := synth-tile

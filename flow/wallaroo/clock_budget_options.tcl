@@ -69,3 +69,9 @@ far_east_from_input_bufx2 {
   {u_tile_e0 u_tile_e1} spare_g24_c06 {u_tile_w1 u_tile_w0} {from clknet_2_0__f_clk spare_g23_c06}
   u_tile_e2 {from clknet_2_3__f_clk spare_g26_c10} u_tile_e3 {from clknet_2_3__f_clk spare_g27_c10}
 }
+
+# chosen for release 1.2.1, after the routed trials of run r24
+release_1_2_1 {
+  {u_tile_e0 u_tile_e1} {from clknet_2_3__f_clk spare_g24_c06} {u_tile_w1 u_tile_w0} {from clknet_2_0__f_clk spare_g23_c06}
+  u_tile_e2 spare_g26_c06 u_tile_e3 spare_g27_c06 u_tile_w2 spare_g21_c06 u_tile_w3 spare_g20_c06
+}

@@ -123,3 +123,23 @@ clock-budget: $(BUDGET_DB) $(BUDGET_OPTIONS)
 	  grep '^clock budget' $(BUDGET_OUT)/$$corner.log || tail -20 $(BUDGET_OUT)/$$corner.log; \
 	  grep -q "^clock budget: $$corner done" $(BUDGET_OUT)/$$corner.log || status=1; \
 	done; exit $$status
+
+# Slack of the registers fed from the input ports, with the hold buffers on their paths, on the
+# revised top and the parasitics of a sign-off run of it (PATHS_PARASITICS)
+PATHS_DB ?= $(METAL_ECO_RESULTS)/6_final.odb
+PATHS_PARASITICS ?= build/signoff/wallaroo/parasitics
+PATHS_PORTS ?= key_* ray_in_* result_ready
+PATHS_OUT := build/port_paths
+
+.PHONY: port-paths
+
+port-paths:
+	mkdir -p $(PATHS_OUT)
+	@status=0; for run in SS:max FF:min; do \
+	  corner=$${run%:*}; delay=$${run#*:}; view=$$(test $$corner = SS && echo slow || echo fast); \
+	  PATHS_DB=$(PATHS_DB) PATHS_SPEF=$(PATHS_PARASITICS)/$$corner.spef PATHS_CORNER=$$corner PATHS_DELAY=$$delay \
+	    PATHS_SDC=constraints/wallaroo_func.sdc PATHS_PORTS='$(PATHS_PORTS)' PATHS_OUTPUT=$(PATHS_OUT)/$$corner.csv \
+	    PATHS_LIBS="$$(test $$corner = SS && echo '$(call corner_libs,SS)' || echo '$(call corner_libs,FF)') build/tile/views/tile_$$view.lib" \
+	    $(RUN_LAYOUT_TCL) flow/wallaroo/port_paths.tcl > $(PATHS_OUT)/$$corner.log 2>&1 || status=1; \
+	  grep '^port paths' $(PATHS_OUT)/$$corner.log || { tail -20 $(PATHS_OUT)/$$corner.log; status=1; }; \
+	done; exit $$status

@@ -180,32 +180,72 @@ foreach {chain_tiles spares} $clock_chains {
 }
 
 # Bypassed cells
-# A cell that a chain has bypassed stays in place with its input tied and its output open.
+# A bypassed buffer's loads move to its input net. The cell stays in place, with its input on
+# a tie-low net (the nearest spare group's where none is named) and its output open.
+proc nearest_tie_low {inst} {
+  lassign [$inst getLocation] x y
+  set best {}
+  set best_net {}
+  foreach tie [$::block getInsts] {
+    if {![string match spare_* [$tie getName]] || ![string match TIELO* [[$tie getMaster] getName]]} {
+      continue
+    }
+    lassign [$tie getLocation] tie_x tie_y
+    set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+    if {$best eq {} || $distance < $best} {
+      set best $distance
+      lassign [output_net $tie] iterm best_net
+    }
+  }
+  if {$best_net eq {} || $best_net eq "NULL"} {
+    error "metal eco: no spare tie-low net near [$inst getName]"
+  }
+  return $best_net
+}
+
+set bypassed 0
 foreach {cell_name tie_name} $bypassed_cells {
   set cell [find_inst $cell_name]
-  set tie_net [$block findNet $tie_name]
+  if {$tie_name eq "nearest"} {
+    set tie_net [nearest_tie_low $cell]
+  } else {
+    set tie_net [$block findNet $tie_name]
+  }
   if {$tie_net eq "NULL"} {
     error "metal eco: no tie net $tie_name"
   }
   lassign [spare_pins $cell] input output
-  set output_net [$output getNet]
-  if {$output_net ne "NULL" && [llength [$output_net getITerms]] > 1} {
-    error "metal eco: $cell_name still drives [expr {[llength [$output_net getITerms]] - 1}] pins"
-  }
   set input_net [$input getNet]
+  set output_net [$output getNet]
   release $input_net
   release $tie_net
   set kept [$cell isDoNotTouch]
   $cell setDoNotTouch 0
+  set moved 0
+  if {$output_net ne "NULL"} {
+    release $output_net
+    foreach iterm [$output_net getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      set load [$iterm getInst]
+      set load_kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input_net
+      $load setDoNotTouch $load_kept
+      incr moved
+    }
+    lappend touched $output_net
+  }
   $input disconnect
   $input connect $tie_net
   $cell setDoNotTouch $kept
   lappend touched $input_net $tie_net
-  if {$output_net ne "NULL"} {
-    lappend touched $output_net
-  }
-  note "cell $cell_name ([[$cell getMaster] getName]) bypassed, input moved from [$input_net getName] to $tie_name"
+  incr bypassed
+  note "cell $cell_name ([[$cell getMaster] getName]) bypassed: $moved loads moved from [expr {$output_net eq "NULL" ? "no net" : [$output_net getName]}] to [$input_net getName], input tied to [$tie_net getName]"
 }
+note "$bypassed cells bypassed"
 
 # Routes
 # The global router reroutes only nets edited inside its incremental session, so each touched

@@ -276,7 +276,7 @@ ci:
 # and the layout checks read the final DEFs. Each flat session loads both levels' netlists and
 # parasitics at one corner, as the sign-off times one corner at a time, and takes five to ten
 # minutes.
-.PHONY: flat-timing level-clocks tile-arrangement routed-tile slvt-share ir-split
+.PHONY: flat-timing level-clocks tile-arrangement routed-tile slvt-share ir-split tile-unchanged
 
 OWN_CHECKS := build/owncheck
 TOP_RUN := build/signoff/wallaroo
@@ -332,6 +332,22 @@ ir-split:
 	python3 signoff/scripts/ir_split.py --block-report $(TILE_RUN)/report.json --block-limits signoff/tile.limits.toml \
 	  --top-report $(TOP_RUN)/report.json --top-limits signoff/wallaroo.limits.toml
 
+# The tile of release 1.2.1 is release 1.2's, unchanged: its final DEF and its abstract and
+# timing views must equal, byte for byte, those of the 1.2 build at BASE12_COMMIT.
+TILE_SAME_FILES := final.def views/tile.lef views/tile_slow.lib views/tile_typical.lib views/tile_fast.lib
+TILE_SAME_BUILT ?= build/tile
+TILE_SAME_BASE ?= $(BASE12_SOURCE)/build/tile
+
+tile-unchanged:
+	@status=0; for file in $(TILE_SAME_FILES); do \
+	  if cmp -s $(TILE_SAME_BUILT)/$$file $(TILE_SAME_BASE)/$$file; then \
+	    echo "tile unchanged: $$file equals release 1.2's ($$(sha256sum < $(TILE_SAME_BUILT)/$$file | cut -c1-16))"; \
+	  else \
+	    echo "tile unchanged: FAIL, $$file differs from release 1.2's or is missing"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "tile unchanged: PASS"; else echo "tile unchanged: FAIL"; fi; exit $$status
+
 # Faults for the own checks
 #
 # Each check must fail on a bad copy of its input, made under build/owncheck/faults, and the
@@ -339,9 +355,9 @@ ir-split:
 # faults are a clock period cut to 800 ps and a tile whose first two clock buffers are HB1xp67,
 # which must show as tile registers clocked late (a positive skew).
 OWN_FAULTS := $(OWN_CHECKS)/faults
-FAULT_STEPS := fault-flat-timing fault-level-clocks fault-tile-arrangement fault-routed-tile-columns \
+FAULT_STEPS := fault-flat-timing fault-level-clocks fault-tile-unchanged fault-tile-arrangement fault-routed-tile-columns \
   fault-routed-tile-rows fault-slvt-share fault-ir-split fault-scan-cut fault-scan-swap fault-release-sdc-source \
-  fault-release-sdc-pin fault-release-sdc-gated fault-release-sdc-corner spare-report-fault proofs-fault
+  fault-release-sdc-pin fault-release-sdc-gated fault-release-sdc-corner spare-report-fault spare-ledger-fault revision-picture-fault mask-compare-fault metal-eco-fault proofs-fault
 .PHONY: own-check-faults $(FAULT_STEPS)
 
 own-check-faults: $(FAULT_STEPS)
@@ -371,6 +387,13 @@ fault-level-clocks:
 	! cmp -s $(TILE_RUN)/layout/final.v $(OWN_FAULTS)/tile_run/layout/final.v
 	ln -sfn $(abspath $(TILE_RUN))/parasitics $(OWN_FAULTS)/tile_run/parasitics
 	@$(call expect_failure,$@,level clocks,level-clocks-FF TILE_RUN=$(OWN_FAULTS)/tile_run OWN_CHECKS=$(OWN_FAULTS),.*largest skew \+)
+
+fault-tile-unchanged:
+	mkdir -p $(OWN_FAULTS)/tile_changed/views
+	for file in $(TILE_SAME_FILES); do cp $(TILE_SAME_BUILT)/$$file $(OWN_FAULTS)/tile_changed/$$file; done
+	sed -i -e '0,/^  *- u_scratch/s/ N ;$$/ FN ;/' $(OWN_FAULTS)/tile_changed/final.def
+	! cmp -s $(TILE_SAME_BUILT)/final.def $(OWN_FAULTS)/tile_changed/final.def
+	@$(call expect_failure,$@,tile unchanged,tile-unchanged TILE_SAME_BUILT=$(OWN_FAULTS)/tile_changed)
 
 fault-tile-arrangement:
 	mkdir -p $(OWN_FAULTS)
@@ -452,9 +475,11 @@ fault-release-sdc-corner:
 
 # Sign-off of every level
 #
-# Release 1.0.1's layouts are built first, for the frozen checks. Both levels are then built to
-# GDS from their sources, the tile's views and the hand-off package included, and each is
-# signed off whole, the tile first since the top's run reads the tile's.
+# Release 1.0.1's layouts are built first, for the tile's frozen check, and release 1.2's, on
+# which the top's revision is made and against which it is frozen. The tile is then built from
+# its sources and must equal release 1.2's, the top is revised in metal, the tile's views and
+# the hand-off package are built, and each level is signed off whole, the tile first since the
+# top's run reads the tile's. The spare ledger and the comparison of the masks follow.
 # The own checks, the reset check from an unknown state, the scan shifts, the proofs and the
 # own checks' planted faults follow. Every step runs even after one fails, and the target
 # fails if any did. A sign-off run counts only with SIGNOFF PASS, since OPEN also exits 0.
@@ -463,9 +488,9 @@ fault-release-sdc-corner:
 SIGNOFF_LOGS := $(OWN_CHECKS)/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := layout-base layout-tile layout-top scan-shift-routed-tile scan-shift-top release signoff-run-tile \
-  signoff-run-top flat-timing level-clocks tile-arrangement routed-tile slvt-share spare-report-tile spare-report-top \
-  ir-split reset-xsim proofs own-check-faults
+SIGNOFF_STEPS := layout-base layout-base12 layout-tile layout-top tile-unchanged scan-shift-routed-tile scan-shift-top \
+  release signoff-run-tile signoff-run-top flat-timing level-clocks tile-arrangement routed-tile slvt-share \
+  spare-report-tile spare-report-top spare-ledger mask-compare ir-split reset-xsim proofs own-check-faults
 .PHONY: signoff signoff-run-tile signoff-run-top scan-shift-routed-tile layout-tile layout-top
 
 layout-tile: final-tile views-tile

@@ -20,8 +20,8 @@ SPARE_TILE_PLACED ?= build/tile/results/asap7/tile/base/3_3_place_gp.def
 SPARE_TILE_FINAL ?= build/tile/final.def
 SPARE_TILE_REVISION ?= 1.2
 # A metal-only revision keeps its base's placement, so for 1.2.1 the placed database is the
-# 1.2 base build's (build/base12/source/build/wallaroo_pnr/...).
-SPARE_TOP_PLACED_DB ?= build/wallaroo_pnr/results/asap7/wallaroo/base/3_3_place_gp.odb
+# 1.2 base build's.
+SPARE_TOP_PLACED_DB ?= build/base12/wallaroo_placed.odb
 SPARE_TOP_PLACED_DEF ?= $(SPARES_OUT)/wallaroo/placed.def
 SPARE_TOP_FINAL ?= build/wallaroo/final.def
 SPARE_TOP_REVISION ?= 1.2.1

@@ -54,12 +54,12 @@ wallaroo,core_area_um2,76332.8
 wallaroo,die_area_um2,77976
 wallaroo,excepted_endpoints,1252
 wallaroo,exceptions,13
-wallaroo,hold_slack_ns,0.001867
+wallaroo,hold_slack_ns,0.001941
 wallaroo,max_delays_ns,1
 wallaroo,outline_aspect,6
 wallaroo,period_ns,1
-wallaroo,power_mw,96.5358
-wallaroo,setup_slack_ns,0.009202
-wallaroo,synth_cells,33710
+wallaroo,power_mw,96.5499
+wallaroo,setup_slack_ns,0.023928
+wallaroo,synth_cells,33492
 wallaroo,timed_endpoints,66865
-wallaroo,wire_length_um,739764
+wallaroo,wire_length_um,739957

@@ -188,3 +188,34 @@ covering runs and does not report their results.
      - The package holds an SDC per mode and corner, each with the pin and mean arrival
        of that corner.
      - ``make release-sdc-check``
+   * - R19
+     - Release 1.2's repair after routing added 2,934 hold buffers where sign-off had
+       found 26 failing endpoints, and the early clock at the gated key registers at SS
+       was not looked into.
+     - medium
+     - Census (run r25): the repair pads endpoints that already meet its margin (1,159
+       of the 1,261 buffered pins), and the ingress registers are clocked 21 to 23 ps
+       late, not early, from the buffer that feeds their branch. The base fix is listed
+       in the integration notes, section Hold repair after routing. Release 1.2.1
+       bypasses 45 of the padded buffers, the part that metal alone can do.
+     - ``make hold-census`` with its planted faults, ``make hold-census-probe``
+   * - R20
+     - The fix for the tiles' early clocks (run r23) was judged by partial runs only.
+     - medium
+     - Release 1.2.1 is judged by whole sign-off runs of both levels (r27) and a release
+       run from a clean checkout (r28).
+     - ``make signoff SIGNOFF_FLAGS=--release``
+   * - R21
+     - The power figures of releases 1.1 and 1.2 came from different workload runs.
+     - low
+     - Release 1.2's rebuilt top is measured again on the present workload run
+       (96.54 mW, as in r22), beside release 1.2.1's.
+     - ``signoff run signoff/wallaroo_base12_power.toml --only power``
+   * - R22
+     - The clock budget's estimate from placement read about half the gain of a spare
+       that drives a long wire to two tiles, because the tile's clock root slows on the
+       slower edge, which only a flat session sees.
+     - low
+     - The revision was chosen from routed trials judged by sign-off and the own checks
+       (run r24). The estimate stays as it is and the record says where it is off.
+     - trials A to C of run r24

@@ -356,6 +356,54 @@ A negative skew is a tile register clocked before its spine register. Flat timin
 both levels passes in both modes at SS and FF: setup +39.2 ps (SS), hold +2.0 ps (FF, on
 ``result_ready``), and across the tiles' pins setup +69.8 ps and hold +34.3 ps or more.
 
+Hold repair after routing
+=========================
+
+Release 1.2's top repairs hold once more on the routed, extracted layout, with a margin of
+4 ps at FF and 10 ps of setup kept at SS. That repair added 2,934 buffers (run r25): 660 on
+port inputs (key 264, ray 393, result_ready 3), 195 on scan hops into SI pins and 2,079 on
+other paths, 1,422 of them on the feeder's hops from stages 9, 3 and 7 into 10, 4 and 8.
+Before it, the layout had 9 hold endpoints below 0 at FF (worst -2.12 ps) and 170 below
+4 ps.
+
+Most of the buffers were not needed for the margin. Of the 1,261 register pins that got
+them, 1,159 already had 4 ps or more at FF, and the repair raised their median slack to
+about +38 ps, because it pads by default the endpoints that meet hold narrowly. Run again on
+the same layout without that padding, it added 115 buffers for the same estimated result.
+The padding costs setup at SS on the port paths: the buffered port inputs' median setup
+slack fell from +232 to +151 ps. The top's worst setup at SS (+9.2 ps) was already as thin
+before the repair.
+
+The port inputs need hold because the port registers of ``u_ingress`` are clocked late, not
+early. At both corners its registers, gated and free alike, sit 21 to 23 ps after the mean
+of the clk registers, and at FF the key registers catch the clock up to 27 ps after the
+reference pin of the port delays:
+
+=====================================  ===============  ===============
+Rising edge, early / late (ps)         SS               FF
+=====================================  ===============  ===============
+Mean of the clk registers              434.8            245.3
+Reference pin of the port delays       402.5 / 467.1    227.8 / 262.8
+Key gate, CLK                          307.0 / 355.3    186.1 / 216.3
+Key gate, GCLK                         350.3 / 407.4    209.0 / 243.3
+Key registers                          420 to 424 /     245 to 249 /
+                                       490 to 496       285 to 290
+=====================================  ===============  ===============
+
+The tree builder balanced the gated branch against the free one inside the ingress within
+3 ps. The whole branch is late because the buffer that feeds it sits 28 ps of wire from
+the trunk. At SS the ingress's ``ray_room`` lies 29.5 ps after the mean, close to the
+sign-off bar of 30 ps on port registers. The reference pin is not the cause: the
+repair's own session asked the port inputs for slightly less hold than sign-off.
+
+The next base should repair hold after routing without padding the endpoints that meet the
+margin, clock ``u_ingress`` within about 5 ps of the mean at both corners, and balance the
+feeder's stage gates (33 ps apart at FF) within the tree's 25 ps aim. Only the first can be
+helped by metal, and only where a path needs setup: release 1.2.1 bypasses 45 of the padded
+buffers on the key and ray inputs, whose setup the tiles' later clocks take in the flat
+sessions (section Spare cells, Release 1.2.1). Moving the ingress's clock earlier needs less
+delay in the tree than spares can take away.
+
 Timing exceptions
 =================
 
@@ -428,9 +476,9 @@ Registers, Counters and AHB-Lite behaviour.
    * - 0x000
      - IDENT
      - RO
-     - 0x49545502
-     - Bits 31:8 0x495455, bits 7:0 the layout revision (0x02 for release 1.2, one more
-       for each metal-only revision)
+     - 0x49545503
+     - Bits 31:8 0x495455, bits 7:0 the layout revision (0x02 for release 1.2, 0x03 for
+       release 1.2.1, one more for each later metal-only revision)
    * - 0x004
      - CONTROL
      - RW
@@ -709,10 +757,38 @@ on the group's TIEHIx1.
 
 Each level is then signed off again against its release 1.2 layout by the frozen check.
 Its ``[frozen]`` section names that layout as ``start`` and keeps ``ports``, ``pins``,
-``pin_order``, ``outline``, ``placement``, ``clock_tree`` and ``base_layers``. The last one
-holds the same cells in the same places, fillers too (``signoff help logic``, section
-frozen), which is what makes the revision metal-only. A fix in the tile also needs new
-tile views, and the top signed off again with them.
+``pin_order``, ``outline`` and ``base_layers``. The last one holds the same cells in the same
+places, fillers too, which is what makes the revision metal-only. A fix on a clock net also
+changes the clock tree, so ``clock_tree`` is kept only by a fix that leaves the clocks alone.
+A fix in the tile also needs new tile views, and the top signed off again with them.
+
+The spare ledger (``doc/spare_ledger.rst``, written by ``make spare-ledger-doc`` from the
+1.2 layouts and each revision's final layout) lists every spare as free or used, revision
+by revision, with what a used one drives. A revision starts from the spares that it gives as
+free, and ``make spare-ledger`` fails when the committed ledger no longer matches the
+layouts. The spare report checks the spares that the ledger gives as used as wired, and the
+rest as tied and open.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the first metal-only revision of the 1.2 top. It uses six spare BUFx4 on the
+tiles' clocks and the tie-low cells of five groups (``doc/spare_ledger.rst``): 501 of the
+top's 512 spares are left, and all 256 of the tile's. Its revision stage
+(``flow/wallaroo/metal_eco.tcl`` with ``flow/wallaroo/revision_1_2_1.tcl``) makes these edits
+on the routed 1.2 top and reroutes the 113 nets they touch:
+
+* IDENT bit 0 moves from its tie-low to its tie-high cell (0x03).
+* Each far tile gets a spare BUFx4 after its leaf buffer. Each near pair's spare takes the
+  place of its leaf buffer (``clkbuf_leaf_1_clk``, ``clkbuf_leaf_4_clk``), fed from that
+  buffer's input net, and the leaf buffer stays with its input tied low.
+* 45 hold buffers on key and ray input paths of ``u_ingress`` are bypassed. Their loads move
+  to their input nets, and each stays in place with its input on the nearest spare group's
+  tie-low net. The later tile clocks move the flat sessions' port budgets later at SS, and
+  these paths had been padded for more hold than they need (section Hold repair after
+  routing).
+
+The choice, with the trials that led to it, is in the record of run r24.
 
 Limits
 ------
@@ -722,8 +798,6 @@ Limits
 * There is one spare flop a group, 16 in a tile and 32 at the top, so a fix that needs a
   register of many bits will not fit.
 * There is no spare clock gate, so a fix cannot gate a new set of registers.
-* No fix has been tried on these layouts. The steps above and the frozen check on a
-  revised layout are untested.
 * The top was tested on release 1.0.1's netlist, and it missed hold by 2.6 ps as given
   under Figures. Its sign-off also failed structure, without spares too, on
   ``ahb_hwdata[2]``, an input that release 1.0.1 leaves unread and the current

@@ -38,7 +38,7 @@ One whose fan-in reaches any other data input is a port input, and the rest is "
 in one session and the same margins as the flow, and counts its buffers the same way. The
 second probe passes the repair the tool's own option (OPTION above) that keeps nothing in
 hand at endpoints that already meet the margin. The option belongs to the tool, so its name
-is kept out of this record. The probe writes only a DEF of the result, with new nets
+stands in ``tools/README.rst``, section Notes, and not here. The probe writes only a DEF of the result, with new nets
 estimated, not routed. Its slack after the repair is the tool's estimate.
 
 Where the buffers are

@@ -74,7 +74,8 @@ Release 1.2 keeps every pin where release 1.0.1 placed it, so the chip's floorpl
 valid. The top's flow places each pin from ``flow/wallaroo/pin_places.tcl``, which
 ``flow/wallaroo/pin_table.py`` wrote from release 1.0.1's routed top, and the frozen check
 of each level's sign-off compares ports, pins, pin order and outline with release 1.0.1's
-routed layouts. The tile's pins come from its own script, as before.
+routed layouts. The tile's pins come from its own script, as before. Release 1.2.1 keeps
+release 1.2's pins, and the top's frozen check compares them with the routed 1.2 top.
 
 The pins use every other M5 track (0.096 um). They keep off the tracks on which the
 top's M5 supply straps end at the core edge, so a run of pins has gaps, and its mean
@@ -141,16 +142,17 @@ top at the bump points above, and the split check adds the two.
 =====  =====  ======  ===================  ====================================  =====
 Rail   Level  Limit   Drop                 Peak                                  Run
 =====  =====  ======  ===================  ====================================  =====
-VDD    tile   0.5%    0.184% (1.28 mV)     clock buffer at (29.9, 51.0) um       r13
-VDD    top    1.5%    0.945% (6.61 mV)     in u_tile_w1 at (141.5, 54.4) um      r13
-VDD    sum    2.0%    1.129%                                                     r13
-VSS    tile   0.5%    0.171% (1.20 mV)     clock buffer at (25.9, 73.4) um       r13
-VSS    top    1.5%    1.302% (9.11 mV)     in u_tile_e3 at (656.0, 54.4) um      r13
-VSS    sum    2.0%    1.473%                                                     r13
+VDD    tile   0.5%    0.184% (1.29 mV)     clock buffer at (36.8, 50.5) um       r28
+VDD    top    1.5%    0.836% (5.85 mV)     in u_tile_w1 at (141.5, 54.4) um      r28
+VDD    sum    2.0%    1.020%                                                     r28
+VSS    tile   0.5%    0.176% (1.23 mV)     clock buffer at (29.6, 19.4) um       r28
+VSS    top    1.5%    1.149% (8.05 mV)     in u_tile_e3 at (656.0, 54.4) um      r28
+VSS    sum    2.0%    1.325%                                                     r28
 =====  =====  ======  ===================  ====================================  =====
 
-The top's peaks lie inside tiles, at mid-height. Power on the workload is 104.5 mW at
-TT, of which the tiles take 6.86 mW each.
+The top's peaks lie inside tiles, at mid-height. Power on the workload is 96.55 mW at TT
+in release 1.2.1, of which the tiles take 6.06 mW each, and release 1.2's top reads
+96.54 mW on the same workload (run r27).
 
 Each SRAM counts as 2.5 mW in the specification. Its models are the kit's abstracts, not
 real macros, so power and IR figures that include them are estimates (see SRAM views).
@@ -343,18 +345,23 @@ Skew between the levels
 
 The tile's port budgets (350 ps in, 300 ps out) allow 40 ps of skew between a spine
 register and the tile register at the other end of the wire. The level-clocks check
-measures every such pair in a flat session of both netlists:
+measures every such pair in a flat session of both netlists. In release 1.2 the near
+tiles' port registers were clocked up to 58.4 ps before their spine registers. Release
+1.2.1 brings every tile's clock later with spare buffers (section Spare cells, Release
+1.2.1):
 
 =======  ========================  ==========================================================
 Corner   Largest skew (ps)         Pair
 =======  ========================  ==========================================================
-SS       -34.8 (bound 40)          ``u_spine_west.center_pull[0]`` to ``u_tile_w0/u_port.ret_data[85]``
-FF       -27.9 (bound 40)          ``u_spine_west.center_feed_data[74]`` to ``u_tile_w0/u_port.beat_lane[74]``
+SS       +33.1 (bound 40)          ``u_spine_west.mid_feed_data[14]`` to ``u_tile_w2/u_port.beat_lane[14]``
+FF       -36.2 (bound 40)          ``u_spine_east.center_pull[0]`` to ``u_tile_e0/u_port.ret_data[73]``
 =======  ========================  ==========================================================
 
 A negative skew is a tile register clocked before its spine register. Flat timing across
-both levels passes in both modes at SS and FF: setup +39.2 ps (SS), hold +2.0 ps (FF, on
-``result_ready``), and across the tiles' pins setup +69.8 ps and hold +34.3 ps or more.
+both levels passes in both modes at SS and FF (run r28): setup +10.0 ps at SS on a key input,
+hold +4.4 ps at FF on ``key_data[41]``, and across the tiles' pins setup +54.0 ps and hold
++34.8 ps or more. The flat sessions' mean clock arrival is 448.8 ps at SS and 249.5 ps at FF,
+against the top's own 434.8 and 245.3 ps.
 
 Hold repair after routing
 =========================
@@ -773,7 +780,8 @@ Release 1.2.1
 -------------
 
 Release 1.2.1 is the first metal-only revision of the 1.2 top. It uses six spare BUFx4 on the
-tiles' clocks and the tie-low cells of five groups (``doc/spare_ledger.rst``): 501 of the
+tiles' clocks and the tie-low cells of groups 16, 23, 24, 28 and 29, which go on tying their
+own groups too (``doc/spare_ledger.rst``): 501 of the
 top's 512 spares are left, and all 256 of the tile's. Its revision stage
 (``flow/wallaroo/metal_eco.tcl`` with ``flow/wallaroo/revision_1_2_1.tcl``) makes these edits
 on the routed 1.2 top and reroutes the 113 nets they touch:
@@ -811,31 +819,21 @@ Known weaknesses
 Sign-off state
 --------------
 
-* Both levels sign off, but the top's margins are thin: setup +9.2 ps at SS and hold
-  +1.9 ps at FF in its own run (r21 and r22), against +37.0 and +6.2 ps in release 1.1.
-  Both worst paths run from ``key_data`` into the entry registers of ``u_ingress``
-  (``g_entry[0].key_q``), which sit behind the entry's clock gate. The spares changed the
-  top's tree, the repair after the tree padded these inputs, and the repair after routing
-  took the rest of their setup for the hold of other paths.
-* Flat timing across both levels fails hold at FF by 7.4 ps on 220 of those key inputs
-  (r22). The flat session takes its mean clock arrival over the registers of both levels
-  (235.8 ps at FF), 9.5 ps before the top's own (245.3 ps), since the tiles' registers are
-  clocked earlier than the top's. The inputs' budgets then count from an earlier edge and
-  lose that much hold, which the top's own +1.9 ps cannot cover. Setup in the flat
-  sessions passes (+23.9 ps at SS), and so does everything across the tiles' edge.
-* The skew between the levels fails the 40 ps that the tile's budgets allow: the port
-  registers of ``u_tile_e0`` and ``u_tile_e1`` are clocked up to 58.4 ps (SS) and 52.4 ps
-  (FF) before the east spine's center stages that talk to them, those of ``u_tile_w0``
-  and ``u_tile_w1`` up to 45.4 ps (SS), and the far tiles stay within 40 ps (r22). The tile's own insertion fell from 205 to 193 ps at SS when it was laid out
-  again with spares, and the top's tree, built against the new views, still clocks the
-  spine stages near the center late. The timing of the paths across the tiles' edge is met
-  (hold +25.9 ps out of the tiles and +38.2 ps into them at FF in flat timing), so the
-  miss is against the budgets' assumption, not a failing path.
-* A trial outside the release (run r23, branch ``tile-clock-trial``) put one BUFx4 in
-  front of each tile's clock pin after the top's tree. It brought the skew between the
-  levels to 22.7 ps (SS) and 20.0 ps (FF), flat hold at FF to +8.4 ps, and the top's own
-  slack to setup +24.4 ps and hold +4.3 ps. It is not in release 1.2, and was judged by
-  partial runs only.
+* Both levels sign off in release 1.2.1 and every step of ``make signoff`` passes (run
+  r28), but several margins are thin. The top's own hold at FF is +1.9 ps on the key
+  inputs (``g_entry[0].key_q``), as in release 1.2, against +6.2 ps in release 1.1. The
+  flat hold at FF is +4.4 ps on the same inputs, and the skew between the levels reaches
+  36.2 ps at FF on the near east tiles, against the bound of 40 ps.
+* The flat setup at SS (+10.0 ps) rests on the 45 hold buffers that the revision bypasses.
+  Their choice (``scripts/hold_bypass.py``) counts 20 ps for each at FF and does not add up
+  two bypasses on one path. Five registers got two (``u_ingress.rays_ahead[1][0]``,
+  ``[1][1]``, ``[0][0]``, ``key_room``, ``key_accepted``); ``make port-paths`` on the revised
+  top gives them +10.3 to +24.4 ps of hold at FF in the top's own run.
+* The spares' gain on the tiles' clocks was chosen from routed trials, since the estimate
+  from placement read about half the gain of a spare that drives a long wire to two tiles
+  (run r24). The own checks run at SS and FF, not at TT.
+* The repair after routing of release 1.2 padded endpoints that already met its margin
+  (section Hold repair after routing). The base fix is for the next base.
 
 Views and assumptions
 ---------------------

@@ -2,13 +2,12 @@
 Wallaroo-ITU release notes
 ==============================
 
-Release 1.2 of Wallaroo-ITU is commit 2d87210. It is the matrix-motion instance
+Release 1.2.1 of Wallaroo-ITU is commit 5f1d486. It is the matrix-motion instance
 transform unit in ASAP7 at 1.0 GHz, a 684 x 114 um block of eight hardened tiles, the top
-logic and seven 256 x 128 SRAMs. Release 1.2 is a new base of both levels, laid out again
-with spare cells and a revision byte that a metal-only change can flip, and both levels
-are signed off. Two of the project's own checks fail (see Verdicts). Its figures come from
-run r22, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of that commit with
-an empty build folder.
+logic and seven 256 x 128 SRAMs. Release 1.2.1 is the first metal-only revision of release
+1.2's top: spare buffers bring the tiles' clocks later, and the tile is release 1.2's. Its
+figures come from run r28, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+that commit with an empty build folder.
 
 Contents
 ========
@@ -51,22 +50,181 @@ Verdicts
 ========
 
 =====  =============================  ==========================================================
-Level  Sign-off (run r22, --release)  Checks
+Level  Sign-off (run r28, --release)  Checks
 =====  =============================  ==========================================================
 tile   SIGNOFF PASS                   30 passed, frozen and record among them; macros, antenna,
                                       levels and faults had nothing to judge
-top    SIGNOFF PASS                   32 passed, frozen and record among them; antenna and faults
-                                      had nothing to judge
+top    SIGNOFF PASS                   32 passed, frozen, equiv, levels and record among them;
+                                      antenna and faults had nothing to judge
 =====  =============================  ==========================================================
 
-``signoff/pending`` is empty. Of the 19 steps of ``make signoff``, 17 pass and 2 fail. The two
-failing own checks, flat timing across the levels and the skew between the levels, are
-described under Known weaknesses, and ``runs/r22_release.rst`` gives every step.
+``signoff/pending`` is empty, and all 23 steps of ``make signoff`` pass, flat timing across
+the levels and the skew between the levels among them. ``runs/r28_release.rst`` gives every
+step.
+
+Release 1.2.1
+=============
+
+Release 1.2 signs off at both levels, but two of the project's own checks fail there (run
+r22), both because the tiles are clocked early against the top. Release 1.2.1 mends them as
+a block whose base masks are made would be mended: by a metal-only revision of the routed
+1.2 top that uses its spare cells. The tile is release 1.2's, byte for byte
+(``make tile-unchanged`` compares its DEF, LEF and Liberty views with those of the 1.2
+build), and the RTL changes only in the revision byte.
+
+The revision
+------------
+
+``make layout-base12`` builds release 1.2's whole tree at 2d87210 from git (its DEFs equal
+r22's by checksum), and the revision stage (``flow/wallaroo/metal_eco.tcl`` with the
+settings ``flow/wallaroo/revision_1_2_1.tcl``) rewires its routed top:
+
+* IDENT reads 0x49545503. Bit 0's load moves from its tie-low to its tie-high cell, and
+  ``rtl/revision.sv`` gives 0x03, for the report of r22's failing checks.
+* Six spare BUFx4 go in front of the tiles' clock pins. The far tiles each get one after
+  their leaf buffer. Each near pair gets one in the place of its leaf buffer, fed from the
+  leaf buffer's input net, and the two leaf buffers stay in place with their inputs tied
+  low.
+* 45 hold buffers on key and ray input paths are bypassed, their loads moved to their
+  input nets and their inputs tied low, each left in place. The later tile clocks move the
+  flat sessions' port budgets later at SS, and these paths had been padded by the repair
+  after routing for far more hold than they need (run r25).
+* The 113 touched nets are rerouted, and the router moved 420 nets in all. No cell is
+  added, removed, resized or moved, and fill stays.
+
+The budget, the estimates and the routed trials that led to this choice are in run r24.
+The spares that drive a long wire to two tiles gained about twice what the estimate from
+placement gave, so the choice rests on trials judged by sign-off and the own checks.
+
+The top's frozen check holds ``base_layers``, ports, pins, pin order and outline to the
+routed 1.2 top, whose abstract is release 1.0.1's, and the equivalence check proves the
+revised netlist equal to the 0x03 RTL. The clock tree changes by design, so it is not held.
+
+Spares used
+-----------
+
+From the spare ledger (``doc/spare_ledger.rst``, ``make spare-ledger``):
+
+==========  ===========================================  ==================================
+Spare       Cell                                         Drives in release 1.2.1
+==========  ===========================================  ==================================
+g24_c06     BUFx4, for ``clkbuf_leaf_4_clk``             ``u_tile_e0``, ``u_tile_e1`` clocks
+g26_c06     BUFx4, after ``clkbuf_leaf_5_clk``           ``u_tile_e2`` clock
+g27_c06     BUFx4, after ``clkbuf_leaf_5_clk``           ``u_tile_e3`` clock
+g23_c06     BUFx4, for ``clkbuf_leaf_1_clk``             ``u_tile_w1``, ``u_tile_w0`` clocks
+g21_c06     BUFx4, after ``clkbuf_leaf_0_clk``           ``u_tile_w2`` clock
+g20_c06     BUFx4, after ``clkbuf_leaf_0_clk``           ``u_tile_w3`` clock
+g16, g23,   TIELOx1 (``spare_gNN_tie``), each still      the tied inputs of the two leaf
+g24, g28,   tying its own group                          buffers and the 45 bypassed buffers
+g29
+==========  ===========================================  ==================================
+
+501 of the top's 512 spares are left, every BUFx2 and flop among them, and all 256 of the
+tile's. The spare report checks the used spares as wired and the rest as tied and open.
+
+.. image:: images/wallaroo_revision.png
+   :width: 700
+   :alt: The revised top: the six spare buffers above the tiles with their rerouted clock
+         nets, and the bypassed hold buffers' nets near the key port in the center
+
+The picture (``make revision-picture``) marks the used spares and draws the nets that the
+revision rerouted.
+
+Masks
+-----
+
+``make mask-compare`` compares the GDS of 1.2 and 1.2.1 layer by layer (runs r27 and r28).
+Twelve layers change, all metal and via: M2 to M7 and V1 to V6. The base layers (wells,
+fin, gate, gate cut, active, select, LIG, LISD, V0, SDT, the Vt layers, the cell boundary)
+and the SRAMs' places show no change, and neither do M1 (the same geometry in other
+shapes), M8, M9, V7 and V8. The revision therefore costs twelve masks.
+
+======================  ==============================  =========================
+Layers                  Result                          Largest XOR
+======================  ==============================  =========================
+base layers (17)        unchanged                       none
+M1, M8, M9, V7, V8      unchanged
+M2 to M7                changed                         M6, 29.8 um2 in 614 polygons
+V1 to V6                changed                         V6, 0.80 um2 in 785 polygons
+======================  ==============================  =========================
+
+Package
+-------
+
+The tile's views and the top's LEF and shift settings are byte-equal to release 1.2's. The
+top's GDS, final netlist, parasitics, Liberty views and packaged SDCs follow the revision,
+the Liberty views for the tiles' later clocks and the SDCs for the reference pins and mean
+arrivals that the revised top gives. The scan chain files are unchanged, since no
+scan path moved.
+
+Checksums of the top's files from the manifest of r28 (SHA-256, first 16 digits). The
+LEF and the chain file equal release 1.2's, and so does every tile file but the GDS, whose
+stream dates differ:
+
+===============================  ================  ==========================
+Top                              SHA-256           Against release 1.2
+===============================  ================  ==========================
+``wallaroo.lef``                 25c1957bbc9e7221  equal
+``wallaroo_slow.lib``            e419ec95153a0362  new
+``wallaroo_typical.lib``         36cb953ab28c5acf  new
+``wallaroo_fast.lib``            a10aded9a86e18da  new
+``scan/chains.txt``              914ae5915106c6ee  equal
+``wallaroo_synth.v``             32c714ed2ce4d858  new (0x03 RTL)
+``wallaroo_final.v``             741f3e995bd2b50e  new
+``wallaroo_*.spef``              a3bf0c5302c12dd6  new
+``wallaroo.gds``                 8a0ee5efe4d2f088  new
+===============================  ================  ==========================
+
+Against release 1.2
+-------------------
+
+Release 1.2's figures come from r22, release 1.2.1's from r28. Both power figures come
+from the present workload run: release 1.2's rebuilt top was measured again on it
+(``signoff/wallaroo_base12_power.toml``, 96.54 mW, the same as in r22). Slack is at SS for
+setup and FF for hold.
+
+======================================  ===============  ===============
+Figure (top; the tile is unchanged)     Top 1.2          Top 1.2.1
+======================================  ===============  ===============
+Setup, the level alone                  +9.2 ps          +23.9 ps
+Hold, the level alone                   +1.9 ps          +1.9 ps
+Setup, flat across both levels          +23.9 ps         +10.0 ps (4)
+Hold, flat across both levels           -7.4 ps, FAIL    +4.4 ps
+Skew between the levels, SS / FF        58.4 / 52.4 ps,  33.1 / 36.2 ps
+                                        FAIL
+IR drop, VDD / VSS                      0.84 / 1.15%     0.84 / 1.15%
+Power, workload run                     96.54 mW         96.55 mW (1)
+Clock power                             2.622 mW         2.636 mW (1)
+Cells placed                            49,157           49,157
+Cells synthesized                       33,710           33,492 (2)
+Spares used                             0 of 512         11 of 512
+Utilization, routed                     78.6%            78.6%
+Wire length                             739,764 um       739,957 um (3)
+Flops in scan                           43,622 of        43,622 of
+                                        43,632           43,632
+======================================  ===============  ===============
+
+(1) Six more BUFx4 in the clock, less the two leaf buffers now tied: 14 uW more clock
+power.
+
+(2) The netlist that sign-off holds the layout to is synthesized again from the 0x03 RTL,
+and came out 218 cells smaller. The layout keeps release 1.2's cells, and the equivalence
+check proves it equal to the RTL.
+
+(3) The 113 rerouted nets, most of them the clock nets to the tiles and the tie nets of the
+bypassed cells.
+
+(4) The tiles' later clocks move the flat sessions' port budgets 31 ps later at SS (mean
+arrival 448.8 ps against 417.6 ps), which the 45 bypassed hold buffers make up on the key and
+ray inputs. The level alone gained setup for the same reason.
 
 Release 1.2
 ===========
 
-Release 1.2 is a new base. A fix found after the base masks are made should cost metal
+Release 1.2 is commit 2d87210 (run r22), and a checkout of it builds it whole. Both levels
+signed off there (tile 30 checks, top 32), and 17 of its 19 ``make signoff`` steps passed:
+flat timing across the levels and the skew between the levels failed, which release 1.2.1
+mends. Release 1.2 is a new base. A fix found after the base masks are made should cost metal
 masks only, and the layouts of release 1.1 had no spare cells, while IDENT's revision byte
 was folded into the read logic. Release 1.2 lays both levels out again from the RTL of
 release 1.1 with two changes, keeps release 1.0.1's floorplan, outline, pins, power grid
@@ -364,16 +522,17 @@ Known weaknesses
 ================
 
 The full list is in *Wallaroo-ITU integration notes*, section Known weaknesses. The main
-ones in release 1.2:
+ones in release 1.2.1:
 
-* Two of the project's own checks fail, both from the top's clock tree (run r22). Flat
-  timing across the levels misses hold at FF by 7.4 ps on 220 key inputs into
-  ``u_ingress``, and the near tiles' port registers are clocked up to 58.4 ps before the
-  spine stages that talk to them, against the 40 ps that the tile's budgets allow. The
-  paths across the tiles' edge meet timing.
-* The top's margins are thin: setup +9.2 ps at SS and hold +1.9 ps at FF, both on those
-  key inputs, and the neighbour must keep ``result_ready`` steady until 11 ps after the
-  mean clock arrival.
+* The margins of the own checks that the revision mends are thin: the near east tiles' skew
+  reaches 36.2 ps at FF against 40, and the flat hold at FF is +4.4 ps on the key inputs
+  (run r28), whose hold in the top's own run stays +1.9 ps.
+* The flat setup at SS rests on 45 bypassed hold buffers. Their choice counts 20 ps for each
+  one at FF and does not add up two bypasses on one path, which five registers got; their
+  hold on the revised top is +10.3 to +24.4 ps at FF in the top's own run.
+* The clock budget's estimate from placement read about half the gain of a spare that
+  drives two tiles, so the choice rests on routed trials (run r24). TT is not among the
+  own checks' corners.
 * The SRAMs are the kit's abstracts with a typical-only Liberty, so their timing and
   power are estimates, and the chip must merge the real macros.
 * The bumps are assumed, and the drop figures take them as ideal supplies.
@@ -389,5 +548,5 @@ ones in release 1.2:
   are covered by proofs, and those two are argued by reading.
 * The simulator has no metastability. The counters' proof covers a clear that meets a
   change of COUNT_EN for either order of arrival, but not the fabric side of the copies.
-* The trial metal-only ECO was judged by frozen, equiv and routing alone, and used only
-  the revision bits and one spare buffer.
+* The repair after routing of release 1.2 padded endpoints that met its margin (run
+  r25). The base fix is for the next base, and only the 45 bypasses of 1.2.1 use metal.

@@ -177,7 +177,7 @@ Flat func FF, setup / hold             +224.9 / -7.4 ps  +213.6 / +4.4 ps
 Flat shift SS, setup / hold            +725.6 / +22.6    +725.6 / +22.5 ps
 Flat shift FF, setup / hold            +874.1 / -7.4     +874.1 / +4.4 ps
 Top's own setup SS / hold FF (func)    +9.2 / +1.9 ps    +23.9 / +1.9 ps
-Flat mean clock arrival SS / FF        417.6 / 235.8 ps  see r27
+Flat mean clock arrival SS / FF        417.6 / 235.8 ps  448.8 / 249.5 ps
 =====================================  ================  =================
 
 The flat-session figures are from partial runs in the trial folder with r22's tile run; the

@@ -263,3 +263,59 @@ without taps and macros. A dash means the run did not reach that figure.
      - -
      - -
      - :doc:`r23_tile_clock_trial`
+   * - r24
+     - top
+     - 1.2 base build (2d87210), settings up to a14b48c
+     - clock budget and routed trials A to C of the revision, with partial sign-off runs
+       and the own checks
+     - +23.9
+     - 0
+     - +1.9
+     - 0
+     - -
+     - 7635
+     - :doc:`r24_clock_budget`
+   * - r25
+     - top
+     - r22 build (2d87210)
+     - census of the hold repair after routing
+     - +9.2
+     - -
+     - +1.9
+     - -
+     - -
+     - -
+     - :doc:`r25_hold_census`
+   * - r26
+     - top
+     - r22 build (2d87210) and the trial ECO
+     - mask comparison and its planted faults
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r26_masks`
+   * - r27
+     - top
+     - 74fc9c1
+     - revision of release 1.2.1 and the top's whole sign-off with ``--record``
+     - +23.9
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 7635
+     - :doc:`r27_revision`
+   * - r28
+     - tile, top
+     - 5f1d486, clean checkout
+     - release run of ``make signoff`` (both levels SIGNOFF PASS, all 23 steps pass)
+     - +55.1 (tile), +23.9 (top)
+     - 0
+     - +11.0 (tile), +1.9 (top)
+     - 0
+     - 0
+     - 3086 (tile), 7635 (top)
+     - :doc:`r28_release`

@@ -159,8 +159,10 @@ flat setup at SS falls below 10 ps, nearest the register, where every register b
 keeps 10 ps of hold at FF in the top's own run and flat, counting 20 ps for the buffer at FF.
 The flat sessions' shifts against the top's own run are measured on trial C: setup at SS
 17.0 ps less (``key_q[114]``: +8.38 ps in the top's own run, -8.61 ps flat), hold at FF 3.7 ps
-more (``key_q[41]``: +0.73 and +4.41 ps). It chose 45 buffers (44 with one register behind
-them, one with four) and refused none; the list is
+more (``key_q[41]``: +0.73 and +4.41 ps). It chose 45 buffers (43 with one register behind
+them, one with four and one with eight) and refused none. It does not add up two bypasses on one path, and five registers got
+two (``rays_ahead[1][0]``, ``[1][1]``, ``[0][0]``, ``key_room``, ``key_accepted``); on the
+revised top they keep +10.3 to +24.4 ps of hold at FF in the top's own run (r27). The list is
 flow/wallaroo/revision_1_2_1_bypass.tcl. The revision stage moves each one's load to its input
 net and ties its input to the nearest spare group's tie-low net, and the cell stays.
 

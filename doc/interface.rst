@@ -252,7 +252,7 @@ The registers are 32 bits wide at byte addresses ``ahb_haddr[11:0]``.
    * - 0x000
      - IDENT
      - RO
-     - 0x49545503
+     - 0x49545504
      - Bits 31:8 are 0x495455 ("ITU"). Bits 7:0 are the revision (see Revision).
    * - 0x004
      - CONTROL
@@ -311,8 +311,10 @@ IDENT[7:0] tells software which revision of the layout it runs on:
      - Release 1.2, the base layout with spare cells
    * - 0x03
      - Release 1.2.1, the first metal-only revision of the 1.2 base
-   * - 0x04 and up
-     - One more for each later metal-only revision of the 1.2 base
+   * - 0x04
+     - Release 1.3, a new base layout
+   * - 0x05 and up
+     - The next base, or one more for each metal-only revision of the 1.3 base
 
 The revision byte comes from tie cells that a change of metal and vias alone can swap, so
 a metal-only revision always shows in IDENT.

@@ -1,7 +1,7 @@
-// Layout revision byte, one tie-cell pair per bit; 0x03 is release 1.2.1
+// Layout revision byte, one tie-cell pair per bit; 0x04 is the 1.3 base
 
 module revision #(
-  parameter logic [7:0] VALUE = 8'h03
+  parameter logic [7:0] VALUE = 8'h04
 ) (
   output logic [7:0] value
 );

@@ -21,7 +21,7 @@ module regs_tb;
   localparam int AGE_LIMIT_AFTER_RESET = 56;
   localparam int HISTORY = 4096;
 
-  localparam logic [31:0] IDENT_VALUE = 32'h4954_5503;
+  localparam logic [31:0] IDENT_VALUE = 32'h4954_5504;
 
   // register addresses
   localparam logic [11:0] ADDRESS_IDENT = 12'h000;

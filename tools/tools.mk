@@ -41,3 +41,7 @@ endef
 # A script of OpenROAD commands in the place-and-route tool: $(RUN_LAYOUT_TCL) SCRIPT
 # Settings reach the script through the environment, as in the flow.
 RUN_LAYOUT_TCL = $(PNR) -exit -no_init -no_splash -threads 4
+
+# Options of the hold repair after routing (flow/wallaroo/hold_repair.tcl) that are the
+# place-and-route tool's own: keep nothing in hand at ends that already meet the margin.
+ROUTED_HOLD_REPAIR_OPTIONS := -hold_missed_only

@@ -8,6 +8,7 @@ include model/model.mk
 -include flow/wallaroo/layout.mk
 -include flow/wallaroo/metal_eco.mk
 -include flow/wallaroo/hold_census.mk
+-include flow/wallaroo/clock_plan.mk
 -include flow/spares.mk
 -include flow/spare_ledger.mk
 -include tools/check.mk

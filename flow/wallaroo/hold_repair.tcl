@@ -6,7 +6,8 @@
 # it is, and only the nets that the repair touched are routed again. Both corners are
 # loaded so that no buffer may take setup at SS below ROUTED_SETUP_MARGIN. The port delays
 # then count from the pin nearest the slow corner's mean, which lies early at FF, so the
-# session pads port inputs for more hold than sign-off asks, as far as setup allows.
+# session would pad port inputs for more hold than sign-off asks, as far as setup allows,
+# but the repair adds buffers only at ends below the margin (run r25).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -53,7 +54,10 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+# ROUTED_HOLD_REPAIR_OPTIONS holds the tool's own options (tools/tools.mk): the repair buffers
+# only ends below the margin, and keeps nothing in hand at those that meet it.
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+  {*}$::env(ROUTED_HOLD_REPAIR_OPTIONS)
 
 set touched {}
 set added 0

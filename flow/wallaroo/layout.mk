@@ -112,7 +112,7 @@ ROUTED_HOLD_MARGIN ?= 4
 ROUTED_SETUP_MARGIN ?= 10
 
 $(STAMPS)/top_route: $(WALLAROO_ROUTE_INPUTS) FORCE
-	$(call stamp,$(WALLAROO_ROUTE_INPUTS),$(WALLAROO_FLOW) $(PNR_VERSION) $(ROUTED_HOLD_MARGIN) $(ROUTED_SETUP_MARGIN))
+	$(call stamp,$(WALLAROO_ROUTE_INPUTS),$(WALLAROO_FLOW) $(PNR_VERSION) $(ROUTED_HOLD_MARGIN) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_REPAIR_OPTIONS))
 
 $(WALLAROO_RESULTS)/5_1_grt.odb: $(STAMPS)/top_route | $(WALLAROO_RESULTS)/4_cts.odb
 	$(WALLAROO_FLOW) do-5_1_grt
@@ -122,7 +122,7 @@ $(WALLAROO_RESULTS)/5_route.odb: $(WALLAROO_RESULTS)/5_1_grt.odb
 	$(WALLAROO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mv $(WALLAROO_RESULTS)/5_route.odb $(WALLAROO_RESULTS)/5_4_route_before_hold.odb
 	HOLD_INPUT=$(abspath $(WALLAROO_RESULTS)/5_4_route_before_hold.odb) HOLD_OUTPUT=$(abspath $@) \
-	  WALLAROO_SDC=$(abspath constraints/wallaroo_func.sdc) ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) \
+	  WALLAROO_SDC=$(abspath constraints/wallaroo_func.sdc) ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) ROUTED_HOLD_REPAIR_OPTIONS='$(ROUTED_HOLD_REPAIR_OPTIONS)' \
 	  $(WALLAROO_FLOW) run RUN_SCRIPT=$(abspath flow/wallaroo/hold_repair.tcl) RUN_LOG_NAME_STEM=5_4_hold_repair > /dev/null \
 	  || { tail -30 $(WALLAROO_WORK)/logs/asap7/wallaroo/base/5_4_hold_repair.log; exit 1; }
 	cat $(WALLAROO_RESULTS)/5_route.rpt

@@ -6,7 +6,7 @@ include model/model.mk
 -include tools/sim.mk
 -include flow/tile/layout.mk
 -include flow/wallaroo/layout.mk
--include flow/wallaroo/metal_eco.mk
+-include flow/wallaroo/base12.mk
 -include flow/wallaroo/hold_census.mk
 -include flow/wallaroo/clock_plan.mk
 -include flow/spares.mk
@@ -286,8 +286,8 @@ TOP_DEF := build/wallaroo/final.def
 TILE_DEF := build/tile/final.def
 FLAT_SDC_DIR := constraints
 STA := sta -no_splash -exit -threads 4
-FLAT_SESSIONS := func:SS func:FF shift:SS shift:FF
-CLOCK_CORNERS := SS FF
+FLAT_SESSIONS := func:SS func:TT func:FF shift:SS shift:TT shift:FF
+CLOCK_CORNERS := SS TT FF
 SRAM_LIB := $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 
 # The kit has a second release of the FF SIMPLE RVT library (250407) that the flow and sign-off
@@ -358,7 +358,7 @@ tile-unchanged:
 OWN_FAULTS := $(OWN_CHECKS)/faults
 FAULT_STEPS := fault-flat-timing fault-level-clocks fault-tile-unchanged fault-tile-arrangement fault-routed-tile-columns \
   fault-routed-tile-rows fault-slvt-share fault-ir-split fault-scan-cut fault-scan-swap fault-release-sdc-source \
-  fault-release-sdc-pin fault-release-sdc-gated fault-release-sdc-corner spare-report-fault spare-ledger-fault revision-picture-fault mask-compare-fault metal-eco-fault proofs-fault
+  fault-release-sdc-pin fault-release-sdc-gated fault-release-sdc-corner spare-report-fault spare-ledger-fault mask-compare-fault proofs-fault
 .PHONY: own-check-faults $(FAULT_STEPS)
 
 own-check-faults: $(FAULT_STEPS)
@@ -476,11 +476,11 @@ fault-release-sdc-corner:
 
 # Sign-off of every level
 #
-# Release 1.0.1's layouts are built first, for the tile's frozen check, and release 1.2's, on
-# which the top's revision is made and against which it is frozen. The tile is then built from
-# its sources and must equal release 1.2's, the top is revised in metal, the tile's views and
-# the hand-off package are built, and each level is signed off whole, the tile first since the
-# top's run reads the tile's. The spare ledger and the comparison of the masks follow.
+# Release 1.0.1's layouts are built first, for both levels' frozen checks, and release 1.2's,
+# whose tile the tile built here must equal. The top is laid out from its RTL, the tile's
+# views and the hand-off package are built, and each level is signed off whole, the tile first
+# since the top's run reads the tile's. The spare ledger and the comparison of the masks
+# follow.
 # The own checks, the reset check from an unknown state, the scan shifts, the proofs and the
 # own checks' planted faults follow. Every step runs even after one fails, and the target
 # fails if any did. A sign-off run counts only with SIGNOFF PASS, since OPEN also exits 0.

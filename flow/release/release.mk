@@ -16,7 +16,7 @@ RELEASE_CORNERS := slow typical fast
 RELEASE_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 TILE_RESULTS ?= build/tile/results/asap7/tile/base
-TOP_FINAL_RESULTS ?= build/wallaroo_pnr/results/asap7/wallaroo/metal_eco
+TOP_FINAL_RESULTS ?= build/wallaroo_pnr/results/asap7/wallaroo/base
 TILE_VIEWS_DIR ?= build/tile/views
 
 release_input = $(abspath $(1))

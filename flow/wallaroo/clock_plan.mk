@@ -7,6 +7,7 @@
 # with the others. The figures are the plan's; only the sign-off runs' count for the release.
 
 PLAN_STAGE ?= 4_cts
+PLAN_INPUTS := flow/wallaroo/clock_plan_export.tcl flow/wallaroo/signoff_cuts.tcl
 PLAN_DB ?= $(WALLAROO_RESULTS)/$(PLAN_STAGE).odb
 PLAN_OUT ?= build/clock_plan/$(PLAN_STAGE)
 PLAN_TILE_RUN ?= $(TILE_RUN)

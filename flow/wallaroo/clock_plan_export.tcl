@@ -1,7 +1,8 @@
 # Netlist and parasitics of a top database for the flat sessions of the clock plan
 #
 # A database before routing (PLAN_DB) gets the placement's estimate, with the clock wires on
-# M5 as the clock tree step estimates them. A routed one is extracted with the flow's rules.
+# M5 as the clock tree step estimates them. A routed one is extracted with the flow's rules and sign-off's cut
+# resistances.
 # The files go where the flat sessions look for a sign-off run's: PLAN_RUN/layout/final.v
 # and PLAN_RUN/parasitics/CORNER.spef, one for each of SS, TT and FF.
 
@@ -13,9 +14,75 @@ set block [ord::get_db_block]
 set run $::env(PLAN_RUN)
 file mkdir $run/layout $run/parasitics
 
+# The estimate's SPEF leaves out some nets with loads (tie nets of the spares, a few nets
+# whose loads share a cell), which the flat sessions refuse as unannotated. They are added
+# with their pins and no wire, and counted.
+proc spef_name {name} {
+  return [regsub -all {([^A-Za-z0-9_/])} $name {\\\1}]
+}
+
+proc add_missing_nets {spef block} {
+  set names [dict create]
+  set annotated [dict create]
+  set file [open $spef r]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+      dict set names "*$index" $name
+    } elseif {[regexp {^\*D_NET (\S+) } $line -> name]} {
+      if {[dict exists $names $name]} {
+        set name [dict get $names $name]
+      }
+      dict set annotated $name 1
+    }
+  }
+  close $file
+
+  set file [open $spef a]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [spef_name [$net getName]]
+    if {[dict exists $annotated $name]} {
+      continue
+    }
+    set drivers 0
+    set loads 0
+    set connections {}
+    foreach iterm [$net getITerms] {
+      set pin "[spef_name [[$iterm getInst] getName]]:[[$iterm getMTerm] getName]"
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+        lappend connections "*I $pin O"
+      } else {
+        incr loads
+        lappend connections "*I $pin I"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        incr drivers
+        lappend connections "*P [spef_name [$bterm getName]] I"
+      } else {
+        incr loads
+        lappend connections "*P [spef_name [$bterm getName]] O"
+      }
+    }
+    if {!$drivers || !$loads} {
+      continue
+    }
+    puts $file "\n*D_NET $name 0\n*CONN\n[join $connections \n]\n*END"
+    incr added
+  }
+  close $file
+  puts "clock plan: $added nets with loads were missing from the estimate and were added without wire"
+}
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 set routed [design_is_routed]
 if {$routed} {
+  source $::env(WALLAROO_FLOW_DIR)/signoff_cuts.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $run/parasitics/extracted.spef
@@ -28,6 +95,7 @@ if {$routed} {
     error "clock plan: the estimate wrote no SPEF"
   }
   set source [lindex [lsort $written] 0]
+  add_missing_nets $source $block
 }
 foreach corner {SS TT FF} {
   file copy -force $source $run/parasitics/$corner.spef

@@ -34,6 +34,7 @@ proc slack_summary {label} {
 # The SDC comes after the parasitics, since its port delays take the register nearest the
 # mean arrival as it stands when the SDC is read, as in sign-off's sessions.
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(WALLAROO_FLOW_DIR)/signoff_cuts.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file rootname $::env(HOLD_OUTPUT)].spef

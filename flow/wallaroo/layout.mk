@@ -18,14 +18,14 @@ $(eval $(shell grep '^TILE_VIEWS_DIR' $(WALLAROO_CONFIG)))
 TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS_DIR)/,tile.lef tile.gds tile_slow.lib tile_typical.lib tile_fast.lib)
 STAND_IN_VIEWS := build/wallaroo_pnr/tile_views
 
-.PHONY: tile-views floorplan-top place-top cts-top route-top final-top-rtl
+.PHONY: tile-views floorplan-top place-top cts-top route-top final-top
 
 tile-views: $(addprefix $(STAND_IN_VIEWS)/,tile.lef tile.gds tile_slow.lib tile_typical.lib tile_fast.lib)
 floorplan-top: $(WALLAROO_RESULTS)/2_floorplan.odb
 place-top: $(WALLAROO_RESULTS)/3_place.odb
 cts-top: $(WALLAROO_RESULTS)/4_cts.odb
 route-top: $(WALLAROO_RESULTS)/5_route.odb
-final-top-rtl: build/wallaroo/from_rtl/final.def build/wallaroo/from_rtl/final.gds
+final-top: build/wallaroo/final.def build/wallaroo/final.gds build/wallaroo/wallaroo.png
 
 # Stand-in tile views
 #
@@ -104,7 +104,7 @@ $(WALLAROO_RESULTS)/4_cts.odb: $(STAMPS)/top_cts | $(WALLAROO_RESULTS)/3_place.o
 # Routing
 # Global routing comes first and stops on overflow, so that no congestion reaches the
 # detailed router. Filler cells close the rows.
-WALLAROO_ROUTE_INPUTS := $(STAMPS)/top_cts flow/wallaroo/grt_report.tcl flow/wallaroo/hold_repair.tcl
+WALLAROO_ROUTE_INPUTS := $(STAMPS)/top_cts flow/wallaroo/grt_report.tcl flow/wallaroo/hold_repair.tcl flow/wallaroo/signoff_cuts.tcl
 
 # Hold is then repaired once more on extracted parasitics (hold_repair.tcl), with setup
 # at SS kept, and the repaired database takes the routed one's place.
@@ -127,22 +127,19 @@ $(WALLAROO_RESULTS)/5_route.odb: $(WALLAROO_RESULTS)/5_1_grt.odb
 	  || { tail -30 $(WALLAROO_WORK)/logs/asap7/wallaroo/base/5_4_hold_repair.log; exit 1; }
 	cat $(WALLAROO_RESULTS)/5_route.rpt
 
-# Final database with its report, the DEF and GDS
-# The DEF is the one that the final step writes from its database, before extraction. This
-# tree's own top is laid out from its RTL only on request (final-top-rtl), as the start of a
-# next base. Release 1.2.1's top is the metal-only revision of release 1.2's (metal_eco.mk).
+# Final database with its report, the DEF and GDS for sign-off
+# The DEF is the one that the final step writes from its database, before extraction.
 WALLAROO_FINAL_INPUTS := $(STAMPS)/top_route $(addprefix flow/wallaroo/,final_rc.tcl final_timing.tcl picture.tcl)
 
 $(STAMPS)/top_final: $(WALLAROO_FINAL_INPUTS) FORCE
 	$(call stamp,$(WALLAROO_FINAL_INPUTS),$(WALLAROO_FLOW) $(PNR_VERSION))
 
-build/wallaroo/from_rtl/final.def: $(STAMPS)/top_final | $(WALLAROO_RESULTS)/5_route.odb
+build/wallaroo/final.def: $(STAMPS)/top_final | $(WALLAROO_RESULTS)/5_route.odb
 	$(WALLAROO_FLOW) do-finish do-gds
-	mkdir -p $(@D)
 	cp $(WALLAROO_RESULTS)/6_final.def $@
 	head -12 $(WALLAROO_REPORTS)/6_final_timing.rpt
 
-build/wallaroo/from_rtl/final.gds: build/wallaroo/from_rtl/final.def
+build/wallaroo/final.gds: build/wallaroo/final.def
 	cp $(WALLAROO_RESULTS)/6_final.gds $@
 
 # Picture of the top's final layout

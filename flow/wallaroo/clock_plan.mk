@@ -12,7 +12,7 @@ PLAN_DB ?= $(WALLAROO_RESULTS)/$(PLAN_STAGE).odb
 PLAN_OUT ?= build/clock_plan/$(PLAN_STAGE)
 PLAN_TILE_RUN ?= $(TILE_RUN)
 PLAN_CORNERS ?= SS TT FF
-PLAN_SESSIONS := $(foreach corner,$(PLAN_CORNERS),level-clocks-$(corner) flat-timing-func-$(corner))
+PLAN_SESSIONS := $(foreach corner,$(PLAN_CORNERS),level-clocks-$(corner) flat-timing-func-$(corner) clock-groups-$(corner))
 
 .PHONY: clock-plan
 
@@ -26,4 +26,26 @@ clock-plan: $(PLAN_DB)
 	@$(MAKE) --no-print-directory -k -j $(words $(PLAN_SESSIONS)) $(PLAN_SESSIONS) \
 	  OWN_CHECKS=$(PLAN_OUT) TOP_RUN=$(PLAN_OUT)/top TILE_RUN=$(PLAN_TILE_RUN) STA='sta -no_splash -exit -threads 2' \
 	  > $(PLAN_OUT)/sessions.log 2>&1; status=$$?; \
-	  grep -h '^level clocks:\|^flat timing:' $(PLAN_OUT)/flat/*.log; exit $$status
+	  grep -h '^level clocks:\|^flat timing:' $(PLAN_OUT)/flat/*.log; grep -h '^clock groups' $(PLAN_OUT)/clock_groups/*.log; exit $$status
+
+# Ingress and feeder stage arrivals against the mean of the clk registers, one session a corner,
+# on a sign-off run's layout and parasitics (GROUP_RUN) or the plan's export
+GROUP_RUN ?= $(TOP_RUN)
+GROUP_OUT ?= $(OWN_CHECKS)/clock_groups
+GROUP_CORNERS ?= SS TT FF
+GROUP_INGRESS_AIM ?= 5
+GROUP_GATE_AIM ?= 25
+group_view = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+CLOCK_GROUP_STEPS := $(addprefix clock-groups-,$(GROUP_CORNERS))
+
+.PHONY: clock-groups $(CLOCK_GROUP_STEPS)
+
+clock-groups: $(CLOCK_GROUP_STEPS)
+
+$(CLOCK_GROUP_STEPS): clock-groups-%:
+	@mkdir -p $(GROUP_OUT)
+	@GROUP_LIBS="$(call corner_libs,$*) $(TILE_VIEWS_DIR)/tile_$(call group_view,$*).lib" GROUP_NETLIST=$(GROUP_RUN)/layout/final.v \
+	  GROUP_SPEF=$(GROUP_RUN)/parasitics/$*.spef GROUP_SDC=constraints/wallaroo_func.sdc GROUP_CORNER=$* \
+	  GROUP_INGRESS_AIM=$(GROUP_INGRESS_AIM) GROUP_GATE_AIM=$(GROUP_GATE_AIM) \
+	  $(STA) flow/wallaroo/clock_groups.tcl > $(GROUP_OUT)/$*.log 2>&1; status=$$?; \
+	  grep '^clock groups' $(GROUP_OUT)/$*.log || tail -5 $(GROUP_OUT)/$*.log; [ $$status -eq 0 ]

@@ -18,7 +18,8 @@ file mkdir $run/layout $run/parasitics
 # whose loads share a cell), which the flat sessions refuse as unannotated. They are added
 # with their pins and no wire, and counted.
 proc spef_name {name} {
-  return [regsub -all {([^A-Za-z0-9_/])} $name {\\\1}]
+  set plain [string map {\\ {}} $name]
+  return [regsub -all {([^A-Za-z0-9_/])} $plain {\\\1}]
 }
 
 proc add_missing_nets {spef block} {
@@ -47,32 +48,37 @@ proc add_missing_nets {spef block} {
     if {[dict exists $annotated $name]} {
       continue
     }
-    set drivers 0
-    set loads 0
+    set drivers {}
+    set loads {}
     set connections {}
     foreach iterm [$net getITerms] {
       set pin "[spef_name [[$iterm getInst] getName]]:[[$iterm getMTerm] getName]"
       if {[$iterm isOutputSignal]} {
-        incr drivers
+        lappend drivers $pin
         lappend connections "*I $pin O"
       } else {
-        incr loads
+        lappend loads $pin
         lappend connections "*I $pin I"
       }
     }
     foreach bterm [$net getBTerms] {
+      set pin [spef_name [$bterm getName]]
       if {[$bterm getIoType] eq "INPUT"} {
-        incr drivers
-        lappend connections "*P [spef_name [$bterm getName]] I"
+        lappend drivers $pin
+        lappend connections "*P $pin I"
       } else {
-        incr loads
-        lappend connections "*P [spef_name [$bterm getName]] O"
+        lappend loads $pin
+        lappend connections "*P $pin O"
       }
     }
-    if {!$drivers || !$loads} {
+    if {![llength $drivers] || ![llength $loads]} {
       continue
     }
-    puts $file "\n*D_NET $name 0\n*CONN\n[join $connections \n]\n*END"
+    set resistors {}
+    foreach load $loads {
+      lappend resistors "[expr {[llength $resistors] + 1}] [lindex $drivers 0] $load 0.001"
+    }
+    puts $file "\n*D_NET $name 0\n*CONN\n[join $connections \n]\n*RES\n[join $resistors \n]\n*END"
     incr added
   }
   close $file

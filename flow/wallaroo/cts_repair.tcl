@@ -1,6 +1,7 @@
 # SRAM clocks, scan chains by clock leaf, then the last repair against the built tree
 
 source $::env(WALLAROO_FLOW_DIR)/sram_clocks.tcl
+source $::env(WALLAROO_FLOW_DIR)/tile_clocks.tcl
 source $::env(WALLAROO_FLOW_DIR)/scan_reorder.tcl
 
 # The tree has reached the spare flops and the chains are in their last order, so the flops

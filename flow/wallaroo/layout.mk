@@ -92,7 +92,7 @@ $(WALLAROO_RESULTS)/3_place.odb: $(STAMPS)/top_place | $(WALLAROO_RESULTS)/2_flo
 # Clock tree, SRAM clocks, scan chains reordered by clock leaf, and the last repair of
 # slew, load and timing, against the port budgets of the built tree
 WALLAROO_CTS_INPUTS := $(STAMPS)/top_place \
-  $(addprefix flow/wallaroo/,cts_prepare.tcl cts_repair.tcl sram_clocks.tcl scan_reorder.tcl stage_report.tcl)
+  $(addprefix flow/wallaroo/,cts_prepare.tcl cts_repair.tcl sram_clocks.tcl tile_clocks.tcl scan_reorder.tcl stage_report.tcl)
 
 $(STAMPS)/top_cts: $(WALLAROO_CTS_INPUTS) FORCE
 	$(call stamp,$(WALLAROO_CTS_INPUTS),$(WALLAROO_FLOW) $(PNR_VERSION))

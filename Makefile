@@ -6,6 +6,7 @@ include model/model.mk
 -include tools/sim.mk
 -include flow/tile/layout.mk
 -include flow/wallaroo/layout.mk
+-include flow/wallaroo/pictures.mk
 -include flow/wallaroo/metal_eco.mk
 -include flow/wallaroo/hold_census.mk
 -include flow/wallaroo/clock_plan.mk

@@ -207,7 +207,7 @@ set gates [llength [lsearch -all -regexp [lmap cell [dict keys $ingress_cells] {
 set summary "[llength $tiles] tile clock pins and $register_count ingress registers traced to port clk; the ingress branch has $gates clock gates"
 puts "clock picture: $summary"
 set file [open $::env(CLOCK_CHAINS) w]
-puts $file "Clock chains of $::env(LAYOUT_DEF), from port clk; places are cell centres in um"
+puts $file "Clock chains of $::env(LAYOUT_DEF), from port clk; places in um are pin centres for the tiles and cell centres for the tree"
 puts $file "$summary\n"
 puts $file [join $report "\n"]
 close $file

@@ -14,6 +14,7 @@ include model/model.mk
 -include tools/check.mk
 -include flow/release/release.mk
 -include flow/masks.mk
+-include flow/release121.mk
 -include proofs/proofs.mk
 
 .DEFAULT_GOAL := synth-tile

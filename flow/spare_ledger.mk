@@ -1,12 +1,14 @@
-# Spare ledger: each level's spares, free or used, from its base layout and its revisions
+# Spare ledger: each level's spares, free or used, from its base layouts and their revisions
 #
-# A revision is NAME=DEF, listed in order. The release build points these at its own
-# folders. The committed doc/spare_ledger.rst must equal what the layouts give now.
+# A level's layouts are listed in order after its first base. An entry NAME=DEF is a
+# metal-only revision of the base before it, and base:NAME=DEF is a later base, laid out
+# again from the RTL. The release build points these at its own folders. The committed
+# doc/spare_ledger.rst must equal what the layouts give now.
 
 SPARE_LEDGER_BASE_RELEASE ?= 1.2
 SPARE_LEDGER_BASE_TOP ?= build/base12/wallaroo.def
 SPARE_LEDGER_BASE_TILE ?= build/base12/tile.def
-SPARE_LEDGER_TOP ?= 1.2.1=build/wallaroo/final.def
+SPARE_LEDGER_TOP ?= 1.2.1=build/rel121/final.def base:1.3=build/wallaroo/final.def
 SPARE_LEDGER_TILE ?=
 # LEVEL:REVISION:SPARE for a used spare that a revision frees on purpose
 SPARE_LEDGER_RELEASED ?=
@@ -16,11 +18,11 @@ SPARE_LEDGER_OUT := build/spares/spare_ledger.rst
 
 SPARE_LEDGER_LEFS := $(foreach vt,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-ledger_revisions = $(foreach revision,$(2),--revision $(1) $(subst =, ,$(revision)))
+ledger_layouts = $(foreach item,$(2),$(if $(filter base:%,$(item)),--base $(1) $(subst =, ,$(item:base:%=%)),--revision $(1) $(subst =, ,$(item))))
 ledger_released = $(foreach item,$(1),--release $(subst :, ,$(item)))
 SPARE_LEDGER = python3 scripts/spare_ledger.py $(SPARE_LEDGER_LEFS) --base-release $(SPARE_LEDGER_BASE_RELEASE) \
-  --level tile $(SPARE_LEDGER_BASE_TILE) $(call ledger_revisions,tile,$(SPARE_LEDGER_TILE)) \
-  --level wallaroo $(SPARE_LEDGER_BASE_TOP) $(call ledger_revisions,wallaroo,$(SPARE_LEDGER_TOP)) \
+  --level tile $(SPARE_LEDGER_BASE_TILE) $(call ledger_layouts,tile,$(SPARE_LEDGER_TILE)) \
+  --level wallaroo $(SPARE_LEDGER_BASE_TOP) $(call ledger_layouts,wallaroo,$(SPARE_LEDGER_TOP)) \
   $(call ledger_released,$(SPARE_LEDGER_RELEASED))
 
 .PHONY: spare-ledger spare-ledger-doc spare-ledger-fault
@@ -43,7 +45,8 @@ spare-ledger-doc:
 # and the ledger must fail on it for the reason named: a DEF cut short, a spare moved by a
 # site, a spare renamed away, and a spare whose input is moved onto the net at the group
 # flop's SI in one revision and is free in the next. The last must pass once the later
-# revision is named as freeing it.
+# revision is named as freeing it. The wired copy given as a later base must fail too,
+# since a base has every spare free.
 SPARE_LEDGER_FAULTS := build/spares/ledger_faults
 SPARE_LEDGER_FAULT_BASE ?= $(SPARE_LEDGER_BASE_TILE)
 ledger_fault_run = python3 scripts/spare_ledger.py $(SPARE_LEDGER_LEFS) --level tile $(SPARE_LEDGER_FAULT_BASE) \
@@ -80,6 +83,7 @@ spare-ledger-fault:
 	$(call expect_ledger_fault,moved,--revision tile 9.1 $(LEDGER_MOVED),spare spare_g03_c05 was)
 	$(call expect_ledger_fault,missing,--revision tile 9.1 $(LEDGER_MISSING),spare spare_g03_c08 of the base is missing)
 	$(call expect_ledger_fault,free_again,--revision tile 9.1 $(LEDGER_WIRED) --revision tile 9.2 $(SPARE_LEDGER_FAULT_BASE),spare spare_g03_c10$(comma) used since 9.1$(comma) is free again)
+	$(call expect_ledger_fault,used_in_base,--base tile 9.3 $(LEDGER_WIRED),$(LEDGER_WIRED): spare_g03_c10/A is on)
 	@$(call ledger_fault_run,freed,--revision tile 9.1 $(LEDGER_WIRED) --revision tile 9.2 $(SPARE_LEDGER_FAULT_BASE) \
 	  --release tile 9.2 spare_g03_c10) && grep -q 'freed in 9.2' $(SPARE_LEDGER_FAULTS)/freed.rst \
 	  && echo "spare ledger: spare_g03_c10 freed on purpose in 9.2 passes" \

@@ -2,10 +2,12 @@
 """Writes the spare ledger: each level's spare cells, free or used, through its revisions.
 
 A level is read from its base layout and then from each revision's final layout, in order.
-A spare is used in a revision once an input that the base had on the group's tie net has
-left it, or an output drives a pin that it did not drive in the base. The ledger stops on a
-layout it cannot read, a spare that is missing or moved or changed cell, and a spare that
-is free again after it was used, unless that release is named with --release.
+A later base, laid out again from the RTL, starts a new column with every spare free, and
+the revisions after it are read against it. A spare is used in a revision once an input
+that the base had on the group's tie net has left it, or an output drives a pin that it did
+not drive in the base. The ledger stops on a layout it cannot read, a base with a spare in
+use, a spare that is missing or moved or changed cell within a base's revisions, and a spare
+that is free again after it was used, unless that release is named with --release.
 """
 
 import argparse
@@ -248,52 +250,94 @@ def revision_use(layout, name, base, directions):
     return sources, loads
 
 
-def build_level(level, base_path, revisions, directions, released):
+def start_base(level, release, layout, directions, ledger, previous):
+    """Takes a base layout of a level, whose spares must all be free, and opens its column."""
     problems = []
-    base = Layout(base_path)
-    spares = base.spares()
+    spares = layout.spares()
     if not spares:
-        raise LedgerError(f"base {base_path} of {level} has no spare cells")
-    states = {name: base_state(base, name, directions) for name in spares}
-    ledger = {name: {"cell": base.cells[name][0], "place": base.cells[name][2], "orient": base.cells[name][3],
-                     "status": base.cells[name][1], "use": None, "since": None, "by": {}} for name in spares}
-    history = []
-    others_base = {name: value for name, value in base.cells.items() if not SPARE.match(name)}
-    for revision, path in revisions:
+        raise LedgerError(f"base {layout.path} of {level} has no spare cells")
+    states = {name: base_state(layout, name, directions) for name in spares}
+    if previous is not None:
+        earlier, earlier_release = previous
+        if layout.design != earlier.design:
+            problems.append(f"{level} {release}: {layout.path} holds design {layout.design}, base {earlier_release}"
+                            f" {earlier.design}")
+        missing = sorted(name for name in ledger if name not in states)
+        if missing:
+            problems.append(f"{level} {release}: {len(missing)} spares of base {earlier_release} are missing from the"
+                            f" new base {layout.path}: {', '.join(missing[:4])}")
+        extra = sorted(name for name in states if name not in ledger)
+        if extra:
+            problems.append(f"{level} {release}: {len(extra)} spares that base {earlier_release} lacks,"
+                            f" {', '.join(extra[:4])}")
+    for name in spares:
+        master, status, place, orient = layout.cells[name]
+        entry = ledger.setdefault(name, {"by": {}, "earlier": []})
+        if "cell" in entry:
+            if entry["cell"] != master:
+                problems.append(f"{level} {release}: spare {name} was {entry['cell']} in base {entry['base']}"
+                                f" and is {master} in {layout.path}")
+            elif (entry["place"], entry["orient"]) != (place, orient):
+                entry["earlier"].append((entry["base"], entry["place"], entry["orient"]))
+        entry.update(cell=master, place=place, orient=orient, status=status, base=release,
+                     use=None, since=None, dbu=layout.dbu)
+        entry.pop("released", None)
+        entry["by"][release] = None
+    return states, problems
+
+
+def build_level(level, stages, directions, released):
+    """Reads a level's layouts in order: each base opens a column, and its revisions follow it."""
+    problems = []
+    columns = []
+    ledger = {}
+    base = states = others_base = None
+    base_release = None
+    for kind, release, path in stages:
         layout = Layout(path)
-        if layout.design != base.design:
-            problems.append(f"{level} {revision}: {path} holds design {layout.design}, the base {base.design}")
-            history.append((revision, layout))
+        if kind == "base":
+            previous = (base, base_release) if base is not None else None
+            states, found = start_base(level, release, layout, directions, ledger, previous)
+            problems += found
+            base, base_release = layout, release
+            others_base = {name: value for name, value in layout.cells.items() if not SPARE.match(name)}
+            columns.append((release, "base", None, layout))
             continue
-        for name in spares:
+        if base is None:
+            raise LedgerError(f"revision {release} of {level} comes before any base")
+        columns.append((release, "revision", base_release, layout))
+        if layout.design != base.design:
+            problems.append(f"{level} {release}: {path} holds design {layout.design}, the base {base.design}")
+            continue
+        for name in states:
             entry = ledger[name]
             cell = layout.cells.get(name)
             if cell is None:
-                problems.append(f"{level} {revision}: spare {name} of the base is missing from {path}")
+                problems.append(f"{level} {release}: spare {name} of the base is missing from {path}")
                 continue
             if (cell[0], cell[2], cell[3]) != (entry["cell"], entry["place"], entry["orient"]):
-                problems.append(f"{level} {revision}: spare {name} was {entry['cell']} at {entry['place']} {entry['orient']}"
+                problems.append(f"{level} {release}: spare {name} was {entry['cell']} at {entry['place']} {entry['orient']}"
                                 f" and is {cell[0]} at {cell[2]} {cell[3]} in {path}")
                 continue
             if cell[1] != entry["status"]:
-                problems.append(f"{level} {revision}: spare {name} is {cell[1]}, the base has it {entry['status']}")
+                problems.append(f"{level} {release}: spare {name} is {cell[1]}, the base has it {entry['status']}")
             use = revision_use(layout, name, states[name], directions)
             if use is None and entry["use"] is not None:
-                if (level, revision, name) in released:
+                if (level, release, name) in released:
                     entry["use"] = None
                     entry["since"] = None
-                    entry["released"] = revision
+                    entry["released"] = release
                 else:
-                    problems.append(f"{level} {revision}: spare {name}, used since {entry['since']}, is free again"
+                    problems.append(f"{level} {release}: spare {name}, used since {entry['since']}, is free again"
                                     f" in {path} (name it with --release if that is meant)")
                 continue
             if use is not None:
                 if entry["use"] is None:
-                    entry["since"] = revision
+                    entry["since"] = release
                 entry["use"] = use
-        extra = sorted(name for name in layout.cells if SPARE.match(name) and name not in ledger)
+        extra = sorted(name for name in layout.cells if SPARE.match(name) and name not in states)
         if extra:
-            problems.append(f"{level} {revision}: {len(extra)} spares that the base lacks, {', '.join(extra[:4])}")
+            problems.append(f"{level} {release}: {len(extra)} spares that the base lacks, {', '.join(extra[:4])}")
 
         # Other cells: a metal-only revision keeps them all, so each difference is listed.
         others = {name: value for name, value in layout.cells.items() if not SPARE.match(name)}
@@ -302,15 +346,14 @@ def build_level(level, base_path, revisions, directions, released):
         changed = sorted(name for name in set(others) & set(others_base)
                          if (others[name][0], others[name][2], others[name][3])
                          != (others_base[name][0], others_base[name][2], others_base[name][3]))
-        for kind, names in (("missing", missing), ("added", added), ("moved or changed", changed)):
+        for what, names in (("missing", missing), ("added", added), ("moved or changed", changed)):
             if names:
                 shown = ", ".join(unescape(name) for name in names[:5])
-                problems.append(f"{level} {revision}: {len(names)} other cells {kind} against the base, so it is not"
+                problems.append(f"{level} {release}: {len(names)} other cells {what} against the base, so it is not"
                                 f" a metal-only revision of it: {shown}{' ...' if len(names) > 5 else ''}")
-        history.append((revision, layout))
-        for name in spares:
-            ledger[name]["by"][revision] = ledger[name]["use"]
-    return base, history, ledger, problems
+        for name in states:
+            ledger[name]["by"][release] = ledger[name]["use"]
+    return columns, ledger, problems
 
 
 def group_key(name):
@@ -318,9 +361,25 @@ def group_key(name):
     return int(number), (99 if cell == "tie" else int(cell[1:]))
 
 
-def place_text(entry, dbu):
-    x, y = entry["place"]
+def place_text(place, dbu):
+    x, y = place
     return f"{x / dbu:.3f}, {y / dbu:.3f}"
+
+
+def wiring_text(entry, columns):
+    """Each base's last use of a spare, where it moved between bases, and a release."""
+    notes = []
+    last = {}
+    for release, kind, base_release, _ in columns:
+        if kind == "revision" and entry["by"].get(release) is not None:
+            last[base_release] = release
+    for release in last.values():
+        notes.append(f"in {release} {use_text(entry['by'][release])}")
+    for release, place, orient in entry["earlier"]:
+        notes.append(f"at {place_text(place, entry['dbu'])} {orient} in {release}")
+    if entry.get("released"):
+        notes.append(f"freed in {entry['released']}")
+    return "; ".join(notes)
 
 
 def use_text(use):
@@ -349,58 +408,64 @@ def literal(text):
     return f"``{text}``" if text else ""
 
 
-def write_rst(levels, base_release):
+def write_rst(levels):
     lines = [
         "Spare ledger",
         "============",
         "",
-        ".. This file is generated by scripts/spare_ledger.py (make spare-ledger). Do not edit it.",
+        ".. This file is generated by scripts/spare_ledger.py (make spare-ledger-doc). Do not edit it.",
         "",
-        "The ledger lists every spare cell of each level, whether it is free or used, and in which",
-        "revision it was taken. It is generated by ``scripts/spare_ledger.py`` with ``make",
-        "spare-ledger`` from each level's base layout and its revisions' final layouts, whose DEFs",
-        "are named below by their checksums. The make target fails when this copy no longer",
+        "The ledger lists every spare cell of each level and tells, for each layout of the level,",
+        "whether the spare is free or used. It is generated by ``scripts/spare_ledger.py`` from",
+        "each base layout and the final layouts of its metal-only revisions, whose DEFs are named",
+        "below by their checksums, and ``make spare-ledger`` fails when this copy no longer",
         "matches them.",
         "A spare counts as used once an input that the base had on its group's tie net has left",
-        "it, or an output drives a pin that the base did not give it. The place is the cell's",
-        "origin in um.",
+        "it, or an output drives a pin that the base did not give it. A new base is laid out",
+        "again from the RTL, so every spare is free in it. The place is the cell's origin in um",
+        "in the newest base, and the wiring column gives where an older base had it.",
         "",
     ]
-    for level, base, history, ledger in levels:
+    for level, columns, ledger in levels:
         lines += [level, "-" * len(level), ""]
-        layouts = [(f"{base_release} (base)", base)] + [(f"{revision}", layout) for revision, layout in history]
+        names = [f"{release} (base)" if kind == "base" else f"{release} (revision of {base_release})"
+                 for release, kind, base_release, _ in columns]
         lines += table(["Layout", "Design", "SHA-256 of the DEF"],
-                       [[name, layout.design, literal(layout.checksum)] for name, layout in layouts])
+                       [[name, layout.design, literal(layout.checksum)]
+                        for name, (_, _, _, layout) in zip(names, columns)])
         lines.append("")
 
-        revisions = [revision for revision, _ in history]
+        releases = [release for release, _, _, _ in columns]
         cells = sorted({entry["cell"] for entry in ledger.values()})
-        header = ["Cell", "Spares"] + [f"Used in {revision}" for revision in revisions] + ["Left"]
         rows = []
         for cell in cells:
-            names = [name for name, entry in ledger.items() if entry["cell"] == cell]
-            row = [cell, len(names)]
-            for revision in revisions:
-                row.append(sum(1 for name in names if ledger[name]["by"].get(revision) is not None
-                               and ledger[name]["since"] == revision))
-            row.append(sum(1 for name in names if ledger[name]["use"] is None))
-            rows.append(row)
-        total = ["All", len(ledger)] + [sum(row[2 + index] for row in rows) for index in range(len(revisions))] \
-            + [sum(row[-1] for row in rows)]
-        lines += table(header, rows + [total])
+            spares = [entry for entry in ledger.values() if entry["cell"] == cell]
+            rows.append([cell, len(spares)] + [sum(1 for entry in spares if release in entry["by"]
+                                                   and entry["by"][release] is None) for release in releases])
+        total = ["All", len(ledger)] + [sum(row[2 + index] for row in rows) for index in range(len(releases))]
+        lines += table(["Cell", "Spares"] + [f"Free in {release}" for release in releases], rows + [total])
         lines.append("")
-        if not revisions:
-            lines += ["No revision of this level has been laid out, so every spare is free.", ""]
+
+        for release, kind, base_release, _ in columns:
+            free = total[2 + releases.index(release)]
+            if kind == "base":
+                lines.append(f"Base {release} has {free} of its {len(ledger)} spares free.")
+            else:
+                lines.append(f"Revision {release} of base {base_release} leaves {free} spares free.")
+        lines.append("")
 
         rows = []
         for name in sorted(ledger, key=group_key):
             entry = ledger[name]
-            states = ["free"] + ["used" if entry["by"][revision] is not None else "free" for revision in revisions]
-            note = use_text(entry["use"]) if entry["use"] is not None else ""
-            if entry.get("released"):
-                note = (note + "; " if note else "") + f"freed in {entry['released']}"
-            rows.append([literal(name), entry["cell"], place_text(entry, base.dbu), entry["orient"]] + states + [note])
-        lines += table(["Spare", "Cell", "Place", "Orient", base_release] + revisions + ["Wiring"], rows)
+            states = []
+            for release in releases:
+                if release not in entry["by"]:
+                    states.append("none")
+                else:
+                    states.append("free" if entry["by"][release] is None else "used")
+            rows.append([literal(name), entry["cell"], place_text(entry["place"], entry["dbu"]), entry["orient"]]
+                        + states + [wiring_text(entry, columns)])
+        lines += table(["Spare", "Cell", "Place", "Orient"] + releases + ["Wiring"], rows)
         lines.append("")
     return "\n".join(lines)
 
@@ -443,17 +508,27 @@ def read_used(path, level, revision):
     raise LedgerError(f"ledger {path}: the table of spares under {level} has no end")
 
 
+class Layouts(argparse.Action):
+    """Keeps --base and --revision in the order given, since a revision follows its base."""
+
+    def __call__(self, parser, namespace, values, option_string=None):
+        kind = "base" if option_string == "--base" else "revision"
+        getattr(namespace, self.dest).append((kind, *values))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--used", nargs=3, metavar=("LEDGER", "LEVEL", "REVISION"),
+    parser.add_argument("--used", nargs=3, metavar=("LEDGER", "LEVEL", "LAYOUT"),
                         help="write the spares that a committed ledger gives as used in a layout, and nothing else")
     parser.add_argument("--level", nargs=2, action="append", default=[], metavar=("LEVEL", "BASE_DEF"),
-                        help="a level and its base layout")
-    parser.add_argument("--revision", nargs=3, action="append", default=[], metavar=("LEVEL", "REVISION", "DEF"),
-                        help="a revision's final layout, in order")
+                        help="a level and its first base layout")
+    parser.add_argument("--base", nargs=3, action=Layouts, dest="layouts", default=[],
+                        metavar=("LEVEL", "RELEASE", "DEF"), help="a later base of a level, laid out again from the RTL")
+    parser.add_argument("--revision", nargs=3, action=Layouts, dest="layouts", default=[],
+                        metavar=("LEVEL", "REVISION", "DEF"), help="a revision's final layout, after its base")
     parser.add_argument("--release", nargs=3, action="append", default=[], metavar=("LEVEL", "REVISION", "SPARE"),
                         help="a used spare that the revision frees on purpose")
-    parser.add_argument("--base-release", default="1.2", help="the release of the base layouts")
+    parser.add_argument("--base-release", default="1.2", help="the release of the first base layouts")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF with the spares' pin directions")
     parser.add_argument("--output", required=True, help="the ledger (reStructuredText), or with --used the list")
     args = parser.parse_args()
@@ -463,7 +538,7 @@ def main():
             ledger, level, revision = args.used
             used = read_used(ledger, level, revision)
             Path(args.output).parent.mkdir(parents=True, exist_ok=True)
-            Path(args.output).write_text(f"# spares of {level} used in revision {revision}, from {ledger}\n"
+            Path(args.output).write_text(f"# spares of {level} used in {revision}, from {ledger}\n"
                                          + "".join(f"{name} {cell}\n" for name, cell in used))
             print(f"spare ledger: {level} {revision}, {len(used)} spares used, {args.output}")
             return 0
@@ -471,17 +546,21 @@ def main():
             raise LedgerError("no --level given")
         directions = read_pin_directions(args.lef)
         known = [level for level, _ in args.level]
-        for level, revision, _ in args.revision:
+        for kind, level, release, _ in args.layouts:
             if level not in known:
-                raise LedgerError(f"revision {revision} names level {level}, which has no --level")
+                raise LedgerError(f"{kind} {release} names level {level}, which has no --level")
         released = {tuple(item) for item in args.release}
         levels = []
         problems = []
         for level, base_path in args.level:
-            revisions = [(revision, path) for name, revision, path in args.revision if name == level]
-            base, history, ledger, found = build_level(level, base_path, revisions, directions, released)
+            stages = [("base", args.base_release, base_path)]
+            stages += [(kind, release, path) for kind, name, release, path in args.layouts if name == level]
+            releases = [release for _, release, _ in stages]
+            if len(set(releases)) != len(releases):
+                raise LedgerError(f"{level} names a layout twice: {' '.join(releases)}")
+            columns, ledger, found = build_level(level, stages, directions, released)
             problems += found
-            levels.append((level, base, history, ledger))
+            levels.append((level, columns, ledger))
         if problems:
             for problem in problems:
                 print(f"spare ledger: {problem}", file=sys.stderr)
@@ -491,11 +570,13 @@ def main():
         return 1
 
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)
-    Path(args.output).write_text(write_rst(levels, args.base_release))
-    for level, base, history, ledger in levels:
-        used = sum(1 for entry in ledger.values() if entry["use"] is not None)
-        stages = " ".join(revision for revision, _ in history) or "none"
-        print(f"spare ledger: {level}, {len(ledger)} spares, {used} used, {len(ledger) - used} left, revisions {stages}")
+    Path(args.output).write_text(write_rst(levels))
+    for level, columns, ledger in levels:
+        counts = []
+        for release, _, _, _ in columns:
+            free = sum(1 for entry in ledger.values() if release in entry["by"] and entry["by"][release] is None)
+            counts.append(f"{release} {free}")
+        print(f"spare ledger: {level}, {len(ledger)} spares, free in {', '.join(counts)}")
     print(f"spare ledger: PASS, {args.output}")
     return 0
 

@@ -19,12 +19,13 @@ SPARE_TOP_LIBS = $(TYPICAL_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_2
 SPARE_TILE_PLACED ?= build/tile/results/asap7/tile/base/3_3_place_gp.def
 SPARE_TILE_FINAL ?= build/tile/final.def
 SPARE_TILE_REVISION ?= 1.2
-# A metal-only revision keeps its base's placement, so for 1.2.1 the placed database is the
-# 1.2 base build's.
-SPARE_TOP_PLACED_DB ?= build/base12/wallaroo_placed.odb
+# The top is the 1.3 base, placed in this build. A later metal-only revision keeps its base's
+# placement, so it names the base build's placed database here and its own column of the
+# ledger as SPARE_TOP_REVISION, whose used spares the report then expects wired.
+SPARE_TOP_PLACED_DB ?= build/wallaroo_pnr/results/asap7/wallaroo/base/3_3_place_gp.odb
 SPARE_TOP_PLACED_DEF ?= $(SPARES_OUT)/wallaroo/placed.def
 SPARE_TOP_FINAL ?= build/wallaroo/final.def
-SPARE_TOP_REVISION ?= 1.2.1
+SPARE_TOP_REVISION ?= 1.3
 SPARE_LEDGER_FILE ?= doc/spare_ledger.rst
 SPARE_TILE_USED ?= $(SPARES_OUT)/tile/used_$(SPARE_TILE_REVISION).txt
 SPARE_TOP_USED ?= $(SPARES_OUT)/wallaroo/used_$(SPARE_TOP_REVISION).txt

@@ -1,6 +1,10 @@
 #!/usr/bin/env python3
 """Compares two GDS files layer by layer and tells which masks a revision changes.
 
+A metal-only revision may change M1 to M9 and V1 to V8 alone. A new base (--new-base) may
+change every layer, so there a changed base layer is listed and not a failure. In both, a
+layer in one file only, a file that can't be read and a comparison that stops fail.
+
 Every layer is first compared through the hierarchy: cells are matched by name, and a layer
 counts as the same when every cell that draws on it has the same shapes there and the same
 placements of its children. Only a layer that fails this is flattened, by a deep XOR for
@@ -372,6 +376,7 @@ def main():
     parser.add_argument("--json")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--whole", action="store_true", help="XOR every suspect layer whole, not only where it may differ")
+    parser.add_argument("--new-base", action="store_true", help="the after file is a new base, so any layer may change")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -410,12 +415,16 @@ def main():
         if row["result"].startswith("only in"):
             status |= ONE_FILE_ONLY
             reasons.append(f"{row['name']} {row['gds']} is {row['result']}")
-        elif row["result"] == "changed" and row["class"] == "base":
+        elif row["result"] == "changed" and row["class"] == "base" and not arguments.new_base:
             status |= BASE_CHANGED
             reasons.append(f"base layer {row['name']} {row['gds']} changed")
 
     changed = [row for row in rows if row["result"] == "changed"]
-    if status == PASS:
+    changed_base = sum(1 for row in changed if row["class"] == "base")
+    if status == PASS and arguments.new_base:
+        summary = (f"{len(changed)} of {len(rows)} layers changed, {changed_base} of them base layers,"
+                   f" as a new base may change every layer.")
+    elif status == PASS:
         summary = (f"{len(changed)} of {len(rows)} layers changed, "
                    f"{'all of them metal or via' if changed else 'none'}, and no base layer.")
     else:
@@ -427,6 +436,7 @@ def main():
     if arguments.json:
         with open(arguments.json, "w") as output:
             json.dump({"before": arguments.before, "after": arguments.after,
+                       "mode": "new base" if arguments.new_base else "metal only",
                        "top": [before.top.name, after.top.name], "status": status, "reasons": reasons,
                        "changed": [f"{row['name']} {row['gds']}" for row in changed],
                        "read_seconds": round(read_seconds, 1), "seconds": round(seconds, 1), "layers": rows},

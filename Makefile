@@ -360,7 +360,7 @@ tile-unchanged:
 OWN_FAULTS := $(OWN_CHECKS)/faults
 FAULT_STEPS := fault-flat-timing fault-level-clocks fault-tile-unchanged fault-tile-arrangement fault-routed-tile-columns \
   fault-routed-tile-rows fault-slvt-share fault-ir-split fault-scan-cut fault-scan-swap fault-release-sdc-source \
-  fault-release-sdc-pin fault-release-sdc-gated fault-release-sdc-corner spare-report-fault spare-ledger-fault mask-compare-fault proofs-fault
+  fault-release-sdc-pin fault-release-sdc-gated fault-release-sdc-corner spare-report-fault spare-ledger-fault mask-compare-fault clock-picture-fault proofs-fault
 .PHONY: own-check-faults $(FAULT_STEPS)
 
 own-check-faults: $(FAULT_STEPS)
@@ -481,8 +481,9 @@ fault-release-sdc-corner:
 # Release 1.0.1's layouts are built first, for both levels' frozen checks, and release 1.2's,
 # whose tile the tile built here must equal. The top is laid out from its RTL, the tile's
 # views and the hand-off package are built, and each level is signed off whole, the tile first
-# since the top's run reads the tile's. The spare ledger and the comparison of the masks
-# follow.
+# since the top's run reads the tile's. Release 1.2.1's top is built too, for the spare
+# ledger. The masks are not compared, since every layer of a new base is new (the comparison
+# serves a metal-only revision, and its planted faults still run).
 # The own checks, the reset check from an unknown state, the scan shifts, the proofs and the
 # own checks' planted faults follow. Every step runs even after one fails, and the target
 # fails if any did. A sign-off run counts only with SIGNOFF PASS, since OPEN also exits 0.
@@ -491,9 +492,9 @@ fault-release-sdc-corner:
 SIGNOFF_LOGS := $(OWN_CHECKS)/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := layout-base layout-base12 layout-tile layout-top tile-unchanged scan-shift-routed-tile scan-shift-top \
-  release signoff-run-tile signoff-run-top flat-timing level-clocks tile-arrangement routed-tile slvt-share \
-  spare-report-tile spare-report-top spare-ledger mask-compare ir-split reset-xsim proofs own-check-faults
+SIGNOFF_STEPS := layout-base layout-base12 layout-release121 layout-tile layout-top tile-unchanged scan-shift-routed-tile \
+  scan-shift-top release signoff-run-tile signoff-run-top flat-timing level-clocks clock-groups tile-arrangement \
+  routed-tile slvt-share spare-report-tile spare-report-top spare-ledger ir-split reset-xsim proofs own-check-faults
 .PHONY: signoff signoff-run-tile signoff-run-top scan-shift-routed-tile layout-tile layout-top
 
 layout-tile: final-tile views-tile

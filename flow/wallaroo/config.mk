@@ -114,7 +114,10 @@ export ENABLE_DPO = 1
 # that clocks it no later than SRAM_CLOCK_LEAD (ps) before the flops' mean arrival at SS.
 # hclk gets its own small tree. Aims as in the tile: 60 ps of slew at SS and 25 ps of skew,
 # with clock wires estimated on M5.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 25
+# CTS_TOOL_ARGS adds the tree builder's own options (tools/tools.mk): each clock gate may be
+# copied, so that the gates of the ingress are clocked closer to their registers.
+CTS_TOOL_ARGS ?=
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 25 $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(WALLAROO_FLOW_DIR)/cts_prepare.tcl
 export SRAM_CLOCK_LEAD = 10
 

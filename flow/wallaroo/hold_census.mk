@@ -73,10 +73,15 @@ hold-census:
 hold-census-report:
 	$(call hold_census_report,$(HOLD_CENSUS_OUT)/before.def,$(HOLD_CENSUS_OUT)/after.def,$(HOLD_CENSUS_OUT)/census.txt,$(HOLD_CENSUS_OUT)/buffers.tsv,$(HOLD_CENSUS_LEFS))
 
-# Two bad inputs, after hold-census: the database before the repair taken for both (no
-# inserted buffer), and the tile's LEF left out (pins that the census cannot place).
+# Two bad inputs, after hold-census: a cell that is no buffer planted in the layout after the
+# repair, and the tile's LEF left out (pins that the census cannot place). A repair that adds
+# no buffer is a result, not a fault, since the repair leaves ends that meet its margin alone.
 hold-census-fault:
-	$(call hold_census_fault,fault_no_buffer,$(HOLD_CENSUS_OUT)/before.def,$(HOLD_CENSUS_OUT)/before.def,$(HOLD_CENSUS_LEFS))
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  count = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1)); \
+	  text = re.sub(r"^COMPONENTS \d+ ;\n", f"COMPONENTS {count + 1} ;\n    - planted_cell AND2x2_ASAP7_75t_R + PLACED ( 1000 1080 ) N ;\n", text, count=1, flags=re.M); \
+	  open(sys.argv[2], "w").write(text)' $(HOLD_CENSUS_OUT)/after.def $(HOLD_CENSUS_OUT)/after_planted.def
+	$(call hold_census_fault,fault_not_buffer,$(HOLD_CENSUS_OUT)/before.def,$(HOLD_CENSUS_OUT)/after_planted.def,$(HOLD_CENSUS_LEFS))
 	$(call hold_census_fault,fault_no_tile_lef,$(HOLD_CENSUS_OUT)/before.def,$(HOLD_CENSUS_OUT)/after.def,$(filter-out %/tile.lef,$(HOLD_CENSUS_LEFS)))
 
 # The repair after routing, run again on the database before it with both corners, as the

@@ -11,7 +11,7 @@ WALLAROO_REPORTS := $(WALLAROO_WORK)/reports/asap7/wallaroo/base
 ROUTER_SETTINGS_TCL ?= tools/router_top.tcl
 WALLAROO_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(WALLAROO_CONFIG) WORK_HOME=$(CURDIR)/$(WALLAROO_WORK) $(PNR_FLOW_VARS) \
-  ROUTER_SETTINGS_TCL=$(abspath $(ROUTER_SETTINGS_TCL))
+  ROUTER_SETTINGS_TCL=$(abspath $(ROUTER_SETTINGS_TCL)) CTS_TOOL_ARGS='$(PNR_CTS_OPTIONS)'
 
 # The folder of the tile's views is set in the top's configuration.
 $(eval $(shell grep '^TILE_VIEWS_DIR' $(WALLAROO_CONFIG)))
@@ -107,8 +107,12 @@ $(WALLAROO_RESULTS)/4_cts.odb: $(STAMPS)/top_cts | $(WALLAROO_RESULTS)/3_place.o
 WALLAROO_ROUTE_INPUTS := $(STAMPS)/top_cts flow/wallaroo/grt_report.tcl flow/wallaroo/hold_repair.tcl flow/wallaroo/signoff_cuts.tcl
 
 # Hold is then repaired once more on extracted parasitics (hold_repair.tcl), with setup
-# at SS kept, and the repaired database takes the routed one's place.
-ROUTED_HOLD_MARGIN ?= 4
+# at SS kept, and the repaired database takes the routed one's place. Only ends below the
+# margin get buffers. With both corners loaded, the port delays count from one reference pin
+# for both, which at FF lay up to 5 ps later than sign-off's pin in run r29, so a port input
+# repaired to a margin of 7 ps kept only +2.9 ps in sign-off. The margin is the 5 ps aim of
+# release 1.3, those 5 ps and 1 ps more.
+ROUTED_HOLD_MARGIN ?= 11
 ROUTED_SETUP_MARGIN ?= 10
 
 $(STAMPS)/top_route: $(WALLAROO_ROUTE_INPUTS) FORCE

@@ -1,10 +1,11 @@
 # Delay buffers in front of the tiles' clock pins
 #
 # The tree reaches each tile's clock pin by the insertion delay of the tile's Liberty view, but
-# at sign-off the port registers of the near and west tiles were still 13 to 28 ps (SS) early
-# against the spine registers that talk to them (run r29). Each pair of tiles that shares a
-# leaf gets one buffer of TILE_CLOCK_BUFFERS between the leaf and its two clock pins, placed
-# at the leaf buffer and kept from later repair.
+# at sign-off the port registers of the west tiles were still 16 to 25 ps (SS) early against
+# the middle of the spine registers that talk to them (run r29). Each pair of tiles in
+# TILE_CLOCK_BUFFERS gets one buffer between its leaf and its two clock pins, placed between
+# the pins, so that the leaf still drives the long wire and the buffer only the short ones,
+# and kept from later repair. At the leaf buffer, a BUFx4 on the long wire added 70 ps.
 
 set block [ord::get_db_block]
 foreach {tiles cell} $::env(TILE_CLOCK_BUFFERS) {
@@ -25,7 +26,13 @@ foreach {tiles cell} $::env(TILE_CLOCK_BUFFERS) {
   if {$leaf eq ""} {
     error "tile clocks: the clock net of $tiles has no driver"
   }
-  lassign [$leaf getLocation] x y
+  set x 0
+  set y 0
+  foreach tile [split $tiles +] {
+    set box [[[$block findInst $tile] findITerm clk] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+  }
   set dbu [$block getDbUnitsPerMicron]
   set name [string map {u_tile_ {} + _} $tiles]
   set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clkdelay_$name -net_name clknet_delay_$name \

@@ -491,6 +491,9 @@ fault-release-sdc-corner:
 # step's time. SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_LOGS := $(OWN_CHECKS)/signoff
 SIGNOFF_JOBS ?= 8
+# The flat sessions of a step run side by side, each at one corner and mode, in about 4 GB each.
+SIGNOFF_PARALLEL_STEPS := flat-timing level-clocks clock-groups
+SIGNOFF_SESSIONS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := layout-base layout-base12 layout-release121 layout-tile layout-top tile-unchanged scan-shift-routed-tile \
   scan-shift-top release signoff-run-tile signoff-run-top flat-timing level-clocks clock-groups tile-arrangement \
@@ -524,7 +527,8 @@ signoff:
 	@for step in $(SIGNOFF_STEPS); do \
 	  echo "==== $$step"; \
 	  start=$$(date +%s); \
-	  { $(MAKE) --no-print-directory -k $$step; echo $$? > $(SIGNOFF_LOGS)/$$step.status; } 2>&1 | tee $(SIGNOFF_LOGS)/$$step.log; \
+	  jobs=1; case " $(SIGNOFF_PARALLEL_STEPS) " in *" $$step "*) jobs=$(SIGNOFF_SESSIONS);; esac; \
+	  { $(MAKE) --no-print-directory -k -j $$jobs $$step; echo $$? > $(SIGNOFF_LOGS)/$$step.status; } 2>&1 | tee $(SIGNOFF_LOGS)/$$step.log; \
 	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.status)" = 0 ]; then result=pass; else result=FAIL; fi; \
 	  printf '%-24s %-6s %d\n' $$step $$result $$(($$(date +%s) - start)) >> $(SIGNOFF_LOGS)/steps.txt; \
 	done

@@ -121,8 +121,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_s
 export PRE_CTS_TCL = $(WALLAROO_FLOW_DIR)/cts_prepare.tcl
 export SRAM_CLOCK_LEAD = 10
 
-# One delay buffer for each pair of west tiles, whose port registers were early at sign-off
-# (tile_clocks.tcl). The east pairs met within 19 ps without one.
+# A slower leaf buffer for each pair of west tiles, whose port registers were early at
+# sign-off (tile_clocks.tcl). The east pairs met within 19 ps as built.
 export TILE_CLOCK_BUFFERS = u_tile_w3+u_tile_w2 BUFx4_ASAP7_75t_R u_tile_w1+u_tile_w0 BUFx4_ASAP7_75t_R
 
 # The port budgets count from the tree's mean arrival, so the constraints are read again once

@@ -123,7 +123,7 @@ export SRAM_CLOCK_LEAD = 10
 
 # A slower leaf buffer for each pair of west tiles, whose port registers were early at
 # sign-off (tile_clocks.tcl). The east pairs met within 19 ps as built.
-export TILE_CLOCK_BUFFERS = u_tile_w3+u_tile_w2 BUFx4_ASAP7_75t_R u_tile_w1+u_tile_w0 BUFx4_ASAP7_75t_R
+export TILE_CLOCK_BUFFERS = u_tile_w3+u_tile_w2 BUFx6f_ASAP7_75t_R u_tile_w1+u_tile_w0 BUFx6f_ASAP7_75t_R
 
 # The port budgets count from the tree's mean arrival, so the constraints are read again once
 # the tree stands, and timing is repaired in the same session against them.

@@ -49,3 +49,7 @@ ROUTED_HOLD_REPAIR_OPTIONS := -hold_missed_only
 # Clock tree options that are the place-and-route tool's own: a clock gate may be copied, so
 # that each copy sits closer to its registers with fewer tree levels behind it.
 PNR_CTS_OPTIONS := -clone_clock_gates
+
+# Options of the setup repair on the routed wires in the same session: no cell that was placed
+# and routed before may move, since only the nets of new and resized cells are routed again.
+ROUTED_SETUP_REPAIR_OPTIONS := -skip_cell_moves

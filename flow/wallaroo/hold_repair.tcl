@@ -55,6 +55,15 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# Setup first, on the routed wires: the long scan_en nets to the tiles' pins came out of
+# placement as chains of small inverters and kept only +15.8 ps at SS in sign-off (run r29),
+# which the estimate from placement did not see. Cells are sized and buffers added, none
+# removed or moved (ROUTED_SETUP_REPAIR_OPTIONS, tools/tools.mk), so every net that changes
+# is one of a new or resized cell's.
+repair_timing -setup -setup_margin $::env(ROUTED_SETUP_TARGET) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  {*}$::env(ROUTED_SETUP_REPAIR_OPTIONS)
+slack_summary setup
+
 # ROUTED_HOLD_REPAIR_OPTIONS holds the tool's own options (tools/tools.mk): the repair buffers
 # only ends below the margin, and keeps nothing in hand at those that meet it.
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \

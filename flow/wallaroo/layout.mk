@@ -114,9 +114,11 @@ WALLAROO_ROUTE_INPUTS := $(STAMPS)/top_cts flow/wallaroo/grt_report.tcl flow/wal
 # release 1.3, those 5 ps and 1 ps more.
 ROUTED_HOLD_MARGIN ?= 11
 ROUTED_SETUP_MARGIN ?= 10
+# Setup at SS that the same session first repairs to, on the routed wires
+ROUTED_SETUP_TARGET ?= 30
 
 $(STAMPS)/top_route: $(WALLAROO_ROUTE_INPUTS) FORCE
-	$(call stamp,$(WALLAROO_ROUTE_INPUTS),$(WALLAROO_FLOW) $(PNR_VERSION) $(ROUTED_HOLD_MARGIN) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_REPAIR_OPTIONS))
+	$(call stamp,$(WALLAROO_ROUTE_INPUTS),$(WALLAROO_FLOW) $(PNR_VERSION) $(ROUTED_HOLD_MARGIN) $(ROUTED_SETUP_MARGIN) $(ROUTED_SETUP_TARGET) $(ROUTED_HOLD_REPAIR_OPTIONS) $(ROUTED_SETUP_REPAIR_OPTIONS))
 
 $(WALLAROO_RESULTS)/5_1_grt.odb: $(STAMPS)/top_route | $(WALLAROO_RESULTS)/4_cts.odb
 	$(WALLAROO_FLOW) do-5_1_grt
@@ -126,7 +128,7 @@ $(WALLAROO_RESULTS)/5_route.odb: $(WALLAROO_RESULTS)/5_1_grt.odb
 	$(WALLAROO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mv $(WALLAROO_RESULTS)/5_route.odb $(WALLAROO_RESULTS)/5_4_route_before_hold.odb
 	HOLD_INPUT=$(abspath $(WALLAROO_RESULTS)/5_4_route_before_hold.odb) HOLD_OUTPUT=$(abspath $@) \
-	  WALLAROO_SDC=$(abspath constraints/wallaroo_func.sdc) ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) ROUTED_HOLD_REPAIR_OPTIONS='$(ROUTED_HOLD_REPAIR_OPTIONS)' \
+	  WALLAROO_SDC=$(abspath constraints/wallaroo_func.sdc) ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) ROUTED_SETUP_TARGET=$(ROUTED_SETUP_TARGET) ROUTED_HOLD_REPAIR_OPTIONS='$(ROUTED_HOLD_REPAIR_OPTIONS)' ROUTED_SETUP_REPAIR_OPTIONS='$(ROUTED_SETUP_REPAIR_OPTIONS)' \
 	  $(WALLAROO_FLOW) run RUN_SCRIPT=$(abspath flow/wallaroo/hold_repair.tcl) RUN_LOG_NAME_STEM=5_4_hold_repair > /dev/null \
 	  || { tail -30 $(WALLAROO_WORK)/logs/asap7/wallaroo/base/5_4_hold_repair.log; exit 1; }
 	cat $(WALLAROO_RESULTS)/5_route.rpt

@@ -360,7 +360,7 @@ tile-unchanged:
 OWN_FAULTS := $(OWN_CHECKS)/faults
 FAULT_STEPS := fault-flat-timing fault-level-clocks fault-tile-unchanged fault-tile-arrangement fault-routed-tile-columns \
   fault-routed-tile-rows fault-slvt-share fault-ir-split fault-scan-cut fault-scan-swap fault-release-sdc-source \
-  fault-release-sdc-pin fault-release-sdc-gated fault-release-sdc-corner spare-report-fault spare-ledger-fault mask-compare-fault clock-picture-fault proofs-fault
+  fault-release-sdc-pin fault-release-sdc-gated fault-release-sdc-corner spare-report-fault spare-ledger-fault mask-compare-fault clock-picture-fault fault-clock-groups proofs-fault
 .PHONY: own-check-faults $(FAULT_STEPS)
 
 own-check-faults: $(FAULT_STEPS)

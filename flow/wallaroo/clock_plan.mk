@@ -49,3 +49,17 @@ $(CLOCK_GROUP_STEPS): clock-groups-%:
 	  GROUP_INGRESS_AIM=$(GROUP_INGRESS_AIM) GROUP_GATE_AIM=$(GROUP_GATE_AIM) \
 	  $(STA) flow/wallaroo/clock_groups.tcl > $(GROUP_OUT)/$*.log 2>&1; status=$$?; \
 	  grep '^clock groups' $(GROUP_OUT)/$*.log || tail -5 $(GROUP_OUT)/$*.log; [ $$status -eq 0 ]
+
+# Planted fault: a netlist whose ingress registers are renamed. The report must stop, not give
+# a mean over no registers.
+.PHONY: fault-clock-groups
+
+fault-clock-groups:
+	mkdir -p $(OWN_FAULTS)/group_run/layout
+	sed 's/u_ingress\./u_renamed./g' $(TOP_RUN)/layout/final.v > $(OWN_FAULTS)/group_run/layout/final.v
+	! cmp -s $(TOP_RUN)/layout/final.v $(OWN_FAULTS)/group_run/layout/final.v
+	ln -sfn $(abspath $(TOP_RUN))/parasitics $(OWN_FAULTS)/group_run/parasitics
+	@$(MAKE) --no-print-directory clock-groups-FF GROUP_RUN=$(OWN_FAULTS)/group_run GROUP_OUT=$(OWN_FAULTS)/clock_groups \
+	  > $(OWN_FAULTS)/$@.log 2>&1; status=$$?; grep '^clock groups' $(OWN_FAULTS)/$@.log; \
+	  if [ $$status -ne 0 ] && grep -q '^clock groups: FAIL, could not run: no ingress register on clk' $(OWN_FAULTS)/$@.log; then \
+	    echo "$@: fault found"; else echo "$@: fault missed (exit $$status)"; exit 1; fi

@@ -4,7 +4,7 @@ r29: the clock plan of the 1.3 base, and the layouts that decided it
 Release 1.3 lays the top out again from the RTL (IDENT 0x04) on release 1.2's floorplan,
 pins, grid and spare grid, with the tile unchanged. This record gives the clock plan, how it
 was judged before routing, and every layout that decided something, failed ones too. All
-layouts were built at 9fd36d2 to 0f46959 (the flow's files as each row says), from the same
+layouts were built at 9fd36d2 to 28b62b8 (the flow's files as each row says), from the same
 synthesized netlist and the same placement, so only the clock tree step and what follows
 differ between them.
 
@@ -47,7 +47,11 @@ The 1.2 tree clocked the ingress 21 to 23 ps late because its feeding buffer sat
 wire from the trunk (run r25). The new placement and tree put the ingress within 1 ps of
 the mean at every corner at sign-off in row 1, and the feeder's gated stages within 15.7 ps
 of each other at FF, so no fix of their own was needed. Copying the clock gates (row 2 on)
-moves the ingress later at SS in the estimate (row 6: +11.7 ps at SS, +1.6 ps at FF).
+moves the ingress later: in row 8 it is +21.7 ps at SS, +13.7 ps at TT and +9.4 ps at FF
+against the mean at sign-off (the estimate before routing read +11.8 ps at SS and +1.7 ps
+at FF), which misses the release's aim of 5 ps. The feeder's gated stages spread 31.8 ps at
+SS and 17.5 ps at FF, within the aim of 25 ps at FF. No fix of the ingress branch alone was
+tried, since a buffer stage moves it by about 40 ps at SS.
 
 Tries
 -----
@@ -72,8 +76,10 @@ Row  Change                                           Skew SS / TT / FF (ps)   O
      pins, repair to 11 ps                            (estimate)                                   (estimate)
 6    row 2, the west leaves resized to BUFx4 between  +45.0 / not run / +24.1  +21.4, +8.5         not run              127
      the pins, repair to 11 ps                        (sign-off)
-7    row 2, the west leaves resized to BUFx6f         +20.2 / - / -20.4        see run r31         see run r31          see r31
-                                                      (estimate)
+7    row 2, the west leaves resized to BUFx6f         +20.2 / - / -20.4        +15.8, +8.2         +37.0, +10.9         23
+                                                      (estimate)                                   (estimate)
+8    row 7, setup repaired to 30 ps at SS on the      -20.8 / -16.3 / -16.4    +36.2, +8.2         +36.5, +9.0          23, and
+     routed wires before hold (the 1.3 base)          (sign-off)                                                        11 resized
 ===  ===============================================  =======================  ==================  ===================  ======
 
 Row 1 shows that the new placement needs no fix for the ingress, but its key gates' enable
@@ -88,8 +94,18 @@ Rows 3 to 5 add a buffer stage and overshoot by 40 to 60 ps at SS. Placed at the
 drives 18.6 fF with an 81 ps slew and still takes 58 ps at SS, and the tile's own first stage
 slows on that slew. Row 6 resizes the leaf instead, which takes the west tiles 45 ps later
 at SS than row 2, still too much. Row 7 takes BUFx6f, which the estimate puts within 20.2 ps
-at SS and 20.4 ps at FF (BUFx8 was estimated at 24.3 and 22.0 ps). Row 7 is the 1.3 base;
-its sign-off figures are those of the release run.
+at SS and 20.4 ps at FF (BUFx8 was estimated at 24.3 and 22.0 ps).
+
+Row 7's own setup at SS fell to +15.8 ps on ``scan_en`` into ``u_tile_w2``: the net leaves
+placement as a chain of eleven small inverters across 300 um, and the tile's own setup at
+its ``scan_en`` pin is 304 ps. The placement's estimate did not see it (+36 ps at the clock
+tree step). Row 8 repairs setup at SS to 30 ps on the routed wires, in the same session as
+the hold repair and before it, sizing cells and adding buffers but moving and removing
+none: 11 cells were resized and the top's own setup came to +36.2 ps. Row 8 is the 1.3
+base. Its figures come from ``signoff run signoff/wallaroo.toml --only timing`` and the own
+checks on it (level-clocks and flat-timing in func mode, clock groups), and they equal run
+r30's on the same layout (DEF 95e3f4ad...), which ``make final-top`` built alike in two
+folders.
 
 The repair after routing aims at 11 ps at FF from row 5 on. Repaired to 7 ps (row 4), a port
 input kept only +2.9 ps in sign-off: the repair's session loads both corners, so the port
@@ -100,8 +116,7 @@ buffers; rows 1 to 6 added 0 to 352.
 What was not checked
 --------------------
 
-* Row 7 was not timed by sign-off before the release run; its figures are the release
-  run's.
+* Row 7's skew and flat timing were not timed by sign-off, only estimated.
 * Row 5 was not timed by sign-off; its estimate already failed.
 * The estimate's SPEF lacks the wire of 766 nets, which the flat sessions then time with
   pin loads only.

@@ -49,17 +49,17 @@ wallaroo,bench_turnaround_w0_cycles,73
 wallaroo,bench_turnaround_w1_cycles,73
 wallaroo,bench_turnaround_w2_cycles,75
 wallaroo,bench_turnaround_w3_cycles,75
-wallaroo,cell_area_um2,7341.6
-wallaroo,core_area_um2,76333
+wallaroo,cell_area_um2,7338.62
+wallaroo,core_area_um2,76332.8
 wallaroo,die_area_um2,77976
 wallaroo,excepted_endpoints,1252
 wallaroo,exceptions,13
-wallaroo,hold_slack_ns,0.008466
+wallaroo,hold_slack_ns,0.008181
 wallaroo,max_delays_ns,1
 wallaroo,outline_aspect,6
 wallaroo,period_ns,1
-wallaroo,power_mw,96.998
-wallaroo,setup_slack_ns,0.021447
+wallaroo,power_mw,96.9949
+wallaroo,setup_slack_ns,0.036226
 wallaroo,synth_cells,33710
 wallaroo,timed_endpoints,67429
-wallaroo,wire_length_um,745520
+wallaroo,wire_length_um,749115

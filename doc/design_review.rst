@@ -219,3 +219,50 @@ covering runs and does not report their results.
      - The revision was chosen from routed trials judged by sign-off and the own checks
        (run r24). The estimate stays as it is and the record says where it is off.
      - trials A to C of run r24
+   * - R23
+     - Release 1.2.1 met its own checks by metal on a base whose margins were thin: the
+       top's own hold +1.9 ps at FF, 36.2 ps of skew between the levels at FF, and a flat
+       setup at SS that rested on 45 bypassed hold buffers.
+     - medium
+     - Release 1.3 is a new base of the top, laid out again from the RTL with the clock
+       plan of run r29, and signed off without a metal-only revision stage.
+     - runs r29 to r31, ``make signoff SIGNOFF_FLAGS=--release``
+   * - R24
+     - The repair after routing padded ends that already met its margin (run r25).
+     - medium
+     - It buffers only ends below the margin, and aims at 11 ps at FF, since its session
+       takes one reference pin for both corners and that pin lay up to 5 ps later at FF
+       than sign-off's. It first repairs setup at SS to 30 ps on the routed wires, without
+       moving or removing a cell.
+     - hold repair after routing in ``make final-top``, ``make hold-census`` with its
+       planted faults (run r31)
+   * - R25
+     - The ingress registers were clocked 21 to 23 ps after the mean of the clk
+       registers, and the feeder's stage gates 33 ps apart at FF (run r25).
+     - low
+     - The new placement and tree clock them near the mean. ``make clock-groups`` reads
+       both at SS, TT and FF in every release run.
+     - ``make clock-groups`` with its planted fault (runs r29 and r31)
+   * - R26
+     - The own checks level-clocks and flat-timing ran at SS and FF only.
+     - low
+     - Both run at TT too, in ``make signoff`` and in ``make clock-plan``.
+     - ``make signoff`` (run r31)
+   * - R27
+     - The enable paths from ``key_valid`` and ``ray_in_valid`` into the ingress's clock
+       gates kept only +13.4 ps at SS in the first 1.3 layout, because each gate's clock
+       pin sat about 170 ps before its 139 registers, behind two buffer levels.
+     - medium
+     - The clock tree copies clock gates (188 copies), so each copy drives its share of
+       the registers from closer and its clock pin is reached later.
+     - run r29, rows 1 and 2
+   * - R28
+     - The flow's own extraction after routing put the clk registers' mean arrival about
+       180 ps earlier at SS than sign-off, so a clock plan judged on it would be wrong,
+       and an added buffer stage in front of a tile pair cost 55 to 60 ps at SS, far more
+       than the 16 to 25 ps the west tiles needed.
+     - medium
+     - The plan is judged on the placement's estimate before routing, which agreed with
+       sign-off on the tiles within about 10 ps, and on sign-off after routing. The west
+       pairs' leaf buffers are resized to BUFx6f instead of gaining a stage.
+     - ``make clock-plan`` and run r29, rows 3 to 7

@@ -142,17 +142,17 @@ top at the bump points above, and the split check adds the two.
 =====  =====  ======  ===================  ====================================  =====
 Rail   Level  Limit   Drop                 Peak                                  Run
 =====  =====  ======  ===================  ====================================  =====
-VDD    tile   0.5%    0.184% (1.29 mV)     clock buffer at (36.8, 50.5) um       r28
-VDD    top    1.5%    0.836% (5.85 mV)     in u_tile_w1 at (141.5, 54.4) um      r28
-VDD    sum    2.0%    1.020%                                                     r28
-VSS    tile   0.5%    0.176% (1.23 mV)     clock buffer at (29.6, 19.4) um       r28
-VSS    top    1.5%    1.149% (8.05 mV)     in u_tile_e3 at (656.0, 54.4) um      r28
-VSS    sum    2.0%    1.325%                                                     r28
+VDD    tile   0.5%    0.184% (1.29 mV)     clock buffer at (36.8, 50.5) um       r30
+VDD    top    1.5%    0.836% (5.85 mV)     in u_tile_w1 at (141.5, 54.4) um      r30
+VDD    sum    2.0%    1.020%                                                     r30
+VSS    tile   0.5%    0.176% (1.23 mV)     clock buffer at (29.6, 19.4) um       r30
+VSS    top    1.5%    1.150% (8.05 mV)     in u_tile_e3 at (656.0, 54.4) um      r30
+VSS    sum    2.0%    1.326%                                                     r30
 =====  =====  ======  ===================  ====================================  =====
 
-The top's peaks lie inside tiles, at mid-height. Power on the workload is 96.55 mW at TT
-in release 1.2.1, of which the tiles take 6.06 mW each, and release 1.2's top reads
-96.54 mW on the same workload (run r27).
+The top's peaks lie inside tiles, at mid-height. Power on the workload is 96.99 mW at TT
+in release 1.3, of which the tiles take 6.06 mW each, and release 1.2.1's top reads
+96.55 mW on the same workload (run r30).
 
 Each SRAM counts as 2.5 mW in the specification. Its models are the kit's abstracts, not
 real macros, so power and IR figures that include them are estimates (see SRAM views).
@@ -160,15 +160,16 @@ real macros, so power and IR figures that include them are estimates (see SRAM v
 Clock arrival at the port registers
 ===================================
 
-Each port budget counts from the mean clock arrival at the block's port registers, not
-from the clock pin. The mean arrival and the spread of the port registers around it, from
-the sign-off clocks check of run r13:
+Each port budget counts from the mean clock arrival at the block's registers, not from
+the clock pin. The mean arrival in release 1.3, from the sign-off run of run r30 (the
+release layout), and the largest spread of the port registers around it that sign-off
+measured (bound 50 ps):
 
 ========  ==========  ==========  ==========  ============================
 Clock     SS (ps)     TT (ps)     FF (ps)     Port registers within (ps)
 ========  ==========  ==========  ==========  ============================
-``clk``   465         341         270         23.5 (SS), 19.3 (TT), 18.4 (FF)
-``hclk``  203         142         108         2.8 (SS), 3.4 (TT), 5.3 (FF)
+``clk``   441         323         254         32.3
+``hclk``  185         129         97
 ========  ==========  ==========  ==========  ============================
 
 These are times after the edge at the clock pin. The core clock's insertion is large
@@ -189,14 +190,16 @@ The windows that follow, in ps after the launching edge at the clock pin:
 ===============  =====  ====  ================================  ================================
 Group            Clock  b     Input settles by (SS, TT, FF)     Output valid from, until (SS)
 ===============  =====  ====  ================================  ================================
-Ray input        clk    45%   915, 791, 720                     465 to 1015 (``ray_in_ready``)
-Result           clk    40%   865, 741, 670 (``result_ready``)  465 to 1065
-Key port         clk    55%   1015, 891, 820                    465 to 915 (``key_ready``)
-AHB-Lite         hclk   50%   1203, 1142, 1108                  203 to 1203
+Ray input        clk    45%   891, 773, 704                     441 to 991 (``ray_in_ready``)
+Result           clk    40%   841, 723, 654 (``result_ready``)  441 to 1041
+Key port         clk    55%   991, 873, 804                     441 to 891 (``key_ready``)
+AHB-Lite         hclk   50%   1185, 1129, 1097                  185 to 1185
 ===============  =====  ====  ================================  ================================
 
-At TT and FF the output windows start at 341 and 270 ps (``clk``) and 142 and 108 ps
-(``hclk``) and keep their lengths. The result input ``result_ready`` has the least hold
+At TT and FF the output windows start at 323 and 254 ps (``clk``) and 129 and 97 ps
+(``hclk``) and keep their lengths. Release 1.2.1's windows started at 435, 314 and 245 ps
+(``clk``) and 220, 153 and 117 ps (``hclk``), so a neighbour timed against 1.2.1 sees the
+``clk`` windows 6 to 9 ps later and the ``hclk`` windows 20 to 35 ps earlier. The result input ``result_ready`` has the least hold
 margin. With the sign-off's driver (BUFx4) it holds by 6.2 ps or more at FF (r13), and
 by 2.0 ps in flat timing, where the mean arrival also counts the tiles' registers. The
 timing views have no driver on the port, and there it misses hold by up to 10.5 ps (SS)
@@ -345,71 +348,65 @@ Skew between the levels
 
 The tile's port budgets (350 ps in, 300 ps out) allow 40 ps of skew between a spine
 register and the tile register at the other end of the wire. The level-clocks check
-measures every such pair in a flat session of both netlists. In release 1.2 the near
-tiles' port registers were clocked up to 58.4 ps before their spine registers. Release
-1.2.1 brings every tile's clock later with spare buffers (section Spare cells, Release
-1.2.1):
+measures every such pair in a flat session of both netlists, at SS, TT and FF. The top's
+tree reaches each tile's clock pin by the insertion delay in the tile's Liberty view,
+which left the west tiles' port registers up to 41.5 ps early at SS in the first 1.3
+layouts (run r29). The leaf buffer that drives each west pair is therefore a BUFx6f in
+place of the tree's BUFx12f, moved between the pair's two clock pins
+(``flow/wallaroo/tile_clocks.tcl``). A buffer stage added in front of a pair cost 55 to
+60 ps at SS there, far more than the pairs needed, and a BUFx4 leaf took them 45 ps late.
 
 =======  ========================  ==========================================================
 Corner   Largest skew (ps)         Pair
 =======  ========================  ==========================================================
-SS       +33.1 (bound 40)          ``u_spine_west.mid_feed_data[14]`` to ``u_tile_w2/u_port.beat_lane[14]``
-FF       -36.2 (bound 40)          ``u_spine_east.center_pull[0]`` to ``u_tile_e0/u_port.ret_data[73]``
+SS       -20.8 (bound 40)          ``u_spine_west.center_ret_data[105]`` to ``u_tile_w1/u_port.ret_data[105]``
+TT       -16.3 (bound 40)          ``u_spine_west.center_ret_data[105]`` to ``u_tile_w1/u_port.ret_data[105]``
+FF       -16.4 (bound 40)          ``u_spine_west.mid_ret_data[42]`` to ``u_tile_w3/u_port.ret_data[42]``
 =======  ========================  ==========================================================
 
 A negative skew is a tile register clocked before its spine register. Flat timing across
-both levels passes in both modes at SS and FF (run r28): setup +10.0 ps at SS on a key input,
-hold +4.4 ps at FF on ``key_data[41]``, and across the tiles' pins setup +54.0 ps and hold
-+34.8 ps or more. The flat sessions' mean clock arrival is 448.8 ps at SS and 249.5 ps at FF,
-against the top's own 434.8 and 245.3 ps.
+both levels passes in both modes at SS, TT and FF: in func mode setup +36.5 ps at SS and
+hold +9.0 ps at FF. The flat sessions' mean clock arrival is 444.7 ps at SS, 324.7 ps at TT
+and 255.9 ps at FF, against the top's own 441.2, 322.6 and 254.1 ps. The figures are those
+of the layout of the release run, timed on run r30's parasitics.
 
 Hold repair after routing
 =========================
 
-Release 1.2's top repairs hold once more on the routed, extracted layout, with a margin of
-4 ps at FF and 10 ps of setup kept at SS. That repair added 2,934 buffers (run r25): 660 on
-port inputs (key 264, ray 393, result_ready 3), 195 on scan hops into SI pins and 2,079 on
-other paths, 1,422 of them on the feeder's hops from stages 9, 3 and 7 into 10, 4 and 8.
-Before it, the layout had 9 hold endpoints below 0 at FF (worst -2.12 ps) and 170 below
-4 ps.
+The top repairs timing once more after detailed routing, on the routed wires extracted
+with sign-off's cut resistances and both corners loaded (``flow/wallaroo/hold_repair.tcl``).
+It first repairs setup at SS to 30 ps, sizing cells and adding buffers but moving and
+removing none, since only the nets of new and resized cells are routed again. The long
+``scan_en`` nets to the tiles come out of placement as chains of small inverters and kept
+only +15.8 ps at SS without this step (run r29). It then repairs hold at FF to 11 ps,
+keeping 10 ps of setup at SS, and buffers only the ends below that margin.
 
-Most of the buffers were not needed for the margin. Of the 1,261 register pins that got
-them, 1,159 already had 4 ps or more at FF, and the repair raised their median slack to
-about +38 ps, because it pads by default the endpoints that meet hold narrowly. Run again on
-the same layout without that padding, it added 115 buffers for the same estimated result.
-The padding costs setup at SS on the port paths: the buffered port inputs' median setup
-slack fell from +232 to +151 ps. The top's worst setup at SS (+9.2 ps) was already as thin
-before the repair.
+The margin is the release's aim of 5 ps at FF, 5 ps for the reference pin and 1 ps more.
+With both corners loaded, the constraints pick one reference pin for the port delays at
+both corners, and at FF that pin lay up to 5 ps later than the one sign-off picks, so a
+port input repaired to 7 ps kept only +2.9 ps in sign-off (run r29).
 
-The port inputs need hold because the port registers of ``u_ingress`` are clocked late, not
-early. At both corners its registers, gated and free alike, sit 21 to 23 ps after the mean
-of the clk registers, and at FF the key registers catch the clock up to 27 ps after the
-reference pin of the port delays:
+Release 1.2's repair also padded the ends that already met its margin and added 2,934
+buffers (run r25). In the 1.3 base the repair resizes 11 cells and adds 23 buffers, and
+the top keeps +36.2 ps of setup at SS and +8.2 ps of hold at FF in its own sign-off.
 
-=====================================  ===============  ===============
-Rising edge, early / late (ps)         SS               FF
-=====================================  ===============  ===============
-Mean of the clk registers              434.8            245.3
-Reference pin of the port delays       402.5 / 467.1    227.8 / 262.8
-Key gate, CLK                          307.0 / 355.3    186.1 / 216.3
-Key gate, GCLK                         350.3 / 407.4    209.0 / 243.3
-Key registers                          420 to 424 /     245 to 249 /
-                                       490 to 496       285 to 290
-=====================================  ===============  ===============
+The clock groups that the census of run r25 looked at, against the mean of the clk
+registers (``make clock-groups`` on run r30's parasitics):
 
-The tree builder balanced the gated branch against the free one inside the ingress within
-3 ps. The whole branch is late because the buffer that feeds it sits 28 ps of wire from
-the trunk. At SS the ingress's ``ray_room`` lies 29.5 ps after the mean, close to the
-sign-off bar of 30 ps on port registers. The reference pin is not the cause: the
-repair's own session asked the port inputs for slightly less hold than sign-off.
+===========================================  ========  ========  ========
+Group                                        SS (ps)   TT (ps)   FF (ps)
+===========================================  ========  ========  ========
+Mean of the 11,816 clk registers             441.2     322.6     254.1
+Ingress registers, mean against it           +21.7     +13.7     +9.4
+Feeder's 11 gated stages, spread of means    31.8      22.6      17.5
+===========================================  ========  ========  ========
 
-The next base should repair hold after routing without padding the endpoints that meet the
-margin, clock ``u_ingress`` within about 5 ps of the mean at both corners, and balance the
-feeder's stage gates (33 ps apart at FF) within the tree's 25 ps aim. Only the first can be
-helped by metal, and only where a path needs setup: release 1.2.1 bypasses 45 of the padded
-buffers on the key and ray inputs, whose setup the tiles' later clocks take in the flat
-sessions (section Spare cells, Release 1.2.1). Moving the ingress's clock earlier needs less
-delay in the tree than spares can take away.
+The ingress is late again, though less than in release 1.2 (21 to 23 ps at both corners),
+and misses the aim of 5 ps. The first 1.3 layout clocked it within 1 ps of the mean at
+every corner, but its key gates' enable paths kept only +13.4 ps of setup at SS. Copying
+the clock gates mended those paths (+36.5 ps) and moved the ingress's registers later at
+SS, since each copy now drives its registers from near them. The feeder's stages meet the
+aim of 25 ps at FF.
 
 Timing exceptions
 =================
@@ -779,11 +776,16 @@ rest as tied and open.
 Release 1.2.1
 -------------
 
+The 1.3 base uses no spare: all 512 of the top's spares and all 256 of each tile's are free
+(``doc/spare_ledger.rst``). What follows is how release 1.2.1 used the spares of the 1.2
+base, for a later metal-only revision to go by.
+
 Release 1.2.1 is the first metal-only revision of the 1.2 top. It uses six spare BUFx4 on the
 tiles' clocks and the tie-low cells of groups 16, 23, 24, 28 and 29, which go on tying their
 own groups too (``doc/spare_ledger.rst``): 501 of the
 top's 512 spares are left, and all 256 of the tile's. Its revision stage
-(``flow/wallaroo/metal_eco.tcl`` with ``flow/wallaroo/revision_1_2_1.tcl``) makes these edits
+(``flow/wallaroo/metal_eco.tcl`` with ``flow/wallaroo/revision_1_2_1.tcl``, in the tree of
+5f1d486) makes these edits
 on the routed 1.2 top and reroutes the 113 nets they touch:
 
 * IDENT bit 0 moves from its tie-low to its tie-high cell (0x03).
@@ -819,21 +821,38 @@ Known weaknesses
 Sign-off state
 --------------
 
-* Both levels sign off in release 1.2.1 and every step of ``make signoff`` passes (run
-  r28), but several margins are thin. The top's own hold at FF is +1.9 ps on the key
-  inputs (``g_entry[0].key_q``), as in release 1.2, against +6.2 ps in release 1.1. The
-  flat hold at FF is +4.4 ps on the same inputs, and the skew between the levels reaches
-  36.2 ps at FF on the near east tiles, against the bound of 40 ps.
-* The flat setup at SS (+10.0 ps) rests on the 45 hold buffers that the revision bypasses.
-  Their choice (``scripts/hold_bypass.py``) counts 20 ps for each at FF and does not add up
-  two bypasses on one path. Five registers got two (``u_ingress.rays_ahead[1][0]``,
-  ``[1][1]``, ``[0][0]``, ``key_room``, ``key_accepted``); ``make port-paths`` on the revised
-  top gives them +10.3 to +24.4 ps of hold at FF in the top's own run.
-* The spares' gain on the tiles' clocks was chosen from routed trials, since the estimate
-  from placement read about half the gain of a spare that drives a long wire to two tiles
-  (run r24). The own checks run at SS and FF, not at TT.
-* The repair after routing of release 1.2 padded endpoints that already met its margin
-  (section Hold repair after routing). The base fix is for the next base.
+* Release 1.3 is a new base of the top, laid out again from the RTL, and signs off with
+  every step of ``make signoff`` passing (run r31). Its margins against the aims that the
+  project set itself beyond the specification, from the layout of the release run:
+
+  ==========================================  ===========  ====================================
+  Aim                                         Met          Figure
+  ==========================================  ===========  ====================================
+  Skew between the levels 30 ps, SS and FF    yes          20.8 ps (SS), 16.3 (TT), 16.4 (FF)
+  Flat setup +20 ps at SS, hold +5 ps at FF   yes          +36.5 ps, +9.0 ps (func)
+  Top's own setup +30 ps SS, hold +5 ps FF    yes          +36.2 ps, +8.2 ps
+  Ingress within 5 ps of the mean             no           +21.7 ps (SS), +13.7 (TT), +9.4 (FF)
+  Feeder's gated stages within 25 ps at FF    yes          17.5 ps (31.8 at SS)
+  Own checks at TT                            yes          level-clocks, flat-timing, groups
+  ==========================================  ===========  ====================================
+
+* The ingress aim was met by the first 1.3 layout and lost with the copies of the clock
+  gates, which its key gates' setup needed (section Hold repair after routing). One tree
+  met both only in part, and no fix of the ingress branch alone was tried: a buffer stage
+  there moves it by about 40 ps at SS, more than the 17 ps it is off.
+* The west pairs' leaf buffers were chosen from one estimate before routing and one routed
+  layout (run r29). A new placement moves the tree, so a later base needs the plan again,
+  with ``make clock-plan`` before routing and the own checks after it.
+* The hold repair's margin of 11 ps carries the 5 ps by which its session's reference pin
+  differed from sign-off's at FF. A session that picks the pin of each corner as sign-off
+  does would need no such allowance.
+* The hold repair at the clock tree step still works on the placement's estimate, to a
+  margin of 20 ps and with the tool's default padding, and adds 4,965 buffers in the 1.3
+  base. The census covers only the repair after routing, so how many of those the layout
+  needs was not measured.
+* The flow's own extraction after routing puts the clock far earlier than sign-off (the
+  mean of the clk registers at 279 ps against 462 ps at SS in run r29), so the flow's own
+  slack reports after routing are not to be compared with sign-off's.
 
 Views and assumptions
 ---------------------

@@ -2,12 +2,13 @@
 Wallaroo-ITU release notes
 ==============================
 
-Release 1.2.1 of Wallaroo-ITU is commit 5f1d486. It is the matrix-motion instance
-transform unit in ASAP7 at 1.0 GHz, a 684 x 114 um block of eight hardened tiles, the top
-logic and seven 256 x 128 SRAMs. Release 1.2.1 is the first metal-only revision of release
-1.2's top: spare buffers bring the tiles' clocks later, and the tile is release 1.2's. Its
-figures come from run r28, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
-that commit with an empty build folder.
+Release 1.3 of Wallaroo-ITU is commit 291c848. It is the matrix-motion instance transform
+unit in ASAP7 at 1.0 GHz, a 684 x 114 um block of eight hardened tiles, the top logic and
+seven 256 x 128 SRAMs. Release 1.3 is a new base of the top, laid out again from the RTL
+with a clock tree and a hold repair that are right at their cause, and the tile is release
+1.2's. Its figures come from run r31, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of that commit with an empty build folder and HOME, and from run r30 on the same
+layout.
 
 Contents
 ========
@@ -61,6 +62,120 @@ top    SIGNOFF PASS                   32 passed, frozen, equiv, levels and recor
 ``signoff/pending`` is empty, and all 23 steps of ``make signoff`` pass, flat timing across
 the levels and the skew between the levels among them. ``runs/r28_release.rst`` gives every
 step.
+
+Release 1.3
+===========
+
+Release 1.2.1 signs off at both levels and passes every step of ``make signoff``, but its
+margins are thin and rest on a metal patch: the top's own hold is +1.9 ps at FF, the skew
+between the levels reaches 36.2 ps at FF, and the flat setup at SS holds only because 45
+padded hold buffers were bypassed. Runs r24 and r25 found the causes in the 1.2 base's
+clock tree and in its hold repair after routing. Release 1.3 is a new base of the top that
+mends them where they arise. The tile is release 1.2's, byte for byte (``make
+tile-unchanged``), and so are the floorplan, pins, power grid and spare grid.
+
+The new base
+------------
+
+The top is laid out again from the RTL at this commit. The RTL changes in one place:
+``rtl/revision.sv`` gives IDENT's revision 0x04, since a new base takes the next number
+(*Wallaroo-ITU specification*, section Revision byte), and IDENT reads 0x49545504. The
+testbench changes only in IDENT's expected value::
+
+   -  // IDENT[7:0] is the revision, 0x03 in release 1.2.1
+   -  localparam logic [31:0] IDENT_VALUE = 32'h4954_5503;
+   +  // IDENT[7:0] is the revision, 0x04 in release 1.3
+   +  localparam logic [31:0] IDENT_VALUE = 32'h4954_5504;
+
+The regs unit bench takes the same value. The build has no metal-only revision stage, and
+the top's frozen check holds its ports, pins, pin order and outline to the routed top of
+release 1.0.1, as the 1.2 base's did.
+
+The clock plan (run r29) was judged before routing, with the flat sessions of the own
+checks on the clock tree's database and the placement's estimate of its wires, and then on
+sign-off's parasitics after routing:
+
+* The tree builder copies clock gates, so that each copy drives its share of the
+  registers from closer and is clocked later. The enable paths from ``key_valid`` and
+  ``ray_in_valid`` into the ingress's gates gained 23 ps of setup at SS.
+* The tree reaches each tile's clock pin by the insertion delay of the tile's Liberty
+  view, which left the west tiles' port registers up to 41.5 ps early at SS. The leaf
+  buffer of each west pair is a BUFx6f in place of a BUFx12f, between the pair's pins. A
+  buffer stage added there cost 55 to 60 ps at SS, far more than the pairs needed.
+* The repair after routing first repairs setup at SS to 30 ps on the routed wires, then
+  hold at FF to 11 ps, and buffers only ends below that margin. It resized 11 cells and
+  added 23 buffers, where release 1.2's added 2,934 (run r25).
+
+The masks are all new, base and metal alike, since the cells are placed again. The layers
+were not compared with release 1.2.1's, since every one of them changes in a new base (the
+comparison of ``make mask-compare`` serves a metal-only revision, and its planted faults
+still run in ``make signoff``).
+
+Spares
+------
+
+The top's 512 spares are all free in 1.3, and the tile's 256 stay free (``doc/spare_ledger.rst``
+gives 1.3 a column of its own beside 1.2 and 1.2.1). The 28 groups of the grid stand where
+1.2 had them. The four extra groups follow the register density of the new placement:
+they take the same four cells of the fine grid as in 1.2, within 1.1 um each way, but in another
+order, so ``spare_g28`` and ``spare_g29``, and ``spare_g30`` and ``spare_g31``, trade
+places.
+
+Against release 1.2.1
+---------------------
+
+Release 1.2.1's figures come from run r28, release 1.3's from run r30 on the layout that the
+release run r31 built again (the same DEF). Both powers come from the present workload run:
+release 1.2.1's top, rebuilt from git, was measured on it again (96.55 mW, as in r28). Own
+slack is the level's sign-off, flat slack the flat sessions in func mode. The hold repair's
+buffers for 1.2.1 are those of its 1.2 base (census r25), of which the revision bypassed 45.
+
+=====================================  ========================  ========================
+Figure (top; the tile is unchanged)    Top 1.2.1                 Top 1.3
+=====================================  ========================  ========================
+Cells placed                           49,157                    45,256 (1)
+Cells synthesized                      33,492 (0x03 RTL)         33,710 (0x04 RTL) (2)
+Repair after routing, buffers:         660, 195, 2,079;          1, 4, 18; 23 in all,
+port input, scan hop, other            2,934 in all              and 11 cells resized
+Cell area, utilization routed          7,635 um2, 78.6%          7,339 um2, 78.2%
+Own setup, SS / TT / FF                +23.9 / +156.4 /          +36.2 / +166.9 /
+                                       +219.6 ps                 +222.3 ps
+Own hold, SS / TT / FF                 +42.8 / +19.9 / +1.9 ps   +19.8 / +16.6 / +8.2 ps
+                                                                 (3)
+Flat setup at SS, hold at FF           +10.0, +4.4 ps            +36.5, +9.0 ps
+Flat at TT, setup and hold             not run                   +164.8, +16.6 ps
+Skew between the levels, SS / TT / FF  33.1 / not run / 36.2 ps  20.8 / 16.3 / 16.4 ps
+Ingress against the clk mean, SS / FF  +21 to +23 ps (r25)       +21.7 / +9.4 ps (4)
+Feeder's gated stages apart, at FF     33 ps (r25)               17.5 ps
+Port registers' spread (sign-off)      29.5 ps                   32.3 ps (4)
+SLVT share                             1.6%                      1.6%
+IR drop, VDD / VSS                     0.84 / 1.15%              0.84 / 1.15%
+Clock power                            2.636 mW                  3.204 mW (5)
+Power, workload run                    96.55 mW                  96.99 mW (5)
+Wire length                            739,957 um                749,115 um (6)
+Spares used                            11 of 512                 0 of 512
+=====================================  ========================  ========================
+
+(1) The repair after routing adds 23 buffers where the 1.2 base's added 2,934. The repair at
+the clock tree step, which still pads to 20 ps on the placement's estimate, adds 4,965 hold
+buffers (5,255 in the first 1.3 layout).
+
+(2) The same count as release 1.2's netlist. The 0x03 netlist of release 1.2.1 came out 218
+cells smaller, and its layout kept release 1.2's cells.
+
+(3) Worse at SS, still far from the bar: the repair no longer pads ends that meet its
+margin, so the hold at SS keeps what the layout gives (``u_collect.first_beat`` into its
+ring). At FF, where the margin counts, hold gained 6.3 ps.
+
+(4) Worse at SS: the copies of the clock gates moved the ingress's registers later (section
+The new base). The port registers' spread, which sign-off bounds at 50 ps, grew with it.
+
+(5) The 188 copies of clock gates switch with the clock, which we take to be most of the
+0.57 mW of clock power added; the 2,911 fewer hold buffers give some of it back. No power
+breakdown by cell was made.
+
+(6) A new placement and tree. The 1.2.1 figure is release 1.2's wiring less the bypassed
+buffers' nets, rerouted by the revision.
 
 Release 1.2.1
 =============

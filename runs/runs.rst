@@ -319,3 +319,25 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 3086 (tile), 7635 (top)
      - :doc:`r28_release`
+   * - r29
+     - top
+     - 9fd36d2 to 28b62b8
+     - clock plan before routing and eight layouts, each timed by sign-off or the estimate
+     - +13.4 to +36.8
+     - 0
+     - +2.9 to +8.5
+     - 0
+     - 0
+     - 7339 to 7342
+     - :doc:`r29_clock_plan`
+   * - r30
+     - tile, top
+     - 28b62b8 layout, record at b7c9018
+     - whole sign-off of both levels, the top with ``--record``; own checks at SS, TT, FF
+     - +55.1 (tile), +36.2 (top)
+     - 0
+     - +11.0 (tile), +8.2 (top)
+     - 0
+     - 0
+     - 3086 (tile), 7339 (top)
+     - :doc:`r30_record`

@@ -240,9 +240,12 @@ covering runs and does not report their results.
      - The ingress registers were clocked 21 to 23 ps after the mean of the clk
        registers, and the feeder's stage gates 33 ps apart at FF (run r25).
      - low
-     - The new placement and tree clock them near the mean. ``make clock-groups`` reads
-       both at SS, TT and FF in every release run.
-     - ``make clock-groups`` with its planted fault (runs r29 and r31)
+     - ``make clock-groups`` reads both against the mean at SS, TT and FF in every release
+       run. The feeder's stages are now 17.5 ps apart at FF. The ingress is still late
+       (+21.7 ps at SS, +9.4 ps at FF): the first 1.3 layout clocked it at the mean, but
+       the copies of the clock gates that its key gates' setup needed (row R27) moved it
+       later. It stays open in the integration notes, section Known weaknesses.
+     - ``make clock-groups`` with its planted fault (runs r29 to r31)
    * - R26
      - The own checks level-clocks and flat-timing ran at SS and FF only.
      - low

@@ -106,10 +106,11 @@ sign-off's parasitics after routing:
   hold at FF to 11 ps, and buffers only ends below that margin. It resized 11 cells and
   added 23 buffers, where release 1.2's added 2,934 (run r25).
 
-The masks are all new, base and metal alike, since the cells are placed again. The layers
-were not compared with release 1.2.1's, since every one of them changes in a new base (the
-comparison of ``make mask-compare`` serves a metal-only revision, and its planted faults
-still run in ``make signoff``).
+A new base takes a full mask set: all 41 layers of the GDS, base and metal alike, since
+the cells are placed and routed again. The layers were not compared with release 1.2.1's,
+so whether some of them came out the same (the M8 and M9 mesh is drawn by the same grid
+script, for one) was not measured. The comparison of ``make mask-compare`` serves a
+metal-only revision, and its planted faults still run in ``make signoff``.
 
 Spares
 ------

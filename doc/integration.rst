@@ -387,8 +387,11 @@ both corners, and at FF that pin lay up to 5 ps later than the one sign-off pick
 port input repaired to 7 ps kept only +2.9 ps in sign-off (run r29).
 
 Release 1.2's repair also padded the ends that already met its margin and added 2,934
-buffers (run r25). In the 1.3 base the repair resizes 11 cells and adds 23 buffers, and
-the top keeps +36.2 ps of setup at SS and +8.2 ps of hold at FF in its own sign-off.
+buffers (run r25). In the 1.3 base the setup step resizes 11 cells and the hold step adds
+23 buffers, all BUFx2: 1 on a port input (``ray_in_data``), 4 on scan hops and 18 on other
+paths (``make hold-census``, run r30). Before it, no hold end lay below 4 ps at FF in
+sign-off's view, and the buffered pins had about +10 ps. The top keeps +36.2 ps of setup
+at SS and +8.2 ps of hold at FF in its own sign-off.
 
 The clock groups that the census of run r25 looked at, against the mean of the clk
 registers (``make clock-groups`` on run r30's parasitics):

@@ -51,17 +51,17 @@ Verdicts
 ========
 
 =====  =============================  ==========================================================
-Level  Sign-off (run r28, --release)  Checks
+Level  Sign-off (run r31, --release)  Checks
 =====  =============================  ==========================================================
 tile   SIGNOFF PASS                   30 passed, frozen and record among them; macros, antenna,
                                       levels and faults had nothing to judge
-top    SIGNOFF PASS                   32 passed, frozen, equiv, levels and record among them;
-                                      antenna and faults had nothing to judge
+top    SIGNOFF PASS                   32 passed, frozen (against release 1.0.1's top), equiv,
+                                      levels, rebuilt and record among them; antenna and
+                                      faults had nothing to judge
 =====  =============================  ==========================================================
 
-``signoff/pending`` is empty, and all 23 steps of ``make signoff`` pass, flat timing across
-the levels and the skew between the levels among them. ``runs/r28_release.rst`` gives every
-step.
+``signoff/pending`` is empty, and every step of ``make signoff`` passes, the own checks
+across the levels at SS, TT and FF among them. ``runs/r31_release.rst`` gives every step.
 
 Release 1.3
 ===========
@@ -121,6 +121,34 @@ gives 1.3 a column of its own beside 1.2 and 1.2.1). The 28 groups of the grid s
 they take the same four cells of the fine grid as in 1.2, within 1.1 um each way, but in another
 order, so ``spare_g28`` and ``spare_g29``, and ``spare_g30`` and ``spare_g31``, trade
 places.
+
+Package
+-------
+
+The tile's views are byte-equal to release 1.2's and 1.2.1's, and so are the top's LEF, as
+the frozen abstract requires, and its shift settings. The top's Liberty views, packaged
+SDCs, scan chain file, netlists, parasitics and GDS follow the new layout. Checksums of the top's
+files from the manifest of r31 (SHA-256, first 16 digits; ``release/MANIFEST.rst``):
+
+===============================  ================  ==========================
+Top                              SHA-256           Against release 1.2.1
+===============================  ================  ==========================
+``wallaroo.lef``                 25c1957bbc9e7221  equal
+``wallaroo_slow.lib``            807c6d75b5f61b2d  new
+``wallaroo_typical.lib``         f1451ce21eb1d69e  new
+``wallaroo_fast.lib``            0ea28ea04b8c3a22  new
+``wallaroo_func_slow.sdc``       c6b0bc395380c42b  new
+``wallaroo_shift.txt``           c408eb4b8c1c8192  equal
+``scan/chains.txt``              693604d052dd3fee  new
+``wallaroo_synth.v``             1fb75e381e727b58  new (0x04 RTL)
+``wallaroo_final.v``             10ed3ed1cf4dc033  new
+``wallaroo_*.spef``              b5ce18467217c14d  new
+``wallaroo.gds``                 bf9c791a1cebe9ec  new
+===============================  ================  ==========================
+
+The scan chain file is new because the chains were stitched again on the new placement,
+so test patterns need 1.3's. The top's DEF of the release run is 95e3f4ad..., the same as
+r30's.
 
 Against release 1.2.1
 ---------------------

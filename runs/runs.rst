@@ -341,3 +341,14 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 3086 (tile), 7339 (top)
      - :doc:`r30_record`
+   * - r31
+     - tile, top
+     - 291c848, clean checkout
+     - release run of ``make signoff`` (both levels SIGNOFF PASS, every step passes)
+     - +55.1 (tile), +36.2 (top)
+     - 0
+     - +11.0 (tile), +8.2 (top)
+     - 0
+     - 0
+     - 3086 (tile), 7339 (top)
+     - :doc:`r31_release`

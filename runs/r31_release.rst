@@ -2,13 +2,44 @@ r31: release run of 1.3
 =======================
 
 ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of 291c848, with an empty build
-folder and an empty HOME, in RUNTIME minutes. It built release 1.0.1's, 1.2's and 1.2.1's
+folder and an empty HOME, in 131 minutes. It built release 1.0.1's, 1.2's and 1.2.1's
 layouts from git, the tile from its sources (equal to release 1.2's), the top from its RTL,
 the package, and ran both sign-offs with the release bars and every own check.
 
-STEPS
+==========================  ======  =======
+Step                        Result  Seconds
+==========================  ======  =======
+layout-base                 pass        262
+layout-base12               pass        352
+layout-release121           pass        176
+layout-tile                 pass        100
+layout-top                  pass        227
+tile-unchanged              pass          0
+scan-shift-routed-tile      pass          7
+scan-shift-top              pass         85
+release                     pass        736
+signoff-run-tile            pass        675
+signoff-run-top             pass      1,916
+flat-timing                 pass        422
+level-clocks                pass        297
+clock-groups                pass         52
+tile-arrangement            pass          1
+routed-tile                 pass          1
+slvt-share                  pass          2
+spare-report-tile           pass        134
+spare-report-top            pass        177
+spare-ledger                pass          7
+ir-split                    pass          1
+reset-xsim                  pass          1
+proofs                      pass        243
+own-check-faults            pass      2,034
+==========================  ======  =======
 
-RESULT
+All 24 steps pass (``signoff: 24 passed, 0 failed``, exit 0). The planted faults of every
+own check were found as planted (``own-check-faults``), among them the new ones of the clock
+groups, the clock picture and the new-base mode of the mask comparison. The flat sessions of
+a step ran side by side, which took flat-timing from 1,406 s (four sessions in r28) to
+422 s for six.
 
 Verdicts
 --------

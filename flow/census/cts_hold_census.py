@@ -116,13 +116,16 @@ def setup_counts(steps, out):
             removed = sum(1 for i in gone if name_group(i) == group)
             changed = sum(1 for i in resized if name_group(i) == group)
             print(f"    {group:16s}{len(added):8d}{buffers:17d}{removed:9d}{changed:9d}", file=out)
-        setup_new = [i for i in new if name_group(i) not in ("hold", "clock tree")]
-        setup_resized = [i for i in resized if name_group(i) not in ("hold", "clock tree")]
+        # Clock gate copies and their enable buffers come with the clock tree, not with the setup repair.
+        tree = ("hold", "clock tree", "clone", "clkgate_enable")
+        setup_new = [i for i in new if name_group(i) not in tree]
+        setup_gone = [i for i in gone if name_group(i) not in tree]
+        setup_resized = [i for i in resized if name_group(i) not in tree]
         print(f"    {'all':16s}{len(new):8d}{sum(1 for i in new if BUFFER_CELL.match(after[i][0])):17d}"
               f"{len(gone):9d}{len(resized):9d}", file=out)
-        print(f"    besides the hold buffers and the clock tree: {len(setup_new)} new cells "
-              f"({sum(1 for i in setup_new if BUFFER_CELL.match(after[i][0]))} buffers), {len(gone)} removed, "
-              f"{len(setup_resized)} resized", file=out)
+        print(f"    setup and electrical repair (all but hold, clock tree, clone and clkgate_enable): {len(setup_new)} new"
+              f" cells ({sum(1 for i in setup_new if BUFFER_CELL.match(after[i][0]))} buffers), {len(setup_gone)} removed,"
+              f" {len(setup_resized)} resized", file=out)
 
 
 def read_power(path, wanted):

@@ -58,7 +58,7 @@ cts-hold-census-wallaroo cts-hold-census-tile: cts-hold-census-%:
 	mkdir -p $(CTS_HOLD_OUT)/stages
 	for stage in $(call cts_hold_stages,$*); do \
 	  CENSUS_DB=$(call cts_hold_results,$*)/$$stage.odb CENSUS_OUT=$(CTS_HOLD_OUT)/stages/$*_$$stage.tsv \
-	    $(RUN_LAYOUT_TCL) flow/census/stage_cells.tcl > $(CTS_HOLD_OUT)/stages/$*_$$stage.log 2>&1 \
+	    $(RUN_LAYOUT_TCL) flow/census/hold_stages.tcl > $(CTS_HOLD_OUT)/stages/$*_$$stage.log 2>&1 \
 	    || $(call cts_hold_fail,$(CTS_HOLD_OUT)/stages/$*_$$stage.log); \
 	done
 	python3 flow/census/cts_hold_census.py buffers --level $* $(call cts_hold_step_options,$*) \

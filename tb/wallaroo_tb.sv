@@ -24,8 +24,11 @@ module wallaroo_tb;
   localparam logic [11:0] ADDR_BYPASS_HITS = 12'h01C;
   localparam logic [11:0] ADDR_SINGULAR = 12'h020;
   localparam logic [11:0] ADDR_STALL_CYCLES = 12'h024;
-  // IDENT[7:0] is the revision, 0x04 in release 1.3
-  localparam logic [31:0] IDENT_VALUE = 32'h4954_5504;
+  // IDENT[7:0] is the revision, which every new base advances, so the run gives the expected value
+  logic [31:0] IDENT_VALUE;
+  initial begin
+    if (!$value$plusargs("ident=%h", IDENT_VALUE)) $fatal(1, "missing plusarg +ident=HEX, IDENT's expected value");
+  end
   localparam logic [31:0] CONTROL_DEFAULT = 32'h0000_0003;
 
   // limits of the specification

@@ -21,7 +21,12 @@ module regs_tb;
   localparam int AGE_LIMIT_AFTER_RESET = 56;
   localparam int HISTORY = 4096;
 
-  localparam logic [31:0] IDENT_VALUE = 32'h4954_5504;
+  // given by the run, because every new base takes the next revision in IDENT[7:0]
+  logic [31:0] IDENT_VALUE;
+
+  initial begin
+    if (!$value$plusargs("ident=%h", IDENT_VALUE)) $fatal(1, "missing plusarg +ident=HEX, IDENT's expected value");
+  end
 
   // register addresses
   localparam logic [11:0] ADDRESS_IDENT = 12'h000;

@@ -6,7 +6,7 @@ SIM_OPTIONS := --threads 4 --build-threads 4 --seed 1 --timescale 1ns/1ps
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 OWN_SIM := build/ownsim
 
-.PHONY: reset-xsim scan-shift-tile fault-scan-cut fault-scan-swap
+.PHONY: reset-xsim scan-shift-tile fault-scan-cut fault-scan-swap unit-regs bench-run
 
 # Reset from X
 #
@@ -128,3 +128,39 @@ fault-scan-swap:
 	  || { echo "fault-scan-swap: could not plant the fault at $$first and $$second"; exit 1; }; \
 	  echo "fault-scan-swap: SI connections of $$first and $$second exchanged"; \
 	  $(call expect_scan_failure,swap,on no chain and not excluded: $$first,walking one out after )
+
+# Benches of the project
+#
+# Both take IDENT's expected value from IDENT_EXPECTED, which the Makefile sets. An empty
+# IDENT_EXPECTED leaves +ident out, so the bench must stop on the missing argument.
+IDENT_ARGUMENT = $(if $(IDENT_EXPECTED),+ident=$(IDENT_EXPECTED))
+
+# Regs unit bench
+UNIT_REGS_DIR ?= $(OWN_SIM)/unit_regs
+
+unit-regs:
+	mkdir -p $(UNIT_REGS_DIR)
+	$(SIM) sim $(SIM_OPTIONS) -F tests/unit/regs.f --top regs_tb $(IDENT_ARGUMENT) > $(UNIT_REGS_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -E '^FAIL|passed, [0-9]+ failed|rror|FATAL' $(UNIT_REGS_DIR)/sim.log | head -20; \
+	  grep -Eq '^[0-9]+ passed, 0 failed$$' $(UNIT_REGS_DIR)/sim.log && [ $$status -eq 0 ] \
+	  || { echo "unit-regs: failed (exit $$status), see $(UNIT_REGS_DIR)/sim.log"; exit 1; }
+
+# One run of the top's testbench
+#
+# The RTL and the bench's files come from design.json, with the kit's models for the clock
+# gate and tie cells. BENCH_ARGS gives the run's plusargs but +ident, as design.json names them.
+BENCH_ARGS ?= +test=ahb +seed=7
+BENCH_RUN_DIR ?= $(OWN_SIM)/bench_run
+BENCH_FILES := python3 -c 'import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; print("\n".join(bench["files"]))'
+
+bench-run:
+	mkdir -p $(BENCH_RUN_DIR)
+	python3 signoff/scripts/rtl_files.py design.json > $(BENCH_RUN_DIR)/files.f
+	$(BENCH_FILES) design.json >> $(BENCH_RUN_DIR)/files.f
+	echo -v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $(BENCH_RUN_DIR)/files.f
+	echo -v $(SIM_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v >> $(BENCH_RUN_DIR)/files.f
+	$(SIM) sim $(SIM_OPTIONS) -nospecify -f $(BENCH_RUN_DIR)/files.f --top wallaroo_tb $(BENCH_ARGS) $(IDENT_ARGUMENT) \
+	  > $(BENCH_RUN_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -E '^BENCH|rror|FATAL' $(BENCH_RUN_DIR)/sim.log | head -20; \
+	  grep -q '^BENCH PASS$$' $(BENCH_RUN_DIR)/sim.log && ! grep -q '^BENCH FAIL' $(BENCH_RUN_DIR)/sim.log && [ $$status -eq 0 ] \
+	  || { echo "bench-run: failed (exit $$status), see $(BENCH_RUN_DIR)/sim.log"; exit 1; }

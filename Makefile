@@ -360,7 +360,7 @@ tile-unchanged:
 OWN_FAULTS := $(OWN_CHECKS)/faults
 FAULT_STEPS := fault-flat-timing fault-level-clocks fault-tile-unchanged fault-tile-arrangement fault-routed-tile-columns \
   fault-routed-tile-rows fault-slvt-share fault-ir-split fault-scan-cut fault-scan-swap fault-release-sdc-source \
-  fault-release-sdc-pin fault-release-sdc-gated fault-release-sdc-corner spare-report-fault spare-ledger-fault mask-compare-fault clock-picture-fault fault-clock-groups proofs-fault
+  fault-release-sdc-pin fault-release-sdc-gated fault-release-sdc-corner fault-bench-ident fault-bench-ident-missing spare-report-fault spare-ledger-fault mask-compare-fault clock-picture-fault fault-clock-groups proofs-fault
 .PHONY: own-check-faults $(FAULT_STEPS)
 
 own-check-faults: $(FAULT_STEPS)
@@ -475,6 +475,40 @@ fault-release-sdc-corner:
 	! cmp -s $(RELEASE_BUILD)/wallaroo/wallaroo_func_fast.sdc $(RELEASE_FAULTS)/packaged/wallaroo/wallaroo_func_fast.sdc
 	@$(call expect_failure,$@,release sdc check,release-sdc-check RELEASE_SDC_LEVELS=wallaroo RELEASE_SDC_MODES=func \
 	  RELEASE_SDC_CORNERS=fast RELEASE_SDC_PACKAGED=$(RELEASE_FAULTS)/packaged RELEASE_SDC_CHECKS=$(RELEASE_FAULTS)/sdc_check,$(RELEASE_CORNER_FAILED))
+
+# IDENT in the benches
+#
+# IDENT_EXPECTED is release 1.3's IDENT, the value that design.json's runs pass as +ident, and
+# must move with it at every new base. The planted faults run the regs unit bench, the shortest
+# bench that reads IDENT: one below the expected value must fail the IDENT checks, and a run
+# without +ident must stop on the missing argument before any check.
+IDENT_EXPECTED ?= 49545504
+IDENT_FAULTS := $(OWN_FAULTS)/ident
+
+fault-bench-ident:
+	mkdir -p $(IDENT_FAULTS)
+	@planted=$$(printf '%08x' $$((0x$(IDENT_EXPECTED) - 1))); \
+	  $(MAKE) --no-print-directory unit-regs IDENT_EXPECTED=$$planted UNIT_REGS_DIR=$(IDENT_FAULTS)/planted \
+	    > $(IDENT_FAULTS)/planted.log 2>&1; status=$$?; \
+	  grep -E '^FAIL at .*: IDENT: |passed, [0-9]+ failed' $(IDENT_FAULTS)/planted/sim.log | head -3; \
+	  if [ $$status -ne 0 ] && grep -Eq "^FAIL at .*: IDENT: read [0-9a-f]{8}, expected $$planted$$" $(IDENT_FAULTS)/planted/sim.log \
+	      && ! grep -q 'missing plusarg +ident' $(IDENT_FAULTS)/planted/sim.log; then \
+	    echo "$@: fault found (+ident=$$planted)"; \
+	  else \
+	    echo "$@: fault missed (exit $$status)"; exit 1; \
+	  fi
+
+fault-bench-ident-missing:
+	mkdir -p $(IDENT_FAULTS)
+	@$(MAKE) --no-print-directory unit-regs IDENT_EXPECTED= UNIT_REGS_DIR=$(IDENT_FAULTS)/missing \
+	    > $(IDENT_FAULTS)/missing.log 2>&1; status=$$?; \
+	  grep 'missing plusarg' $(IDENT_FAULTS)/missing/sim.log; \
+	  if [ $$status -ne 0 ] && grep -q "missing plusarg +ident=HEX, IDENT's expected value" $(IDENT_FAULTS)/missing/sim.log \
+	      && ! grep -Eq 'passed, [0-9]+ failed' $(IDENT_FAULTS)/missing/sim.log; then \
+	    echo "$@: fault found"; \
+	  else \
+	    echo "$@: fault missed (exit $$status)"; exit 1; \
+	  fi
 
 # Sign-off of every level
 #

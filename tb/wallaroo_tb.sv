@@ -26,9 +26,6 @@ module wallaroo_tb;
   localparam logic [11:0] ADDR_STALL_CYCLES = 12'h024;
   // IDENT[7:0] is the revision, which every new base advances, so the run gives the expected value
   logic [31:0] IDENT_VALUE;
-  initial begin
-    if (!$value$plusargs("ident=%h", IDENT_VALUE)) $fatal(1, "missing plusarg +ident=HEX, IDENT's expected value");
-  end
   localparam logic [31:0] CONTROL_DEFAULT = 32'h0000_0003;
 
   // limits of the specification
@@ -2885,6 +2882,9 @@ module wallaroo_tb;
   bit run_done = 0;
 
   initial begin : sequencer
+    // read in this process, because another initial block would reseed the ones after it
+    // and move the runs' random stimulus
+    if (!$value$plusargs("ident=%h", IDENT_VALUE)) $fatal(1, "missing plusarg +ident=HEX, IDENT's expected value");
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));

@@ -24,10 +24,6 @@ module regs_tb;
   // given by the run, because every new base takes the next revision in IDENT[7:0]
   logic [31:0] IDENT_VALUE;
 
-  initial begin
-    if (!$value$plusargs("ident=%h", IDENT_VALUE)) $fatal(1, "missing plusarg +ident=HEX, IDENT's expected value");
-  end
-
   // register addresses
   localparam logic [11:0] ADDRESS_IDENT = 12'h000;
   localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
@@ -983,6 +979,9 @@ module regs_tb;
 
   // tests
   initial begin
+    // read in this process, because another initial block would reseed the ones after it
+    // and move the runs' random stimulus
+    if (!$value$plusargs("ident=%h", IDENT_VALUE)) $fatal(1, "missing plusarg +ident=HEX, IDENT's expected value");
     test_power_up();
     test_register_access();
     test_counting();

@@ -21,7 +21,8 @@ module regs_tb;
   localparam int AGE_LIMIT_AFTER_RESET = 56;
   localparam int HISTORY = 4096;
 
-  localparam logic [31:0] IDENT_VALUE = 32'h4954_5504;
+  // given by the run, because every new base takes the next revision in IDENT[7:0]
+  logic [31:0] IDENT_VALUE;
 
   // register addresses
   localparam logic [11:0] ADDRESS_IDENT = 12'h000;
@@ -978,6 +979,9 @@ module regs_tb;
 
   // tests
   initial begin
+    // read in this process, because another initial block would reseed the ones after it
+    // and move the runs' random stimulus
+    if (!$value$plusargs("ident=%h", IDENT_VALUE)) $fatal(1, "missing plusarg +ident=HEX, IDENT's expected value");
     test_power_up();
     test_register_access();
     test_counting();

@@ -289,6 +289,7 @@ def main():
     for name, (cell, values) in power.items():
         group = group_of[name]
         values = list(values)
+        clock = 0.0
         if group == "registers":
             # the clock pin's share of the split session's internal power, applied to sign-off's
             clock = number(registers[name]["clock_internal_w"], "registers.tsv")
@@ -306,7 +307,7 @@ def main():
             entry[index] += values[index]
         entry[4] += 1
         entry[5] += final[name][1]
-        rows.append((name, cell, group, final[name][1], *power[name][1]))
+        rows.append((name, cell, group, final[name][1], *power[name][1], clock))
     sums["register_clock_pins"][4] = sums["registers"][4]
 
     # what sign-off adds per macro: the specification's figure, and the tiles' own runs
@@ -510,7 +511,7 @@ def main():
                    + (f" ({unknown} cells without an RVT twin in the Liberty read)" if unknown else ""))
 
     with open(args.tsv, "w") as handle:
-        handle.write("instance\tcell\tgroup\tarea_um2\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n")
+        handle.write("instance\tcell\tgroup\tarea_um2\tinternal_w\tswitching_w\tleakage_w\ttotal_w\tclock_pin_w\n")
         for row in sorted(rows):
             handle.write("\t".join(str(value) for value in row) + "\n")
 

@@ -55,16 +55,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=basic +seed=1",
-      "+test=ordering +seed=2",
-      "+test=mixed +seed=3",
-      "+test=bypass +seed=4",
-      "+test=edges +seed=5",
-      "+test=tiles +seed=6",
-      "+test=ahb +seed=7",
-      "+test=reset +seed=8",
-      "+test=handshake +seed=9"
+      "+test=workload +ident=49545504",
+      "+test=basic +seed=1 +ident=49545504",
+      "+test=ordering +seed=2 +ident=49545504",
+      "+test=mixed +seed=3 +ident=49545504",
+      "+test=bypass +seed=4 +ident=49545504",
+      "+test=edges +seed=5 +ident=49545504",
+      "+test=tiles +seed=6 +ident=49545504",
+      "+test=ahb +seed=7 +ident=49545504",
+      "+test=reset +seed=8 +ident=49545504",
+      "+test=handshake +seed=9 +ident=49545504"
     ]
   },
   "spec": "doc/specification.rst",

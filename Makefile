@@ -361,7 +361,8 @@ tile-unchanged:
 OWN_FAULTS := $(OWN_CHECKS)/faults
 FAULT_STEPS := fault-flat-timing fault-level-clocks fault-tile-unchanged fault-tile-arrangement fault-routed-tile-columns \
   fault-routed-tile-rows fault-slvt-share fault-ir-split fault-scan-cut fault-scan-swap fault-release-sdc-source \
-  fault-release-sdc-pin fault-release-sdc-gated fault-release-sdc-corner fault-bench-ident fault-bench-ident-missing spare-report-fault spare-ledger-fault mask-compare-fault clock-picture-fault fault-clock-groups proofs-fault
+  fault-release-sdc-pin fault-release-sdc-gated fault-release-sdc-corner fault-bench-ident fault-bench-ident-missing spare-report-fault spare-ledger-fault mask-compare-fault clock-picture-fault fault-clock-groups \
+  power-census-fault cts-hold-census-fault proofs-fault
 .PHONY: own-check-faults $(FAULT_STEPS)
 
 own-check-faults: $(FAULT_STEPS)
@@ -519,7 +520,8 @@ fault-bench-ident-missing:
 # since the top's run reads the tile's. Release 1.2.1's top is built too, for the spare
 # ledger. The masks are not compared, since every layer of a new base is new (the comparison
 # serves a metal-only revision, and its planted faults still run).
-# The own checks, the reset check from an unknown state, the scan shifts, the proofs and the
+# The own checks, the power census and the census of the repair's hold buffers on the two
+# sign-off runs, the reset check from an unknown state, the scan shifts, the proofs and the
 # own checks' planted faults follow. Every step runs even after one fails, and the target
 # fails if any did. A sign-off run counts only with SIGNOFF PASS, since OPEN also exits 0.
 # Each step's output also goes to build/owncheck/signoff/STEP.log, and steps.txt gives each
@@ -532,7 +534,8 @@ SIGNOFF_SESSIONS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := layout-base layout-base12 layout-release121 layout-tile layout-top tile-unchanged scan-shift-routed-tile \
   scan-shift-top release signoff-run-tile signoff-run-top flat-timing level-clocks clock-groups tile-arrangement \
-  routed-tile slvt-share spare-report-tile spare-report-top spare-ledger ir-split reset-xsim proofs own-check-faults
+  routed-tile slvt-share spare-report-tile spare-report-top spare-ledger ir-split power-census cts-hold-census \
+  reset-xsim proofs own-check-faults
 .PHONY: signoff signoff-run-tile signoff-run-top scan-shift-routed-tile layout-tile layout-top
 
 layout-tile: final-tile views-tile

@@ -269,3 +269,40 @@ covering runs and does not report their results.
        sign-off on the tiles within about 10 ps, and on sign-off after routing. The west
        pairs' leaf buffers are resized to BUFx6f instead of gaining a stage.
      - ``make clock-plan`` and run r29, rows 3 to 7
+   * - R29
+     - The testbench and the regs unit bench held IDENT's expected value in their source, so
+       every new base had to edit both, and a bench held unchanged for a release would
+       forbid the next revision number.
+     - low
+     - Both benches take the value from ``+ident=HEX`` and stop at time zero without it.
+       Every run of the bench in the design file carries it, and the own bench targets
+       pass ``IDENT_EXPECTED``.
+     - ``make unit-regs``, ``make bench-run``, the faults ``fault-bench-ident`` and
+       ``fault-bench-ident-missing``, the bench, coverage and mutant checks of both levels
+   * - R30
+     - The power of release 1.3 was known only as sign-off's totals. Each SRAM counts
+       5.33 mW, of which 2.5 mW is the specification's figure and 2.69 mW the Liberty's
+       clock pin, charged on every cycle although the workload enables a macro in 3.6 to
+       10.6% of them.
+     - medium
+     - ``make power-census`` splits both levels' power and area into groups that sum to
+       sign-off's figure within 1%. The SRAM clock is the first recovery candidate for
+       the next release; release 1.3 keeps it.
+     - ``make power-census`` and ``make power-census-fault`` (run r32)
+   * - R31
+     - The hold repair at the clock tree step pads on the placement's estimate and had
+       not been counted: 4,965 buffers in the top and 543 in the tile.
+     - low
+     - ``make cts-hold-census`` counts them by class with their area and power and times
+       their ends at FF with and without them. By its estimate +5 ps needs 2,677 of the
+       top's and 525 of the tile's 633, an estimate that reads low. Release 1.3 keeps
+       them.
+     - ``make cts-hold-census`` and ``make cts-hold-census-fault`` (run r32)
+   * - R32
+     - Registers outside any clock gate take 86% of a tile's clock-pin power (1,200
+       registers, 1.39 mW) and 60% of the top's (1,917, 2.19 mW). In the top, 1,855 of
+       them change their output in under 10% of the cycles, in a tile 529.
+     - medium
+     - Ranked with the other recovery candidates in run r32, with the saving bound and the
+       risk to 1.3's margins. Release 1.3 keeps them.
+     - ``make power-census`` (run r32)

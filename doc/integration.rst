@@ -157,6 +157,41 @@ in release 1.3, of which the tiles take 6.06 mW each, and release 1.2.1's top re
 Each SRAM counts as 2.5 mW in the specification. Its models are the kit's abstracts, not
 real macros, so power and IR figures that include them are estimates (see SRAM views).
 
+Where the power goes
+--------------------
+
+``make power-census`` splits each level's sign-off power into groups, from sign-off's own
+instance table and the stage databases of the layout, and sums them back to sign-off's
+figure (run r32, on release 1.3's layouts and run r31's sign-off). The main groups, in mW
+at TT on the workload:
+
+==========================================  =======  =======
+Group                                       Top      Tile
+==========================================  =======  =======
+Tiles (eight, each its own run)             48.488   -
+SRAMs, the Liberty's figure (seven)         19.872   -
+SRAMs, the specification's 2.5 mW each      17.500   -
+Register clock pins                         3.613    1.615
+Clock tree buffers and inverters            2.911    1.279
+Clock gates and their 188 copies            0.293    0.087
+Registers, clock pins apart                 1.185    0.693
+Repair buffers of placement                 1.465    0.351
+Hold buffers, clock tree step               0.201    0.060
+Other logic, spares, ports, resized cells   1.467    1.977
+Sum of the groups                           96.994   6.061
+Sign-off's power figure                     96.995   6.061
+==========================================  =======  =======
+
+Half of the top's power is the tiles and 38.5% the SRAMs. A tile spends 48% of its own
+power on its clock: the tree and the registers' clock pins. Of its 3,933 registers, 1,200
+are not behind a clock gate (the two FMA pipes, the sequencer and the tile port), and
+they take 1.39 mW of clock-pin power. Each SRAM counts 5.33 mW: 2.69 mW on its clock pin,
+which the Liberty charges on every cycle whatever the macro does, 0.13 mW leakage and the
+specification's 2.5 mW, although the workload enables a macro in 3.6 to 10.6% of the
+cycles. Leakage is 0.9% of the top's power and nearly all of it is the SRAMs'. The census,
+its groups' areas, the hold repair's census and the ranked recovery candidates are in the
+record of run r32.
+
 Clock arrival at the port registers
 ===================================
 
@@ -607,14 +642,12 @@ power take the kit's own views:
        (``signoff/wallaroo.limits.toml``), and the Liberty's own power tables
      - See below
 
-The specification counts each SRAM as 2.5 mW, and the record of run r10 repeats it. The
-figures of that run suggest that the sign-off adds the 2.5 mW to what the Liberty gives
-rather than using it in its place. The run's instance report gives each SRAM 2.82 to
-2.86 mW from the Liberty (19.91 mW for the seven, on the workload at TT), and the macro
-share of 92.33 mW equals the eight tiles at 6.864 mW each, plus 7 x 2.5 mW, plus those
-19.91 mW. Each SRAM then counts as about 5.3 mW in the power and IR figures. The
-sign-off notes only that the SRAM's power is what the Liberty and the macro figure
-state.
+The specification counts each SRAM as 2.5 mW. The sign-off adds that figure to what the
+Liberty gives rather than using it in its place: in run r32's census of release 1.3, its
+instance table gives each SRAM 2.82 to 2.85 mW from the Liberty (19.87 mW for the seven),
+and its power figure is the table's sum plus 7 x 2.5 mW plus the eight tiles' own runs,
+within 0.001%. Each SRAM then counts as about 5.33 mW in the power and IR figures. Of the
+Liberty's share, 2.69 mW is the clock pin's 1.345 pJ an edge, charged on every cycle.
 
 Scan and test mode
 ==================
@@ -851,8 +884,9 @@ Sign-off state
   does would need no such allowance.
 * The hold repair at the clock tree step still works on the placement's estimate, to a
   margin of 20 ps and with the tool's default padding, and adds 4,965 buffers in the 1.3
-  base. The census covers only the repair after routing, so how many of those the layout
-  needs was not measured.
+  base (0.20 mW, 391 um2). Run r32's census estimates that +5 ps of hold at FF needs
+  2,677 of them, on the routed layout with each end's worst path and with the buffers'
+  arc delays taken out. That estimate reads low, and shift-mode hold was not measured.
 * The flow's own extraction after routing puts the clock far earlier than sign-off (the
   mean of the clk registers at 279 ps against 462 ps at SS in run r29), so the flow's own
   slack reports after routing are not to be compared with sign-off's.
@@ -862,7 +896,8 @@ Views and assumptions
 
 * The SRAM views are the kit's abstract LEF and a single typical Liberty. Timing through
   the SRAMs rests on a 10% derate, not on slow and fast views, and their power is an
-  estimate whose count is unclear (see SRAM views).
+  estimate: the Liberty charges the clock pin on every cycle, whatever the macro does
+  (see SRAM views).
 * The bumps are assumed. The IR analysis takes a regular array on a 40 um pitch as ideal
   sources until the package fixes them.
 * The packaged SDCs fix each reference pin for this layout, one SDC for each mode and

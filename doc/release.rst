@@ -63,6 +63,16 @@ top    SIGNOFF PASS                   32 passed, frozen (against release 1.0.1's
 ``signoff/pending`` is empty, and every step of ``make signoff`` passes, the own checks
 across the levels at SS, TT and FF among them. ``runs/r31_release.rst`` gives every step.
 
+After release 1.3
+=================
+
+Nothing in the package, the layouts, the RTL or the limits has changed since 291c848.
+The testbench and the regs unit bench no longer hold IDENT's expected value: each reads
+it from the run argument ``+ident`` and stops at time zero, naming it, when it is
+missing, and every run of the design files passes ``+ident=49545504``. No check changed, and all twelve runs give the same log as before
+(run r32). ``make power-census`` and ``make cts-hold-census`` read a build's layouts and
+sign-off runs and now run in ``make signoff``; run r32 applied them to release 1.3.
+
 Release 1.3
 ===========
 
@@ -199,9 +209,11 @@ ring). At FF, where the margin counts, hold gained 6.3 ps.
 (4) Worse at SS: the copies of the clock gates moved the ingress's registers later (section
 The new base). The port registers' spread, which sign-off bounds at 50 ps, grew with it.
 
-(5) The 188 copies of clock gates switch with the clock, which we take to be most of the
-0.57 mW of clock power added; the 2,911 fewer hold buffers give some of it back. No power
-breakdown by cell was made.
+(5) The 188 copies of clock gates switch with the clock, which we took to be most of the
+0.57 mW of clock power added; the 2,911 fewer hold buffers give some of it back. Run
+r32's census, made after this release, puts the copies at 0.25 mW and their 32 enable
+buffers at 0.01 mW, so they are less than half of it. The rest lies in the tree's 629
+buffers (2.91 mW in 1.3); release 1.2.1's clock power was not split by cell.
 
 (6) A new placement and tree. The 1.2.1 figure is release 1.2's wiring less the bypassed
 buffers' nets, rerouted by the revision.

@@ -352,3 +352,14 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 3086 (tile), 7339 (top)
      - :doc:`r31_release`
+   * - r32
+     - tile, top
+     - f027ab3 on r31's build
+     - power and area census of release 1.3 and of its hold repair; no layout
+     - +55.1 (tile), +36.2 (top)
+     - 0
+     - +11.0 (tile), +8.2 (top)
+     - 0
+     - 0
+     - 3086 (tile), 7339 (top)
+     - :doc:`r32_census`

@@ -188,7 +188,7 @@ are not behind a clock gate (the two FMA pipes, the sequencer and the tile port)
 they take 1.39 mW of clock-pin power. Each SRAM counts 5.33 mW: 2.69 mW on its clock pin,
 which the Liberty charges on every cycle whatever the macro does, 0.13 mW leakage and the
 specification's 2.5 mW, although the workload enables a macro in 3.6 to 10.6% of the
-cycles. Leakage is 0.9% of the top's power and nearly all of it is the SRAMs'. The census,
+cycles. Leakage is 0.95% of the top's power, and nearly all of it is the SRAMs'. The census,
 its groups' areas, the hold repair's census and the ranked recovery candidates are in the
 record of run r32.
 

@@ -258,9 +258,12 @@ figure is an estimate from this census, not a measured layout.
                                                                   hits saves 16.1 pJ (0.45 mW on the run).
 ==  ===============================================  ===========  ==========================================
 
-Candidate 1 rests on sign-off's power table (``power/instances.tsv``, the SRAM rows), the
-fakeram Liberty's clock pin energy and the macros' ``ce_in`` activity in the workload
-run. Candidates 2 and 3 rest on the census's clock gating table: the bound takes each
+Candidates 1, 2, 3, 6 and 8 would change the RTL. Candidate 1 rests on sign-off's power
+table (``power/instances.tsv``, the SRAM rows), the fakeram Liberty's clock pin energy
+and the macros' ``ce_in`` activity in the workload run, which the census's SRAM table
+gives. Candidate 6 rests on the census's table of long nets and candidate 8 on its SRAM
+table and the workload's counters. Candidates 2 and 3 rest on the census's clock gating
+table (``build/census/power/LEVEL.txt`` and ``LEVEL/registers.tsv``): the bound takes each
 ungated register's clock pin power times the share of cycles in which its output does not
 change, so a gate's own power and an enable that is on more often than the output changes
 both make it smaller. By module, the tile's ungated registers are the two FMA pipes (407

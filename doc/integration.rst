@@ -886,7 +886,7 @@ Sign-off state
   margin of 20 ps and with the tool's default padding, and adds 4,965 buffers in the 1.3
   base (0.20 mW, 391 um2). Run r32's census estimates that +5 ps of hold at FF needs
   2,677 of them, on the routed layout with each end's worst path and with the buffers'
-  arc delays taken out. That estimate reads low, and shift-mode hold was not measured.
+  arc delays taken out, in either mode. That estimate reads low.
 * The flow's own extraction after routing puts the clock far earlier than sign-off (the
   mean of the clk registers at 279 ps against 462 ps at SS in run r29), so the flow's own
   slack reports after routing are not to be compared with sign-off's.

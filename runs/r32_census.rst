@@ -205,8 +205,11 @@ the worst is +8.1 ps.
 The estimate reads low. Taking the four worst paths of each end in place of the worst
 puts 1,171 of the top's ends below +5 ps in place of 1,088, and the greedy union is no
 minimum either way. It leaves the split wires in place (wire delay into and out of the
-buffers: median 0.2 ps, at most 18.0 ps), times the functional mode only (the scan hops
-matter in shift mode), and looks at FF only.
+buffers: median 0.2 ps, at most 18.0 ps) and looks at FF only. The same census with the
+shift mode's constraints (``scan_en`` held at 1, ``CTS_HOLD_SDC_wallaroo`` and
+``CTS_HOLD_SDC_tile`` set to the shift SDCs) timed every end and gave the same tables to
+0.1 ps at both levels: the kit's scan flops' hold checks do not depend on SE, and both
+modes take 8 ps of hold uncertainty.
 
 The setup repair, counted between the stage databases: at the top's clock tree step 459
 new cells (133 buffers), 504 removed and 3,171 resized; after routing 9 resized. At the
@@ -239,8 +242,8 @@ figure is an estimate from this census, not a measured layout.
     counters 397, SRAM read registers 129 each       mW           the gated stages' spread (17.5 ps at FF,
                                                                   aim 25).
 4   No padding at the clock tree step's hold repair  0.09 mW,     Hold at FF: the estimate needs 2,677 of
-                                                     172 um2      4,965 and reads low; shift-mode hold of
-                                                                  the scan hops was not measured.
+                                                     172 um2      4,965 and reads low; hold at TT and
+                                                                  SS was not measured.
 5   Drop the clock gate copies                       below 0.26   The key gates' enable setup falls back to
                                                      mW           about +13.4 ps at SS (run r29, row 1),
                                                                   under the top's 30 ps aim; the ingress

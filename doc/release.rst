@@ -71,7 +71,10 @@ The testbench and the regs unit bench no longer hold IDENT's expected value: eac
 it from the run argument ``+ident`` and stops at time zero, naming it, when it is
 missing, and every run of the design files passes ``+ident=49545504``. No check changed, and all twelve runs give the same log as before
 (run r32). ``make power-census`` and ``make cts-hold-census`` read a build's layouts and
-sign-off runs and now run in ``make signoff``; run r32 applied them to release 1.3.
+sign-off runs and now run in ``make signoff``; run r32 applied them to release 1.3. Run
+r33, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of f027ab3, signed off
+both levels again (tile 30 checks, top 32, SIGNOFF PASS) with every step passing, the
+same layouts and the same figures as run r31.
 
 Release 1.3
 ===========

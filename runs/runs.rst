@@ -363,3 +363,14 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 3086 (tile), 7339 (top)
      - :doc:`r32_census`
+   * - r33
+     - tile, top
+     - f027ab3, clean checkout
+     - release run of ``make signoff`` after the census (both levels SIGNOFF PASS, every step passes)
+     - +55.1 (tile), +36.2 (top)
+     - 0
+     - +11.0 (tile), +8.2 (top)
+     - 0
+     - 0
+     - 3086 (tile), 7339 (top)
+     - :doc:`r33_release`

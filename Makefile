@@ -484,7 +484,7 @@ fault-release-sdc-corner:
 # must move with it at every new base. The planted faults run the regs unit bench, the shortest
 # bench that reads IDENT: one below the expected value must fail the IDENT checks, and a run
 # without +ident must stop on the missing argument before any check.
-IDENT_EXPECTED ?= 49545504
+IDENT_EXPECTED ?= 49545505
 IDENT_FAULTS := $(OWN_FAULTS)/ident
 
 fault-bench-ident:

@@ -1,7 +1,7 @@
-// Layout revision byte, one tie-cell pair per bit; 0x04 is the 1.3 base
+// Layout revision byte, one tie-cell pair per bit; 0x05 is the 1.4 base
 
 module revision #(
-  parameter logic [7:0] VALUE = 8'h04
+  parameter logic [7:0] VALUE = 8'h05
 ) (
   output logic [7:0] value
 );

@@ -46,6 +46,9 @@ RUN_LAYOUT_TCL = $(PNR) -exit -no_init -no_splash -threads 4
 # place-and-route tool's own: keep nothing in hand at ends that already meet the margin.
 ROUTED_HOLD_REPAIR_OPTIONS := -hold_missed_only
 
+# The same for the top's hold repair at the clock tree step (flow/wallaroo/cts_repair.tcl).
+export CTS_HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 # Clock tree options that are the place-and-route tool's own: a clock gate may be copied, so
 # that each copy sits closer to its registers with fewer tree levels behind it.
 PNR_CTS_OPTIONS := -clone_clock_gates

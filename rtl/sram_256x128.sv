@@ -2,10 +2,13 @@
 //
 // The macro drives rd_out after the clock edge of the access, and rd_out is not held.
 // The wrapper copies rd_out into read_data in the cycle after each read, so the data
-// of a read in cycle c is valid from cycle c+2 until the next read replaces it.
+// of a read in cycle c is valid from cycle c+2 until the next read replaces it. The
+// macro is clocked only in cycles with an access, since its clock pin costs the same
+// energy on every edge whether it is enabled or not.
 
 module sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         read,
   input  logic         write,
   input  logic [7:0]   address,
@@ -16,11 +19,21 @@ module sram_256x128 (
   logic         chip_enable;
   logic         read_pending;
   logic [127:0] macro_data;
+  logic         macro_clk;
+  logic         capture_clk;
 
   assign chip_enable = read | write;
 
+  clock_gate u_macro_gate (
+    .clk        (clk),
+    .enable     (chip_enable),
+    .reset      (1'b0),
+    .test_enable(scan_en),
+    .gated_clk  (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (chip_enable),
     .we_in  (write),
     .addr_in(address),
@@ -33,10 +46,16 @@ module sram_256x128 (
     read_pending <= read;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= macro_data;
-    end
+  clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (read_pending),
+    .reset      (1'b0),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    read_data <= macro_data;
   end
 
 `ifndef SYNTHESIS

@@ -256,6 +256,7 @@ module wallaroo
   // memories
   sram_256x128 u_desc_ram (
     .clk       (clk),
+    .scan_en   (scan_en),
     .read      (desc_read),
     .write     (desc_write),
     .address   (desc_address),
@@ -265,6 +266,7 @@ module wallaroo
 
   sram_256x128 u_key_even_row0 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .read      (even_read[0]),
     .write     (even_write[0]),
     .address   (even_address[0]),
@@ -274,6 +276,7 @@ module wallaroo
 
   sram_256x128 u_key_even_row1 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .read      (even_read[1]),
     .write     (even_write[1]),
     .address   (even_address[1]),
@@ -283,6 +286,7 @@ module wallaroo
 
   sram_256x128 u_key_even_row2 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .read      (even_read[2]),
     .write     (even_write[2]),
     .address   (even_address[2]),
@@ -292,6 +296,7 @@ module wallaroo
 
   sram_256x128 u_key_odd_row0 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .read      (odd_read[0]),
     .write     (odd_write[0]),
     .address   (odd_address[0]),
@@ -301,6 +306,7 @@ module wallaroo
 
   sram_256x128 u_key_odd_row1 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .read      (odd_read[1]),
     .write     (odd_write[1]),
     .address   (odd_address[1]),
@@ -310,6 +316,7 @@ module wallaroo
 
   sram_256x128 u_key_odd_row2 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .read      (odd_read[2]),
     .write     (odd_write[2]),
     .address   (odd_address[2]),

@@ -9,6 +9,7 @@ include model/model.mk
 -include flow/wallaroo/pictures.mk
 -include flow/wallaroo/base12.mk
 -include flow/wallaroo/hold_census.mk
+-include flow/wallaroo/hold_margin.mk
 -include $(wildcard flow/census/*.mk)
 -include flow/wallaroo/clock_plan.mk
 -include flow/spares.mk
@@ -17,6 +18,7 @@ include model/model.mk
 -include flow/release/release.mk
 -include flow/masks.mk
 -include flow/release121.mk
+-include flow/release13.mk
 -include proofs/proofs.mk
 
 .DEFAULT_GOAL := synth-tile
@@ -280,7 +282,7 @@ ci:
 # and the layout checks read the final DEFs. Each flat session loads both levels' netlists and
 # parasitics at one corner, as the sign-off times one corner at a time, and takes five to ten
 # minutes.
-.PHONY: flat-timing level-clocks tile-arrangement routed-tile slvt-share ir-split tile-unchanged
+.PHONY: flat-timing level-clocks tile-arrangement routed-tile slvt-share ir-split
 
 OWN_CHECKS := build/owncheck
 TOP_RUN := build/signoff/wallaroo
@@ -336,21 +338,8 @@ ir-split:
 	python3 signoff/scripts/ir_split.py --block-report $(TILE_RUN)/report.json --block-limits signoff/tile.limits.toml \
 	  --top-report $(TOP_RUN)/report.json --top-limits signoff/wallaroo.limits.toml
 
-# The tile of release 1.2.1 is release 1.2's, unchanged: its final DEF and its abstract and
-# timing views must equal, byte for byte, those of the 1.2 build at BASE12_COMMIT.
-TILE_SAME_FILES := final.def views/tile.lef views/tile_slow.lib views/tile_typical.lib views/tile_fast.lib
-TILE_SAME_BUILT ?= build/tile
-TILE_SAME_BASE ?= $(BASE12_SOURCE)/build/tile
-
-tile-unchanged:
-	@status=0; for file in $(TILE_SAME_FILES); do \
-	  if cmp -s $(TILE_SAME_BUILT)/$$file $(TILE_SAME_BASE)/$$file; then \
-	    echo "tile unchanged: $$file equals release 1.2's ($$(sha256sum < $(TILE_SAME_BUILT)/$$file | cut -c1-16))"; \
-	  else \
-	    echo "tile unchanged: FAIL, $$file differs from release 1.2's or is missing"; status=1; \
-	  fi; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "tile unchanged: PASS"; else echo "tile unchanged: FAIL"; fi; exit $$status
+# The tile-unchanged step of releases 1.2.1 and 1.3 (the tile's DEF and views byte-equal to
+# release 1.2's) is retired: release 1.4 lays the tile out again from its gated RTL.
 
 # Faults for the own checks
 #
@@ -359,7 +348,7 @@ tile-unchanged:
 # faults are a clock period cut to 800 ps and a tile whose first two clock buffers are HB1xp67,
 # which must show as tile registers clocked late (a positive skew).
 OWN_FAULTS := $(OWN_CHECKS)/faults
-FAULT_STEPS := fault-flat-timing fault-level-clocks fault-tile-unchanged fault-tile-arrangement fault-routed-tile-columns \
+FAULT_STEPS := fault-flat-timing fault-level-clocks fault-tile-arrangement fault-routed-tile-columns \
   fault-routed-tile-rows fault-slvt-share fault-ir-split fault-scan-cut fault-scan-swap fault-release-sdc-source \
   fault-release-sdc-pin fault-release-sdc-gated fault-release-sdc-corner fault-bench-ident fault-bench-ident-missing spare-report-fault spare-ledger-fault mask-compare-fault clock-picture-fault fault-clock-groups \
   power-census-fault cts-hold-census-fault proofs-fault
@@ -392,13 +381,6 @@ fault-level-clocks:
 	! cmp -s $(TILE_RUN)/layout/final.v $(OWN_FAULTS)/tile_run/layout/final.v
 	ln -sfn $(abspath $(TILE_RUN))/parasitics $(OWN_FAULTS)/tile_run/parasitics
 	@$(call expect_failure,$@,level clocks,level-clocks-FF TILE_RUN=$(OWN_FAULTS)/tile_run OWN_CHECKS=$(OWN_FAULTS),.*largest skew \+)
-
-fault-tile-unchanged:
-	mkdir -p $(OWN_FAULTS)/tile_changed/views
-	for file in $(TILE_SAME_FILES); do cp $(TILE_SAME_BUILT)/$$file $(OWN_FAULTS)/tile_changed/$$file; done
-	sed -i -e '0,/^  *- u_scratch/s/ N ;$$/ FN ;/' $(OWN_FAULTS)/tile_changed/final.def
-	! cmp -s $(TILE_SAME_BUILT)/final.def $(OWN_FAULTS)/tile_changed/final.def
-	@$(call expect_failure,$@,tile unchanged,tile-unchanged TILE_SAME_BUILT=$(OWN_FAULTS)/tile_changed)
 
 fault-tile-arrangement:
 	mkdir -p $(OWN_FAULTS)
@@ -532,7 +514,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_PARALLEL_STEPS := flat-timing level-clocks clock-groups
 SIGNOFF_SESSIONS ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := layout-base layout-base12 layout-release121 layout-tile layout-top tile-unchanged scan-shift-routed-tile \
+SIGNOFF_STEPS := layout-base layout-base12 layout-release121 layout-release13 layout-tile layout-top scan-shift-routed-tile \
   scan-shift-top release signoff-run-tile signoff-run-top flat-timing level-clocks clock-groups tile-arrangement \
   routed-tile slvt-share spare-report-tile spare-report-top spare-ledger ir-split power-census cts-hold-census \
   reset-xsim proofs own-check-faults

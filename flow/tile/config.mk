@@ -52,6 +52,9 @@ export POST_PDN_TCL = $(TILE_FLOW_DIR)/pins.tcl
 # Placement
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
+# Only the placer's repair pass at 18% overflow is kept: the one at 30%, with the cells still
+# spread from the center, added 49 um2 of buffers in release 1.2.
+export GPL_KEEP_OVERFLOW = 0.2
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/place_report.tcl

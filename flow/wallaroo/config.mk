@@ -85,6 +85,10 @@ export GND_NETS_VOLTAGES = VSS 0.0
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
+# The placer's first repair pass runs at 30% overflow, while the cells are still spread from
+# the center, and buffered nets that later placement made short: 3,862 buffers and 268 um2
+# in release 1.3. Only the pass at 18% overflow is kept.
+export GPL_KEEP_OVERFLOW = 0.2
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WALLAROO_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(WALLAROO_FLOW_DIR)/global_place_post.tcl
@@ -120,6 +124,7 @@ CTS_TOOL_ARGS ?=
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 25 $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(WALLAROO_FLOW_DIR)/cts_prepare.tcl
 export SRAM_CLOCK_LEAD = 10
+export SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_R
 
 # A slower leaf buffer for each pair of west tiles, whose port registers were early at
 # sign-off (tile_clocks.tcl). The east pairs met within 19 ps as built.
@@ -131,12 +136,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(WALLAROO_FLOW_DIR)/cts_repair.tcl
 export WALLAROO_SDC = $(PROJECT_ROOT)/constraints/wallaroo_func.sdc
 
-# Repair after the tree keeps 20% of each slew and load limit, 15 ps of setup and 20 ps of
-# hold in hand for routing, since nothing is repaired after it.
+# Repair after the tree keeps 20% of each slew and load limit and 15 ps of setup in hand for
+# routing. Hold is repaired to the 5 ps aim plus the difference between this step's estimate
+# and sign-off's parasitics that 99% of the ends near the margin stay within, 9.1 ps as
+# measured on release 1.3 (make hold-margin); the repair after routing takes the rest.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 14
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Global route
 # Overflow stops the step, since no congestion is allowed into detailed routing. Timing is

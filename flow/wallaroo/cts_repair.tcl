@@ -22,7 +22,15 @@ set_propagated_clock [all_clocks]
 # (see SKIP_INCREMENTAL_REPAIR in the configuration).
 estimate_parasitics -placement
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold is repaired to the measured margin only at ends below it (CTS_HOLD_REPAIR_OPTIONS,
+# tools/tools.mk), with the kit's delay cells free for this step alone: one delay cell
+# stands in for a chain of two or three small buffers on a port input.
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose \
+  {*}$::env(CTS_HOLD_REPAIR_OPTIONS)
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
 detailed_placement
 check_placement -verbose

@@ -95,7 +95,7 @@ WALLAROO_CTS_INPUTS := $(STAMPS)/top_place \
   $(addprefix flow/wallaroo/,cts_prepare.tcl cts_repair.tcl sram_clocks.tcl tile_clocks.tcl scan_reorder.tcl stage_report.tcl)
 
 $(STAMPS)/top_cts: $(WALLAROO_CTS_INPUTS) FORCE
-	$(call stamp,$(WALLAROO_CTS_INPUTS),$(WALLAROO_FLOW) $(PNR_VERSION))
+	$(call stamp,$(WALLAROO_CTS_INPUTS),$(WALLAROO_FLOW) $(PNR_VERSION) $(CTS_HOLD_REPAIR_OPTIONS))
 
 $(WALLAROO_RESULTS)/4_cts.odb: $(STAMPS)/top_cts | $(WALLAROO_RESULTS)/3_place.odb
 	$(WALLAROO_FLOW) do-cts

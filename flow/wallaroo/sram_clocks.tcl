@@ -56,8 +56,8 @@ if {[llength $leaf_buffers] == 0} {
 # slow the leaf's flops, whereas the new buffer adds less than a flop's load to the leaf.
 set index 0
 foreach entry $::sram_clock_pins {
-  lassign $entry inst_name old_net
-  set pin [[$block findInst $inst_name] findITerm clk]
+  lassign $entry gate_name pin_name inst_name old_net
+  set pin [[$block findInst $gate_name] findITerm $pin_name]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -81,6 +81,10 @@ foreach entry $::sram_clock_pins {
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation {*}[$nearest getLocation]
+  # The kit's smallest gate, as the RTL names it, is slow into the SRAM's 25 fF pin.
+  if {$gate_name ne $inst_name} {
+    [$block findInst $gate_name] swapMaster [$db findMaster $::env(SRAM_CLOCK_GATE)]
+  }
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s clock by %s from %s, whose buffer stands %.1f um away (was %s)" $inst_name $name \
     [$feed getName] [expr {double($nearest_distance) / $dbu}] $old_net]
@@ -95,7 +99,7 @@ estimate_parasitics -placement
 # Arrival at each SRAM
 # One buffer behind a leaf, an SRAM is clocked after the flops, and the hold of its inputs
 # (about 50 ps at every corner) then takes more delay cells. So its buffer is fed one level
-# further up the tree, at most four times, until the SRAM is clocked SRAM_CLOCK_LEAD ps or
+# further up the tree, at most eight times, until the SRAM is clocked SRAM_CLOCK_LEAD ps or
 # more before the flops' mean arrival at SS. The read paths have far more setup slack to give
 # than the write paths.
 set arrivals {}
@@ -111,9 +115,9 @@ set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set target [expr {$mean - $::env(SRAM_CLOCK_LEAD)}]
 
 for {set index 0} {$index < [llength $::sram_clock_pins]} {incr index} {
-  set inst_name [lindex $::sram_clock_pins $index 0]
+  set inst_name [lindex $::sram_clock_pins $index 2]
   set buffer [$block findInst "clkbuf_sram_$index"]
-  for {set step 0} {$step < 4} {incr step} {
+  for {set step 0} {$step < 8} {incr step} {
     set arrival [get_property [get_pins $inst_name/clk] arrival_max_rise]
     set feed [[$buffer findITerm A] getNet]
     set driver ""

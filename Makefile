@@ -10,6 +10,7 @@ include model/model.mk
 -include flow/wallaroo/base12.mk
 -include flow/wallaroo/hold_census.mk
 -include $(wildcard flow/census/*.mk)
+-include $(wildcard flow/estimate/*.mk)
 -include flow/wallaroo/clock_plan.mk
 -include flow/spares.mk
 -include flow/spare_ledger.mk

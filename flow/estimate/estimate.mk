@@ -1,0 +1,100 @@
+# Power estimate of a stage database before routing, on the workload's activity
+#
+# ESTIMATE_BUILD names the build folder whose databases are read (default build) and
+# ESTIMATE_STAGE the database (default 4_cts, the clock tree). Release 1.3's calibration:
+#   make power-estimate ESTIMATE_BUILD=/var/cache/wallaroo/rel13/build ESTIMATE_IDENT=49545504 \
+#     ESTIMATE_COMMIT=291c848 ESTIMATE_REFERENCE=/var/cache/wallaroo/rel13/build/signoff
+# The databases and the tile's view are copied into the output folder first.
+
+-include tools/activity.mk
+
+ESTIMATE_BUILD ?= build
+ESTIMATE_STAGE ?= 4_cts
+ESTIMATE_IDENT ?= $(IDENT_EXPECTED)
+ESTIMATE_REFERENCE ?=
+ESTIMATE_COMMIT ?= $(shell git rev-parse --short HEAD)
+ESTIMATE := build/estimate
+ESTIMATE_MAX_UNMATCHED := 0.5
+ESTIMATE_MAX_UNANNOTATED := 1
+ESTIMATE_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+ESTIMATE_SCOPE_tile := wallaroo_tb.dut.u_tile_w0
+ESTIMATE_SCOPE_wallaroo := wallaroo_tb.dut
+ESTIMATE_TILE_VIEW := $(ESTIMATE_BUILD)/tile/views/tile_typical.lib
+
+estimate_db = $(ESTIMATE_BUILD)/$(if $(filter tile,$(1)),tile/results/asap7/tile/base,wallaroo_pnr/results/asap7/wallaroo/base)/$(ESTIMATE_STAGE).odb
+estimate_design = $(if $(filter tile,$(1)),designs/tile.json,design.json)
+estimate_libs = $(call corner_libs,TT) $(if $(filter wallaroo,$(1)),$(ESTIMATE)/wallaroo/tile_typical.lib)
+
+.PHONY: power-estimate power-estimate-tile power-estimate-wallaroo power-estimate-fault
+
+power-estimate: power-estimate-tile power-estimate-wallaroo
+
+# Cell models
+#
+# The kit's models are RVT only, and the low and super-low threshold cells behave alike, so
+# each model is copied under their names. The primitives are guarded by defines in the kit's
+# files, so the copies declare them once.
+$(ESTIMATE)/cells.v:
+	mkdir -p $(@D)
+	for vt in R L SL; do \
+	  for file in $(ESTIMATE_CELLS)/asap7sc7p5t_*.v; do sed -E "s/(_ASAP7_75t)_R\b/\1_$$vt/g" $$file; done; \
+	done > $@
+	cat $(ESTIMATE_CELLS)/empty.v >> $@
+
+# $(call estimate_step,LEVEL,STEP,COMMAND): runs a step, logs it and notes its time
+define estimate_step
+start=$$(date +%s); \
+  { $(3); } > $(ESTIMATE)/$(1)/$(2).log 2>&1; status=$$?; \
+  echo "$(2) $$(($$(date +%s) - start))" >> $(ESTIMATE)/$(1)/times.txt; \
+  if [ $$status -ne 0 ]; then grep -v STA-1212 $(ESTIMATE)/$(1)/$(2).log | tail -15; \
+    echo "power estimate: FAIL: $(1) $(2) ended with exit $$status, see $(ESTIMATE)/$(1)/$(2).log"; exit 1; fi
+endef
+
+# $(call estimate_netlist,LEVEL): the database's netlist, and the simulation's file list
+# The design's own files stand but for those of the levels that the netlists replace.
+define estimate_netlist
+test -f $(call estimate_db,$(1)) || { echo "power estimate: FAIL: no database $(call estimate_db,$(1))"; exit 1; }
+rm -rf $(ESTIMATE)/$(1)
+mkdir -p $(ESTIMATE)/$(1)
+cp $(call estimate_db,$(1)) $(ESTIMATE)/$(1)/$(ESTIMATE_STAGE).odb
+$(if $(filter wallaroo,$(1)),cp $(ESTIMATE_TILE_VIEW) $(ESTIMATE)/wallaroo/tile_typical.lib)
+@$(call estimate_step,$(1),netlist,NETLIST_DB=$(ESTIMATE)/$(1)/$(ESTIMATE_STAGE).odb NETLIST_FILE=$(ESTIMATE)/$(1)/netlist.v \
+  $(RUN_LAYOUT_TCL) flow/estimate/netlist.tcl)
+python3 -c 'import json, sys; \
+  design = json.load(open(sys.argv[1])); replaced = set(sys.argv[3].split()); \
+  files = [name for name in design["files"] if name not in replaced]; \
+  print("\n".join(files + sys.argv[4:] + design["bench"]["files"]))' \
+  $(call estimate_design,$(1)) - "rtl/tile.sv $(if $(filter wallaroo,$(1)),rtl/wallaroo.sv)" \
+  $(if $(filter wallaroo,$(1)),$(ESTIMATE)/wallaroo/netlist.v) $(ESTIMATE)/tile/netlist.v $(ESTIMATE)/cells.v \
+  > $(ESTIMATE)/$(1)/files.f
+endef
+
+# $(call estimate_level,LEVEL,EXTRA OPTIONS OF THE REPORT)
+define estimate_level
+@$(call estimate_step,$(1),simulation,$(call simulate_activity,$(ESTIMATE)/$(1)/files.f,wallaroo_tb,$(ESTIMATE)/$(1)/activity.saif,$(ESTIMATE_SCOPE_$(1)),+test=workload +ident=$(ESTIMATE_IDENT) +period_ns=1.0) \
+  && tail -1 $(ESTIMATE)/$(1)/simulation.log | grep -q '^BENCH PASS$$')
+@grep -E '^BENCH|workload: counters' $(ESTIMATE)/$(1)/simulation.log
+@$(call estimate_step,$(1),activity,python3 flow/estimate/activity.py --saif $(ESTIMATE)/$(1)/activity.saif \
+  --scope $(ESTIMATE_SCOPE_$(1)) --netlist $(ESTIMATE)/$(1)/netlist.v --top $(1) --max-unmatched $(ESTIMATE_MAX_UNMATCHED) \
+  --tcl $(ESTIMATE)/$(1)/activity.tcl --summary $(ESTIMATE)/$(1)/activity.txt)
+@grep '^activity' $(ESTIMATE)/$(1)/activity.log
+@$(call estimate_step,$(1),power,PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ESTIMATE_LIBS="$(call estimate_libs,$(1))" \
+  ESTIMATE_DB=$(ESTIMATE)/$(1)/$(ESTIMATE_STAGE).odb ESTIMATE_SDC=constraints/$(1)_func.sdc \
+  ESTIMATE_ACTIVITY=$(ESTIMATE)/$(1)/activity.tcl ESTIMATE_OUT=$(ESTIMATE)/$(1) \
+  $(RUN_LAYOUT_TCL) flow/estimate/power.tcl)
+python3 flow/estimate/estimate.py --level $(1) --folder $(ESTIMATE)/$(1) --commit "$(ESTIMATE_COMMIT)" \
+  --database "$(call estimate_db,$(1))" --max-unannotated $(ESTIMATE_MAX_UNANNOTATED) --times $(ESTIMATE)/$(1)/times.txt \
+  $(if $(ESTIMATE_REFERENCE),--reference $(ESTIMATE_REFERENCE)/$(1)/report.json) $(2) --output $(ESTIMATE)/$(1).txt
+endef
+
+power-estimate-tile: $(ESTIMATE)/cells.v
+	$(call estimate_netlist,tile)
+	$(call estimate_level,tile)
+
+# The tile's estimate must come from the same build and stage, so the top runs after it.
+power-estimate-wallaroo: $(ESTIMATE)/cells.v
+	@grep -qxF 'database         $(call estimate_db,tile)' $(ESTIMATE)/tile.txt 2>/dev/null \
+	  && grep -q '^power estimate: PASS' $(ESTIMATE)/tile.txt \
+	  || { echo "power estimate: FAIL: $(ESTIMATE)/tile.txt is not a passing estimate of $(call estimate_db,tile)"; exit 1; }
+	$(call estimate_netlist,wallaroo)
+	$(call estimate_level,wallaroo,--tile-estimate $(ESTIMATE)/tile.txt --limits signoff/wallaroo.limits.toml)

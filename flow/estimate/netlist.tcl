@@ -1,0 +1,3 @@
+# Netlist of a stage database, for simulation
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_FILE)

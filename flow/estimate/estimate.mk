@@ -13,7 +13,7 @@ ESTIMATE_STAGE ?= 4_cts
 ESTIMATE_IDENT ?= $(IDENT_EXPECTED)
 ESTIMATE_REFERENCE ?=
 ESTIMATE_COMMIT ?= $(shell git rev-parse --short HEAD)
-ESTIMATE := build/estimate
+ESTIMATE ?= build/estimate
 ESTIMATE_MAX_UNMATCHED := 0.5
 ESTIMATE_MAX_UNANNOTATED := 1
 ESTIMATE_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -98,3 +98,46 @@ power-estimate-wallaroo: $(ESTIMATE)/cells.v
 	  || { echo "power estimate: FAIL: $(ESTIMATE)/tile.txt is not a passing estimate of $(call estimate_db,tile)"; exit 1; }
 	$(call estimate_netlist,wallaroo)
 	$(call estimate_level,wallaroo,--tile-estimate $(ESTIMATE)/tile.txt --limits signoff/wallaroo.limits.toml)
+
+# Planted faults, after power-estimate-tile
+#
+# Each copy of the tile's inputs must fail the estimate with the message given: a SAIF with no
+# net entries, a SAIF with every fiftieth net entry gone, half of the pin activities dropped
+# before the power session, and the power report with a row cut short.
+ESTIMATE_FAULTS := $(ESTIMATE)/faults
+estimate_fault_activity = python3 flow/estimate/activity.py --saif $(ESTIMATE_FAULTS)/$(1).saif --scope $(ESTIMATE_SCOPE_tile) \
+  --netlist $(ESTIMATE)/tile/netlist.v --top tile --max-unmatched $(ESTIMATE_MAX_UNMATCHED) \
+  --tcl $(ESTIMATE_FAULTS)/$(1)/activity.tcl --summary $(ESTIMATE_FAULTS)/$(1)/activity.txt
+estimate_fault_report = python3 flow/estimate/estimate.py --level tile --folder $(ESTIMATE_FAULTS)/$(1) --commit "$(ESTIMATE_COMMIT)" \
+  --database fault --max-unannotated $(ESTIMATE_MAX_UNANNOTATED) --output $(ESTIMATE_FAULTS)/$(1).txt
+
+# $(call expect_estimate_failure,NAME,COMMAND,MESSAGE)
+define expect_estimate_failure
+{ $(2); } > $(ESTIMATE_FAULTS)/$(1).log 2>&1; status=$$?; \
+  grep 'FAIL' $(ESTIMATE_FAULTS)/$(1).log | head -3; \
+  if [ $$status -ne 0 ] && grep -q 'FAIL: .*$(3)' $(ESTIMATE_FAULTS)/$(1).log; then \
+    echo "power-estimate-fault: $(1) found"; \
+  else \
+    echo "power-estimate-fault: $(1) missed (exit $$status)"; exit 1; \
+  fi
+endef
+
+power-estimate-fault:
+	@test -f $(ESTIMATE)/tile/activity.saif || { echo "power-estimate-fault: FAIL: run make power-estimate-tile first"; exit 1; }
+	rm -rf $(ESTIMATE_FAULTS)
+	mkdir -p $(addprefix $(ESTIMATE_FAULTS)/,empty missing unannotated cut)
+	grep -v '^(.* (T0 ' $(ESTIMATE)/tile/activity.saif > $(ESTIMATE_FAULTS)/empty.saif
+	awk '/^\(.* \(T0 / && ++count % 50 == 0 { next } { print }' $(ESTIMATE)/tile/activity.saif > $(ESTIMATE_FAULTS)/missing.saif
+	awk 'NR % 2 == 0' $(ESTIMATE)/tile/activity.tcl > $(ESTIMATE_FAULTS)/unannotated/activity.tcl
+	cp $(ESTIMATE)/tile/activity.txt $(ESTIMATE)/tile/macros.tsv $(ESTIMATE)/tile/annotation.txt -t $(ESTIMATE_FAULTS)/cut
+	sed -e '/^Combinational/s/ [^ ]*%$$//' $(ESTIMATE)/tile/power.txt > $(ESTIMATE_FAULTS)/cut/power.txt
+	! cmp -s $(ESTIMATE)/tile/power.txt $(ESTIMATE_FAULTS)/cut/power.txt
+	cp $(ESTIMATE)/tile/activity.txt $(ESTIMATE_FAULTS)/unannotated
+	@$(call expect_estimate_failure,empty,$(call estimate_fault_activity,empty),no nets under)
+	@$(call expect_estimate_failure,missing,$(call estimate_fault_activity,missing),have no toggle count)
+	@$(call expect_estimate_failure,unannotated,PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ESTIMATE_LIBS="$(call estimate_libs,tile)" \
+	  ESTIMATE_DB=$(ESTIMATE)/tile/$(ESTIMATE_STAGE).odb ESTIMATE_SDC=constraints/tile_func.sdc \
+	  ESTIMATE_ACTIVITY=$(ESTIMATE_FAULTS)/unannotated/activity.tcl ESTIMATE_OUT=$(ESTIMATE_FAULTS)/unannotated \
+	  $(RUN_LAYOUT_TCL) flow/estimate/power.tcl > $(ESTIMATE_FAULTS)/unannotated/power.log 2>&1 \
+	  && $(call estimate_fault_report,unannotated),pins have no activity)
+	@$(call expect_estimate_failure,cut,$(call estimate_fault_report,cut),line not understood)

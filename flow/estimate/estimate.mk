@@ -19,6 +19,7 @@ ESTIMATE_MAX_UNANNOTATED := 1
 ESTIMATE_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 ESTIMATE_SCOPE_tile := wallaroo_tb.dut.u_tile_w0
 ESTIMATE_SCOPE_wallaroo := wallaroo_tb.dut
+ESTIMATE_CLOCK_TREE = $(if $(filter 1_% 2_% 3_%,$(ESTIMATE_STAGE)),0,1)
 ESTIMATE_TILE_VIEW := $(ESTIMATE_BUILD)/tile/views/tile_typical.lib
 
 estimate_db = $(ESTIMATE_BUILD)/$(if $(filter tile,$(1)),tile/results/asap7/tile/base,wallaroo_pnr/results/asap7/wallaroo/base)/$(ESTIMATE_STAGE).odb
@@ -80,10 +81,10 @@ define estimate_level
 @grep '^activity' $(ESTIMATE)/$(1)/activity.log
 @$(call estimate_step,$(1),power,PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ESTIMATE_LIBS="$(call estimate_libs,$(1))" \
   ESTIMATE_DB=$(ESTIMATE)/$(1)/$(ESTIMATE_STAGE).odb ESTIMATE_SDC=constraints/$(1)_func.sdc \
-  ESTIMATE_ACTIVITY=$(ESTIMATE)/$(1)/activity.tcl ESTIMATE_OUT=$(ESTIMATE)/$(1) \
+  ESTIMATE_CLOCK_TREE=$(ESTIMATE_CLOCK_TREE) ESTIMATE_ACTIVITY=$(ESTIMATE)/$(1)/activity.tcl ESTIMATE_OUT=$(ESTIMATE)/$(1) \
   $(RUN_LAYOUT_TCL) flow/estimate/power.tcl)
 python3 flow/estimate/estimate.py --level $(1) --folder $(ESTIMATE)/$(1) --commit "$(ESTIMATE_COMMIT)" \
-  --database "$(call estimate_db,$(1))" --max-unannotated $(ESTIMATE_MAX_UNANNOTATED) --times $(ESTIMATE)/$(1)/times.txt \
+  --database "$(call estimate_db,$(1))" --clocks $(if $(filter 1,$(ESTIMATE_CLOCK_TREE)),propagated,ideal) --max-unannotated $(ESTIMATE_MAX_UNANNOTATED) --times $(ESTIMATE)/$(1)/times.txt \
   $(if $(ESTIMATE_REFERENCE),--reference $(ESTIMATE_REFERENCE)/$(1)/report.json) $(2) --output $(ESTIMATE)/$(1).txt
 endef
 
@@ -109,7 +110,7 @@ estimate_fault_activity = python3 flow/estimate/activity.py --saif $(ESTIMATE_FA
   --netlist $(ESTIMATE)/tile/netlist.v --top tile --max-unmatched $(ESTIMATE_MAX_UNMATCHED) \
   --tcl $(ESTIMATE_FAULTS)/$(1)/activity.tcl --summary $(ESTIMATE_FAULTS)/$(1)/activity.txt
 estimate_fault_report = python3 flow/estimate/estimate.py --level tile --folder $(ESTIMATE_FAULTS)/$(1) --commit "$(ESTIMATE_COMMIT)" \
-  --database fault --max-unannotated $(ESTIMATE_MAX_UNANNOTATED) --output $(ESTIMATE_FAULTS)/$(1).txt
+  --database fault --clocks propagated --max-unannotated $(ESTIMATE_MAX_UNANNOTATED) --output $(ESTIMATE_FAULTS)/$(1).txt
 
 # $(call expect_estimate_failure,NAME,COMMAND,MESSAGE)
 define expect_estimate_failure
@@ -136,7 +137,7 @@ power-estimate-fault:
 	@$(call expect_estimate_failure,empty,$(call estimate_fault_activity,empty),no nets under)
 	@$(call expect_estimate_failure,missing,$(call estimate_fault_activity,missing),have no toggle count)
 	@$(call expect_estimate_failure,unannotated,PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ESTIMATE_LIBS="$(call estimate_libs,tile)" \
-	  ESTIMATE_DB=$(ESTIMATE)/tile/$(ESTIMATE_STAGE).odb ESTIMATE_SDC=constraints/tile_func.sdc \
+	  ESTIMATE_DB=$(ESTIMATE)/tile/$(ESTIMATE_STAGE).odb ESTIMATE_SDC=constraints/tile_func.sdc ESTIMATE_CLOCK_TREE=$(ESTIMATE_CLOCK_TREE) \
 	  ESTIMATE_ACTIVITY=$(ESTIMATE_FAULTS)/unannotated/activity.tcl ESTIMATE_OUT=$(ESTIMATE_FAULTS)/unannotated \
 	  $(RUN_LAYOUT_TCL) flow/estimate/power.tcl > $(ESTIMATE_FAULTS)/unannotated/power.log 2>&1 \
 	  && $(call estimate_fault_report,unannotated),pins have no activity)

@@ -106,6 +106,7 @@ def main():
     parser.add_argument("--tile-copies", type=int, default=8)
     parser.add_argument("--limits", help="the top's limits, for the SRAMs' fixed power")
     parser.add_argument("--reference", help="a sign-off report.json to compare with")
+    parser.add_argument("--clocks", required=True, choices=("propagated", "ideal"))
     parser.add_argument("--times", help="step and seconds, one a line")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
@@ -159,7 +160,7 @@ def main():
     lines.append(f"commit           {arguments.commit}")
     lines.append(f"activity         {activity['saif']} scope {activity['scope']}, {activity['run_ns']} ns, "
                  f"{activity['matched']} of {activity['nets']} nets")
-    lines.append(f"corner           TT, placement parasitics")
+    lines.append(f"corner           TT, placement parasitics, {arguments.clocks} clocks")
     lines.append(f"pins             {pins}, {counts['unannotated']} without activity ({unannotated:.3f}%, "
                  f"bound {arguments.max_unannotated}%)")
     lines.append("")

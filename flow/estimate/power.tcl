@@ -1,11 +1,16 @@
 # Power of one stage database at TT on the workload's activity, before routing
 #
-# Environment: ESTIMATE_LIBS, ESTIMATE_DB, ESTIMATE_SDC, ESTIMATE_ACTIVITY, ESTIMATE_OUT
+# Environment: ESTIMATE_LIBS, ESTIMATE_DB, ESTIMATE_SDC, ESTIMATE_ACTIVITY, ESTIMATE_OUT,
+# ESTIMATE_CLOCK_TREE (1 where the database has its clock tree)
 
 foreach lib $::env(ESTIMATE_LIBS) { read_liberty $lib }
 read_db $::env(ESTIMATE_DB)
 read_sdc $::env(ESTIMATE_SDC)
-set_propagated_clock [all_clocks]
+
+# A placed database has no clock tree, so its clocks stay ideal. Propagated through the bare
+# clock nets, one driver's slew at every register clock pin put the tile 70% high on internal
+# power.
+if {$::env(ESTIMATE_CLOCK_TREE)} { set_propagated_clock [all_clocks] }
 
 # Placement parasitics, with the kit's wire and layer RC as the flow sets them
 source $::env(PLATFORM_DIR)/setRC.tcl

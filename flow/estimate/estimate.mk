@@ -28,7 +28,10 @@ estimate_libs = $(call corner_libs,TT) $(if $(filter wallaroo,$(1)),$(ESTIMATE)/
 
 .PHONY: power-estimate power-estimate-tile power-estimate-wallaroo power-estimate-fault
 
-power-estimate: power-estimate-tile power-estimate-wallaroo
+# The top reads the tile's estimate, so the levels run one after the other even under -j.
+power-estimate:
+	$(MAKE) --no-print-directory power-estimate-tile
+	$(MAKE) --no-print-directory power-estimate-wallaroo
 
 # Cell models
 #

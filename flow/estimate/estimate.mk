@@ -57,8 +57,8 @@ endef
 # $(call estimate_netlist,LEVEL): the database's netlist, and the simulation's file list
 # The design's own files stand but for those of the levels that the netlists replace.
 define estimate_netlist
+rm -rf $(ESTIMATE)/$(1) $(ESTIMATE)/$(1).txt
 test -f $(call estimate_db,$(1)) || { echo "power estimate: FAIL: no database $(call estimate_db,$(1))"; exit 1; }
-rm -rf $(ESTIMATE)/$(1)
 mkdir -p $(ESTIMATE)/$(1)
 cp $(call estimate_db,$(1)) $(ESTIMATE)/$(1)/$(ESTIMATE_STAGE).odb
 $(if $(filter wallaroo,$(1)),cp $(ESTIMATE_TILE_VIEW) $(ESTIMATE)/wallaroo/tile_typical.lib)

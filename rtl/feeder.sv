@@ -142,6 +142,8 @@ module feeder
   logic [31:0]             operand_scale;
   logic [31:0]             operand_offset;
   logic [31:0]             time_map_result;
+  logic                    fma_busy;
+  logic                    fma_clock;
   logic [8:0]              count_last [4:9];
   logic                    count_single [4:9];
   logic [8:0]              key_base [4:9];
@@ -413,9 +415,22 @@ module feeder
   end
 
   // time map, stages 4 to 7
+  // The fma's stages only carry a ray's u while the ray is in stages 4 to 7, so its clock runs
+  // only when the pipeline advances with a ray there. Its enable is tied high to drop the
+  // load multiplexers, and what it holds outside those cycles is never read.
+  assign fma_busy = advance && (|stage_ray[7:4]);
+
+  clock_gate u_fma_gate (
+    .clk        (clk),
+    .enable     (fma_busy),
+    .reset      (!rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (fma_clock)
+  );
+
   fma32 u_time_fma (
-    .clk           (clk),
-    .enable        (advance),
+    .clk           (fma_clock),
+    .enable        (1'b1),
     .a             (operand_time),
     .b             (operand_scale),
     .c             (operand_offset),

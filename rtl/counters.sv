@@ -9,6 +9,7 @@
 module counters (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
   input  logic             fabric_reset_n,
 
   input  logic             control_bypass_enable,
@@ -90,19 +91,32 @@ module counters (
   // counters, in register order
   // An event in the cycle of a clear is counted after it, so none is lost.
   logic [COUNTERS-1:0]      events;
+  logic [COUNTERS-1:0]      count_update;
+  logic [COUNTERS-1:0]      count_clk;
   logic [5:0][31:0]         counts;
 
   assign events = {ray_stalled, singular_delivered, bypass_hit, key_accepted, result_delivered, ray_accepted};
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < COUNTERS; index++) begin
+  // Each counter is clocked only in a cycle that changes it. The core reset opens the gate itself.
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_count
+    assign count_update[index] = clear || (clear_last && !count_enable) || (count_enable && events[index]);
+
+    clock_gate u_count_gate (
+      .clk        (clk),
+      .enable     (count_update[index]),
+      .reset      (core_reset),
+      .test_enable(scan_en),
+      .gated_clk  (count_clk[index])
+    );
+
+    always_ff @(posedge count_clk[index]) begin
       if (core_reset) begin
         counts[index] <= '0;
       end else if (clear) begin
         counts[index] <= 32'(count_enable && events[index]);
       end else if (clear_last && !count_enable) begin
         counts[index] <= '0;
-      end else if (count_enable && events[index]) begin
+      end else begin
         counts[index] <= counts[index] + 32'd1;
       end
     end
@@ -121,10 +135,19 @@ module counters (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      held_counts <= counts;
-    end
+  // The held copy changes only at a capture.
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk        (clk),
+    .enable     (capture),
+    .reset      (1'b0),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_counts <= counts;
   end
 
 endmodule

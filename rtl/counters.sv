@@ -97,9 +97,11 @@ module counters (
 
   assign events = {ray_stalled, singular_delivered, bypass_hit, key_accepted, result_delivered, ray_accepted};
 
-  // Each counter is clocked only in a cycle that changes it. The core reset opens the gate itself.
+  // Each counter is clocked only in a cycle that changes it, and the core reset opens the gate.
+  // The loads keep their own conditions behind the gates, because the counters clear proof
+  // models a clock gate as always open.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_count
-    assign count_update[index] = clear || (clear_last && !count_enable) || (count_enable && events[index]);
+    assign count_update[index] = clear || (!count_enable && clear_last) || (count_enable && events[index]);
 
     clock_gate u_count_gate (
       .clk        (clk),
@@ -116,7 +118,7 @@ module counters (
         counts[index] <= 32'(count_enable && events[index]);
       end else if (clear_last && !count_enable) begin
         counts[index] <= '0;
-      end else begin
+      end else if (count_enable && events[index]) begin
         counts[index] <= counts[index] + 32'd1;
       end
     end
@@ -147,7 +149,9 @@ module counters (
   );
 
   always_ff @(posedge held_clk) begin
-    held_counts <= counts;
+    if (capture) begin
+      held_counts <= counts;
+    end
   end
 
 endmodule

@@ -25,6 +25,7 @@ module counters_clear (
   counters u_counters (
     .clk                  (clk),
     .reset_n              (reset_n),
+    .scan_en              (1'b0),
     .fabric_reset_n       (fabric_reset_n),
     .control_bypass_enable(control_bypass_enable),
     .control_count_enable (control_count_enable),

@@ -104,6 +104,7 @@ module regs_tb;
   counters u_counters (
     .clk                  (clk),
     .reset_n              (core_reset_n),
+    .scan_en              (1'b0),
     .fabric_reset_n       (hreset_n),
     .control_bypass_enable(control_bypass_enable),
     .control_count_enable (control_count_enable),

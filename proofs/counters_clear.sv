@@ -6,7 +6,8 @@
 // may arrive in one cycle or one cycle apart in either order. From the third cycle after the later
 // half, every counter must read 0 until COUNT_EN arrives high again, and a copy taken in that time
 // must read 0 until the next. While COUNT_EN stays high, every counter must hold the events since
-// the last clear reached it, the event in the clear's own cycle included.
+// the last clear reached it, the event in the clear's own cycle included. Every change of a count
+// or of the copy must fall in a cycle in which its clock gate is open.
 module counters_clear (
   input  logic       clk,
   input  logic       reset_n,
@@ -139,8 +140,39 @@ module counters_clear (
     running_clear_reached: cover (tracking && clear_due[1] && u_counters.counts != '0);
   end
 
+  // Gate enables. The proofs' gate cell never closes, so every count and the held copy load in
+  // every cycle here, and a change in a cycle whose gate was closed is one the silicon would miss.
+  logic             gate_started = 1'b0;
+  logic [5:0][31:0] counts_previous;
+  logic [5:0][31:0] held_previous;
+  logic [5:0]       update_previous;
+  logic             reset_previous;
+  logic             capture_previous;
+  logic [5:0]       count_missed;
+  logic             held_missed;
+
+  always_ff @(posedge clk) begin
+    gate_started <= 1'b1;
+    counts_previous <= u_counters.counts;
+    held_previous <= held_counts;
+    update_previous <= u_counters.count_update;
+    reset_previous <= u_counters.core_reset;
+    capture_previous <= u_counters.capture;
+  end
+
+  always_comb begin
+    for (int index = 0; index < 6; index++) begin
+      count_missed[index] = (u_counters.counts[index] != counts_previous[index])
+                            && !update_previous[index] && !reset_previous;
+    end
+    held_missed = (held_counts != held_previous) && !capture_previous;
+  end
+
   // checks
   always @(posedge clk) begin
+    if (gate_started) begin
+      gate_open_on_change: assert (count_missed == '0 && !held_missed);
+    end
     if (stop_window) begin
       stopped_at_zero: assert (u_counters.counts == '0);
     end

@@ -12,7 +12,7 @@ PROOF_FAULTS := $(PROOFS)/faults
 .PHONY: proofs-fault proof-fault-scratch-reads proof-fault-fma-timing proof-fault-return-schedule
 .PHONY: proof-fault-far-return proof-fault-center-valid proof-fault-dead-word-write
 .PHONY: proof-fault-dead-word-read proof-fault-dead-word-move proof-fault-clear-last
-.PHONY: proof-fault-clear-last-copy proof-fault-clear-event proof-fault-clear-last-running
+.PHONY: proof-fault-clear-last-copy proof-fault-clear-event proof-fault-clear-last-running proof-fault-count-gate
 
 proofs: proof-scratch-reads proof-fma-timing proof-return-schedule proof-dead-word proof-counters-clear
 
@@ -60,11 +60,13 @@ proof-counters-clear:
 # determinant's write at step 36, so the stale word reaches the read of step 37, and the port
 # copy moves a result without waiting for it to complete. The counters' copies drop the second
 # clear of a stopped counter, once against the counters and once against their copy, leave the
-# event of a clear's own cycle uncounted, or clear a running counter a second time.
+# event of a clear's own cycle uncounted, or clear a running counter a second time. The gate copy
+# keeps a stopped counter's clock gate closed in the cycle after a clear, as mutant 96 of 1.4 did.
 proofs-fault: proof-fault-scratch-reads proof-fault-fma-timing proof-fault-return-schedule \
   proof-fault-far-return proof-fault-center-valid proof-fault-dead-word-write \
   proof-fault-dead-word-read proof-fault-dead-word-move proof-fault-clear-last \
-  proof-fault-clear-last-copy proof-fault-clear-event proof-fault-clear-last-running
+  proof-fault-clear-last-copy proof-fault-clear-event proof-fault-clear-last-running \
+  proof-fault-count-gate
 
 # $(call sby_fault,NAME,SBY FILE,RTL FILE,SED EXPRESSION,ASSERTION[,TASK])
 define sby_fault
@@ -126,6 +128,10 @@ proof-fault-clear-last-copy:
 proof-fault-clear-event:
 	$(call sby_fault,clear_event,proofs/counters_clear.sby,rtl/counters.sv,\
 	  '/else if (clear) begin/{n;s/count_enable \&\& events\[index\]/1\x27b0/}',counted_since_clear,running)
+
+proof-fault-count-gate:
+	$(call sby_fault,count_gate,proofs/counters_clear.sby,rtl/counters.sv,\
+	  's/(!count_enable \&\& clear_last)/(count_enable \&\& clear_last)/',gate_open_on_change,gates)
 
 proof-fault-clear-last-running:
 	$(call sby_fault,clear_last_running,proofs/counters_clear.sby,rtl/counters.sv,\

@@ -586,6 +586,7 @@ module wallaroo
   counters u_counters (
     .clk                  (clk),
     .reset_n              (core_reset_n),
+    .scan_en              (scan_en),
     .fabric_reset_n       (fabric_reset_n),
     .control_bypass_enable(control_bypass_enable),
     .control_count_enable (control_count_enable),

@@ -3,10 +3,15 @@
 // aligned addend in a 77-bit two's complement field in stage 2, which keeps
 // the exact sum. Stage 3 normalizes it, and stage 4 rounds to nearest even,
 // flushes results below the normal range to +0 and packs the specials.
-// Every stage advances on enable and holds otherwise.
-module fma32 (
+// Every stage advances on enable and holds otherwise. With STAGE_GATES set, each
+// stage also sits behind its own clock gate, which stage_enable opens.
+module fma32 #(
+  parameter bit STAGE_GATES = 1'b0
+) (
   input  logic        clk,
   input  logic        enable,
+  input  logic [3:0]  stage_enable = 4'b0000,
+  input  logic        scan_en = 1'b0,
   input  logic [31:0] a,
   input  logic [31:0] b,
   input  logic [31:0] c,
@@ -137,6 +142,24 @@ module fma32 (
   assign sticky_margin = {3'b000, a_exponent} + {3'b000, b_exponent} - {3'b000, c_exponent} - {6'b0, addend_trailing_zeros} - 11'd153;
   assign addend_sticky = ~sticky_margin[10] & ~addend_on_top & ~c_zero;
 
+  // stage clocks
+  // A gated stage has no reset to clock, so its gate sees none.
+  logic [3:0] stage_clk;
+
+  if (STAGE_GATES) begin : g_stage_gates
+    for (genvar k = 0; k < 4; k++) begin : g_stage
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (stage_enable[k]),
+        .reset      (1'b0),
+        .test_enable(scan_en),
+        .gated_clk  (stage_clk[k])
+      );
+    end
+  end else begin : g_common_clock
+    assign stage_clk = {4{clk}};
+  end
+
   // Stage 1 registers
   logic [47:0] s1_product_sum;
   logic [47:0] s1_product_carry;
@@ -151,7 +174,7 @@ module fma32 (
   logic        s1_invalid;
   logic        s1_special_sign;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     if (enable) begin
       s1_product_sum <= product_sum[47:0];
       s1_product_carry <= product_carry[47:0];
@@ -216,7 +239,7 @@ module fma32 (
   logic        s2_invalid;
   logic        s2_special_sign;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     if (enable) begin
       s2_magnitude <= magnitude;
       s2_sign <= sum_sign;
@@ -252,7 +275,7 @@ module fma32 (
   logic        s3_invalid;
   logic        s3_special_sign;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     if (enable) begin
       s3_normalized <= normalized;
       s3_exponent <= normal_exponent;
@@ -299,7 +322,7 @@ module fma32 (
   end
 
   // Stage 4 register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     if (enable) begin
       result <= packed_result;
     end

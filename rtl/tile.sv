@@ -133,7 +133,6 @@ module tile #(
   logic [FMA_PIPES-1:0]            negate_product_q;
   logic [FMA_PIPES-1:0]            negate_addend_q;
   logic [FMA_PIPES-1:0][3:0]       in_flight;
-  logic [FMA_PIPES-1:0]            fma_enable;
   logic [FMA_PIPES-1:0]            operand_clk;
 
   for (genvar p = 0; p < FMA_PIPES; p++) begin : g_pipe
@@ -159,7 +158,9 @@ module tile #(
     assign negate_product_q[p] = negate_product_held;
     assign negate_addend_q[p] = negate_addend_held;
 
-    // the pipe advances while an operation is between operand register and result
+    // Stage k of the pipe loads only in the cycle after an operation reached stage k - 1, and
+    // holds otherwise. Results are read exactly five cycles after issue, so a held stage is
+    // never read.
     always_ff @(posedge clk) begin
       if (!tile_rst_n) begin
         in_flight[p] <= '0;
@@ -167,14 +168,16 @@ module tile #(
         in_flight[p] <= {in_flight[p][2:0], issue_valid[p]};
       end
     end
-
-    assign fma_enable[p] = |in_flight[p];
   end
 
-  // pipes
-  fma32 u_fma0 (
+  // pipes, each stage behind its own clock gate
+  fma32 #(
+    .STAGE_GATES(1'b1)
+  ) u_fma0 (
     .clk           (clk),
-    .enable        (fma_enable[0]),
+    .enable        (1'b1),
+    .stage_enable  (in_flight[0]),
+    .scan_en       (scan_en),
     .a             (operand_q[0][0]),
     .b             (operand_q[0][1]),
     .c             (operand_q[0][2]),
@@ -184,9 +187,13 @@ module tile #(
   );
 
   if (FMA_PIPES > 1) begin : g_second_pipe
-    fma32 u_fma1 (
+    fma32 #(
+      .STAGE_GATES(1'b1)
+    ) u_fma1 (
       .clk           (clk),
-      .enable        (fma_enable[1]),
+      .enable        (1'b1),
+      .stage_enable  (in_flight[1]),
+      .scan_en       (scan_en),
       .a             (operand_q[1][0]),
       .b             (operand_q[1][1]),
       .c             (operand_q[1][2]),

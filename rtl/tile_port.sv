@@ -164,15 +164,32 @@ module tile_port (
   assign second_beat_data = {32'b0, 7'b0, out_singular, out_tag, out_value[5], out_value[4]};
 
   // The return buses of all tiles are ORed, so the return register is reset
-  // and loads zero whenever no beat is due.
+  // and loads zero whenever no beat is due. Its gate opens for the two beats
+  // and for the cycle after them, which clears it, and it holds zero between.
+  logic return_clk;
+
+  clock_gate u_return_gate (
+    .clk        (clk),
+    .enable     (pull | ret_valid),
+    .reset      (~local_rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (return_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       second_beat <= 1'b0;
       ret_valid <= 1'b0;
-      ret_data <= '0;
     end else begin
       second_beat <= pull;
       ret_valid <= pull | second_beat;
+    end
+  end
+
+  always_ff @(posedge return_clk) begin
+    if (!local_rst_n) begin
+      ret_data <= '0;
+    end else begin
       if (pull) begin
         ret_data <= first_beat_data;
       end else if (second_beat) begin

@@ -12,6 +12,7 @@ module sequencer #(
 ) (
   input  logic                                         clk,
   input  logic                                         rst_n,
+  input  logic                                         scan_en,
 
   // rays in, results out
   input  logic [1:0]                                   first_captured,
@@ -46,6 +47,14 @@ module sequencer #(
 
   localparam int INTERVAL = 80 / FMA_PIPES;
 
+  // Between rays the schedule state and the ROM hold, behind two gates that
+  // are open while a context is active, in the cycle after, and at a start.
+  // A held ROM word is never used, because issue, seed and write all need a
+  // busy stage, and its write words were cleared in the cycle after.
+  logic run_enable;
+  logic run_clk;
+  logic rom_clk;
+
   // schedule ROM
   logic [6:0]           slot;
   logic [FMA_PIPES-1:0] rom_issue_valid;
@@ -64,7 +73,7 @@ module sequencer #(
     .FMA_PIPES    (FMA_PIPES),
     .SCRATCH_WORDS(SCRATCH_WORDS)
   ) u_rom (
-    .clk             (clk),
+    .clk             (rom_clk),
     .slot            (slot),
     .stage_owner     (stage_owner),
     .stage_busy      (stage_busy),
@@ -116,7 +125,23 @@ module sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_run_gate (
+    .clk        (clk),
+    .enable     (run_enable),
+    .reset      (~local_rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (run_clk)
+  );
+
+  clock_gate u_rom_gate (
+    .clk        (clk),
+    .enable     (run_enable),
+    .reset      (~local_rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (rom_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
     if (!local_rst_n) begin
       stage_owner <= '0;
       stage_busy <= '0;
@@ -134,16 +159,15 @@ module sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // schedule state
+  always_ff @(posedge run_clk) begin
     if (!local_rst_n) begin
       active <= '0;
       step <= '0;
       stage <= '0;
       final_step <= '0;
       interval_step <= '0;
-      pending <= '0;
       finishing <= '0;
-      complete <= '0;
       start_context <= 1'b0;
       slot <= '0;
     end else begin
@@ -154,19 +178,8 @@ module sequencer #(
         stage[c] <= stage_next[c];
         if (starting[c]) begin
           step[c] <= '0;
-          pending[c] <= 1'b0;
-        end else begin
-          if (active[c]) begin
-            step[c] <= step[c] + 7'd1;
-          end
-          if (first_captured[c]) begin
-            pending[c] <= 1'b1;
-          end
-        end
-        if (finishing[c]) begin
-          complete[c] <= 1'b1;
-        end else if (move && move_context == 1'(c)) begin
-          complete[c] <= 1'b0;
+        end else if (active[c]) begin
+          step[c] <= step[c] + 7'd1;
         end
       end
       finishing <= final_step;
@@ -181,6 +194,28 @@ module sequencer #(
     end
   end
 
+  // A ray can arrive and leave while the tile is idle, so pending and
+  // complete stay on the free-running clock.
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      pending <= '0;
+      complete <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (starting[c]) begin
+          pending[c] <= 1'b0;
+        end else if (first_captured[c]) begin
+          pending[c] <= 1'b1;
+        end
+        if (finishing[c]) begin
+          complete[c] <= 1'b1;
+        end else if (move && move_context == 1'(c)) begin
+          complete[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // ROM entries to contexts, in the issue cycle: each stage holds at most one
   // context, and an entry belongs to the context in the stage it names
   logic [1:0]                issue_active;
@@ -188,7 +223,7 @@ module sequencer #(
   logic [1:0]                issue_busy;
   logic [FMA_PIPES-1:0][1:0] issue_claim;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (!local_rst_n) begin
       issue_active <= '0;
       issue_stage <= '0;
@@ -199,6 +234,8 @@ module sequencer #(
       issue_busy <= stage_busy;
     end
   end
+
+  assign run_enable = start | (|active) | (|issue_active);
 
   always_comb begin
     for (int p = 0; p < FMA_PIPES; p++) begin

@@ -82,6 +82,7 @@ module tile #(
   ) u_sequencer (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .first_captured  ({beat_write[1][0], beat_write[0][0]}),
     .move            (move),
     .move_context    (move_context),

@@ -235,7 +235,7 @@ module sequencer #(
     end
   end
 
-  assign run_enable = start | (|active) | (|issue_active);
+  assign run_enable = start | (|active) | (|issue_busy);
 
   always_comb begin
     for (int p = 0; p < FMA_PIPES; p++) begin

@@ -159,9 +159,9 @@ module tile #(
     assign negate_product_q[p] = negate_product_held;
     assign negate_addend_q[p] = negate_addend_held;
 
-    // Stage k of the pipe loads only in the cycle after an operation reached stage k - 1, and
-    // holds otherwise. Results are read exactly five cycles after issue, so a held stage is
-    // never read.
+    // in_flight[k] marks an operation in stage k, the operand register being stage 0, and
+    // opens the gate of stage k + 1. A stage holds otherwise. Results are read exactly five
+    // cycles after issue, so a held result is never read.
     always_ff @(posedge clk) begin
       if (!tile_rst_n) begin
         in_flight[p] <= '0;

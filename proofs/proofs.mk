@@ -36,7 +36,7 @@ proof-scratch-reads:
 	$(call sby_proof,scratch reads,proofs/scratch_reads.sby,$(PROOFS)/scratch_reads)
 
 proof-fma-timing:
-	$(call sby_proof,FMA timing,proofs/fma_timing.sby,$(PROOFS)/fma_timing)
+	$(call sby_proof,FMA stage timing,proofs/fma_stage_timing.sby,$(PROOFS)/fma_stage_timing)
 
 proof-return-schedule:
 	$(call sby_proof,return schedule,proofs/return_schedule.sby,$(PROOFS)/return_schedule)
@@ -90,8 +90,8 @@ proof-fault-scratch-reads:
 	  's/(w < 32) ? beat_write/(w < 32 \&\& w != 17) ? beat_write/',operand_written,pipe0)
 
 proof-fault-fma-timing:
-	$(call sby_fault,fma_timing,proofs/fma_timing.sby,rtl/tile.sv,\
-	  's/fma_enable\[p\] = |in_flight\[p\];/fma_enable[p] = |in_flight[p][2:0];/',results_on_time)
+	$(call sby_fault,fma_stage_timing,proofs/fma_stage_timing.sby,rtl/tile.sv,\
+	  's/\.stage_enable  (in_flight\[1\]),/.stage_enable  ({in_flight[1][2], in_flight[1][2:0]}),/',results_in_step)
 
 proof-fault-return-schedule:
 	$(call sby_fault,return_schedule,proofs/return_schedule.sby,rtl/collect.sv,\

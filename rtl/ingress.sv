@@ -44,7 +44,7 @@ module ingress (
   logic [1:0]          ray_count_next;
   logic [255:0]        ray_entry [2];
   logic [255:0]        ray_next [2];
-  logic [1:0]          ray_load;
+  logic [1:0]          ray_open;
 
   logic                key_push;
   logic                key_pop;
@@ -53,6 +53,7 @@ module ingress (
   logic [KEY_BITS-1:0] key_entry [2];
   logic [KEY_BITS-1:0] key_next [2];
   logic [1:0]          key_load;
+  logic [1:0]          key_open;
   logic [1:0]          rays_ahead [2];
 
   logic                key_first;
@@ -80,12 +81,19 @@ module ingress (
   assign ray_count_next = ray_count + 2'(ray_push) - 2'(ray_pop);
   assign key_count_next = key_count + 2'(key_push) - 2'(key_pop);
 
-  // entry loads
+  // key entry loads
   // A push goes to the first free entry after the pop.
-  assign ray_load[0] = (ray_push && (ray_count - 2'(ray_pop) == 2'd0)) || (ray_pop && ray_count == 2'd2);
-  assign ray_load[1] = ray_push && (ray_count - 2'(ray_pop) == 2'd1);
   assign key_load[0] = (key_push && (key_count - 2'(key_pop) == 2'd0)) || (key_pop && key_count == 2'd2);
   assign key_load[1] = key_push && (key_count - 2'(key_pop) == 2'd1);
+
+  // entry clocks
+  // An entry is clocked whenever a push could land in it, whether or not the port is valid,
+  // since a gate enable from the port arrives too late for a gate that is clocked ahead of its
+  // registers. A free entry that takes the idle bus holds nothing that is read.
+  assign ray_open[0] = (ray_count - 2'(ray_pop) == 2'd0) || (ray_pop && ray_count == 2'd2);
+  assign ray_open[1] = ray_count - 2'(ray_pop) == 2'd1;
+  assign key_open[0] = (key_count - 2'(key_pop) == 2'd0) || (key_pop && key_count == 2'd2);
+  assign key_open[1] = key_count - 2'(key_pop) == 2'd1;
 
   // counts, ready and ordering
   always_ff @(posedge clk) begin
@@ -133,7 +141,7 @@ module ingress (
 
     clock_gate u_ray_gate (
       .clk        (clk),
-      .enable     (ray_load[entry]),
+      .enable     (ray_open[entry]),
       .reset      (!rst_n),
       .test_enable(scan_en),
       .gated_clk  (ray_clock)
@@ -141,7 +149,7 @@ module ingress (
 
     clock_gate u_key_gate (
       .clk        (clk),
-      .enable     (key_load[entry]),
+      .enable     (key_open[entry]),
       .reset      (!rst_n),
       .test_enable(scan_en),
       .gated_clk  (key_clock)

@@ -143,9 +143,9 @@ module spine
     end
   end
 
-  // The mid return register stays clocked for one cycle after the last beat, so it loads the
-  // idle bus and holds zero, which the OR at the center stage needs. During reset the gate is
-  // open and it loads the idle bus as well.
+  // The return registers stay clocked for one cycle after the last beat, so they load the idle
+  // bus and hold zero, which the OR at the next stage needs. During reset the gate is open and
+  // they load the idle bus as well.
   clock_gate u_mid_ret_gate (
     .clk        (clk),
     .enable     (far_ret_valid | mid_ret_valid),
@@ -158,11 +158,9 @@ module spine
     mid_ret_data <= far_ret_data;
   end
 
-  // The center return register feeds no OR and collect reads it only in a beat's cycle, so it
-  // keeps the last beat in place of returning to zero, which halves its toggles.
   clock_gate u_center_ret_gate (
     .clk        (clk),
-    .enable     (near_ret_valid),
+    .enable     (near_ret_valid | center_ret_valid),
     .reset      (!rst_n),
     .test_enable(scan_en),
     .gated_clk  (center_ret_clk)

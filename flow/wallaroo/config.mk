@@ -138,12 +138,13 @@ export WALLAROO_SDC = $(PROJECT_ROOT)/constraints/wallaroo_func.sdc
 
 # Repair after the tree keeps 20% of each slew and load limit and 15 ps of setup in hand for
 # routing. Hold is repaired to the 5 ps aim plus the difference between this step's estimate
-# and sign-off's parasitics that 99% of the ends near the margin stay within, 9.1 ps as
-# measured on release 1.3 (make hold-margin); the repair after routing takes the rest.
+# and sign-off's parasitics that 98% of the ends near the margin stay within, 7.2 ps as
+# measured on release 1.3 (make hold-margin); the repair after routing, on extracted wires,
+# takes the rest.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN = 14
+export HOLD_SLACK_MARGIN = 12
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Global route

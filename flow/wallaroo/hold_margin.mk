@@ -7,7 +7,7 @@
 MARGIN_BUILD ?= build
 MARGIN_OUT ?= build/hold_margin
 MARGIN_AIM ?= 5
-MARGIN_QUANTILE ?= 0.99
+MARGIN_QUANTILE ?= 0.98
 MARGIN_LIBS = $(call corner_libs,FF) $(MARGIN_BUILD)/tile/views/tile_fast.lib
 MARGIN_LEFS = $(TECH_LEF_FILE) $(CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
   $(MARGIN_BUILD)/tile/views/tile.lef

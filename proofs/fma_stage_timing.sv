@@ -1,13 +1,13 @@
-// FMA stage timing of a tile with a clock gate on each pipe stage
+// FMA stage timing of a tile whose pipes are clocked through gates
 //
 // A result of pipe p is used when a result write takes it into the scratch, when an issuing
 // operation forwards it, or when the seed register captures it. Every use must come exactly
 // five cycles after pipe p issued, and stage k of the pipe (k = 1 to 4) must have loaded k
-// cycles after the issue, its gate opened by in_flight[k-1]. A stage that held or loaded out
+// cycles after the issue, its pipe's gate open then. A stage that held or loaded out
 // of step would hand a stale value on. A result write names its pipe: it only goes to words of
 // that pipe's write mask, and no two pipes write one word in one cycle. From the third cycle
-// of a reset no operation issues. The stage enables are read at the pipes' own ports, and the
-// bind assumes two pipes.
+// of a reset no operation issues. Each stage's enable is its pipe's gate enable, and the bind
+// assumes two pipes.
 module fma_stage_timing #(
   parameter int FMA_PIPES = 2,
   parameter int SCRATCH_WORDS = 32
@@ -104,7 +104,7 @@ bind tile fma_stage_timing #(
   .rst_n          (rst_n),
   .tile_rst_n     (tile_rst_n),
   .issue_valid    (issue_valid),
-  .stage_open     ({g_second_pipe.u_fma1.stage_enable, u_fma0.stage_enable}),
+  .stage_open     ({{4{g_pipe[1].pipe_enable}}, {4{g_pipe[0].pipe_enable}}}),
   .operand_special(operand_special),
   .write_word     (write_word),
   .write_mask     (write_mask),

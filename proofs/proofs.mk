@@ -91,7 +91,7 @@ proof-fault-scratch-reads:
 
 proof-fault-fma-timing:
 	$(call sby_fault,fma_stage_timing,proofs/fma_stage_timing.sby,rtl/tile.sv,\
-	  's/\.stage_enable  (in_flight\[1\])$(comma)/.stage_enable  ({in_flight[1][2]$(comma) in_flight[1][2:0]})$(comma)/',results_in_step)
+	  's/assign pipe_enable = |in_flight\[p\];/assign pipe_enable = |in_flight[p][2:0];/',results_in_step)
 
 proof-fault-return-schedule:
 	$(call sby_fault,return_schedule,proofs/return_schedule.sby,rtl/collect.sv,\

@@ -135,6 +135,7 @@ module tile #(
   logic [FMA_PIPES-1:0]            negate_addend_q;
   logic [FMA_PIPES-1:0][3:0]       in_flight;
   logic [FMA_PIPES-1:0]            operand_clk;
+  logic [FMA_PIPES-1:0]            pipe_clk;
 
   for (genvar p = 0; p < FMA_PIPES; p++) begin : g_pipe
     clock_gate u_operand_gate (
@@ -159,9 +160,13 @@ module tile #(
     assign negate_product_q[p] = negate_product_held;
     assign negate_addend_q[p] = negate_addend_held;
 
-    // in_flight[k] marks an operation in stage k, the operand register being stage 0, and
-    // opens the gate of stage k + 1. A stage holds otherwise. Results are read exactly five
-    // cycles after issue, so a held result is never read.
+    // in_flight[k] marks an operation in stage k, the operand register being stage 0. The
+    // pipe is clocked while any stage holds one, through one gate for all four stages: a gate
+    // for each stage gave each its own branch of the tile's tree, and the stages' clocks fell
+    // up to 40 ps apart on the pipe's longest paths. Results are read exactly five cycles
+    // after issue, so a held result is never read.
+    logic pipe_enable;
+
     always_ff @(posedge clk) begin
       if (!tile_rst_n) begin
         in_flight[p] <= '0;
@@ -169,16 +174,22 @@ module tile #(
         in_flight[p] <= {in_flight[p][2:0], issue_valid[p]};
       end
     end
+
+    assign pipe_enable = |in_flight[p];
+
+    clock_gate u_pipe_gate (
+      .clk        (clk),
+      .enable     (pipe_enable),
+      .reset      (1'b0),
+      .test_enable(scan_en),
+      .gated_clk  (pipe_clk[p])
+    );
   end
 
-  // pipes, each stage behind its own clock gate
-  fma32 #(
-    .STAGE_GATES(1'b1)
-  ) u_fma0 (
-    .clk           (clk),
+  // pipes
+  fma32 u_fma0 (
+    .clk           (pipe_clk[0]),
     .enable        (1'b1),
-    .stage_enable  (in_flight[0]),
-    .scan_en       (scan_en),
     .a             (operand_q[0][0]),
     .b             (operand_q[0][1]),
     .c             (operand_q[0][2]),
@@ -188,13 +199,9 @@ module tile #(
   );
 
   if (FMA_PIPES > 1) begin : g_second_pipe
-    fma32 #(
-      .STAGE_GATES(1'b1)
-    ) u_fma1 (
-      .clk           (clk),
+    fma32 u_fma1 (
+      .clk           (pipe_clk[1]),
       .enable        (1'b1),
-      .stage_enable  (in_flight[1]),
-      .scan_en       (scan_en),
       .a             (operand_q[1][0]),
       .b             (operand_q[1][1]),
       .c             (operand_q[1][2]),

@@ -30,7 +30,7 @@ proc scan_successor {net passed_cells depth {inverted 0}} {
       }
     }
   }
-  if {$depth >= 8} {
+  if {$depth >= 32} {
     return ""
   }
   foreach iterm [$net getITerms] {
@@ -66,7 +66,7 @@ proc repeaters_between {from to passed_cells depth} {
   if {$from eq $to} {
     return 1
   }
-  if {$depth >= 8} {
+  if {$depth >= 32} {
     return 0
   }
   foreach iterm [$from getITerms] {

@@ -524,6 +524,31 @@ The clock gates are ``clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``, with
 scratch write groups, the tile's capture and output registers, the feeder stages, the
 bypass slots, the spine stages, the collect FIFO and the registers of the fabric side.
 
+Release 1.4 puts most of the remaining registers behind gates, because the census of
+release 1.3 found that a tile spent 48% of its power on its clock and each SRAM's clock pin
+was charged on every edge:
+
+=====================================  ==========================================  ======
+Gated group                            Gate open                                   Reset
+=====================================  ==========================================  ======
+Each SRAM macro                        in a cycle with a read or a write           no
+Each SRAM's read data capture          in the cycle after a read                   no
+Each FMA pipe stage k (tile)           when stage k-1 holds an operation           no
+Sequencer state and schedule ROM       while a context runs, at a start and one    yes
+                                       cycle after
+Tile return register                   on a pull and while a beat is out           yes
+Feeder's time-map FMA                  while the pipeline advances a ray through   yes
+                                       its stages
+Each counter                           on its event or a clear                     yes
+The counters' held copy                on a capture                                no
+=====================================  ==========================================  ======
+
+The gates without a reset input hold only data registers.
+The ingress entries are clocked whenever a push could land in them, not on the port's
+valid, because a gate enable that comes from a port arrives too late for a gate that is
+clocked ahead of its registers. A free entry may then take the idle bus, which nothing
+reads.
+
 Scan is full scan with SDFH flip-flops, whose output is inverted, so a chain inverts once
 per flip-flop. Each tile has two chains, the top has four core chains and one fabric
 chain. No chain crosses a clock domain, so no lockup latch is needed. Chains are stitched

@@ -126,9 +126,13 @@ export PRE_CTS_TCL = $(WALLAROO_FLOW_DIR)/cts_prepare.tcl
 export SRAM_CLOCK_LEAD = 10
 export SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_R
 
-# A slower leaf buffer for each pair of west tiles, whose port registers were early at
-# sign-off (tile_clocks.tcl). The east pairs met within 19 ps as built.
-export TILE_CLOCK_BUFFERS = u_tile_w3+u_tile_w2 BUFx6f_ASAP7_75t_R u_tile_w1+u_tile_w0 BUFx6f_ASAP7_75t_R
+# A leaf buffer of its own size for each tile pair, and a buffer in front of it for three of
+# them, whose port registers were early against the spine's (tile_clocks.tcl). Added at SS on
+# the estimate: west far pair 15 ps, the other three 21 to 32 ps.
+export TILE_CLOCK_BUFFERS = u_tile_w3+u_tile_w2 BUFx5_ASAP7_75t_R u_tile_w1+u_tile_w0 BUFx5_ASAP7_75t_R \
+  u_tile_e1+u_tile_e0 BUFx5_ASAP7_75t_R u_tile_e3+u_tile_e2 BUFx5_ASAP7_75t_R
+export TILE_CLOCK_DELAYS = u_tile_w1+u_tile_w0 BUFx6f_ASAP7_75t_R u_tile_e1+u_tile_e0 BUFx6f_ASAP7_75t_R \
+  u_tile_e3+u_tile_e2 BUFx6f_ASAP7_75t_R
 
 # The port budgets count from the tree's mean arrival, so the constraints are read again once
 # the tree stands, and timing is repaired in the same session against them.

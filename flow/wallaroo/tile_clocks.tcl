@@ -6,6 +6,12 @@
 # pair cost 55 to 60 ps at SS, since any buffer stage there takes over 40 ps, so instead the
 # leaf buffer that drives the pair alone takes the cell of TILE_CLOCK_BUFFERS and moves
 # between the two pins. It is kept from later repair.
+#
+# Release 1.4's tile, with most of its registers behind gates, reports 40 ps more insertion
+# delay in its views, and the top's tree then clocked every tile's port registers 13 to 48 ps
+# before the spine registers at SS (clock plan of the 1.4 base, before this step took all
+# four pairs). Each pair's delay was chosen from the placement's estimate of the pins'
+# arrival for each leaf cell, with and without a buffer in front.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -48,7 +54,27 @@ foreach {tiles cell} $::env(TILE_CLOCK_BUFFERS) {
   $leaf swapMaster [$db findMaster $cell]
   $leaf setLocation [expr {int($x)}] [expr {int($y)}]
   $leaf setPlacementStatus PLACED
-  $leaf setDoNotTouch 1
   puts [format "tile clocks: %s %s to %s at (%.1f, %.1f) um, driving %s" [$leaf getName] $old $cell \
     [expr {$x / $dbu}] [expr {$y / $dbu}] [join [lmap pin $pins {[$pin getInst] getName}] {, }]]
+
+  # A pair named in TILE_CLOCK_DELAYS also gets a buffer in front of its leaf, beside it, so
+  # that it drives only the leaf's input: about 20 ps at SS, where a weaker leaf would break
+  # the clock slew aim on the pair's wire.
+  set delays [dict create {*}$::env(TILE_CLOCK_DELAYS)]
+  if {[dict exists $delays $tiles]} {
+    set name "clkdelay_[string map {+ _} $tiles]"
+    set delay [odb::dbInst_create $block [$db findMaster [dict get $delays $tiles]] $name]
+    set delay_net [odb::dbNet_create $block "${name}_net"]
+    $delay_net setSigType CLOCK
+    set feed [[$leaf findITerm A] getNet]
+    [$leaf findITerm A] disconnect
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delay_net
+    [$leaf findITerm A] connect $delay_net
+    $delay setLocation [expr {int($x)}] [expr {int($y)}]
+    $delay setPlacementStatus PLACED
+    $delay setDoNotTouch 1
+    puts "tile clocks: $name [dict get $delays $tiles] in front of [$leaf getName]"
+  }
+  $leaf setDoNotTouch 1
 }

@@ -306,3 +306,67 @@ covering runs and does not report their results.
      - Ranked with the other recovery candidates in run r32, with the saving bound and the
        risk to 1.3's margins. Release 1.3 keeps them.
      - ``make power-census`` (run r32)
+   * - R33
+     - A recovery release could change what the power check counts along with the design:
+       the testbench, the fakeram model, the workload's data or the power settings.
+     - medium
+     - The testbench, the fakeram model and ``tests/cases/`` are held by sign-off's lock
+       check, and neither level's configuration sets the power check's mode, corner,
+       window or ``macro_mw``. The runs change only in ``+ident``.
+     - lock check of both levels (runs r35 and r36)
+   * - R34
+     - Release 1.3 counts 96.99 mW at the top and 6.06 mW in a tile, most of it clock:
+       each SRAM's clock pin on every edge and 1,200 ungated registers a tile.
+     - high
+     - Each SRAM is clocked through a gate on its chip enable and its read capture
+       through one on the read's next cycle; the tile's FMA pipes, sequencer state and
+       ROM and return register, and the top's feeder FMA and counters, sit behind gates.
+       Each idea was judged with ``make power-estimate`` on the clock tree database.
+     - runs r34 (estimates) and r36 (sign-off)
+   * - R35
+     - The top's cell area (7,338.6 um2) and its 4,988 hold buffers exceed what its
+       timing needs, and placement's repair added 3,862 buffers whose cause was unknown.
+     - medium
+     - Hold at the clock tree step is repaired only at ends below a measured margin
+       (``make hold-margin``: 5 ps plus the 98% difference of 7.2 ps), with the kit's
+       delay cells. The placement's buffers were found to be timing rebuffering on short
+       nets, which the timing needs, and only the placer's pass at 18% overflow is kept.
+     - runs r34 and r36
+   * - R36
+     - Release 1.3's ingress registers are +21.7 ps (SS) and +9.4 ps (FF) after the clk
+       mean, because the key gates' enables came from the ports and the gates were
+       copied to gain setup.
+     - medium
+     - The ingress entries' gates open on a free slot, from registers only. The copies stay,
+       since the tree without them breaks the west leaf plan; the ingress is within 1 ps of
+       the mean in the plan.
+     - run r34, rows 4 to 9, and run r36 (``make clock-groups``)
+   * - R37
+     - The 1.4 tile's views give 40 ps more insertion delay than 1.3's, and the top's tree
+       then clocked every tile's port registers 13 to 48 ps before the spine registers at
+       SS, over the 40 ps bound.
+     - high
+     - Every tile pair gets a BUFx5 leaf, and three pairs a BUFx6f in front of it, chosen
+       from the estimate of each cell's arrival at the pins.
+     - run r34, rows 8 and 9, and run r36 (``make level-clocks``)
+   * - R38
+     - A clock gate for each FMA stage put the stages on separate branches of the tile's
+       tree, 40 ps apart, and the tile kept +19.2 ps of setup at SS.
+     - medium
+     - One gate for each pipe; the stage timing proof reads the pipe gates' enable.
+     - run r34 and ``make proof-fma-timing``, ``make proof-fault-fma-timing``
+   * - R39
+     - The SRAM's clock gate as the RTL names it (ICGx1) clocked the SRAMs 46 to 90 ps after
+       the flops, so their inputs would have needed hold buffers.
+     - medium
+     - The flow cuts the gate's clock pin off for the tree, sizes it to ICGx4 and feeds it
+       up to eight levels higher.
+     - run r34, rows 1 and 2
+   * - R40
+     - The new bases, the sign-off, the comparison with 1.3 and the records of release 1.4
+       (IDENT 0x05, frozen ports, pins and outline, full scan through the new gates, free
+       spares with a 1.4 column, the tile-unchanged step retired).
+     - high
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the release commit,
+       with the release notes' table against 1.3 from run r36 and run r31.
+     - run r36

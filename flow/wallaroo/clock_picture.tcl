@@ -204,7 +204,68 @@ foreach chain [lsort -command {apply {{a b} {string compare [[lindex $a end] get
   lappend report ""
 }
 set gates [llength [lsearch -all -regexp [lmap cell [dict keys $ingress_cells] {[$cell getMaster] getName}] {^ICG}]]
-set summary "[llength $tiles] tile clock pins and $register_count ingress registers traced to port clk; the ingress branch has $gates clock gates"
+
+# SRAMs' clock pins, each behind its own clock gate
+set sram_nets [dict create]
+set sram_cells [dict create]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend srams $inst
+  }
+}
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+if {[llength $srams] != 7} {
+  fail "[llength $srams] SRAMs in $::env(LAYOUT_DEF), not 7"
+}
+foreach sram $srams {
+  set iterm [$sram findITerm clk]
+  lassign [trace $iterm] chain nets
+  if {![string match ICG* [[[lindex $chain end] getMaster] getName]]} {
+    fail "[$sram getName]/clk is not driven by a clock gate"
+  }
+  foreach net $nets {
+    dict set sram_nets $net 1
+  }
+  foreach cell $chain {
+    dict set sram_cells $cell 1
+  }
+  lappend report "[$sram getName]/clk at [pin_place $iterm], [llength $chain] tree cells:"
+  lappend report "  port clk"
+  foreach inst $chain {
+    lappend report "  [$inst getName] [[$inst getMaster] getName] [place $inst]"
+  }
+  lappend report ""
+}
+
+# Gated branches: every tree net behind a clock gate
+set gated_nets [dict create]
+set gate_count 0
+dict for {inst unused} $tree_cells {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gate_count
+  set queue [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $gated_nets $net]} {
+      continue
+    }
+    dict set gated_nets $net 1
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {[$iterm isInputSignal] && [tree_input $cell] eq [[$iterm getMTerm] getName]} {
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+set summary "[llength $tiles] tile clock pins, $register_count ingress registers and [llength $srams] SRAM clock pins traced to port clk; the ingress branch has $gates clock gates; $gate_count clock gates drive [dict size $gated_nets] nets"
 puts "clock picture: $summary"
 set file [open $::env(CLOCK_CHAINS) w]
 puts $file "Clock chains of $::env(LAYOUT_DEF), from port clk; places in um are pin centres for the tiles and cell centres for the tree"
@@ -270,7 +331,7 @@ set routed [dict create]
 foreach segment $segments {
   dict set routed [lindex $segment 0] 1
 }
-dict for {net unused} [dict merge $strong_nets $ingress_nets] {
+dict for {net unused} [dict merge $strong_nets $ingress_nets $sram_nets] {
   if {![dict exists $routed $net] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     fail "net [$net getName] on a traced chain has no route in $::env(LAYOUT_DEF)"
   }
@@ -281,10 +342,10 @@ puts "clock picture: [llength $segments] wire segments on [dict size $routed] tr
 # The picture has no colours of its own outside the GUI's highlights, so each group of the
 # tree becomes one new net, with its segments and cell marks as special wires that are wider
 # than the real ones, and the real wires of every net are taken out.
-set groups {tiles ingress rest}
-set widths {tiles 3.0 ingress 1.6 rest 0.3}
-set marks {tiles 6.0 ingress 3.0 rest 0}
-set colours {tiles 4 ingress 2 rest 5}
+set groups {tiles ingress sram gated rest}
+set widths {tiles 3.0 ingress 1.6 sram 2.0 gated 0.6 rest 0.3}
+set marks {tiles 6.0 ingress 3.0 sram 4.0 gated 0 rest 0}
+set colours {tiles 4 ingress 2 sram 1 gated 3 rest 5}
 foreach group $groups {
   set picture_net($group) [odb::dbNet_create $block clock_picture_$group]
   set picture_wire($group) [odb::dbSWire_create $picture_net($group) ROUTED]
@@ -295,6 +356,12 @@ proc group_of {net} {
   }
   if {[dict exists $::ingress_nets $net]} {
     return ingress
+  }
+  if {[dict exists $::sram_nets $net]} {
+    return sram
+  }
+  if {[dict exists $::gated_nets $net]} {
+    return gated
   }
   return rest
 }
@@ -321,6 +388,9 @@ set cell_groups [dict create]
 dict for {inst unused} $tree_cells {
   dict set cell_groups $inst rest
 }
+dict for {inst unused} $sram_cells {
+  dict set cell_groups $inst sram
+}
 dict for {inst unused} $ingress_cells {
   dict set cell_groups $inst ingress
 }
@@ -341,7 +411,7 @@ foreach tile $tiles {
 dict for {inst group} $cell_groups {
   set box [$inst getBBox]
   mark $group [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$group ne "rest"} {
+  if {$group ni {rest gated}} {
     gui::highlight_inst [$inst getName] [dict get $colours $group]
   }
 }
@@ -365,6 +435,10 @@ foreach inst [concat {*}[dict values $registers]] {
 }
 add_label -position [list [expr {double([tcl::mathfunc::min {*}$ingress_x] + [tcl::mathfunc::max {*}$ingress_x]) / 2 / $dbu}] \
   [expr {double([tcl::mathfunc::min {*}$ingress_y]) / $dbu - 2}]] -anchor "top center" -color cyan -size 14 "u_ingress"
+
+foreach sram $srams {
+  gui::highlight_inst [$sram getName] [dict get $colours sram]
+}
 
 # Images
 set options {}

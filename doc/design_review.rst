@@ -196,7 +196,7 @@ covering runs and does not report their results.
      - Census (run r25): the repair pads endpoints that already meet its margin (1,159
        of the 1,261 buffered pins), and the ingress registers are clocked 21 to 23 ps
        late, not early, from the buffer that feeds their branch. The base fix is listed
-       in the integration notes, section Hold repair after routing. Release 1.2.1
+       in the integration notes, section Hold repair. Release 1.2.1
        bypasses 45 of the padded buffers, the part that metal alone can do.
      - ``make hold-census`` with its planted faults, ``make hold-census-probe``
    * - R20

@@ -150,9 +150,9 @@ VSS    top    1.5%    1.150% (8.05 mV)     in u_tile_e3 at (656.0, 54.4) um     
 VSS    sum    2.0%    1.326%                                                     r30
 =====  =====  ======  ===================  ====================================  =====
 
-The top's peaks lie inside tiles, at mid-height. Power on the workload is 96.99 mW at TT
-in release 1.3, of which the tiles take 6.06 mW each, and release 1.2.1's top reads
-96.55 mW on the same workload (run r30).
+The top's peaks lie inside tiles, at mid-height. Power on the workload is 68.56 mW at TT
+in release 1.4, of which the tiles take 4.90 mW each (run r35). Release 1.3 read 96.99 mW
+and 6.06 mW on the same workload (run r31).
 
 Each SRAM counts as 2.5 mW in the specification. Its models are the kit's abstracts, not
 real macros, so power and IR figures that include them are estimates (see SRAM views).
@@ -162,35 +162,39 @@ Where the power goes
 
 ``make power-census`` splits each level's sign-off power into groups, from sign-off's own
 instance table and the stage databases of the layout, and sums them back to sign-off's
-figure (run r32, on release 1.3's layouts and run r31's sign-off). The main groups, in mW
-at TT on the workload:
+figure. The main groups, in mW at TT on the workload, for release 1.4 (run r35) and
+release 1.3 (run r32):
 
-==========================================  =======  =======
-Group                                       Top      Tile
-==========================================  =======  =======
-Tiles (eight, each its own run)             48.488   -
-SRAMs, the Liberty's figure (seven)         19.872   -
-SRAMs, the specification's 2.5 mW each      17.500   -
-Register clock pins                         3.613    1.615
-Clock tree buffers and inverters            2.911    1.279
-Clock gates and their 188 copies            0.293    0.087
-Registers, clock pins apart                 1.185    0.693
-Repair buffers of placement                 1.465    0.351
-Hold buffers, clock tree step               0.201    0.060
-Other logic, spares, ports, resized cells   1.467    1.977
-Sum of the groups                           96.994   6.061
-Sign-off's power figure                     96.995   6.061
-==========================================  =======  =======
+==========================================  =======  =======  =======  =======
+Group                                       Top 1.4  Top 1.3  Tile     Tile
+                                                              1.4      1.3
+==========================================  =======  =======  =======  =======
+Tiles (eight, each its own run)             39.160   48.488   -        -
+SRAMs, the Liberty's figure (seven)         2.739    19.872   -        -
+SRAMs, the specification's 2.5 mW each      17.500   17.500   -        -
+Register clock pins                         2.240    3.613    1.030    1.615
+Clock tree buffers and inverters            2.337    2.911    0.962    1.279
+Clock gates and their copies                0.605    0.293    0.099    0.087
+Registers, clock pins apart                 1.135    1.185    0.689    0.693
+Repair buffers of placement                 1.257    1.465    0.330    0.351
+Hold buffers, clock tree step               0.057    0.201    0.060    0.060
+Other logic, spares, ports, resized cells   1.526    1.467    1.725    1.977
+Sum of the groups                           68.555   96.994   4.895    6.061
+Sign-off's power figure                     68.557   96.995   4.895    6.061
+==========================================  =======  =======  =======  =======
 
-Half of the top's power is the tiles and 38.5% the SRAMs. A tile spends 48% of its own
-power on its clock: the tree and the registers' clock pins. Of its 3,933 registers, 1,200
-are not behind a clock gate (the two FMA pipes, the sequencer and the tile port), and
-they take 1.39 mW of clock-pin power. Each SRAM counts 5.33 mW: 2.69 mW on its clock pin,
-which the Liberty charges on every cycle whatever the macro does, 0.13 mW leakage and the
-specification's 2.5 mW, although the workload enables a macro in 3.6 to 10.6% of the
-cycles. Leakage is 0.95% of the top's power, and nearly all of it is the SRAMs'. The census,
-its groups' areas, the hold repair's census and the ranked recovery candidates are in the
-record of run r32.
+Each SRAM is clocked through a gate on its chip enable, so its clock pin is charged only in
+the 3.6% (descriptor) or 10.6% (keyframe) of cycles with an access, and counts 2.73 to
+2.92 mW in place of 5.33 mW. In a tile, 40 of its 3,933 registers are left outside a gate,
+against 1,200 in release 1.3, and the clock takes 41% of its power against 48%. The top has
+343 gates and their copies and 275 ungated registers. The copies cost more than in 1.3
+(284 against 188), since the tree builder copies the new gates too. Leakage is 1.3% of the
+top's power, and nearly all of it is the SRAMs'.
+
+Power can be estimated before routing with ``make power-estimate``, which simulates the
+workload on the clock tree step's netlist and reads the activity into a session with the
+placement's parasitics. On release 1.3 it came within 0.4% of sign-off at both levels, and
+on release 1.4 it read 68.38 mW against sign-off's 68.56 (run r34).
 
 Clock arrival at the port registers
 ===================================
@@ -384,67 +388,88 @@ Skew between the levels
 The tile's port budgets (350 ps in, 300 ps out) allow 40 ps of skew between a spine
 register and the tile register at the other end of the wire. The level-clocks check
 measures every such pair in a flat session of both netlists, at SS, TT and FF. The top's
-tree reaches each tile's clock pin by the insertion delay in the tile's Liberty view,
-which left the west tiles' port registers up to 41.5 ps early at SS in the first 1.3
-layouts (run r29). The leaf buffer that drives each west pair is therefore a BUFx6f in
-place of the tree's BUFx12f, moved between the pair's two clock pins
-(``flow/wallaroo/tile_clocks.tcl``). A buffer stage added in front of a pair cost 55 to
-60 ps at SS there, far more than the pairs needed, and a BUFx4 leaf took them 45 ps late.
+tree reaches each tile's clock pin by the insertion delay in the tile's Liberty view. The
+1.4 tile has most of its registers behind gates, and its views give about 40 ps more
+insertion delay than 1.3's (217 against 177 ps at SS, at the smallest input slew), so the
+tree clocked every tile's port registers 13 to 48 ps before the spine registers at SS in
+the clock plan (run r34). Each tile pair now has its own BUFx5 leaf, moved between the
+pair's two clock pins, and the near pairs and the east far pair a BUFx6f beside the leaf
+that drives only its input (``flow/wallaroo/tile_clocks.tcl``). A weaker leaf would have
+broken the 60 ps clock slew aim on the pair's wire.
 
 =======  ========================  ==========================================================
 Corner   Largest skew (ps)         Pair
 =======  ========================  ==========================================================
-SS       -20.8 (bound 40)          ``u_spine_west.center_ret_data[105]`` to ``u_tile_w1/u_port.ret_data[105]``
-TT       -16.3 (bound 40)          ``u_spine_west.center_ret_data[105]`` to ``u_tile_w1/u_port.ret_data[105]``
-FF       -16.4 (bound 40)          ``u_spine_west.mid_ret_data[42]`` to ``u_tile_w3/u_port.ret_data[42]``
+SS       -32.1 (bound 40)          ``u_spine_east.mid_pull[0]`` to ``u_tile_e2/u_port.second_beat``
+TT       -27.9 (bound 40)          ``u_spine_west.center_pull[1]`` to ``u_tile_w1/u_port.second_beat``
+FF       -28.4 (bound 40)          ``u_spine_west.center_pull[1]`` to ``u_tile_w1/u_port.second_beat``
 =======  ========================  ==========================================================
 
-A negative skew is a tile register clocked before its spine register. Flat timing across
-both levels passes in both modes at SS, TT and FF: in func mode setup +36.5 ps at SS and
-hold +9.0 ps at FF. The flat sessions' mean clock arrival is 444.7 ps at SS, 324.7 ps at TT
-and 255.9 ps at FF, against the top's own 441.2, 322.6 and 254.1 ps. The figures are those
-of the layout of the release run, timed on run r30's parasitics.
+A negative skew is a tile register clocked before its spine register. The figures miss the
+project's aim of 30 ps at SS by 2.1 ps. The plan before routing read 15.7 ps at SS; the
+spine registers spread from 481 to 527 ps at SS after routing, and the pairs of the east
+far tiles sit 13 to 32 ps early. Flat timing across both levels passes in both modes at SS,
+TT and FF: in func mode setup +33.5 ps at SS and hold +4.9 ps at FF. The flat sessions'
+mean clock arrival of the top's registers is 495.2 ps at SS, 362.1 ps at TT and 285.1 ps
+at FF, about 54 ps later at SS than in release 1.3, since the tree reaches the tiles'
+pins earlier by their larger insertion delay. The figures are those of the release layout,
+timed on run r35's parasitics.
 
-Hold repair after routing
-=========================
+Hold repair
+===========
 
-The top repairs timing once more after detailed routing, on the routed wires extracted
-with sign-off's cut resistances and both corners loaded (``flow/wallaroo/hold_repair.tcl``).
-It first repairs setup at SS to 30 ps, sizing cells and adding buffers but moving and
-removing none, since only the nets of new and resized cells are routed again. The long
-``scan_en`` nets to the tiles come out of placement as chains of small inverters and kept
-only +15.8 ps at SS without this step (run r29). It then repairs hold at FF to 11 ps,
-keeping 10 ps of setup at SS, and buffers only the ends below that margin.
+The top repairs hold twice, at the clock tree step on the placement's estimate and after
+detailed routing on extracted wires.
 
-The margin is the release's aim of 5 ps at FF, 5 ps for the reference pin and 1 ps more.
-With both corners loaded, the constraints pick one reference pin for the port delays at
-both corners, and at FF that pin lay up to 5 ps later than the one sign-off picks, so a
-port input repaired to 7 ps kept only +2.9 ps in sign-off (run r29).
+At the clock tree step (``flow/wallaroo/cts_repair.tcl``) setup is repaired first, then
+hold at FF to 12 ps, only at ends below that margin, with the kit's delay cells (HB1xp67 to
+HB4xp67) free for this step alone. The margin is the 5 ps aim plus 7.2 ps, the difference
+between this step's estimate and sign-off's parasitics that 98% of the ends near the
+margin stay within on release 1.3's layout (``make hold-margin``: median +0.2 ps, 99%
++9.1 ps, max +18.7 ps). Release 1.3 padded every end to 20 ps and added 4,965 buffers
+(391 um2) there. A delay cell does the work of a chain of two or three small buffers on a
+port input.
 
-Release 1.2's repair also padded the ends that already met its margin and added 2,934
-buffers (run r25). In the 1.3 base the setup step resizes 11 cells and the hold step adds
-23 buffers, all BUFx2: 1 on a port input (``ray_in_data``), 4 on scan hops and 18 on other
-paths (``make hold-census``, run r30). Before it, no hold end lay below 4 ps at FF in
-sign-off's view, and the buffered pins had about +10 ps. The top keeps +36.2 ps of setup
-at SS and +8.2 ps of hold at FF in its own sign-off.
+After routing (``flow/wallaroo/hold_repair.tcl``) the top first repairs setup at SS to
+30 ps, sizing cells and adding buffers but moving and removing none, since only the nets of
+new and resized cells are routed again. It then repairs hold at FF to 11 ps, keeping 10 ps
+of setup at SS, and buffers only the ends below that margin. That margin is the 5 ps aim,
+5 ps for the reference pin and 1 ps more: with both corners loaded, the constraints pick
+one reference pin for the port delays at both corners, and at FF that pin lay up to 5 ps
+later than the one sign-off picks (run r29).
 
-The clock groups that the census of run r25 looked at, against the mean of the clk
-registers (``make clock-groups`` on run r30's parasitics):
+=========================================  =============  =============
+Hold buffers of the top                    Release 1.4    Release 1.3
+=========================================  =============  =============
+Clock tree step                            2,586          4,965
+After routing                              393            23
+All                                        2,979          4,988
+Area of the clock tree step's, um2         199.6          391.3
+=========================================  =============  =============
+
+The repair after routing takes more than in 1.3, as the tree step no longer pads. The top
+keeps +37.9 ps of setup at SS and +4.9 ps of hold at FF in its own sign-off (run r35). The
+one end below 5 ps is ``u_feeder.g_stage[3].payload_q[102]``, a shift from stage 2 to
+stage 3 of the feeder whose two gated branches meet there; the next end has +6.1 ps.
+
+The clock groups, against the mean of the clk registers (``make clock-groups`` on run
+r35's parasitics):
 
 ===========================================  ========  ========  ========
 Group                                        SS (ps)   TT (ps)   FF (ps)
 ===========================================  ========  ========  ========
-Mean of the 11,816 clk registers             441.2     322.6     254.1
-Ingress registers, mean against it           +21.7     +13.7     +9.4
-Feeder's 11 gated stages, spread of means    31.8      22.6      17.5
+Mean of the 11,816 clk registers             495.2     362.1     285.1
+Ingress registers, mean against it           +4.7      +3.3      +2.6
+Feeder's 11 gated stages, spread of means    15.9      18.1      18.0
 ===========================================  ========  ========  ========
 
-The ingress is late again, though less than in release 1.2 (21 to 23 ps at both corners),
-and misses the aim of 5 ps. The first 1.3 layout clocked it within 1 ps of the mean at
-every corner, but its key gates' enable paths kept only +13.4 ps of setup at SS. Copying
-the clock gates mended those paths (+36.5 ps) and moved the ingress's registers later at
-SS, since each copy now drives its registers from near them. The feeder's stages meet the
-aim of 25 ps at FF.
+The ingress meets the aim of 5 ps at every corner.
+Its entries' gates now open whenever a push could land in the entry, from registers only,
+where release 1.3's opened on the port's valid: that enable came with 55% of the period as
+input delay into a gate clocked about 170 ps ahead of its registers, and the clock gate
+copies that mended its setup moved the ingress late. The copies stay, since a tree without
+them ends the west near leaf on more than its pair. The feeder's stages meet the aim of
+25 ps at FF.
 
 Timing exceptions
 =================
@@ -857,36 +882,45 @@ Known weaknesses
 Sign-off state
 --------------
 
-* Release 1.3 is a new base of the top, laid out again from the RTL, and signs off with
-  every step of ``make signoff`` passing (run r31). Its margins against the aims that the
-  project set itself beyond the specification, from the layout of the release run:
+* Release 1.4 is a new base of both levels, laid out again from the RTL, and both levels
+  sign off (runs r35 and r36). Its margins against the aims that the project set itself
+  beyond the specification, from the layout of the release run:
 
   ==========================================  ===========  ====================================
   Aim                                         Met          Figure
   ==========================================  ===========  ====================================
-  Skew between the levels 30 ps, SS and FF    yes          20.8 ps (SS), 16.3 (TT), 16.4 (FF)
-  Flat setup +20 ps at SS, hold +5 ps at FF   yes          +36.5 ps, +9.0 ps (func)
-  Top's own setup +30 ps SS, hold +5 ps FF    yes          +36.2 ps, +8.2 ps
-  Ingress within 5 ps of the mean             no           +21.7 ps (SS), +13.7 (TT), +9.4 (FF)
-  Feeder's gated stages within 25 ps at FF    yes          17.5 ps (31.8 at SS)
-  Own checks at TT                            yes          level-clocks, flat-timing, groups
+  Top at most 78 mW (aim 75), TT, workload    yes          68.56 mW
+  Tile at most 5.50 mW (aim 5.2)              yes          4.90 mW
+  Top's cell area at most 7,100 um2           yes          7,052.2 um2
+  Tile's cell area at most 3,085.6 um2        yes          2,972.0 um2
+  Top's hold buffers at most 3,000            yes          2,979 (2,586 and 393)
+  Skew between the levels 30 ps, SS and FF    no           32.1 ps (SS), 27.9 (TT), 28.4 (FF)
+  Flat setup +20 ps at SS, hold +5 ps at FF   no           +33.5 ps, +4.9 ps (func)
+  Top's own setup +30 ps SS, hold +5 ps FF    no           +37.9 ps, +4.9 ps
+  Tile's own setup +30 ps SS, hold +5 ps FF   yes          +47.1 ps, +9.4 ps
+  Ingress within 5 ps of the mean             yes          +4.7 ps (SS), +3.3 (TT), +2.6 (FF)
+  Feeder's gated stages within 25 ps at FF    yes          18.0 ps (15.9 at SS)
   ==========================================  ===========  ====================================
 
-* The ingress aim was met by the first 1.3 layout and lost with the copies of the clock
-  gates, which its key gates' setup needed (section Hold repair after routing). One tree
-  met both only in part, and no fix of the ingress branch alone was tried: a buffer stage
-  there moves it by about 40 ps at SS, more than the 17 ps it is off.
-* The west pairs' leaf buffers were chosen from one estimate before routing and one routed
-  layout (run r29). A new placement moves the tree, so a later base needs the plan again,
-  with ``make clock-plan`` before routing and the own checks after it.
-* The hold repair's margin of 11 ps carries the 5 ps by which its session's reference pin
-  differed from sign-off's at FF. A session that picks the pin of each corner as sign-off
-  does would need no such allowance.
-* The hold repair at the clock tree step still works on the placement's estimate, to a
-  margin of 20 ps and with the tool's default padding, and adds 4,965 buffers in the 1.3
-  base (0.20 mW, 391 um2). Run r32's census estimates that +5 ps of hold at FF needs
-  2,677 of them, on the routed layout with each end's worst path and with the buffers'
-  arc delays taken out, in either mode. That estimate reads low.
+* Three aims are missed by small amounts. The skew at SS is 2.1 ps over the aim, on the
+  pull and second-beat registers of the east far tiles, because the spine registers spread
+  over 46 ps at SS after routing while the clock plan before routing read 15.7 ps. The
+  hold at FF, own and flat, is 0.1 ps under the aim on one end, the feeder's shift from
+  stage 2 to stage 3 (``u_feeder.g_stage[3].payload_q[102]``, +4.9 ps; the next end has
+  +6.1 ps): the repair after routing holds 11 ps on its own extraction, which read that end
+  more than 6 ps better than sign-off. Each would need another layout and whole sign-off
+  run, which did not fit before the release run.
+* The hold repair at the clock tree step works to a margin measured on release 1.3's
+  layout, whose ends and tree differ from 1.4's, and the count of 2,979 lies 21 under the
+  aim of 3,000.
+* The tile pairs' leaves were chosen from one estimate of one database before routing
+  (run r34). A new placement moves the tree, so a later base needs the plan again, with
+  ``make clock-plan`` before routing and the own checks after it.
+* The hold repair's margin of 11 ps after routing carries the 5 ps by which its session's
+  reference pin differed from sign-off's at FF. A session that picks the pin of each corner
+  as sign-off does would need no such allowance.
+* The clock gate copies stay (284, 0.52 mW), since a tree without them ends the west near
+  leaf on more than its pair, and the leaf plan would have to be drawn again.
 * The flow's own extraction after routing puts the clock far earlier than sign-off (the
   mean of the clk registers at 279 ps against 462 ps at SS in run r29), so the flow's own
   slack reports after routing are not to be compared with sign-off's.
@@ -942,8 +976,15 @@ Checks that did not run in full
 Verification
 ------------
 
-* Mutants survive at both levels (tile 28 of 30 and 17 of 20, top 30 of 30 and 19 of 20,
-  r21). ``make proofs`` proves the properties that argue the survivors of run r09
+* In release 1.4, mutants survive at both levels: the tile catches 29 of 30 and 19 of 20,
+  the top 29 of 30 and 18 of 20 (run r35; release 1.3's runs r31 gave 28 of 30 and 17 of
+  20, and 30 of 30 and 19 of 20). Of the new survivors, the top's 96 (``!count_enable``
+  inverted in the counters' gate enable) is caught by the ``gates`` task of the counters'
+  clear proof, which sign-off's mutant check does not run; the tile's 98 (the operand
+  gate's enable stuck at 1) loads the operand registers in cycles with no issue, which the
+  pipe passes on but no result read takes, argued by reading only. The testbench is held,
+  so no bench change was made for them. The other survivors are release 1.3's.
+* Earlier figures: tile 28 of 30 and 17 of 20, top 30 of 30 and 19 of 20 (r21). ``make proofs`` proves the properties that argue the survivors of run r09
   equivalent, all but 99 and 102. Each proof still leaves the step from its property to
   the mutant to reading, as r09 lists.
 * Survivor 8 of the top holds the west spine's ``center_ret_valid`` low, so the center

@@ -2,13 +2,12 @@
 Wallaroo-ITU release notes
 ==============================
 
-Release 1.3 of Wallaroo-ITU is commit 291c848. It is the matrix-motion instance transform
+Release 1.4 of Wallaroo-ITU is commit 9794660. It is the matrix-motion instance transform
 unit in ASAP7 at 1.0 GHz, a 684 x 114 um block of eight hardened tiles, the top logic and
-seven 256 x 128 SRAMs. Release 1.3 is a new base of the top, laid out again from the RTL
-with a clock tree and a hold repair that are right at their cause, and the tile is release
-1.2's. Its figures come from run r31, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of that commit with an empty build folder and HOME, and from run r30 on the same
-layout.
+seven 256 x 128 SRAMs. Release 1.4 is a power and area recovery: a new base of both
+levels, laid out again from gated RTL on the same floorplans, pins and grids. Its figures
+come from run r36, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of that
+commit with an empty build folder and HOME, and from run r35 on the same layouts.
 
 Contents
 ========
@@ -51,7 +50,7 @@ Verdicts
 ========
 
 =====  =============================  ==========================================================
-Level  Sign-off (run r31, --release)  Checks
+Level  Sign-off (run r36, --release)  Checks
 =====  =============================  ==========================================================
 tile   SIGNOFF PASS                   30 passed, frozen and record among them; macros, antenna,
                                       levels and faults had nothing to judge
@@ -61,7 +60,158 @@ top    SIGNOFF PASS                   32 passed, frozen (against release 1.0.1's
 =====  =============================  ==========================================================
 
 ``signoff/pending`` is empty, and every step of ``make signoff`` passes, the own checks
-across the levels at SS, TT and FF among them. ``runs/r31_release.rst`` gives every step.
+across the levels at SS, TT and FF among them. ``runs/r36_release.rst`` gives every step.
+Three of the project's own aims beyond the specification are missed by small amounts (see
+Release 1.4, Against release 1.3).
+
+Release 1.4
+===========
+
+The census of release 1.3 (run r32) found that each SRAM's clock pin was charged on every
+edge although the workload enables a macro in 3.6 to 10.6% of the cycles, that a tile spent
+48% of its power on its clock with 1,200 registers outside any gate, and that the top's
+tree step padded hold to 20 ps with 4,965 buffers. Release 1.4 recovers that power and area
+in the RTL and the flow, on the held testbench and workload.
+
+What changed and why
+--------------------
+
+* Each SRAM is clocked through a clock gate on its chip enable, and its read data capture
+  through one on the read's next cycle (run r32, candidate 1). The flow cuts each SRAM
+  gate's clock pin off for the tree, sizes the gate to ICGx4 and hangs it up to eight
+  levels higher on the register tree, since the gate as the RTL names it clocked the SRAMs
+  46 to 90 ps after the flops (run r34).
+* In the tile, each FMA pipe is clocked through one gate open while any stage holds an
+  operation, the sequencer's schedule state and ROM through gates open while a context
+  runs, and the return register through one open on a pull (candidate 2). A gate for each
+  FMA stage was tried first and cost 28 ps of the tile's setup, because the stages' gated
+  branches were clocked 40 ps apart.
+* In the top, the feeder's time-map FMA and the counters are gated (candidate 3). Bypass
+  hits already skip the SRAM reads, and the spine's buses already hold still between
+  beats, so candidates 6 and 8 needed no RTL change once the SRAM clock was gated.
+* The ingress entries' gates open whenever a push could land in the entry, not on the
+  port's valid, which came with 55% of the period as input delay into gates clocked ahead
+  of their registers. The ingress registers are within 5 ps of the clk mean at every
+  corner, the third attempt at that aim. The clock gate copies stay.
+* Hold at the top's tree step is repaired to 12 ps, the 5 ps aim plus the 98% difference
+  (7.2 ps) between the step's estimate and sign-off that ``make hold-margin`` measured on
+  release 1.3, only at ends below the margin and with the kit's delay cells.
+* The placer keeps only its repair pass at 18% overflow. The 3,200 buffers that placement
+  leaves are timing rebuffering on short nets, which the timing needs (run r34, row 3).
+* The 1.4 tile's views give 40 ps more insertion delay, so each tile pair gets a BUFx5
+  leaf and three pairs a BUFx6f in front of it, chosen before routing from the estimate
+  of each cell's arrival.
+* ``make power-estimate`` judges power on the clock tree step's database with the
+  workload's activity, within 0.4% of sign-off on release 1.3's layouts.
+
+IDENT reads 0x49545505 (``rtl/revision.sv``, *Wallaroo-ITU specification*, section Revision
+byte). ``FMA_PIPES``, the seven SRAMs, every unit's function, the throughput (one ray every
+5 cycles) and the latency (95 cycles) are unchanged, and no cycle was added on the ray path.
+The testbench, the fakeram model and the workload are held by sign-off's lock check; the
+runs change only in ``+ident``. Both levels' frozen checks hold ports, pins, pin order and
+outline to release 1.0.1's routed layouts. Every scripted register stays in its bit column,
+and scan stays full through the new gates. The tile-unchanged step of releases 1.2.1 and
+1.3 is retired, since the tile is laid out again.
+
+A new base takes a full mask set at both levels.
+
+Spares
+------
+
+All 512 spares of the top and 256 of the tile are free in 1.4, and
+``doc/spare_ledger.rst`` gives 1.4 a column at both levels, with release 1.3's top built
+again from git (``make layout-release13``, equal to run r31's DEFs).
+
+Package
+-------
+
+Both levels' Liberty views, packaged SDCs, scan chain files, netlists, parasitics and GDS
+follow the new layouts, and the LEFs and shift settings equal release 1.3's, as the frozen
+abstracts require. ``release/MANIFEST.rst`` lists every file with its checksum. Test
+patterns need 1.4's scan chain files.
+
+Against release 1.3
+-------------------
+
+Release 1.3's figures come from run r31 and the census of run r32, release 1.4's from run
+r35 and ``make power-census`` and ``make cts-hold-census`` on it; run r36 built the same
+layouts again. Power is sign-off's, at TT on the same held workload run. Own slack is the
+level's sign-off, flat slack the flat sessions in func mode.
+
+=========================================  =====================  =====================
+Top                                        1.3                    1.4
+=========================================  =====================  =====================
+Power, workload run                        96.99 mW               68.56 mW
+Internal, switching, leakage               24.95, 5.14, 0.92 mW   6.45, 4.53, 0.92 mW
+Tiles, eight (their own runs)              48.49 mW               39.16 mW
+SRAMs, Liberty's figure                    19.87 mW               2.74 mW
+Register clock pins, clock tree            3.61, 2.91 mW          2.24, 2.34 mW
+Clock gates and copies                     0.29 mW (188 copies)   0.61 mW (284) (1)
+Clock power (sign-off)                     3.20 mW                2.95 mW
+Cell area                                  7,338.6 um2            7,052.2 um2
+Cells placed, synthesized                  45,256, 33,710         41,953, 32,581
+Placement's repair buffers                 3,862, 268.1 um2       3,200, 238.4 um2
+Setup repair at the tree step              459 cells              738 cells (2)
+Hold buffers, tree step (port input,       4,965 (2,603, 550,     2,586 (1,234, 241,
+scan hop, other)                           1,812), 391.3 um2      1,111), 199.6 um2
+Hold buffers after routing                 23                     393 (3)
+Own setup SS / TT / FF                     +36.2 / +166.9 /       +37.9 / +153.1 /
+                                           +222.3 ps              +211.3 ps
+Own hold SS / TT / FF                      +19.8 / +16.6 /        +29.4 / +20.7 /
+                                           +8.2 ps                +4.9 ps (4)
+Flat setup SS, hold FF                     +36.5, +9.0 ps         +33.5, +4.9 ps (4)
+Skew between the levels SS / TT / FF       20.8 / 16.3 / 16.4 ps  32.1 / 27.9 / 28.4 ps
+                                                                  (5)
+Ingress against the clk mean SS / TT / FF  +21.7 / +13.7 / +9.4   +4.7 / +3.3 / +2.6 ps
+Feeder's gated stages apart at FF          17.5 ps                18.0 ps
+Mean clk arrival SS                        441.2 ps               495.2 ps (5)
+SLVT share                                 1.6%                   1.9%
+IR drop VDD / VSS                          0.84 / 1.15%           0.67 / 0.93%
+Wire length                                749,115 um             719,099 um
+=========================================  =====================  =====================
+
+=========================================  =====================  =====================
+Tile                                       1.3                    1.4
+=========================================  =====================  =====================
+Power, workload run                        6.06 mW                4.90 mW
+Internal, switching, leakage               3.61, 2.44, 0.010 mW   2.77, 2.12, 0.008 mW
+Register clock pins, clock tree            1.62, 1.28 mW          1.03, 0.96 mW
+Ungated registers                          1,200 of 3,933         40 of 3,933
+Clock power (sign-off)                     1.37 mW                1.06 mW
+Cell area                                  3,085.6 um2            2,972.0 um2
+Cells placed, synthesized                  18,299, 16,087         17,108, 14,964
+Hold buffers, tree step and global route   543 and 90             544 and 96
+Own setup SS / TT / FF                     +55.1 / +317.0 /       +47.1 / +302.8 /
+                                           +383.4 ps              +375.0 ps (6)
+Own hold SS / TT / FF                      +22.5 / +17.1 /        +32.5 / +19.6 /
+                                           +11.0 ps               +9.4 ps
+SLVT share                                 4.0%                   3.3%
+IR drop VDD / VSS                          0.18 / 0.18%           0.17 / 0.18%
+Wire length                                122,671 um             116,449 um
+=========================================  =====================  =====================
+
+(1) The tree builder copies the new gates too, so there are more copies; the gated
+branches save more than they cost.
+
+(2) More resizing and buffering of setup at the tree step, since the new gates' enables
+and the later tree (see 5) leave less setup before repair; the own setup at SS is 1.7 ps
+better than in 1.3.
+
+(3) The tree step no longer pads ends that meet its margin, so the repair after routing
+takes more: 2,979 in all against 4,988.
+
+(4) One end, the feeder's shift from stage 2 to stage 3, keeps +4.9 ps at FF, 0.1 ps under
+the aim of 5 ps; the next has +6.1 ps. The repair after routing read it more than 6 ps
+better on its own extraction.
+
+(5) The 1.4 tile's views give 40 ps more insertion delay, so the top's tree reaches the
+tile pins earlier and its own registers later (495.2 ps mean at SS). The tile pairs' leaves
+were set before routing, where the plan read 15.7 ps at SS; after routing the spine
+registers spread over 46 ps at SS, and the east far tiles' pull registers sit 32.1 ps
+early, 2.1 ps over the aim of 30 ps.
+
+(6) The FMA pipes are clocked through gates, and the operand-to-stage-1 paths lost some of
+1.3's margin; the tile keeps 17 ps over its aim.
 
 After release 1.3
 =================

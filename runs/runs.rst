@@ -374,3 +374,25 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 3086 (tile), 7339 (top)
      - :doc:`r33_release`
+   * - r34
+     - tile, top
+     - 6d76996 to 9f07e4e
+     - the layouts that decided the 1.4 base (power estimates, hold margin, leaf table, clock plan)
+     - +28.3 (flat, plan estimate)
+     - 0
+     - +9.4 (flat, plan estimate)
+     - 0
+     - -
+     - 2972 (tile), 7052 (top)
+     - :doc:`r34_recovery`
+   * - r35
+     - tile, top
+     - 9f07e4e layouts, record at 8d8f58e
+     - whole sign-off runs of the 1.4 bases with --record (both SIGNOFF PASS) and the own checks
+     - +47.1 (tile), +37.9 (top)
+     - 0
+     - +9.4 (tile), +4.9 (top)
+     - 0
+     - 0
+     - 2972 (tile), 7052 (top)
+     - :doc:`r35_record`

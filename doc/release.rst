@@ -156,7 +156,7 @@ Hold buffers, tree step (port input,       4,965 (2,603, 550,     2,586 (1,234, 
 scan hop, other)                           1,812), 391.3 um2      1,111), 199.6 um2
 Hold buffers after routing                 23                     393 (3)
 Own setup SS / TT / FF                     +36.2 / +166.9 /       +37.9 / +153.1 /
-                                           +222.3 ps              +211.3 ps
+                                           +222.3 ps              +211.3 ps (7)
 Own hold SS / TT / FF                      +19.8 / +16.6 /        +29.4 / +20.7 /
                                            +8.2 ps                +4.9 ps (4)
 Flat setup SS, hold FF                     +36.5, +9.0 ps         +33.5, +4.9 ps (4)
@@ -165,7 +165,7 @@ Skew between the levels SS / TT / FF       20.8 / 16.3 / 16.4 ps  32.1 / 27.9 / 
 Ingress against the clk mean SS / TT / FF  +21.7 / +13.7 / +9.4   +4.7 / +3.3 / +2.6 ps
 Feeder's gated stages apart at FF          17.5 ps                18.0 ps
 Mean clk arrival SS                        441.2 ps               495.2 ps (5)
-SLVT share                                 1.6%                   1.9%
+SLVT share                                 1.6%                   1.9% (8)
 IR drop VDD / VSS                          0.84 / 1.15%           0.67 / 0.93%
 Wire length                                749,115 um             719,099 um
 =========================================  =====================  =====================
@@ -184,7 +184,7 @@ Hold buffers, tree step and global route   543 and 90             544 and 96
 Own setup SS / TT / FF                     +55.1 / +317.0 /       +47.1 / +302.8 /
                                            +383.4 ps              +375.0 ps (6)
 Own hold SS / TT / FF                      +22.5 / +17.1 /        +32.5 / +19.6 /
-                                           +11.0 ps               +9.4 ps
+                                           +11.0 ps               +9.4 ps (9)
 SLVT share                                 4.0%                   3.3%
 IR drop VDD / VSS                          0.18 / 0.18%           0.17 / 0.18%
 Wire length                                122,671 um             116,449 um
@@ -212,6 +212,15 @@ early, 2.1 ps over the aim of 30 ps.
 
 (6) The FMA pipes are clocked through gates, and the operand-to-stage-1 paths lost some of
 1.3's margin; the tile keeps 17 ps over its aim.
+
+(7) Worse at TT and FF, far above any bar: the port delays count from the mean clock
+arrival, which is later (see 5), and the worst paths there start at input ports.
+
+(8) 784 SLVT cells against 709 among fewer cells in all (41,953 against 45,256); the tree
+step's setup repair touched more cells (738 against 459). Far under the 32% limit.
+
+(9) The tile's worst hold end at FF is a spare flop's scan hop into a scratch word, as in
+1.3, on a new placement; it keeps 4.4 ps over the aim.
 
 After release 1.3
 =================

@@ -984,6 +984,10 @@ Verification
   gate's enable stuck at 1) loads the operand registers in cycles with no issue, which the
   pipe passes on but no result read takes, argued by reading only. The testbench is held,
   so no bench change was made for them. The other survivors are release 1.3's.
+* The proofs model each clock gate as a cell that passes the clock through, so the
+  sequencer's state, gated since release 1.4, is modelled there as ungated. By reading, a
+  closed gate differs only in registers that nothing reads until the next start; that is
+  not proved.
 * Earlier figures: tile 28 of 30 and 17 of 20, top 30 of 30 and 19 of 20 (r21). ``make proofs`` proves the properties that argue the survivors of run r09
   equivalent, all but 99 and 102. Each proof still leaves the step from its property to
   the mutant to reading, as r09 lists.

@@ -396,3 +396,14 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 2972 (tile), 7052 (top)
      - :doc:`r35_record`
+   * - r36
+     - tile, top
+     - 9794660, clean checkout
+     - release run of ``make signoff`` for release 1.4 (both levels SIGNOFF PASS, every step passes)
+     - +47.1 (tile), +37.9 (top)
+     - 0
+     - +9.4 (tile), +4.9 (top)
+     - 0
+     - 0
+     - 2972 (tile), 7052 (top)
+     - :doc:`r36_release`

@@ -23,6 +23,13 @@ modes = ["func"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
 
+# core clock, functional at the 1.1 GHz grade
+[[timing.clock]]
+name = "clk"
+modes = ["func11"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.0273]
+
 # core clock, scan shift
 [[timing.clock]]
 name = "clk"

@@ -33,10 +33,24 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 
+# core clock, functional at the 1.1 GHz grade
+[[timing.clock]]
+name = "clk"
+modes = ["func11"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.0273]
+
 # fabric clock, functional, asynchronous to clk
 [[timing.clock]]
 name = "hclk"
 modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.060]
+
+# fabric clock at the 1.1 GHz grade, unchanged at 500 MHz
+[[timing.clock]]
+name = "hclk"
+modes = ["func11"]
 period_ns = 2.0
 uncertainty_ns = [0.008, 0.060]
 
@@ -50,28 +64,28 @@ uncertainty_ns = [0.008, 0.300]
 # ray input from traversal
 [[timing.port]]
 name = ["ray_in_*"]
-modes = ["func"]
+modes = ["func", "func11"]
 input_pct = [0, 45]
 output_pct = [0, 45]
 
 # result to intersection
 [[timing.port]]
 name = ["result_*"]
-modes = ["func"]
+modes = ["func", "func11"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
 # keyframe write port from instance fetch, which is far away
 [[timing.port]]
 name = ["key_*"]
-modes = ["func"]
+modes = ["func", "func11"]
 input_pct = [0, 55]
 output_pct = [0, 55]
 
 # AHB-Lite on the fabric clock
 [[timing.port]]
 name = ["ahb_*"]
-modes = ["func"]
+modes = ["func", "func11"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 

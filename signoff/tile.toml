@@ -18,6 +18,16 @@ reason = "the new base keeps the tile's abstract of releases 1.0.1 and 1.1, so i
 name = "func"
 sdc = ["constraints/tile_func.sdc"]
 
+# the 1.1 GHz grade: the func constraints at 909 ps, for which the layout is closed
+[[mode]]
+name = "func11"
+sdc = ["constraints/tile_func11.sdc"]
+
+# Power is judged in the grade's mode, at its period, on the workload run at 0.908 ns, the
+# longest period under 0.909 ns whose half is a whole picosecond in the bench's timescale.
+[power]
+mode = "func11"
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/tile_shift.sdc"]

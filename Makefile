@@ -63,8 +63,8 @@ FORCE:
 synth-tile: build/tile/synth.v
 synth-top: build/wallaroo/synth.v
 
-TILE_SYNTH_INPUTS := $(TILE_RTL) constraints/tile_func.sdc tools/synth.tcl tools/synth_staged.tcl
-TILE_SYNTH = $(call synthesize_staged,tile,build/tile,constraints/tile_func.sdc,,$(TILE_RTL))
+TILE_SYNTH_INPUTS := $(TILE_RTL) constraints/tile_func11.sdc tools/synth.tcl tools/synth_staged.tcl
+TILE_SYNTH = $(call synthesize_staged,tile,build/tile,constraints/tile_func11.sdc,,$(TILE_RTL))
 
 $(STAMPS)/tile_synth: $(TILE_SYNTH_INPUTS) FORCE
 	$(call stamp,$(TILE_SYNTH_INPUTS),$(TILE_SYNTH) $(SYNTH_VERSION))
@@ -72,8 +72,8 @@ $(STAMPS)/tile_synth: $(TILE_SYNTH_INPUTS) FORCE
 build/tile/synth.v: $(STAMPS)/tile_synth
 	$(TILE_SYNTH)
 
-TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/wallaroo_func.sdc tools/synth.tcl
-TOP_SYNTH = $(call synthesize,wallaroo,build/wallaroo,constraints/wallaroo_func.sdc,tile fakeram_256x128,$(TOP_RTL))
+TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/wallaroo_func11.sdc tools/synth.tcl
+TOP_SYNTH = $(call synthesize,wallaroo,build/wallaroo,constraints/wallaroo_func11.sdc,tile fakeram_256x128,$(TOP_RTL))
 
 $(STAMPS)/top_synth: $(TOP_SYNTH_INPUTS) FORCE
 	$(call stamp,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH) $(SYNTH_VERSION))
@@ -126,7 +126,7 @@ TILE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
 place-tile: $(TILE_RESULTS)/3_3_place_gp.def
 
-TILE_FLOORPLAN_INPUTS := build/tile/synth.v constraints/tile_func.sdc $(TILE_CONFIG) \
+TILE_FLOORPLAN_INPUTS := build/tile/synth.v constraints/tile_func11.sdc $(TILE_CONFIG) \
   flow/tile/scan_swap.tcl flow/tile/columns.tcl flow/tile/pdn.tcl flow/tile/pins.tcl
 
 $(STAMPS)/tile_floorplan: $(TILE_FLOORPLAN_INPUTS) FORCE
@@ -135,7 +135,7 @@ $(STAMPS)/tile_floorplan: $(TILE_FLOORPLAN_INPUTS) FORCE
 $(TILE_RESULTS)/2_floorplan.odb: $(STAMPS)/tile_floorplan
 	mkdir -p $(@D)
 	cp build/tile/synth.v $(@D)/1_2_yosys.v
-	cp constraints/tile_func.sdc $(@D)/1_2_yosys.sdc
+	cp constraints/tile_func11.sdc $(@D)/1_2_yosys.sdc
 	$(TILE_FLOW) do-1_synth do-floorplan
 
 TILE_PLACE_INPUTS := $(STAMPS)/tile_floorplan $(TILE_CONFIG) flow/tile/scan_stitch.tcl flow/spares.tcl flow/tile/place_report.tcl
@@ -158,7 +158,7 @@ check-floorplan: $(TILE_RESULTS)/3_3_place_gp.def
 .PHONY: check-layout-tile check-layout-fault
 
 LAYOUT_CHECKS := build/ci/layout
-TILE_MODES := func shift
+TILE_MODES := func func11 shift
 layout_check = LAYOUT_DB=$(TILE_RESULTS)/3_3_place_gp.odb LAYOUT_SDC=$(1) LAYOUT_LIBS="$(SLOW_LIBS)" \
   $(RUN_LAYOUT_TCL) signoff/scripts/layout_check.tcl > $(2) 2>&1
 

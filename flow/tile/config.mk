@@ -10,8 +10,9 @@ export NUM_CORES = 4
 
 # Netlist and constraints
 # Synthesis runs outside the flow, which only copies its netlist.
+# The layout is closed for the tightest mode, the 1.1 GHz grade's func11.
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/tile/synth.v
-export SDC_FILE = $(PROJECT_ROOT)/constraints/tile_func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tile_func11.sdc
 
 # Libraries: SS for setup and FF for hold, RVT first so that flops and clock buffers are RVT
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -88,7 +89,7 @@ export PRE_CTS_TCL = $(TILE_FLOW_DIR)/cts_wires.tcl
 # the tree stands, and timing is repaired in the same session against them.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts_repair.tcl
-export TILE_SDC = $(PROJECT_ROOT)/constraints/tile_func.sdc
+export TILE_SDC = $(PROJECT_ROOT)/constraints/tile_func11.sdc
 
 # Hold is repaired at the fast corner with 6 ps in hand, which flat timing at the top takes
 # back across the tile's edge.

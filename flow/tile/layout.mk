@@ -20,7 +20,7 @@ views-tile: $(TILE_VIEWS)/tile.lef $(TILE_VIEWS)/tile.gds \
   $(TILE_VIEWS)/tile_slow.lib $(TILE_VIEWS)/tile_typical.lib $(TILE_VIEWS)/tile_fast.lib
 
 # Resizing, detailed placement and the clock tree, with timing repair after the tree
-TILE_CTS_INPUTS := $(STAMPS)/tile_place constraints/tile_func.sdc flow/tile/cts_wires.tcl flow/tile/cts_repair.tcl
+TILE_CTS_INPUTS := $(STAMPS)/tile_place constraints/tile_func11.sdc flow/tile/cts_wires.tcl flow/tile/cts_repair.tcl
 
 $(STAMPS)/tile_cts: $(TILE_CTS_INPUTS) FORCE
 	$(call stamp,$(TILE_CTS_INPUTS),$(TILE_FLOW) $(PNR_VERSION))

@@ -10,8 +10,9 @@ export NUM_CORES = 4
 
 # Netlist and constraints
 # Synthesis runs outside the flow, and its netlist is copied in as 1_2_yosys.v.
+# The layout is closed for the tightest mode, the 1.1 GHz grade's func11.
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/wallaroo/synth.v
-export SDC_FILE = $(PROJECT_ROOT)/constraints/wallaroo_func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/wallaroo_func11.sdc
 
 # Macros
 # TILE_VIEWS_DIR holds the tile's abstract, GDS and Liberty for each corner: the tile's own
@@ -138,7 +139,7 @@ export TILE_CLOCK_DELAYS = u_tile_w1+u_tile_w0 BUFx6f_ASAP7_75t_R u_tile_e1+u_ti
 # the tree stands, and timing is repaired in the same session against them.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(WALLAROO_FLOW_DIR)/cts_repair.tcl
-export WALLAROO_SDC = $(PROJECT_ROOT)/constraints/wallaroo_func.sdc
+export WALLAROO_SDC = $(PROJECT_ROOT)/constraints/wallaroo_func11.sdc
 
 # Repair after the tree keeps 20% of each slew and load limit and 15 ps of setup in hand for
 # routing. Hold is repaired to the 5 ps aim plus the difference between this step's estimate

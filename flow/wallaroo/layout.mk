@@ -64,7 +64,7 @@ CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_
 # Floorplan
 # The router's own settings for the top (ROUTER_SETTINGS_TCL, in tools/), scan flops in
 # place of the plain ones, then macros, rows and taps, the power grid and the bumps.
-WALLAROO_FLOORPLAN_INPUTS := build/wallaroo/synth.v constraints/wallaroo_func.sdc $(WALLAROO_CONFIG) \
+WALLAROO_FLOORPLAN_INPUTS := build/wallaroo/synth.v constraints/wallaroo_func11.sdc $(WALLAROO_CONFIG) \
   $(TILE_VIEW_FILES) $(ROUTER_SETTINGS_TCL) \
   $(addprefix flow/wallaroo/,floorplan_pre.tcl revision_keep.tcl floorplan_post.tcl scan_swap.tcl macros.tcl rows.tcl pdn.tcl bumps.tcl pin_places.tcl)
 
@@ -74,7 +74,7 @@ $(STAMPS)/top_floorplan: $(WALLAROO_FLOORPLAN_INPUTS) FORCE
 $(WALLAROO_RESULTS)/2_floorplan.odb: $(STAMPS)/top_floorplan
 	mkdir -p $(@D)
 	cp build/wallaroo/synth.v $(@D)/1_2_yosys.v
-	cp constraints/wallaroo_func.sdc $(@D)/1_2_yosys.sdc
+	cp constraints/wallaroo_func11.sdc $(@D)/1_2_yosys.sdc
 	$(WALLAROO_FLOW) do-1_synth do-floorplan
 
 # Placement
@@ -128,7 +128,7 @@ $(WALLAROO_RESULTS)/5_route.odb: $(WALLAROO_RESULTS)/5_1_grt.odb
 	$(WALLAROO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mv $(WALLAROO_RESULTS)/5_route.odb $(WALLAROO_RESULTS)/5_4_route_before_hold.odb
 	HOLD_INPUT=$(abspath $(WALLAROO_RESULTS)/5_4_route_before_hold.odb) HOLD_OUTPUT=$(abspath $@) \
-	  WALLAROO_SDC=$(abspath constraints/wallaroo_func.sdc) ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) ROUTED_SETUP_TARGET=$(ROUTED_SETUP_TARGET) ROUTED_HOLD_REPAIR_OPTIONS='$(ROUTED_HOLD_REPAIR_OPTIONS)' ROUTED_SETUP_REPAIR_OPTIONS='$(ROUTED_SETUP_REPAIR_OPTIONS)' \
+	  WALLAROO_SDC=$(abspath constraints/wallaroo_func11.sdc) ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) ROUTED_SETUP_TARGET=$(ROUTED_SETUP_TARGET) ROUTED_HOLD_REPAIR_OPTIONS='$(ROUTED_HOLD_REPAIR_OPTIONS)' ROUTED_SETUP_REPAIR_OPTIONS='$(ROUTED_SETUP_REPAIR_OPTIONS)' \
 	  $(WALLAROO_FLOW) run RUN_SCRIPT=$(abspath flow/wallaroo/hold_repair.tcl) RUN_LOG_NAME_STEM=5_4_hold_repair > /dev/null \
 	  || { tail -30 $(WALLAROO_WORK)/logs/asap7/wallaroo/base/5_4_hold_repair.log; exit 1; }
 	cat $(WALLAROO_RESULTS)/5_route.rpt

@@ -91,6 +91,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts_repair.tcl
 export TILE_SDC = $(PROJECT_ROOT)/constraints/tile_func11.sdc
 
+# Setup is repaired with 15 ps in hand against the flow's own extraction, which read the tile
+# 9 ps below sign-off at 909 ps (run r37), so that sign-off keeps the 30 ps aim.
+export SETUP_SLACK_MARGIN = 15
+
 # Hold is repaired at the fast corner with 6 ps in hand, which flat timing at the top takes
 # back across the tile's edge.
 export HOLD_SLACK_MARGIN = 6

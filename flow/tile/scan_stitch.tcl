@@ -90,10 +90,18 @@ eliminate_dead_logic
 # Buffer tree on scan_en
 # Loads are grouped along the same strips, so that each buffer serves a compact patch.
 # The buffers are kept from the placer's buffer removal.
+# Clock gates take their enable from buffers of their own on the port's net, ahead of the
+# tree. A gate's clock arrives early in the tree and its enable setup is long, so at the end
+# of the tree their enables gave the tile's scan_en pin 277 ps of setup at SS (run r37).
 set scan_enable [[$block findBTerm scan_en] getNet]
 set loads {}
+set gate_loads {}
 foreach iterm [$scan_enable getITerms] {
-  lappend loads [list $iterm {*}[inst_center [$iterm getInst]]]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gate_loads [list $iterm {*}[inst_center [$iterm getInst]]]
+  } else {
+    lappend loads [list $iterm {*}[inst_center [$iterm getInst]]]
+  }
 }
 set tree_strips [expr {max(2, 2 * round(([$core xMax] - [$core xMin]) / (16.0 * $dbu)))}]
 set tree_buffers {}
@@ -134,6 +142,30 @@ foreach {fanout master} {24 BUFx4_ASAP7_75t_R 12 BUFx8_ASAP7_75t_R 12 BUFx12f_AS
   set loads $next_loads
   incr level
 }
+
+# gate enables, 16 to a buffer on the port's net
+set ordered [serpentine $gate_loads $tree_strips [$core xMin] [$core xMax] 0]
+set group 0
+for {set first 0} {$first < [llength $ordered]} {incr first 16} {
+  set members [lrange $ordered $first [expr {$first + 15}]]
+  set net [odb::dbNet_create $block "scan_en_gates_${group}_out"]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_R] "scan_en_gates_${group}"]
+  set x 0
+  set y 0
+  foreach item $members {
+    [lindex $item 0] disconnect
+    [lindex $item 0] connect $net
+    incr x [lindex $item 1]
+    incr y [lindex $item 2]
+  }
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $scan_enable
+  $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+  $buffer setPlacementStatus PLACED
+  lappend tree_buffers $buffer
+  incr group
+}
+puts "scan_en tree: [llength $gate_loads] clock gates on $group buffers of their own"
 
 foreach buffer $tree_buffers {
   $buffer setDoNotTouch 1

@@ -156,16 +156,53 @@ puts "scan stitch: [expr {$before - [llength [$block getInsts]]}] dead cells rem
 # for their distance, because their own trees behind the pin take most of the budget.
 # The tree's buffers are kept from the placer's buffer removal. Buffers and nets get names
 # of their own, since a parasitics reader takes NAME:N for a pin where an instance is so named.
+#
+# The fabric flops and every clock gate get a shallow tree of their own, ahead of the main
+# one. The fabric's scan_en paths are bounded within one core period from the clk mean, and a
+# gate's enable setup is long and its clock early: at the end of the main tree both missed the
+# grade's 909 ps by up to 34 ps (run r37).
 set scan_enable [[$block findBTerm scan_en] getNet]
+set fabric_flops [lmap item [dict get $domains hclk] {lindex $item 0}]
 set loads {}
+set early_loads {}
 foreach iterm [$scan_enable getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
     continue
   }
-  lappend loads [list $iterm {*}[inst_center [$iterm getInst]]]
+  if {[string match ICG* [[$inst getMaster] getName]] || $inst in $fabric_flops} {
+    lappend early_loads [list $iterm {*}[inst_center $inst]]
+  } else {
+    lappend loads [list $iterm {*}[inst_center $inst]]
+  }
 }
 set tree_strips [expr {max(2, 2 * round(([$core xMax] - [$core xMin]) / (2.0 * $strip_width)))}]
 set tree_buffers {}
+
+# early tree: leaves of 16 loads, each driven from the port's net
+set ordered [serpentine $early_loads $tree_strips [$core xMin] [$core xMax] 0]
+set group 0
+for {set first 0} {$first < [llength $ordered]} {incr first 16} {
+  set members [lrange $ordered $first [expr {$first + 15}]]
+  set net [odb::dbNet_create $block "scan_en_early_${group}"]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_R] "scan_en_early_buffer_${group}"]
+  set x 0
+  set y 0
+  foreach item $members {
+    [lindex $item 0] disconnect
+    [lindex $item 0] connect $net
+    incr x [lindex $item 1]
+    incr y [lindex $item 2]
+  }
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $scan_enable
+  $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+  $buffer setPlacementStatus PLACED
+  lappend tree_buffers $buffer
+  incr group
+}
+puts "scan_en tree: [llength $early_loads] fabric flops and clock gates on $group buffers from the port"
+
 set level 0
 foreach {fanout master} {24 BUFx4_ASAP7_75t_R 12 BUFx8_ASAP7_75t_R 12 BUFx12f_ASAP7_75t_R} {
   if {[llength $loads] <= $fanout} {

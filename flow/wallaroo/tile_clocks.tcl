@@ -39,8 +39,53 @@ foreach {tiles cell} $::env(TILE_CLOCK_BUFFERS) {
   if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
     error "tile clocks: the clock net of $tiles has no buffer as its driver"
   }
-  if {[llength $loads] != [llength $pins] || [llength [$net getBTerms]]} {
-    error "tile clocks: [$leaf getName] drives more than the clock pins of $tiles"
+  if {[llength [$net getBTerms]]} {
+    error "tile clocks: the clock net of $tiles reaches a port"
+  }
+
+  # Where the tree builder put the pair's pins on other nets or gave their leaf other loads, the
+  # pair gets a leaf of its own, fed from the first pin's leaf input, and a leaf left with no
+  # load goes.
+  set apart 0
+  foreach pin $pins {
+    if {[$pin getNet] ne $net} {
+      set apart 1
+    }
+  }
+  if {$apart || [llength $loads] != [llength $pins]} {
+    set name "clktile_[string map {+ _} $tiles]"
+    set own [odb::dbInst_create $block [$leaf getMaster] $name]
+    set own_net [odb::dbNet_create $block "${name}_net"]
+    $own_net setSigType CLOCK
+    [$own findITerm A] connect [[$leaf findITerm A] getNet]
+    [$own findITerm Y] connect $own_net
+    set old_nets {}
+    foreach pin $pins {
+      lappend old_nets [$pin getNet]
+      $pin disconnect
+      $pin connect $own_net
+    }
+    foreach old_net [lsort -unique $old_nets] {
+      set old_loads 0
+      set old_driver ""
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set old_driver [$iterm getInst]
+        } else {
+          incr old_loads
+        }
+      }
+      if {$old_loads == 0 && $old_driver ne "" && [llength [$old_net getBTerms]] == 0} {
+        puts "tile clocks: [$old_driver getName] removed, since it drove only $tiles"
+        odb::dbInst_destroy $old_driver
+        odb::dbNet_destroy $old_net
+      } else {
+        puts "tile clocks: [$old_net getName] keeps $old_loads other loads"
+      }
+    }
+    puts "tile clocks: $name drives $tiles alone"
+    set leaf $own
+    set net $own_net
   }
 
   set x 0

@@ -132,8 +132,8 @@ export SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_R
 # the estimate: west far pair 15 ps, the other three 21 to 32 ps.
 export TILE_CLOCK_BUFFERS = u_tile_w3+u_tile_w2 BUFx5_ASAP7_75t_R u_tile_w1+u_tile_w0 BUFx5_ASAP7_75t_R \
   u_tile_e1+u_tile_e0 BUFx5_ASAP7_75t_R u_tile_e3+u_tile_e2 BUFx5_ASAP7_75t_R
-export TILE_CLOCK_DELAYS = u_tile_w1+u_tile_w0 BUFx6f_ASAP7_75t_R u_tile_e1+u_tile_e0 BUFx6f_ASAP7_75t_R \
-  u_tile_e3+u_tile_e2 BUFx6f_ASAP7_75t_R
+export TILE_CLOCK_DELAYS = u_tile_w3+u_tile_w2 BUFx6f_ASAP7_75t_R u_tile_w1+u_tile_w0 BUFx6f_ASAP7_75t_R \
+  u_tile_e1+u_tile_e0 BUFx6f_ASAP7_75t_R
 
 # The port budgets count from the tree's mean arrival, so the constraints are read again once
 # the tree stands, and timing is repaired in the same session against them.

@@ -128,8 +128,9 @@ export SRAM_CLOCK_LEAD = 10
 export SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_R
 
 # A leaf buffer of its own size for each tile pair, and a buffer in front of it for three of
-# them, whose port registers were early against the spine's (tile_clocks.tcl). Added at SS on
-# the estimate: west far pair 15 ps, the other three 21 to 32 ps.
+# them, whose port registers were early against the spine's (tile_clocks.tcl). With the 1.5
+# tile the east far pair needs none: with one its port registers came up to 40 ps after the
+# middle spine stage at SS, and the west far pair up to 24 ps before it (run r37).
 export TILE_CLOCK_BUFFERS = u_tile_w3+u_tile_w2 BUFx5_ASAP7_75t_R u_tile_w1+u_tile_w0 BUFx5_ASAP7_75t_R \
   u_tile_e1+u_tile_e0 BUFx5_ASAP7_75t_R u_tile_e3+u_tile_e2 BUFx5_ASAP7_75t_R
 export TILE_CLOCK_DELAYS = u_tile_w3+u_tile_w2 BUFx6f_ASAP7_75t_R u_tile_w1+u_tile_w0 BUFx6f_ASAP7_75t_R \

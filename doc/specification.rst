@@ -560,7 +560,8 @@ Revision byte
 
 IDENT[7:0] is the layout's revision (*Wallaroo-ITU interface*, section Registers): 0x01
 for releases 1.0 to 1.1, 0x02 for the 1.2 base, 0x03 for release 1.2.1 (a metal-only
-revision of the 1.2 base), 0x04 for the 1.3 base and 0x05 for the 1.4 base. A new base takes the next number,
+revision of the 1.2 base), 0x04 for the 1.3 base, 0x05 for the 1.4 base and 0x06 for the 1.5
+base, the first with the 1.1 GHz speed grade. A new base takes the next number,
 and each metal-only revision of a base takes one more. The value is the default of ``revision``'s
 parameter ``VALUE`` in ``rtl/revision.sv``, which the register block takes as it is. Until 1.1 the whole IDENT value was a constant that synthesis folded into
 the read multiplexer, so even a new revision number needed new base layers.

@@ -1,7 +1,7 @@
-// Layout revision byte, one tie-cell pair per bit; 0x05 is the 1.4 base
+// Layout revision byte, one tie-cell pair per bit; 0x06 is the 1.5 base
 
 module revision #(
-  parameter logic [7:0] VALUE = 8'h05
+  parameter logic [7:0] VALUE = 8'h06
 ) (
   output logic [7:0] value
 );

@@ -66,18 +66,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +ident=49545505",
-      "+test=basic +seed=1 +ident=49545505",
-      "+test=ordering +seed=2 +ident=49545505",
-      "+test=mixed +seed=3 +ident=49545505",
-      "+test=bypass +seed=4 +ident=49545505",
-      "+test=edges +seed=5 +ident=49545505",
-      "+test=tiles +seed=6 +ident=49545505",
-      "+test=ahb +seed=7 +ident=49545505",
-      "+test=reset +seed=8 +ident=49545505",
-      "+test=handshake +seed=9 +ident=49545505",
-      "+test=clear +seed=10 +ident=49545505",
-      "+test=clear_reset +seed=11 +ident=49545505"
+      "+test=workload +period_ns=0.908 +ident=49545506",
+      "+test=basic +seed=1 +ident=49545506",
+      "+test=ordering +seed=2 +ident=49545506",
+      "+test=mixed +seed=3 +ident=49545506",
+      "+test=bypass +seed=4 +ident=49545506",
+      "+test=edges +seed=5 +ident=49545506",
+      "+test=tiles +seed=6 +ident=49545506",
+      "+test=ahb +seed=7 +ident=49545506",
+      "+test=reset +seed=8 +ident=49545506",
+      "+test=handshake +seed=9 +ident=49545506",
+      "+test=clear +seed=10 +ident=49545506",
+      "+test=clear_reset +seed=11 +ident=49545506"
     ]
   },
   "spec": "doc/specification.rst",

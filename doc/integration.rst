@@ -157,6 +157,22 @@ and 6.06 mW on the same workload (run r31).
 Each SRAM counts as 2.5 mW in the specification. Its models are the kit's abstracts, not
 real macros, so power and IR figures that include them are estimates (see SRAM views).
 
+Workload period
+---------------
+
+From release 1.5, sign-off judges power in ``func11``, the mode of the 1.1 GHz grade, and
+wants the workload's busiest clock within 1% of that mode's period of 0.909 ns. The design
+files' timescale is 1 ns / 1 ps, so the simulator rounds each half period of ``clk`` to a
+whole picosecond, and a half period of 454.5 ps cannot be run. The workload run of both
+design files is therefore given ``+period_ns=0.908`` (454 ps a half period). Sign-off
+appends the first clock's period from the design file as one more ``+period_ns`` after a
+run's own arguments, and the testbench takes the first one it finds, so the workload run's
+log reads ``clk period 0.908 ns``.
+
+Every other run stays at the design files' 1.0 ns. Sign-off wants some run at the period
+that the design file gives, and at 0.908 ns some seeds put a ``clk`` edge and an ``hclk``
+edge on the same picosecond, where the order of the two is left to the simulator.
+
 Where the power goes
 --------------------
 

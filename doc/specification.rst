@@ -18,7 +18,8 @@ Clocks and resets
 
 The core runs on ``clk`` at 1.0 GHz. The AHB-Lite registers run on ``hclk`` at 500 MHz,
 which is asynchronous to ``clk``. ``hclk`` clocks only the register block and its side
-of the crossings.
+of the crossings. From release 1.5 the same layout also serves a 1.1 GHz speed grade,
+timed as the mode ``func11`` with ``clk`` at 909 ps and ``hclk`` unchanged.
 
 ``rst_n`` and ``hresetn`` are active low and asynchronous at the pins. Each passes a
 two-stage synchronizer in its own domain, and from there on all flip-flops use a

@@ -463,11 +463,11 @@ fault-release-sdc-corner:
 
 # IDENT in the benches
 #
-# IDENT_EXPECTED is release 1.3's IDENT, the value that design.json's runs pass as +ident, and
+# IDENT_EXPECTED is release 1.5's IDENT, the value that design.json's runs pass as +ident, and
 # must move with it at every new base. The planted faults run the regs unit bench, the shortest
 # bench that reads IDENT: one below the expected value must fail the IDENT checks, and a run
 # without +ident must stop on the missing argument before any check.
-IDENT_EXPECTED ?= 49545505
+IDENT_EXPECTED ?= 49545506
 IDENT_FAULTS := $(OWN_FAULTS)/ident
 
 fault-bench-ident:

@@ -50,9 +50,9 @@ release-gds-compare`` compares them by geometry (two clean builds compared equal
        files of a level are identical.
      - ``build/release``
    * - SDC
-     - Each level in ``func`` and ``shift``, and the SDC without ``set_driving_cell``
-       that the timing views come from, each with its reference pins written out and no
-       file sourced (see Packaged constraints)
+     - Each level in ``func``, ``func11`` and ``shift``, and the SDC without
+       ``set_driving_cell`` that the timing views come from, each with its reference pins
+       written out and no file sourced (see Packaged constraints)
      - ``release/``
    * - Scan
      - Each chain's ports, length, clock, order and inversion (``scan/chains.txt``), and
@@ -264,21 +264,31 @@ against a change at t. A neighbour must therefore keep ``result_ready`` steady u
 Packaged constraints
 --------------------
 
-The package holds an SDC for each level, mode and corner. Each one is read in a timing
-session of its own corner, with the release netlist, that corner's Liberty files (the
-SRAM's one typical view at every corner, and at the top also the tile's view of the corner
-from the package) and that corner's SPEF, and with the clocks propagated, as sign-off does:
+The package holds an SDC for each level, mode and corner. The one layout is sold as two
+parts, and each part is timed with its own functional mode:
 
-======  ========================================================  =======================================
-Corner  SDCs in ``release/LEVEL/``                                Read with
-======  ========================================================  =======================================
-SS      ``LEVEL_func_slow.sdc``, ``LEVEL_shift_slow.sdc``,        SS cell libraries, ``tile_slow.lib``
-        ``LEVEL_views_slow.sdc``                                  at the top, ``LEVEL_slow.spef``
-TT      ``LEVEL_func_typical.sdc``, ``LEVEL_shift_typical.sdc``,  TT cell libraries, ``tile_typical.lib``
-        ``LEVEL_views_typical.sdc``                               at the top, ``LEVEL_typical.spef``
-FF      ``LEVEL_func_fast.sdc``, ``LEVEL_shift_fast.sdc``,        FF cell libraries, ``tile_fast.lib``
-        ``LEVEL_views_fast.sdc``                                  at the top, ``LEVEL_fast.spef``
-======  ========================================================  =======================================
+==========  ======================================  ==========================================
+Mode        Serves                                  SDCs in ``release/LEVEL/``
+==========  ======================================  ==========================================
+``func``    the 1.0 GHz part (``clk`` 1000 ps)      ``LEVEL_func_CORNER.sdc``
+``func11``  the 1.1 GHz part (``clk`` 909 ps)       ``LEVEL_func11_CORNER.sdc``
+``shift``   scan shift of both parts (100 MHz)      ``LEVEL_shift_CORNER.sdc``
+views       the Liberty views, written from func    ``LEVEL_views_CORNER.sdc``
+==========  ======================================  ==========================================
+
+CORNER is ``slow``, ``typical`` or ``fast``. ``hclk`` runs at 2.0 ns in both functional
+modes. Each SDC is read in a timing session of its own corner, with the release netlist,
+that corner's Liberty files (the SRAM's one typical view at every corner, and at the top
+also the tile's view of the corner from the package) and that corner's SPEF, and with the
+clocks propagated, as sign-off does:
+
+======  ===================================================================
+Corner  Read with
+======  ===================================================================
+SS      SS cell libraries, ``tile_slow.lib`` at the top, ``LEVEL_slow.spef``
+TT      TT cell libraries, ``tile_typical.lib`` at the top, ``LEVEL_typical.spef``
+FF      FF cell libraries, ``tile_fast.lib`` at the top, ``LEVEL_fast.spef``
+======  ===================================================================
 
 The views SDC of a corner is the functional one of that corner without
 ``set_driving_cell``, for timing views. An SDC read at another corner loads without a

@@ -45,8 +45,9 @@ release_chains = $(or $(RELEASE_SCAN_CHAINS_$(1)),$(subst %,$(1),$(RELEASE_SCAN_
 # Contents
 # Committed: abstracts, constraints, Liberty views (each under 2 MB), scan chains and shift
 # settings. Kept in build/release: layouts, netlists and parasitics. The constraints come
-# for each mode and corner, the views SDC for each corner.
-RELEASE_MODES := func shift
+# for each mode and corner, the views SDC for each corner. func serves the 1.0 GHz part,
+# func11 the 1.1 GHz part and shift both.
+RELEASE_MODES := func func11 shift
 release_sdcs = $(foreach mode,$(RELEASE_MODES) views,$(foreach corner,$(RELEASE_CORNERS),$(1)/$(1)_$(mode)_$(corner).sdc))
 release_committed = $(1)/$(1).lef $(call release_sdcs,$(1)) $(1)/$(1)_shift.txt \
   $(foreach corner,$(RELEASE_CORNERS),$(1)/$(1)_$(corner).lib) \

@@ -282,7 +282,9 @@ ci:
 # sessions and the IR split read the output folders of each level's last whole sign-off run,
 # and the layout checks read the final DEFs. Each flat session loads both levels' netlists and
 # parasitics at one corner, as the sign-off times one corner at a time, and takes five to ten
-# minutes.
+# minutes. Flat timing runs in every mode. The level clocks and the clock groups read only
+# clock arrivals, which are the same in func and func11 (the modes differ in the period and
+# the setup uncertainty alone), so they run once a corner, in func.
 .PHONY: flat-timing level-clocks tile-arrangement routed-tile slvt-share ir-split
 
 OWN_CHECKS := build/owncheck
@@ -292,8 +294,13 @@ TOP_DEF := build/wallaroo/final.def
 TILE_DEF := build/tile/final.def
 FLAT_SDC_DIR := constraints
 STA := sta -no_splash -exit -threads 4
-FLAT_SESSIONS := func:SS func:TT func:FF shift:SS shift:TT shift:FF
+FLAT_SESSIONS := func:SS func:TT func:FF func11:SS func11:TT func11:FF shift:SS shift:TT shift:FF
 CLOCK_CORNERS := SS TT FF
+
+# The project's own margins in both functional modes, reported beside the verdict: setup
+# +20 ps at SS and hold +5 ps at FF, as CHECK:CORNER:PS
+FLAT_AIM_MODES := func func11
+FLAT_AIMS := setup:SS:20 hold:FF:5
 SRAM_LIB := $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 
 # The kit has a second release of the FF SIMPLE RVT library (250407) that the flow and sign-off
@@ -311,6 +318,7 @@ define flat_session
 @mkdir -p $(OWN_CHECKS)/flat
 FLAT_TOP=wallaroo FLAT_BLOCK=tile FLAT_TOP_RUN=$(abspath $(TOP_RUN)) FLAT_BLOCK_RUN=$(abspath $(TILE_RUN)) \
   FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(FLAT_SDC_DIR)/wallaroo_$(2).sdc FLAT_LIBS="$(call corner_libs,$(3))" \
+  FLAT_AIMS="$(if $(filter $(2),$(FLAT_AIM_MODES)),$(FLAT_AIMS))" \
   FLAT_REPORTS=$(OWN_CHECKS)/flat $(STA) signoff/scripts/$(1) > $(4) 2>&1; status=$$?; \
   grep '^$(5):' $(4) || tail -5 $(4); \
   [ $$status -eq 0 ] && grep -q '^$(5): PASS' $(4)

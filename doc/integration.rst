@@ -413,7 +413,11 @@ Skew between the levels
 
 The tile's port budgets (350 ps in, 300 ps out) allow 40 ps of skew between a spine
 register and the tile register at the other end of the wire. The level-clocks check
-measures every such pair in a flat session of both netlists, at SS, TT and FF. The top's
+measures every such pair in a flat session of both netlists, at SS, TT and FF. It reads
+clock arrivals alone, and ``func11`` differs from ``func`` only in the period and the setup
+uncertainty, so it runs in ``func``. The flat-timing check runs in ``func``, ``func11`` and
+``shift`` at each corner, and reports the aims of +20 ps setup at SS and +5 ps hold at FF
+in both functional modes. The top's
 tree reaches each tile's clock pin by the insertion delay in the tile's Liberty view. The
 1.4 tile has most of its registers behind gates, and its views give about 40 ps more
 insertion delay than 1.3's (217 against 177 ps at SS, at the smallest input slew), so the
@@ -479,7 +483,7 @@ one end below 5 ps is ``u_feeder.g_stage[3].payload_q[102]``, a shift from stage
 stage 3 of the feeder whose two gated branches meet there; the next end has +6.1 ps.
 
 The clock groups, against the mean of the clk registers (``make clock-groups`` on run
-r35's parasitics):
+r35's parasitics, in ``func`` only since no mode moves a clock arrival):
 
 ===========================================  ========  ========  ========
 Group                                        SS (ps)   TT (ps)   FF (ps)

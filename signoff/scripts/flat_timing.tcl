@@ -34,9 +34,21 @@ if {[catch {
     if {$worst < 0} {
       set failed 1
     }
+    set worst_of($check) $worst
     lappend figures [format "%s %+.2f ps" $check $worst]
     puts [format "flat timing: %s %s %s worst %+.2f ps, total negative %.2f ps, %d endpoints below zero" \
       $mode $::env(FLAT_CORNER) $check $worst $total [llength $violations]]
+  }
+
+  # Own aims, reported but not judged
+  if {[info exists ::env(FLAT_AIMS)]} {
+    foreach aim $::env(FLAT_AIMS) {
+      lassign [split $aim :] check corner margin
+      if {$corner eq $::env(FLAT_CORNER)} {
+        puts [format "flat timing: %s %s %s aim %+.1f ps %s, worst %+.2f ps" $mode $corner $check $margin \
+          [expr {$worst_of($check) >= $margin ? "MET" : "MISSED"}] $worst_of($check)]
+      }
+    }
   }
 
   # Paths across a tile's edge, which neither level's own run sees whole

@@ -472,7 +472,8 @@ fault-release-sdc-corner:
 # IDENT in the benches
 #
 # IDENT_EXPECTED is release 1.5's IDENT, the value that design.json's runs pass as +ident, and
-# must move with it at every new base. The planted faults run the regs unit bench, the shortest
+# must move with it at every new base, as must the workload of the power-only configurations
+# signoff/*_power10.toml. The planted faults run the regs unit bench, the shortest
 # bench that reads IDENT: one below the expected value must fail the IDENT checks, and a run
 # without +ident must stop on the missing argument before any check.
 IDENT_EXPECTED ?= 49545506
@@ -524,7 +525,7 @@ SIGNOFF_PARALLEL_STEPS := flat-timing level-clocks clock-groups
 SIGNOFF_SESSIONS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := layout-base layout-base12 layout-release121 layout-release13 layout-tile layout-top scan-shift-routed-tile \
-  scan-shift-top release signoff-run-tile signoff-run-top flat-timing level-clocks clock-groups tile-arrangement \
+  scan-shift-top release signoff-run-tile signoff-run-top power-10 flat-timing level-clocks clock-groups tile-arrangement \
   routed-tile slvt-share spare-report-tile spare-report-top spare-ledger ir-split power-census cts-hold-census \
   reset-xsim proofs own-check-faults
 .PHONY: signoff signoff-run-tile signoff-run-top scan-shift-routed-tile layout-tile layout-top
@@ -546,6 +547,43 @@ signoff-run-tile:
 signoff-run-top:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@$(call signoff_run,signoff/wallaroo.toml)
+
+# Power of the 1.0 GHz part
+#
+# The whole runs judge power in func11, the 1.1 GHz grade. The 1.0 GHz part's power comes from
+# a power-only run of each level in func on the same layouts, each into a folder of its own. The
+# tile runs first, and its figure is written for the top's configuration, which includes it as
+# each tile copy's power. A level passes only if its power check does, since the verdict of a
+# partial run is PARTIAL.
+POWER10_RUNS := build/signoff
+POWER10_TILE_MW := $(POWER10_RUNS)/tile_power10_macro.toml
+.PHONY: power-10 power-10-tile power-10-top
+
+power-10:
+	@$(MAKE) --no-print-directory power-10-tile && $(MAKE) --no-print-directory power-10-top
+
+# $(call power10_run,LEVEL)
+define power10_run
+@mkdir -p $(SIGNOFF_LOGS)
+@signoff run signoff/$(1)_power10.toml --only power --out $(POWER10_RUNS)/$(1)_power10 -j $(SIGNOFF_JOBS) \
+  > $(SIGNOFF_LOGS)/$(1)_power10.run 2>&1; status=$$?; \
+  tail -3 $(SIGNOFF_LOGS)/$(1)_power10.run; \
+  python3 -c 'import json, sys; power = json.load(open(sys.argv[1]))["checks"]["power"]; \
+    total = " ".join(item["text"] for item in power["items"] if item["name"] == "total") or "no total"; \
+    print("power 1.0 GHz:", sys.argv[2], power["status"].upper() + ",", total); \
+    sys.exit(power["status"] != "pass")' $(POWER10_RUNS)/$(1)_power10/report.json $(1) && [ $$status -eq 0 ] \
+  || { echo "power 1.0 GHz: $(1) FAIL, no passing power check in $(POWER10_RUNS)/$(1)_power10 (exit $$status)"; exit 1; }
+endef
+
+power-10-tile:
+	@rm -f $(POWER10_TILE_MW)
+	$(call power10_run,tile)
+	@python3 -c 'import json, sys; figure = json.load(open(sys.argv[1]))["figures"]["power_mw"]; \
+	  open(sys.argv[2], "w").write(f"# Written by make power-10-tile from {sys.argv[1]}\n[power]\nmacro_mw.tile = {figure:.6f}\n")' \
+	  $(POWER10_RUNS)/tile_power10/report.json $(POWER10_TILE_MW)
+
+power-10-top:
+	$(call power10_run,wallaroo)
 
 scan-shift-routed-tile:
 	$(MAKE) --no-print-directory scan-shift-tile NETLIST=$(TILE_DEF)

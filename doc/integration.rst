@@ -173,6 +173,13 @@ Every other run stays at the design files' 1.0 ns. Sign-off wants some run at th
 that the design file gives, and at 0.908 ns some seeds put a ``clk`` edge and an ``hclk``
 edge on the same picosecond, where the order of the two is left to the simulator.
 
+The 1.0 GHz part's power comes from power-only runs of the same layouts in ``func``
+(``make power-10``, configurations ``signoff/tile_power10.toml`` and
+``signoff/wallaroo_power10.toml``). They name the workload run by its plusargs without
+``+period_ns``, so it runs at the 1.0 ns that sign-off appends, and keep the main runs'
+corner, window, SRAM figure, views and vectors. The tile runs first, and each tile copy at
+the top counts with its figure.
+
 Where the power goes
 --------------------
 

@@ -20,6 +20,7 @@ include model/model.mk
 -include flow/masks.mk
 -include flow/release121.mk
 -include flow/release13.mk
+-include flow/release14.mk
 -include proofs/proofs.mk
 
 .DEFAULT_GOAL := synth-tile
@@ -524,7 +525,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_PARALLEL_STEPS := flat-timing level-clocks clock-groups
 SIGNOFF_SESSIONS ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := layout-base layout-base12 layout-release121 layout-release13 layout-tile layout-top scan-shift-routed-tile \
+SIGNOFF_STEPS := layout-base layout-base12 layout-release121 layout-release13 layout-release14 layout-tile layout-top scan-shift-routed-tile \
   scan-shift-top release signoff-run-tile signoff-run-top power-10 flat-timing level-clocks clock-groups tile-arrangement \
   routed-tile slvt-share spare-report-tile spare-report-top spare-ledger ir-split power-census cts-hold-census \
   reset-xsim proofs own-check-faults

@@ -507,25 +507,27 @@ fault-bench-ident-missing:
 
 # Sign-off of every level
 #
-# Release 1.0.1's layouts are built first, for both levels' frozen checks, and release 1.2's,
-# whose tile the tile built here must equal. The top is laid out from its RTL, the tile's
-# views and the hand-off package are built, and each level is signed off whole, the tile first
-# since the top's run reads the tile's. Release 1.2.1's top is built too, for the spare
-# ledger. The masks are not compared, since every layer of a new base is new (the comparison
-# serves a metal-only revision, and its planted faults still run).
+# The earlier releases' layouts come first, side by side in one step (layout-releases): 1.0.1's
+# for both levels' frozen checks, 1.2's and 1.2.1's, 1.3's and 1.4's for the spare ledger. The
+# top is laid out from its RTL, the tile's views and the hand-off package are built, and each
+# level is signed off whole, the tile first since the top's run reads the tile's, then the
+# power of the 1.0 GHz part. The masks are not compared, since every layer of a new base is new
+# (the comparison serves a metal-only revision, and its planted faults still run).
 # The own checks, the power census and the census of the repair's hold buffers on the two
 # sign-off runs, the reset check from an unknown state, the scan shifts, the proofs and the
 # own checks' planted faults follow. Every step runs even after one fails, and the target
 # fails if any did. A sign-off run counts only with SIGNOFF PASS, since OPEN also exits 0.
 # Each step's output also goes to build/owncheck/signoff/STEP.log, and steps.txt gives each
-# step's time. SIGNOFF_FLAGS=--release runs the release bars.
+# step's time. A step that runs several builds lists each of them in STEP.steps, with its own
+# log, and steps.txt takes those lines ahead of the step's own. SIGNOFF_FLAGS=--release runs
+# the release bars.
 SIGNOFF_LOGS := $(OWN_CHECKS)/signoff
 SIGNOFF_JOBS ?= 8
 # The flat sessions of a step run side by side, each at one corner and mode, in about 4 GB each.
 SIGNOFF_PARALLEL_STEPS := flat-timing level-clocks clock-groups
 SIGNOFF_SESSIONS ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := layout-base layout-base12 layout-release121 layout-release13 layout-release14 layout-tile layout-top scan-shift-routed-tile \
+SIGNOFF_STEPS := layout-releases layout-tile layout-top scan-shift-routed-tile \
   scan-shift-top release signoff-run-tile signoff-run-top power-10 flat-timing level-clocks clock-groups tile-arrangement \
   routed-tile slvt-share spare-report-tile spare-report-top spare-ledger ir-split power-census cts-hold-census \
   reset-xsim proofs own-check-faults
@@ -533,6 +535,40 @@ SIGNOFF_STEPS := layout-base layout-base12 layout-release121 layout-release13 la
 
 layout-tile: final-tile views-tile
 layout-top: final-top
+
+# Earlier releases' layouts, side by side
+#
+# Each release's layout is built by its own tree from git and needs nothing of the others but
+# release 1.2.1's, which starts from release 1.2's top. Each inner flow lays out at NUM_CORES = 4,
+# which its settings give and the command line pins, and its scripts run at 4 threads, so three
+# builds side by side stay within 12 of the 15 cores. An inner make runs with -j1, so that it
+# keeps out of this make's job slots and builds one stage at a time, as the release runs did.
+LAYOUT_RELEASES := layout-base12 layout-base layout-release13 layout-release14 layout-release121
+LAYOUT_RELEASE_JOBS ?= 3
+LAYOUT_RELEASE_CORES := 4
+LAYOUT_RELEASE_BUILDS := $(addprefix build-,$(LAYOUT_RELEASES))
+.PHONY: layout-releases $(LAYOUT_RELEASE_BUILDS)
+
+$(LAYOUT_RELEASE_BUILDS): build-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -j1 $* NUM_CORES=$(LAYOUT_RELEASE_CORES) > $(SIGNOFF_LOGS)/$*.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then result=pass; else result=FAIL; fi; \
+	  printf '%-24s %-6s %d\n' $* $$result $$(($$(date +%s) - start)) > $(SIGNOFF_LOGS)/$*.step; \
+	  echo "==== $*: $$result"; tail -3 $(SIGNOFF_LOGS)/$*.log; exit $$status
+
+build-layout-release121: build-layout-base12
+
+# A build that did not run, since one that it needs failed, is listed as failed.
+layout-releases:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(foreach build,$(LAYOUT_RELEASES),$(SIGNOFF_LOGS)/$(build).step) $(SIGNOFF_LOGS)/$@.steps
+	@$(MAKE) --no-print-directory -k -j $(LAYOUT_RELEASE_JOBS) $(LAYOUT_RELEASE_BUILDS); status=$$?; \
+	  for build in $(LAYOUT_RELEASES); do \
+	    cat $(SIGNOFF_LOGS)/$$build.step 2>/dev/null || printf '%-24s %-6s %s\n' $$build FAIL 0; \
+	  done > $(SIGNOFF_LOGS)/$@.steps; \
+	  echo "==== layout-releases"; cat $(SIGNOFF_LOGS)/$@.steps; \
+	  ! grep -q ' FAIL ' $(SIGNOFF_LOGS)/$@.steps && [ $$status -eq 0 ]
 
 # $(call signoff_run,CONFIGURATION)
 define signoff_run
@@ -595,9 +631,11 @@ signoff:
 	@for step in $(SIGNOFF_STEPS); do \
 	  echo "==== $$step"; \
 	  start=$$(date +%s); \
+	  rm -f $(SIGNOFF_LOGS)/$$step.steps; \
 	  jobs=1; case " $(SIGNOFF_PARALLEL_STEPS) " in *" $$step "*) jobs=$(SIGNOFF_SESSIONS);; esac; \
 	  { $(MAKE) --no-print-directory -k -j $$jobs $$step; echo $$? > $(SIGNOFF_LOGS)/$$step.status; } 2>&1 | tee $(SIGNOFF_LOGS)/$$step.log; \
 	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.status)" = 0 ]; then result=pass; else result=FAIL; fi; \
+	  if [ -f $(SIGNOFF_LOGS)/$$step.steps ]; then cat $(SIGNOFF_LOGS)/$$step.steps >> $(SIGNOFF_LOGS)/steps.txt; fi; \
 	  printf '%-24s %-6s %d\n' $$step $$result $$(($$(date +%s) - start)) >> $(SIGNOFF_LOGS)/steps.txt; \
 	done
 	@echo "==== summary"

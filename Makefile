@@ -158,7 +158,7 @@ check-floorplan: $(TILE_RESULTS)/3_3_place_gp.def
 .PHONY: check-layout-tile check-layout-fault
 
 LAYOUT_CHECKS := build/ci/layout
-TILE_MODES := func shift
+TILE_MODES := func func11 shift
 layout_check = LAYOUT_DB=$(TILE_RESULTS)/3_3_place_gp.odb LAYOUT_SDC=$(1) LAYOUT_LIBS="$(SLOW_LIBS)" \
   $(RUN_LAYOUT_TCL) signoff/scripts/layout_check.tcl > $(2) 2>&1
 

@@ -21,6 +21,7 @@ include model/model.mk
 -include flow/masks.mk
 -include flow/release121.mk
 -include flow/release13.mk
+-include flow/release14.mk
 -include proofs/proofs.mk
 
 .DEFAULT_GOAL := synth-tile
@@ -283,7 +284,9 @@ ci:
 # sessions and the IR split read the output folders of each level's last whole sign-off run,
 # and the layout checks read the final DEFs. Each flat session loads both levels' netlists and
 # parasitics at one corner, as the sign-off times one corner at a time, and takes five to ten
-# minutes.
+# minutes. Flat timing runs in every mode. The level clocks and the clock groups read only
+# clock arrivals, which are the same in func and func11 (the modes differ in the period and
+# the setup uncertainty alone), so they run once a corner, in func.
 .PHONY: flat-timing level-clocks tile-arrangement routed-tile slvt-share ir-split
 
 OWN_CHECKS := build/owncheck
@@ -293,8 +296,13 @@ TOP_DEF := build/wallaroo/final.def
 TILE_DEF := build/tile/final.def
 FLAT_SDC_DIR := constraints
 STA := sta -no_splash -exit -threads 4
-FLAT_SESSIONS := func:SS func:TT func:FF shift:SS shift:TT shift:FF
+FLAT_SESSIONS := func:SS func:TT func:FF func11:SS func11:TT func11:FF shift:SS shift:TT shift:FF
 CLOCK_CORNERS := SS TT FF
+
+# The project's own margins in both functional modes, reported beside the verdict: setup
+# +20 ps at SS and hold +5 ps at FF, as CHECK:CORNER:PS
+FLAT_AIM_MODES := func func11
+FLAT_AIMS := setup:SS:20 hold:FF:5
 SRAM_LIB := $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 
 # The kit has a second release of the FF SIMPLE RVT library (250407) that the flow and sign-off
@@ -312,6 +320,7 @@ define flat_session
 @mkdir -p $(OWN_CHECKS)/flat
 FLAT_TOP=wallaroo FLAT_BLOCK=tile FLAT_TOP_RUN=$(abspath $(TOP_RUN)) FLAT_BLOCK_RUN=$(abspath $(TILE_RUN)) \
   FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(FLAT_SDC_DIR)/wallaroo_$(2).sdc FLAT_LIBS="$(call corner_libs,$(3))" \
+  FLAT_AIMS="$(if $(filter $(2),$(FLAT_AIM_MODES)),$(FLAT_AIMS))" \
   FLAT_REPORTS=$(OWN_CHECKS)/flat $(STA) signoff/scripts/$(1) > $(4) 2>&1; status=$$?; \
   grep '^$(5):' $(4) || tail -5 $(4); \
   [ $$status -eq 0 ] && grep -q '^$(5): PASS' $(4)
@@ -464,11 +473,12 @@ fault-release-sdc-corner:
 
 # IDENT in the benches
 #
-# IDENT_EXPECTED is release 1.3's IDENT, the value that design.json's runs pass as +ident, and
-# must move with it at every new base. The planted faults run the regs unit bench, the shortest
+# IDENT_EXPECTED is release 1.5's IDENT, the value that design.json's runs pass as +ident, and
+# must move with it at every new base, as must the workload of the power-only configurations
+# signoff/*_power10.toml. The planted faults run the regs unit bench, the shortest
 # bench that reads IDENT: one below the expected value must fail the IDENT checks, and a run
 # without +ident must stop on the missing argument before any check.
-IDENT_EXPECTED ?= 49545505
+IDENT_EXPECTED ?= 49545506
 IDENT_FAULTS := $(OWN_FAULTS)/ident
 
 fault-bench-ident:
@@ -498,32 +508,68 @@ fault-bench-ident-missing:
 
 # Sign-off of every level
 #
-# Release 1.0.1's layouts are built first, for both levels' frozen checks, and release 1.2's,
-# whose tile the tile built here must equal. The top is laid out from its RTL, the tile's
-# views and the hand-off package are built, and each level is signed off whole, the tile first
-# since the top's run reads the tile's. Release 1.2.1's top is built too, for the spare
-# ledger. The masks are not compared, since every layer of a new base is new (the comparison
-# serves a metal-only revision, and its planted faults still run).
+# The earlier releases' layouts come first, side by side in one step (layout-releases): 1.0.1's
+# for both levels' frozen checks, 1.2's and 1.2.1's, 1.3's and 1.4's for the spare ledger. The
+# top is laid out from its RTL, the tile's views and the hand-off package are built, and each
+# level is signed off whole, the tile first since the top's run reads the tile's, then the
+# power of the 1.0 GHz part. The masks are not compared, since every layer of a new base is new
+# (the comparison serves a metal-only revision, and its planted faults still run).
 # The own checks, the power census and the census of the repair's hold buffers on the two
 # sign-off runs, the reset check from an unknown state, the scan shifts, the proofs and the
 # own checks' planted faults follow. Every step runs even after one fails, and the target
 # fails if any did. A sign-off run counts only with SIGNOFF PASS, since OPEN also exits 0.
 # Each step's output also goes to build/owncheck/signoff/STEP.log, and steps.txt gives each
-# step's time. SIGNOFF_FLAGS=--release runs the release bars.
+# step's time. A step that runs several builds lists each of them in STEP.steps, with its own
+# log, and steps.txt takes those lines ahead of the step's own. SIGNOFF_FLAGS=--release runs
+# the release bars.
 SIGNOFF_LOGS := $(OWN_CHECKS)/signoff
 SIGNOFF_JOBS ?= 8
 # The flat sessions of a step run side by side, each at one corner and mode, in about 4 GB each.
 SIGNOFF_PARALLEL_STEPS := flat-timing level-clocks clock-groups
 SIGNOFF_SESSIONS ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := layout-base layout-base12 layout-release121 layout-release13 layout-tile layout-top scan-shift-routed-tile \
-  scan-shift-top release signoff-run-tile signoff-run-top flat-timing level-clocks clock-groups tile-arrangement \
+SIGNOFF_STEPS := layout-releases layout-tile layout-top scan-shift-routed-tile \
+  scan-shift-top release signoff-run-tile signoff-run-top power-10 flat-timing level-clocks clock-groups tile-arrangement \
   routed-tile slvt-share spare-report-tile spare-report-top spare-ledger ir-split power-census cts-hold-census \
   reset-xsim proofs own-check-faults
 .PHONY: signoff signoff-run-tile signoff-run-top scan-shift-routed-tile layout-tile layout-top
 
 layout-tile: final-tile views-tile
 layout-top: final-top
+
+# Earlier releases' layouts, side by side
+#
+# Each release's layout is built by its own tree from git and needs nothing of the others but
+# release 1.2.1's, which starts from release 1.2's top. Each inner flow lays out at NUM_CORES = 4,
+# which its settings give and the command line pins, and its scripts run at 4 threads, so three
+# builds side by side stay within 12 of the 15 cores. An inner make runs with -j1, so that it
+# keeps out of this make's job slots and builds one stage at a time, as the release runs did.
+LAYOUT_RELEASES := layout-base12 layout-base layout-release13 layout-release14 layout-release121
+LAYOUT_RELEASE_JOBS ?= 3
+LAYOUT_RELEASE_CORES := 4
+LAYOUT_RELEASE_BUILDS := $(addprefix build-,$(LAYOUT_RELEASES))
+.PHONY: layout-releases $(LAYOUT_RELEASE_BUILDS)
+
+$(LAYOUT_RELEASE_BUILDS): build-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -j1 $* NUM_CORES=$(LAYOUT_RELEASE_CORES) > $(SIGNOFF_LOGS)/$*.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then result=pass; else result=FAIL; fi; \
+	  printf '%-24s %-6s %d\n' $* $$result $$(($$(date +%s) - start)) > $(SIGNOFF_LOGS)/$*.step; \
+	  echo "==== $*: $$result"; tail -3 $(SIGNOFF_LOGS)/$*.log; exit $$status
+
+build-layout-release121: build-layout-base12
+
+# A build that did not run, since one that it needs failed, is listed as failed.
+layout-releases:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(foreach build,$(LAYOUT_RELEASES),$(SIGNOFF_LOGS)/$(build).step) $(SIGNOFF_LOGS)/$@.steps
+	@$(MAKE) --no-print-directory -k -j $(LAYOUT_RELEASE_JOBS) $(LAYOUT_RELEASE_BUILDS); status=$$?; \
+	  for build in $(LAYOUT_RELEASES); do \
+	    cat $(SIGNOFF_LOGS)/$$build.step 2>/dev/null || printf '%-24s %-6s %s\n' $$build FAIL 0; \
+	  done > $(SIGNOFF_LOGS)/$@.steps; \
+	  echo "==== layout-releases"; cat $(SIGNOFF_LOGS)/$@.steps; \
+	  ! grep -q ' FAIL ' $(SIGNOFF_LOGS)/$@.steps && [ $$status -eq 0 ]
 
 # $(call signoff_run,CONFIGURATION)
 define signoff_run
@@ -540,6 +586,43 @@ signoff-run-top:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@$(call signoff_run,signoff/wallaroo.toml)
 
+# Power of the 1.0 GHz part
+#
+# The whole runs judge power in func11, the 1.1 GHz grade. The 1.0 GHz part's power comes from
+# a power-only run of each level in func on the same layouts, each into a folder of its own. The
+# tile runs first, and its figure is written for the top's configuration, which includes it as
+# each tile copy's power. A level passes only if its power check does, since the verdict of a
+# partial run is PARTIAL.
+POWER10_RUNS := build/signoff
+POWER10_TILE_MW := $(POWER10_RUNS)/tile_power10_macro.toml
+.PHONY: power-10 power-10-tile power-10-top
+
+power-10:
+	@$(MAKE) --no-print-directory power-10-tile && $(MAKE) --no-print-directory power-10-top
+
+# $(call power10_run,LEVEL)
+define power10_run
+@mkdir -p $(SIGNOFF_LOGS)
+@signoff run signoff/$(1)_power10.toml --only power --out $(POWER10_RUNS)/$(1)_power10 -j $(SIGNOFF_JOBS) \
+  > $(SIGNOFF_LOGS)/$(1)_power10.run 2>&1; status=$$?; \
+  tail -3 $(SIGNOFF_LOGS)/$(1)_power10.run; \
+  python3 -c 'import json, sys; power = json.load(open(sys.argv[1]))["checks"]["power"]; \
+    total = " ".join(item["text"] for item in power["items"] if item["name"] == "total") or "no total"; \
+    print("power 1.0 GHz:", sys.argv[2], power["status"].upper() + ",", total); \
+    sys.exit(power["status"] != "pass")' $(POWER10_RUNS)/$(1)_power10/report.json $(1) && [ $$status -eq 0 ] \
+  || { echo "power 1.0 GHz: $(1) FAIL, no passing power check in $(POWER10_RUNS)/$(1)_power10 (exit $$status)"; exit 1; }
+endef
+
+power-10-tile:
+	@rm -f $(POWER10_TILE_MW)
+	$(call power10_run,tile)
+	@python3 -c 'import json, sys; figure = json.load(open(sys.argv[1]))["figures"]["power_mw"]; \
+	  open(sys.argv[2], "w").write(f"# Written by make power-10-tile from {sys.argv[1]}\n[power]\nmacro_mw.tile = {figure:.6f}\n")' \
+	  $(POWER10_RUNS)/tile_power10/report.json $(POWER10_TILE_MW)
+
+power-10-top:
+	$(call power10_run,wallaroo)
+
 scan-shift-routed-tile:
 	$(MAKE) --no-print-directory scan-shift-tile NETLIST=$(TILE_DEF)
 
@@ -549,9 +632,11 @@ signoff:
 	@for step in $(SIGNOFF_STEPS); do \
 	  echo "==== $$step"; \
 	  start=$$(date +%s); \
+	  rm -f $(SIGNOFF_LOGS)/$$step.steps; \
 	  jobs=1; case " $(SIGNOFF_PARALLEL_STEPS) " in *" $$step "*) jobs=$(SIGNOFF_SESSIONS);; esac; \
 	  { $(MAKE) --no-print-directory -k -j $$jobs $$step; echo $$? > $(SIGNOFF_LOGS)/$$step.status; } 2>&1 | tee $(SIGNOFF_LOGS)/$$step.log; \
 	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.status)" = 0 ]; then result=pass; else result=FAIL; fi; \
+	  if [ -f $(SIGNOFF_LOGS)/$$step.steps ]; then cat $(SIGNOFF_LOGS)/$$step.steps >> $(SIGNOFF_LOGS)/steps.txt; fi; \
 	  printf '%-24s %-6s %d\n' $$step $$result $$(($$(date +%s) - start)) >> $(SIGNOFF_LOGS)/steps.txt; \
 	done
 	@echo "==== summary"

@@ -50,9 +50,9 @@ release-gds-compare`` compares them by geometry (two clean builds compared equal
        files of a level are identical.
      - ``build/release``
    * - SDC
-     - Each level in ``func`` and ``shift``, and the SDC without ``set_driving_cell``
-       that the timing views come from, each with its reference pins written out and no
-       file sourced (see Packaged constraints)
+     - Each level in ``func``, ``func11`` and ``shift``, and the SDC without
+       ``set_driving_cell`` that the timing views come from, each with its reference pins
+       written out and no file sourced (see Packaged constraints)
      - ``release/``
    * - Scan
      - Each chain's ports, length, clock, order and inversion (``scan/chains.txt``), and
@@ -157,6 +157,29 @@ and 6.06 mW on the same workload (run r31).
 Each SRAM counts as 2.5 mW in the specification. Its models are the kit's abstracts, not
 real macros, so power and IR figures that include them are estimates (see SRAM views).
 
+Workload period
+---------------
+
+From release 1.5, sign-off judges power in ``func11``, the mode of the 1.1 GHz grade, and
+wants the workload's busiest clock within 1% of that mode's period of 0.909 ns. The design
+files' timescale is 1 ns / 1 ps, so the simulator rounds each half period of ``clk`` to a
+whole picosecond, and a half period of 454.5 ps cannot be run. The workload run of both
+design files is therefore given ``+period_ns=0.908`` (454 ps a half period). Sign-off
+appends the first clock's period from the design file as one more ``+period_ns`` after a
+run's own arguments, and the testbench takes the first one it finds, so the workload run's
+log reads ``clk period 0.908 ns``.
+
+Every other run stays at the design files' 1.0 ns. Sign-off wants some run at the period
+that the design file gives, and at 0.908 ns some seeds put a ``clk`` edge and an ``hclk``
+edge on the same picosecond, where the order of the two is left to the simulator.
+
+The 1.0 GHz part's power comes from power-only runs of the same layouts in ``func``
+(``make power-10``, configurations ``signoff/tile_power10.toml`` and
+``signoff/wallaroo_power10.toml``). They name the workload run by its plusargs without
+``+period_ns``, so it runs at the 1.0 ns that sign-off appends, and keep the main runs'
+corner, window, SRAM figure, views and vectors. The tile runs first, and each tile copy at
+the top counts with its figure.
+
 Where the power goes
 --------------------
 
@@ -248,21 +271,31 @@ against a change at t. A neighbour must therefore keep ``result_ready`` steady u
 Packaged constraints
 --------------------
 
-The package holds an SDC for each level, mode and corner. Each one is read in a timing
-session of its own corner, with the release netlist, that corner's Liberty files (the
-SRAM's one typical view at every corner, and at the top also the tile's view of the corner
-from the package) and that corner's SPEF, and with the clocks propagated, as sign-off does:
+The package holds an SDC for each level, mode and corner. The one layout is sold as two
+parts, and each part is timed with its own functional mode:
 
-======  ========================================================  =======================================
-Corner  SDCs in ``release/LEVEL/``                                Read with
-======  ========================================================  =======================================
-SS      ``LEVEL_func_slow.sdc``, ``LEVEL_shift_slow.sdc``,        SS cell libraries, ``tile_slow.lib``
-        ``LEVEL_views_slow.sdc``                                  at the top, ``LEVEL_slow.spef``
-TT      ``LEVEL_func_typical.sdc``, ``LEVEL_shift_typical.sdc``,  TT cell libraries, ``tile_typical.lib``
-        ``LEVEL_views_typical.sdc``                               at the top, ``LEVEL_typical.spef``
-FF      ``LEVEL_func_fast.sdc``, ``LEVEL_shift_fast.sdc``,        FF cell libraries, ``tile_fast.lib``
-        ``LEVEL_views_fast.sdc``                                  at the top, ``LEVEL_fast.spef``
-======  ========================================================  =======================================
+==========  ======================================  ==========================================
+Mode        Serves                                  SDCs in ``release/LEVEL/``
+==========  ======================================  ==========================================
+``func``    the 1.0 GHz part (``clk`` 1000 ps)      ``LEVEL_func_CORNER.sdc``
+``func11``  the 1.1 GHz part (``clk`` 909 ps)       ``LEVEL_func11_CORNER.sdc``
+``shift``   scan shift of both parts (100 MHz)      ``LEVEL_shift_CORNER.sdc``
+views       the Liberty views, written from func    ``LEVEL_views_CORNER.sdc``
+==========  ======================================  ==========================================
+
+CORNER is ``slow``, ``typical`` or ``fast``. ``hclk`` runs at 2.0 ns in both functional
+modes. Each SDC is read in a timing session of its own corner, with the release netlist,
+that corner's Liberty files (the SRAM's one typical view at every corner, and at the top
+also the tile's view of the corner from the package) and that corner's SPEF, and with the
+clocks propagated, as sign-off does:
+
+======  ===================================================================
+Corner  Read with
+======  ===================================================================
+SS      SS cell libraries, ``tile_slow.lib`` at the top, ``LEVEL_slow.spef``
+TT      TT cell libraries, ``tile_typical.lib`` at the top, ``LEVEL_typical.spef``
+FF      FF cell libraries, ``tile_fast.lib`` at the top, ``LEVEL_fast.spef``
+======  ===================================================================
 
 The views SDC of a corner is the functional one of that corner without
 ``set_driving_cell``, for timing views. An SDC read at another corner loads without a
@@ -387,7 +420,11 @@ Skew between the levels
 
 The tile's port budgets (350 ps in, 300 ps out) allow 40 ps of skew between a spine
 register and the tile register at the other end of the wire. The level-clocks check
-measures every such pair in a flat session of both netlists, at SS, TT and FF. The top's
+measures every such pair in a flat session of both netlists, at SS, TT and FF. It reads
+clock arrivals alone, and ``func11`` differs from ``func`` only in the period and the setup
+uncertainty, so it runs in ``func``. The flat-timing check runs in ``func``, ``func11`` and
+``shift`` at each corner, and reports the aims of +20 ps setup at SS and +5 ps hold at FF
+in both functional modes. The top's
 tree reaches each tile's clock pin by the insertion delay in the tile's Liberty view. The
 1.4 tile has most of its registers behind gates, and its views give about 40 ps more
 insertion delay than 1.3's (217 against 177 ps at SS, at the smallest input slew), so the
@@ -453,7 +490,7 @@ one end below 5 ps is ``u_feeder.g_stage[3].payload_q[102]``, a shift from stage
 stage 3 of the feeder whose two gated branches meet there; the next end has +6.1 ps.
 
 The clock groups, against the mean of the clk registers (``make clock-groups`` on run
-r35's parasitics):
+r35's parasitics, in ``func`` only since no mode moves a clock arrival):
 
 ===========================================  ========  ========  ========
 Group                                        SS (ps)   TT (ps)   FF (ps)

@@ -12,6 +12,7 @@ include model/model.mk
 -include flow/wallaroo/hold_margin.mk
 -include $(wildcard flow/census/*.mk)
 -include flow/grade/grade.mk
+-include flow/vt_picture.mk
 -include $(wildcard flow/estimate/*.mk)
 -include flow/wallaroo/clock_plan.mk
 -include flow/spares.mk

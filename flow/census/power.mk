@@ -9,7 +9,13 @@ CENSUS_NET_UM := 20
 CENSUS_SLACK_MARGIN := 30
 
 census_results = $(CENSUS_BUILD)/$(if $(filter tile,$(1)),tile/results/asap7/tile/base,wallaroo_pnr/results/asap7/wallaroo/base)
-census_sdc = constraints/$(1)_func.sdc
+
+# The mode in which sign-off judged power, so that the split sums to its figure: the power mode
+# of this tree's configurations. A build of release 1.4 or older needs CENSUS_MODE_tile=func and
+# CENSUS_MODE_wallaroo=func.
+CENSUS_MODE_tile ?= $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["power"]["mode"])' signoff/tile.toml)
+CENSUS_MODE_wallaroo ?= $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["power"]["mode"])' signoff/wallaroo.toml)
+census_sdc = constraints/$(1)_$(CENSUS_MODE_$(1)).sdc
 census_tile_view = $(if $(filter wallaroo,$(1)),$(CENSUS_BUILD)/tile/views/tile_$(2).lib)
 CENSUS_STAGES_tile := floorplan=2_floorplan place=3_place cts=4_cts grt=5_1_grt route=5_route final=6_final
 CENSUS_STAGES_wallaroo := floorplan=2_floorplan place=3_place cts=4_cts grt=5_1_grt fill=5_4_route_before_hold \

@@ -3,7 +3,8 @@
 # ESTIMATE_BUILD names the build folder whose databases are read (default build) and
 # ESTIMATE_STAGE the database (default 4_cts, the clock tree). Release 1.3's calibration:
 #   make power-estimate ESTIMATE_BUILD=/var/cache/wallaroo/rel13/build ESTIMATE_IDENT=49545504 \
-#     ESTIMATE_COMMIT=291c848 ESTIMATE_REFERENCE=/var/cache/wallaroo/rel13/build/signoff
+#     ESTIMATE_COMMIT=291c848 ESTIMATE_REFERENCE=/var/cache/wallaroo/rel13/build/signoff \
+#     ESTIMATE_MODE=func ESTIMATE_PERIOD_NS=1.0
 # The databases and the tile's view are copied into the output folder first.
 
 -include tools/activity.mk
@@ -21,6 +22,13 @@ ESTIMATE_SCOPE_tile := wallaroo_tb.dut.u_tile_w0
 ESTIMATE_SCOPE_wallaroo := wallaroo_tb.dut
 ESTIMATE_CLOCK_TREE = $(if $(filter 1_% 2_% 3_%,$(ESTIMATE_STAGE)),0,1)
 ESTIMATE_TILE_VIEW := $(ESTIMATE_BUILD)/tile/views/tile_typical.lib
+
+# Sign-off's power mode and the clk period of the design file's workload run, which its power
+# check reads. A build of release 1.4 or older needs ESTIMATE_MODE=func ESTIMATE_PERIOD_NS=1.0.
+ESTIMATE_MODE ?= $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["power"]["mode"])' signoff/wallaroo.toml)
+ESTIMATE_PERIOD_NS ?= $(shell python3 -c 'import json, re, sys; design = json.load(open(sys.argv[1])); \
+  workload = [run for run in design["bench"]["plusargs"] if "+test=workload" in run.split()][0]; \
+  period = re.search(r"\+period_ns=(\S+)", workload); print(period[1] if period else design["clocks"][0]["period_ns"])' design.json)
 
 estimate_db = $(ESTIMATE_BUILD)/$(if $(filter tile,$(1)),tile/results/asap7/tile/base,wallaroo_pnr/results/asap7/wallaroo/base)/$(ESTIMATE_STAGE).odb
 estimate_design = $(if $(filter tile,$(1)),designs/tile.json,design.json)
@@ -75,7 +83,7 @@ endef
 
 # $(call estimate_level,LEVEL,EXTRA OPTIONS OF THE REPORT)
 define estimate_level
-@$(call estimate_step,$(1),simulation,$(call simulate_activity,$(ESTIMATE)/$(1)/files.f,wallaroo_tb,$(ESTIMATE)/$(1)/activity.saif,$(ESTIMATE_SCOPE_$(1)),+test=workload +ident=$(ESTIMATE_IDENT) +period_ns=1.0) \
+@$(call estimate_step,$(1),simulation,$(call simulate_activity,$(ESTIMATE)/$(1)/files.f,wallaroo_tb,$(ESTIMATE)/$(1)/activity.saif,$(ESTIMATE_SCOPE_$(1)),+test=workload +ident=$(ESTIMATE_IDENT) +period_ns=$(ESTIMATE_PERIOD_NS)) \
   && tail -1 $(ESTIMATE)/$(1)/simulation.log | grep -q '^BENCH PASS$$')
 @grep -E '^BENCH|workload: counters' $(ESTIMATE)/$(1)/simulation.log
 @$(call estimate_step,$(1),activity,python3 flow/estimate/activity.py --saif $(ESTIMATE)/$(1)/activity.saif \
@@ -83,7 +91,7 @@ define estimate_level
   --tcl $(ESTIMATE)/$(1)/activity.tcl --summary $(ESTIMATE)/$(1)/activity.txt)
 @grep '^activity' $(ESTIMATE)/$(1)/activity.log
 @$(call estimate_step,$(1),power,PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ESTIMATE_LIBS="$(call estimate_libs,$(1))" \
-  ESTIMATE_DB=$(ESTIMATE)/$(1)/$(ESTIMATE_STAGE).odb ESTIMATE_SDC=constraints/$(1)_func.sdc \
+  ESTIMATE_DB=$(ESTIMATE)/$(1)/$(ESTIMATE_STAGE).odb ESTIMATE_SDC=constraints/$(1)_$(ESTIMATE_MODE).sdc \
   ESTIMATE_CLOCK_TREE=$(ESTIMATE_CLOCK_TREE) ESTIMATE_ACTIVITY=$(ESTIMATE)/$(1)/activity.tcl ESTIMATE_OUT=$(ESTIMATE)/$(1) \
   $(RUN_LAYOUT_TCL) flow/estimate/power.tcl)
 python3 flow/estimate/estimate.py --level $(1) --folder $(ESTIMATE)/$(1) --commit "$(ESTIMATE_COMMIT)" \
@@ -140,7 +148,7 @@ power-estimate-fault:
 	@$(call expect_estimate_failure,empty,$(call estimate_fault_activity,empty),no nets under)
 	@$(call expect_estimate_failure,missing,$(call estimate_fault_activity,missing),have no toggle count)
 	@$(call expect_estimate_failure,unannotated,PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ESTIMATE_LIBS="$(call estimate_libs,tile)" \
-	  ESTIMATE_DB=$(ESTIMATE)/tile/$(ESTIMATE_STAGE).odb ESTIMATE_SDC=constraints/tile_func.sdc ESTIMATE_CLOCK_TREE=$(ESTIMATE_CLOCK_TREE) \
+	  ESTIMATE_DB=$(ESTIMATE)/tile/$(ESTIMATE_STAGE).odb ESTIMATE_SDC=constraints/tile_$(ESTIMATE_MODE).sdc ESTIMATE_CLOCK_TREE=$(ESTIMATE_CLOCK_TREE) \
 	  ESTIMATE_ACTIVITY=$(ESTIMATE_FAULTS)/unannotated/activity.tcl ESTIMATE_OUT=$(ESTIMATE_FAULTS)/unannotated \
 	  $(RUN_LAYOUT_TCL) flow/estimate/power.tcl > $(ESTIMATE_FAULTS)/unannotated/power.log 2>&1 \
 	  && $(call estimate_fault_report,unannotated),pins have no activity)

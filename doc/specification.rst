@@ -6,9 +6,9 @@ Wallaroo-ITU is the instance transform unit of a ray-tracing core. It sits betwe
 traversal and intersection, and for each ray that reaches a motion-blurred instance it
 picks the two keyframes around the ray's time, interpolates their 3x4 matrices, inverts
 the result and returns the ray's origin and direction in the instance's object space.
-It runs at 1.0 GHz in ASAP7 and is built from eight copies of one hardened partition,
-``tile``, around a top level ``wallaroo`` that holds the ports, the feeder, seven SRAMs
-and the result collection.
+It is built in ASAP7 from eight copies of one hardened partition, ``tile``, around a top
+level ``wallaroo`` that holds the ports, the feeder, seven SRAMs and the result
+collection. One layout is sold as two parts, one for 1.0 GHz and one for 1.1 GHz.
 
 Everything seen at the ports and registers is given in *Wallaroo-ITU interface*. This
 document explains how the unit works and where its numbers come from.
@@ -16,10 +16,32 @@ document explains how the unit works and where its numbers come from.
 Clocks and resets
 =================
 
-The core runs on ``clk`` at 1.0 GHz. The AHB-Lite registers run on ``hclk`` at 500 MHz,
-which is asynchronous to ``clk``. ``hclk`` clocks only the register block and its side
-of the crossings. From release 1.5 the same layout also serves a 1.1 GHz speed grade,
-timed as the mode ``func11`` with ``clk`` at 909 ps and ``hclk`` unchanged.
+The core runs on ``clk``. The AHB-Lite registers run on ``hclk`` at 500 MHz, which is
+asynchronous to ``clk``. ``hclk`` clocks only the register block and its side of the
+crossings.
+
+From release 1.5 the same layout serves two speed grades, the 1.0 GHz part and the
+1.1 GHz part. Each part is timed in a functional mode of its own, and scan shift is a
+third mode that serves both:
+
+========  ==========================  ===========  ===========  ====================
+Mode      Part                        ``clk``      ``hclk``     Setup uncertainty,
+                                      period       period       ``clk`` / ``hclk``
+========  ==========================  ===========  ===========  ====================
+func      1.0 GHz                     1000 ps      2000 ps      30 / 60 ps
+func11    1.1 GHz                     909 ps       2000 ps      27.3 / 60 ps
+shift     scan shift of both parts    10,000 ps    10,000 ps    300 / 300 ps
+========  ==========================  ===========  ===========  ====================
+
+The ``clk`` period of func11 is at most 0.909 ns, the 1.1 GHz period rounded down to the
+picosecond. The setup uncertainty is 3% of the period and the hold uncertainty 8 ps on
+both clocks in every mode. For func11, 3% is 27.27 ps, and the constraints write 27.3 ps.
+We round up there because sign-off's limits hold the grade's uncertainty as 27.3 ps, and
+27.27 ps would fall short of them.
+
+Both levels are laid out for func11, the tightest mode, and signed off in all three modes
+at SS, TT and FF. The clock tree, the pipeline and every cycle count are the same in both
+parts.
 
 ``rst_n`` and ``hresetn`` are active low and asynchronous at the pins. Each passes a
 two-stage synchronizer in its own domain, and from there on all flip-flops use a
@@ -380,6 +402,11 @@ next beat 0 has come down (3). So the budget is 12L + 13 <= 80, which L = 5 meet
 (85 > 80) and breaks this budget. A fifth ``fma32`` stage would therefore need the credit
 returned early from a fixed schedule step, and that change needs its own design review.
 
+The 1.1 GHz grade keeps L = 5. Its FMA stages were closed at 909 ps by sizing, with no
+stage added to ``fma32`` and no operand stage in front of it, so a far tile's context
+still turns over in 12L + 13 = 73 cycles by this count. The throughput, the latency and
+every cycle count in this document hold for both parts.
+
 Latency without contention, from the input handshake to the result handshake:
 
 ==========================================================================  ====  ===
@@ -503,14 +530,28 @@ and a check after routing holds each of them to its column.
 
 The tile's ports are budgeted from the spine wire. A tile pin sees 130 to 260 um of top
 wire from or to a spine register. At SS a DFFHQNx2 driving 260 um with two repeaters
-arrives after 266 ps and needs 28 ps of setup. With 5% derate and 40 ps of skew between
-the levels, an input needs 320 ps outside the tile, which we round up to 350 ps. An
-output needs the wire, the setup, the derate and the skew (210 ps), which we round up to
-300 ps. Both leave the tile at least 650 ps. The skew allowance was first 30 ps. The
-routed top (run r10) measured up to 35.5 ps at FF between a spine register near the
-center and the tile register it talks to, so the allowance is 40 ps. The budgets
-themselves did not move, since the rounding already covered it, and a check after
-routing holds every such pair to 40 ps.
+arrives after 266 ps, wire and clock-to-output together, and needs 28 ps of setup. With
+5% derate and 40 ps of skew between the levels, an input needs 320 ps outside the tile,
+which we round up to 350 ps. An output needs the wire, the setup, the derate and the skew
+(210 ps), which we round up to 300 ps. The skew allowance was first 30 ps. The routed top
+(run r10) measured up to 35.5 ps at FF between a spine register near the center and the
+tile register it talks to, so the allowance is 40 ps. The budgets themselves did not
+move, since the rounding already covered it, and a check after routing holds every such
+pair to 40 ps. The project aims at 30 ps.
+
+The tile's budgets are times, not shares of the period, because the wire, its derate and
+the skew do not change with the clock. They stay 350 ps in and 300 ps out at the 1.1 GHz
+grade. Scaled with the period, as the top's port budgets are, the input budget would be
+318 ps, below the 320 ps that the wire needs. The tile keeps what is left of the period:
+
+======================================  ======  ======
+Time inside the tile                    func    func11
+======================================  ======  ======
+From an input pin to its register       650 ps  559 ps
+From a register to an output pin        700 ps  609 ps
+======================================  ======  ======
+
+The 40 ps bound and the 30 ps aim on the skew between the levels stand at both grades.
 
 Clocking and scan
 =================
@@ -609,6 +650,23 @@ AHB-Lite (``hclk``)     ``ahb_*``                                               
 ======================  ===========================================================  =======
 
 The key port gets the largest share because instance fetch is far away.
+
+The shares stay the same at both grades, so the budgets in picoseconds shrink with the
+``clk`` period. ``hclk`` keeps its period, and so the AHB-Lite budget does not move. The
+scan ports have fixed budgets in every mode, shift included:
+
+=======================================  =====  ==============  ===============
+Group                                    Share  func (1000 ps)  func11 (909 ps)
+=======================================  =====  ==============  ===============
+Ray input                                45%    450 ps          409 ps
+Result                                   40%    400 ps          364 ps
+Key port                                 55%    550 ps          500 ps
+AHB-Lite (``hclk``, 2000 ps)             50%    1000 ps         1000 ps
+``scan_in``, ``scan_out``                -      400 ps          400 ps
+``scan_en``                              -      100 ps          100 ps
+=======================================  =====  ==============  ===============
+
+The func11 figures are rounded to the picosecond (45% of 909 ps is 409.05 ps).
 
 A budget counts from the mean clock arrival at the block's port registers, not from the
 ``clk`` or ``hclk`` pin, since the tree puts the port registers well after the pin. The

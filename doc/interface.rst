@@ -23,7 +23,7 @@ Ports
    * - ``clk``
      - in
      -
-     - Core clock, 1.0 GHz
+     - Core clock, 1.0 GHz, or 1.1 GHz for the 1.1 GHz part
    * - ``rst_n``
      - in
      - async
@@ -65,6 +65,31 @@ Ports
      - in, out
      - see Scan
      - Scan chains
+
+Port timing
+===========
+
+One layout is sold as two parts. The 1.0 GHz part is timed with ``clk`` at 1000 ps (mode
+``func``) and the 1.1 GHz part at 909 ps (mode ``func11``). ``hclk`` runs at 2000 ps in
+both. Each group of ports leaves a share of the period to the logic outside the block,
+counted from the mean clock arrival at the block's port registers:
+
+======================================  =====  ===============  ===============
+Ports                                   Share  1.0 GHz part     1.1 GHz part
+======================================  =====  ===============  ===============
+Ray input (``clk``)                     45%    450 ps           409 ps
+Result (``clk``)                        40%    400 ps           364 ps
+Key port (``clk``)                      55%    550 ps           500 ps
+AHB-Lite (``hclk``)                     50%    1000 ps          1000 ps
+``scan_in``, ``scan_out``               -      400 ps           400 ps
+``scan_en``                             -      100 ps           100 ps
+======================================  =====  ===============  ===============
+
+Each part is timed with its own packaged SDCs, ``LEVEL_func_CORNER.sdc`` for the 1.0 GHz
+part and ``LEVEL_func11_CORNER.sdc`` for the 1.1 GHz part, at the corners ``slow``,
+``typical`` and ``fast``. ``LEVEL_shift_CORNER.sdc`` serves scan shift in both.
+*Wallaroo-ITU integration notes*, sections Packaged constraints and Clock arrival at the
+port registers, tell how to read them and give the arrival windows.
 
 Valid/ready handshakes
 ======================

@@ -5,8 +5,86 @@ Wallaroo-ITU integration notes
 Wallaroo-ITU is a hard block of 684 x 114 um in ASAP7 that sits between traversal
 to its north and intersection to its south. It contains eight copies of the hardened
 partition ``tile``, the top logic and seven 256 x 128 SRAMs, runs its core on ``clk`` at
-1.0 GHz and its AHB-Lite registers on ``hclk`` at 500 MHz. Its ports and registers are
-given in *Wallaroo-ITU interface* and its design in *Wallaroo-ITU specification*.
+1.0 GHz or 1.1 GHz according to its part, and its AHB-Lite registers on ``hclk`` at
+500 MHz. Its ports and registers are given in *Wallaroo-ITU interface* and its design in
+*Wallaroo-ITU specification*.
+
+Speed grades
+============
+
+From release 1.5 one layout is sold as two parts, the 1.0 GHz part and the 1.1 GHz part.
+The masks, pins, views and scan chains are the same, and the parts differ only in the
+``clk`` period at which they are timed and tested. Each part has a functional mode of its
+own, and scan shift serves both:
+
+=======  ======  =========  =========  ==================  =============================
+Part     Mode    ``clk``    ``hclk``   Setup uncertainty,  Packaged SDCs
+                                       ``clk`` / ``hclk``
+=======  ======  =========  =========  ==================  =============================
+1.0 GHz  func    1000 ps    2000 ps    30 / 60 ps          ``LEVEL_func_CORNER.sdc``
+1.1 GHz  func11  909 ps     2000 ps    27.3 / 60 ps        ``LEVEL_func11_CORNER.sdc``
+both     shift   10,000 ps  10,000 ps  300 / 300 ps        ``LEVEL_shift_CORNER.sdc``
+=======  ======  =========  =========  ==================  =============================
+
+The hold uncertainty is 8 ps on both clocks in every mode. CORNER is ``slow``, ``typical``
+or ``fast``, and section Packaged constraints tells how each SDC is read.
+
+The port budgets keep their shares of the period, so the 1.1 GHz part leaves the logic
+outside the block 409 ps at the ray input, 364 ps at the result port and 500 ps at the key
+port, against 450, 400 and 550 ps at 1.0 GHz. AHB-Lite keeps 1000 ps of ``hclk`` in both,
+and the scan ports 400 ps (``scan_en`` 100 ps) in every mode (*Wallaroo-ITU interface*,
+section Port timing). The tile's ports keep 350 ps in and 300 ps out at both grades,
+because those budgets come from the spine wire and not from the period (*Wallaroo-ITU
+specification*, section Floorplan).
+
+Timing in each mode
+-------------------
+
+Both levels are laid out for func11. Synthesis, both levels' placement, clock tree and
+repairs read the func11 constraints, and the 1.0 GHz part is then timed on the same
+layouts in func. The checks of each mode:
+
+================================================  ======  ======  =====
+Check                                             func    func11  shift
+================================================  ======  ======  =====
+Sign-off timing of each level at SS, TT and FF    yes     yes     yes
+Flat timing across the levels at SS, TT and FF    yes     yes     yes
+Aims of flat timing reported                      yes     yes     no
+Power at TT on the workload                       yes     yes     no
+Packaged SDCs against the flow's                  yes     yes     yes
+The placed tile's constraint check (CI)           yes     yes     yes
+Setup ends by class at SS (``make grade-ends``)   yes     yes     no
+================================================  ======  ======  =====
+
+The skew between the levels and the clock groups read clock arrivals only, which no mode
+changes, so they run once at each corner, in func (sections Skew between the levels and
+Hold repair). The flat aims are +20 ps of setup at SS and +5 ps of hold at FF.
+
+Power of each part
+------------------
+
+Sign-off judges power in func11, the mode of the faster part, on the workload run at
+0.908 ns (section Workload period). ``make power-10`` gives the 1.0 GHz part's power from
+power-only runs in func on the same layouts, with the workload at 1.0 ns. Both are taken at
+TT on the held workload, with the same window, SRAM figure, views and vectors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Part
+     - Tile
+     - Top, the tiles included
+   * - 1.1 GHz, sign-off
+     - @@F: tile power at TT on the workload at 0.908 ns (func11), run r38@@
+     - @@F: top power at TT on the workload at 0.908 ns (func11), run r38@@
+   * - 1.0 GHz, ``make power-10``
+     - @@F: tile power at TT on the workload at 1.0 ns (func, make power-10), run r38@@
+     - @@F: top power at TT on the workload at 1.0 ns (func, make power-10), run r38@@
+
+On the layouts that decided the base (run r37) a tile took 5.562 mW at 0.908 ns, and the
+top 30.555 mW without its tiles, about 75.05 mW with them. Release 1.4 took 68.56 mW at
+the top and 4.90 mW in a tile at 1.0 GHz (run r35).
 
 Views
 =====
@@ -137,22 +215,33 @@ The block has one supply pair, VDD and VSS. The static IR drop budget is 2% per 
 inside the block, split into 0.5% in a tile and 1.5% in the top. The drop in the chip's
 grid above the block is outside this budget. Each level is analysed in its own sign-off
 run at the workload's power (TT), the tile with ideal supplies at its M5 straps and the
-top at the bump points above, and the split check adds the two.
+top at the bump points above, and the split check adds the two. From release 1.5 that
+power is the 1.1 GHz part's, so the drop is judged at the faster clock.
 
-=====  =====  ======  ===================  ====================================  =====
-Rail   Level  Limit   Drop                 Peak                                  Run
-=====  =====  ======  ===================  ====================================  =====
-VDD    tile   0.5%    0.184% (1.29 mV)     clock buffer at (36.8, 50.5) um       r30
-VDD    top    1.5%    0.836% (5.85 mV)     in u_tile_w1 at (141.5, 54.4) um      r30
-VDD    sum    2.0%    1.020%                                                     r30
-VSS    tile   0.5%    0.176% (1.23 mV)     clock buffer at (29.6, 19.4) um       r30
-VSS    top    1.5%    1.150% (8.05 mV)     in u_tile_e3 at (656.0, 54.4) um      r30
-VSS    sum    2.0%    1.326%                                                     r30
-=====  =====  ======  ===================  ====================================  =====
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 30 50
 
-The top's peaks lie inside tiles, at mid-height. Power on the workload is 68.56 mW at TT
-in release 1.4, of which the tiles take 4.90 mW each (run r35). Release 1.3 read 96.99 mW
-and 6.06 mW on the same workload (run r31).
+   * - Level
+     - Limit
+     - Release 1.4, VDD / VSS (run r35)
+     - Release 1.5, VDD / VSS
+   * - tile
+     - 0.5%
+     - 0.17 / 0.18%
+     - @@F: tile static drop VDD / VSS at TT, func11 power, run r38@@
+   * - top
+     - 1.5%
+     - 0.67 / 0.93%
+     - @@F: top static drop VDD / VSS at TT, func11 power, run r38@@
+   * - sum
+     - 2.0%
+     - 0.85 / 1.11%
+     - @@F: sum of both levels' drops VDD / VSS (ir-split), run r38@@
+
+In release 1.3 (run r30) the top's peaks lay inside tiles, at mid-height, and the tile's at
+clock buffers. The power of each part is given in section Speed grades. Release 1.3 read
+96.99 mW at the top and 6.06 mW in a tile on the same workload at 1.0 GHz (run r31).
 
 Each SRAM counts as 2.5 mW in the specification. Its models are the kit's abstracts, not
 real macros, so power and IR figures that include them are estimates (see SRAM views).
@@ -214,6 +303,29 @@ against 1,200 in release 1.3, and the clock takes 41% of its power against 48%. 
 (284 against 188), since the tree builder copies the new gates too. Leakage is 1.3% of the
 top's power, and nearly all of it is the SRAMs'.
 
+The 1.5 tile at 0.908 ns (run r37, TT, workload), in the groups of its own power report:
+
+=================================  ======
+Group                              mW
+=================================  ======
+Logic                              2.02
+Flip-flops                         1.94
+Clock tree                         1.02
+Repair buffers                     0.41
+Clock gates                        0.11
+Hold buffers                       0.07
+Sign-off's power figure            5.562
+=================================  ======
+
+Of the total, leakage is 23 uW: 18.5 uW in SLVT cells, 2.4 uW in LVT and 2.1 uW in RVT.
+
+Against release 1.4's 4.895 mW at 1.0 GHz the tile takes 0.67 mW more. The faster clock
+accounts for about 0.50 mW of that (1000 / 908 of the 1.4 figure), and the grade's sizing
+for the rest: the setup repair with 15 ps in hand raised the SLVT cells from 3.3% to 12.4%
+of the tile's cells, and the leakage rose from 8 to 23 uW with them. The census of both
+1.5 levels in the groups above is @@F: make power-census tables of the 1.5 tile and top at
+0.908 ns, run r38@@.
+
 Power can be estimated before routing with ``make power-estimate``, which simulates the
 workload on the clock tree step's netlist and reads the activity into a session with the
 placement's parasitics. On release 1.3 it came within 0.4% of sign-off at both levels, and
@@ -267,6 +379,11 @@ by 2.0 ps in flat timing, where the mean arrival also counts the tiles' register
 timing views have no driver on the port, and there it misses hold by up to 10.5 ps (SS)
 against a change at t. A neighbour must therefore keep ``result_ready`` steady until
 11 ps after t.
+
+The same rules hold for the 1.1 GHz part with T = 909 ps, so its windows close earlier by
+the share b of 91 ps. The mean arrivals of release 1.5's layouts are @@F: mean clk and hclk
+arrival at the top's port registers at SS, TT and FF, with the port registers' spread,
+run r38@@.
 
 Packaged constraints
 --------------------
@@ -418,39 +535,119 @@ input.
 Skew between the levels
 =======================
 
-The tile's port budgets (350 ps in, 300 ps out) allow 40 ps of skew between a spine
-register and the tile register at the other end of the wire. The level-clocks check
-measures every such pair in a flat session of both netlists, at SS, TT and FF. It reads
-clock arrivals alone, and ``func11`` differs from ``func`` only in the period and the setup
-uncertainty, so it runs in ``func``. The flat-timing check runs in ``func``, ``func11`` and
-``shift`` at each corner, and reports the aims of +20 ps setup at SS and +5 ps hold at FF
-in both functional modes. The top's
-tree reaches each tile's clock pin by the insertion delay in the tile's Liberty view. The
-1.4 tile has most of its registers behind gates, and its views give about 40 ps more
-insertion delay than 1.3's (217 against 177 ps at SS, at the smallest input slew), so the
-tree clocked every tile's port registers 13 to 48 ps before the spine registers at SS in
-the clock plan (run r34). Each tile pair now has its own BUFx5 leaf, moved between the
-pair's two clock pins, and the near pairs and the east far pair a BUFx6f beside the leaf
-that drives only its input (``flow/wallaroo/tile_clocks.tcl``). A weaker leaf would have
-broken the 60 ps clock slew aim on the pair's wire.
+The tile's port budgets (350 ps in, 300 ps out, at both grades) allow 40 ps of skew
+between a spine register and the tile register at the other end of the wire, and the
+project aims at 30 ps. The level-clocks check measures every such pair in a flat session
+of both netlists, at SS, TT and FF. It reads clock arrivals alone, and ``func11`` differs
+from ``func`` only in the period and the setup uncertainty, so it runs in ``func``. The
+flat-timing check runs in ``func``, ``func11`` and ``shift`` at each corner, and reports
+the aims of +20 ps setup at SS and +5 ps hold at FF in both functional modes.
 
-=======  ========================  ==========================================================
-Corner   Largest skew (ps)         Pair
-=======  ========================  ==========================================================
-SS       -32.1 (bound 40)          ``u_spine_east.mid_pull[0]`` to ``u_tile_e2/u_port.second_beat``
-TT       -27.9 (bound 40)          ``u_spine_west.center_pull[1]`` to ``u_tile_w1/u_port.second_beat``
-FF       -28.4 (bound 40)          ``u_spine_west.center_pull[1]`` to ``u_tile_w1/u_port.second_beat``
-=======  ========================  ==========================================================
+Tile pair clocks
+----------------
 
-A negative skew is a tile register clocked before its spine register. The figures miss the
-project's aim of 30 ps at SS by 2.1 ps. The plan before routing read 15.7 ps at SS; the
-spine registers spread from 481 to 527 ps at SS after routing, and the pairs of the east
-far tiles sit 13 to 32 ps early. Flat timing across both levels passes in both modes at SS,
-TT and FF: in func mode setup +33.5 ps at SS and hold +4.9 ps at FF. The flat sessions'
-mean clock arrival of the top's registers is 495.2 ps at SS, 362.1 ps at TT and 285.1 ps
-at FF, about 54 ps later at SS than in release 1.3, since the tree reaches the tiles'
-pins earlier by their larger insertion delay. The figures are those of the release layout,
-timed on run r35's parasitics.
+The top's tree reaches each tile's clock pin by the insertion delay in the tile's Liberty
+view. Since release 1.4 most of the tile's registers sit behind gates, and its views give
+about 217 ps at SS (run r34), so a tree left to itself clocks the tiles' port registers
+before the spine registers. Each tile pair therefore has its own BUFx5 leaf, moved between
+the pair's two clock pins, and three pairs a BUFx6f beside the leaf that drives only its
+input (``flow/wallaroo/tile_clocks.tcl``). A weaker leaf would break the 60 ps clock slew
+aim on the pair's wire.
+
+Two things changed for the 1.5 layouts:
+
+* The tree builder put w1 and w0 on two leaves. The script now gives a pair whose pins
+  lie on other leaves, or whose leaf drives other loads, a leaf of its own from the same
+  net, and removes a leaf that is left with no load.
+* The BUFx6f in front of the east far pair (e3 and e2) moved to the west far pair (w3 and
+  w2), so the near pairs and the west far pair have one. With release 1.4's setting, the
+  east far tiles' port registers came 4 to 40 ps after the middle spine stage at SS, and
+  level clocks read 40.1 ps, over the bound, while the west far tiles sat up to 24 ps early
+  (run r37).
+
+Run r37 laid out the 1.5 top three times, a1 to a3, and the release layout is a3 with
+IDENT 0x06. The largest skew between the levels on each, in ps, against the bound of 40 ps
+at every corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Layout
+     - SS
+     - TT
+     - FF
+   * - Release 1.4 (run r35), tiles early
+     - 32.1
+     - 27.9
+     - 28.4
+   * - a1, 1.4's top settings on the 1.5 tile (run r37)
+     - 41.6
+     - \-
+     - \-
+   * - a2, early ``scan_en`` tree and pair leaf (run r37)
+     - 40.1
+     - \-
+     - \-
+   * - a3, pair delays moved (run r37)
+     - 29.1
+     - 23.1
+     - 24.9
+   * - Release 1.5 (run r38)
+     - @@F: largest skew between the levels at SS and its pair, run r38@@
+     - @@F: largest skew between the levels at TT, run r38@@
+     - @@F: largest skew between the levels at FF, run r38@@
+
+The TT and FF figures of a1 and a2 are left out. Flat timing across both levels on a3
+reads +23.2 ps of setup at SS and +8.3 ps of hold at FF in ``func11`` (run r37), where
+release 1.4's layouts read -49.8 ps and +4.9 ps (run r37). On the release layout it reads
+@@F: flat func11 setup at SS and hold at FF, run r38@@ in ``func11`` and @@F: flat func
+setup at SS and hold at FF, run r38@@ in ``func``.
+
+The skew between the levels moves by 10 to 40 ps from one layout to the next, because every
+new placement or tile moves the tree. The pair delays above are set for the 1.5 layouts
+only, and a later base needs them chosen again.
+
+``scan_en`` trees
+-----------------
+
+``scan_en`` is timed in the functional modes too, with 100 ps outside the block, and it
+reaches the SE pin of every scan flop and clock gate. At the end of the main ``scan_en``
+tree two groups of loads missed the 909 ps of ``func11``, so each level gives them shallow
+trees of their own on the port's net, ahead of the main tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - Level
+     - Loads and buffers
+     - Why
+   * - tile
+     - The 74 clock gates, on five BUFx6f
+     - A gate's clock arrives early in the tree and its enable setup is long. At the end of
+       the tree the gates gave the tile's ``scan_en`` pin 277 ps of setup at the top, so the
+       top's ``scan_en`` to the far tiles missed.
+   * - top
+     - The fabric's flops and every clock gate, 278 loads on 18 BUFx6f
+     - The fabric's ``scan_en`` paths are bounded within one core period, and the gates'
+       enables have the same long setup. At the end of the tree they missed ``func11`` at
+       SS by up to 15 ps (4 ends on layout a1).
+
+Each buffer drives at most 16 loads. The other flops keep the main tree.
+
+Clock plan before routing
+-------------------------
+
+``make clock-plan`` runs the flat sessions of level-clocks, flat-timing and clock-groups on
+the clock tree step's database, before routing. It used to take the placement's estimate
+of the wires, with the clock wires on M5. That estimate missed the router's detour of the
+east trunk, and on release 1.4 it read 15.7 ps of skew at SS where sign-off read 32.1 ps.
+The plan now routes the database globally, as the flow does, and estimates the wires from
+those routes with the extraction rules. On release 1.4's database it reads @@F: skew between
+the levels at SS by the corrected make clock-plan on release 1.4's clock tree database, run
+r38@@, and on release 1.5's @@F: skew between the levels at SS, TT and FF by make
+clock-plan on release 1.5's clock tree database, run r38@@.
 
 Hold repair
 ===========
@@ -473,40 +670,81 @@ new and resized cells are routed again. It then repairs hold at FF to 11 ps, kee
 of setup at SS, and buffers only the ends below that margin. That margin is the 5 ps aim,
 5 ps for the reference pin and 1 ps more: with both corners loaded, the constraints pick
 one reference pin for the port delays at both corners, and at FF that pin lay up to 5 ps
-later than the one sign-off picks (run r29).
+later than the one sign-off picks (run r29). From release 1.5 both repairs read the
+``func11`` constraints.
 
-=========================================  =============  =============
-Hold buffers of the top                    Release 1.4    Release 1.3
-=========================================  =============  =============
-Clock tree step                            2,586          4,965
-After routing                              393            23
-All                                        2,979          4,988
-Area of the clock tree step's, um2         199.6          391.3
-=========================================  =============  =============
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 14 14 14
 
-The repair after routing takes more than in 1.3, as the tree step no longer pads. The top
-keeps +37.9 ps of setup at SS and +4.9 ps of hold at FF in its own sign-off (run r35). The
-one end below 5 ps is ``u_feeder.g_stage[3].payload_q[102]``, a shift from stage 2 to
-stage 3 of the feeder whose two gated branches meet there; the next end has +6.1 ps.
+   * - Hold buffers of the top
+     - Release 1.5 (run r38)
+     - a3 (run r37)
+     - Release 1.4
+     - Release 1.3
+   * - Clock tree step
+     - @@F: top hold buffers at the clock tree step, run r38@@
+     - 2,774
+     - 2,586
+     - 4,965
+   * - After routing
+     - @@F: top hold buffers after routing, run r38@@
+     - 203
+     - 393
+     - 23
+   * - All
+     - @@F: top hold buffers in all, run r38@@
+     - 2,977
+     - 2,979
+     - 4,988
 
-The clock groups, against the mean of the clk registers (``make clock-groups`` on run
-r35's parasitics, in ``func`` only since no mode moves a clock arrival):
+The project's budget is 3,000 buffers. On a3, with 1.4's margins, the tree step takes more
+than in 1.4 and the repair after routing less. By unit, a3's buffers lie in the feeder
+(1,487, of them 701 on the stage payloads and 357 on the bypass slot rows), the ingress
+(866) and dispatch (117), and 507 elsewhere. In the ingress, 479 lie on paths into the ray
+entries, 456 on paths into the key entries and 225 on the ``ray_in_data`` port nets; a
+buffer can count in more than one of these.
 
-===========================================  ========  ========  ========
-Group                                        SS (ps)   TT (ps)   FF (ps)
-===========================================  ========  ========  ========
-Mean of the 11,816 clk registers             495.2     362.1     285.1
-Ingress registers, mean against it           +4.7      +3.3      +2.6
-Feeder's 11 gated stages, spread of means    15.9      18.1      18.0
-===========================================  ========  ========  ========
+The feeder's worst hold path is a shift from one stage to the next, stage 3 to stage 4 at
+FF (path report of layout a2). The capturing stage's gate sits higher in the tree, with
+three buffer levels below it, and clocks its registers 50 ps after the launching stage's
+gate copy, so the shift needs its hold buffers. In release 1.4 the one end below 5 ps was
+also a shift of the feeder, from stage 2 to stage 3 (+4.9 ps at FF, run r35). On the release
+layout the top keeps @@F: top's own hold at FF in func and func11 and its worst end, run
+r38@@.
 
-The ingress meets the aim of 5 ps at every corner.
-Its entries' gates now open whenever a push could land in the entry, from registers only,
-where release 1.3's opened on the port's valid: that enable came with 55% of the period as
-input delay into a gate clocked about 170 ps ahead of its registers, and the clock gate
-copies that mended its setup moved the ingress late. The copies stay, since a tree without
-them ends the west near leaf on more than its pair. The feeder's stages meet the aim of
-25 ps at FF.
+The clock groups, against the mean of the clk registers (``make clock-groups`` on a
+sign-off run's parasitics, in ``func`` only since no mode moves a clock arrival). The aims
+are 5 ps for the ingress at every corner and 25 ps for the feeder's stages at FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Group
+     - Release 1.4, SS / TT / FF (run r35)
+     - a3, SS / FF (run r37)
+     - Release 1.5 (run r38)
+   * - Mean of the clk registers
+     - 495.2 / 362.1 / 285.1 ps
+     - \-
+     - @@F: mean of the top's clk registers at SS / TT / FF, run r38@@
+   * - Ingress registers, mean against it
+     - +4.7 / +3.3 / +2.6 ps
+     - +4.8 / +4.7 ps
+     - @@F: ingress against the clk mean at SS / TT / FF, run r38@@
+   * - Feeder's 11 gated stages, spread of means
+     - 15.9 / 18.1 / 18.0 ps
+     - 11.4 / 10.4 ps
+     - @@F: spread of the feeder's gated stages at SS / TT / FF, run r38@@
+
+On a1, with 1.4's top settings, the ingress read +12.6 ps at SS and missed its aim, and a3
+meets it at SS and FF. The ingress entries'
+gates open whenever a push could land in the entry, from registers only, where release
+1.3's opened on the port's valid: that enable came with 55% of the period as input delay
+into a gate clocked about 170 ps ahead of its registers, and the clock gate copies that
+mended its setup moved the ingress late. The copies stay, since a tree without them ends
+the west near leaf on more than its pair.
 
 Timing exceptions
 =================
@@ -544,7 +782,8 @@ the ``hclk``-to-``clk`` bound, 24,882 endpoints in all. The crossing check of th
 sign-off proves that each listed crossing has its scheme's structure, and the handshake
 run of the testbench exercises the counter copy at every clock phase. The tile has one
 exception, a ``set_case_analysis`` in its shift mode, and no endpoint under a path
-exception.
+exception. In ``func11`` the rows that apply in func hold with the bounds at the mode's period,
+909 ps in place of 1000 ps.
 
 Bit-sliced datapath
 ===================
@@ -580,9 +819,9 @@ Registers, Counters and AHB-Lite behaviour.
    * - 0x000
      - IDENT
      - RO
-     - 0x49545503
-     - Bits 31:8 0x495455, bits 7:0 the layout revision (0x02 for release 1.2, 0x03 for
-       release 1.2.1, one more for each later metal-only revision)
+     - 0x49545506
+     - Bits 31:8 0x495455, bits 7:0 the layout revision (0x06 for the 1.5 base, one more
+       for each metal-only revision of it; *Wallaroo-ITU interface*, section Registers)
    * - 0x004
      - CONTROL
      - RW
@@ -919,45 +1158,72 @@ Known weaknesses
 Sign-off state
 --------------
 
-* Release 1.4 is a new base of both levels, laid out again from the RTL, and both levels
-  sign off (runs r35 and r36). Its margins against the aims that the project set itself
-  beyond the specification, from the layout of the release run:
+* Release 1.5 is a new base of both levels, laid out again from the RTL for ``func11``
+  and signed off in ``func``, ``func11`` and ``shift``. Its whole sign-off runs are run r38
+  and its release run r39: @@F: verdicts and check counts of both levels, run r39@@. Its
+  margins against the aims that the project set itself beyond the specification, on the
+  layouts that decided the base and on the release layout:
 
-  ==========================================  ===========  ====================================
-  Aim                                         Met          Figure
-  ==========================================  ===========  ====================================
-  Top at most 78 mW (aim 75), TT, workload    yes          68.56 mW
-  Tile at most 5.50 mW (aim 5.2)              yes          4.90 mW
-  Top's cell area at most 7,100 um2           yes          7,052.2 um2
-  Tile's cell area at most 3,085.6 um2        yes          2,972.0 um2
-  Top's hold buffers at most 3,000            yes          2,979 (2,586 and 393)
-  Skew between the levels 30 ps, SS and FF    no           32.1 ps (SS), 27.9 (TT), 28.4 (FF)
-  Flat setup +20 ps at SS, hold +5 ps at FF   no           +33.5 ps, +4.9 ps (func)
-  Top's own setup +30 ps SS, hold +5 ps FF    no           +37.9 ps, +4.9 ps
-  Tile's own setup +30 ps SS, hold +5 ps FF   yes          +47.1 ps, +9.4 ps
-  Ingress within 5 ps of the mean             yes          +4.7 ps (SS), +3.3 (TT), +2.6 (FF)
-  Feeder's gated stages within 25 ps at FF    yes          18.0 ps (15.9 at SS)
-  ==========================================  ===========  ====================================
+  .. list-table::
+     :header-rows: 1
+     :widths: 34 26 40
 
-* Three aims are missed by small amounts. The skew at SS is 2.1 ps over the aim, on the
-  pull and second-beat registers of the east far tiles, because the spine registers spread
-  over 46 ps at SS after routing while the clock plan before routing read 15.7 ps. The
-  hold at FF, own and flat, is 0.1 ps under the aim on one end, the feeder's shift from
-  stage 2 to stage 3 (``u_feeder.g_stage[3].payload_q[102]``, +4.9 ps; the next end has
-  +6.1 ps): the repair after routing holds 11 ps on its own extraction, which read that end
-  more than 6 ps better than sign-off. Each would need another layout and whole sign-off
-  run, which did not fit before the release run.
-* The hold repair at the clock tree step works to a margin measured on release 1.3's
-  layout, whose ends and tree differ from 1.4's, and the count of 2,979 lies 21 under the
-  aim of 3,000.
-* The tile pairs' leaves were chosen from one estimate of one database before routing
-  (run r34). A new placement moves the tree, so a later base needs the plan again, with
-  ``make clock-plan`` before routing and the own checks after it.
+     * - Aim
+       - Layouts of run r37
+       - Release layout (run r38)
+     * - Tile at most 5.60 mW (aim 5.45), TT, workload at 0.908 ns
+       - 5.562 mW, aim missed
+       - @@F: tile power at 0.908 ns, run r38@@
+     * - Top's hold buffers at most 3,000
+       - 2,977 (a3)
+       - @@F: top hold buffers in all, run r38@@
+     * - Skew between the levels 30 ps at SS, TT and FF (bound 40)
+       - 29.1 / 23.1 / 24.9 ps (a3)
+       - @@F: skew between the levels SS / TT / FF, run r38@@
+     * - Flat setup +20 ps at SS, hold +5 ps at FF, ``func`` and ``func11``
+       - +23.2 ps, +8.3 ps in ``func11`` (a3)
+       - @@F: flat setup SS and hold FF in func and func11, run r38@@
+     * - Top's own setup +30 ps at SS, hold +5 ps at FF
+       - +28.6 ps, +8.1 ps in ``func11`` (a3)
+       - @@F: top's own setup SS and hold FF in func and func11, run r38@@
+     * - Tile's own setup +30 ps at SS, hold +5 ps at FF
+       - +55.8 ps in ``func11``
+       - @@F: tile's own setup SS and hold FF in func and func11, run r38@@
+     * - Ingress within 5 ps of the clk mean
+       - +4.8 / +4.7 ps at SS / FF (a3)
+       - @@F: ingress against the clk mean SS / TT / FF, run r38@@
+     * - Feeder's gated stages within 25 ps at FF
+       - 10.4 ps (a3)
+       - @@F: feeder's gated stages spread at FF, run r38@@
+
+* The tile misses its power aim by about 0.11 mW at 0.908 ns (5.562 mW against 5.45, run
+  r37) and meets the limit of 5.60 mW. The clock is 10% faster than the 1.0 GHz of
+  release 1.4, and the setup
+  repair with 15 ps in hand, which the grade's FMA stages needed, raised the SLVT share
+  to 12.4% and the leakage with it.
+* The top's own setup in ``func11`` at SS misses the aim of +30 ps on layout a3 (+28.6 ps,
+  run r37), and on the release layout it reads @@F: top's own func11 setup at SS, run r38;
+  take this item out if it is +30 ps or more@@.
+* The hold buffers lie within 23 of the budget of 3,000 on a3 (2,977). The tree step's
+  margin was still measured on release 1.3's layout, whose ends and tree differ from 1.5's.
+* The skew between the levels and the clock groups move by 10 to 40 ps from layout to
+  layout with the tree, so the tile pairs' delays are set for this layout only. A new
+  placement or tile needs them chosen again, with ``make clock-plan`` before routing and
+  the own checks after it.
+* The tile of a3 is the one repaired with 15 ps in hand (12.4% SLVT, 2,995.5 um2). A tile
+  repaired with 8 ps read +39.8 ps of setup in the flow's own report (@@F: sign-off's
+  func11 setup at SS of the tile repaired with 8 ps, run r38@@) with 9.9% SLVT and
+  2,987.2 um2. It was not taken, because the top
+  had been balanced on the 15 ps tile, and a new tile moves the top's tree and with it the
+  pair delays above.
+* The 1.1 GHz part's power is measured at 0.908 ns, 0.1% faster than the part's 909 ps,
+  so it reads a little high.
 * The hold repair's margin of 11 ps after routing carries the 5 ps by which its session's
   reference pin differed from sign-off's at FF. A session that picks the pin of each corner
   as sign-off does would need no such allowance.
-* The clock gate copies stay (284, 0.52 mW), since a tree without them ends the west near
-  leaf on more than its pair, and the leaf plan would have to be drawn again.
+* The clock gate copies stay (284 and 0.52 mW in release 1.4), since a tree without them
+  ends the west near leaf on more than its pair, and the leaf plan would have to be drawn
+  again.
 * The flow's own extraction after routing puts the clock far earlier than sign-off (the
   mean of the clk registers at 279 ps against 462 ps at SS in run r29), so the flow's own
   slack reports after routing are not to be compared with sign-off's.
@@ -1013,6 +1279,8 @@ Checks that did not run in full
 Verification
 ------------
 
+* In release 1.5, with the RTL changed only in IDENT, @@F: mutants caught at both levels
+  (all and control), run r38@@. Release 1.4's figures and survivors follow.
 * In release 1.4, mutants survive at both levels: the tile catches 29 of 30 and 19 of 20,
   the top 29 of 30 and 18 of 20 (run r35; release 1.3's runs r31 gave 28 of 30 and 17 of
   20, and 30 of 30 and 19 of 20). Of the new survivors, the top's 96 (``!count_enable``

@@ -370,3 +370,138 @@ covering runs and does not report their results.
      - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the release commit,
        with the release notes' table against 1.3 from run r36 and run r31.
      - run r36
+   * - R41
+     - The 1.1 GHz part needs timing of its own at both levels. Release 1.4 was timed in
+       func and shift only, and on its layouts ``func11`` misses setup at SS by 41.2 ps in
+       the tile and 50.4 ps at the top (run r37).
+     - high
+     - The mode ``func11`` at both levels: ``clk`` at 909 ps with 27.3 ps of setup
+       uncertainty, ``hclk`` unchanged, the top's port shares of func. Synthesis and both
+       layouts read its constraints, and sign-off times func, func11 and shift at SS, TT
+       and FF.
+     - runs r37 and r38, the placed tile's check in func11 (CI)
+   * - R42
+     - A speed grade could change what the checks measure along with the design: the
+       testbench, the fakeram model, the vectors or the clocks of the bench's runs.
+     - medium
+     - The testbench, the fakeram model and ``tests/cases/`` stay held by sign-off's lock
+       check. The design files change only in ``+ident=49545506`` and in the workload run's
+       ``+period_ns=0.908``, and the other eleven runs stay at 1.0 ns.
+     - lock check of both levels (runs r38 and r39), the held bench's tiles and workload
+       runs, ``make unit-regs``, ``fault-bench-ident``
+   * - R43
+     - At 909 ps release 1.4's layouts miss setup at 119 ends of the tile and 203 of the
+       top (run r37). A fix chosen before knowing which paths fail could go to the wrong
+       place, such as a pipeline stage where sizing would do.
+     - medium
+     - ``make grade-ends`` sorts every setup end below a slack at SS, in func and func11,
+       into the grade's classes. All of the tile's misses lie in the FMA stages (median
+       -14.7 ps). The top's lie in the ports, ``scan_en`` and the clock gates' enables, the
+       spine and tile ports, and the feeder's time-map FMA. Each class got its own fix
+       (rows R46 and R51).
+     - ``make grade-ends`` on runs r37 and r38
+   * - R44
+     - The grade needs targets of its own: the period, the uncertainty, the aims and the
+       power limits at its clock.
+     - medium
+     - ``clk`` at most 0.909 ns with 3% setup uncertainty (27.3 ps) and 8 ps of hold.
+       The aims of 1.4 stand and are reported in func11 too: own setup +30 ps at SS and
+       hold +5 ps at FF, flat +20 ps and +5 ps, skew between the levels 30 ps, the
+       ingress within 5 ps, the feeder's stages within 25 ps, 3,000 hold buffers. A tile
+       takes at most 5.60 mW (aim 5.45) at 0.908 ns.
+     - runs r38 and r39, ``make flat-timing`` in func11
+   * - R45
+     - The top's port budgets are shares of the period, so at 909 ps the logic outside the
+       block gets 409 ps at the ray input, 364 ps at the result port and 500 ps at the key
+       port, 9% less than at 1.0 GHz.
+     - medium
+     - *Wallaroo-ITU interface*, section Port timing, gives each part's budgets, and the
+       packaged SDCs of func11 time the 1.1 GHz part. AHB-Lite keeps 1000 ps of ``hclk``
+       and the scan ports their fixed budgets. The tile's budgets stay (row R52).
+     - sign-off's port check in func11 (run r38), ``make release-sdc-check``
+   * - R46
+     - Closing func11 needs new cells and places at both levels: the tile's FMA stages need
+       faster cells, the ``scan_en`` ends of the clock gates and the top's fabric flops
+       miss, and the tile pairs' clocks move with the new tile.
+     - high
+     - Release 1.5 is a new base of both levels at IDENT 0x49545506, the RTL otherwise
+       unchanged. The tile repairs setup with 15 ps in hand. The clock gates, and at the top
+       the fabric's flops, take ``scan_en`` from buffers of their own on the port's net. Each
+       tile pair gets a leaf of its own, and the delay buffer moves from the east far pair
+       to the west far pair.
+     - run r37 (the tile's three repairs, the top's layouts a1 to a3), run r38
+   * - R47
+     - The grade is sold only if both levels sign off in all three modes on the release
+       layouts, with every own check.
+     - high
+     - Whole sign-off runs of both levels with ``--record``, then ``make signoff
+       SIGNOFF_FLAGS=--release`` from a clean checkout of the release commit.
+     - runs r38 and r39
+   * - R48
+     - The release must show what the grade costs against 1.4: slack, SLVT share and
+       leakage, power at both clocks, area, repair and skew.
+     - medium
+     - *Wallaroo-ITU release notes*, section Release 1.5, compares both levels with
+       release 1.4. ``make layout-release14`` builds 1.4 from git, checked against run
+       r36's DEFs, and ``make power-10`` gives the 1.0 GHz part's power.
+     - runs r35 to r38, ``make layout-release14``, ``make power-10``
+   * - R49
+     - The records, the spare ledger and the package hold release 1.4's figures and
+       layouts.
+     - medium
+     - Run r38 renews both levels' records. The spare ledger takes a 1.5 column from the
+       1.5 layouts, the package takes their views, and the run records r37 to r39 give the
+       layouts, the sign-off and the release run.
+     - record check and ``make spare-ledger`` (runs r38 and r39)
+   * - R50
+     - The speed grade's design review, finding G1: sign-off judged power in func with the
+       workload at 1.0 ns, so the 1.1 GHz part's power, about 10% more, was held to no
+       limit.
+     - high
+     - Both levels' sign-off configurations judge power in func11, on the workload run at
+       ``+period_ns=0.908``, within 1% of 0.909 ns and a whole picosecond each half period.
+       ``make power-10`` gives the 1.0 GHz part's power from power-only runs in func.
+     - run r38 (the power check at 0.908 ns), ``make power-10``, run r39
+   * - R51
+     - Finding G2: closing 909 ps with a fifth ``fma32`` stage or an operand stage makes
+       L = 6, and a far tile's context would then turn over in 12 x 6 + 13 = 85 cycles,
+       more than the 80 that two contexts allow.
+     - high
+     - No stage is added. The FMA stages close by sizing, L stays 5, and the turnaround is
+       12L + 13 = 73 cycles by the count (*Wallaroo-ITU specification*, section
+       Throughput and latency).
+     - the held bench's tiles run (each position's turnaround against 80 cycles) and
+       workload run (interval 5.0, latency 95), run r38
+   * - R52
+     - Finding G3: the tile's port budgets scaled with the period would give 318 ps at an
+       input, below the 320 ps that the spine wire needs at SS with its derate and the
+       skew between the levels.
+     - medium
+     - The tile keeps 350 ps in and 300 ps out in func11, which leaves 559 ps after an
+       input and 609 ps before an output inside the tile. The 40 ps bound and 30 ps aim on
+       the skew stand.
+     - the placed tile's check in func11 (CI), the tile's sign-off in func11 and the level
+       clocks (run r38)
+   * - R53
+     - Finding G4, smaller points: 3% of 909 ps is 27.27 ps, short of the locked 27.3 ps;
+       which of the bench's runs change their clock; hold judged against the buffer count;
+       the tile's utilization after the grade's sizing; the time of the release run.
+     - low
+     - The constraints write 27.3 ps, rounded up. Only the workload run moves to 0.908 ns,
+       since sign-off wants a run at the design file's period and at 0.908 ns some seeds
+       put ``clk`` and ``hclk`` edges on the same picosecond. The hold aims stay, and the
+       count is held to 3,000 (2,977 on a3). The placed tile is at 57.0%, within 2 points
+       of the specification's 58%. The release run's time is measured.
+     - run r37, ``make cts-hold-census`` (run r38), the placed tile's check, run r39
+       (@@F: time of the whole release run, run r39@@)
+   * - R54
+     - ``make clock-plan`` estimated the wires from the placement, with the clock wires on
+       M5, and missed the router's detour of the east trunk. On release 1.4 it read 15.7 ps
+       of skew between the levels at SS, where sign-off read 32.1 ps.
+     - medium
+     - The plan routes its database globally, as the flow does, and estimates the wires
+       from those routes with the extraction rules.
+     - ``make clock-plan`` on release 1.4's database against run r35 (@@F: skew at SS by
+       the corrected make clock-plan on release 1.4's database, run r38@@) and on 1.5's
+       against run r38 (@@F: skew at SS by make clock-plan on release 1.5's clock tree
+       database, run r38@@)

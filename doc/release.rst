@@ -2,12 +2,14 @@
 Wallaroo-ITU release notes
 ==============================
 
-Release 1.4 of Wallaroo-ITU is commit 9794660. It is the matrix-motion instance transform
-unit in ASAP7 at 1.0 GHz, a 684 x 114 um block of eight hardened tiles, the top logic and
-seven 256 x 128 SRAMs. Release 1.4 is a power and area recovery: a new base of both
-levels, laid out again from gated RTL on the same floorplans, pins and grids. Its figures
-come from run r36, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of that
-commit with an empty build folder and HOME, and from run r35 on the same layouts.
+Release 1.5 of Wallaroo-ITU is commit @@F: commit of release 1.5, run r39@@. It is the
+matrix-motion instance transform unit in ASAP7, a 684 x 114 um block of eight hardened
+tiles, the top logic and seven 256 x 128 SRAMs, and one layout of it is sold as two parts,
+for 1.0 GHz and for 1.1 GHz. Release 1.5 is a new base of both levels, laid out again from
+the RTL for the 1.1 GHz grade on the same floorplans, pins and grids. Its figures come from
+run r39, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of that commit with
+an empty build folder and HOME, and from run r38 on the same layouts. The layouts that
+decided the base are those of run r37.
 
 Contents
 ========
@@ -22,10 +24,10 @@ View          Files                                                      Committ
 GDS           ``LEVEL.gds``, the top's with the tiles merged             no
 LEF           ``LEVEL.lef``                                              ``release/LEVEL/``
 Netlists      ``LEVEL_synth.v``, ``LEVEL_final.v``                       no
-Constraints   ``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``,     ``release/LEVEL/``
-              and ``LEVEL_views_CORNER.sdc`` without
-              ``set_driving_cell``, for each of ``slow``, ``typical``
-              and ``fast``
+Constraints   ``LEVEL_func_CORNER.sdc``, ``LEVEL_func11_CORNER.sdc``,    ``release/LEVEL/``
+              ``LEVEL_shift_CORNER.sdc``, and
+              ``LEVEL_views_CORNER.sdc`` without ``set_driving_cell``,
+              for each of ``slow``, ``typical`` and ``fast``
 Liberty       ``LEVEL_slow.lib``, ``LEVEL_typical.lib``,                 ``release/LEVEL/``
               ``LEVEL_fast.lib``, one session each
 Parasitics    ``LEVEL_slow.spef``, ``LEVEL_typical.spef``,               no
@@ -33,11 +35,12 @@ Parasitics    ``LEVEL_slow.spef``, ``LEVEL_typical.spef``,               no
 Scan          ``scan/chains.txt`` and ``LEVEL_shift.txt``                ``release/LEVEL/``
 ============  =========================================================  ===================
 
-The specification (``doc/specification.rst``), the interface (``doc/interface.rst``),
-the integration notes (``doc/integration.rst``) and the reference model (``model/``)
-complete it. Each sign-off run holds the committed views to a fresh build. A GDS stream
-carries the dates it was written, so ``make release-gds-compare`` compares two builds'
-GDS by geometry instead of by checksum.
+*Wallaroo-ITU specification*, *Wallaroo-ITU interface*, *Wallaroo-ITU integration notes*
+and the reference model (``model/``) complete it. The func SDCs time the 1.0 GHz part and
+the func11 SDCs the 1.1 GHz part, and the shift SDCs serve both (*Wallaroo-ITU integration
+notes*, section Speed grades). Each sign-off run holds the committed views to a fresh
+build. A GDS stream carries the dates it was written, so ``make release-gds-compare``
+compares two builds' GDS by geometry instead of by checksum.
 
 The packaged SDCs stand alone since release 1.0.1. Each names the reference pin of every
 port delay outright and sources no file, and ``make release-sdc-check`` reads it in
@@ -46,8 +49,410 @@ and corner, since the flow's SDC picks another reference pin at each corner, and
 be read with its own corner's Liberty files and parasitics (*Wallaroo-ITU integration
 notes*, section Packaged constraints).
 
+Release 1.5
+===========
+
+Release 1.4 signs off at 1.0 GHz. Release 1.5 adds a 1.1 GHz speed grade, sold from the
+same masks as the 1.0 GHz part, and timed in a third mode, ``func11``, with ``clk`` at
+909 ps. Both levels are laid out for it and signed off in it beside ``func`` and
+``shift``. On release 1.4's layouts ``func11`` missed setup at SS by 41.2 ps in the tile
+and by 50.4 ps at the top (run r37), so both levels are laid out again as a new base.
+
+What changed and why
+--------------------
+
+* Both levels have the mode ``func11`` in their limits, constraints and sign-off
+  configurations: ``clk`` at 909 ps with 27.3 ps of setup uncertainty and 8 ps of hold,
+  ``hclk`` at 2.0 ns with 60 and 8 ps as in ``func``. 3% of 909 ps is 27.27 ps, which is
+  written rounded up because it would fall short of the locked 27.3 ps. The top's port
+  budgets are the func shares of 909 ps (ray input 409 ps, result 364 ps, key port
+  500 ps, AHB-Lite 1000 ps of ``hclk``). The tile's stay 350 ps in and 300 ps out, because
+  they come from the spine wire, and scaled with the period the input would get 318 ps,
+  less than the 320 ps that the wire needs (*Wallaroo-ITU design review*, row R52).
+* Synthesis and both layouts read the ``func11`` constraints, the tightest mode. Sign-off
+  times ``func``, ``func11`` and ``shift`` at SS, TT and FF, and so does flat timing
+  across the levels. Level clocks and clock groups read only clock arrivals, which no
+  mode changes, so they still run once a corner.
+* Power is judged in ``func11`` at both levels, on the workload run at
+  ``+period_ns=0.908``: a whole picosecond each half period in the bench's 1 ns / 1 ps
+  timescale and within 1% of 0.909 ns. The other eleven runs stay at 1.0 ns, since sign-off
+  wants some run at the design file's period and at 0.908 ns some seeds put ``clk`` and
+  ``hclk`` edges on the same picosecond. ``make power-10`` gives the 1.0 GHz part's power
+  from power-only runs in ``func`` with the workload at 1.0 ns.
+* ``make grade-ends`` sorts every setup end below a slack at SS into classes of paths, in
+  ``func`` and ``func11``. On release 1.4's layouts it placed every miss of the tile in
+  the FMA stages, and those of the top in the ports, ``scan_en`` and the clock gates'
+  enables, the spine and tile ports, and the feeder's time-map FMA (table below).
+* The tile's flow repairs setup with 15 ps in hand, so the FMA stages close at 909 ps by
+  sizing. No stage was added to ``fma32`` and no operand stage in front of it: L stays 5
+  and a far tile's context turns over in 12L + 13 = 73 cycles, where a sixth cycle would
+  give 85 against the limit of 80 (row R51).
+* The tile's 74 clock gates take ``scan_en`` from five BUFx6f of their own on the port's
+  net. At the end of the ``scan_en`` tree a gate's early clock and long enable setup gave
+  the tile's ``scan_en`` pin 277 ps of setup at the top.
+* The top's fabric flops and all its clock gates, 278 loads, take ``scan_en`` from 18
+  buffers of their own on the port's net, since their ends missed ``func11`` by up to
+  15 ps at the end of the main tree.
+* A tile pair whose pins the tree builder put on two leaves, as it did w1 and w0, now gets
+  a leaf of its own, and a leaf left empty is removed. The delay buffer in front of the
+  pair clocks moved from the east far pair (e3 and e2) to the west far pair (w3 and w2):
+  with 1.4's setting the east far tiles' port registers came 4 to 40 ps after the middle
+  spine stage at SS, and level clocks read 40.1 ps against the bound of 40.
+* The package has ``func11`` SDCs of both levels at ``slow``, ``typical`` and ``fast``,
+  and ``make release-sdc-check`` reads them too.
+* ``make layout-release14`` builds release 1.4's tile and top from git for the spare
+  ledger, checked against run r36's DEFs, and the five earlier releases' layouts now run
+  side by side in one step of ``make signoff``.
+
+IDENT reads 0x49545506 (*Wallaroo-ITU specification*, section Revision byte), and that is
+the only change of the RTL, since no path needed one. ``FMA_PIPES`` (2), the seven SRAMs,
+the throughput (one ray every 5 cycles), the latency (95 cycles) and the FMA latency
+(5 cycles) are unchanged. The testbench, the fakeram model and the vectors are held by
+sign-off's lock check, and the runs change only in ``+ident`` and the workload run's
+``+period_ns``. Both levels' frozen checks hold ports, pins, pin order and outline to
+release 1.0.1's routed layouts.
+
+The tile was repaired three ways (run r37, sign-off's ``func11`` setup at SS unless said
+otherwise):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 12 12 12
+
+   * - Tile
+     - Setup, ``func11``, SS
+     - SLVT
+     - Cell area
+     - Taken
+   * - Release 1.4's layout
+     - -41.2 ps
+     - 3.3%
+     - 2,972.0 um2
+     - \-
+   * - Setup repair, no margin
+     - +27.9 ps
+     - 6.6%
+     - 2,992.8 um2
+     - no
+   * - Setup repair, 15 ps in hand
+     - +55.8 ps
+     - 12.4%
+     - 2,995.5 um2
+     - yes
+   * - Setup repair, 8 ps in hand
+     - +39.8 ps in the flow's own report, @@F: sign-off's func11 setup at SS of the tile
+       repaired with 8 ps, run r38@@
+     - 9.9%
+     - 2,987.2 um2
+     - no
+
+The tile with 8 ps in hand came last. It was not taken, because the top had been balanced
+on the 15 ps tile and a new tile moves the top's tree. The placed tile's utilization is
+57.0%, within 2 points of the specification's 58%.
+
+The top was laid out three times on the 15 ps tile (run r37), and the release layout is the
+third with IDENT 0x06:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 20 14 26
+
+   * - Layout
+     - Change
+     - Own setup SS / hold FF, ``func11``
+     - Hold buffers
+     - Other checks
+   * - a1
+     - 1.4's top settings
+     - -15.1 ps (4 ``scan_en`` ends)
+     - 3,059
+     - level clocks 41.6 ps at SS (fail), ingress +12.6 ps at SS (aim missed)
+   * - a2
+     - ``scan_en`` tree of its own for the fabric flops and clock gates, a leaf for each
+       tile pair
+     - +25.6 / +4.8 ps
+     - 3,035
+     - level clocks 40.1 ps at SS (fail)
+   * - a3
+     - the pair delay moved to the west far pair
+     - +28.6 / +8.1 ps
+     - 2,977
+     - level clocks 29.1 / 23.1 / 24.9 ps, ingress +4.8 / +4.7 ps and feeder's stages
+       11.4 / 10.4 ps at SS / FF, flat ``func11`` +23.2 ps at SS and +8.3 ps at FF
+   * - a4
+     - a3 with IDENT 0x06, the release layout
+     - @@F: top's own func11 setup at SS and hold at FF of the release layout, run r38@@
+     - @@F: top hold buffers of the release layout, run r38@@
+     - see Against release 1.4
+
+Masks
+-----
+
+A new base takes a full mask set at both levels. Every layer of the GDS is new, base and
+metal alike, since both levels are placed and routed again. The 1.0 GHz and 1.1 GHz parts
+share that one set of masks.
+
+Spares
+------
+
+All 512 spares of the top and 256 of the tile are free in 1.5, as in every new base, and
+the spare ledger gives 1.5 a column at both levels beside release 1.4's, which ``make
+layout-release14`` builds again from git: @@F: spare ledger's 1.5 column, free spares of
+each level, run r38@@.
+
+Package
+-------
+
+Both levels' Liberty views, packaged SDCs, scan chain files, netlists, parasitics and GDS
+follow the new layouts, and the package adds the ``func11`` SDCs. The frozen abstracts
+keep the LEFs and the shift settings: @@F: checksums of the 1.5 package against release
+1.4 (LEF, shift settings and the rest), run r39@@. Test patterns need 1.5's scan chain
+files, since the chains were stitched again on the new placement.
+
 Verdicts
-========
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Level
+     - Sign-off (run r39, --release)
+     - Checks
+   * - tile
+     - @@F: tile verdict, run r39@@
+     - @@F: tile checks passed and not applicable, run r39@@
+   * - top
+     - @@F: top verdict, run r39@@
+     - @@F: top checks passed and not applicable, run r39@@
+
+@@F: state of signoff/pending and of every step of make signoff, run r39@@. The project's
+own aims are given in *Wallaroo-ITU integration notes*, section Known weaknesses.
+
+Against release 1.4
+-------------------
+
+Release 1.4's figures come from run r35 and its census, and in ``func11`` from run r37 on
+release 1.4's layouts. Release 1.5's come from run r38 on the release layouts, with the
+figures of run r37 in brackets where the layouts that decided the base measured them. Own
+slack is the level's sign-off, flat slack the flat sessions across both levels. Power is
+sign-off's at TT on the held workload, at 1.1 GHz in ``func11`` (workload at 0.908 ns) and
+at 1.0 GHz by ``make power-10``.
+
+Worst setup paths at SS in ``func11``, by class (``make grade-ends``). In ``func`` neither
+level of release 1.4 had an end below zero:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 30 30
+
+   * - Level
+     - Class
+     - Release 1.4 (run r37)
+     - Release 1.5 (run r38)
+   * - tile
+     - FMA stages (stage 1 product sum and carry, stage 2 magnitude, the result of both
+       pipes)
+     - -41.2 ps, 119 of 11,949 ends, median -14.7 ps
+     - @@F: tile FMA stages worst slack and ends below the aim, func11 SS, run r38@@
+   * - tile
+     - sequencer, tile ports, ``scan_en`` and gate enables
+     - none below zero
+     - @@F: tile other classes worst slack, func11 SS, run r38@@
+   * - top
+     - ports, ``scan_en`` and clock gate enables
+     - -52.8 ps, 74 ends: ``scan_en`` to the far tiles' ``scan_en`` pins and to the
+       fabric's clock gates and registers, dispatch to a keyframe SRAM's gate enable
+       -33.7 ps, ``ray_in_valid`` and key ports -12.4 ps
+     - @@F: top ports, scan_en and gate enables worst slack and ends, func11 SS, run r38@@
+   * - top
+     - spine and tile ports
+     - -38.6 ps, 15 ends: center feed data to tile w1, dispatch beat to center feed
+       -24.7 ps
+     - @@F: top spine and tile ports worst slack and ends, func11 SS, run r38@@
+   * - top
+     - feeder and SRAM reads
+     - -39.5 ps, 138 ends, the feeder's time-map FMA stages
+     - @@F: top feeder and SRAM reads worst slack and ends, func11 SS, run r38@@
+
+Sign-off itself read the top at -50.4 ps with 203 of 39,800 ends below zero. The class
+figures come from ``make grade-ends``' own session on the same parasitics, whose worst end
+and count differ from sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 28 32
+
+   * - Top
+     - 1.4
+     - 1.5
+   * - Power at 1.1 GHz
+     - \-
+     - @@F: top power at 0.908 ns, run r38@@ (about 75.05 mW, 30.555 mW without the
+       tiles) (1)
+   * - Power at 1.0 GHz
+     - 68.56 mW
+     - @@F: top power at 1.0 ns by make power-10, run r38@@ (1)
+   * - Internal, switching, leakage, 1.1 GHz
+     - 6.45, 4.53, 0.92 mW (1.0 GHz)
+     - @@F: top internal, switching and leakage power at 0.908 ns, run r38@@
+   * - Clock power, 1.1 GHz
+     - 2.95 mW (1.0 GHz)
+     - @@F: top clock power at 0.908 ns, run r38@@
+   * - Cell area
+     - 7,052.2 um2
+     - @@F: top cell area, run r38@@
+   * - Cells placed, synthesized
+     - 41,953, 32,581
+     - @@F: top cells placed and synthesized, run r38@@
+   * - Placement's repair buffers
+     - 3,200, 238.4 um2
+     - @@F: top placement repair buffers and area, run r38@@
+   * - Setup repair at the tree step and after routing
+     - 738 cells at the tree step
+     - @@F: top setup repair cells at the tree step and after routing, run r38@@
+   * - Hold buffers, tree step and after routing
+     - 2,586 and 393 (2,979)
+     - @@F: top hold buffers at the tree step and after routing, run r38@@ (2,774 and 203,
+       2,977) (2)
+   * - Own setup SS / TT / FF, ``func``
+     - +37.9 / +153.1 / +211.3 ps
+     - @@F: top own setup SS / TT / FF in func, run r38@@
+   * - Own setup SS / TT / FF, ``func11``
+     - -50.4 ps at SS
+     - @@F: top own setup SS / TT / FF in func11, run r38@@ (+28.6 ps at SS) (3)
+   * - Own hold SS / TT / FF, ``func``
+     - +29.4 / +20.7 / +4.9 ps
+     - @@F: top own hold SS / TT / FF in func, run r38@@
+   * - Own hold SS / TT / FF, ``func11``
+     - \-
+     - @@F: top own hold SS / TT / FF in func11, run r38@@ (+8.1 ps at FF)
+   * - Flat setup SS / TT / FF, ``func``
+     - +33.5 / +152.1 / \- ps (4)
+     - @@F: flat setup SS / TT / FF in func, run r38@@
+   * - Flat hold SS / TT / FF, ``func``
+     - \- / +19.7 / +4.9 ps (4)
+     - @@F: flat hold SS / TT / FF in func, run r38@@
+   * - Flat setup SS / TT / FF, ``func11``
+     - -49.8 ps at SS
+     - @@F: flat setup SS / TT / FF in func11, run r38@@ (+23.2 ps at SS)
+   * - Flat hold SS / TT / FF, ``func11``
+     - +4.9 ps at FF
+     - @@F: flat hold SS / TT / FF in func11, run r38@@ (+8.3 ps at FF)
+   * - Minimum period at the tiles' clock pins, ``func11``
+     - 959.8 ps, sign-off's ``min_period`` item -50.8 ps
+     - @@F: minimum period at the tiles' clock pins and the min_period item, run r38@@
+   * - Skew between the levels SS / TT / FF
+     - 32.1 / 27.9 / 28.4 ps
+     - @@F: skew between the levels SS / TT / FF, run r38@@ (29.1 / 23.1 / 24.9 ps) (5)
+   * - Ingress against the clk mean SS / TT / FF
+     - +4.7 / +3.3 / +2.6 ps
+     - @@F: ingress against the clk mean SS / TT / FF, run r38@@ (+4.8 ps at SS, +4.7 ps
+       at FF)
+   * - Feeder's gated stages apart SS / FF
+     - 15.9 / 18.0 ps
+     - @@F: feeder's gated stages spread SS / FF, run r38@@ (11.4 / 10.4 ps)
+   * - Mean clk arrival SS
+     - 495.2 ps
+     - @@F: mean of the top's clk registers at SS, run r38@@
+   * - SLVT share
+     - 1.9%
+     - @@F: top SLVT share, run r38@@ (6)
+   * - IR drop VDD / VSS
+     - 0.67 / 0.93%
+     - @@F: top static drop VDD / VSS at 0.908 ns power, run r38@@ (7)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 28 32
+
+   * - Tile
+     - 1.4
+     - 1.5
+   * - Power at 1.1 GHz
+     - \-
+     - @@F: tile power at 0.908 ns, run r38@@ (5.562 mW) (1)
+   * - Power at 1.0 GHz
+     - 4.895 mW
+     - @@F: tile power at 1.0 ns by make power-10, run r38@@ (1)
+   * - Leakage
+     - 8 uW
+     - @@F: tile leakage, run r38@@ (23.0 uW: SLVT 18.5, LVT 2.4, RVT 2.1) (6)
+   * - Clock power, 1.1 GHz
+     - 1.06 mW (1.0 GHz)
+     - @@F: tile clock power at 0.908 ns, run r38@@
+   * - Cell area
+     - 2,972.0 um2
+     - @@F: tile cell area, run r38@@ (2,995.5 um2) (6)
+   * - Cells placed, synthesized
+     - 17,108, 14,964
+     - @@F: tile cells placed and synthesized, run r38@@
+   * - Setup repair
+     - no margin
+     - @@F: tile setup repair, cells resized and buffers added, run r38@@
+   * - Hold buffers, tree step and global route
+     - 544 and 90
+     - @@F: tile hold buffers at the tree step and global route, run r38@@
+   * - Own setup SS / TT / FF, ``func``
+     - +47.1 / +302.8 / +375.0 ps
+     - @@F: tile own setup SS / TT / FF in func, run r38@@
+   * - Own setup SS / TT / FF, ``func11``
+     - -41.2 ps at SS, 119 of 11,949 ends
+     - @@F: tile own setup SS / TT / FF in func11, run r38@@ (+55.8 ps at SS)
+   * - Own hold SS / TT / FF, ``func``
+     - +32.5 / +19.6 / +9.4 ps
+     - @@F: tile own hold SS / TT / FF in func, run r38@@
+   * - Own hold SS / TT / FF, ``func11``
+     - \-
+     - @@F: tile own hold SS / TT / FF in func11, run r38@@
+   * - SLVT share
+     - 3.3%
+     - @@F: tile SLVT share, run r38@@ (12.4%) (6)
+   * - Utilization at placement
+     - \-
+     - 57.0% (run r37)
+   * - IR drop VDD / VSS
+     - 0.17 / 0.18%
+     - @@F: tile static drop VDD / VSS at 0.908 ns power, run r38@@ (7)
+
+(1) The 1.1 GHz figure is the faster clock plus the grade's sizing. Against 1.4's 4.895 mW
+at 1.0 GHz, the tile's 5.562 mW at 0.908 ns is about 0.50 mW for the clock (1000 / 908)
+and 0.17 mW for the sizing. The 1.0 GHz figure of the 1.5 layouts still carries the sizing.
+
+(2) On a3 the tree step takes 188 more than 1.4's and the repair after routing 190 fewer,
+2,977 in all against the budget of 3,000.
+
+(3) The aim is +30 ps. Layout a3 misses it by 1.4 ps, and @@F: whether the release layout meets the
+top's own setup aim of +30 ps in func11 at SS, run r38@@.
+
+(4) Run r35's record gives flat setup at SS and TT and flat hold at TT and FF, and run
+r37 timed release 1.4 in ``func11`` only for setup at SS and hold at FF.
+
+(5) The skew moves by 10 to 40 ps from layout to layout with the tree. The pair delays of
+1.5 were set on a3 for this layout only.
+
+(6) The grade's sizing: the tile's setup repair with 15 ps in hand at 909 ps put SLVT
+cells on the FMA stages, which raised the tile's SLVT share from 3.3% to 12.4%, its
+leakage from 8 to 23 uW (18.5 uW of it SLVT) and its cell area by 23.5 um2. The share stays
+far under the limit of 32%.
+
+(7) The drop is judged at the 1.1 GHz part's power, higher than 1.4's at 1.0 GHz.
+
+Release 1.4
+===========
+
+Release 1.4 is commit 9794660, signed off at 1.0 GHz by run r36, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of that commit with an empty build folder
+and HOME, with figures from run r35 on the same layouts.
+
+The census of release 1.3 (run r32) found that each SRAM's clock pin was charged on every
+edge although the workload enables a macro in 3.6 to 10.6% of the cycles, that a tile spent
+48% of its power on its clock with 1,200 registers outside any gate, and that the top's
+tree step padded hold to 20 ps with 4,965 buffers. Release 1.4 recovers that power and area
+in the RTL and the flow, on the held testbench and workload.
+
+Verdicts
+--------
 
 =====  =============================  ==========================================================
 Level  Sign-off (run r36, --release)  Checks
@@ -60,18 +465,9 @@ top    SIGNOFF PASS                   32 passed, frozen (against release 1.0.1's
 =====  =============================  ==========================================================
 
 ``signoff/pending`` is empty, and every step of ``make signoff`` passes, the own checks
-across the levels at SS, TT and FF among them. ``runs/r36_release.rst`` gives every step.
+across the levels at SS, TT and FF among them. The record of run r36 gives every step.
 Three of the project's own aims beyond the specification are missed by small amounts (see
-Release 1.4, Against release 1.3).
-
-Release 1.4
-===========
-
-The census of release 1.3 (run r32) found that each SRAM's clock pin was charged on every
-edge although the workload enables a macro in 3.6 to 10.6% of the cycles, that a tile spent
-48% of its power on its clock with 1,200 registers outside any gate, and that the top's
-tree step padded hold to 20 ps with 4,965 buffers. Release 1.4 recovers that power and area
-in the RTL and the flow, on the held testbench and workload.
+Against release 1.3 below).
 
 What changed and why
 --------------------

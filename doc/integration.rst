@@ -13,9 +13,9 @@ Speed grades
 ============
 
 From release 1.5 one layout is sold as two parts, the 1.0 GHz part and the 1.1 GHz part.
-The masks, pins, views and scan chains are the same, and the parts differ only in the
-``clk`` period at which they are timed and tested. Each part has a functional mode of its
-own, and scan shift serves both:
+The masks, pins, netlists and scan chains are the same, and the parts differ only in the
+``clk`` period at which they are timed. Each part has a functional mode of its own, and
+scan shift serves both:
 
 =======  ======  =========  =========  ==================  =============================
 Part     Mode    ``clk``    ``hclk``   Setup uncertainty,  Packaged SDCs
@@ -1197,10 +1197,9 @@ Sign-off state
        - @@F: feeder's gated stages spread at FF, run r38@@
 
 * The tile misses its power aim by about 0.11 mW at 0.908 ns (5.562 mW against 5.45, run
-  r37) and meets the limit of 5.60 mW. The clock is 10% faster than the 1.0 GHz of
-  release 1.4, and the setup
-  repair with 15 ps in hand, which the grade's FMA stages needed, raised the SLVT share
-  to 12.4% and the leakage with it.
+  r37) and meets the limit of 5.60 mW. The clock is 10% faster than release 1.4's
+  1.0 GHz, and the setup repair with 15 ps in hand, which the grade's FMA stages needed,
+  raised the SLVT share to 12.4% and the leakage with it.
 * The top's own setup in ``func11`` at SS misses the aim of +30 ps on layout a3 (+28.6 ps,
   run r37), and on the release layout it reads @@F: top's own func11 setup at SS, run r38;
   take this item out if it is +30 ps or more@@.
@@ -1213,9 +1212,8 @@ Sign-off state
 * The tile of a3 is the one repaired with 15 ps in hand (12.4% SLVT, 2,995.5 um2). A tile
   repaired with 8 ps read +39.8 ps of setup in the flow's own report (@@F: sign-off's
   func11 setup at SS of the tile repaired with 8 ps, run r38@@) with 9.9% SLVT and
-  2,987.2 um2. It was not taken, because the top
-  had been balanced on the 15 ps tile, and a new tile moves the top's tree and with it the
-  pair delays above.
+  2,987.2 um2. It was not taken, because the top had been balanced on the 15 ps tile, and
+  a new tile moves the top's tree and with it the pair delays above.
 * The 1.1 GHz part's power is measured at 0.908 ns, 0.1% faster than the part's 909 ps,
   so it reads a little high.
 * The hold repair's margin of 11 ps after routing carries the 5 ps by which its session's

@@ -25,17 +25,20 @@ proc inst_center {inst} {
 
 # Orders {object x y} items in vertical strips between left and right, down the first strip
 # and up the next, from the west (or from the east if descending).
+# Each item falls in exactly one strip: a strip's bounds computed apart lost a flop that lay
+# on one of them to rounding, and it joined no chain (run r38).
 proc serpentine {items strips left right descending} {
   set width [expr {double($right - $left) / $strips}]
+  set by_strip [dict create]
+  foreach item $items {
+    set index [expr {int(([lindex $item 1] - $left) / $width)}]
+    set index [expr {max(0, min($strips - 1, $index))}]
+    dict lappend by_strip $index $item
+  }
   set order {}
   for {set strip 0} {$strip < $strips} {incr strip} {
     set index [expr {$descending ? $strips - 1 - $strip : $strip}]
-    set low [expr {$left + $index * $width}]
-    set high [expr {$low + $width}]
-    set members [lmap item $items {
-      set x [lindex $item 1]
-      expr {$x >= $low && ($x < $high || $index == $strips - 1 && $x <= $high) ? $item : [continue]}
-    }]
+    set members [expr {[dict exists $by_strip $index] ? [dict get $by_strip $index] : {}}]
     set sorted [lsort -real -index 2 $members]
     if {$strip % 2 == 0} {
       set sorted [lreverse $sorted]
@@ -115,6 +118,14 @@ for {set group 0} {$group < 4} {incr group} {
   lappend chains [expr {16 + $group}] [out_and_back $members $die_middle $strip_width]
 }
 lappend chains 20 [out_and_back [dict get $domains hclk] $die_middle $strip_width]
+set chained 0
+foreach {bit chain} $chains {
+  incr chained [llength $chain]
+}
+set flop_count [expr {[llength [dict get $domains clk]] + [llength [dict get $domains hclk]]}]
+if {$chained != $flop_count} {
+  error "scan stitch: $chained of $flop_count scan flops on the chains"
+}
 
 # SDFH stores the inverse of SI on QN like that of D, so every stage of a chain inverts.
 foreach {bit chain} $chains {

@@ -38,26 +38,26 @@ set_load 4 [all_outputs]
 
 # Port delays on clk count from the register clock pin whose arrival lies nearest
 # the mean at the typical corner:
-#   u_port.beat_lane[106]$_DFF_P_/CLK
-# The mean arrival of clk after its port is 158.6 ps there.
+#   u_fma0.s1_top_exponent[3]$_DFF_P_/CLK
+# The mean arrival of clk after its port is 159.4 ps there.
 
 # feed bus, pull and the pipelined reset from the spine
 set spine_inputs [get_ports {rst_n feed_valid feed_data[*] pull}]
-set_input_delay -clock clk -reference_pin [get_pins {u_port.beat_lane[106]$_DFF_P_/CLK}] -max 350 $spine_inputs ;# mean clk arrival 158.6 ps (typical)
-set_input_delay -clock clk -reference_pin [get_pins {u_port.beat_lane[106]$_DFF_P_/CLK}] -min 0 $spine_inputs ;# mean clk arrival 158.6 ps (typical)
+set_input_delay -clock clk -reference_pin [get_pins {u_fma0.s1_top_exponent[3]$_DFF_P_/CLK}] -max 350 $spine_inputs ;# mean clk arrival 159.4 ps (typical)
+set_input_delay -clock clk -reference_pin [get_pins {u_fma0.s1_top_exponent[3]$_DFF_P_/CLK}] -min 0 $spine_inputs ;# mean clk arrival 159.4 ps (typical)
 
 # done and the return bus to the spine
 set spine_outputs [get_ports {done ret_valid ret_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_port.beat_lane[106]$_DFF_P_/CLK}] -max 300 $spine_outputs ;# mean clk arrival 158.6 ps (typical)
-set_output_delay -clock clk -reference_pin [get_pins {u_port.beat_lane[106]$_DFF_P_/CLK}] -min 0 $spine_outputs ;# mean clk arrival 158.6 ps (typical)
+set_output_delay -clock clk -reference_pin [get_pins {u_fma0.s1_top_exponent[3]$_DFF_P_/CLK}] -max 300 $spine_outputs ;# mean clk arrival 159.4 ps (typical)
+set_output_delay -clock clk -reference_pin [get_pins {u_fma0.s1_top_exponent[3]$_DFF_P_/CLK}] -min 0 $spine_outputs ;# mean clk arrival 159.4 ps (typical)
 
 # scan, left free in this mode so that shift paths are timed and repaired here too
-set_input_delay -clock clk -reference_pin [get_pins {u_port.beat_lane[106]$_DFF_P_/CLK}] -max 400 [get_ports {scan_in[*]}] ;# mean clk arrival 158.6 ps (typical)
-set_input_delay -clock clk -reference_pin [get_pins {u_port.beat_lane[106]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*]}] ;# mean clk arrival 158.6 ps (typical)
+set_input_delay -clock clk -reference_pin [get_pins {u_fma0.s1_top_exponent[3]$_DFF_P_/CLK}] -max 400 [get_ports {scan_in[*]}] ;# mean clk arrival 159.4 ps (typical)
+set_input_delay -clock clk -reference_pin [get_pins {u_fma0.s1_top_exponent[3]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*]}] ;# mean clk arrival 159.4 ps (typical)
 
 # scan_en is set by the tester well before the first capture edge and then stays, so it
 # gets only 100 ps of the period outside. The tile's own scan_en tree takes about 340 ps.
-set_input_delay -clock clk -reference_pin [get_pins {u_port.beat_lane[106]$_DFF_P_/CLK}] -max 100 [get_ports scan_en] ;# mean clk arrival 158.6 ps (typical)
-set_input_delay -clock clk -reference_pin [get_pins {u_port.beat_lane[106]$_DFF_P_/CLK}] -min 0 [get_ports scan_en] ;# mean clk arrival 158.6 ps (typical)
-set_output_delay -clock clk -reference_pin [get_pins {u_port.beat_lane[106]$_DFF_P_/CLK}] -max 400 [get_ports {scan_out[*]}] ;# mean clk arrival 158.6 ps (typical)
-set_output_delay -clock clk -reference_pin [get_pins {u_port.beat_lane[106]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}] ;# mean clk arrival 158.6 ps (typical)
+set_input_delay -clock clk -reference_pin [get_pins {u_fma0.s1_top_exponent[3]$_DFF_P_/CLK}] -max 100 [get_ports scan_en] ;# mean clk arrival 159.4 ps (typical)
+set_input_delay -clock clk -reference_pin [get_pins {u_fma0.s1_top_exponent[3]$_DFF_P_/CLK}] -min 0 [get_ports scan_en] ;# mean clk arrival 159.4 ps (typical)
+set_output_delay -clock clk -reference_pin [get_pins {u_fma0.s1_top_exponent[3]$_DFF_P_/CLK}] -max 400 [get_ports {scan_out[*]}] ;# mean clk arrival 159.4 ps (typical)
+set_output_delay -clock clk -reference_pin [get_pins {u_fma0.s1_top_exponent[3]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}] ;# mean clk arrival 159.4 ps (typical)

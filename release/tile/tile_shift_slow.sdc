@@ -27,23 +27,23 @@ set_load 4 [all_outputs]
 
 # Port delays on clk count from the register clock pin whose arrival lies nearest
 # the mean at the slow corner:
-#   in_flight[3]$_DFF_P_/CLK
-# The mean arrival of clk after its port is 222.6 ps there.
+#   spare_g04_c00/CLK
+# The mean arrival of clk after its port is 224.9 ps there.
 # Every clock gate is held open in this mode, and OpenSTA passes no rising edge
 # through one, so each pin is chosen among the registers that no clock gate drives.
 
 # feed bus, pull and the pipelined reset from the spine
 set spine_inputs [get_ports {rst_n feed_valid feed_data[*] pull}]
-set_input_delay -clock clk -reference_pin [get_pins {in_flight[3]$_DFF_P_/CLK}] -max 350 $spine_inputs ;# mean clk arrival 222.6 ps (slow)
-set_input_delay -clock clk -reference_pin [get_pins {in_flight[3]$_DFF_P_/CLK}] -min 0 $spine_inputs ;# mean clk arrival 222.6 ps (slow)
+set_input_delay -clock clk -reference_pin [get_pins {spare_g04_c00/CLK}] -max 350 $spine_inputs ;# mean clk arrival 224.9 ps (slow)
+set_input_delay -clock clk -reference_pin [get_pins {spare_g04_c00/CLK}] -min 0 $spine_inputs ;# mean clk arrival 224.9 ps (slow)
 
 # done and the return bus to the spine
 set spine_outputs [get_ports {done ret_valid ret_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {in_flight[3]$_DFF_P_/CLK}] -max 300 $spine_outputs ;# mean clk arrival 222.6 ps (slow)
-set_output_delay -clock clk -reference_pin [get_pins {in_flight[3]$_DFF_P_/CLK}] -min 0 $spine_outputs ;# mean clk arrival 222.6 ps (slow)
+set_output_delay -clock clk -reference_pin [get_pins {spare_g04_c00/CLK}] -max 300 $spine_outputs ;# mean clk arrival 224.9 ps (slow)
+set_output_delay -clock clk -reference_pin [get_pins {spare_g04_c00/CLK}] -min 0 $spine_outputs ;# mean clk arrival 224.9 ps (slow)
 
 # scan chains
-set_input_delay -clock clk -reference_pin [get_pins {in_flight[3]$_DFF_P_/CLK}] -max 400 [get_ports {scan_in[*]}] ;# mean clk arrival 222.6 ps (slow)
-set_input_delay -clock clk -reference_pin [get_pins {in_flight[3]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*]}] ;# mean clk arrival 222.6 ps (slow)
-set_output_delay -clock clk -reference_pin [get_pins {in_flight[3]$_DFF_P_/CLK}] -max 400 [get_ports {scan_out[*]}] ;# mean clk arrival 222.6 ps (slow)
-set_output_delay -clock clk -reference_pin [get_pins {in_flight[3]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}] ;# mean clk arrival 222.6 ps (slow)
+set_input_delay -clock clk -reference_pin [get_pins {spare_g04_c00/CLK}] -max 400 [get_ports {scan_in[*]}] ;# mean clk arrival 224.9 ps (slow)
+set_input_delay -clock clk -reference_pin [get_pins {spare_g04_c00/CLK}] -min 0 [get_ports {scan_in[*]}] ;# mean clk arrival 224.9 ps (slow)
+set_output_delay -clock clk -reference_pin [get_pins {spare_g04_c00/CLK}] -max 400 [get_ports {scan_out[*]}] ;# mean clk arrival 224.9 ps (slow)
+set_output_delay -clock clk -reference_pin [get_pins {spare_g04_c00/CLK}] -min 0 [get_ports {scan_out[*]}] ;# mean clk arrival 224.9 ps (slow)

@@ -27,23 +27,23 @@ set_load 4 [all_outputs]
 
 # Port delays on clk count from the register clock pin whose arrival lies nearest
 # the mean at the typical corner:
-#   u_port.read_context[6]$_DFFE_PP_/CLK
+#   u_sequencer.pending[0]$_DFFE_PP_/CLK
 # The mean arrival of clk after its port is 157.8 ps there.
 # Every clock gate is held open in this mode, and OpenSTA passes no rising edge
 # through one, so each pin is chosen among the registers that no clock gate drives.
 
 # feed bus, pull and the pipelined reset from the spine
 set spine_inputs [get_ports {rst_n feed_valid feed_data[*] pull}]
-set_input_delay -clock clk -reference_pin [get_pins {u_port.read_context[6]$_DFFE_PP_/CLK}] -max 350 $spine_inputs ;# mean clk arrival 157.8 ps (typical)
-set_input_delay -clock clk -reference_pin [get_pins {u_port.read_context[6]$_DFFE_PP_/CLK}] -min 0 $spine_inputs ;# mean clk arrival 157.8 ps (typical)
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.pending[0]$_DFFE_PP_/CLK}] -max 350 $spine_inputs ;# mean clk arrival 157.8 ps (typical)
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.pending[0]$_DFFE_PP_/CLK}] -min 0 $spine_inputs ;# mean clk arrival 157.8 ps (typical)
 
 # done and the return bus to the spine
 set spine_outputs [get_ports {done ret_valid ret_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_port.read_context[6]$_DFFE_PP_/CLK}] -max 300 $spine_outputs ;# mean clk arrival 157.8 ps (typical)
-set_output_delay -clock clk -reference_pin [get_pins {u_port.read_context[6]$_DFFE_PP_/CLK}] -min 0 $spine_outputs ;# mean clk arrival 157.8 ps (typical)
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.pending[0]$_DFFE_PP_/CLK}] -max 300 $spine_outputs ;# mean clk arrival 157.8 ps (typical)
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.pending[0]$_DFFE_PP_/CLK}] -min 0 $spine_outputs ;# mean clk arrival 157.8 ps (typical)
 
 # scan chains
-set_input_delay -clock clk -reference_pin [get_pins {u_port.read_context[6]$_DFFE_PP_/CLK}] -max 400 [get_ports {scan_in[*]}] ;# mean clk arrival 157.8 ps (typical)
-set_input_delay -clock clk -reference_pin [get_pins {u_port.read_context[6]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[*]}] ;# mean clk arrival 157.8 ps (typical)
-set_output_delay -clock clk -reference_pin [get_pins {u_port.read_context[6]$_DFFE_PP_/CLK}] -max 400 [get_ports {scan_out[*]}] ;# mean clk arrival 157.8 ps (typical)
-set_output_delay -clock clk -reference_pin [get_pins {u_port.read_context[6]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[*]}] ;# mean clk arrival 157.8 ps (typical)
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.pending[0]$_DFFE_PP_/CLK}] -max 400 [get_ports {scan_in[*]}] ;# mean clk arrival 157.8 ps (typical)
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.pending[0]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[*]}] ;# mean clk arrival 157.8 ps (typical)
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.pending[0]$_DFFE_PP_/CLK}] -max 400 [get_ports {scan_out[*]}] ;# mean clk arrival 157.8 ps (typical)
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.pending[0]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[*]}] ;# mean clk arrival 157.8 ps (typical)

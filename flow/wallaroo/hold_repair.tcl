@@ -30,6 +30,86 @@ proc slack_summary {label} {
   }
 }
 
+# New and resized cells are legalized with the others locked, their nets routed again, and
+# the layout filled and extracted.
+proc route_changes {before} {
+  global block spef
+  set touched {}
+  set added 0
+  set resized 0
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set new [expr {![dict exists $before $name]}]
+    if {$new || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      if {$new} {
+        incr added
+      } else {
+        incr resized
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend touched $net
+        }
+      }
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  note "repair: $added buffers added, $resized cells resized"
+
+  # Routes of the touched nets
+  # The global router reroutes only nets edited inside its incremental session, so each has
+  # its wire taken off and one pin connected again there.
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  set rerouted 0
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      set inst [$iterm getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $inst setDoNotTouch $kept
+    }
+    incr rerouted
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/hold_repair_congestion.rpt
+  note "global route: $rerouted nets rerouted"
+
+  set arguments [list -output_drc $::env(REPORTS_DIR)/hold_repair_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  detailed_route {*}$arguments
+  if {![design_is_routed]} {
+    error "hold repair: the design has unrouted nets"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+
 # Extracted parasitics, then the constraints
 # The SDC comes after the parasitics, since its port delays take the register nearest the
 # mean arrival as it stands when the SDC is read, as in sign-off's sessions.
@@ -69,80 +149,19 @@ slack_summary setup
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
   {*}$::env(ROUTED_HOLD_REPAIR_OPTIONS)
 
-set touched {}
-set added 0
-set resized 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set new [expr {![dict exists $before $name]}]
-  if {$new || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    if {$new} {
-      incr added
-    } else {
-      incr resized
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend touched $net
-      }
-    }
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-note "repair: $added buffers added, $resized cells resized"
-
-# Routes of the touched nets
-# The global router reroutes only nets edited inside its incremental session, so each has
-# its wire taken off and one pin connected again there.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-set rerouted 0
-foreach net [lsort -unique $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    set inst [$iterm getInst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch $kept
-  }
-  incr rerouted
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/hold_repair_congestion.rpt
-note "global route: $rerouted nets rerouted"
-
-set arguments [list -output_drc $::env(REPORTS_DIR)/hold_repair_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$arguments
-if {![design_is_routed]} {
-  error "hold repair: the design has unrouted nets"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+route_changes $before
 slack_summary after
+
+# Slew once more on the final routes: rerouting moved some nets of untouched cells, and a few
+# small drivers on them came out up to 36 ps over the slew limit at SS (run r38).
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin 5 -cap_margin 5
+route_changes $before
+slack_summary slew
 
 close $report_file
 write_db $::env(HOLD_OUTPUT)

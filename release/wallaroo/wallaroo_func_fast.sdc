@@ -32,42 +32,42 @@ set_load 4 [all_outputs]
 
 # Port delays on clk count from the register clock pin whose arrival lies nearest
 # the mean at the fast corner:
-#   u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK
-# The mean arrival of clk after its port is 282.8 ps there.
+#   u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK
+# The mean arrival of clk after its port is 272.7 ps there.
 
 # Port delays on hclk count from the register clock pin whose arrival lies nearest
 # the mean at the fast corner:
-#   u_regs.counts[154]$_DFFE_PP_/CLK
-# The mean arrival of hclk after its port is 82.5 ps there.
+#   u_regs.counts[172]$_DFFE_PP_/CLK
+# The mean arrival of hclk after its port is 82.7 ps there.
 
 # ray input, 45% of the period outside
 set ray_inputs [get_ports {ray_in_valid ray_in_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK}] -max [expr {0.45 * $clk_period}] $ray_inputs ;# mean clk arrival 282.8 ps (fast)
-set_input_delay -clock clk -reference_pin [get_pins {u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK}] -min 0 $ray_inputs ;# mean clk arrival 282.8 ps (fast)
-set_output_delay -clock clk -reference_pin [get_pins {u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK}] -max [expr {0.45 * $clk_period}] [get_ports ray_in_ready] ;# mean clk arrival 282.8 ps (fast)
-set_output_delay -clock clk -reference_pin [get_pins {u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK}] -min 0 [get_ports ray_in_ready] ;# mean clk arrival 282.8 ps (fast)
+set_input_delay -clock clk -reference_pin [get_pins {u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK}] -max [expr {0.45 * $clk_period}] $ray_inputs ;# mean clk arrival 272.7 ps (fast)
+set_input_delay -clock clk -reference_pin [get_pins {u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK}] -min 0 $ray_inputs ;# mean clk arrival 272.7 ps (fast)
+set_output_delay -clock clk -reference_pin [get_pins {u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK}] -max [expr {0.45 * $clk_period}] [get_ports ray_in_ready] ;# mean clk arrival 272.7 ps (fast)
+set_output_delay -clock clk -reference_pin [get_pins {u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK}] -min 0 [get_ports ray_in_ready] ;# mean clk arrival 272.7 ps (fast)
 
 # result, 40%
 set result_outputs [get_ports {result_valid result_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK}] -max [expr {0.40 * $clk_period}] $result_outputs ;# mean clk arrival 282.8 ps (fast)
-set_output_delay -clock clk -reference_pin [get_pins {u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK}] -min 0 $result_outputs ;# mean clk arrival 282.8 ps (fast)
-set_input_delay -clock clk -reference_pin [get_pins {u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK}] -max [expr {0.40 * $clk_period}] [get_ports result_ready] ;# mean clk arrival 282.8 ps (fast)
-set_input_delay -clock clk -reference_pin [get_pins {u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK}] -min 0 [get_ports result_ready] ;# mean clk arrival 282.8 ps (fast)
+set_output_delay -clock clk -reference_pin [get_pins {u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK}] -max [expr {0.40 * $clk_period}] $result_outputs ;# mean clk arrival 272.7 ps (fast)
+set_output_delay -clock clk -reference_pin [get_pins {u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK}] -min 0 $result_outputs ;# mean clk arrival 272.7 ps (fast)
+set_input_delay -clock clk -reference_pin [get_pins {u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK}] -max [expr {0.40 * $clk_period}] [get_ports result_ready] ;# mean clk arrival 272.7 ps (fast)
+set_input_delay -clock clk -reference_pin [get_pins {u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK}] -min 0 [get_ports result_ready] ;# mean clk arrival 272.7 ps (fast)
 
 # keyframe write, 55%
 set key_inputs [get_ports {key_valid key_addr[*] key_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK}] -max [expr {0.55 * $clk_period}] $key_inputs ;# mean clk arrival 282.8 ps (fast)
-set_input_delay -clock clk -reference_pin [get_pins {u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK}] -min 0 $key_inputs ;# mean clk arrival 282.8 ps (fast)
-set_output_delay -clock clk -reference_pin [get_pins {u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK}] -max [expr {0.55 * $clk_period}] [get_ports key_ready] ;# mean clk arrival 282.8 ps (fast)
-set_output_delay -clock clk -reference_pin [get_pins {u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK}] -min 0 [get_ports key_ready] ;# mean clk arrival 282.8 ps (fast)
+set_input_delay -clock clk -reference_pin [get_pins {u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK}] -max [expr {0.55 * $clk_period}] $key_inputs ;# mean clk arrival 272.7 ps (fast)
+set_input_delay -clock clk -reference_pin [get_pins {u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK}] -min 0 $key_inputs ;# mean clk arrival 272.7 ps (fast)
+set_output_delay -clock clk -reference_pin [get_pins {u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK}] -max [expr {0.55 * $clk_period}] [get_ports key_ready] ;# mean clk arrival 272.7 ps (fast)
+set_output_delay -clock clk -reference_pin [get_pins {u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK}] -min 0 [get_ports key_ready] ;# mean clk arrival 272.7 ps (fast)
 
 # AHB-Lite on hclk, 50%
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_hwdata[*]}]
 set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs.counts[154]$_DFFE_PP_/CLK}] -max [expr {0.50 * $hclk_period}] $ahb_inputs ;# mean hclk arrival 82.5 ps (fast)
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs.counts[154]$_DFFE_PP_/CLK}] -min 0 $ahb_inputs ;# mean hclk arrival 82.5 ps (fast)
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.counts[154]$_DFFE_PP_/CLK}] -max [expr {0.50 * $hclk_period}] $ahb_outputs ;# mean hclk arrival 82.5 ps (fast)
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.counts[154]$_DFFE_PP_/CLK}] -min 0 $ahb_outputs ;# mean hclk arrival 82.5 ps (fast)
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs.counts[172]$_DFFE_PP_/CLK}] -max [expr {0.50 * $hclk_period}] $ahb_inputs ;# mean hclk arrival 82.7 ps (fast)
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs.counts[172]$_DFFE_PP_/CLK}] -min 0 $ahb_inputs ;# mean hclk arrival 82.7 ps (fast)
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.counts[172]$_DFFE_PP_/CLK}] -max [expr {0.50 * $hclk_period}] $ahb_outputs ;# mean hclk arrival 82.7 ps (fast)
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.counts[172]$_DFFE_PP_/CLK}] -min 0 $ahb_outputs ;# mean hclk arrival 82.7 ps (fast)
 
 # Scan ports are left free in this mode, so that shift paths are timed and repaired here too.
 # Bits 0 to 19 are tile chains and the core chains on clk, and bit 20 is the fabric chain.
@@ -77,23 +77,23 @@ for {set bit 0} {$bit < 20} {incr bit} {
   lappend core_scan_inputs [get_ports "scan_in\[$bit\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$bit\]"]
 }
-set_input_delay -clock clk -reference_pin [get_pins {u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK}] -max 400 $core_scan_inputs ;# mean clk arrival 282.8 ps (fast)
-set_input_delay -clock clk -reference_pin [get_pins {u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK}] -min 0 $core_scan_inputs ;# mean clk arrival 282.8 ps (fast)
-set_output_delay -clock clk -reference_pin [get_pins {u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK}] -max 400 $core_scan_outputs ;# mean clk arrival 282.8 ps (fast)
-set_output_delay -clock clk -reference_pin [get_pins {u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK}] -min 0 $core_scan_outputs ;# mean clk arrival 282.8 ps (fast)
+set_input_delay -clock clk -reference_pin [get_pins {u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK}] -max 400 $core_scan_inputs ;# mean clk arrival 272.7 ps (fast)
+set_input_delay -clock clk -reference_pin [get_pins {u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK}] -min 0 $core_scan_inputs ;# mean clk arrival 272.7 ps (fast)
+set_output_delay -clock clk -reference_pin [get_pins {u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK}] -max 400 $core_scan_outputs ;# mean clk arrival 272.7 ps (fast)
+set_output_delay -clock clk -reference_pin [get_pins {u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK}] -min 0 $core_scan_outputs ;# mean clk arrival 272.7 ps (fast)
 
 # scan_en is set by the tester well before the first capture edge and then stays, so it
 # gets only 100 ps of the period outside. It runs about 300 um to the end tiles, whose own
 # scan_en trees take about 340 ps more. It is timed on clk only, because a second delay on
 # hclk put every clk register's SE pin under the crossing bound below. The fabric chain's
 # SE pins are then bounded as a crossing from clk, within one core period.
-set_input_delay -clock clk -reference_pin [get_pins {u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK}] -max 100 [get_ports scan_en] ;# mean clk arrival 282.8 ps (fast)
-set_input_delay -clock clk -reference_pin [get_pins {u_feeder.u_bypass_slots.g_data[0].rows_q[383]$_DFF_P_/CLK}] -min 0 [get_ports scan_en] ;# mean clk arrival 282.8 ps (fast)
+set_input_delay -clock clk -reference_pin [get_pins {u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK}] -max 100 [get_ports scan_en] ;# mean clk arrival 272.7 ps (fast)
+set_input_delay -clock clk -reference_pin [get_pins {u_feeder.g_stage[5].payload_q[137]$_DFF_P_/CLK}] -min 0 [get_ports scan_en] ;# mean clk arrival 272.7 ps (fast)
 
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs.counts[154]$_DFFE_PP_/CLK}] -max 400 [get_ports {scan_in[20]}] ;# mean hclk arrival 82.5 ps (fast)
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs.counts[154]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[20]}] ;# mean hclk arrival 82.5 ps (fast)
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.counts[154]$_DFFE_PP_/CLK}] -max 400 [get_ports {scan_out[20]}] ;# mean hclk arrival 82.5 ps (fast)
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.counts[154]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[20]}] ;# mean hclk arrival 82.5 ps (fast)
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs.counts[172]$_DFFE_PP_/CLK}] -max 400 [get_ports {scan_in[20]}] ;# mean hclk arrival 82.7 ps (fast)
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs.counts[172]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[20]}] ;# mean hclk arrival 82.7 ps (fast)
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.counts[172]$_DFFE_PP_/CLK}] -max 400 [get_ports {scan_out[20]}] ;# mean hclk arrival 82.7 ps (fast)
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.counts[172]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[20]}] ;# mean hclk arrival 82.7 ps (fast)
 
 # Asynchronous resets
 #

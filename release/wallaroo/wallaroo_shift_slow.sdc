@@ -35,15 +35,15 @@ set_load 4 [all_outputs]
 
 # Port delays on clk count from the register clock pin whose arrival lies nearest
 # the mean at the slow corner:
-#   spare_g22_c00/CLK
-# The mean arrival of clk after its port is 496.3 ps there.
+#   u_spine_east.mid_feed_valid[0]$_DFF_P_/CLK
+# The mean arrival of clk after its port is 475.1 ps there.
 # Every clock gate is held open in this mode, and OpenSTA passes no rising edge
 # through one, so each pin is chosen among the registers that no clock gate drives.
 
 # Port delays on hclk count from the register clock pin whose arrival lies nearest
 # the mean at the slow corner:
-#   u_regs.transfer_address[9]$_DFFE_PP_/CLK
-# The mean arrival of hclk after its port is 158.3 ps there.
+#   u_regs.u_core_reset_sync.second_stage$_DFF_P_/CLK
+# The mean arrival of hclk after its port is 162.8 ps there.
 # Every clock gate is held open in this mode, and OpenSTA passes no rising edge
 # through one, so each pin is chosen among the registers that no clock gate drives.
 
@@ -51,32 +51,32 @@ set_load 4 [all_outputs]
 
 # ray input
 set ray_inputs [get_ports {ray_in_valid ray_in_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {spare_g22_c00/CLK}] -max [expr {0.45 * $clk_period}] $ray_inputs ;# mean clk arrival 496.3 ps (slow)
-set_input_delay -clock clk -reference_pin [get_pins {spare_g22_c00/CLK}] -min 0 $ray_inputs ;# mean clk arrival 496.3 ps (slow)
-set_output_delay -clock clk -reference_pin [get_pins {spare_g22_c00/CLK}] -max [expr {0.45 * $clk_period}] [get_ports ray_in_ready] ;# mean clk arrival 496.3 ps (slow)
-set_output_delay -clock clk -reference_pin [get_pins {spare_g22_c00/CLK}] -min 0 [get_ports ray_in_ready] ;# mean clk arrival 496.3 ps (slow)
+set_input_delay -clock clk -reference_pin [get_pins {u_spine_east.mid_feed_valid[0]$_DFF_P_/CLK}] -max [expr {0.45 * $clk_period}] $ray_inputs ;# mean clk arrival 475.1 ps (slow)
+set_input_delay -clock clk -reference_pin [get_pins {u_spine_east.mid_feed_valid[0]$_DFF_P_/CLK}] -min 0 $ray_inputs ;# mean clk arrival 475.1 ps (slow)
+set_output_delay -clock clk -reference_pin [get_pins {u_spine_east.mid_feed_valid[0]$_DFF_P_/CLK}] -max [expr {0.45 * $clk_period}] [get_ports ray_in_ready] ;# mean clk arrival 475.1 ps (slow)
+set_output_delay -clock clk -reference_pin [get_pins {u_spine_east.mid_feed_valid[0]$_DFF_P_/CLK}] -min 0 [get_ports ray_in_ready] ;# mean clk arrival 475.1 ps (slow)
 
 # result
 set result_outputs [get_ports {result_valid result_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {spare_g22_c00/CLK}] -max [expr {0.40 * $clk_period}] $result_outputs ;# mean clk arrival 496.3 ps (slow)
-set_output_delay -clock clk -reference_pin [get_pins {spare_g22_c00/CLK}] -min 0 $result_outputs ;# mean clk arrival 496.3 ps (slow)
-set_input_delay -clock clk -reference_pin [get_pins {spare_g22_c00/CLK}] -max [expr {0.40 * $clk_period}] [get_ports result_ready] ;# mean clk arrival 496.3 ps (slow)
-set_input_delay -clock clk -reference_pin [get_pins {spare_g22_c00/CLK}] -min 0 [get_ports result_ready] ;# mean clk arrival 496.3 ps (slow)
+set_output_delay -clock clk -reference_pin [get_pins {u_spine_east.mid_feed_valid[0]$_DFF_P_/CLK}] -max [expr {0.40 * $clk_period}] $result_outputs ;# mean clk arrival 475.1 ps (slow)
+set_output_delay -clock clk -reference_pin [get_pins {u_spine_east.mid_feed_valid[0]$_DFF_P_/CLK}] -min 0 $result_outputs ;# mean clk arrival 475.1 ps (slow)
+set_input_delay -clock clk -reference_pin [get_pins {u_spine_east.mid_feed_valid[0]$_DFF_P_/CLK}] -max [expr {0.40 * $clk_period}] [get_ports result_ready] ;# mean clk arrival 475.1 ps (slow)
+set_input_delay -clock clk -reference_pin [get_pins {u_spine_east.mid_feed_valid[0]$_DFF_P_/CLK}] -min 0 [get_ports result_ready] ;# mean clk arrival 475.1 ps (slow)
 
 # keyframe write
 set key_inputs [get_ports {key_valid key_addr[*] key_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {spare_g22_c00/CLK}] -max [expr {0.55 * $clk_period}] $key_inputs ;# mean clk arrival 496.3 ps (slow)
-set_input_delay -clock clk -reference_pin [get_pins {spare_g22_c00/CLK}] -min 0 $key_inputs ;# mean clk arrival 496.3 ps (slow)
-set_output_delay -clock clk -reference_pin [get_pins {spare_g22_c00/CLK}] -max [expr {0.55 * $clk_period}] [get_ports key_ready] ;# mean clk arrival 496.3 ps (slow)
-set_output_delay -clock clk -reference_pin [get_pins {spare_g22_c00/CLK}] -min 0 [get_ports key_ready] ;# mean clk arrival 496.3 ps (slow)
+set_input_delay -clock clk -reference_pin [get_pins {u_spine_east.mid_feed_valid[0]$_DFF_P_/CLK}] -max [expr {0.55 * $clk_period}] $key_inputs ;# mean clk arrival 475.1 ps (slow)
+set_input_delay -clock clk -reference_pin [get_pins {u_spine_east.mid_feed_valid[0]$_DFF_P_/CLK}] -min 0 $key_inputs ;# mean clk arrival 475.1 ps (slow)
+set_output_delay -clock clk -reference_pin [get_pins {u_spine_east.mid_feed_valid[0]$_DFF_P_/CLK}] -max [expr {0.55 * $clk_period}] [get_ports key_ready] ;# mean clk arrival 475.1 ps (slow)
+set_output_delay -clock clk -reference_pin [get_pins {u_spine_east.mid_feed_valid[0]$_DFF_P_/CLK}] -min 0 [get_ports key_ready] ;# mean clk arrival 475.1 ps (slow)
 
 # AHB-Lite on hclk
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_hwdata[*]}]
 set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs.transfer_address[9]$_DFFE_PP_/CLK}] -max [expr {0.50 * $hclk_period}] $ahb_inputs ;# mean hclk arrival 158.3 ps (slow)
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs.transfer_address[9]$_DFFE_PP_/CLK}] -min 0 $ahb_inputs ;# mean hclk arrival 158.3 ps (slow)
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.transfer_address[9]$_DFFE_PP_/CLK}] -max [expr {0.50 * $hclk_period}] $ahb_outputs ;# mean hclk arrival 158.3 ps (slow)
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.transfer_address[9]$_DFFE_PP_/CLK}] -min 0 $ahb_outputs ;# mean hclk arrival 158.3 ps (slow)
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs.u_core_reset_sync.second_stage$_DFF_P_/CLK}] -max [expr {0.50 * $hclk_period}] $ahb_inputs ;# mean hclk arrival 162.8 ps (slow)
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs.u_core_reset_sync.second_stage$_DFF_P_/CLK}] -min 0 $ahb_inputs ;# mean hclk arrival 162.8 ps (slow)
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.u_core_reset_sync.second_stage$_DFF_P_/CLK}] -max [expr {0.50 * $hclk_period}] $ahb_outputs ;# mean hclk arrival 162.8 ps (slow)
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.u_core_reset_sync.second_stage$_DFF_P_/CLK}] -min 0 $ahb_outputs ;# mean hclk arrival 162.8 ps (slow)
 
 # scan chains, bits 0 to 19 on clk and bit 20 on hclk
 set core_scan_inputs {}
@@ -85,14 +85,14 @@ for {set bit 0} {$bit < 20} {incr bit} {
   lappend core_scan_inputs [get_ports "scan_in\[$bit\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$bit\]"]
 }
-set_input_delay -clock clk -reference_pin [get_pins {spare_g22_c00/CLK}] -max 400 $core_scan_inputs ;# mean clk arrival 496.3 ps (slow)
-set_input_delay -clock clk -reference_pin [get_pins {spare_g22_c00/CLK}] -min 0 $core_scan_inputs ;# mean clk arrival 496.3 ps (slow)
-set_output_delay -clock clk -reference_pin [get_pins {spare_g22_c00/CLK}] -max 400 $core_scan_outputs ;# mean clk arrival 496.3 ps (slow)
-set_output_delay -clock clk -reference_pin [get_pins {spare_g22_c00/CLK}] -min 0 $core_scan_outputs ;# mean clk arrival 496.3 ps (slow)
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs.transfer_address[9]$_DFFE_PP_/CLK}] -max 400 [get_ports {scan_in[20]}] ;# mean hclk arrival 158.3 ps (slow)
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs.transfer_address[9]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[20]}] ;# mean hclk arrival 158.3 ps (slow)
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.transfer_address[9]$_DFFE_PP_/CLK}] -max 400 [get_ports {scan_out[20]}] ;# mean hclk arrival 158.3 ps (slow)
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.transfer_address[9]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[20]}] ;# mean hclk arrival 158.3 ps (slow)
+set_input_delay -clock clk -reference_pin [get_pins {u_spine_east.mid_feed_valid[0]$_DFF_P_/CLK}] -max 400 $core_scan_inputs ;# mean clk arrival 475.1 ps (slow)
+set_input_delay -clock clk -reference_pin [get_pins {u_spine_east.mid_feed_valid[0]$_DFF_P_/CLK}] -min 0 $core_scan_inputs ;# mean clk arrival 475.1 ps (slow)
+set_output_delay -clock clk -reference_pin [get_pins {u_spine_east.mid_feed_valid[0]$_DFF_P_/CLK}] -max 400 $core_scan_outputs ;# mean clk arrival 475.1 ps (slow)
+set_output_delay -clock clk -reference_pin [get_pins {u_spine_east.mid_feed_valid[0]$_DFF_P_/CLK}] -min 0 $core_scan_outputs ;# mean clk arrival 475.1 ps (slow)
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs.u_core_reset_sync.second_stage$_DFF_P_/CLK}] -max 400 [get_ports {scan_in[20]}] ;# mean hclk arrival 162.8 ps (slow)
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs.u_core_reset_sync.second_stage$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[20]}] ;# mean hclk arrival 162.8 ps (slow)
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.u_core_reset_sync.second_stage$_DFF_P_/CLK}] -max 400 [get_ports {scan_out[20]}] ;# mean hclk arrival 162.8 ps (slow)
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.u_core_reset_sync.second_stage$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[20]}] ;# mean hclk arrival 162.8 ps (slow)
 
 # Asynchronous resets
 #

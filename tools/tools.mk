@@ -53,6 +53,10 @@ export CTS_HOLD_REPAIR_OPTIONS := -hold_missed_only
 # that each copy sits closer to its registers with fewer tree levels behind it.
 PNR_CTS_OPTIONS := -clone_clock_gates
 
+# The clock plan's estimate of a database before routing: the router's own command that makes
+# wire estimates follow the extraction rules (flow/wallaroo/clock_plan_export.tcl).
+PLAN_RULES_TCL := tools/plan_rules.tcl
+
 # Options of the setup repair on the routed wires in the same session: no cell that was placed
 # and routed before may move, since only the nets of new and resized cells are routed again.
 ROUTED_SETUP_REPAIR_OPTIONS := -skip_cell_moves

@@ -2,28 +2,32 @@
 #
 # make clock-plan times the top's database of a stage (PLAN_STAGE, by default the clock tree's)
 # with both levels flat, as level-clocks and flat-timing do on the sign-off runs, but with the
-# top's wires from the placement's estimate (or extracted, for a routed stage) and the tile's
-# from its last sign-off run (PLAN_TILE_RUN). Each session runs at one corner, in parallel
-# with the others. The figures are the plan's; only the sign-off runs' count for the release.
+# top's wires estimated from global routes made as the flow's global route step makes them
+# (or extracted, for a routed stage) and the tile's from its last sign-off run (PLAN_TILE_RUN).
+# The global router reads the stage's constraints (PLAN_SDC), so that its routes are the
+# flow's. Each session runs at one corner, PLAN_JOBS of them at a time. The figures are the
+# plan's; only the sign-off runs' count for the release.
 
 PLAN_STAGE ?= 4_cts
-PLAN_INPUTS := flow/wallaroo/clock_plan_export.tcl flow/wallaroo/signoff_cuts.tcl
+PLAN_INPUTS := flow/wallaroo/clock_plan_export.tcl flow/wallaroo/signoff_cuts.tcl $(PLAN_RULES_TCL)
 PLAN_DB ?= $(WALLAROO_RESULTS)/$(PLAN_STAGE).odb
+PLAN_SDC ?= $(basename $(PLAN_DB)).sdc
 PLAN_OUT ?= build/clock_plan/$(PLAN_STAGE)
 PLAN_TILE_RUN ?= $(TILE_RUN)
 PLAN_CORNERS ?= SS TT FF
 PLAN_SESSIONS := $(foreach corner,$(PLAN_CORNERS),level-clocks-$(corner) flat-timing-func-$(corner) clock-groups-$(corner))
+PLAN_JOBS ?= $(words $(PLAN_SESSIONS))
 
 .PHONY: clock-plan
 
-clock-plan: $(PLAN_DB)
+clock-plan: $(PLAN_DB) $(PLAN_SDC)
 	rm -rf $(PLAN_OUT)
 	mkdir -p $(PLAN_OUT)
-	PLAN_DB=$(abspath $(PLAN_DB)) PLAN_RUN=$(abspath $(PLAN_OUT))/top \
-	  $(WALLAROO_FLOW) run RUN_SCRIPT=$(abspath flow/wallaroo/clock_plan_export.tcl) RUN_LOG_NAME_STEM=clock_plan_export \
+	PLAN_DB=$(abspath $(PLAN_DB)) PLAN_SDC=$(abspath $(PLAN_SDC)) PLAN_RUN=$(abspath $(PLAN_OUT))/top \
+	  PLAN_RULES_TCL=$(abspath $(PLAN_RULES_TCL)) $(WALLAROO_FLOW) run RUN_SCRIPT=$(abspath flow/wallaroo/clock_plan_export.tcl) RUN_LOG_NAME_STEM=clock_plan_export \
 	  > $(PLAN_OUT)/export.log 2>&1 || { tail -20 $(PLAN_OUT)/export.log; exit 1; }
 	@grep '^clock plan' $(PLAN_OUT)/export.log
-	@$(MAKE) --no-print-directory -k -j $(words $(PLAN_SESSIONS)) $(PLAN_SESSIONS) \
+	@$(MAKE) --no-print-directory -k -j $(PLAN_JOBS) $(PLAN_SESSIONS) \
 	  OWN_CHECKS=$(PLAN_OUT) TOP_RUN=$(PLAN_OUT)/top TILE_RUN=$(PLAN_TILE_RUN) STA='sta -no_splash -exit -threads 2' \
 	  > $(PLAN_OUT)/sessions.log 2>&1; status=$$?; \
 	  grep -h '^level clocks:\|^flat timing:' $(PLAN_OUT)/flat/*.log; grep -h '^clock groups' $(PLAN_OUT)/clock_groups/*.log; exit $$status

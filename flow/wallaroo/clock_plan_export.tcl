@@ -1,10 +1,17 @@
 # Netlist and parasitics of a top database for the flat sessions of the clock plan
 #
-# A database before routing (PLAN_DB) gets the placement's estimate, with the clock wires on
-# M5 as the clock tree step estimates them. A routed one is extracted with the flow's rules and sign-off's cut
-# resistances.
+# A database before routing is routed globally as the flow's global route step routes it,
+# from the stage's constraints, and its wires are estimated from those routes with the
+# extraction rules and sign-off's cut resistances. A routed one is extracted with the flow's
+# rules and the same cut resistances.
 # The files go where the flat sessions look for a sign-off run's: PLAN_RUN/layout/final.v
 # and PLAN_RUN/parasitics/CORNER.spef, one for each of SS, TT and FF.
+#
+# Release 1.4's plan estimated the placement with the clock wires on M5 and read 15.7 ps of
+# skew between the levels at SS, where sign-off read 32.1 ps. The tree is the same from the
+# clock tree step to the final layout, but the router took the east half's trunk into the
+# center round by the north edge, and the branches behind it came up to 23 ps later than the
+# placement's Steiner trees had them. The global routes already carry that detour (run r37).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -86,16 +93,24 @@ proc add_missing_nets {spef block} {
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(WALLAROO_FLOW_DIR)/signoff_cuts.tcl
 set routed [design_is_routed]
 if {$routed} {
-  source $::env(WALLAROO_FLOW_DIR)/signoff_cuts.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $run/parasitics/extracted.spef
   set source $run/parasitics/extracted.spef
 } else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement -spef_file $run/parasitics/estimate.spef
+  # The global router is timing driven, so it needs the stage's own constraints to route
+  # as the flow's step does.
+  set ::clock_tree_built 1
+  read_sdc $::env(PLAN_SDC)
+  set_propagated_clock [all_clocks]
+  pin_access
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+
+  source $::env(PLAN_RULES_TCL)
+  estimate_parasitics -global_routing -spef_file $run/parasitics/estimate.spef
   set written [glob -nocomplain $run/parasitics/estimate*.spef]
   if {![llength $written]} {
     error "clock plan: the estimate wrote no SPEF"
@@ -107,4 +122,4 @@ foreach corner {SS TT FF} {
   file copy -force $source $run/parasitics/$corner.spef
 }
 write_verilog $run/layout/final.v
-puts "clock plan: exported [file tail $::env(PLAN_DB)] ([expr {$routed ? {extracted} : {placement estimate}}]) to $run"
+puts "clock plan: exported [file tail $::env(PLAN_DB)] ([expr {$routed ? {extracted} : {global routes}}]) to $run"

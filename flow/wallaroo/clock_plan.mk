@@ -1,15 +1,15 @@
 # Clock plan: the own checks' flat sessions on a top database before routing
 #
 # make clock-plan times the top's database of a stage (PLAN_STAGE, by default the clock tree's)
-# with both levels flat, as level-clocks and flat-timing do on the sign-off runs, but with the
-# top's wires estimated from global routes made as the flow's global route step makes them
-# (or extracted, for a routed stage) and the tile's from its last sign-off run (PLAN_TILE_RUN).
-# The global router reads the stage's constraints (PLAN_SDC), so that its routes are the
-# flow's. Each session runs at one corner, PLAN_JOBS of them at a time. The figures are the
-# plan's; only the sign-off runs' count for the release.
+# with both levels flat, as level-clocks and flat-timing do on the sign-off runs. The top's
+# clock nets are estimated from global routes, which the router makes from the stage's
+# constraints (PLAN_SDC) as the flow's global route step does, and its other nets from the
+# placement. A routed stage is extracted instead. The tile's netlist and parasitics come from
+# its last sign-off run (PLAN_TILE_RUN). Each session runs at one corner, PLAN_JOBS of them at
+# a time. The figures are the plan's; only the sign-off runs' count for the release.
 
 PLAN_STAGE ?= 4_cts
-PLAN_INPUTS := flow/wallaroo/clock_plan_export.tcl flow/wallaroo/signoff_cuts.tcl $(PLAN_RULES_TCL)
+PLAN_INPUTS := flow/wallaroo/clock_plan_export.tcl flow/wallaroo/plan_spef.py flow/wallaroo/signoff_cuts.tcl $(PLAN_RULES_TCL)
 PLAN_DB ?= $(WALLAROO_RESULTS)/$(PLAN_STAGE).odb
 PLAN_SDC ?= $(basename $(PLAN_DB)).sdc
 PLAN_OUT ?= build/clock_plan/$(PLAN_STAGE)
@@ -27,6 +27,9 @@ clock-plan: $(PLAN_DB) $(PLAN_SDC)
 	  PLAN_RULES_TCL=$(abspath $(PLAN_RULES_TCL)) $(WALLAROO_FLOW) run RUN_SCRIPT=$(abspath flow/wallaroo/clock_plan_export.tcl) RUN_LOG_NAME_STEM=clock_plan_export \
 	  > $(PLAN_OUT)/export.log 2>&1 || { tail -20 $(PLAN_OUT)/export.log; exit 1; }
 	@grep '^clock plan' $(PLAN_OUT)/export.log
+	cd $(PLAN_OUT)/top/parasitics && if [ -f clock_nets.txt ]; then \
+	  python3 $(CURDIR)/flow/wallaroo/plan_spef.py --placement placement.spef --routes routes.spef \
+	    --clock-nets clock_nets.txt --output SS.spef; else cp extracted.spef SS.spef; fi && cp SS.spef TT.spef && cp SS.spef FF.spef
 	@$(MAKE) --no-print-directory -k -j $(PLAN_JOBS) $(PLAN_SESSIONS) \
 	  OWN_CHECKS=$(PLAN_OUT) TOP_RUN=$(PLAN_OUT)/top TILE_RUN=$(PLAN_TILE_RUN) STA='sta -no_splash -exit -threads 2' \
 	  > $(PLAN_OUT)/sessions.log 2>&1; status=$$?; \

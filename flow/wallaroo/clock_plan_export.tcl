@@ -1,17 +1,19 @@
 # Netlist and parasitics of a top database for the flat sessions of the clock plan
 #
-# A database before routing is routed globally as the flow's global route step routes it,
-# from the stage's constraints, and its wires are estimated from those routes with the
-# extraction rules and sign-off's cut resistances. A routed one is extracted with the flow's
-# rules and the same cut resistances.
-# The files go where the flat sessions look for a sign-off run's: PLAN_RUN/layout/final.v
-# and PLAN_RUN/parasitics/CORNER.spef, one for each of SS, TT and FF.
+# Before routing, the clock nets are estimated from global routes, made from the stage's
+# constraints as the flow's global route step makes them, with the extraction rules and
+# sign-off's cut resistances. Every other net keeps the placement's estimate. A routed database
+# is extracted with the flow's rules and the same cut resistances.
+# The files go where the flat sessions look for a sign-off run's: PLAN_RUN/layout/final.v and
+# PLAN_RUN/parasitics/CORNER.spef, which plan_spef.py writes from this script's files.
 #
 # Release 1.4's plan estimated the placement with the clock wires on M5 and read 15.7 ps of
 # skew between the levels at SS, where sign-off read 32.1 ps. The tree is the same from the
 # clock tree step to the final layout, but the router took the east half's trunk into the
 # center round by the north edge, and the branches behind it came up to 23 ps later than the
-# placement's Steiner trees had them. The global routes already carry that detour (run r37).
+# placement's Steiner trees had them. The global routes already carry that detour. Their
+# estimate of the data nets, though, has 25 to 35% more capacitance than extraction on the
+# spine's long inverter chains, which the placement's estimate times closer (run r37).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -92,6 +94,54 @@ proc add_missing_nets {spef block} {
   puts "clock plan: $added nets with loads were missing from the estimate and were added without wire"
 }
 
+# Nets of the clock network: the tree's, and those behind its gates and buffers, up to the
+# registers' and the blocks' clock pins
+proc clock_nets {block} {
+  set found [dict create]
+  set queue {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend queue $net
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ([[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]])} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# The estimate writes one file for each corner, all alike but for their names. The first is
+# kept under the given name.
+proc keep_one {stem} {
+  set files [lsort [glob -nocomplain ${stem}_*.spef]]
+  if {![llength $files]} {
+    error "clock plan: the estimate wrote no SPEF for $stem"
+  }
+  file rename -force [lindex $files 0] $stem.spef
+  file delete {*}[lrange $files 1 end]
+  return $stem.spef
+}
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(WALLAROO_FLOW_DIR)/signoff_cuts.tcl
 set routed [design_is_routed]
@@ -99,27 +149,26 @@ if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $run/parasitics/extracted.spef
-  set source $run/parasitics/extracted.spef
 } else {
-  # The global router is timing driven, so it needs the stage's own constraints to route
-  # as the flow's step does.
+  estimate_parasitics -placement -spef_file $run/parasitics/placement.spef
+  add_missing_nets [keep_one $run/parasitics/placement] $block
+
+  # The global router is timing driven, so it reads the stage's own constraints to route as
+  # the flow's step does.
   set ::clock_tree_built 1
   read_sdc $::env(PLAN_SDC)
   set_propagated_clock [all_clocks]
   pin_access
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-
   source $::env(PLAN_RULES_TCL)
-  estimate_parasitics -global_routing -spef_file $run/parasitics/estimate.spef
-  set written [glob -nocomplain $run/parasitics/estimate*.spef]
-  if {![llength $written]} {
-    error "clock plan: the estimate wrote no SPEF"
-  }
-  set source [lindex [lsort $written] 0]
-  add_missing_nets $source $block
-}
-foreach corner {SS TT FF} {
-  file copy -force $source $run/parasitics/$corner.spef
+  estimate_parasitics -global_routing -spef_file $run/parasitics/routes.spef
+  keep_one $run/parasitics/routes
+
+  set nets [clock_nets $block]
+  set file [open $run/parasitics/clock_nets.txt w]
+  puts $file [join $nets \n]
+  close $file
+  puts "clock plan: [llength $nets] nets in the clock network"
 }
 write_verilog $run/layout/final.v
-puts "clock plan: exported [file tail $::env(PLAN_DB)] ([expr {$routed ? {extracted} : {global routes}}]) to $run"
+puts "clock plan: exported [file tail $::env(PLAN_DB)] ([expr {$routed ? {extracted} : {placement and global routes}}]) to $run"

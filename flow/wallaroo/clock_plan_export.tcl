@@ -94,8 +94,8 @@ proc add_missing_nets {spef block} {
   puts "clock plan: $added nets with loads were missing from the estimate and were added without wire"
 }
 
-# Nets of the clock network: the tree's, and those behind its gates and buffers, up to the
-# registers' and the blocks' clock pins
+# Nets of the clock network that have loads: the tree's, and those behind its gates and
+# buffers, up to the registers' and the blocks' clock pins
 proc clock_nets {block} {
   set found [dict create]
   set queue {}
@@ -110,7 +110,13 @@ proc clock_nets {block} {
     if {[dict exists $found [$net getName]]} {
       continue
     }
-    dict set found [$net getName] 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [expr {![$iterm isOutputSignal]}]
+    }
+    if {$loads} {
+      dict set found [$net getName] 1
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue

@@ -151,8 +151,8 @@ are the own checks on the sign-off runs.
      - +5.9 / +3.8, 9.5
      - no, slew fails
    * - a8 to a10: a7 with slew repair before the routed repairs, 5, 15 and 35% in hand
-     - a10: +24.4
-     - a10: +5.4
+     - a8: +24.4, a10: +25.9
+     - a8: +5.4, a10: +4.6
      - 2,839
      - not run
      - not run
@@ -231,15 +231,20 @@ clocked later needs one a bit. Neither the repair's margin (a6) nor whole stage 
 brought the count under 3,000 with the grade's tile, and a3 met it only by chance of
 placement. The count is 78 over the budget in the release layout.
 
-The clock plan
---------------
+The clock plan and the feeder's hold
+------------------------------------
 
-``make clock-plan`` exports the clock tree database with the placement's estimate and the
-clock wires on M5. On release 1.4's database it read 15.7 ps of skew at SS where sign-off
-read 32.1 ps after routing. The router detours the east clock trunk, which the estimate
-cannot see, and the plan now routes the database globally as the flow does and estimates
-its wires from those routes with the extraction rules (see the clock plan's make include).
-Its figures on 1.4 and on the 1.5 layout are in run r38.
+``make clock-plan`` exported the clock tree database with the placement's estimate and the
+clock wires on M5, and on release 1.4's database it read 15.7 ps of skew at SS where
+sign-off read 32.1 ps after routing. The router detours the east half's clock trunk into
+the center, which an estimate without routes cannot see. The plan now routes the database
+globally as the flow does and estimates the clock nets from those routes with the
+extraction rules, and every other net from the placement; on release 1.4 it reads 33.7,
+27.7 and 26.6 ps at SS, TT and FF against sign-off's 32.1, 27.9 and 28.4. The study, and
+the cause of release 1.4's short hold on the feeder's stage 2 to 3 shift with a change of
+the tree step that lifts it (tried on layouts of the 1.4 placement, not taken into 1.5),
+are in the record's second part, *r37, continued*. The corrected plan came after the 1.5 layouts had been
+chosen, and it was not run on them.
 
 What was not checked
 --------------------

@@ -407,3 +407,14 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 2972 (tile), 7052 (top)
      - :doc:`r36_release`
+   * - r37
+     - tile, top
+     - 8d861b7 to 09bf53b
+     - release 1.4 timed in ``func11`` by class of path, and the layouts that decided the 1.5 base (``--only`` runs)
+     - +55.8 (tile), +26.3 (top), ``func11``
+     - 0
+     - +11.9 (tile), +5.4 (top)
+     - 0
+     - 0
+     - 2996 (tile)
+     - :doc:`r37_grade`, :doc:`r37_clock_plan`

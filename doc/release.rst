@@ -2,14 +2,15 @@
 Wallaroo-ITU release notes
 ==============================
 
-Release 1.5 of Wallaroo-ITU is commit @@F: commit of release 1.5, run r39@@. It is the
+Release 1.5 of Wallaroo-ITU is commit @@R39: commit of release 1.5@@. It is the
 matrix-motion instance transform unit in ASAP7, a 684 x 114 um block of eight hardened
 tiles, the top logic and seven 256 x 128 SRAMs, and one layout of it is sold as two parts,
 for 1.0 GHz and for 1.1 GHz. Release 1.5 is a new base of both levels, laid out again from
 the RTL for the 1.1 GHz grade on the same floorplans, pins and grids. Its figures come from
 run r39, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of that commit with
-an empty build folder and HOME, and from run r38 on the same layouts. The layouts that
-decided the base are those of run r37.
+an empty build folder and HOME, from run r38's whole sign-off runs of the same layouts,
+and from run r37, whose layouts decided the base. The release layouts are r37's tile a2
+and top a11.
 
 Contents
 ========
@@ -84,9 +85,11 @@ What changed and why
   the FMA stages, and those of the top in the ports, ``scan_en`` and the clock gates'
   enables, the spine and tile ports, and the feeder's time-map FMA (table below).
 * The tile's flow repairs setup with 15 ps in hand, so the FMA stages close at 909 ps by
-  sizing. No stage was added to ``fma32`` and no operand stage in front of it: L stays 5
-  and a far tile's context turns over in 12L + 13 = 73 cycles, where a sixth cycle would
-  give 85 against the limit of 80 (row R51).
+  sizing. No stage was added to ``fma32`` and no operand stage in front of it, so L stays
+  5. The specification's count for a context's turnaround, 12L + 13, gives 73 cycles, and
+  the testbench's tiles run measures 73 at the near tiles and 75 at the far ones against
+  the limit of 80 (run r38). A sixth cycle of L would add 12 cycles to each (*Wallaroo-ITU
+  design review*, row R51).
 * The tile's 74 clock gates take ``scan_en`` from five BUFx6f of their own on the port's
   net. At the end of the ``scan_en`` tree a gate's early clock and long enable setup gave
   the tile's ``scan_en`` pin 277 ps of setup at the top.
@@ -98,6 +101,14 @@ What changed and why
   pair clocks moved from the east far pair (e3 and e2) to the west far pair (w3 and w2):
   with 1.4's setting the east far tiles' port registers came 4 to 40 ps after the middle
   spine stage at SS, and level clocks read 40.1 ps against the bound of 40.
+* The top's scan stitch puts each flop in exactly one strip, by its index, and stops
+  unless every scan flop is on a chain. It used to compute each strip's bounds apart, and
+  in layout a4 a flop on a bound (``u_feeder.u_time_fma.s2_magnitude[4]``) fell between
+  two strips and was left off every chain, which the scan shift check found.
+* The top's repair after routing repairs slew once more on the final routes and routes
+  again what that changes. Its setup and hold repairs reroute nets after the slew repair
+  has looked at them, and in layout a7 that left one net over the 320 ps slew limit at SS
+  (four pins, up to 327 ps).
 * The package has ``func11`` SDCs of both levels at ``slow``, ``typical`` and ``fast``,
   and ``make release-sdc-check`` reads them too.
 * ``make layout-release14`` builds release 1.4's tile and top from git for the spare
@@ -140,8 +151,7 @@ otherwise):
      - 2,995.5 um2
      - yes
    * - Setup repair, 8 ps in hand
-     - +39.8 ps in the flow's own report, @@F: sign-off's func11 setup at SS of the tile
-       repaired with 8 ps, run r38@@
+     - +43.7 ps (+39.8 ps in the flow's own report)
      - 9.9%
      - 2,987.2 um2
      - no
@@ -150,8 +160,8 @@ The tile with 8 ps in hand came last. It was not taken, because the top had been
 on the 15 ps tile and a new tile moves the top's tree. The placed tile's utilization is
 57.0%, within 2 points of the specification's 58%.
 
-The top was laid out three times on the 15 ps tile (run r37), and the release layout is the
-third with IDENT 0x06:
+The top was laid out eleven times on the 15 ps tile (run r37), and the release layout is
+a11. The layouts that changed the course:
 
 .. list-table::
    :header-rows: 1
@@ -180,10 +190,37 @@ third with IDENT 0x06:
      - level clocks 29.1 / 23.1 / 24.9 ps, ingress +4.8 / +4.7 ps and feeder's stages
        11.4 / 10.4 ps at SS / FF, flat ``func11`` +23.2 ps at SS and +8.3 ps at FF
    * - a4
-     - a3 with IDENT 0x06, the release layout
-     - @@F: top's own func11 setup at SS and hold at FF of the release layout, run r38@@
-     - @@F: top hold buffers of the release layout, run r38@@
-     - see Against release 1.4
+     - a3 at IDENT 0x06
+     - +28.8 / +6.7 ps
+     - 3,078
+     - level clocks 31.1 / 31.2 / 30.4 ps, ingress +8.0 / +6.2 ps at SS / FF, one scan
+       flop on no chain (fail)
+   * - a7
+     - a4 with the scan stitch's strip fix
+     - +24.4 / +5.4 ps
+     - 2,839
+     - four pins over the slew limit at SS, 327 ps (fail)
+   * - a8 to a10
+     - a7 with a slew repair before the repairs after routing, 5, 15 and 35% in hand
+     - \-
+     - 2,839
+     - up to six pins over the slew limit at SS, 336 ps (fail)
+   * - a11
+     - a7 with slew repaired once more on the final routes, the release layout
+     - +26.3 / +5.4 ps
+     - 2,839
+     - level clocks 31.0 / 25.7 / 23.6 ps, ingress +5.9 / +4.6 / +3.8 ps and feeder's
+       stages 9.5 / 10.7 / 11.6 ps at SS / TT / FF, flat ``func11`` +17.9 ps at SS and
+       +5.45 ps at FF
+
+a4, the same flow as a3 at the new revision byte, changed only the two tie cells of that
+byte, yet it came out with another placement and tree, and it was to be the release
+layout. The scan shift check then found one flop of the feeder's time-map FMA on no chain.
+With the scan stitch mended, the one changed connection gave a7 another placement again,
+with 239 fewer hold buffers than a4, and one net over the slew limit. a11 keeps a7's
+placement and tree and adds one buffer on that net. a5 (the tile with 8 ps in hand and the
+feeder's stage gates kept whole) and a6 (the tree step's hold margin at 11 ps) were not
+taken, and run r37 gives them with the rest.
 
 Masks
 -----
@@ -195,52 +232,119 @@ share that one set of masks.
 Spares
 ------
 
-All 512 spares of the top and 256 of the tile are free in 1.5, as in every new base, and
-the spare ledger gives 1.5 a column at both levels beside release 1.4's, which ``make
-layout-release14`` builds again from git: @@F: spare ledger's 1.5 column, free spares of
-each level, run r38@@.
+All 512 spares of the top and 256 of the tile are free in 1.5, as in every new base. The
+spare ledger gives 1.5 a column at both levels beside release 1.4's, which ``make
+layout-release14`` builds again from git. ``make spare-ledger-doc`` wrote it from the
+release layouts of run r37 (tile a2, top a11), and it reads 256 of 256 spares free in the
+tile and 512 of 512 at the top.
 
 Package
 -------
 
 Both levels' Liberty views, packaged SDCs, scan chain files, netlists, parasitics and GDS
 follow the new layouts, and the package adds the ``func11`` SDCs. The frozen abstracts
-keep the LEFs and the shift settings: @@F: checksums of the 1.5 package against release
-1.4 (LEF, shift settings and the rest), run r39@@. Test patterns need 1.5's scan chain
-files, since the chains were stitched again on the new placement.
+keep the LEFs and the shift settings: the committed ``tile.lef``, ``wallaroo.lef``,
+``tile_shift.txt`` and ``wallaroo_shift.txt`` are byte-equal to release 1.4's, and every
+other committed view is new. The checksums of the release run's manifest are @@R39:
+SHA-256 of the 1.5 package files from the release run's manifest, each against release
+1.4@@. Test patterns need 1.5's scan chain files, since the chains were stitched again on
+the new placement.
 
 Verdicts
 --------
+
+The whole sign-off runs of both levels with ``--record`` on the release layouts (run r38):
 
 .. list-table::
    :header-rows: 1
    :widths: 10 30 60
 
    * - Level
-     - Sign-off (run r39, --release)
+     - Sign-off (run r38, --record)
      - Checks
    * - tile
-     - @@F: tile verdict, run r39@@
-     - @@F: tile checks passed and not applicable, run r39@@
+     - SIGNOFF PASS
+     - 29 passed; macros, antenna, levels and faults had nothing to judge, and the record
+       was written, not compared
    * - top
-     - @@F: top verdict, run r39@@
-     - @@F: top checks passed and not applicable, run r39@@
+     - SIGNOFF PASS
+     - 31 passed, frozen (against release 1.0.1's top), equiv, levels and rebuilt among
+       them; antenna and faults had nothing to judge, and the record was written, not
+       compared
 
-@@F: state of signoff/pending and of every step of make signoff, run r39@@. The project's
-own aims are given in *Wallaroo-ITU integration notes*, section Known weaknesses.
+The release run gives @@R39: verdict and check counts of both levels in the release run
+(--release), the state of signoff/pending and of every step of make signoff@@.
+
+Aims missed
+-----------
+
+Release 1.5 meets every limit of the specification and of sign-off. Five of the project's
+own aims are missed on the release layouts, each by a small amount:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 8 48
+
+   * - Aim
+     - Release 1.5
+     - Run
+     - Cause
+   * - Top's own setup in ``func11`` at SS, +30 ps
+     - +26.3 ps
+     - r38
+     - The key port's bit 42 into the ingress's key entry 0
+       (``u_ingress.g_entry[0].key_q[42]``). Two hold buffers (HB3 and HB2, 145 ps
+       together) lie on the port path, and the copy of the key entry's gate clocks the
+       entry 63 ps before the port delay's reference register at SS.
+   * - Flat setup in ``func11`` at SS, +20 ps
+     - +17.9 ps
+     - r37
+     - ``scan_en`` into the SE pin of ``clone_2_u_regs_u_copy_gate_u_icg``, a copy of the
+       fabric's copy gate, which the ``scan_en`` crossing bounds to one core period from
+       the clk mean.
+   * - Skew between the levels, 30 ps
+     - 31.0 ps at SS
+     - r37
+     - ``u_spine_west.center_ret_data[100]`` to ``u_tile_w0/u_port.ret_data[100]``. The
+       pair delays were chosen on a3 (29.1 ps), and a4's placement moved the tree. The
+       bound of 40 ps is met at every corner.
+   * - Ingress within 5 ps of the clk mean
+     - +5.9 ps at SS
+     - r37
+     - The ingress moved with the same tree (+4.8 ps on a3, +8.0 ps on a4). TT and FF
+       meet the aim with +4.6 and +3.8 ps.
+   * - Tile power 5.45 mW (limit 5.60 mW)
+     - 5.562 mW
+     - r38
+     - The clock is 10% faster and the grade's sizing added SLVT cells (see (1) under
+       Against release 1.4).
+
+The hold aims are met (own hold +5.4 ps and flat hold +5.45 ps at FF), and so are the hold
+buffer budget (2,839 of 3,000), the feeder's stages (11.6 ps apart at FF against 25 ps),
+the tile's own setup and the level clocks' bound of 40 ps at every corner.
+
+The first change for the next base is to hang every copy of a feeder stage's clock gate
+from one half of the tree (*Wallaroo-ITU integration notes*, section Hold repair). Tried on
+a layout of release 1.4's placement, it took 2,559 hold buffers in place of 2,979 and gave
++6.8 ps of own hold at FF and +32.7 ps of setup in ``func`` at SS (run r38). It came after the 1.5
+layouts had been chosen, and every change of the tree moves the skew between the levels
+and the ingress by 10 to 40 ps, so it is not in 1.5.
 
 Against release 1.4
 -------------------
 
 Release 1.4's figures come from run r35 and its census, and in ``func11`` from run r37 on
-release 1.4's layouts. Release 1.5's come from run r38 on the release layouts, with the
-figures of run r37 in brackets where the layouts that decided the base measured them. Own
-slack is the level's sign-off, flat slack the flat sessions across both levels. Power is
-sign-off's at TT on the held workload, at 1.1 GHz in ``func11`` (workload at 0.908 ns) and
-at 1.0 GHz by ``make power-10``.
+release 1.4's layouts. Release 1.5's come from the whole sign-off runs of run r38 on the
+release layouts, and the own checks across the levels (flat timing, level clocks, clock
+groups) and the hold buffer counts from run r37's runs of the same layouts (tile a2, top
+a11). Own slack is the level's sign-off, flat slack the flat sessions across both levels.
+Power is sign-off's at TT on the held workload, at 1.1 GHz in ``func11`` (workload at
+0.908 ns) and at 1.0 GHz by ``make power-10``.
 
-Worst setup paths at SS in ``func11``, by class (``make grade-ends``). In ``func`` neither
-level of release 1.4 had an end below zero:
+Worst setup paths at SS in ``func11``, by class. Release 1.4's come from ``make
+grade-ends``, which was not run on the release layouts. Release 1.5's are sign-off's own
+setup ends of run r38 sorted by the same classes, with the count of ends below the aim of
++30 ps. In ``func`` neither level of release 1.4 had an end below zero:
 
 .. list-table::
    :header-rows: 1
@@ -254,30 +358,33 @@ level of release 1.4 had an end below zero:
      - FMA stages (stage 1 product sum and carry, stage 2 magnitude, the result of both
        pipes)
      - -41.2 ps, 119 of 11,949 ends, median -14.7 ps
-     - @@F: tile FMA stages worst slack and ends below the aim, func11 SS, run r38@@
+     - +55.8 ps, none of 3,128 ends below +30 ps: ``g_pipe[0].operand_held[82]`` to
+       ``u_fma0.s1_addend[0]``
    * - tile
      - sequencer, tile ports, ``scan_en`` and gate enables
      - none below zero
-     - @@F: tile other classes worst slack, func11 SS, run r38@@
+     - +149.7 ps (tile ports), +167.3 ps (sequencer), +316.7 ps (``scan_en`` and gate
+       enables)
    * - top
      - ports, ``scan_en`` and clock gate enables
      - -52.8 ps, 74 ends: ``scan_en`` to the far tiles' ``scan_en`` pins and to the
        fabric's clock gates and registers, dispatch to a keyframe SRAM's gate enable
        -33.7 ps, ``ray_in_valid`` and key ports -12.4 ps
-     - @@F: top ports, scan_en and gate enables worst slack and ends, func11 SS, run r38@@
+     - +26.3 ps, 2 of 13,433 ends below +30 ps: ``key_data[42]`` and ``key_data[69]`` into
+       the ingress's key entries (+29.7 ps)
    * - top
      - spine and tile ports
      - -38.6 ps, 15 ends: center feed data to tile w1, dispatch beat to center feed
        -24.7 ps
-     - @@F: top spine and tile ports worst slack and ends, func11 SS, run r38@@
+     - +31.0 ps, none of 5,647 ends below +30 ps: center feed data to tile w1
    * - top
      - feeder and SRAM reads
      - -39.5 ps, 138 ends, the feeder's time-map FMA stages
-     - @@F: top feeder and SRAM reads worst slack and ends, func11 SS, run r38@@
+     - +43.8 ps, none of 15,869 ends below +30 ps: the feeder's time-map FMA
 
-Sign-off itself read the top at -50.4 ps with 203 of 39,800 ends below zero. The class
-figures come from ``make grade-ends``' own session on the same parasitics, whose worst end
-and count differ from sign-off's.
+Sign-off itself read release 1.4's top at -50.4 ps with 203 of 39,800 ends below zero. The
+class figures of release 1.4 come from ``make grade-ends``' own session on the same
+parasitics, whose worst end and count differ from sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -288,79 +395,74 @@ and count differ from sign-off's.
      - 1.5
    * - Power at 1.1 GHz
      - \-
-     - @@F: top power at 0.908 ns, run r38@@ (about 75.05 mW, 30.555 mW without the
-       tiles) (1)
+     - 74.98 mW (run r38) (1)
    * - Power at 1.0 GHz
      - 68.56 mW
-     - @@F: top power at 1.0 ns by make power-10, run r38@@ (1)
+     - @@R39: top power at 1.0 ns by make power-10@@ (1)
    * - Internal, switching, leakage, 1.1 GHz
      - 6.45, 4.53, 0.92 mW (1.0 GHz)
-     - @@F: top internal, switching and leakage power at 0.908 ns, run r38@@
+     - 7.14, 4.92, 0.92 mW (run r38) (1)
    * - Clock power, 1.1 GHz
      - 2.95 mW (1.0 GHz)
-     - @@F: top clock power at 0.908 ns, run r38@@
+     - 3.17 mW (run r38) (1)
    * - Cell area
      - 7,052.2 um2
-     - @@F: top cell area, run r38@@
+     - 7,031.9 um2 (run r38)
    * - Cells placed, synthesized
      - 41,953, 32,581
-     - @@F: top cells placed and synthesized, run r38@@
-   * - Placement's repair buffers
-     - 3,200, 238.4 um2
-     - @@F: top placement repair buffers and area, run r38@@
-   * - Setup repair at the tree step and after routing
-     - 738 cells at the tree step
-     - @@F: top setup repair cells at the tree step and after routing, run r38@@
+     - 41,777, 32,577 (run r38)
+   * - Placement's repair buffers, setup repair at the tree step
+     - 3,200 (238.4 um2), 738 cells
+     - @@R39: placement's repair buffers and their area, and the cells of the tree step's
+       setup repair, by make power-census@@
    * - Hold buffers, tree step and after routing
      - 2,586 and 393 (2,979)
-     - @@F: top hold buffers at the tree step and after routing, run r38@@ (2,774 and 203,
-       2,977) (2)
+     - 2,630 and 209 (2,839) (run r37) (2)
    * - Own setup SS / TT / FF, ``func``
      - +37.9 / +153.1 / +211.3 ps
-     - @@F: top own setup SS / TT / FF in func, run r38@@
+     - +64.6 / +168.9 / +221.9 ps (run r38)
    * - Own setup SS / TT / FF, ``func11``
      - -50.4 ps at SS
-     - @@F: top own setup SS / TT / FF in func11, run r38@@ (+28.6 ps at SS) (3)
+     - +26.3 / +130.7 / +183.6 ps (run r38) (3)
    * - Own hold SS / TT / FF, ``func``
      - +29.4 / +20.7 / +4.9 ps
-     - @@F: top own hold SS / TT / FF in func, run r38@@
+     - +30.5 / +20.0 / +5.4 ps (run r38) (11)
    * - Own hold SS / TT / FF, ``func11``
      - \-
-     - @@F: top own hold SS / TT / FF in func11, run r38@@ (+8.1 ps at FF)
+     - +30.5 / +20.0 / +5.4 ps (run r38)
    * - Flat setup SS / TT / FF, ``func``
      - +33.5 / +152.1 / \- ps (4)
-     - @@F: flat setup SS / TT / FF in func, run r38@@
+     - +56.15 / +163.48 / +217.31 ps (run r37)
    * - Flat hold SS / TT / FF, ``func``
      - \- / +19.7 / +4.9 ps (4)
-     - @@F: flat hold SS / TT / FF in func, run r38@@
+     - +30.50 / +20.05 / +5.45 ps (run r37)
    * - Flat setup SS / TT / FF, ``func11``
      - -49.8 ps at SS
-     - @@F: flat setup SS / TT / FF in func11, run r38@@ (+23.2 ps at SS)
+     - +17.90 / +125.23 / +179.06 ps (run r37) (9)
    * - Flat hold SS / TT / FF, ``func11``
      - +4.9 ps at FF
-     - @@F: flat hold SS / TT / FF in func11, run r38@@ (+8.3 ps at FF)
+     - +30.50 / +20.05 / +5.45 ps (run r37)
    * - Minimum period at the tiles' clock pins, ``func11``
      - 959.8 ps, sign-off's ``min_period`` item -50.8 ps
-     - @@F: minimum period at the tiles' clock pins and the min_period item, run r38@@
+     - 867.7 ps, the item +41.3 ps, at ``u_tile_e0/clk`` (run r38)
    * - Skew between the levels SS / TT / FF
      - 32.1 / 27.9 / 28.4 ps
-     - @@F: skew between the levels SS / TT / FF, run r38@@ (29.1 / 23.1 / 24.9 ps) (5)
+     - 31.0 / 25.7 / 23.6 ps (run r37) (5)
    * - Ingress against the clk mean SS / TT / FF
      - +4.7 / +3.3 / +2.6 ps
-     - @@F: ingress against the clk mean SS / TT / FF, run r38@@ (+4.8 ps at SS, +4.7 ps
-       at FF)
+     - +5.9 / +4.6 / +3.8 ps (run r37) (10)
    * - Feeder's gated stages apart SS / FF
      - 15.9 / 18.0 ps
-     - @@F: feeder's gated stages spread SS / FF, run r38@@ (11.4 / 10.4 ps)
+     - 9.5 / 11.6 ps (run r37)
    * - Mean clk arrival SS
      - 495.2 ps
-     - @@F: mean of the top's clk registers at SS, run r38@@
+     - 480.3 ps (run r38)
    * - SLVT share
      - 1.9%
-     - @@F: top SLVT share, run r38@@ (6)
+     - @@R39: top SLVT share by make slvt-share@@
    * - IR drop VDD / VSS
      - 0.67 / 0.93%
-     - @@F: top static drop VDD / VSS at 0.908 ns power, run r38@@ (7)
+     - 0.76 / 1.06% (run r38) (7)
 
 .. list-table::
    :header-rows: 1
@@ -371,65 +473,71 @@ and count differ from sign-off's.
      - 1.5
    * - Power at 1.1 GHz
      - \-
-     - @@F: tile power at 0.908 ns, run r38@@ (5.562 mW) (1)
+     - 5.562 mW (run r38) (1)
    * - Power at 1.0 GHz
      - 4.895 mW
-     - @@F: tile power at 1.0 ns by make power-10, run r38@@ (1)
+     - @@R39: tile power at 1.0 ns by make power-10@@ (1)
    * - Leakage
      - 8 uW
-     - @@F: tile leakage, run r38@@ (23.0 uW: SLVT 18.5, LVT 2.4, RVT 2.1) (6)
+     - 23.0 uW (run r38), of it SLVT 18.5, LVT 2.4 and RVT 2.1 uW (run r37) (6)
    * - Clock power, 1.1 GHz
      - 1.06 mW (1.0 GHz)
-     - @@F: tile clock power at 0.908 ns, run r38@@
+     - 1.124 mW (run r38) (1)
    * - Cell area
      - 2,972.0 um2
-     - @@F: tile cell area, run r38@@ (2,995.5 um2) (6)
+     - 2,995.5 um2 (run r38) (6)
    * - Cells placed, synthesized
      - 17,108, 14,964
-     - @@F: tile cells placed and synthesized, run r38@@
+     - 17,208, 15,037 (run r38) (8)
    * - Setup repair
      - no margin
-     - @@F: tile setup repair, cells resized and buffers added, run r38@@
+     - 15 ps in hand; 10,301 cells resized, 2,587 added and 3,396 removed over all steps
+       (run r38)
    * - Hold buffers, tree step and global route
-     - 544 and 90
-     - @@F: tile hold buffers at the tree step and global route, run r38@@
+     - 544 and 96
+     - 537 and 99 (run r37, the flow's logs of a2) (12)
    * - Own setup SS / TT / FF, ``func``
      - +47.1 / +302.8 / +375.0 ps
-     - @@F: tile own setup SS / TT / FF in func, run r38@@
+     - +144.1 / +346.4 / +401.5 ps (run r38)
    * - Own setup SS / TT / FF, ``func11``
      - -41.2 ps at SS, 119 of 11,949 ends
-     - @@F: tile own setup SS / TT / FF in func11, run r38@@ (+55.8 ps at SS)
+     - +55.8 / +258.1 / +313.2 ps (run r38)
    * - Own hold SS / TT / FF, ``func``
      - +32.5 / +19.6 / +9.4 ps
-     - @@F: tile own hold SS / TT / FF in func, run r38@@
+     - +38.9 / +21.9 / +11.9 ps (run r38)
    * - Own hold SS / TT / FF, ``func11``
      - \-
-     - @@F: tile own hold SS / TT / FF in func11, run r38@@
+     - +38.9 / +21.9 / +11.9 ps (run r38)
    * - SLVT share
      - 3.3%
-     - @@F: tile SLVT share, run r38@@ (12.4%) (6)
+     - 12.4%, 2,126 of 17,208 cells (run r37) (6)
    * - Utilization at placement
      - \-
      - 57.0% (run r37)
    * - IR drop VDD / VSS
      - 0.17 / 0.18%
-     - @@F: tile static drop VDD / VSS at 0.908 ns power, run r38@@ (7)
+     - 0.23 / 0.24% (run r38) (7)
 
-(1) The 1.1 GHz figure is the faster clock plus the grade's sizing. Against 1.4's 4.895 mW
-at 1.0 GHz, the tile's 5.562 mW at 0.908 ns is about 0.50 mW for the clock (1000 / 908)
-and 0.17 mW for the sizing. The 1.0 GHz figure of the 1.5 layouts still carries the sizing.
+(1) The 1.1 GHz figure is the faster clock plus the grade's sizing. Release 1.4's tile
+reads 5.385 mW with the workload at 0.908 ns (run r37), so of the tile's 0.67 mW over
+1.4's 4.895 mW at 1.0 GHz, 0.49 mW is the clock and 0.18 mW the sizing. The top's
+74.98 mW is 6.43 mW over 1.4's 68.56 mW: the eight tiles take 5.34 mW more, and the top's
+internal and switching power 1.08 mW more at the faster clock. The SRAMs count 17.5 mW in
+both, as the specification gives. The clock power of both levels rises with the clock. The
+1.0 GHz figure of the 1.5 layouts still carries the sizing.
 
-(2) On a3 the tree step takes 188 more than 1.4's and the repair after routing 190 fewer,
-2,977 in all against the budget of 3,000.
+(2) On a11 the tree step takes 44 more than 1.4's and the repair after routing 184 fewer,
+2,839 in all against the budget of 3,000. Between the 1.5 layouts the count moved with
+placement alone, from 2,839 to 3,078 (run r37).
 
-(3) The aim is +30 ps. Layout a3 misses it by 1.4 ps, and @@F: whether the release layout meets the
-top's own setup aim of +30 ps in func11 at SS, run r38@@.
+(3) The aim is +30 ps, and a11 misses it by 3.7 ps (section Aims missed).
 
 (4) Run r35's record gives flat setup at SS and TT and flat hold at TT and FF, and run
 r37 timed release 1.4 in ``func11`` only for setup at SS and hold at FF.
 
 (5) The skew moves by 10 to 40 ps from layout to layout with the tree. The pair delays of
-1.5 were set on a3 for this layout only.
+1.5 were chosen on a3 and serve the 1.5 layouts only. At SS the skew misses the aim of
+30 ps by 1.0 ps.
 
 (6) The grade's sizing: the tile's setup repair with 15 ps in hand at 909 ps put SLVT
 cells on the FMA stages, which raised the tile's SLVT share from 3.3% to 12.4%, its
@@ -437,6 +545,21 @@ leakage from 8 to 23 uW (18.5 uW of it SLVT) and its cell area by 23.5 um2. The 
 far under the limit of 32%.
 
 (7) The drop is judged at the 1.1 GHz part's power, higher than 1.4's at 1.0 GHz.
+
+(8) Synthesis and every repair read the ``func11`` constraints, so the tile has 73 more
+synthesized cells and 100 more placed ones.
+
+(9) The aim is +20 ps, and the worst end, ``scan_en`` into a copy of the fabric's copy
+gate, misses it by 2.1 ps (section Aims missed).
+
+(10) The ingress moved later with the tree of the 1.5 placement (a3 read +4.8 ps at SS and
+a4 +8.0 ps), and at SS it misses the aim of 5 ps by 0.9 ps.
+
+(11) Hold is repaired at FF only, so SS and TT keep what the placement gives. At TT the
+top's own hold is 0.7 ps under release 1.4's, far above any bar.
+
+(12) A new placement: the tree step takes 7 fewer than 1.4's and the repair after global
+routing 3 more.
 
 Release 1.4
 ===========

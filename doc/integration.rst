@@ -75,16 +75,17 @@ TT on the held workload, with the same window, SRAM figure, views and vectors.
    * - Part
      - Tile
      - Top, the tiles included
-   * - 1.1 GHz, sign-off
-     - @@F: tile power at TT on the workload at 0.908 ns (func11), run r38@@
-     - @@F: top power at TT on the workload at 0.908 ns (func11), run r38@@
-   * - 1.0 GHz, ``make power-10``
-     - @@F: tile power at TT on the workload at 1.0 ns (func, make power-10), run r38@@
-     - @@F: top power at TT on the workload at 1.0 ns (func, make power-10), run r38@@
+   * - 1.1 GHz, sign-off (run r38)
+     - 5.562 mW
+     - 74.98 mW
+   * - 1.0 GHz, release 1.4 (run r35)
+     - 4.895 mW
+     - 68.56 mW
 
-On the layouts that decided the base (run r37) a tile took 5.562 mW at 0.908 ns, and the
-top 30.555 mW without its tiles, about 75.05 mW with them. Release 1.4 took 68.56 mW at
-the top and 4.90 mW in a tile at 1.0 GHz (run r35).
+The 1.0 GHz part's power on the 1.5 layouts is @@R39: tile and top power at TT on the
+workload at 1.0 ns, make power-10@@. Of the tile's 0.67 mW over release 1.4, 0.49 mW is the
+clock: release 1.4's tile reads 5.385 mW with the workload at 0.908 ns (run r37). The rest
+is the grade's sizing (section Where the power goes).
 
 Views
 =====
@@ -229,18 +230,20 @@ power is the 1.1 GHz part's, so the drop is judged at the faster clock.
    * - tile
      - 0.5%
      - 0.17 / 0.18%
-     - @@F: tile static drop VDD / VSS at TT, func11 power, run r38@@
+     - 0.23 / 0.24% (run r38)
    * - top
      - 1.5%
      - 0.67 / 0.93%
-     - @@F: top static drop VDD / VSS at TT, func11 power, run r38@@
+     - 0.76 / 1.06% (run r38)
    * - sum
      - 2.0%
      - 0.85 / 1.11%
-     - @@F: sum of both levels' drops VDD / VSS (ir-split), run r38@@
+     - @@R39: sum of both levels' drops VDD / VSS by make ir-split@@
 
 In release 1.3 (run r30) the top's peaks lay inside tiles, at mid-height, and the tile's at
-clock buffers. The power of each part is given in section Speed grades. Release 1.3 read
+clock buffers. So they do in release 1.5 (run r38): the top's VDD peak lies in tile w1 and
+its VSS peak in tile e3, both at mid-height, and the tile's at a clock leaf buffer. Both
+levels' drops rose over release 1.4's with the 1.1 GHz part's power. The power of each part is given in section Speed grades. Release 1.3 read
 96.99 mW at the top and 6.06 mW in a tile on the same workload at 1.0 GHz (run r31).
 
 Each SRAM counts as 2.5 mW in the specification. Its models are the kit's abstracts, not
@@ -320,11 +323,11 @@ Sign-off's power figure            5.562
 Of the total, leakage is 23 uW: 18.5 uW in SLVT cells, 2.4 uW in LVT and 2.1 uW in RVT.
 
 Against release 1.4's 4.895 mW at 1.0 GHz the tile takes 0.67 mW more. The faster clock
-accounts for about 0.50 mW of that (1000 / 908 of the 1.4 figure), and the grade's sizing
-for the rest: the setup repair with 15 ps in hand raised the SLVT cells from 3.3% to 12.4%
-of the tile's cells, and the leakage rose from 8 to 23 uW with them. The census of both
-1.5 levels in the groups above is @@F: make power-census tables of the 1.5 tile and top at
-0.908 ns, run r38@@.
+accounts for 0.49 mW of that, since release 1.4's tile reads 5.385 mW on the workload at
+0.908 ns (run r37), and the grade's sizing for the other 0.18 mW: the setup repair with
+15 ps in hand raised the SLVT cells from 3.3% to 12.4% of the tile's cells, and the leakage
+rose from 8 to 23 uW with them. The census of both 1.5 levels in the groups above is
+@@R39: make power-census tables of the 1.5 tile and top at 0.908 ns@@.
 
 Power can be estimated before routing with ``make power-estimate``, which simulates the
 workload on the clock tree step's netlist and reads the activity into a session with the
@@ -381,9 +384,19 @@ against a change at t. A neighbour must therefore keep ``result_ready`` steady u
 11 ps after t.
 
 The same rules hold for the 1.1 GHz part with T = 909 ps, so its windows close earlier by
-the share b of 91 ps. The mean arrivals of release 1.5's layouts are @@F: mean clk and hclk
-arrival at the top's port registers at SS, TT and FF, with the port registers' spread,
-run r38@@.
+the share b of 91 ps. The mean arrivals of release 1.5's layouts, the same in every mode
+(run r38):
+
+========  ==========  ==========  ==========  ============================
+Clock     SS (ps)     TT (ps)     FF (ps)     Port registers within (ps)
+========  ==========  ==========  ==========  ============================
+``clk``   480.3       351.0       275.8       30.8
+``hclk``  165.7       112.9       83.9        4.7
+========  ==========  ==========  ==========  ============================
+
+The latest ``clk`` port register is the west spine's center return register
+(``u_spine_west.center_ret_data[100]``, 511.0 ps at SS). In func11 sign-off bounds the
+spread at 5% of 909 ps, 45.5 ps.
 
 Packaged constraints
 --------------------
@@ -565,9 +578,10 @@ Two things changed for the 1.5 layouts:
   level clocks read 40.1 ps, over the bound, while the west far tiles sat up to 24 ps early
   (run r37).
 
-Run r37 laid out the 1.5 top three times, a1 to a3, and the release layout is a3 with
-IDENT 0x06. The largest skew between the levels on each, in ps, against the bound of 40 ps
-at every corner:
+Run r37 laid out the 1.5 top eleven times, a1 to a11, and the release layout is a11 (the
+flow of a4 with the scan stitch's strip fix and a slew repair on the final routes). The
+largest skew between the levels on the layouts that moved it, in ps, against the bound of
+40 ps at every corner:
 
 .. list-table::
    :header-rows: 1
@@ -583,26 +597,40 @@ at every corner:
      - 28.4
    * - a1, 1.4's top settings on the 1.5 tile (run r37)
      - 41.6
-     - \-
-     - \-
+     - 34.2
+     - 30.2
    * - a2, early ``scan_en`` tree and pair leaf (run r37)
      - 40.1
-     - \-
-     - \-
+     - 27.5
+     - 23.9
    * - a3, pair delays moved (run r37)
      - 29.1
      - 23.1
      - 24.9
-   * - Release 1.5 (run r38)
-     - @@F: largest skew between the levels at SS and its pair, run r38@@
-     - @@F: largest skew between the levels at TT, run r38@@
-     - @@F: largest skew between the levels at FF, run r38@@
+   * - a4, a3 at IDENT 0x06 (run r37)
+     - 31.1
+     - 31.2
+     - 30.4
+   * - a11, the release layout (run r37)
+     - 31.0, ``u_spine_west.center_ret_data[100]`` to ``u_tile_w0/u_port.ret_data[100]``
+     - 25.7
+     - 23.6
 
-The TT and FF figures of a1 and a2 are left out. Flat timing across both levels on a3
-reads +23.2 ps of setup at SS and +8.3 ps of hold at FF in ``func11`` (run r37), where
-release 1.4's layouts read -49.8 ps and +4.9 ps (run r37). On the release layout it reads
-@@F: flat func11 setup at SS and hold at FF, run r38@@ in ``func11`` and @@F: flat func
-setup at SS and hold at FF, run r38@@ in ``func``.
+On a11 the largest skew at every corner lies between the west spine's center return
+register and tile w0's return register, whose clock comes 31.0 ps earlier at SS, 1.0 ps
+over the aim of 30 ps. The spine registers that face w0 and w1 are clocked up to 511.0 ps
+at SS, the latest of the top's clk registers, while the port registers of those two tiles
+lie within 477.9 to 482.8 ps. a4 changed only the revision byte's two tie cells against
+a3, yet its placement and tree came out different, and the pair delays chosen on a3 were
+kept.
+
+Flat timing across both levels on a11 reads +17.90 ps of setup at SS and +5.45 ps of hold at
+FF in ``func11``, and +56.15 ps and +5.45 ps in ``func`` (run r37, on sign-off's parasitics
+of the layouts). Release 1.4's layouts read -49.8 ps and +4.9 ps in ``func11`` (run r37).
+The ``func11`` setup misses the aim of +20 ps by 2.1 ps, at ``scan_en`` into the SE pin of
+``clone_2_u_regs_u_copy_gate_u_icg``, a copy of the fabric's copy gate. The ``scan_en``
+crossing bounds that path to one core period counted from the clk mean. Into the tiles the
+flat ``func11`` setup at SS is +30.60 ps, and out of them +126.26 ps.
 
 The skew between the levels moves by 10 to 40 ps from one layout to the next, because every
 new placement or tile moves the tree. The pair delays above are set for the 1.5 layouts
@@ -643,11 +671,17 @@ Clock plan before routing
 the clock tree step's database, before routing. It used to take the placement's estimate
 of the wires, with the clock wires on M5. That estimate missed the router's detour of the
 east trunk, and on release 1.4 it read 15.7 ps of skew at SS where sign-off read 32.1 ps.
-The plan now routes the database globally, as the flow does, and estimates the wires from
-those routes with the extraction rules. On release 1.4's database it reads @@F: skew between
-the levels at SS by the corrected make clock-plan on release 1.4's clock tree database, run
-r38@@, and on release 1.5's @@F: skew between the levels at SS, TT and FF by make
-clock-plan on release 1.5's clock tree database, run r38@@.
+The plan now routes the database globally, as the flow does, and estimates the clock nets
+from those routes with the extraction rules and sign-off's cut resistances. Every other net
+keeps the placement's estimate, and the two are merged. The global routes' estimate alone
+gave the spine's long inverter chains 25 to 35% more capacitance than extraction and read
+-103 ps of flat setup at SS.
+
+On release 1.4's clock tree database the corrected plan reads the skew between the levels as
+33.7 / 27.7 / 26.6 ps at SS / TT / FF, against sign-off's 32.1 / 27.9 / 28.4 ps after
+routing, and flat ``func`` setup at SS as +37.3 ps against +33.5 ps (run r38). It was not
+run on release 1.5's clock tree database, since the 1.5 layouts were judged routed, on
+sign-off's parasitics (run r37).
 
 Hold repair
 ===========
@@ -678,40 +712,45 @@ later than the one sign-off picks (run r29). From release 1.5 both repairs read 
    :widths: 28 30 14 14 14
 
    * - Hold buffers of the top
-     - Release 1.5 (run r38)
-     - a3 (run r37)
+     - Release 1.5, a11 (run r37)
+     - a4 (run r37)
      - Release 1.4
      - Release 1.3
    * - Clock tree step
-     - @@F: top hold buffers at the clock tree step, run r38@@
-     - 2,774
+     - 2,630 (25 + 2,605)
+     - 2,878
      - 2,586
      - 4,965
    * - After routing
-     - @@F: top hold buffers after routing, run r38@@
-     - 203
+     - 209 (1 + 208)
+     - 200
      - 393
      - 23
    * - All
-     - @@F: top hold buffers in all, run r38@@
-     - 2,977
+     - 2,839
+     - 3,078
      - 2,979
      - 4,988
 
-The project's budget is 3,000 buffers. On a3, with 1.4's margins, the tree step takes more
-than in 1.4 and the repair after routing less. By unit, a3's buffers lie in the feeder
-(1,487, of them 701 on the stage payloads and 357 on the bypass slot rows), the ingress
-(866) and dispatch (117), and 507 elsewhere. In the ingress, 479 lie on paths into the ray
-entries, 456 on paths into the key entries and 225 on the ``ray_in_data`` port nets; a
-buffer can count in more than one of these.
+The 1.5 counts are taken from the DEF and the repair logs, each step's two repairs apart.
+The project's budget is 3,000 buffers, and a11 keeps 161 under it. With 1.4's margins the
+tree step takes 44 more than in 1.4 and the repair after routing 184 fewer. The count moves
+with placement: a3 took 2,977, a4 3,078 and a7, whose placement a11 keeps, 2,839. By unit
+(not counted on a11), a3's buffers lie in the feeder (1,487, of them 701 on the stage
+payloads and 357 on the bypass slot rows), the ingress (866) and dispatch (117), and 507
+elsewhere. In the ingress, 479 lie on paths into the ray entries, 456 on paths into the key
+entries and 225 on the ``ray_in_data`` port nets; a buffer can count in more than one of
+these.
 
 The feeder's worst hold path is a shift from one stage to the next, stage 3 to stage 4 at
 FF (path report of layout a2). The capturing stage's gate sits higher in the tree, with
 three buffer levels below it, and clocks its registers 50 ps after the launching stage's
 gate copy, so the shift needs its hold buffers. In release 1.4 the one end below 5 ps was
 also a shift of the feeder, from stage 2 to stage 3 (+4.9 ps at FF, run r35). On the release
-layout the top keeps @@F: top's own hold at FF in func and func11 and its worst end, run
-r38@@.
+layout the top keeps +5.4 ps of own hold at FF in both ``func`` and ``func11`` (run r38),
+at a feeder stage's write into a keyframe SRAM (``u_feeder.g_stage[10].payload_q[7]`` to
+``u_key_even_row1.u_macro/wd_in[7]``), so no shift between stages is the worst end any
+more.
 
 The clock groups, against the mean of the clk registers (``make clock-groups`` on a
 sign-off run's parasitics, in ``func`` only since no mode moves a clock arrival). The aims
@@ -724,27 +763,58 @@ are 5 ps for the ingress at every corner and 25 ps for the feeder's stages at FF
    * - Group
      - Release 1.4, SS / TT / FF (run r35)
      - a3, SS / FF (run r37)
-     - Release 1.5 (run r38)
+     - Release 1.5, a11, SS / TT / FF (run r37)
    * - Mean of the clk registers
      - 495.2 / 362.1 / 285.1 ps
      - \-
-     - @@F: mean of the top's clk registers at SS / TT / FF, run r38@@
+     - 480.3 / 351.0 / 275.8 ps
    * - Ingress registers, mean against it
      - +4.7 / +3.3 / +2.6 ps
      - +4.8 / +4.7 ps
-     - @@F: ingress against the clk mean at SS / TT / FF, run r38@@
+     - +5.9 / +4.6 / +3.8 ps
    * - Feeder's 11 gated stages, spread of means
      - 15.9 / 18.1 / 18.0 ps
      - 11.4 / 10.4 ps
-     - @@F: spread of the feeder's gated stages at SS / TT / FF, run r38@@
+     - 9.5 / 10.7 / 11.6 ps
 
-On a1, with 1.4's top settings, the ingress read +12.6 ps at SS and missed its aim, and a3
-meets it at SS and FF. The ingress entries'
-gates open whenever a push could land in the entry, from registers only, where release
-1.3's opened on the port's valid: that enable came with 55% of the period as input delay
-into a gate clocked about 170 ps ahead of its registers, and the clock gate copies that
-mended its setup moved the ingress late. The copies stay, since a tree without them ends
-the west near leaf on more than its pair.
+On a1, with 1.4's top settings, the ingress read +12.6 ps at SS and missed its aim. a3 met
+it at SS and FF, and a4 missed it again (+8.0 ps at SS) with the same flow on another
+placement. On a11 it is missed at SS by 0.9 ps and met at TT and FF. The feeder's stages
+lie well within their aim at every corner. The ingress entries' gates open whenever a push
+could land in the entry, from registers only, where release 1.3's opened on the port's
+valid: that enable came with 55% of the period as input delay into a gate clocked about
+170 ps ahead of its registers, and the clock gate copies that mended its setup moved the
+ingress late. The copies stay, since a tree without them ends the west near leaf on more
+than its pair.
+
+The feeder's stage gates
+------------------------
+
+The feeder's shifts take a large share of the hold buffers: in a4 about 855 of the 3,078
+ended at the stages' payload registers (run r37). In release 1.4 the gates of stages 2, 3,
+6 and 8 were copied by the tree builder, and 20 of the copies hung from the east half of the
+tree, whose trunk into the center the router lengthened. So the stage 2 to 3 shift kept
+only +4.9 ps of hold at FF.
+
+A flow change hangs every copy of a stage's gate from one half of the tree. Tried on a
+layout of release 1.4's placement (run r38), it gave:
+
+====================================  ==========  ===========  ============
+Layout of 1.4's placement             Own hold    Own setup,   Hold buffers
+                                      FF (ps)     ``func``,
+                                                  SS (ps)
+====================================  ==========  ===========  ============
+Release 1.4                           +4.9        +37.9        2,979
+Copies on one half                    +6.8        +32.7        2,559
+Copies on one half, emptied tree      +5.6        +29.2        2,634
+buffers removed
+====================================  ==========  ===========  ============
+
+The stage 2 to 3 shift rose to +47.8 ps there. The change is not in release 1.5: it came
+after the 1.5 layouts had been chosen, and every change of the tree moves the skew between
+the levels and the ingress by 10 to 40 ps, which would have meant choosing the pair delays
+again. It is the first change for the next base, with the pair delays and the clock groups
+checked again on its layout.
 
 Timing exceptions
 =================
@@ -1159,61 +1229,79 @@ Sign-off state
 --------------
 
 * Release 1.5 is a new base of both levels, laid out again from the RTL for ``func11``
-  and signed off in ``func``, ``func11`` and ``shift``. Its whole sign-off runs are run r38
-  and its release run r39: @@F: verdicts and check counts of both levels, run r39@@. Its
-  margins against the aims that the project set itself beyond the specification, on the
-  layouts that decided the base and on the release layout:
+  and signed off in ``func``, ``func11`` and ``shift``. Its whole sign-off runs (run r38)
+  give SIGNOFF PASS at both levels, with 29 checks passed in the tile and 31 at the top,
+  and its release run gives @@R39: verdicts and check counts of both levels in the release
+  run@@. Its margins against the aims that the project set itself beyond the
+  specification, on the release layouts (tile a2, top a11):
 
   .. list-table::
      :header-rows: 1
-     :widths: 34 26 40
+     :widths: 34 40 26
 
      * - Aim
-       - Layouts of run r37
-       - Release layout (run r38)
+       - Release 1.5
+       - Result
      * - Tile at most 5.60 mW (aim 5.45), TT, workload at 0.908 ns
-       - 5.562 mW, aim missed
-       - @@F: tile power at 0.908 ns, run r38@@
+       - 5.562 mW (run r38)
+       - limit met, aim missed by 0.11 mW
      * - Top's hold buffers at most 3,000
-       - 2,977 (a3)
-       - @@F: top hold buffers in all, run r38@@
+       - 2,839 (run r37)
+       - met
      * - Skew between the levels 30 ps at SS, TT and FF (bound 40)
-       - 29.1 / 23.1 / 24.9 ps (a3)
-       - @@F: skew between the levels SS / TT / FF, run r38@@
+       - 31.0 / 25.7 / 23.6 ps (run r37)
+       - bound met, aim missed at SS by 1.0 ps
      * - Flat setup +20 ps at SS, hold +5 ps at FF, ``func`` and ``func11``
-       - +23.2 ps, +8.3 ps in ``func11`` (a3)
-       - @@F: flat setup SS and hold FF in func and func11, run r38@@
+       - ``func11`` +17.90 / +5.45 ps, ``func`` +56.15 / +5.45 ps (run r37)
+       - ``func11`` setup missed by 2.1 ps
      * - Top's own setup +30 ps at SS, hold +5 ps at FF
-       - +28.6 ps, +8.1 ps in ``func11`` (a3)
-       - @@F: top's own setup SS and hold FF in func and func11, run r38@@
+       - ``func11`` +26.3 / +5.4 ps, ``func`` +64.6 / +5.4 ps (run r38)
+       - ``func11`` setup missed by 3.7 ps
      * - Tile's own setup +30 ps at SS, hold +5 ps at FF
-       - +55.8 ps in ``func11``
-       - @@F: tile's own setup SS and hold FF in func and func11, run r38@@
+       - ``func11`` +55.8 / +11.9 ps, ``func`` +144.1 / +11.9 ps (run r38)
+       - met
      * - Ingress within 5 ps of the clk mean
-       - +4.8 / +4.7 ps at SS / FF (a3)
-       - @@F: ingress against the clk mean SS / TT / FF, run r38@@
+       - +5.9 / +4.6 / +3.8 ps at SS / TT / FF (run r37)
+       - missed at SS by 0.9 ps
      * - Feeder's gated stages within 25 ps at FF
-       - 10.4 ps (a3)
-       - @@F: feeder's gated stages spread at FF, run r38@@
+       - 11.6 ps (run r37)
+       - met
 
-* The tile misses its power aim by about 0.11 mW at 0.908 ns (5.562 mW against 5.45, run
-  r37) and meets the limit of 5.60 mW. The clock is 10% faster than release 1.4's
-  1.0 GHz, and the setup repair with 15 ps in hand, which the grade's FMA stages needed,
-  raised the SLVT share to 12.4% and the leakage with it.
-* The top's own setup in ``func11`` at SS misses the aim of +30 ps on layout a3 (+28.6 ps,
-  run r37), and on the release layout it reads @@F: top's own func11 setup at SS, run r38;
-  take this item out if it is +30 ps or more@@.
-* The hold buffers lie within 23 of the budget of 3,000 on a3 (2,977). The tree step's
-  margin was still measured on release 1.3's layout, whose ends and tree differ from 1.5's.
-* The skew between the levels and the clock groups move by 10 to 40 ps from layout to
-  layout with the tree, so the tile pairs' delays are set for this layout only. A new
-  placement or tile needs them chosen again, with ``make clock-plan`` before routing and
-  the own checks after it.
-* The tile of a3 is the one repaired with 15 ps in hand (12.4% SLVT, 2,995.5 um2). A tile
-  repaired with 8 ps read +39.8 ps of setup in the flow's own report (@@F: sign-off's
-  func11 setup at SS of the tile repaired with 8 ps, run r38@@) with 9.9% SLVT and
-  2,987.2 um2. It was not taken, because the top had been balanced on the 15 ps tile, and
-  a new tile moves the top's tree and with it the pair delays above.
+* The tile misses its power aim by 0.11 mW at 0.908 ns (5.562 mW against 5.45, run r38)
+  and meets the limit of 5.60 mW. The clock is 10% faster than release 1.4's 1.0 GHz, and
+  the setup repair with 15 ps in hand, which the grade's FMA stages needed, raised the SLVT
+  share to 12.4% and the leakage with it.
+* The top's own setup in ``func11`` at SS misses the aim of +30 ps on the release layout
+  (+26.3 ps, run r38). The worst end is the key port's bit 42 into
+  ``u_ingress.g_entry[0].key_q[42]``: two hold buffers (HB3 and HB2, 145 ps together) lie
+  on the port path, and the copy of the key entry's gate clocks the entry 63 ps before the
+  port delay's reference register at SS (run r37).
+* Flat setup in ``func11`` at SS misses the aim of +20 ps by 2.1 ps (+17.90 ps, run r37),
+  at ``scan_en`` into the SE pin of the fabric's copy gate clone
+  ``clone_2_u_regs_u_copy_gate_u_icg``, which the ``scan_en`` crossing bounds to one core
+  period from the clk mean.
+* The skew between the levels misses the aim of 30 ps at SS by 1.0 ps (31.0 ps between the
+  west spine's center return register and tile w0's, run r37), and the ingress its aim of
+  5 ps at SS by 0.9 ps (+5.9 ps). The pair delays were chosen on a3, which met both, and
+  a4's placement moved the tree. The skew between the levels and the clock groups move by
+  10 to 40 ps from layout to layout with the tree, so the tile pairs' delays are set for
+  this layout only. A new placement or tile needs them chosen again, with ``make
+  clock-plan`` before routing and the own checks after it.
+* The hold buffers are 161 under the budget of 3,000 on the release layout (2,839, run
+  r37), but the count moves by up to 240 with placement alone (a4 took 3,078 with the same
+  flow). The feeder's shifts take a large share of them. Hanging every copy of a feeder
+  stage's gate from one half of the tree took 2,559 in place of 2,979 on a layout of release
+  1.4's placement (run r38), and it is the first change for the next base (section Hold
+  repair). The tree step's margin was still measured on release 1.3's layout, whose ends
+  and tree differ from 1.5's.
+* The release tile (a2) is the one repaired with 15 ps in hand (12.4% SLVT, 2,995.5 um2). A
+  tile repaired with 8 ps read +43.7 ps of setup in sign-off (+39.8 ps in the flow's own
+  report) with 9.9% SLVT, 2,987.2 um2 and 5.494 mW (run r37). It was not taken, because the
+  top had been balanced on the 15 ps tile, and a new tile moves the top's tree and with it
+  the pair delays above.
+* ``make grade-ends`` was not run on the release layouts. The classes of release 1.5's
+  setup ends in *Wallaroo-ITU release notes* are sign-off's own ends sorted by the same
+  classes.
 * The 1.1 GHz part's power is measured at 0.908 ns, 0.1% faster than the part's 909 ps,
   so it reads a little high.
 * The hold repair's margin of 11 ps after routing carries the 5 ps by which its session's
@@ -1277,8 +1365,16 @@ Checks that did not run in full
 Verification
 ------------
 
-* In release 1.5, with the RTL changed only in IDENT, @@F: mutants caught at both levels
-  (all and control), run r38@@. Release 1.4's figures and survivors follow.
+* In release 1.5, with the RTL changed only in IDENT, the tile catches 29 of 30 mutants and
+  19 of 20 of the control mutants, and the top 29 of 30 and 18 of 20 (run r38), the same
+  counts as release 1.4, with lines and branches covered 99.87% and 99.30% in the tile and
+  99.93% and 98.67% at the top. The tile's survivors are 28 (bit 1 of the sequencer's slot stuck
+  at 0 in the schedule ROM's decode of step 33) and 98 (the operand gate's enable stuck at
+  1), the top's 9 (in the reset branch of the west spine's ``center_ret_valid``), 96
+  (``!count_enable`` inverted in the counters' gate enable) and 98 (the reset input of tile
+  e2's capture gate stuck at 0). Mutant numbers are those of each run's own draw, and the
+  survivors were not compared with release 1.4's one by one. Release 1.4's figures and
+  survivors follow.
 * In release 1.4, mutants survive at both levels: the tile catches 29 of 30 and 19 of 20,
   the top 29 of 30 and 18 of 20 (run r35; release 1.3's runs r31 gave 28 of 30 and 17 of
   20, and 30 of 30 and 19 of 20). Of the new survivors, the top's 96 (``!count_enable``
@@ -1320,8 +1416,9 @@ Verification
   design and the mutant side by side across that path, which no harness here has, and no
   test can show a mutant that changes no port.
 * The context turnaround is measured from the ports, through the gap that the wait for a
-  credit leaves between input handshakes. The far tiles take 75 cycles, two more than the
-  specification's derivation, so they have 5 cycles to spare against 80, not 7.
+  credit leaves between input handshakes. The far tiles take 75 cycles and the near ones
+  73 (run r38), two more at the far tiles than the specification's count of 12L + 13, so
+  they have 5 cycles to spare against 80, not 7.
 * The COUNT_CLEAR runs check that an event in the ``clk`` cycle of the clear is counted
   after it. The simulator has no metastability, so the runs see the synchronizer take the
   toggle at a fixed edge. In silicon it may take it one ``clk`` cycle later, which moves

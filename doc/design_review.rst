@@ -429,7 +429,7 @@ covering runs and does not report their results.
        the fabric's flops, take ``scan_en`` from buffers of their own on the port's net. Each
        tile pair gets a leaf of its own, and the delay buffer moves from the east far pair
        to the west far pair.
-     - run r37 (the tile's three repairs, the top's layouts a1 to a3), run r38
+     - run r37 (the tile's three repairs, the top's layouts a1 to a11), run r38
    * - R47
      - The grade is sold only if both levels sign off in all three modes on the release
        layouts, with every own check.
@@ -464,12 +464,14 @@ covering runs and does not report their results.
      - run r38 (the power check at 0.908 ns), ``make power-10``, run r39
    * - R51
      - Finding G2: closing 909 ps with a fifth ``fma32`` stage or an operand stage makes
-       L = 6, and a far tile's context would then turn over in 12 x 6 + 13 = 85 cycles,
-       more than the 80 that two contexts allow.
+       L = 6, and a context would then turn over in 12 x 6 + 13 = 85 cycles by the
+       specification's count, more than the 80 that two contexts allow. The far tiles
+       measure two cycles more than the count.
      - high
      - No stage is added. The FMA stages close by sizing, L stays 5, and the turnaround is
        12L + 13 = 73 cycles by the count (*Wallaroo-ITU specification*, section
-       Throughput and latency).
+       Throughput and latency). The tiles run measures 73 cycles at the near tiles and 75
+       at the far ones (run r38).
      - the held bench's tiles run (each position's turnaround against 80 cycles) and
        workload run (interval 5.0, latency 95), run r38
    * - R52
@@ -490,10 +492,11 @@ covering runs and does not report their results.
      - The constraints write 27.3 ps, rounded up. Only the workload run moves to 0.908 ns,
        since sign-off wants a run at the design file's period and at 0.908 ns some seeds
        put ``clk`` and ``hclk`` edges on the same picosecond. The hold aims stay, and the
-       count is held to 3,000 (2,977 on a3). The placed tile is at 57.0%, within 2 points
-       of the specification's 58%. The release run's time is measured.
-     - run r37, ``make cts-hold-census`` (run r38), the placed tile's check, run r39
-       (@@F: time of the whole release run, run r39@@)
+       count is held to 3,000 (2,839 on the release layout a11, run r37). The placed tile
+       is at 57.0%, within 2 points of the specification's 58%. The release run's time is
+       measured.
+     - run r37, ``make cts-hold-census`` (run r39), the placed tile's check, run r39
+       (@@R39: time of the whole release run@@)
    * - R54
      - ``make clock-plan`` estimated the wires from the placement, with the clock wires on
        M5, and missed the router's detour of the east trunk. On release 1.4 it read 15.7 ps
@@ -501,7 +504,25 @@ covering runs and does not report their results.
      - medium
      - The plan routes its database globally, as the flow does, and estimates the wires
        from those routes with the extraction rules.
-     - ``make clock-plan`` on release 1.4's database against run r35 (@@F: skew at SS by
-       the corrected make clock-plan on release 1.4's database, run r38@@) and on 1.5's
-       against run r38 (@@F: skew at SS by make clock-plan on release 1.5's clock tree
-       database, run r38@@)
+     - ``make clock-plan`` on release 1.4's database against run r35 (33.7 ps at SS
+       against sign-off's 32.1 ps, run r38). It was not run on 1.5's clock tree database,
+       since the 1.5 layouts were judged routed (run r37).
+   * - R55
+     - The top's scan stitch sorted each group's flops into strips whose bounds it
+       computed apart. In layout a4 a flop on a bound
+       (``u_feeder.u_time_fma.s2_magnitude[4]``) fell between two strips by rounding and
+       was left on no chain, and the layout went on to routing.
+     - high
+     - Each flop falls in exactly one strip, by its index, and the step stops unless every
+       scan flop is on a chain, the synchronizer first stages excluded.
+     - the top's scan shift check (run r37 on a4 and a11, runs r38 and r39)
+   * - R56
+     - The top's repairs after routing reroute the nets of the cells that they add or
+       resize, after the slew repair has looked at them. In layout a7 one net ended over
+       the 320 ps slew limit at SS (four pins, up to 327 ps), and a slew repair before the
+       other repairs, with up to 35% in hand, still left six pins over (336 ps).
+     - medium
+     - Slew is repaired once more on the final routes, and what that changes is routed
+       again (one buffer on that net in a11).
+     - sign-off's electrical check at SS, TT and FF (run r37 on a7 to a11, runs r38 and
+       r39)

@@ -403,9 +403,10 @@ next beat 0 has come down (3). So the budget is 12L + 13 <= 80, which L = 5 meet
 returned early from a fixed schedule step, and that change needs its own design review.
 
 The 1.1 GHz grade keeps L = 5. Its FMA stages were closed at 909 ps by sizing, with no
-stage added to ``fma32`` and no operand stage in front of it, so a far tile's context
-still turns over in 12L + 13 = 73 cycles by this count. The throughput, the latency and
-every cycle count in this document hold for both parts.
+stage added to ``fma32`` and no operand stage in front of it, so the count of 12L + 13
+stays at 73 cycles, and a far tile's context still turns over in the 75 cycles measured
+below. The throughput, the latency and every cycle count in this document hold for both
+parts.
 
 Latency without contention, from the input handshake to the result handshake:
 

@@ -50,7 +50,7 @@ if {[catch {
   set_operating_conditions -analysis_type on_chip_variation
 
   # one path to each end below the bound
-  set bound [expr {$::env(ENDS_BELOW_PS) * 1e-12}]
+  set bound $::env(ENDS_BELOW_PS)
   set paths [sta::find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max $bound -sort_by_slack]
   set out [open $::env(ENDS_OUT) w]

@@ -31,3 +31,14 @@ grade-ends:
 	done
 	python3 flow/grade/classes.py --level $(GRADE_LEVEL) $(foreach mode,$(GRADE_MODES),--session $(mode)=$(GRADE_OUT)/$(mode).tsv) \
 	  --report $(GRADE_OUT)/classes.txt
+
+# Planted fault, after grade-ends: a session's table cut off in the middle of a line must
+# stop the sorting, not count the ends before it.
+.PHONY: grade-ends-fault
+
+grade-ends-fault:
+	head -c 300 $(GRADE_OUT)/func11.tsv > $(GRADE_OUT)/fault_cut.tsv
+	@if python3 flow/grade/classes.py --level $(GRADE_LEVEL) --session cut=$(GRADE_OUT)/fault_cut.tsv \
+	  --report $(GRADE_OUT)/fault_cut.txt > $(GRADE_OUT)/fault_cut.log 2>&1; then \
+	  echo "grade ends fault: NOT found"; exit 1; \
+	else grep -h 'classes: FAIL' $(GRADE_OUT)/fault_cut.log; echo "grade ends fault: found"; fi

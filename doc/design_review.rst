@@ -505,7 +505,7 @@ covering runs and does not report their results.
      - The plan routes its database globally, as the flow does, and estimates the wires
        from those routes with the extraction rules.
      - ``make clock-plan`` on release 1.4's database against run r35 (33.7 ps at SS
-       against sign-off's 32.1 ps, run r38). It was not run on 1.5's clock tree database,
+       against sign-off's 32.1 ps, run r37). It was not run on 1.5's clock tree database,
        since the 1.5 layouts were judged routed (run r37).
    * - R55
      - The top's scan stitch sorted each group's flops into strips whose bounds it

@@ -679,7 +679,7 @@ gave the spine's long inverter chains 25 to 35% more capacitance than extraction
 
 On release 1.4's clock tree database the corrected plan reads the skew between the levels as
 33.7 / 27.7 / 26.6 ps at SS / TT / FF, against sign-off's 32.1 / 27.9 / 28.4 ps after
-routing, and flat ``func`` setup at SS as +37.3 ps against +33.5 ps (run r38). It was not
+routing, and flat ``func`` setup at SS as +37.3 ps against +33.5 ps (run r37). It was not
 run on release 1.5's clock tree database, since the 1.5 layouts were judged routed, on
 sign-off's parasitics (run r37).
 
@@ -797,7 +797,7 @@ tree, whose trunk into the center the router lengthened. So the stage 2 to 3 shi
 only +4.9 ps of hold at FF.
 
 A flow change hangs every copy of a stage's gate from one half of the tree. Tried on a
-layout of release 1.4's placement (run r38), it gave:
+layout of release 1.4's placement (run r37), it gave:
 
 ====================================  ==========  ===========  ============
 Layout of 1.4's placement             Own hold    Own setup,   Hold buffers
@@ -1291,7 +1291,7 @@ Sign-off state
   r37), but the count moves by up to 240 with placement alone (a4 took 3,078 with the same
   flow). The feeder's shifts take a large share of them. Hanging every copy of a feeder
   stage's gate from one half of the tree took 2,559 in place of 2,979 on a layout of release
-  1.4's placement (run r38), and it is the first change for the next base (section Hold
+  1.4's placement (run r37), and it is the first change for the next base (section Hold
   repair). The tree step's margin was still measured on release 1.3's layout, whose ends
   and tree differ from 1.5's.
 * The release tile (a2) is the one repaired with 15 ps in hand (12.4% SLVT, 2,995.5 um2). A
@@ -1299,9 +1299,10 @@ Sign-off state
   report) with 9.9% SLVT, 2,987.2 um2 and 5.494 mW (run r37). It was not taken, because the
   top had been balanced on the 15 ps tile, and a new tile moves the top's tree and with it
   the pair delays above.
-* ``make grade-ends`` was not run on the release layouts. The classes of release 1.5's
-  setup ends in *Wallaroo-ITU release notes* are sign-off's own ends sorted by the same
-  classes.
+* ``make grade-ends`` reads the top's setup 2 to 3 ps below sign-off on the same
+  parasitics (its session takes the kit's Liberty where sign-off has no edited copy, and
+  its port delays may take other reference pins), so its counts of ends near a bound
+  differ from sign-off's.
 * The 1.1 GHz part's power is measured at 0.908 ns, 0.1% faster than the part's 909 ps,
   so it reads a little high.
 * The hold repair's margin of 11 ps after routing carries the 5 ps by which its session's

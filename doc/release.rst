@@ -2,7 +2,7 @@
 Wallaroo-ITU release notes
 ==============================
 
-Release 1.5 of Wallaroo-ITU is commit @@R39: commit of release 1.5@@. It is the
+Release 1.5 of Wallaroo-ITU is commit 151fe14. It is the
 matrix-motion instance transform unit in ASAP7, a 684 x 114 um block of eight hardened
 tiles, the top logic and seven 256 x 128 SRAMs, and one layout of it is sold as two parts,
 for 1.0 GHz and for 1.1 GHz. Release 1.5 is a new base of both levels, laid out again from
@@ -326,7 +326,7 @@ the tile's own setup and the level clocks' bound of 40 ps at every corner.
 The first change for the next base is to hang every copy of a feeder stage's clock gate
 from one half of the tree (*Wallaroo-ITU integration notes*, section Hold repair). Tried on
 a layout of release 1.4's placement, it took 2,559 hold buffers in place of 2,979 and gave
-+6.8 ps of own hold at FF and +32.7 ps of setup in ``func`` at SS (run r38). It came after the 1.5
++6.8 ps of own hold at FF and +32.7 ps of setup in ``func`` at SS (run r37). It came after the 1.5
 layouts had been chosen, and every change of the tree moves the skew between the levels
 and the ingress by 10 to 40 ps, so it is not in 1.5.
 
@@ -342,9 +342,10 @@ Power is sign-off's at TT on the held workload, at 1.1 GHz in ``func11`` (worklo
 0.908 ns) and at 1.0 GHz by ``make power-10``.
 
 Worst setup paths at SS in ``func11``, by class. Release 1.4's come from ``make
-grade-ends``, which was not run on the release layouts. Release 1.5's are sign-off's own
-setup ends of run r38 sorted by the same classes, with the count of ends below the aim of
-+30 ps. In ``func`` neither level of release 1.4 had an end below zero:
+grade-ends``. Release 1.5's are sign-off's own setup ends of run r38 sorted by the same
+classes, with the count of ends below the aim of +30 ps. ``make grade-ends`` on the same
+runs reads no tile end below +30 ps and 9 at the top, all in the ports class, the worst
+at +23.4 ps; its own session reads the top 2 to 3 ps below sign-off. In ``func`` neither level of release 1.4 had an end below zero:
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +460,7 @@ parasitics, whose worst end and count differ from sign-off's.
      - 480.3 ps (run r38)
    * - SLVT share
      - 1.9%
-     - @@R39: top SLVT share by make slvt-share@@
+     - 3.8% (1,600 of 41,777 cells)
    * - IR drop VDD / VSS
      - 0.67 / 0.93%
      - 0.76 / 1.06% (run r38) (7)

@@ -418,3 +418,14 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 2996 (tile)
      - :doc:`r37_grade`, :doc:`r37_clock_plan`
+   * - r38
+     - tile, top
+     - 09bf53b (layouts), 151fe14 (record)
+     - whole sign-off runs of the 1.5 bases with ``--record`` (both SIGNOFF PASS) and the own checks on them
+     - +55.8 (tile), +26.3 (top), ``func11``
+     - 0
+     - +11.9 (tile), +5.4 (top)
+     - 0
+     - 0
+     - 2996 (tile), 7032 (top)
+     - :doc:`r38_record`

@@ -166,8 +166,9 @@ repair there, which pads ends below 12 ps, left it alone. The plan's model of th
 the east half came 21 to 22 ps later at SS at sign-off than in the plan of release 1.4, and
 those on the west half 1 to 10 ps earlier.
 
-Tries, each built from release 1.4's placement with the flow of this branch and the one
-change, and signed off with ``--only slack``. Hold buffers count the clock tree step and the
+Tries, each built from release 1.4's placement with release 1.4's flow and the one
+change (the last two kept on the branch ``feeder-gate-trial``, commits ae30fa4 and
+ee3d76a), and signed off with ``--only slack``. Hold buffers count the clock tree step and the
 repair after routing:
 
 ===  ======================================  ========  =========  =======  =======  ============

@@ -1374,8 +1374,13 @@ Verification
   1), the top's 9 (in the reset branch of the west spine's ``center_ret_valid``), 96
   (``!count_enable`` inverted in the counters' gate enable) and 98 (the reset input of tile
   e2's capture gate stuck at 0). Mutant numbers are those of each run's own draw, and the
-  survivors were not compared with release 1.4's one by one. Release 1.4's figures and
-  survivors follow.
+  survivors were not compared with release 1.4's one by one. The top's 9 is the same
+  mutation as survivor 8 below (the west spine's ``center_ret_valid`` held low in reset).
+  The top's 98 keeps tile e2's capture gate shut during reset unless ``feed_valid`` is
+  high, so ``beat_lane``, which has no reset, does not load the feed bus in reset; by
+  reading, ``beat_lane`` is read only under ``beat_write``, which reset clears and only a
+  beat that loads ``beat_lane`` sets, so no output changes. That is argued by reading only,
+  and the held testbench cannot show it. Release 1.4's figures and survivors follow.
 * In release 1.4, mutants survive at both levels: the tile catches 29 of 30 and 19 of 20,
   the top 29 of 30 and 18 of 20 (run r35; release 1.3's runs r31 gave 28 of 30 and 17 of
   20, and 30 of 30 and 19 of 20). Of the new survivors, the top's 96 (``!count_enable``

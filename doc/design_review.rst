@@ -496,7 +496,7 @@ covering runs and does not report their results.
        is at 57.0%, within 2 points of the specification's 58%. The release run's time is
        measured.
      - run r37, ``make cts-hold-census`` (run r39), the placed tile's check, run r39
-       (@@R39: time of the whole release run@@)
+       (118 minutes)
    * - R54
      - ``make clock-plan`` estimated the wires from the placement, with the clock wires on
        M5, and missed the router's detour of the east trunk. On release 1.4 it read 15.7 ps

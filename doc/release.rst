@@ -245,9 +245,8 @@ Both levels' Liberty views, packaged SDCs, scan chain files, netlists, parasitic
 follow the new layouts, and the package adds the ``func11`` SDCs. The frozen abstracts
 keep the LEFs and the shift settings: the committed ``tile.lef``, ``wallaroo.lef``,
 ``tile_shift.txt`` and ``wallaroo_shift.txt`` are byte-equal to release 1.4's, and every
-other committed view is new. The checksums of the release run's manifest are @@R39:
-SHA-256 of the 1.5 package files from the release run's manifest, each against release
-1.4@@. Test patterns need 1.5's scan chain files, since the chains were stitched again on
+other committed view is new. ``release/MANIFEST.rst`` gives each file's checksum, and the release run built the
+package again and held the committed views to it (sign-off's rebuilt check, run r39). Test patterns need 1.5's scan chain files, since the chains were stitched again on
 the new placement.
 
 Verdicts
@@ -272,8 +271,10 @@ The whole sign-off runs of both levels with ``--record`` on the release layouts 
        them; antenna and faults had nothing to judge, and the record was written, not
        compared
 
-The release run gives @@R39: verdict and check counts of both levels in the release run
-(--release), the state of signoff/pending and of every step of make signoff@@.
+The release run gives SIGNOFF PASS at both levels with the release bars, 30 checks in the
+tile and 32 at the top with the record (33 of 33 and 35 of 35 figures within 2% of run
+r38's), nothing in ``signoff/pending``, and all 29 steps of ``make signoff`` passing, in
+118 minutes (run r39).
 
 Aims missed
 -----------
@@ -399,7 +400,7 @@ parasitics, whose worst end and count differ from sign-off's.
      - 74.98 mW (run r38) (1)
    * - Power at 1.0 GHz
      - 68.56 mW
-     - @@R39: top power at 1.0 ns by make power-10@@ (1)
+     - 69.86 mW (run r39) (1)
    * - Internal, switching, leakage, 1.1 GHz
      - 6.45, 4.53, 0.92 mW (1.0 GHz)
      - 7.14, 4.92, 0.92 mW (run r38) (1)
@@ -414,8 +415,7 @@ parasitics, whose worst end and count differ from sign-off's.
      - 41,777, 32,577 (run r38)
    * - Placement's repair buffers, setup repair at the tree step
      - 3,200 (238.4 um2), 738 cells
-     - @@R39: placement's repair buffers and their area, and the cells of the tree step's
-       setup repair, by make power-census@@
+     - 3,109 (219.5 um2), 504 cells (run r39)
    * - Hold buffers, tree step and after routing
      - 2,586 and 393 (2,979)
      - 2,630 and 209 (2,839) (run r37) (2)
@@ -477,7 +477,7 @@ parasitics, whose worst end and count differ from sign-off's.
      - 5.562 mW (run r38) (1)
    * - Power at 1.0 GHz
      - 4.895 mW
-     - @@R39: tile power at 1.0 ns by make power-10@@ (1)
+     - 5.058 mW (run r39) (1)
    * - Leakage
      - 8 uW
      - 23.0 uW (run r38), of it SLVT 18.5, LVT 2.4 and RVT 2.1 uW (run r37) (6)

@@ -165,9 +165,10 @@ are the own checks on the sign-off runs.
      - +5.9 / +3.8, 9.5
      - yes
 
-a1 left only four ends below zero, all ``scan_en`` to the fabric's clock gates (-15.1 ps).
-Every other end of ``func11`` at SS had +30 ps or more: the flow at 909 ps sized the
-feeder's FMA, the spine's wires and the gate enables. a2 gave the fabric flops and every
+a1 left only four ends below zero, all ``scan_en`` to the fabric's clock gates (-15.1 ps),
+and ``make grade-ends`` found its 189 ends below +30 ps all in the class of the ports,
+``scan_en`` and gate enables: the flow at 909 ps sized the feeder's FMA, the spine's wires
+and the gate enables. a2 gave the fabric flops and every
 clock gate 18 buffers of their own on the ``scan_en`` port's net, which closed those ends,
 and its tile pair clock step, which had stopped on a pair whose pins the tree builder had
 put on two leaves, now gives such a pair a leaf of its own.
@@ -253,4 +254,7 @@ What was not checked
 * Top power was measured on a3 only (30.555 mW without the tiles); a4's is in run r38.
 * a1's repair logs were overwritten by a2's, so its split of the hold buffers is not known.
 * a5 and a6 were not timed flat, and a6 not at TT; a5's level clocks were not run.
-* The classes of ``make grade-ends`` were read on release 1.4 and on a1 to a3, not on a4.
+* The classes of ``make grade-ends`` were read on release 1.4, on a1 and on the release
+  layout (run r38), not on the other layouts. A first version of its session took the
+  bound in the wrong unit and read every bound as 0 ps; the figures here come from the
+  corrected session.

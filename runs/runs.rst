@@ -429,3 +429,14 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 2996 (tile), 7032 (top)
      - :doc:`r38_record`
+   * - r39
+     - tile, top
+     - 151fe14, clean checkout
+     - release run of ``make signoff`` for release 1.5 (both levels SIGNOFF PASS, every step passes)
+     - +55.8 (tile), +26.3 (top), ``func11``
+     - 0
+     - +11.9 (tile), +5.4 (top)
+     - 0
+     - 0
+     - 2996 (tile), 7032 (top)
+     - :doc:`r39_release`

@@ -251,7 +251,8 @@ What was not checked
 --------------------
 
 * The ideas were judged on routed layouts, not on the clock tree database.
-* Top power was measured on a3 only (30.555 mW without the tiles); a4's is in run r38.
+* Top power was measured on a3 only (30.555 mW without the tiles); the release layout's is in
+  run r38.
 * a1's repair logs were overwritten by a2's, so its split of the hold buffers is not known.
 * a5 and a6 were not timed flat, and a6 not at TT; a5's level clocks were not run.
 * The classes of ``make grade-ends`` were read on release 1.4, on a1 and on the release

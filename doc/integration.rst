@@ -839,7 +839,15 @@ Exception                                      Mode    Covers    Reason and sche
                                                                  counter copy held still by the handshake
                                                                  (scheme qualified); and the SE pins of the
                                                                  fabric chain's registers, which ``scan_en``
-                                                                 reaches from its ``clk`` delay
+                                                                 reaches from its ``clk`` delay. The core
+                                                                 reset crosses as the AND of the
+                                                                 synchronized core reset and the two
+                                                                 spines' release flops, three ``clk``
+                                                                 cycles behind it. With ``rst_n`` held low
+                                                                 for its minimum length and then high until
+                                                                 the ports are ready, its inputs never
+                                                                 switch in opposite directions, so it
+                                                                 cannot glitch.
 ``set_max_delay 1000`` from ``clk`` to         shift   195 each  As in func, without the SE pins, which
 ``hclk``, and ``set_false_path -hold``                           case analysis holds at 1
 ``set_max_delay 1000`` from ``hclk`` to        both    5 each    Two-flop synchronizers for the request,
@@ -942,24 +950,21 @@ Registers, Counters and AHB-Lite behaviour.
        is out of reset
 
 The six counters are 32 bits wide and wrap, count only while COUNT_EN is 1, and are read
-as a copy in ``hclk`` that is at most about 11 ``hclk`` cycles old (about 23 just after
-a fabric reset). Writing 1 to CONTROL.COUNT_CLEAR clears all six counters (release 1.1):
-with no events after the write every counter reads 0 from 18 ``hclk`` cycles after the
-write's data phase, an event in the ``clk`` cycle of the clear is counted after it, a
-clear while COUNT_EN is 0 still clears, and a write while STATUS.CORE_RESET is 1 does not
-clear (*Wallaroo-ITU interface*, section Counters). The clear crosses into ``clk`` as a
-toggle through a two-flop synchronizer (section Timing exceptions). Writes to RO registers are ignored with OKAY. An unmapped address, a
-size other than 32 bits, or any access to a counter while STATUS.CORE_RESET is 1 gets the
-two-cycle ERROR response and has no effect. Every other transfer completes with OKAY and
-no wait state, except one whose address phase is in the first cycle after ``hresetn``
-rises.
+as a copy in ``hclk``. *Wallaroo-ITU interface*, section Counters, gives the copies' age
+and what a write of 1 to CONTROL.COUNT_CLEAR does. The clear crosses into ``clk`` as a
+toggle through a two-flop synchronizer (section Timing exceptions). Writes to RO registers
+are ignored with OKAY. An unmapped address, a size other than 32 bits, or any access to a
+counter while STATUS.CORE_RESET is 1 gets the two-cycle ERROR response and has no effect.
+Every other transfer completes with OKAY and no wait state, except just after ``hresetn``
+rises (*Wallaroo-ITU interface*, section AHB-Lite behaviour).
 
 Reset sequencing
 ================
 
 At power-up both resets must be held low with both clocks running, ``rst_n`` for at
-least 32 ``clk`` cycles and ``hresetn`` for at least 8 ``hclk`` cycles. They may be
-released in either order, and later each may be applied alone.
+least 32 ``clk`` cycles and ``hresetn`` for at least 8 ``hclk`` cycles. Once released,
+``rst_n`` must stay high until ``ray_in_ready`` and ``key_ready`` have risen. The resets may
+be released in either order, and later each may be applied alone.
 
 After ``rst_n`` rises, ``ray_in_ready`` and ``key_ready`` rise six or seven ``clk``
 cycles later. The SRAMs are not cleared by reset, so a descriptor or keyframe must be
@@ -986,8 +991,8 @@ Traversal must therefore not send a ray that needs a key until instance fetch's 
 that key has been accepted.
 
 The fabric reaches the registers over AHB-Lite with no wait states, except the two-cycle
-ERROR response and the wait of a transfer that starts in the first cycle after
-``hresetn`` rises.
+ERROR response and the wait of a transfer that starts just after ``hresetn`` rises
+(*Wallaroo-ITU interface*, section AHB-Lite behaviour).
 
 SRAM views
 ==========
@@ -1461,5 +1466,5 @@ Verification
   than one cycle is outside it. A clear written with COUNT_EN set whose COUNT_EN arrives
   after the clear, which may miss the event of the clear's cycle, is not checked, and
   neither is counting while COUNT_EN changes.
-* The interface gives the counter copies' age as about 11 ``hclk`` cycles. The testbench
-  allows 16 when it compares a read with its own count, and does not measure the age.
+* The testbench allows the counter copies' age that the interface gives (section
+  Counters) when it compares a read with its own count, and does not measure the age.

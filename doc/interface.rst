@@ -72,7 +72,9 @@ Port timing
 One layout is sold as two parts. The 1.0 GHz part is timed with ``clk`` at 1000 ps (mode
 ``func``) and the 1.1 GHz part at 909 ps (mode ``func11``). ``hclk`` runs at 2000 ps in
 both. Each group of ports leaves a share of the period to the logic outside the block,
-counted from the mean clock arrival at the block's port registers:
+counted from the mean clock arrival at the block's registers, which *Wallaroo-ITU
+integration notes*, section Clock arrival at the port registers, gives per corner with the
+port registers' spread around it:
 
 ======================================  =====  ===============  ===============
 Ports                                   Share  1.0 GHz part     1.1 GHz part
@@ -88,8 +90,7 @@ AHB-Lite (``hclk``)                     50%    1000 ps          1000 ps
 Each part is timed with its own packaged SDCs, ``LEVEL_func_CORNER.sdc`` for the 1.0 GHz
 part and ``LEVEL_func11_CORNER.sdc`` for the 1.1 GHz part, at the corners ``slow``,
 ``typical`` and ``fast``. ``LEVEL_shift_CORNER.sdc`` serves scan shift in both.
-*Wallaroo-ITU integration notes*, sections Packaged constraints and Clock arrival at the
-port registers, tell how to read them and give the arrival windows.
+*Wallaroo-ITU integration notes*, section Packaged constraints, tells how to read them.
 
 Valid/ready handshakes
 ======================
@@ -229,13 +230,16 @@ When requests meet
    * - A COUNT_CLEAR write and the events being counted
      - Each event is counted exactly once, before the clear or after it. Which side of the
        clear an event close to the write falls on is free.
-   * - A COUNT_CLEAR write and an event in the ``clk`` cycle in which the clear reaches
-       the counters
-     - The event is counted after the clear, so its counter reads 1.
+   * - A COUNT_CLEAR write and the handshake that falls in the ``clk`` cycle in which the
+       clear reaches the counters
+     - The handshake is counted after the clear, so its counter reads 1. Section Counters
+       says which handshake that is.
    * - A COUNT_CLEAR write that also changes COUNT_EN
      - The counters are cleared, and from the clear's own ``clk`` cycle on they count as
        the new COUNT_EN says. With COUNT_EN = 0 in the write every counter reads 0 and
-       stays at 0. With COUNT_EN = 1 the counters count from the clear.
+       stays at 0. With COUNT_EN = 1 the counters count from the clear, except that a
+       counter started by the write may miss the event of the clear's own cycle (section
+       Counters).
    * - A CONTROL write while an earlier COUNT_CLEAR is on its way to the core
      - The clear takes place. The later write's BYPASS_EN and COUNT_EN reach the core
        after the clear, in the order of the writes.
@@ -248,9 +252,11 @@ When requests meet
    * - An AHB access to a counter (0x010 to 0x024) and a core reset
      - ERROR while STATUS.CORE_RESET is 1, with no effect. IDENT, CONTROL and STATUS are
        accessed normally.
-   * - An AHB transfer whose address phase is in the first cycle after ``hresetn`` rises
-     - Kept. Its data phase waits with ``ahb_hreadyout`` low until the fabric logic has
-       left reset (one or two ``hclk`` cycles) and then completes normally.
+   * - An AHB transfer whose address phase ends just after ``hresetn`` rises
+     - Kept. A transfer whose address phase ends at the first rising edge of ``hclk``
+       after ``hresetn`` rises waits one cycle, or two when the reset synchronizer
+       resolves late, in which case a transfer whose address phase ends at the second
+       edge waits one cycle. It then completes normally.
    * - An AHB transfer in its data phase when the fabric reset reaches the fabric
        logic
      - Completes at once with OKAY and no effect. A write is not done and a read returns
@@ -320,7 +326,8 @@ The registers are 32 bits wide at byte addresses ``ahb_haddr[11:0]``.
      - RO, core
      - 0
      - ``clk`` cycles with ``ray_in_valid`` high and ``ray_in_ready`` low while the core
-       is out of reset
+       is out of reset. After a core reset, the last cycle before ``ray_in_ready`` rises
+       is the first that can count.
 
 IDENT[7:0] tells software which revision of the layout it runs on:
 
@@ -360,27 +367,33 @@ write of 0x5 clears the counters and stops them at 0, and a write of 0x7 clears 
 lets them count from the clear. The fabric reset returns CONTROL to 0x3, and the core reset leaves it alone.
 
 STATUS.CORE_RESET is 1 while the core, synchronized into ``hclk``, is in reset. It rises
-within about three ``hclk`` cycles of the core reset and falls within about three
-``hclk`` cycles of the ray and key ports leaving reset. STATUS.BUSY is 1 while a ray has been
-accepted and its result not yet delivered, seen through a synchronizer a few cycles
-late.
+at most 5 ``hclk`` cycles after ``rst_n`` falls and falls at most 3 ``hclk`` cycles after
+``ray_in_ready`` rises. STATUS.BUSY is 1 while a ray has been accepted and its result not
+yet delivered. A read whose data phase starts 4 ``hclk`` cycles or more after the
+handshake that changes STATUS.BUSY sees the change.
 
 Counters
 --------
 
 The six counters are 32 bits wide and wrap. They count only while COUNT_EN is 1 and are
 cleared by the core reset and by COUNT_CLEAR. They run on ``clk`` and are copied to
-``hclk`` continuously by a four-phase handshake, so a read returns the copy, which is at
-most about 11 ``hclk`` cycles old (up to about 23 just after a fabric reset). The copies
-are cleared by the core reset too, and a fabric reset alone keeps them.
+``hclk`` continuously by a four-phase handshake, and a read returns the copy. A read
+includes every event whose handshake came 16 ``hclk`` cycles or more before its data phase
+starts, also after a core reset. A ray's bypass hit comes with its keyframe lookup in the
+unit, some cycles after its handshake. After a fabric reset, reads return the last copy
+taken before it until a new copy lands, at most 10 ``hclk`` cycles after ``hresetn``
+rises. The copies are cleared by the core reset too, and a fabric reset alone keeps
+them.
 
 A clear reaches the counters a few ``clk`` cycles after the write, and the copies follow
 through the running handshake. With no events after it, every counter register reads 0
 from 18 ``hclk`` cycles after the end of the write's data phase. With events, a counter
 then reads the events counted since the clear reached it, and earlier reads may still
-return the old value. A counter whose event comes in the ``clk`` cycle of the clear
-counts it after the clear, so it starts from 1. No event is lost, and the counts between
-clears add up to the total.
+return the old value. Events reach the counters one ``clk`` cycle after their handshake,
+so the handshake at the second rising edge of ``clk`` after the end of the write's data
+phase (the third when the synchronizer resolves late) is the first counted after the
+clear, and its counter starts from 1. No event is lost, and the counts between clears add
+up to the total.
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +406,8 @@ clears add up to the total.
    * - While STATUS.CORE_RESET is 1
      - No clear. The core reset holds the counters and their copies at 0 anyway, and
        BYPASS_EN and COUNT_EN are written as usual.
-   * - In the first cycle after ``hresetn`` rises
-     - The write waits as in AHB-Lite behaviour and then clears as usual.
+   * - Just after ``hresetn`` rises
+     - The write may wait as in AHB-Lite behaviour and then clears as usual.
    * - Shortly before a fabric reset
      - The clear still takes place. A fabric reset never clears the counters.
    * - In two consecutive transfers
@@ -435,12 +448,14 @@ The ERROR response takes two cycles: ``ahb_hreadyout`` low and ``ahb_hresp`` hig
 first, both high in the second. ``ahb_hrdata`` is zero except in the data phase of a read
 that completes with OKAY.
 
-After ``hresetn`` rises, the address-phase registers have no reset and capture in every
-cycle with ``ahb_hready`` high, so a transfer started in the first cycle after the reset
-is not lost. Its data phase waits with ``ahb_hreadyout`` low until the fabric logic has
-left reset, one or two ``hclk`` cycles, and then completes as above. A transfer in its
-data phase when the fabric reset reaches the fabric logic ends at once with OKAY and no
-effect.
+The address-phase registers have no reset and capture in every cycle with
+``ahb_hready`` high, so a transfer started just after ``hresetn`` rises is not lost. A
+transfer whose address phase ends at the first rising edge of ``hclk`` after ``hresetn``
+rises waits one cycle, or two when the reset synchronizer resolves late, in which case a
+transfer whose address phase ends at the second edge waits one cycle. The wait holds
+``ahb_hreadyout`` low until the fabric logic has left reset, and the transfer then
+completes as above. A transfer in its data phase when the fabric reset reaches the fabric
+logic ends at once with OKAY and no effect.
 
 Resets seen at the ports
 ========================
@@ -455,7 +470,7 @@ Resets seen at the ports
    * - Ray and key ports
      - ``ray_in_ready`` and ``key_ready`` fall within three ``clk`` cycles of ``rst_n``
        falling and rise six or seven ``clk`` cycles after ``rst_n`` rises, when all
-       stages behind them has left reset.
+       stages behind them have left reset.
      - Not affected
    * - Result port
      - ``result_valid`` falls within four ``clk`` cycles. Results in flight are lost.
@@ -474,14 +489,17 @@ Resets seen at the ports
      - Not affected
 
 The minimum lengths are 32 ``clk`` cycles for ``rst_n`` and 8 ``hclk`` cycles for
-``hresetn``, with both clocks running. Either reset may be applied alone, and in either
-order with the other.
+``hresetn``, with both clocks running. Once released, ``rst_n`` must stay high until
+``ray_in_ready`` and ``key_ready`` have risen. Either reset may be applied alone, and in
+either order with the other.
 
 Scan
 ====
 
 ``scan_in[k]`` and ``scan_out[k]`` are the two ends of chain k. In the shift mode both
 clocks run at 100 MHz with ``scan_en`` high. ``scan_en`` must be 0 in functional mode.
+A shift leaves every register and the SRAM contents undefined, so both resets must follow
+it, and descriptors and keyframes must then be written again.
 
 ==========  ===============================================================
 Chains      Contents
@@ -495,3 +513,57 @@ Chains      Contents
 The chains are made of SDFH flip-flops, whose output is inverted, so a chain inverts its
 data once per flip-flop. In the RTL all ``scan_out`` bits are tied to 0, because the chains
 are stitched in the layout.
+
+The tile's ports
+================
+
+The tile (``tile``) is delivered as a partition of its own, with its own views and
+sign-off. Inside the block, dispatch, the spine and collect drive its ports, and the tile
+relies on the rules below, which they keep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``
+     - in
+     - Core clock
+   * - ``rst_n``
+     - in
+     - Reset, synchronous and active low
+   * - ``feed_valid``, ``feed_data[255:0]``
+     - in
+     - Feed beat
+   * - ``done``
+     - out
+     - Pulse for a result that has entered the output register
+   * - ``pull``
+     - in
+     - Request for the two return beats of the output register
+   * - ``ret_valid``, ``ret_data[127:0]``
+     - out
+     - Return beat
+   * - ``scan_en``
+     - in
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - The tile's two scan chains (chains 2t and 2t + 1 of the block, section Scan)
+
+* ``done`` and ``ret_valid`` are low from the second ``clk`` edge of reset.
+* A ray is four beats with ``feed_valid`` high on consecutive cycles, beat b carrying
+  record words 8b to 8b + 7 (*Wallaroo-ITU specification*, section Dispatch and spine).
+  Beat 0 of a ray comes only while the tile holds fewer than two rays whose done pulse
+  has not come, at the earliest in the cycle after that pulse, and dispatch sends each
+  tile at most one ray every 32 cycles.
+* ``done`` is a one-cycle pulse as a result enters the output register.
+* ``pull`` is a one-cycle request, only for a result whose done pulse has come (from the
+  pulse's own cycle on) and that has not been pulled, and never in the cycle after
+  another pull.
+* The two return beats are on ``ret_data`` with ``ret_valid`` high in the first and
+  second cycle after the pull. The first carries result bits 127:0, and the second
+  result bits 223:128 in ``ret_data[95:0]`` (bits 223:217 zero) with ``ret_data[127:96]``
+  zero. ``ret_data`` is zero in every other cycle.

@@ -110,7 +110,10 @@ counters into held registers and raises its acknowledge, and once the fabric see
 acknowledge it copies the held registers and drops the request. Both then wait for the
 other side to fall. Each of the four crossings takes up to three edges of the receiving
 clock and one more for the register behind it, so one round is at most
-2 x 4 ``clk`` + 2 x 4 ``hclk`` cycles, 12 ``hclk`` cycles.
+2 x 4 ``clk`` + 2 x 4 ``hclk`` cycles, 12 ``hclk`` cycles. A read returns a copy until the
+next round's copy lands, up to 4 ``hclk`` cycles after that round's capture, and an event
+reaches the counters one ``clk`` cycle after its handshake. Together these give the age
+of the copies in *Wallaroo-ITU interface*, section Counters.
 
 A write of 1 to CONTROL.COUNT_CLEAR flips a flip-flop in the fabric,
 ``count_clear_toggle``. The toggle crosses into ``clk`` through its own ``sync_2ff``
@@ -141,10 +144,13 @@ Total                                                                           
 
 With no events after the clear, a read whose data phase starts 18 ``hclk`` cycles or more
 after the write's data phase returns 0 from every counter register. The counters
-themselves are cleared at the third or fourth rising edge of ``clk`` after the write,
-depending on whether the first stage of the synchronizer resolves at once. After a
-fabric reset the handshake starts its first round as the fabric leaves reset, before a
-write held in its data phase can complete, so the same bound holds.
+themselves are cleared at the third or fourth rising edge of ``clk`` after the end of the
+write's data phase, depending on whether the first stage of the synchronizer resolves at
+once. Events reach the counters one ``clk`` cycle after their handshake, so the handshake
+at the second rising edge of ``clk`` (the third when the synchronizer resolves late) is
+the first counted after the clear. After a fabric reset the handshake starts its first
+round as the fabric leaves reset, before a write held in its data phase can complete, so
+the same bound holds.
 
 The toggle is held at 0 by the core reset as the fabric sees it, that is while
 STATUS.CORE_RESET is 1, and not by the fabric reset. A fabric reset therefore neither
@@ -231,10 +237,13 @@ last read for it. A descriptor hit skips the descriptor read, and a keyframe hit
 instance slot and same kA) skips the keyframe reads. A hit never skips a pipeline stage,
 so the latency does not depend on hits.
 
-A ray that misses claims a slot when it reads and fills it when its read data returns.
-The slot claimed least recently is replaced, but not while its fill is pending. A
-ray that finds no free slot simply reads. With CONTROL.BYPASS_EN = 0 all lookups
-miss.
+A ray that misses reads the SRAM, and its read data fills a slot. A slot belongs to one
+instance. A ray whose instance is in no slot claims the slot claimed least recently,
+unless a fill of that slot is pending, in which case it simply reads. A ray whose instance
+is in a slot but whose kA is not refills that slot's pair, unless a fill of it is
+pending. A lookup matches a fill only once it has landed, two feeder stages after the ray
+that fills it. Rays claim and fill slots also while CONTROL.BYPASS_EN = 0, which makes
+all lookups miss.
 
 Key writes
 ----------
@@ -289,8 +298,9 @@ schedule in a ROM, which ``scripts/gen_schedule.py`` generates. A seed table giv
 first reciprocal estimate.
 
 An idle tile starts a ray in the cycle in which it captures the ray's beat 0. A busy tile
-starts its other context exactly 40 cycles after the running ray's start, if that ray's
-beat 0 has arrived by then, because that is the only overlap the schedule is built for.
+starts its other context exactly 40 cycles (80 with one pipe) after the running ray's
+start, if that ray's beat 0 has arrived by then, because that is the only overlap the
+schedule is built for.
 A ray whose beat 0 arrives later waits until the tile is idle.
 
 When a result moves into the tile's single output register, the tile frees the context
@@ -387,7 +397,9 @@ A ray needs 76 operations, and two pipes give 80 issue slots in 40 cycles, so a 
 starts a ray every 40 cycles. Eight tiles in turn give one ray every 40 / 8 = 5 cycles.
 Dispatch needs four cycles per ray and the feeder one per item, so neither limits this.
 With one pipe per tile (``FMA_PIPES`` = 1, which the tile accepts) the interval would be
-80 cycles per tile and one ray every 10 cycles.
+80 cycles per tile and one ray every 10 cycles. With one pipe the other context starts 80
+cycles after the running ray, and a ray takes 16 cycles more from start to done, so the
+latency would be 107 cycles at a near tile and 111 at a far one.
 
 L is the number of cycles from issuing an operation to issuing one that depends on it.
 L = 5, the operand register plus the four ``fma32`` stages. The 12-operation chain then
@@ -669,11 +681,11 @@ AHB-Lite (``hclk``, 2000 ps)             50%    1000 ps         1000 ps
 
 The func11 figures are rounded to the picosecond (45% of 909 ps is 409.05 ps).
 
-A budget counts from the mean clock arrival at the block's port registers, not from the
-``clk`` or ``hclk`` pin, since the tree puts the port registers well after the pin. The
-window of arrival times at the port registers relative to the clock pin, per corner, is
-measured after the clock tree is built and given in *Wallaroo-ITU integration notes*.
-A neighbour must budget against that window, not against the pin.
+A budget is counted from the mean clock arrival at the block's registers, which
+*Wallaroo-ITU integration notes*, section Clock arrival at the port registers, gives per
+corner with the port registers' spread around it. It is not counted from the ``clk`` or
+``hclk`` pin, since the tree puts the registers well after the pin, so a neighbour must
+budget against that arrival, not against the pin.
 
 Spare cells
 ===========

@@ -1468,3 +1468,11 @@ Verification
   neither is counting while COUNT_EN changes.
 * The testbench allows the counter copies' age that the interface gives (section
   Counters) when it compares a read with its own count, and does not measure the age.
+* Short simulations of RTL copies showed gaps in the tile's own assertions. Nothing checks
+  that a ray's four beats come on consecutive cycles. The sequencer's check on a ray that
+  enters a free context leaves out the cycle in which a context finishes, so a beat 0 that
+  reaches the port three cycles before the done pulse passes it, and only the scratch's
+  check on a beat written over a result catches it. Dispatch keeps both rules inside the
+  block (*Wallaroo-ITU interface*, section The tile's ports). A STATUS.BUSY low for a single
+  ``clk`` cycle, when a ray handshake comes with the last result's, may never show in
+  ``hclk``.

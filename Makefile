@@ -479,7 +479,7 @@ fault-release-sdc-corner:
 # signoff/*_power10.toml. The planted faults run the regs unit bench, the shortest
 # bench that reads IDENT: one below the expected value must fail the IDENT checks, and a run
 # without +ident must stop on the missing argument before any check.
-IDENT_EXPECTED ?= 49545506
+IDENT_EXPECTED ?= 49545507
 IDENT_FAULTS := $(OWN_FAULTS)/ident
 
 fault-bench-ident:

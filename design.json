@@ -66,18 +66,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +period_ns=0.908 +ident=49545506",
-      "+test=basic +seed=1 +ident=49545506",
-      "+test=ordering +seed=2 +ident=49545506",
-      "+test=mixed +seed=3 +ident=49545506",
-      "+test=bypass +seed=4 +ident=49545506",
-      "+test=edges +seed=5 +ident=49545506",
-      "+test=tiles +seed=6 +ident=49545506",
-      "+test=ahb +seed=7 +ident=49545506",
-      "+test=reset +seed=8 +ident=49545506",
-      "+test=handshake +seed=9 +ident=49545506",
-      "+test=clear +seed=10 +ident=49545506",
-      "+test=clear_reset +seed=11 +ident=49545506"
+      "+test=workload +period_ns=0.908 +ident=49545507",
+      "+test=basic +seed=1 +ident=49545507",
+      "+test=ordering +seed=2 +ident=49545507",
+      "+test=mixed +seed=3 +ident=49545507",
+      "+test=bypass +seed=4 +ident=49545507",
+      "+test=edges +seed=5 +ident=49545507",
+      "+test=tiles +seed=6 +ident=49545507",
+      "+test=ahb +seed=7 +ident=49545507",
+      "+test=reset +seed=8 +ident=49545507",
+      "+test=handshake +seed=9 +ident=49545507",
+      "+test=clear +seed=10 +ident=49545507",
+      "+test=clear_reset +seed=11 +ident=49545507"
     ]
   },
   "spec": "doc/specification.rst",

@@ -526,3 +526,18 @@ covering runs and does not report their results.
        again (one buffer on that net in a11).
      - sign-off's electrical check at SS, TT and FF (run r37 on a7 to a11, runs r38 and
        r39)
+   * - R57
+     - The unit holds one ray, and a new ray is taken at the same ``clk`` edge as that ray's
+       result. A ray is inside at every moment, but collect counted the ray one register
+       later than the result, so its count of rays inside stepped 1, 0, 1 and its busy
+       flag fell for one ``clk`` cycle. STATUS.BUSY read 0 whenever an ``hclk`` edge fell
+       in that cycle (four reads of 0x00000000 in eight hand-overs at seed 7), and software
+       that polls it for an idle unit acted with a ray inside. The assertion on busy
+       compared it with the same count, so both dipped together.
+     - high
+     - The count and the flag take ``ray_accepted``, one register after the ray handshake
+       as ``result_delivered`` is after the result's (release 1.5.1, IDENT 0x49545507, a
+       metal-only revision of the 1.5 top).
+     - ahb run, section BUSY across a hand-over (eight hand-overs, both ``clk`` edges of
+       an ``hclk`` cycle in turn, 16 STATUS reads each); assertion
+       ``busy_while_ray_inside`` in the top, which counts rays inside at the ports

@@ -903,9 +903,10 @@ Registers, Counters and AHB-Lite behaviour.
    * - 0x000
      - IDENT
      - RO
-     - 0x49545506
-     - Bits 31:8 0x495455, bits 7:0 the layout revision (0x06 for the 1.5 base, one more
-       for each metal-only revision of it; *Wallaroo-ITU interface*, section Registers)
+     - 0x49545507
+     - Bits 31:8 0x495455, bits 7:0 the layout revision (0x06 for the 1.5 base, 0x07 for
+       release 1.5.1, its first metal-only revision; *Wallaroo-ITU interface*, section
+       Registers)
    * - 0x004
      - CONTROL
      - RW
@@ -1473,6 +1474,4 @@ Verification
   enters a free context leaves out the cycle in which a context finishes, so a beat 0 that
   reaches the port three cycles before the done pulse passes it, and only the scratch's
   check on a beat written over a result catches it. Dispatch keeps both rules inside the
-  block (*Wallaroo-ITU interface*, section The tile's ports). A STATUS.BUSY low for a single
-  ``clk`` cycle, when a ray handshake comes with the last result's, may never show in
-  ``hclk``.
+  block (*Wallaroo-ITU interface*, section The tile's ports).

@@ -283,7 +283,7 @@ The registers are 32 bits wide at byte addresses ``ahb_haddr[11:0]``.
    * - 0x000
      - IDENT
      - RO
-     - 0x49545506
+     - 0x49545507
      - Bits 31:8 are 0x495455 ("ITU"). Bits 7:0 are the revision (see Revision).
    * - 0x004
      - CONTROL
@@ -349,8 +349,10 @@ IDENT[7:0] tells software which revision of the layout it runs on:
      - Release 1.4, a new base layout of both levels
    * - 0x06
      - Release 1.5, a new base layout of both levels, timed for the 1.1 GHz grade too
-   * - 0x07 and up
-     - The next base, or one more for each metal-only revision of the 1.5 base
+   * - 0x07
+     - Release 1.5.1, the first metal-only revision of the 1.5 base
+   * - 0x08 and up
+     - The next base, or one more for each further metal-only revision of the 1.5 base
 
 The revision byte comes from tie cells that a change of metal and vias alone can swap, so
 a metal-only revision always shows in IDENT.

@@ -615,8 +615,9 @@ Revision byte
 
 IDENT[7:0] is the layout's revision (*Wallaroo-ITU interface*, section Registers): 0x01
 for releases 1.0 to 1.1, 0x02 for the 1.2 base, 0x03 for release 1.2.1 (a metal-only
-revision of the 1.2 base), 0x04 for the 1.3 base, 0x05 for the 1.4 base and 0x06 for the 1.5
-base, the first with the 1.1 GHz speed grade. A new base takes the next number,
+revision of the 1.2 base), 0x04 for the 1.3 base, 0x05 for the 1.4 base, 0x06 for the 1.5
+base, the first with the 1.1 GHz speed grade, and 0x07 for release 1.5.1 (a metal-only
+revision of the 1.5 base). A new base takes the next number,
 and each metal-only revision of a base takes one more. The value is the default of ``revision``'s
 parameter ``VALUE`` in ``rtl/revision.sv``, which the register block takes as it is. Until 1.1 the whole IDENT value was a constant that synthesis folded into
 the read multiplexer, so even a new revision number needed new base layers.
@@ -834,13 +835,14 @@ the chain still shifts through it.
 Metal-only fixes
 ----------------
 
-A fix disconnects the spare pins it needs from the tie net and wires them into the logic.
-Its wires may use every metal and via layer of the level, M1 to M5 and V1 to V4 in the
+A fix disconnects the spare pins it needs from the tie net and wires them into the logic,
+and may move inputs of the design's own cells from one net to another. Its wires may use every metal and via layer of the level, M1 to M5 and V1 to V4 in the
 tile and M1 to M9 and V1 to V8 at the top. Nothing below M1 changes (active, gate, the
 implants and V0, which belong to the cells), no cell is added, removed, resized or moved,
 and the filler and decap cells stay where they are. Sign-off judges such a revision
-against release 1.2's layout of the same level with its frozen check, keeping the base
-layers (the same cells in the same places, fillers too).
+against its base's layout of the same level with its frozen check, keeping the base
+layers (the same cells in the same places, fillers too): release 1.2.1 against release
+1.2's top, release 1.5.1 against release 1.5's.
 
 Figures
 =======

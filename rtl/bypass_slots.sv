@@ -3,7 +3,7 @@
 // Two slots each hold one instance's descriptor and the last keyframe pair read for it.
 // A slot is tagged when a ray allocates it and receives its data when that ray's read data
 // returns, so a slot with a fill pending is present but not ready, and it is given to no other
-// instance or pair until the fill has landed. A new instance takes the slot filled least recently
+// instance or pair until the fill has landed. A new instance takes the slot claimed least recently
 // and is not kept if that slot is still waiting for a fill. Key writes clear slots through
 // slot_clear and pair_clear, which win over every other update in the same cycle.
 

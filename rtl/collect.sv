@@ -82,7 +82,6 @@ module collect
   logic                      head_valid;
   logic [STORED_BITS-1:0]    head_data;
 
-  logic                      ray_counted;
   logic [FLIGHT_BITS-1:0]    in_flight;
   logic [FLIGHT_BITS-1:0]    in_flight_next;
 
@@ -275,27 +274,27 @@ module collect
     end
   end
 
-  // rays between the ray port and the result port
+  // Rays between the ray port and the result port. ray_accepted and result_delivered are each one
+  // register after their handshake, so a ray taken at the same clk edge as a result leaves the
+  // count and busy unchanged.
   always_comb begin
     in_flight_next = in_flight;
-    if (ray_counted && !result_delivered) begin
+    if (ray_accepted && !result_delivered) begin
       in_flight_next = in_flight + 1'b1;
-    end else if (result_delivered && !ray_counted) begin
+    end else if (result_delivered && !ray_accepted) begin
       in_flight_next = in_flight - 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ray_counted <= 1'b0;
       in_flight <= '0;
       busy <= 1'b0;
       result_delivered <= 1'b0;
       singular_delivered <= 1'b0;
     end else begin
-      ray_counted <= ray_accepted;
       in_flight <= in_flight_next;
-      busy <= ray_counted || (in_flight[FLIGHT_BITS-1:1] != '0) || (in_flight[0] && !result_delivered);
+      busy <= ray_accepted || (in_flight[FLIGHT_BITS-1:1] != '0) || (in_flight[0] && !result_delivered);
       result_delivered <= pop;
       singular_delivered <= pop && head_data[216];
     end

@@ -2,9 +2,11 @@
 //
 // A transfer is taken into the address-phase registers in every cycle that ahb_hready is high, and is
 // answered in the next cycle with no wait state, or with the two-cycle ERROR response. A transfer taken
-// while the fabric reset is still asserted (in the first cycle after hresetn rises) waits with
-// ahb_hreadyout low until the reset has been released, and then completes normally. The counter
-// registers read local copies, which a four-phase request/acknowledge handshake refreshes from the core.
+// while the fabric reset is still asserted, after hresetn has risen and before its synchronizer has
+// released the fabric logic, waits with ahb_hreadyout low until the reset has been released, and then
+// completes normally (Wallaroo-ITU interface, section AHB-Lite behaviour, gives which transfers wait and
+// for how long). The counter registers read local copies, which a four-phase request/acknowledge
+// handshake refreshes from the core.
 // CONTROL.COUNT_CLEAR is not stored: each write of 1 flips a toggle that the core turns into a clear.
 
 module regs (

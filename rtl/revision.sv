@@ -1,7 +1,7 @@
-// Layout revision byte, one tie-cell pair per bit; 0x06 is the 1.5 base
+// Layout revision byte, one tie-cell pair per bit; 0x07 is release 1.5.1, a metal-only revision of the 1.5 base
 
 module revision #(
-  parameter logic [7:0] VALUE = 8'h06
+  parameter logic [7:0] VALUE = 8'h07
 ) (
   output logic [7:0] value
 );

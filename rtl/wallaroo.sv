@@ -603,4 +603,37 @@ module wallaroo
     .held_counts          (held_counts)
   );
 
+`ifndef SYNTHESIS
+  // Assertion only: core_busy is 1 while a ray is inside, counted from the handshakes at the ports.
+  // Its two events are each one register after their handshake, and busy is one more, so busy
+  // follows the port count one clk cycle later. The guard arms once the core reset has been low
+  // for eight cycles in a row, as in the units.
+  logic       busy_checks_armed = 1'b0;
+  logic [3:0] busy_checks_armed_count = '0;
+  logic [7:0] rays_inside = '0;
+  logic [7:0] rays_inside_before = '0;
+
+  always @(posedge clk) begin
+    if (core_reset_n !== 1'b0) begin
+      busy_checks_armed_count <= '0;
+    end else if (busy_checks_armed_count != 4'd8) begin
+      busy_checks_armed_count <= busy_checks_armed_count + 4'd1;
+    end
+    if (busy_checks_armed_count == 4'd8) begin
+      busy_checks_armed <= 1'b1;
+    end
+    if (core_reset_n !== 1'b1) begin
+      rays_inside <= '0;
+      rays_inside_before <= '0;
+    end else begin
+      rays_inside <= rays_inside + 8'(ray_in_valid && ray_in_ready) - 8'(result_valid && result_ready);
+      rays_inside_before <= rays_inside;
+    end
+  end
+
+  busy_while_ray_inside : assert property (@(posedge clk) disable iff (!busy_checks_armed || core_reset_n !== 1'b1)
+    core_busy == (rays_inside_before != '0))
+    else $error("wallaroo: core_busy disagrees with the rays inside, counted at the ports");
+`endif
+
 endmodule

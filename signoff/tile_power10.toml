@@ -16,7 +16,7 @@ sdc = ["constraints/tile_func.sdc"]
 # without +period_ns, it runs at the 1.0 ns that sign-off appends.
 [power]
 mode = "func"
-workload = "+test=workload +ident=49545506"
+workload = "+test=workload +ident=49545507"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -21,7 +21,7 @@ sdc = ["constraints/wallaroo_func.sdc"]
 # without +period_ns, it runs at the 1.0 ns that sign-off appends.
 [power]
 mode = "func"
-workload = "+test=workload +ident=49545506"
+workload = "+test=workload +ident=49545507"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -21,7 +21,7 @@ sdc = ["constraints/wallaroo_shift.sdc"]
 # The design file's workload run asks for func11's 0.908 ns. Named by its plusargs without
 # +period_ns, it runs at the 1.0 ns of func, as when these figures were first taken.
 [power]
-workload = "+test=workload +ident=49545506"
+workload = "+test=workload +ident=49545507"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -2053,6 +2053,45 @@ module wallaroo_tb;
     clk_cycles(20);
     ahb_check(ADDR_STATUS, 32'h0, '1, "STATUS after the ray");
 
+    // BUSY across a hand-over: a ray taken at the same clk edge as the result of the only ray inside
+    // leaves a ray inside at every moment, so every STATUS read around it returns BUSY = 1. The
+    // hand-over takes both clk edges within an hclk cycle in turn.
+    /* verilator unroll_disable */
+    for (int round = 0; round < 8; round++) begin
+      int unsigned results_before;
+      int unsigned rays_before;
+      int waited;
+      ready_mode = READY_LOW;
+      queue_ray(segment_ray(pool, round), 0);
+      waited = 0;
+      while (result_valid !== 1'b1 && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (result_valid !== 1'b1) fail($sformatf("hand-over %0d: no result to hold", round));
+      ahb_begin();
+      /* verilator unroll_disable */
+      for (int n = 0; n < 16; n++) begin
+        t = ahb_transfer(ADDR_STATUS, 1'b0, 32'h0, EXPECT_OKAY);
+        t.read_value = 32'h2;
+        t.read_mask = 32'h2;
+        ahb_push(t);
+      end
+      hclk_cycles(4);
+      repeat (1 + round % 2) @(negedge clk);
+      results_before = results_total;
+      rays_before = rays_total;
+      queue_ray(segment_ray(pool, round + 1), 0);
+      ready_mode = READY_ALWAYS;
+      @(negedge clk);
+      @(negedge clk);
+      if (results_total != results_before + 1 || rays_total != rays_before + 1) begin
+        fail($sformatf("hand-over %0d: the result and the new ray were not taken at the same clk edge", round));
+      end
+      ahb_wait("STATUS around a hand-over");
+      wait_drained("hand-over", 2000);
+    end
+
     // COUNT_EN off freezes every counter
     set_control(32'h1);
     /* verilator unroll_disable */

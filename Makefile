@@ -8,6 +8,8 @@ include model/model.mk
 -include flow/wallaroo/layout.mk
 -include flow/wallaroo/pictures.mk
 -include flow/wallaroo/base12.mk
+-include flow/wallaroo/base15.mk
+-include flow/wallaroo/metal_eco.mk
 -include flow/wallaroo/hold_census.mk
 -include flow/wallaroo/hold_margin.mk
 -include $(wildcard flow/census/*.mk)
@@ -363,7 +365,7 @@ OWN_FAULTS := $(OWN_CHECKS)/faults
 FAULT_STEPS := fault-flat-timing fault-level-clocks fault-tile-arrangement fault-routed-tile-columns \
   fault-routed-tile-rows fault-slvt-share fault-ir-split fault-scan-cut fault-scan-swap fault-release-sdc-source \
   fault-release-sdc-pin fault-release-sdc-gated fault-release-sdc-corner fault-bench-ident fault-bench-ident-missing spare-report-fault spare-ledger-fault mask-compare-fault clock-picture-fault fault-clock-groups \
-  power-census-fault cts-hold-census-fault proofs-fault
+  power-census-fault cts-hold-census-fault proofs-fault metal-eco-fault
 .PHONY: own-check-faults $(FAULT_STEPS)
 
 own-check-faults: $(FAULT_STEPS)
@@ -531,7 +533,7 @@ SIGNOFF_SESSIONS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := layout-releases layout-tile layout-top scan-shift-routed-tile \
   scan-shift-top release signoff-run-tile signoff-run-top power-10 flat-timing level-clocks clock-groups tile-arrangement \
-  routed-tile slvt-share spare-report-tile spare-report-top spare-ledger ir-split power-census cts-hold-census \
+  routed-tile slvt-share spare-report-tile spare-report-top spare-ledger mask-compare ir-split power-census cts-hold-census \
   reset-xsim proofs own-check-faults
 .PHONY: signoff signoff-run-tile signoff-run-top scan-shift-routed-tile layout-tile layout-top
 

@@ -9,7 +9,7 @@ SPARE_LEDGER_BASE_RELEASE ?= 1.2
 SPARE_LEDGER_BASE_TOP ?= build/base12/wallaroo.def
 SPARE_LEDGER_BASE_TILE ?= build/base12/tile.def
 SPARE_LEDGER_TOP ?= 1.2.1=build/rel121/final.def base:1.3=build/rel13/wallaroo.def base:1.4=build/rel14/wallaroo.def \
-  base:1.5=build/wallaroo/final.def
+  base:1.5=build/base15/wallaroo.def 1.5.1=build/wallaroo/final.def
 SPARE_LEDGER_TILE ?= base:1.4=build/rel14/tile.def base:1.5=build/tile/final.def
 # LEVEL:REVISION:SPARE for a used spare that a revision frees on purpose
 SPARE_LEDGER_RELEASED ?=

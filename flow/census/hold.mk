@@ -9,7 +9,9 @@ CTS_HOLD_MARGIN ?= 5
 CTS_HOLD_PATHS ?= 4
 CTS_HOLD_CORNER := FF
 
-cts_hold_results = $(CENSUS_BUILD)/$(if $(filter tile,$(1)),tile/results/asap7/tile/base,wallaroo_pnr/results/asap7/wallaroo/base)
+# The top's stages up to routing: a metal-only revision keeps its base's (metal_eco.mk).
+CENSUS_TOP_RESULTS ?= $(CENSUS_BUILD)/wallaroo_pnr/results/asap7/wallaroo/base
+cts_hold_results = $(if $(filter tile,$(1)),$(CENSUS_BUILD)/tile/results/asap7/tile/base,$(CENSUS_TOP_RESULTS))
 cts_hold_signoff = $(CENSUS_BUILD)/signoff/$(1)
 
 # Steps as NAME:BEFORE:AFTER stage databases

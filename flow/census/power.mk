@@ -8,7 +8,13 @@ POWER_CENSUS ?= build/census/power
 CENSUS_NET_UM := 20
 CENSUS_SLACK_MARGIN := 30
 
-census_results = $(CENSUS_BUILD)/$(if $(filter tile,$(1)),tile/results/asap7/tile/base,wallaroo_pnr/results/asap7/wallaroo/base)
+# The top's stage databases may come from another build than its final one: a metal-only
+# revision keeps its base's stages up to routing and has a final database of its own
+# (metal_eco.mk sets both folders). Reading another build, set them too.
+CENSUS_TOP_RESULTS ?= $(CENSUS_BUILD)/wallaroo_pnr/results/asap7/wallaroo/base
+CENSUS_TOP_FINAL_RESULTS ?= $(CENSUS_TOP_RESULTS)
+census_results = $(if $(filter tile,$(1)),$(CENSUS_BUILD)/tile/results/asap7/tile/base,$(CENSUS_TOP_RESULTS))
+census_final = $(if $(filter tile,$(1)),$(CENSUS_BUILD)/tile/results/asap7/tile/base,$(CENSUS_TOP_FINAL_RESULTS))/6_final.odb
 
 # The mode in which sign-off judged power, so that the split sums to its figure: the power mode
 # of this tree's configurations. A build of release 1.4 or older needs CENSUS_MODE_tile=func and
@@ -39,16 +45,17 @@ power-census: power-census-tile power-census-wallaroo
 define power_census
 mkdir -p $(3)/$(1)
 for stage in $(CENSUS_STAGES_$(1)); do \
-  CENSUS_DB=$(call census_results,$(1))/$${stage#*=}.odb CENSUS_OUT=$(3)/$(1)/stage_$${stage%%=*}.tsv \
+  db=$(call census_results,$(1))/$${stage#*=}.odb; [ "$${stage#*=}" != 6_final ] || db=$(call census_final,$(1)); \
+  CENSUS_DB=$$db CENSUS_OUT=$(3)/$(1)/stage_$${stage%%=*}.tsv \
     $(RUN_LAYOUT_TCL) flow/census/stage_cells.tcl > $(3)/$(1)/stage_$${stage%%=*}.log 2>&1 \
     || { tail -3 $(3)/$(1)/stage_$${stage%%=*}.log; exit 1; }; \
 done
-CENSUS_LIBS="$(call corner_libs,TT) $(call census_tile_view,$(1),typical)" CENSUS_DB=$(call census_results,$(1))/6_final.odb \
+CENSUS_LIBS="$(call corner_libs,TT) $(call census_tile_view,$(1),typical)" CENSUS_DB=$(call census_final,$(1)) \
   CENSUS_SPEF=$(2)/parasitics/TT.spef CENSUS_SDC=$(call census_sdc,$(1)) CENSUS_ACTIVITY=$(2)/activity/activity.tcl \
   CENSUS_OUT=$(3)/$(1) CENSUS_NET_UM=$(CENSUS_NET_UM) \
   $(RUN_LAYOUT_TCL) flow/census/power_split.tcl > $(3)/$(1)/split.log 2>&1 \
   || { grep -v STA-1212 $(3)/$(1)/split.log | tail -3; exit 1; }
-CENSUS_LIBS="$(call corner_libs,SS) $(call census_tile_view,$(1),slow)" CENSUS_DB=$(call census_results,$(1))/6_final.odb \
+CENSUS_LIBS="$(call corner_libs,SS) $(call census_tile_view,$(1),slow)" CENSUS_DB=$(call census_final,$(1)) \
   CENSUS_SPEF=$(2)/parasitics/SS.spef CENSUS_SDC=$(call census_sdc,$(1)) CENSUS_OUT=$(3)/$(1)/slack_SS.tsv \
   $(RUN_LAYOUT_TCL) flow/census/slack_cells.tcl > $(3)/$(1)/slack_SS.log 2>&1 \
   || { grep -v STA-1212 $(3)/$(1)/slack_SS.log | tail -3; exit 1; }

@@ -18,14 +18,14 @@ $(eval $(shell grep '^TILE_VIEWS_DIR' $(WALLAROO_CONFIG)))
 TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS_DIR)/,tile.lef tile.gds tile_slow.lib tile_typical.lib tile_fast.lib)
 STAND_IN_VIEWS := build/wallaroo_pnr/tile_views
 
-.PHONY: tile-views floorplan-top place-top cts-top route-top final-top
+.PHONY: tile-views floorplan-top place-top cts-top route-top final-top-rtl
 
 tile-views: $(addprefix $(STAND_IN_VIEWS)/,tile.lef tile.gds tile_slow.lib tile_typical.lib tile_fast.lib)
 floorplan-top: $(WALLAROO_RESULTS)/2_floorplan.odb
 place-top: $(WALLAROO_RESULTS)/3_place.odb
 cts-top: $(WALLAROO_RESULTS)/4_cts.odb
 route-top: $(WALLAROO_RESULTS)/5_route.odb
-final-top: build/wallaroo/final.def build/wallaroo/final.gds build/wallaroo/wallaroo.png
+final-top-rtl: build/wallaroo/from_rtl/final.def build/wallaroo/from_rtl/final.gds
 
 # Stand-in tile views
 #
@@ -133,19 +133,22 @@ $(WALLAROO_RESULTS)/5_route.odb: $(WALLAROO_RESULTS)/5_1_grt.odb
 	  || { tail -30 $(WALLAROO_WORK)/logs/asap7/wallaroo/base/5_4_hold_repair.log; exit 1; }
 	cat $(WALLAROO_RESULTS)/5_route.rpt
 
-# Final database with its report, the DEF and GDS for sign-off
-# The DEF is the one that the final step writes from its database, before extraction.
+# Final database with its report, the DEF and GDS
+# The DEF is the one that the final step writes from its database, before extraction. This
+# tree's own top is laid out from its RTL only on request (final-top-rtl), as the start of a
+# next base. Release 1.5.1's top is the metal-only revision of release 1.5's (metal_eco.mk).
 WALLAROO_FINAL_INPUTS := $(STAMPS)/top_route $(addprefix flow/wallaroo/,final_rc.tcl final_timing.tcl picture.tcl)
 
 $(STAMPS)/top_final: $(WALLAROO_FINAL_INPUTS) FORCE
 	$(call stamp,$(WALLAROO_FINAL_INPUTS),$(WALLAROO_FLOW) $(PNR_VERSION))
 
-build/wallaroo/final.def: $(STAMPS)/top_final | $(WALLAROO_RESULTS)/5_route.odb
+build/wallaroo/from_rtl/final.def: $(STAMPS)/top_final | $(WALLAROO_RESULTS)/5_route.odb
 	$(WALLAROO_FLOW) do-finish do-gds
+	mkdir -p $(@D)
 	cp $(WALLAROO_RESULTS)/6_final.def $@
 	head -12 $(WALLAROO_REPORTS)/6_final_timing.rpt
 
-build/wallaroo/final.gds: build/wallaroo/final.def
+build/wallaroo/from_rtl/final.gds: build/wallaroo/from_rtl/final.def
 	cp $(WALLAROO_RESULTS)/6_final.gds $@
 
 # Picture of the top's final layout

@@ -75,11 +75,13 @@ foreach line [split [read $file] "\n"] {
   } elseif {[regexp {^revision bit \d+: \d+ loads moved from (\S+) to (\S+)$} $line -> from to]
             || [regexp {^tile \S+ clock pin moved from (\S+) to (\S+)$} $line -> from to]
             || [regexp {^cell \S+ \(\S+\) bypassed, input moved from (\S+) to (\S+)$} $line -> from to]
-            || [regexp {^cell \S+ \(\S+\) bypassed: \d+ loads moved from (\S+) to \S+, input tied to (\S+)$} $line -> from to]} {
+            || [regexp {^cell \S+ \(\S+\) bypassed: \d+ loads moved from (\S+) to \S+, input tied to (\S+)$} $line -> from to]
+            || [regexp {^load \S+ moved from (\S+) to (\S+)$} $line -> from to]} {
     dict set nets $from report
     dict set nets $to report
   } elseif {[regexp {^global route: (\d+) nets rerouted$} $line -> routed_count]} {
-  } elseif {[regexp {^(cells: |revision 0x[0-9a-fA-F]+$|\d+ cells bypassed$)} $line]} {
+  } elseif {[regexp {^(cells: |revision 0x[0-9a-fA-F]+$|\d+ cells bypassed$|\d+ registers' loads moved$)} $line]
+            || [regexp {^register \S+: \d+ loads moved to the output of \S+, its scan link kept$} $line]} {
   } elseif {[regexp {^\S+$} $line]} {
     dict set nets $line list
   } else {

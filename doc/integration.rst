@@ -1240,6 +1240,22 @@ Known weaknesses
 Sign-off state
 --------------
 
+* Release 1.5.1 is a metal-only revision of release 1.5's routed top that mends
+  STATUS.BUSY at a hand-over (*Wallaroo-ITU release notes*, section Release 1.5.1). Its
+  release run gives SIGNOFF PASS at both levels, with 30 checks in the tile and
+  32 at the top, and every step of ``make signoff`` passing (run r41). The tile is
+  release 1.5's byte for byte, and the revision leaves the top's slack, clock arrivals and
+  hold buffers as they were, so the margins below hold for 1.5.1 too (runs r40 and r41).
+  Only the flat sessions' setup reads 0.7 ps higher in run r41 (+18.63 ps in ``func11``
+  at SS), still short of its aim of +20 ps.
+* The revision leaves ``ray_counted``, the register that collect no longer reads, in
+  place as a link of its scan chain. It is still clocked and loads ``ray_accepted`` every
+  cycle, which costs about 1.8 uW of clock power at TT, as a spare flop does (the spare
+  report gives 57.1 uW for the top's 32), and it drives only the next flop's scan input. The
+  next base drops it with the RTL.
+* The revision costs twelve masks (M2 to M7, V1 to V6) for four short nets, because the
+  router took one of them up to M7 (run r40). A later revision that must spare masks
+  needs its wires held to fewer layers by other means.
 * Release 1.5 is a new base of both levels, laid out again from the RTL for ``func11``
   and signed off in ``func``, ``func11`` and ``shift``. Its whole sign-off runs (run r38)
   give SIGNOFF PASS at both levels, with 29 checks passed in the tile and 31 at the top,

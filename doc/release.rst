@@ -2,15 +2,15 @@
 Wallaroo-ITU release notes
 ==============================
 
-Release 1.5 of Wallaroo-ITU is commit 151fe14. It is the
+Release 1.5.1 of Wallaroo-ITU is commit 48ad0f8. It is the
 matrix-motion instance transform unit in ASAP7, a 684 x 114 um block of eight hardened
 tiles, the top logic and seven 256 x 128 SRAMs, and one layout of it is sold as two parts,
-for 1.0 GHz and for 1.1 GHz. Release 1.5 is a new base of both levels, laid out again from
-the RTL for the 1.1 GHz grade on the same floorplans, pins and grids. Its figures come from
-run r39, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of that commit with
-an empty build folder and HOME, from run r38's whole sign-off runs of the same layouts,
-and from run r37, whose layouts decided the base. The release layouts are r37's tile a2
-and top a11.
+for 1.0 GHz and for 1.1 GHz. Release 1.5.1 is a metal-only revision of release 1.5's top
+that mends STATUS.BUSY, with release 1.5's tile. Its figures come from run r41, ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of that commit with an empty build
+folder and HOME, and from run r40, the revision and its first checks. Release 1.5 is
+commit 151fe14, a new base of both levels laid out for the 1.1 GHz grade, whose figures
+come from runs r37 to r39.
 
 Contents
 ========
@@ -49,6 +49,151 @@ OpenSTA with only the release netlist, Liberty and parasitics. There is one for 
 and corner, since the flow's SDC picks another reference pin at each corner, and each must
 be read with its own corner's Liberty files and parasitics (*Wallaroo-ITU integration
 notes*, section Packaged constraints).
+
+Release 1.5.1
+=============
+
+Release 1.5.1 is a metal-only revision of the routed 1.5 top. It makes STATUS.BUSY keep to
+*Wallaroo-ITU interface*, section Registers, when a ray is taken at the same ``clk`` edge
+as the result of the only ray inside, where release 1.5 could return BUSY = 0 with a ray
+inside. The tile is release 1.5's byte for byte, and both grades are sold from the revised
+masks.
+
+What changed
+------------
+
+* Collect's count of rays inside and its busy flag take ``ray_accepted``, one register
+  after the ray handshake, as ``result_delivered`` is after the result's. STATUS.BUSY
+  still shows a change within the 4 ``hclk`` cycles that the interface gives, and now rises
+  one ``clk`` cycle sooner after a ray taken into an empty unit.
+* The revision byte is 0x07, and IDENT reads 0x49545507.
+* The top has the assertion ``busy_while_ray_inside``, which counts rays inside at the
+  ports, and the testbench's ahb run has the section "BUSY across a hand-over" (design
+  review row R57). Run r40 gives both on release 1.5's RTL and on 1.5.1's.
+
+The revision
+------------
+
+``make layout-base15`` builds release 1.5's whole tree at 151fe14 from git (its DEFs equal
+run r39's by checksum), and the revision stage (``flow/wallaroo/metal_eco.tcl`` with the
+settings ``flow/wallaroo/revision_1_5_1.tcl``) rewires its routed top:
+
+* The five gates of the count and the flag move from ``ray_counted``'s output to
+  ``ray_accepted``'s, 10 um away. ``ray_counted`` stays in place as a link of its scan
+  chain and drives nothing else.
+* IDENT bit 0's two loads move from its tie-low to its tie-high cell.
+* The four touched nets are rerouted, and the router moved one neighbour. No cell is added,
+  removed, resized or moved, fill stays, and no spare is used.
+
+The top's frozen check holds ``base_layers``, ports, pins, pin order and outline to the
+routed 1.5 top, and the equivalence check proves the revised netlist equal to the netlist
+synthesized from 1.5.1's RTL, 12,039 registers in all.
+
+.. image:: images/wallaroo_revision_151.png
+   :width: 700
+   :alt: The revised top of release 1.5.1: the four rerouted nets, short, above the center
+         of the die between the SRAMs, among the tiles and SRAMs drawn as outlines
+
+The picture (``make revision-picture``) draws the nets that the revision rerouted.
+
+Masks
+-----
+
+``make mask-compare`` compares the GDS of 1.5 and 1.5.1 layer by layer. Twelve layers
+change, all metal and via: M2 to M7 and V1 to V6. The base layers and the SRAMs' places
+show no change, and neither do M1 (the same geometry in other shapes), M8, M9, V7 and V8.
+The revision therefore costs twelve masks, although its wires are short: the detailed
+router took ``ray_accepted``'s net up to M7, also when its global route was held to M2 to
+M4 in a trial (run r40).
+
+=========================  ==============================  ============================
+Layers                     Result                          Largest XOR
+=========================  ==============================  ============================
+base layers (17)           unchanged                       none
+M1, M8, M9, V7, V8, the    unchanged
+pin and label layers
+M2 to M7                   changed                         M3, 0.31 um2 in 22 polygons
+V1 to V6                   changed                         V2, 0.009 um2 in 28 polygons
+=========================  ==============================  ============================
+
+Package
+-------
+
+Every tile file is release 1.5's: the tile's views are byte-equal, and its GDS has release
+1.5's geometry (``flow/release/gds_compare.py``) with other stream dates. The top's LEF,
+packaged SDCs, shift settings and scan chain file are byte-equal to release 1.5's, since
+no port, pin, reference register or scan path moved. The top's Liberty views follow the
+rerouted nets, and its netlists, parasitics and GDS are new. Checksums of the top's files
+from the manifest of run r41 (SHA-256, first 16 digits; ``release/MANIFEST.rst``):
+
+===============================  ================  ==========================
+Top                              SHA-256           Against release 1.5
+===============================  ================  ==========================
+``wallaroo.lef``                 25c1957bbc9e7221  equal
+``wallaroo_slow.lib``            7fa63288e34abbd5  new
+``wallaroo_typical.lib``         574e57e63ddf1817  new
+``wallaroo_fast.lib``            b994cbf8e92695fe  new
+``wallaroo_*.sdc``                                 equal, all 12
+``wallaroo_shift.txt``           c408eb4b8c1c8192  equal
+``scan/chains.txt``              01adc38845c9b498  equal
+``wallaroo_synth.v``             78c9f344f1858dc8  new (0x07 RTL)
+``wallaroo_final.v``             1a4cc771e258f854  new
+``wallaroo_*.spef``              cb0b34d736b443a7  new
+``wallaroo.gds``                 aea9b725aa6447ca  new
+===============================  ================  ==========================
+
+The chains are the same, so patterns shift as in release 1.5, but the five rewired gates
+change what collect's count and busy flag capture, so expected responses must be made
+again from 1.5.1's final netlist.
+
+Sign-off
+--------
+
+The release run (r41) gives SIGNOFF PASS at both levels with the release bars: 30 checks in
+the tile and 32 at the top, the record among them (tile 33 of 33 and top 35 of 35 figures
+within 2% of the committed record, which run r38 wrote for release 1.5). The top's frozen,
+equiv and rtl checks judge the revision as above, the bench and gate-level runs pass with
+the new ahb section, and the mutants and coverage stay as in 1.5 (top 29 of 30 and 18 of 20
+caught, the same survivors 9, 96 and 98; lines 99.93%, branches 98.70%).
+Every one of the 30 steps of ``make signoff`` passes in the same run, the masks against
+release 1.5 and the revision stage's planted faults among them.
+
+Against release 1.5
+-------------------
+
+Release 1.5's figures come from runs r38 and r39, release 1.5.1's from run r41. Slack is
+in ``func11``, at SS for setup and FF for hold. The tile is the same in both.
+
+======================================  ===============  ===============
+Figure (top)                            Top 1.5          Top 1.5.1
+======================================  ===============  ===============
+Setup, the level alone                  +26.3 ps         +26.3 ps
+Hold, the level alone                   +5.4 ps          +5.4 ps
+Setup, flat across both levels          +17.9 ps         +18.6 ps (3)
+Hold, flat across both levels           +5.45 ps         +5.45 ps
+Skew between the levels, SS / TT / FF   31.0 / 25.7 /    31.0 / 25.7 /
+                                        23.6 ps          23.6 ps
+IR drop, VDD / VSS                      0.76 / 1.06%     0.76 / 1.06%
+Power, workload run at 0.908 ns         74.985 mW        74.986 mW (1)
+Clock power                             3.174 mW         3.174 mW
+Cells placed                            41,777           41,777
+Cells synthesized                       32,577           32,477 (2)
+Spares used                             0 of 512         0 of 512
+Wire length                             725,412 um       725,412.7 um
+Flops in scan                           43,622 of        43,622 of
+                                        43,632           43,632
+======================================  ===============  ===============
+
+(1) 1 uW more, from the rerouted nets, among them ``ray_accepted``'s, which now also
+reaches the five moved gates.
+
+(2) The netlist that sign-off holds the layout to is synthesized again from 1.5.1's RTL.
+It no longer has ``ray_counted`` and came out 100 cells smaller. The layout keeps release
+1.5's cells, and the equivalence check proves it equal to the RTL.
+
+(3) The flat sessions read +56.88 ps in ``func`` at SS against +56.2 ps. Release 1.5's
+figures come from sessions on run r37's sign-off runs, which run r41 does not have, and
+the revision moves no clock cell, so the cause of the 0.7 ps was not traced.
 
 Release 1.5
 ===========

@@ -440,3 +440,25 @@ without taps and macros. A dash means the run did not reach that figure.
      - 0
      - 2996 (tile), 7032 (top)
      - :doc:`r39_release`
+   * - r40
+     - top
+     - b789b95 to 48ad0f8, release 1.5's top (151fe14) as the start
+     - metal-only revision of release 1.5's top for STATUS.BUSY, the top's equiv, rtl, frozen, structure, crossings and timing (13 checks pass), masks and the stage's faults
+     - +26.3 (top), ``func11``
+     - 0
+     - +5.4 (top)
+     - 0
+     - 0
+     - 7032 (top)
+     - :doc:`r40_revision`
+   * - r41
+     - tile, top
+     - 48ad0f8, clean checkout
+     - release run of ``make signoff`` for release 1.5.1 (both levels SIGNOFF PASS, every step passes)
+     - +55.8 (tile), +26.3 (top), ``func11``
+     - 0
+     - +11.9 (tile), +5.4 (top)
+     - 0
+     - 0
+     - 2996 (tile), 7032 (top)
+     - :doc:`r41_release`
